@@ -1,0 +1,497 @@
+// Monitor unit bench: DDR capture, monitor FIFO, markers, capture handshake, drops and port B reads
+`timescale 1ns / 1ps
+
+module monitor_tb;
+
+  localparam real CORE_PERIOD = 8.695;
+  localparam real MON_HALF = 10.0;
+
+  logic        core_clk = 1'b0;
+  logic        mon_clk = 1'b0;
+  logic        mon_run = 1'b1;
+  logic        rst_n = 1'b0;
+  logic        csr_core_reset = 1'b0;
+  logic        csr_dco_reset = 1'b0;
+  logic        csr_mon_reset = 1'b0;
+  logic        lms_en = 1'b0;
+  logic        commit_pending = 1'b0;
+  logic [9:0]  mon_delay = '0;
+  logic        shot_start = 1'b0;
+  logic        lms_busy = 1'b0;
+  logic [11:0] mon_d = '0;
+  logic        cap_req = 1'b0;
+  logic        cap_sel = 1'b0;
+  logic [8:0]  cap_addr = '0;
+
+  logic        capture_arm;
+  logic        capture_done;
+  logic        capture_dropped_evt;
+  logic        capture_outstanding;
+  logic        mon_ready;
+  logic        mon_valid;
+  logic        mon_marker;
+  logic [11:0] mon_first;
+  logic [11:0] mon_second;
+  logic [31:0] mon_word;
+  logic        cap_done;
+  logic        cap_refused;
+  logic [31:0] cap_rdata;
+  logic        drv_read;
+  logic [8:0]  drv_read_addr;
+  logic [31:0] drv_word = '0;
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  always begin
+    #(MON_HALF);
+    if (mon_run) begin
+      mon_clk = ~mon_clk;
+    end
+  end
+
+  // Reset tree as clock_reset builds it
+  logic core_rst_n;
+  logic dp_rst_n;
+  logic mon_rst_n;
+  logic mon_chip_rst_n;
+  logic [1:0] core_sync_q;
+  logic [1:0] dp_sync_q;
+  logic [1:0] mon_sync_q;
+  logic [1:0] mon_chip_sync_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) core_sync_q <= '0;
+    else core_sync_q <= {core_sync_q[0], 1'b1};
+  end
+
+  wire dp_arst_n = rst_n & ~csr_core_reset;
+  always_ff @(posedge core_clk or negedge dp_arst_n) begin
+    if (!dp_arst_n) dp_sync_q <= '0;
+    else dp_sync_q <= {dp_sync_q[0], 1'b1};
+  end
+
+  wire mon_arst_n = rst_n & ~csr_mon_reset;
+  always_ff @(posedge mon_clk or negedge mon_arst_n) begin
+    if (!mon_arst_n) mon_sync_q <= '0;
+    else mon_sync_q <= {mon_sync_q[0], 1'b1};
+  end
+
+  always_ff @(posedge mon_clk or negedge rst_n) begin
+    if (!rst_n) mon_chip_sync_q <= '0;
+    else mon_chip_sync_q <= {mon_chip_sync_q[0], 1'b1};
+  end
+
+  assign core_rst_n     = core_sync_q[1];
+  assign dp_rst_n       = dp_sync_q[1];
+  assign mon_rst_n      = mon_sync_q[1];
+  assign mon_chip_rst_n = mon_chip_sync_q[1];
+
+  monitor dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .dp_rst_n            (dp_rst_n),
+    .mon_clk             (mon_clk),
+    .mon_rst_n           (mon_rst_n),
+    .mon_chip_rst_n      (mon_chip_rst_n),
+    .mon_d               (mon_d),
+    .csr_core_reset      (csr_core_reset),
+    .csr_dco_reset       (csr_dco_reset),
+    .csr_mon_reset       (csr_mon_reset),
+    .lms_en              (lms_en),
+    .commit_pending      (commit_pending),
+    .mon_delay           (mon_delay),
+    .shot_start          (shot_start),
+    .lms_busy            (lms_busy),
+    .capture_arm         (capture_arm),
+    .capture_done        (capture_done),
+    .capture_dropped_evt (capture_dropped_evt),
+    .capture_outstanding (capture_outstanding),
+    .mon_ready           (mon_ready),
+    .mon_valid           (mon_valid),
+    .mon_marker          (mon_marker),
+    .mon_first           (mon_first),
+    .mon_second          (mon_second),
+    .lms_mon_read        (1'b0),
+    .lms_mon_addr        (9'd0),
+    .mon_word            (mon_word),
+    .cap_req             (cap_req),
+    .cap_sel             (cap_sel),
+    .cap_addr            (cap_addr),
+    .cap_done            (cap_done),
+    .cap_refused         (cap_refused),
+    .cap_rdata           (cap_rdata),
+    .drv_read            (drv_read),
+    .drv_read_addr       (drv_read_addr),
+    .drv_word            (drv_word)
+  );
+
+  int errors = 0;
+
+  // ADC: the sample for each clock edge is the running edge count, set up 5 ns ahead of the edge
+  int edge_count = 0;
+
+  always @(mon_clk) begin
+    edge_count = edge_count + 1;
+    #5;
+    mon_d = 12'(edge_count + 1);
+  end
+
+  // Drive capture port as the engine answers it: data one cycle after the read
+  logic       drv_read_q;
+  logic [8:0] drv_addr_q;
+
+  always @(posedge core_clk) begin
+    drv_read_q <= drv_read;
+    drv_addr_q <= drv_read_addr;
+    if (drv_read_q) begin
+      drv_word <= {16'hD00D, 7'd0, drv_addr_q};
+    end
+  end
+
+  // FIFO stream: pairs in time order with no gap, except across a MON reset
+  logic        stream_fresh = 1'b1;
+  logic [11:0] last_second;
+  int          entries = 0;
+  int          markers = 0;
+  logic [11:0] marker_first;
+
+  always @(posedge core_clk) begin
+    if (!mon_ready) begin
+      stream_fresh = 1'b1;
+    end
+    if (mon_valid) begin
+      entries++;
+      if (mon_second !== 12'(mon_first + 1)) begin
+        $display("FAIL: entry {%03x, %03x} is not one rising and the next falling sample", mon_second, mon_first);
+        errors++;
+      end
+      if (!stream_fresh && mon_first !== 12'(last_second + 1)) begin
+        $display("FAIL: stream gap, %03x after %03x at %0t", mon_first, last_second, $time);
+        errors++;
+      end
+      stream_fresh = 1'b0;
+      last_second  = mon_second;
+      if (mon_marker) begin
+        markers++;
+        marker_first = mon_first;
+      end
+    end
+  end
+
+  // Port A snoop
+  logic [31:0] shadow [512];
+  int          port_a_writes = 0;
+
+  always @(posedge mon_clk) begin
+    if (dut.u_moncap.a_men && dut.u_moncap.a_wen) begin
+      shadow[dut.u_moncap.a_addr] = dut.u_moncap.a_din;
+      port_a_writes++;
+    end
+  end
+
+  int arms = 0;
+  int dones = 0;
+  int drops = 0;
+  int core_cycle = 0;
+  int arm_cycle = 0;
+  int drop_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (capture_arm) begin
+      arms++;
+      arm_cycle = core_cycle;
+    end
+    if (capture_done) dones++;
+    if (capture_dropped_evt) begin
+      drops++;
+      drop_cycle = core_cycle;
+    end
+  end
+
+  int shots = 0;
+
+  task automatic fire_shot();
+    shots++;
+    @(posedge core_clk);
+    shot_start <= 1'b1;
+    @(posedge core_clk);
+    shot_start <= 1'b0;
+  endtask
+
+  task automatic host_read(input logic sel, input logic [8:0] addr, output logic refused,
+                           output logic [31:0] data);
+    int waited;
+    @(posedge core_clk);
+    cap_req  <= 1'b1;
+    cap_sel  <= sel;
+    cap_addr <= addr;
+    @(posedge core_clk);
+    cap_req <= 1'b0;
+    waited = 1;
+    while (!cap_done) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited > 8) begin
+      $display("FAIL: host read answered after %0d cycles", waited);
+      errors++;
+    end
+    refused = cap_refused;
+    data    = cap_rdata;
+  endtask
+
+  task automatic wait_outstanding_clear(input int limit);
+    int n;
+    n = 0;
+    while (capture_outstanding && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (capture_outstanding) begin
+      $display("FAIL: capture still outstanding after %0d cycles", limit);
+      errors++;
+    end
+  endtask
+
+  // Full capture check: 512 words written, read back on port B, consecutive from the expected start
+  task automatic check_capture(input logic [11:0] flagged_first, input int delay);
+    logic        refused;
+    logic [31:0] data;
+    logic [11:0] expected_first;
+    int          bad;
+    bad = 0;
+    expected_first = 12'(flagged_first + 2 * (delay + 1));
+    for (int j = 0; j < 512; j++) begin
+      host_read(1'b1, 9'(j), refused, data);
+      if (refused || data !== shadow[j]
+          || data !== {4'd0, 12'(expected_first + 2 * j + 1), 4'd0, 12'(expected_first + 2 * j)}) begin
+        if (bad < 4) begin
+          $display("FAIL: capture word %0d = %08x (refused %0d), expected %03x/%03x", j, data, refused,
+                   12'(expected_first + 2 * j + 1), 12'(expected_first + 2 * j));
+        end
+        bad++;
+      end
+    end
+    if (bad != 0) begin
+      errors++;
+    end else begin
+      $display("capture with C=%0d ok: word 0 starts %0d samples after the flagged entry", delay,
+               2 * (delay + 1));
+    end
+  endtask
+
+  // One complete armed capture; returns the flagged entry's first sample
+  task automatic armed_capture(input int delay, output logic [11:0] flagged);
+    int arms_before;
+    int dones_before;
+    int markers_before;
+    int writes_before;
+    arms_before    = arms;
+    dones_before   = dones;
+    markers_before = markers;
+    writes_before  = port_a_writes;
+    mon_delay      <= 10'(delay);
+    fire_shot();
+    while (markers == markers_before) begin
+      @(posedge core_clk);
+    end
+    flagged = marker_first;
+    if (arms != arms_before + 1 || !capture_outstanding) begin
+      $display("FAIL: shot with the engine idle did not arm");
+      errors++;
+    end
+    wait_outstanding_clear(8000);
+    @(posedge core_clk);
+    if (dones != dones_before + 1) begin
+      $display("FAIL: capture finished without capture_done");
+      errors++;
+    end
+    if (port_a_writes - writes_before != 512) begin
+      $display("FAIL: %0d port A writes for one capture", port_a_writes - writes_before);
+      errors++;
+    end
+  endtask
+
+  logic [11:0] flagged;
+  logic        refused;
+  logic [31:0] data;
+  int          count_before;
+  int          writes_before;
+  int          drops_before;
+  int          dones_before;
+
+  initial begin
+    repeat (6) @(posedge mon_clk);
+    rst_n = 1'b1;
+    wait (mon_ready);
+    repeat (200) @(posedge core_clk);
+    if (entries < 80) begin
+      $display("FAIL: only %0d FIFO entries in 200 core cycles", entries);
+      errors++;
+    end
+
+    // marker only: no arm while adaptation is off
+    count_before = markers;
+    fire_shot();
+    repeat (40) @(posedge core_clk);
+    if (markers != count_before + 1 || arms != 0 || capture_outstanding) begin
+      $display("FAIL: shot with lms_en low: markers %0d arms %0d", markers - count_before, arms);
+      errors++;
+    end
+
+    // normal capture, reads refused while outstanding, drive capture path
+    lms_en = 1'b1;
+    fork
+      armed_capture(6, flagged);
+      begin
+        repeat (20) @(posedge core_clk);
+        host_read(1'b1, 9'd3, refused, data);
+        if (!refused || data !== 32'd0) begin
+          $display("FAIL: monitor read during an outstanding capture not refused");
+          errors++;
+        end
+        count_before = arms;
+        fire_shot();
+        repeat (4) @(posedge core_clk);
+        if (arms != count_before) begin
+          $display("FAIL: shot armed a second capture while one was outstanding");
+          errors++;
+        end
+      end
+    join
+    check_capture(flagged, 6);
+    host_read(1'b0, 9'd77, refused, data);
+    if (refused || data !== {16'hD00D, 7'd0, 9'd77}) begin
+      $display("FAIL: drive capture read gave %08x refused %0d", data, refused);
+      errors++;
+    end
+    armed_capture(0, flagged);
+    check_capture(flagged, 0);
+
+    // engine busy or commit pending: no arm, and host reads refused while busy
+    count_before = arms;
+    lms_busy = 1'b1;
+    fire_shot();
+    host_read(1'b0, 9'd1, refused, data);
+    if (!refused) begin
+      $display("FAIL: drive capture read while the engine runs not refused");
+      errors++;
+    end
+    lms_busy = 1'b0;
+    commit_pending = 1'b1;
+    fire_shot();
+    commit_pending = 1'b0;
+    repeat (4) @(posedge core_clk);
+    if (arms != count_before || capture_outstanding) begin
+      $display("FAIL: armed while busy or with a commit pending");
+      errors++;
+    end
+
+    // MON_CLK domain reset during a capture
+    drops_before  = drops;
+    dones_before  = dones;
+    mon_delay     = 10'd0;
+    fire_shot();
+    wait (port_a_writes > 0 && dut.u_moncap.a_addr == 9'd200);
+    writes_before = port_a_writes;
+    csr_mon_reset = 1'b1;
+    repeat (20) @(posedge core_clk);
+    if (drops != drops_before + 1) begin
+      $display("FAIL: MON reset during a capture did not drop it");
+      errors++;
+    end
+    wait_outstanding_clear(40);
+    if (mon_ready) begin
+      $display("FAIL: mon_ready high during a MON reset");
+      errors++;
+    end
+    #3200;
+    if (port_a_writes - writes_before > 2) begin
+      $display("FAIL: %0d port A writes during a MON reset", port_a_writes - writes_before);
+      errors++;
+    end
+    csr_mon_reset = 1'b0;
+    wait (mon_ready);
+    repeat (100) @(posedge core_clk);
+    if (dones != dones_before) begin
+      $display("FAIL: capture_done after a MON reset");
+      errors++;
+    end
+    $display("MON reset during a capture: dropped, acknowledged at once, stream resumed");
+    armed_capture(3, flagged);
+    check_capture(flagged, 3);
+
+    // MON_CLK stopped in mid-capture: timeout drop, late acknowledge is not used
+    drops_before = drops;
+    dones_before = dones;
+    mon_delay    = 10'd2;
+    fire_shot();
+    wait (port_a_writes > 0 && dut.u_moncap.a_addr == 9'd100);
+    mon_run = 1'b0;
+    repeat (8300) @(posedge core_clk);
+    if (drops != drops_before + 1 || (drop_cycle - arm_cycle) < 8190 || (drop_cycle - arm_cycle) > 8196) begin
+      $display("FAIL: timeout drop %0d cycles after the arm (drops %0d)", drop_cycle - arm_cycle,
+               drops - drops_before);
+      errors++;
+    end else begin
+      $display("MON_CLK stopped: capture dropped %0d cycles after the arm", drop_cycle - arm_cycle);
+    end
+    if (!capture_outstanding) begin
+      $display("FAIL: dropped capture released before its acknowledge");
+      errors++;
+    end
+    count_before = arms;
+    fire_shot();
+    repeat (4) @(posedge core_clk);
+    if (arms != count_before) begin
+      $display("FAIL: armed while a dropped capture waits for its acknowledge");
+      errors++;
+    end
+    mon_run = 1'b1;
+    wait_outstanding_clear(4000);
+    repeat (4) @(posedge core_clk);
+    if (dones != dones_before) begin
+      $display("FAIL: late acknowledge started the engine");
+      errors++;
+    end
+
+    // core datapath reset during a capture
+    drops_before = drops;
+    dones_before = dones;
+    fire_shot();
+    repeat (300) @(posedge core_clk);
+    csr_core_reset = 1'b1;
+    repeat (30) @(posedge core_clk);
+    csr_core_reset = 1'b0;
+    wait_outstanding_clear(4000);
+    repeat (4) @(posedge core_clk);
+    if (drops != drops_before + 1 || dones != dones_before) begin
+      $display("FAIL: datapath reset during a capture: drops %0d dones %0d", drops - drops_before,
+               dones - dones_before);
+      errors++;
+    end
+    armed_capture(1, flagged);
+    check_capture(flagged, 1);
+
+    repeat (40) @(posedge core_clk);
+    if (markers != shots) begin
+      $display("FAIL: %0d flagged entries for %0d shots", markers, shots);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("PASS: monitor_tb, %0d FIFO entries, %0d arms", entries, arms);
+    end else begin
+      $display("FAIL: monitor_tb, %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL: monitor_tb timed out");
+    $finish;
+  end
+
+endmodule
