@@ -41,7 +41,7 @@
   "model": "model/dunstable_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_drive_msps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

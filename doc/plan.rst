@@ -1,0 +1,810 @@
+===========================
+Dunstable-MDL specification
+===========================
+
+Dunstable-MDL drives an electro-optic modulator that shapes the pulses of a pulsed fiber laser. It
+plays a stored 1,024-sample intensity shape on each trigger, turns every sample into the DAC code
+that undoes the modulator's raised-sine transfer and the driver's linear response, and keeps the
+modulator biased from a photodiode monitor. The chip sits between a dual-lane 12-bit DAC, a 12-bit
+monitor ADC and an SPI host. It is one flat level in IHP SG13G2, named ``dunstable``, holding the
+pad ring, the core logic (``dunstable_core``) and seven SRAM macros.
+
+The core runs at 115 MHz and the DAC takes 100 MS/s, so the core is about 15% faster than it must be
+and is throttled by credits from the DAC FIFO. Between shots the chip keeps sending the idle level
+with bias and pilot dither, so the DAC, the FIFO and the bias loop are in their steady state when a
+trigger arrives.
+
+The ports and registers are specified in *Dunstable-MDL ports and registers*. The notes for chip
+assembly and the board are in *Dunstable-MDL integration notes*.
+
+Function
+========
+
+The chip has five functions, one after the other on the drive path and in the two loops that close
+over the monitor.
+
+Waveform player
+   Four banks of 512 words hold four shapes, two 16-bit samples to a word. A trigger plays the bank
+   selected in CONTROL, 1,024 samples at the DAC rate (10.24 us). Idle banks can be reloaded over
+   SPI while another one plays.
+
+Linearizer
+   A 512-entry table of value and slope segments inverts the modulator transfer by linear
+   interpolation. The tracked bias and a square-wave pilot dither are then added.
+
+Predistortion FIR
+   ``FIR_TAPS`` taps (8 by default, 6 to 12 accepted), 16-bit unsigned data and 12-bit signed
+   coefficients, with an active and a shadow set. A new set takes effect only at a shot start.
+
+Bias tracker
+   An I/Q lock-in over whole pilot periods of the monitor signal, normalized by the mean power in a
+   serial non-restoring divider, drives an integrator that sets the bias.
+
+Adaptation engine
+   Block LMS over a 512-sample capture of the drive and the matching monitor record, with one
+   multiply-accumulate. Each pass writes the shadow coefficients and commits them.
+
+Arithmetic
+----------
+
+The arithmetic below is bit exact. The Python reference model implements exactly these lines, and
+the testbench compares every lane sample with it. Shifts written ``>>>`` are arithmetic (floor),
+``sat12`` and ``sat16`` saturate to signed 12 and 16 bits.
+
+::
+
+   player      shot sample n (0..1023) = bank word n>>1, half n&1 ([15:0] for even n)
+               idle sample             = IDLE[15:0]
+   linearizer  j = s[15:7], f = s[6:0]
+               p = slope_j * f                    (signed 16 x unsigned 7)
+               l = value_j + (p >>> 7)
+   pilot       c counts every issued sample (shot or idle) modulo 2H, and restarts at 0
+               on shot sample 0
+               dither = (dither_en and H != 0) ? (c < H ? +A : -A) : 0
+   drive       x[n] = clamp(l + b_use + dither, 0, 65535)
+   FIR         y[n] = sum over k of w_k * x[n-k]
+               code = clamp((y + 8192) >>> 14, 0, 4095)
+
+The bias in use, ``b_use``, is loaded from the integrator when shot sample 0 is formed (and used
+from that sample on), and at once by a host write of BIAS. The FIR history is 0 after a datapath
+reset and advances only on valid samples, shot or idle. Every product of sample n uses the
+coefficient set that is active when sample n enters the FIR (P7). Both coefficient sets reset to
+unity gain, ``w_0`` = 1024 and every other tap 0.
+
+For example, with unity gain a drive value x = 32,768 gives y = 2^25 and code (2^25 + 8192) >>>
+14 = 2,048, which is the idle code 0x800 that the lanes also show after a reset. For the table,
+s = 0x8123 selects entry j = 258 with f = 35, so l = value_258 + floor(slope_258 * 35 / 128).
+
+A DAC FIFO entry is ``{odd code [23:12], even code [11:0]}``. Lane A carries the even sample of an
+entry and lane B the odd one, one entry per DCO cycle.
+
+Data flow and pipeline
+======================
+
+One sample enters the pipeline per core cycle. A sample carries a valid bit, and nothing inside the
+pipeline stalls. Only the issue stage holds back, when credit is short or for a table access. This
+keeps the credit decision out of the long datapath and gives every sample the same latency.
+
+Edges are counted from E1, the wave SRAM's clock edge that takes the address of sample n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Result at
+     - Work
+   * - P0
+     - before E1
+     - issue: credit check, shot or idle, bank and 10-bit sample index, pilot counter
+   * - P1
+     - E2
+     - wave bank read, ``A_DOUT`` registered next to the macro pins
+   * - P2
+     - E3
+     - bank and half-word select (or the idle level) give ``s[n]``; the table SRAM takes ``s[15:7]``
+       at E3 straight from this select logic
+   * - P3
+     - E4
+     - table read, ``{value, slope}`` registered next to the macro pins
+   * - P4
+     - E5
+     - slope times the 7-bit fraction
+   * - P5
+     - E6
+     - value plus product
+   * - P6
+     - E7
+     - bias and dither added, clamp: ``x[n]``, also the drive capture tap
+   * - P7, P8
+     - E8, E9
+     - tap products, two stages
+   * - P9, P10
+     - E10, E11
+     - adder tree, two stages
+   * - P11
+     - E12
+     - round and clamp to the 12-bit code
+   * - P12
+     - E13
+     - DAC FIFO write of the sample's half of the entry
+
+The latency from E1 to the FIFO write is 13 - 1 = 12 cycles (104 ns) for every sample, against a
+limit of 15. The three spare cycles are kept for stages that timing may still ask for. The latency
+is one design constant, so the LMS alignment and the trigger-to-light delay do not change from shot
+to shot.
+
+Samples are issued in pairs (even, odd) in consecutive cycles, and only when the credit is at least
+2. The odd sample completes the FIFO entry. A host access to the table holds issue for one cycle at
+a pair boundary. The access is made on the table port in the cycle in which that bubble reaches P3,
+so the port never sees a read and a write together. Every sample issued before the bubble uses the
+old table contents and every sample after it the new ones.
+
+Credit loop
+-----------
+
+The credit counts samples. It is 64 once the DCO side's release has been seen in the core, drops by
+2 for each pair issued and rises by 2 for each entry seen read. The FIFO holds 32 entries, which is
+exactly 64 samples, so the FIFO can never overflow.
+
+The round trip from a read on the DCO side to the replacing entry being readable there is about
+200 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Time
+   * - read pointer (Gray) through two core flops, credit update
+     - 3 core
+     - 26 ns
+   * - issue of the pair, pipeline to the odd sample's FIFO write
+     - 1 + 12 core
+     - 113 ns
+   * - write pointer (Gray) through two DCO flops
+     - 2 to 3 DCO
+     - 40 to 60 ns
+   * - total
+     -
+     - about 200 ns
+
+That is 20 samples at 100 MS/s. In the steady state the credit runs out with about 64 - 20 = 44
+samples (22 entries, 440 ns of drive) readable in the FIFO, and the core refills at up to 115 MS/s.
+A table bubble costs one issue cycle, which the surplus recovers within about 60 ns. An underrun
+therefore needs the issue stage to stop for more than 400 ns, which only a reset does.
+
+When the DCO side finds the FIFO empty after it has started reading, it sends the idle code on both
+lanes for that cycle and sets the sticky ``underrun`` flag.
+
+Shots and triggers
+------------------
+
+The trigger input passes a two-flop synchronizer and a rising-edge detector. A trigger is accepted
+when ``play_en`` is set, ``fifo_ready`` is set, no shot is accepted or running, the datapath is not
+in reset and neither the DCO nor the MON_CLK reset bit is held. The shot then starts with the next
+pair issue, and its bank is CONTROL.bank as held in the register in the acceptance cycle. A trigger
+that is not accepted is counted in COUNTS[31:16] and sets the sticky ``trigger_ignored`` flag. A
+shot runs from the cycle that issues sample 0 to the cycle that issues sample 1023, and idle samples
+follow at once.
+
+The trigger-to-light delay is the synchronizer (2 to 3 core cycles), the wait for the next pair
+issue (up to one DCO cycle in the steady state) and the samples ahead of sample 0 in the credit
+count (about 62, drained at 100 MS/s). It comes to about 0.65 us (estimate), and it varies between
+shots by at most two DCO cycles (40 ns), because the issue pattern and the FIFO level repeat in the
+steady state.
+
+After any reset that empties the DAC FIFO, the DCO side shows the idle code and reads nothing until
+the FIFO is full (32 entries). It then reads one entry per DCO cycle and ``fifo_ready`` rises.
+Filling takes 64 issue cycles, the pipeline and the pointer crossing, about 0.75 us after the credit
+returns (estimate). Triggers before ``fifo_ready`` are ignored and counted, so the first shot after
+a reset sees the same FIFO level, and the same delay, as every later one.
+
+Bias tracking
+=============
+
+The monitor FIFO delivers pairs of 12-bit samples ``{second, first}`` in arrival order. The first
+entry written in the MON_CLK domain on or after the arrival of a shot marker is flagged, and the
+sample index t counts from the first sample of that entry (t = 0). Windows are placed on this index:
+
+* The shot window covers t = W .. W + 2HN - 1, if W + 2HN <= 1024. Otherwise the shot has no window.
+  Its set point is SETPOINT of the shot's bank.
+* Idle windows follow back to back from t = 1024 + W, 2HN samples each, until the next marker. A
+  window cut by a marker is discarded. Their set point is SETPOINT_IDLE.
+* No window runs before the first marker after a reset, or while N = 0 or H = 0.
+
+Within a window, with j the sample index in the window (0 .. 2HN - 1) and m the 12-bit sample::
+
+   rI = (j mod 2H) < H ? +1 : -1
+   rQ = ((j + floor(H/2)) mod 2H) < H ? +1 : -1
+   I = sum rI*m,  Q = sum rQ*m,  P = sum m
+   q = sign(I) * floor(|I| * 2^14 / P)            (|q| <= 16384 because |I| <= P)
+   if bias_en:  e = q - setpoint                  (17-bit signed)
+                d = e >>> g, negated if the negate bit is set
+                acc = acc + d                     (24-bit signed, 8 fraction bits)
+                bias = acc[23:8] clamped to [min, max]
+
+On a clamp the integrator is set to ``{limit, 8'b0}`` and the sticky ``bias_clamped`` flag is set. A
+window with P < F * 256 (including P = 0) is dark: it changes nothing in the integrator and sets the
+sticky ``dark_window`` flag, but LOCKIN_I, LOCKIN_Q and LOCKIN_P are still updated and LOCKIN_QUOT
+reads 0.
+
+The set points exist because the lock-in result at the right bias is not zero for a shaped pulse. It
+depends on the shape, so each bank has its own set point, idle windows have theirs, and the shot
+window sits at the same place in every shot. The host measures the set points once per shape.
+
+The quotient comes from a serial non-restoring divider with one quotient bit per step, 15 steps (the
+method is described in *Projeto e implementação de um circuito integrado transdutor de parâmetros de
+potência*, section 5.2.4.1). A window that ends while the divider still works on the previous one is
+dropped whole, so the four LOCKIN values always belong to one window. Windows of 2HN >= 32 samples
+(the reset value of PILOT and BIAS_LOOP gives exactly 32) always find the divider free. A host write
+of BIAS takes precedence: an integrator step still under way when the write arrives is discarded.
+
+As an example, H = 16 and N = 4 give a 3.125 MHz pilot and 128-sample windows (1.28 us). With
+W = 100 the shot window covers t = 100 .. 227, and idle windows start at t = 1,124.
+
+Adaptation
+==========
+
+Captures
+--------
+
+At each shot start a marker toggle goes to the MON_CLK domain for the lock-in. The shot also arms a
+capture if ``lms_en`` is set, the engine is idle, no capture is outstanding (the arm request equals
+the synchronized acknowledge) and no commit is pending. Arming does two things:
+
+* The drive capture records ``{s, x}`` of shot samples O .. O + 511 as they leave P6.
+* An arm toggle goes to the MON_CLK domain with C held beside it. The MON side waits C cycles after
+  the arm arrives, writes 512 words (two samples per MON_CLK cycle, port A of the monitor capture)
+  and then flips its acknowledge toggle.
+
+The pass starts when both captures are complete and the acknowledge has arrived, unless the capture
+was dropped. A capture is dropped when the acknowledge comes later than 8,192 core cycles (71.2 us)
+after arming, or when any of the three CSR resets or the datapath reset is asserted during it. A
+dropped capture sets the sticky ``capture_dropped`` flag, no pass runs on it, and the next arm still
+waits for its acknowledge. A MON_CLK-domain reset makes the MON side acknowledge at once (the
+acknowledge takes the synchronized request) without writing.
+
+The timeout leaves room for the longest legal capture: the arm crossing (3 MON_CLK cycles), C up to
+1,023 cycles and 512 write cycles make 1,538 cycles (30.8 us), plus the acknowledge crossing
+(26 ns). The timeout is 2.3 times that. A MON_CLK that stops in mid-capture is caught by the
+timeout. While MON_CLK stays stopped no acknowledge can come, so adaptation pauses, and the drive
+path is not affected.
+
+Because an arm needs no commit pending, the shot that takes a committed set never arms. The capture
+after a commit always comes from a shot that used the new set from its first sample.
+
+LMS pass
+--------
+
+::
+
+   drive word i (0..511)   = {s[O+i], x[O+i]}
+   monitor sample k        = record word k>>1, half k&1 (1,024 samples)
+   ms[i] = (m[i + D] * S) >> 8                      (unsigned, 28 bits)
+   e[i]  = sat16(s[i] - ms[i])
+   xs[i] = x[i] >> 1                               (non-negative, 15 bits, used as signed 16)
+   acc_k = sum over i = k..511 of e[i] * xs[i-k]    (k = 0 .. FIR_TAPS-1, 41-bit signed)
+   delta_k = (acc_k + 2^(19+mu)) >>> (20 + mu)
+   w_k(new) = sat12(w_k(active) + delta_k)
+
+Here ``s[i]`` and ``x[i]`` are the fields of drive word i. Since D <= 511, i + D never passes 1,023.
+The error saturates to 16 bits, so a full-scale error (s = 60,000 against a scaled monitor of 2,000)
+stays positive instead of wrapping. The drive operand is ``x >> 1``, the same unsigned number the
+FIR multiplies, so the gradient has the sign the FIR needs. The factor of one half is absorbed in
+mu.
+
+The pass writes every shadow tap and then sets commit pending. LMS_ERROR takes min(2^32 - 1, sum of
+``|e[i]|``) and LMS_PASSES counts up. A pass takes 512 * ``FIR_TAPS`` cycles plus under 100, so with
+8 taps it ends within 4,196 cycles (36.5 us) and with 12 taps within 6,244 cycles (54.3 us). It
+spans four to six shots, and its coefficients reach the FIR at the first shot start after the
+commit.
+
+Commit
+------
+
+The shadow set is copied to the active set when shot sample 0 enters the FIR while commit is
+pending. Sample 0 uses the new set, and the copy clears commit pending. The host commits with the
+COMMIT register, and the engine commits at the end of each pass. Host shadow writes and host commits
+are refused while ``lms_en`` is set or a commit is pending, so a shot start never copies a
+half-written set. A pass that has started runs to its end even if ``lms_en`` is cleared, so the host
+waits until ``lms_busy`` and ``capture_outstanding`` are 0 before it writes the shadow set itself.
+
+Alignment limit
+---------------
+
+The start crossing into the MON_CLK domain leaves the monitor record's start uncertain by one
+MON_CLK cycle (20 ns, two samples), and the light's arrival relative to the MON_CLK edges is uniform
+over that cycle. Averaged over many passes the measured response is the true one multiplied by
+``|sin(pi f T) / (pi f T)|`` with T = 20 ns:
+
+=========  ==================
+f          averaged gain
+=========  ==================
+5 MHz      0.98
+10 MHz     0.94
+25 MHz     0.64
+50 MHz     0 (Nyquist rate)
+=========  ==================
+
+A smaller step only averages more, towards the same gain, so it cannot remove the error. The LMS
+therefore converges to a biased solution for components near the Nyquist rate. This release has no
+fix. The host should low-pass its target shapes. Below 10 MHz the gain error stays under 6%.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 20 22
+
+   * - Instance
+     - Macro
+     - Clock
+     - Contents
+   * - ``u_wave0`` .. ``u_wave3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - CORE_CLK
+     - shapes, two samples per word
+   * - ``u_lintab``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - CORE_CLK
+     - 512 ``{value, slope}`` segments
+   * - ``u_drvcap``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - CORE_CLK
+     - drive capture ``{s, x}``
+   * - ``u_moncap``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A: MON_CLK write, B: CORE_CLK read
+     - monitor capture, two samples per word
+
+Each macro sits behind a wrapper (``sram_sp_512x32``, ``sram_tp_512x32``) that ties the BIST inputs
+low, the bit masks high and ``A_DLY``, ``B_DLY`` high. The monitor capture has no conflict handling
+between its ports. Port A is written only between an arm's arrival and its acknowledge, and port B
+is read only while no capture is outstanding, so the ports never meet on one word.
+
+SRAM read budget
+----------------
+
+Both SRAM reads in the drive path, the bank-muxed wave read and the table read, sit at the macro's
+limit at the slow corner. The register that takes ``A_DOUT`` stands next to the pins with nothing
+but a wire before it. The budget for one core cycle at the slow corner (estimate, from the macros'
+Liberty model):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Item
+     - Single port
+     - Two port (B)
+   * - period
+     - 8.695 ns
+     - 8.695 ns
+   * - setup uncertainty, 3%
+     - -0.261
+     - -0.261
+   * - clock to ``A_DOUT``/``B_DOUT``, 0.1 ns clock slew, light load
+     - -6.41
+     - -6.58
+   * - 5% OCV on that arc
+     - -0.32
+     - -0.33
+   * - wire of about 40 um, register setup
+     - -0.28
+     - -0.28
+   * - OCV on the clock branches after the common point
+     - -0.05
+     - -0.05
+   * - slack
+     - about 1.4 ns
+     - about 1.2 ns
+
+The address side is easy, because the macros' address setup is negative (about -0.7 ns). Hold binds
+instead: the Liberty hold on the macro inputs reaches about 1.0 ns at the slow corner. About 320
+input pins (address, data in and enables of the seven macros, without the tied BIST pins and masks)
+will get hold delay.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 40
+
+   * - Clock (SDC)
+     - Source
+     - Period
+     - Drives
+   * - CORE_CLK
+     - ``core_clk`` pad, west
+     - 8.695 ns
+     - pipeline, CSR, SPI core side, bias tracker, LMS, write side of the DAC FIFO, read side of the
+       monitor FIFO, port B of the monitor capture
+   * - DCO
+     - ``dco`` pad, north end of the east side
+     - 20 ns
+     - read side of the DAC FIFO, lane registers
+   * - LANE_A_CK, LANE_B_CK
+     - generated from DCO, inverted, at ``lane_a_ck`` and ``lane_b_ck``
+     - 20 ns
+     - the DAC
+   * - MON_CLK
+     - ``mon_clk`` pad, south
+     - 20 ns, both edges
+     - DDR capture, monitor FIFO write side, capture state machine, port A of the monitor capture
+   * - SCK
+     - ``spi_sck`` pad, west
+     - 50 ns or more, only during frames
+     - SPI shift registers, held frame, toggles
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Insertion delay from the pad is
+at most 3.5 ns on CORE_CLK, DCO and MON_CLK, and skew at most 0.6 ns on CORE_CLK and 0.5 ns on the
+others. The clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, a Gray
+pointer, or data held still while a synchronized toggle qualifies it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Crossing
+     - What
+     - How
+   * - SCK to CORE
+     - write frame ``{addr, data}``, read request ``{addr}``
+     - held registers, toggle through ``sync2``
+   * - CORE to SCK
+     - read data and its acknowledge
+     - held data, toggle through two SCK flops
+   * - CORE to DCO
+     - DAC FIFO entries
+     - entries in flops, Gray write pointer through two DCO flops
+   * - DCO to CORE
+     - read pointer, read-side release, ``fifo_ready``, underrun
+     - Gray pointer, ``sync2`` for levels, toggle for the event
+   * - CORE to MON_CLK
+     - shot marker, capture arm with C
+     - toggles, C held until the acknowledge
+   * - MON_CLK to CORE
+     - monitor samples with the marker flag, acknowledge, MON release (``mon_ready``)
+     - 8-entry Gray-pointer FIFO, toggle, ``sync2``
+   * - pad to CORE
+     - ``trigger``
+     - ``sync2``, then a rising-edge detector
+
+The monitor FIFO is filled at 50 M entries/s and drained by the core at up to 115 M entries/s, so it
+never holds more than the pointer crossing's few entries and needs no flow control.
+
+Resets
+======
+
+All resets are active low, asserted asynchronously and released through a synchronizer on the clock
+of the logic they reset. The chip reset ``rst_n`` resets everything. CSR bits reset the core
+datapath, the DCO domain and the MON_CLK domain one at a time. The SCK domain is reset by the chip
+reset alone, because SCK runs only during frames, and chip select clears only the frame in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - What it does
+   * - chip (``rst_n``)
+     - Everything, including registers, coefficient sets, counters and the integrator. The lane
+       clock and lane data registers take it as a synchronous reset on DCO edges, so the lane clock
+       stops high after a whole phase and the lane data show the idle code.
+   * - core datapath (RESET[0])
+     - Aborts the shot and any LMS pass, clears the pipeline, the FIR history, the bias window and
+       the drive capture state, and resets the DAC FIFO as one unit (as a DCO reset does).
+       Registers, both coefficient sets and the integrator value are kept.
+   * - DCO domain (RESET[1])
+     - Aborts the shot and resets the DAC FIFO as one unit. Issue stops, samples reaching P12 are
+       dropped, the core side is cleared and the read side is held. The credit (64) returns only
+       after the read side's release has been synchronized back to the core. The lane clock keeps
+       running, and the lane data show the idle code while the read side is in reset or not ready.
+   * - MON_CLK domain (RESET[2])
+     - Aborts the shot, drops any capture, resets the monitor FIFO as one unit and the MON side
+       capture state machine, and aborts the bias window. Monitor samples resume after the MON
+       side's release has been synchronized back (``mon_ready``).
+   * - SCK (``spi_cs_n`` high)
+     - Clears the bit counter, the shift registers and MISO at once. The held frame, the toggles and
+       their synchronizers are not touched, so a frame that reached its last edge is carried out.
+
+The lane registers are kept out of the CSR resets, and the chip reset reaches them synchronously, so
+no reset can cut a lane clock phase short. Every CSR reset and the datapath reset drops an
+outstanding capture, as described under Captures. In ``test_mode`` the reset synchronizers pass
+``rst_n`` straight through, and the CSR resets and the chip-select clear are masked.
+
+No port accepts a transfer while the logic behind it is in reset. SPI frames are ignored while the
+SCK domain is in reset. Memory accesses are refused (sticky ``access_refused``, reads return 0)
+while the datapath is in reset. Triggers are ignored and counted while the datapath is in reset,
+while a CSR reset is held and until ``fifo_ready``. Monitor samples are discarded while the MON side
+is in reset, and the lanes carry only the idle code while the DCO side is in reset. The behaviour at
+each port is listed in *Dunstable-MDL ports and registers*, section Resets at the ports.
+
+Minimum lengths
+---------------
+
+Each reset must be held long enough for every clock, pipeline and handshake it has to clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Reset
+     - What must happen while it is held
+     - Needs
+     - Minimum
+   * - chip
+     - lane registers see one rising and one falling DCO edge with the synchronous reset (at most
+       1.5 DCO cycles), plus pad and tree delay
+     - 35 ns
+     - 100 ns, with DCO and MON_CLK running
+   * - core datapath
+     - DAC FIFO read side shows the idle code from the next DCO edge (20 ns), the capture drop is
+       seen
+     - 30 ns
+     - one SPI frame
+   * - DCO domain
+     - samples issued before the reset drain through P12 and are dropped: 12 cycles plus 2 for the
+       synchronizer
+     - 122 ns
+     - one SPI frame
+   * - MON_CLK domain
+     - the pending request is synchronized and acknowledged (3 MON_CLK cycles), the acknowledge
+       crosses back (3 core cycles)
+     - 86 ns
+     - one SPI frame
+   * - chip select
+     - the asynchronous clear and its recovery before the next SCK rising edge
+     - a few ns
+     - 50 ns high between frames
+
+For the chip reset we ask five cycles of the 50 MHz clocks, about three times what the lane
+registers need. The lanes are defined only after such a reset with DCO running. After ``rst_n``
+rises, the SCK domain is released on CORE_CLK while ``spi_cs_n`` is high (at most 3 core cycles), so
+the first frame may start 50 ns after ``rst_n`` rises.
+
+The CSR resets are level bits. A host sets one with a frame and clears it with a later frame, and
+the two writes take effect at least 64 SCK periods apart, 3.2 us at 20 MHz. That is more than 25
+times the longest requirement above, so every CSR reset is long enough by construction. Tests apply
+each reset at exactly one frame's length.
+
+Test
+====
+
+Scan is full. Every flop becomes ``sg13g2_sdfrbp_1`` and is stitched into four chains,
+``scan_in[k]`` to ``scan_out[k]``, in placement order. Falling-edge registers come first in their
+chain, and a lockup latch (``sg13g2_dllrq_1``) joins two clock trees wherever a chain passes from
+one to the other. The design has about 4,500 flops (estimate), so a chain holds about 1,100 and one
+load takes about 45 us at the 25 MHz shift clock.
+
+``test_mode`` selects the ``core_clk`` pad in the three test clock muxes (``cell_clock_mux``) of
+DCO, MON_CLK and SCK, so every domain shifts and captures on one clock. It also holds the reset
+synchronizers transparent and masks the CSR resets and the chip-select clear, so no flop is held in
+reset by its own logic during shift. Register banks that load rarely (coefficient sets, LMS
+accumulators, CSR configuration, lock-in accumulators) sit behind ``cell_clock_gate``
+(``sg13g2_slgcp_1``) with SCE on ``scan_en``, so every gate is open during shift. Each gate takes
+its enable from flops.
+
+The ``shift`` mode has one clock, CORE_CLK at 40 ns on ``core_clk``, with 1.2 ns setup uncertainty.
+Capture is at the same rate with ``scan_en`` low, for stuck-at faults. The SRAM macros are not in
+the chains. Their outputs are observed through the registers at their pins, and their contents are
+tested over SPI.
+
+Floorplan
+=========
+
+Die and pad ring
+----------------
+
+Every signal passes an IHP pad cell, 80 um wide and 180 um deep, and the corners are 180 um square.
+The pads stand on the sides that the board fixes:
+
+=======  =======  ========  ============================================================
+Side     Signals  Supplies  Contents
+=======  =======  ========  ============================================================
+west     17       4         clock, reset, trigger, SPI, test and scan
+east     14       8         ``dco`` and lane A with three IO supply pairs
+north    13       8         lane B with three IO supply pairs
+south    13       4         monitor ADC
+=======  =======  ========  ============================================================
+
+The east side is the fullest with 22 pads, which fixes the die at 22 * 80 + 2 * 180 = 2,120 um
+square, with pads abutting. A filler gap of g between pads adds 23 g (2,166 um with 2 um gaps). The
+ring has 88 slots for 81 pads. Between the pad ring's inner edge (1,760 um) and a 1,570 um core
+there are 95 um on each side for the core ring and the pad connections.
+
+Core
+----
+
+The core is square at 52% utilization, counted as cell area plus macro area over the core area less
+the keep-out. The keep-out is a square at the southwest corner, a fifth of the core width on a side.
+From the first estimate:
+
+::
+
+   macros   6 x 416.64 x 191.34 + 685.49 x 219.77  = 628,970 um2
+   cells    32,000 cells, estimated                 = 600,000 um2
+   needed   (600,000 + 628,970) / 0.52               = 2,363,400 um2
+   side     s^2 (1 - 1/25) = 2,363,400  ->  s        = 1,569 um, taken as 1,570 um
+   keep-out 1,570 / 5                                = 314 um square
+   check    1,228,970 / (1,570^2 - 314^2)            = 51.9%
+
+The outline is drawn again from the first synthesis: the synthesized cell area, the growth of the
+scan swap and about 15% for the clock tree and repair, with the core snapped to whole rows (3.78 um)
+and sites (0.48 um). Utilization is judged on the final database, without fill and decap.
+
+The keep-out gets no cells and no signal or clock wiring, on Metal1 to Metal5. The TopMetal grid
+passes over it.
+
+Regions and macros
+------------------
+
+Every macro has its pins on its bottom edge, so R0 faces them south and MX north. Macros keep a
+40 um halo and stand on the core edges where they can. A strip 60 um deep along the north and east
+core edges is kept free of macros for the lane registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - north and east edges
+     - the 60 um lane strip: lane B registers along the north edge, lane A registers along the east
+       edge, each under its pad
+   * - northwest
+     - the four wave banks in two rows facing one channel, with the bank registers and the bank
+       select in it
+   * - north, middle
+     - the table macro at the channel's east end, pins facing the linearizer
+   * - northeast
+     - DCO domain: FIFO read side near the ``dco`` pad
+   * - centre
+     - linearizer, FIR, CSR, bias tracker
+   * - south
+     - monitor capture east of the keep-out, pins facing the south pads, with the MON_CLK capture
+       logic between it and the pads
+   * - southeast
+     - drive capture on the south edge, pins facing the LMS engine above it
+   * - west, above the keep-out
+     - SPI, trigger and reset synchronizers
+
+Positions for the first 1,570 um core, in um from the core's southwest corner, before they are
+snapped to rows (3.78 um) and sites (0.48 um). They follow from the rules, so they move with the
+outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 44
+
+   * - Instance
+     - Orient.
+     - x
+     - y
+     - Rule
+   * - ``u_wave0``
+     - R0
+     - 0
+     - 1,278.66
+     - top at the strip (60) and halo (40) below the north edge
+   * - ``u_wave1``
+     - R0
+     - 496.64
+     - 1,278.66
+     - next column, macro width plus two halos
+   * - ``u_wave2``
+     - MX
+     - 0
+     - 947.32
+     - 140 um channel below the upper row: two halos and 60 um of cells
+   * - ``u_wave3``
+     - MX
+     - 496.64
+     - 947.32
+     - as ``u_wave2``
+   * - ``u_lintab``
+     - R0
+     - 993.28
+     - 1,278.66
+     - third column of the upper row, at the channel's end
+   * - ``u_moncap``
+     - R0
+     - 317.52
+     - 100
+     - at the keep-out's east edge (314 um snapped to rows), strip and halo above the south edge
+   * - ``u_drvcap``
+     - MX
+     - 1,053.36
+     - 0
+     - on the south edge, strip and halo from the east edge
+
+The bank registers stand in the channel, about 40 um from the ``A_DOUT`` pins, and the select logic
+then drives the table address across at most about 1,000 um, well inside a cycle because the table's
+address setup is negative. The monitor capture leaves 60 um of rows below its halo for the capture
+registers.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing, 10 um outside the core,
+and connects to the supply pads. Straps 4 um wide at 75.6 um pitch run on TopMetal1 (vertical) and
+TopMetal2 (horizontal) and reach the Metal1 followpins through via stacks. The SRAMs' supply pins
+are upright Metal4 stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``, the array supply tied to VDD), so
+Metal5 straps 3 um wide at 15 um pitch cross them and connect up to TopMetal1. Signals are routed on
+Metal2 to Metal5, inside the allowed Metal1 to Metal5.
+
+The static IR drop must stay within 3% of VDD (36 mV) on each rail under the sustained workload, fed
+at the supply pads. A first estimate shows a wide margin. The core draws about 50 mW (estimate:
+about 35 mW of logic and clock tree, and about 15 mW in the SRAMs, from a read energy of 36 pJ in
+the macro's typical model for one wave and one table read per sample and two reads per cycle during
+an LMS pass), so about 42 mA, or 17 mA/mm2 over the core. A TopMetal1 strap (0.021 ohm/sq) fed from
+both ends drops J p L^2 R / (8 w) = 1.7e-8 * 75.6 * 1570^2 * 0.021 / (8 * 4) = 2.1 mV at its middle,
+a Metal1 rail between straps drops under 0.1 mV, and the ring from four VDD pads adds about 2 mV.
+That is about 5 mV against 36 mV, and a hot spot three times as dense still passes.
+
+Lane clock launch and pad spread
+================================
+
+Each lane clock is launched like its data. A rising-edge toggle register and a falling-edge register
+that copies it are combined in one XNOR (``cell_lane_gate``), so the lane clock is DCO inverted. Its
+falling edge leaves with the data from the rising DCO edge, and its rising edge lands in the middle
+of the 20 ns eye. Each data bit passes the same XNOR cell with its second input tied high, and all
+13 pads of a lane are ``sg13g2_IOPadOut30mA`` driving 5 pF. The toggle register drives input A like
+the data bits.
+
+Each lane's data pads must switch within 0.6 ns of its clock pad, at the slow and fast corners. The
+budget below is data edge minus clock falling edge at the pads (estimate, from the kit's Liberty at
+0.15 ns clock slew, 0.057 pF at the pad input and 5 pF on the pad):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Contribution
+     - Slow
+     - Fast
+   * - launch flop, XNOR and pad, data rising against the clock
+     - +0.04 to +0.09 ns
+     - +0.27 to +0.29 ns
+   * - same, data falling (the XNOR's two arcs of the clock edge differ)
+     - 0 to +0.05
+     - 0 to +0.02
+   * - 5% OCV on both paths after the DCO spine (about 4.6 ns and 1.8 ns each)
+     - +/-0.46
+     - +/-0.18
+   * - window before any offset
+     - -0.46 .. +0.55
+     - -0.18 .. +0.47
+   * - clock launch delayed by 0.05 ns (0.02 ns at fast)
+     - -0.51 .. +0.50
+     - -0.20 .. +0.45
+   * - left for the spine skew, placement and wire within a lane
+     - +/-0.09
+     - 0.15 late, 0.40 early
+
+The pad's rise is slower than its fall (0.10 ns at slow, 0.32 ns at fast into 5 pF), and the XNOR's
+rising output is faster than its falling one, which recovers part of it at the slow corner. An
+inverter-forwarded clock would add the flop's clock-to-output, about 0.45 ns, on one side only,
+which is why the lane clock takes the same path as the data. The clock launch is therefore set about
+0.05 ns late, and the clock-to-data mismatch inside a lane must stay within about 0.09 ns. This is
+the tightest margin in the design. Each lane's registers stand under their own pads in the 60 um
+strip, fed by a balanced DCO spine of their own, so the 13 wires from register to pad are alike.
+Lane B launches at the north pads from the DCO that enters on the east side, and its spine is
+balanced to the north strip as its own tree. The pad-spread script measures each lane at both
+corners from the first placement on.
+
+Monitor ADC capture
+===================
+
+The ADC data are valid from 2.5 ns before to 2.5 ns after each MON_CLK edge at the pads. Rising- and
+falling-edge registers stand beside the south pads on a short MON_CLK branch. The input pads rise in
+about 0.13 ns and fall in about 0.68 ns at the slow corner, so a falling MON_CLK edge reaches its
+registers about 0.55 ns later than a rising data edge. Hold binds for the falling-edge registers:
+the clock latency to them minus the data delay must stay under about 1.7 ns. Setup binds for the
+rising-edge registers, whose data delay may exceed the clock latency by at most about 1.2 ns. A
+branch latency of about 0.5 ns from the pad meets both, and hold repair adds data delay only where
+needed.

@@ -1,0 +1,82 @@
+# Dunstable-MDL flow: synthesis to detailed placement
+FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW)/..)
+include $(FLOW)/config.mk
+
+BUILD ?= $(ROOT)/build/flow
+LOGS = $(BUILD)/logs
+export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION GROWTH KEEPOUT_RATIO \
+       MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS
+export TMPDIR = /tmp
+
+ifeq ($(STUB),1)
+RTL_FILES := $(wildcard $(ROOT)/rtl/dunstable.sv $(ROOT)/rtl/sram_*.sv $(ROOT)/rtl/cell_*.sv $(ROOT)/rtl/sync2.sv \
+             $(ROOT)/rtl/reset_sync.sv) $(BUILD)/stub/stub_core.sv
+else
+RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+endif
+export RTL_FILES
+
+OPENROAD = cd $(ROOT) && openroad -no_init -threads $(THREADS) -exit
+PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
+# Each stage logs under build/flow/logs and fails the make if its tool fails.
+run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
+
+SHELL = /bin/bash
+.PHONY: all synth floorplan pdn place check check-db early clean
+all: place check
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_4_scan_swap.odb
+pdn: $(BUILD)/2_5_pdn.odb
+place: $(BUILD)/3_3_place.odb
+
+# Synthesis
+$(BUILD)/pad_cells.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+	mkdir -p $(BUILD)
+	awk '/^module/ {cell = $$2} /^[ \t]*inout pad;/ { if (cell ~ /IOPadIn$$/) sub(/inout/, "input"); else if (cell ~ /IOPadOut/) sub(/inout/, "output") } {print}' $< > $@
+
+$(BUILD)/1_synth.v: $(RTL_FILES) $(BUILD)/pad_cells.v $(FLOW)/synth.tcl $(FLOW)/config.mk
+	$(call run,yosys -c $(FLOW)/synth.tcl,1_synth)
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl
+	$(call run,$(OPENROAD) $(FLOW)/synth_odb.tcl,1_synth_odb)
+
+# Floorplan: outline, pad ring, macros and keep-out, scan flops
+$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.odb $(FLOW)/floorplan.py $(FLOW)/plan.py $(FLOW)/liberty.tcl
+	$(call run,$(PYROAD) $(FLOW)/floorplan.py,2_1_outline)
+
+$(BUILD)/2_2_padring.odb: $(BUILD)/2_1_outline.odb $(FLOW)/padring.py $(FLOW)/plan.py
+	$(call run,$(PYROAD) $(FLOW)/padring.py,2_2_padring)
+
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_padring.odb $(FLOW)/macros.py $(FLOW)/plan.py
+	$(call run,$(PYROAD) $(FLOW)/macros.py,2_3_macros)
+
+$(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_3_macros.odb $(FLOW)/scan_swap.py
+	$(call run,$(PYROAD) $(FLOW)/scan_swap.py,2_4_scan_swap)
+
+# Power grid
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(FLOW)/pdn.tcl
+	$(call run,$(OPENROAD) $(FLOW)/pdn.tcl,2_5_pdn)
+
+# Placement: global, scan stitching, repair and detailed
+$(BUILD)/3_1_global.odb: $(BUILD)/2_5_pdn.odb $(FLOW)/global_place.tcl $(FLOW)/load.tcl
+	$(call run,$(OPENROAD) $(FLOW)/global_place.tcl,3_1_global)
+
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(FLOW)/scan_stitch.py
+	$(call run,$(PYROAD) $(FLOW)/scan_stitch.py,3_2_scan_stitch)
+
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(ROOT)/constraints/func.sdc
+	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,3_3_place)
+
+# Checks
+CHECK_DB ?= $(BUILD)/3_3_place.odb
+check: $(BUILD)/3_3_place.odb check-db
+check-db:
+	$(call run,export CHECK_DB=$(CHECK_DB) && $(PYROAD) $(FLOW)/check_floorplan.py,check_floorplan)
+
+early: $(BUILD)/3_3_place.odb
+	cd $(ROOT) && signoff run signoff/dunstable.toml --early $(BUILD)/3_3_place.odb --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/logs $(BUILD)/reports

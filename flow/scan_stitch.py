@@ -1,0 +1,102 @@
+# Scan chains: four chains by location, falling-edge registers first, lockup latches between clock trees
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import plan
+
+build = os.environ["BUILD"]
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/3_1_global.odb")
+block = design.getBlock()
+db = design.getDb()
+um = block.getDbUnitsPerMicron()
+chains = int(os.environ["SCAN_CHAINS"])
+scan_master = os.environ["SCAN_FLOP"]
+latch_master = db.findMaster(os.environ["LOCKUP_LATCH"])
+tie_master = db.findMaster("sg13g2_tiehi")
+
+flops = []
+for inst in block.getInsts():
+    if inst.getMaster().getName() != scan_master:
+        continue
+    tree, falling = plan.clock_tree(inst)
+    x, y = inst.getLocation()
+    flops.append({"inst": inst, "tree": tree, "falling": falling, "x": x / um, "y": y / um})
+if not flops:
+    sys.exit("scan_stitch: no scan flops")
+
+# Chains by location: a serpentine through bands across the core, cut into equal parts
+core = block.getCoreArea()
+band = (core.dy() / um) / 16
+def serpentine(flop):
+    index = int((flop["y"] - core.yMin() / um) // band)
+    return (index, flop["x"] if index % 2 == 0 else -flop["x"])
+flops.sort(key=serpentine)
+size = -(-len(flops) // chains)
+parts = [flops[k * size:(k + 1) * size] for k in range(chains)]
+
+# Falling-edge registers lead, and each chain keeps one clock tree together
+for part in parts:
+    part.sort(key=lambda flop: (not flop["falling"], flop["tree"]))
+    # A chain never ends on a synchroniser's first stage.
+    if plan.FIRST_STAGE.search(part[-1]["inst"].getName()):
+        for index in range(len(part) - 2, -1, -1):
+            if not plan.FIRST_STAGE.search(part[index]["inst"].getName()) and part[index]["falling"] == part[-1]["falling"]:
+                part.append(part.pop(index))
+                break
+        else:
+            sys.exit("scan_stitch: every candidate chain end is a synchroniser's first stage")
+
+
+def port_net(pad, pin):
+    return block.findInst(pad).findITerm(pin)
+
+
+latches = 0
+with open(f"{build}/reports/scan_chains.txt", "w") as report:
+    for number, part in enumerate(parts):
+        source = port_net(f"u_pad_scan_in_{number}", "p2c").getNet()
+        if source is None:
+            source = odb.dbNet_create(block, f"scan_in_{number}_core")
+            port_net(f"u_pad_scan_in_{number}", "p2c").connect(source)
+        previous = None
+        for flop in part:
+            inst = flop["inst"]
+            # A falling-edge register hands to a rising-edge one half a cycle later on any
+            # tree, so only a change of tree at the same edge takes a latch.
+            if previous is not None and previous["tree"] != flop["tree"] and previous["falling"] == flop["falling"]:
+                # Lockup latch, open while the launching tree's clock is low
+                name = f"scan_lockup_{latches}"
+                latch = odb.dbInst_create(block, latch_master, name)
+                tie = odb.dbInst_create(block, tie_master, f"{name}_tie")
+                for cell in (latch, tie):
+                    cell.setLocation(*inst.getLocation())
+                    cell.setPlacementStatus("PLACED")
+                latch.findITerm("D").connect(source)
+                latch.findITerm("GATE_N").connect(previous["inst"].findITerm("CLK").getNet())
+                hold_open = odb.dbNet_create(block, f"{name}_reset_b")
+                tie.findITerm("L_HI").connect(hold_open)
+                latch.findITerm("RESET_B").connect(hold_open)
+                source = odb.dbNet_create(block, f"{name}_q")
+                latch.findITerm("Q").connect(source)
+                report.write(f"{number} lockup {name}\n")
+                latches += 1
+            inst.findITerm("SCD").connect(source)
+            source = inst.findITerm("Q").getNet()
+            if source is None:
+                source = odb.dbNet_create(block, f"{inst.getName()}_scan_q")
+                inst.findITerm("Q").connect(source)
+            report.write(f"{number} {'fall' if flop['falling'] else 'rise'} {flop['tree']} {inst.getName()}\n")
+            previous = flop
+        output = port_net(f"u_pad_scan_out_{number}", "c2p")
+        output.disconnect()
+        output.connect(source)
+        print(f"scan_stitch: chain {number}: {len(part)} flops, ends at {part[-1]['inst'].getName()}")
+
+print(f"scan_stitch: {len(flops)} flops in {chains} chains, {latches} lockup latches")
+design.writeDb(f"{build}/3_2_scan_stitch.odb")

@@ -1,0 +1,71 @@
+# Dunstable-MDL, the whole chip
+include = "signoff/dunstable.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The pads' Liberty views, at each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) join the scan chains across clock trees"
+
+# Own port budgets, for what the specification leaves open
+[[timing.port]]
+name = ["core_clk", "dco", "mon_clk", "spi_sck", "rst_n", "trigger", "spi_cs_n", "spi_mosi", "test_mode", "scan_en",
+        "scan_in*", "mon_d*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func", "shift"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["scan_in*", "rst_n", "trigger", "spi_mosi", "spi_cs_n", "mon_d*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "spi_miso", "lane_a_ck", "lane_b_ck", "lane_a_d*", "lane_b_d*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
