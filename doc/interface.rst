@@ -259,7 +259,7 @@ datapath, DCO and MON_CLK resets change no register.
      - RW
      - 0
      - write 1 to [0] to commit the shadow set (refused, with ``shadow_refused``, while ``lms_en``
-       is set or a commit is pending); read [0] = commit pending
+       or ``lms_busy`` is set or a commit is pending); read [0] = commit pending
    * - 0x03
      - RESET
      - RW
@@ -407,12 +407,11 @@ that the order is free and which results are then correct.
        accesses are served during shots.
    * - shadow set and COMMIT
      - SPI, the LMS engine
-     - Host shadow writes and commits are refused (``shadow_refused``) while ``lms_en`` is 1 or a
-       commit is pending, and the engine writes only during its pass. A pass that has started runs
-       to its end after ``lms_en`` is cleared, and writes and commits its set. The host therefore
-       clears ``lms_en`` and waits until ``lms_busy`` and ``capture_outstanding`` are 0 before it
-       writes the shadow set, because a host write during that pass would be overwritten and a host
-       commit during it could copy a half-written set.
+     - Host shadow writes and commits are refused (``shadow_refused``) while ``lms_en`` is 1,
+       while ``lms_busy`` is 1 or while a commit is pending, and the engine writes only during its
+       pass. A pass that has started runs to its end after ``lms_en`` is cleared and commits its set,
+       so the host's writes are refused until that commit has been copied. A host write can therefore
+       never be overwritten by the engine, nor a host commit copy a half-written set.
    * - active set
      - a commit, a shot start
      - The copy happens when shot sample 0 enters the FIR with commit pending. A commit that becomes

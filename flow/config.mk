@@ -7,7 +7,7 @@ THREADS     ?= 4
 # Sources
 # design.json lists the RTL. STUB=1 takes the bring-up core under build/flow/stub instead.
 STUB        ?= 0
-FIR_TAPS    ?= 8
+FIR_TAPS    ?= 6
 
 # Synthesis
 CLOCK_PERIOD_PS = 8695

@@ -96,7 +96,7 @@ class ShotTest(unittest.TestCase):
         datapath = model.Datapath(LINTAB, [ramp_bank(0x4000, 17)] * 4)
         datapath.idle_level = 0x3000
         old = list(datapath.fir.active)
-        new = [900, 200, -120, 60, -30, 10, 5, -1]
+        new = [900, 200, -120, 60, -30, 10, 5, -1][:model.FIR_TAPS]
 
         before = datapath.idle(20)
         for tap, weight in enumerate(new):

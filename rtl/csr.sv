@@ -201,7 +201,8 @@ module csr #(
     logic shadow_refused_evt;
 
     assign exec_write    = (state == EXEC) && req_write;
-    assign shadow_locked = lms_en || commit_pending;
+    // A pass that began before lms_en fell still owns the shadow set until it commits
+    assign shadow_locked = lms_en || lms_busy || commit_pending;
     assign reg_write     = exec_write && in_registers;
     assign shadow_write  = exec_write && in_shadow;
     assign commit_write  = reg_write && reg_index == ADDR_COMMIT && req_data[0];

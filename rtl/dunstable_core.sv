@@ -1,6 +1,6 @@
 // Core logic of Dunstable-MDL: the units of the plan wired together, without pads
 module dunstable_core #(
-    parameter int FIR_TAPS = 8
+    parameter int FIR_TAPS = 6
 ) (
     input  logic        core_clk,
     input  logic        dco,
