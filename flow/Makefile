@@ -6,7 +6,8 @@ include $(FLOW)/config.mk
 BUILD ?= $(ROOT)/build/flow
 LOGS = $(BUILD)/logs
 export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION GROWTH KEEPOUT_RATIO \
-       MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS
+       MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
+       PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -23,12 +24,26 @@ PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
 run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan pdn place check check-db early clean
+.PHONY: all synth floorplan pdn regions place check check-db early pad-spread clean
+
+# Source stamps
+# Stages depend on a stamp for each source, not on the source itself. A stamp is rewritten
+# only when its file's checksum changes, so a touched but unchanged file rebuilds nothing.
+# Files in the build folder and the installed kit are still judged by their dates. The stamp
+# recipe runs under make -n too (the + prefix), so that a dry run lists only the stages due.
+STAMPS = $(BUILD)/stamps
+stamp = $(foreach file,$(1),$(if $(filter $(BUILD)/%,$(file)),$(file),$(patsubst $(ROOT)/%,$(STAMPS)/%.md5,$(file))))
+
+$(STAMPS)/%.md5: FORCE
+	+@mkdir -p $(@D) && sum=$$(md5sum < $(ROOT)/$*) && { [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@; }
+
+FORCE:
 all: place check
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_4_scan_swap.odb
 pdn: $(BUILD)/2_5_pdn.odb
+regions: $(BUILD)/2_6_regions.odb
 place: $(BUILD)/3_3_place.odb
 
 # Synthesis
@@ -36,37 +51,42 @@ $(BUILD)/pad_cells.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 	mkdir -p $(BUILD)
 	awk '/^module/ {cell = $$2} /^[ \t]*inout pad;/ { if (cell ~ /IOPadIn$$/) sub(/inout/, "input"); else if (cell ~ /IOPadOut/) sub(/inout/, "output") } {print}' $< > $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) $(BUILD)/pad_cells.v $(FLOW)/synth.tcl $(FLOW)/config.mk
+$(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/config.mk) $(BUILD)/pad_cells.v
 	$(call run,yosys -c $(FLOW)/synth.tcl,1_synth)
 
-$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(call stamp,$(FLOW)/load.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/synth_odb.tcl,1_synth_odb)
 
 # Floorplan: outline, pad ring, macros and keep-out, scan flops
-$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.odb $(FLOW)/floorplan.py $(FLOW)/plan.py $(FLOW)/liberty.tcl
+$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.odb $(call stamp,$(FLOW)/floorplan.py $(FLOW)/plan.py $(FLOW)/liberty.tcl)
 	$(call run,$(PYROAD) $(FLOW)/floorplan.py,2_1_outline)
 
-$(BUILD)/2_2_padring.odb: $(BUILD)/2_1_outline.odb $(FLOW)/padring.py $(FLOW)/plan.py
+$(BUILD)/2_2_padring.odb: $(BUILD)/2_1_outline.odb $(call stamp,$(FLOW)/padring.py $(FLOW)/plan.py)
 	$(call run,$(PYROAD) $(FLOW)/padring.py,2_2_padring)
 
-$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_padring.odb $(FLOW)/macros.py $(FLOW)/plan.py
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_padring.odb $(call stamp,$(FLOW)/macros.py $(FLOW)/plan.py)
 	$(call run,$(PYROAD) $(FLOW)/macros.py,2_3_macros)
 
-$(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_3_macros.odb $(FLOW)/scan_swap.py
+$(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_3_macros.odb $(call stamp,$(FLOW)/scan_swap.py)
 	$(call run,$(PYROAD) $(FLOW)/scan_swap.py,2_4_scan_swap)
 
 # Power grid
-$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(FLOW)/pdn.tcl
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(call stamp,$(FLOW)/pdn.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/pdn.tcl,2_5_pdn)
 
+# Port registers fenced by their pads
+$(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(call stamp,$(FLOW)/port_regions.py $(FLOW)/plan.py $(FLOW)/liberty.tcl)
+	$(call run,$(PYROAD) $(FLOW)/port_regions.py,2_6_regions)
+
 # Placement: global, scan stitching, repair and detailed
-$(BUILD)/3_1_global.odb: $(BUILD)/2_5_pdn.odb $(FLOW)/global_place.tcl $(FLOW)/load.tcl
+$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(call stamp,$(FLOW)/global_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/global_place.tcl,3_1_global)
 
-$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(FLOW)/scan_stitch.py
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(call stamp,$(FLOW)/scan_stitch.py $(FLOW)/plan.py)
 	$(call run,$(PYROAD) $(FLOW)/scan_stitch.py,3_2_scan_stitch)
 
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(ROOT)/constraints/func.sdc
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,$(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
+                         $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
 	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,3_3_place)
 
 # Checks
@@ -75,8 +95,17 @@ check: $(BUILD)/3_3_place.odb check-db
 check-db:
 	$(call run,export CHECK_DB=$(CHECK_DB) && $(PYROAD) $(FLOW)/check_floorplan.py,check_floorplan)
 
+# Lane pad spread at the slow and the fast corner, each in a session of its own
+SPREAD_DB ?= $(BUILD)/3_3_place.odb
+pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/common.sdc)
+	status=0; \
+	for corner in slow fast; do \
+	    $(call run,export CORNER=$$corner SPREAD_DB=$(SPREAD_DB) && $(OPENROAD) $(FLOW)/pad_spread.tcl,pad_spread_$$corner) || status=1; \
+	done; \
+	exit $$status
+
 early: $(BUILD)/3_3_place.odb
 	cd $(ROOT) && signoff run signoff/dunstable.toml --early $(BUILD)/3_3_place.odb --out $(BUILD)/early
 
 clean:
-	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/logs $(BUILD)/reports $(STAMPS)

@@ -144,6 +144,8 @@ for owner, inst in owners.items():
         fail(f"{owner} leaves the core")
     if box[2] > core[2] - strip or box[3] > core[3] - strip:
         fail(f"{owner} reaches into the {strip:.0f} um lane strip along the north or east edge")
+    if box[1] < core[1] + strip and box[2] > keepout[2]:
+        fail(f"{owner} reaches into the {strip:.0f} um ADC strip along the south edge")
     if overlaps(box, keepout):
         fail(f"{owner} overlaps the keep-out")
     for other, neighbour in owners.items():
@@ -153,6 +155,31 @@ for owner, inst in owners.items():
             spaced = tuple(v + d for v, d in zip(microns(neighbour.getBBox()), (-halo, -halo, halo, halo)))
             if overlaps(box, spaced):
                 fail(f"{owner} stands inside the {halo:.0f} um halo of {other}")
+
+# Port fences: one for each lane and ADC data pad, in the strip along its edge, holding its cells
+def inside(inner, outer):
+    return all(inner[k] >= outer[k] - 0.01 for k in (0, 1)) and all(inner[k] <= outer[k] + 0.01 for k in (2, 3))
+
+
+strips = {"north": (core[0], core[3] - strip, core[2], core[3]), "east": (core[2] - strip, core[1], core[2], core[3]),
+          "south": (core[0], core[1], core[2], core[1] + strip)}
+groups = {group.getName(): group for group in block.getGroups() if group.getRegion() is not None}
+for name in sorted(pads):
+    if plan.pad_key(name)[0] not in ("lane_a_ck", "lane_a_d", "lane_b_ck", "lane_b_d", "mon_d"):
+        continue
+    group = groups.get(f"group_{name}")
+    if group is None:
+        fail(f"pad {name} has no fence for its registers")
+        continue
+    fences = [microns(box) for box in group.getRegion().getBoundaries()]
+    if not all(inside(fence, strips[plan.pad_side(name)]) for fence in fences):
+        fail(f"the fence of {name} leaves the {strip:.0f} um strip along the {plan.pad_side(name)} edge")
+    members = list(group.getInsts())
+    if not any(inst.getMaster().isSequential() for inst in members):
+        fail(f"the fence of {name} holds no register")
+    for inst in members:
+        if not any(inside(microns(inst.getBBox()), fence) for fence in fences):
+            fail(f"{inst.getName()} stands outside the fence of {name}")
 
 # Scan chains
 # Repair may resize a scan flop or latch to a stronger drive of the same cell.

@@ -26,6 +26,12 @@ MACRO_HALO    = 40
 EDGE_STRIP    = 60
 PAD_GAP       = 2
 RING_SPACE    = 45
+# Each lane and ADC data pad gets a fence at the core edge for its registers and gate.
+# The lane clock's fence is the fullest: two scan flops (18.24 um each), the XNOR, the
+# pad driver and two scan buffers take 50 um of the 115 um in four rows of 28.8 um.
+PORT_FENCE_WIDTH = 28.8
+PORT_FENCE_ROWS  = 4
+PAD_DRIVER       = sg13g2_buf_8
 
 # Scan
 SCAN_CHAINS   = 4
@@ -35,3 +41,7 @@ LOCKUP_LATCH  = sg13g2_dllrq_1
 # Placement
 PLACE_DENSITY = 0.60
 SIGNAL_LAYERS = Metal2-Metal5
+
+# Checks
+# Each lane's data pads must switch within this many ns of its clock pad, at slow and fast.
+PAD_SPREAD_NS = 0.6

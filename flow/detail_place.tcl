@@ -39,4 +39,6 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# Supplies of the cells that repair added
+global_connect
 write_db $::env(BUILD)/3_3_place.odb

@@ -1,8 +1,20 @@
-# Slow-corner Liberty of the cells, pads and SRAMs
+# Liberty of the cells, pads and SRAMs at one corner, slow unless CORNER names another
 set kit $::env(KIT)
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+}
+array set views {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {![info exists views($corner)]} {
+    error "liberty: no views for corner $corner"
+}
+lassign $views($corner) cell_view pad_view sram_view
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_view}.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_${pad_view}.lib
 foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/${macro}_${sram_view}.lib
 }

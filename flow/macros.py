@@ -57,6 +57,13 @@ design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 for row in list(block.getRows()):
     box = row.getBBox()
     if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+        # The keep-out stands in the southwest corner, so the part of the row east of it stays.
+        name, site, orient, spacing = row.getName(), row.getSite(), row.getOrient(), row.getSpacing()
+        origin_x, origin_y = row.getOrigin()
+        start = max(origin_x, origin_x + -(-(x1 - origin_x) // spacing) * spacing)
+        count = (box.xMax() - start) // spacing
         odb.dbRow_destroy(row)
+        if count > 0:
+            odb.dbRow_create(block, name, site, start, origin_y, orient, "HORIZONTAL", count, spacing)
 
 design.writeDb(f"{build}/2_3_macros.odb")

@@ -99,7 +99,8 @@ def keepout_box(core, ratio):
     """Southwest keep-out: a square a fifth of the core width on a side, in rows."""
     x0, y0, x1, y1 = core
     side = snap((x1 - x0) * ratio, ROW_HEIGHT, up=True)
-    return (x0, y0, x0 + side, y0 + side)
+    # Rounded to the nanometre, or a row starting on the top edge counts as inside.
+    return tuple(round(value, 3) for value in (x0, y0, x0 + side, y0 + side))
 
 
 def usable_area(core, ratio):
@@ -128,8 +129,9 @@ def macro_targets(core, sizes, halo, strip, keepout):
         "u_lintab": (x0 + 2 * column, top, "R0"),
         # Monitor capture east of the keep-out, pins facing the south pads over the capture logic
         "u_moncap": (snap(keepout[2], SITE_WIDTH, up=True), y0 + strip + halo, "R0"),
-        # Drive capture in the southeast on the core edge, pins facing the LMS engine above it
-        "u_drvcap": (x1 - strip - halo - sp_w, y0, "MX"),
+        # Drive capture in the southeast, pins facing the LMS engine above it. It stands clear
+        # of the south strip, which holds the ADC capture registers beside their pads.
+        "u_drvcap": (x1 - strip - halo - sp_w, y0 + strip + halo, "MX"),
     }
     return {name: (snap(x, SITE_WIDTH), snap(y - y0, ROW_HEIGHT) + y0, orient) for name, (x, y, orient) in targets.items()}
 

@@ -58,6 +58,8 @@ def port_net(pad, pin):
 
 
 latches = 0
+buffers = 0
+buffer_master = db.findMaster("sg13g2_buf_1")
 with open(f"{build}/reports/scan_chains.txt", "w") as report:
     for number, part in enumerate(parts):
         source = port_net(f"u_pad_scan_in_{number}", "p2c").getNet()
@@ -91,6 +93,19 @@ with open(f"{build}/reports/scan_chains.txt", "w") as report:
             if source is None:
                 source = odb.dbNet_create(block, f"{inst.getName()}_scan_q")
                 inst.findITerm("Q").connect(source)
+            # A register in a port fence passes the chain on through a buffer in its fence,
+            # so that the chain's wire to the next flop does not load the pad's launch.
+            group = inst.getGroup()
+            if group is not None:
+                name = f"scan_port_buffer_{buffers}"
+                buffer = odb.dbInst_create(block, buffer_master, name)
+                buffer.setLocation(*inst.getLocation())
+                buffer.setPlacementStatus("PLACED")
+                group.addInst(buffer)
+                buffer.findITerm("A").connect(source)
+                source = odb.dbNet_create(block, f"{name}_x")
+                buffer.findITerm("X").connect(source)
+                buffers += 1
             report.write(f"{number} {'fall' if flop['falling'] else 'rise'} {flop['tree']} {inst.getName()}\n")
             previous = flop
         output = port_net(f"u_pad_scan_out_{number}", "c2p")
@@ -98,5 +113,7 @@ with open(f"{build}/reports/scan_chains.txt", "w") as report:
         output.connect(source)
         print(f"scan_stitch: chain {number}: {len(part)} flops, ends at {part[-1]['inst'].getName()}")
 
-print(f"scan_stitch: {len(flops)} flops in {chains} chains, {latches} lockup latches")
+print(f"scan_stitch: {len(flops)} flops in {chains} chains, {latches} lockup latches, "
+      f"{buffers} buffers after port registers")
+design.evalTclString("global_connect")
 design.writeDb(f"{build}/3_2_scan_stitch.odb")

@@ -49,3 +49,23 @@ overflow and DRC count are not measured.
      - not run
      - 1,376,597
      - 49.6%
+   * - :doc:`place_fences` (before)
+     - full RTL, 6 taps
+     - detailed placement
+     - -0.062
+     - -0.345
+     - -0.435
+     - not run
+     - not run
+     - 1,300,798
+     - 49.7%
+   * - :doc:`place_fences` (after)
+     - full RTL, 6 taps
+     - detailed placement
+     - -0.016
+     - -0.122
+     - -0.452
+     - not run
+     - not run
+     - 1,310,164
+     - 50.1%

@@ -43,6 +43,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) join the scan chains across clock trees"
 
+# Output pads into their board loads
+# The DAC lanes drive 5 pF and MISO and the scan outputs 10 pF, as the constraints set. The
+# pads' Liberty limits lie below that (0.66 to 2.63 pF and 1.2 ns of slew at the slow corner),
+# while their delay tables reach 30 pF (30 mA) and 10 pF (4 mA), so the outside pins are held
+# to the tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pad_lane_a_ck/pad", "u_pad_lane_a_d_*/pad", "u_pad_lane_b_ck/pad", "u_pad_lane_b_d_*/pad"]
+reason = "30 mA lane pads drive the DAC's 5 pF, over their 2.63 pF (slow) and 4.53 pF (typical) limits and the 1.2 ns default slew; their tables reach 30 pF"
+
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "4 mA pads drive one receiver and its trace, 10 pF, over their 0.66 to 1.69 pF limits and the 1.2 ns default slew; their tables reach 10 pF"
+
 # Own port budgets, for what the specification leaves open
 [[timing.port]]
 name = ["core_clk", "dco", "mon_clk", "spi_sck", "rst_n", "trigger", "spi_cs_n", "spi_mosi", "test_mode", "scan_en",
