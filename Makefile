@@ -1,0 +1,56 @@
+# Dunstable-MDL: model, unit benches, sign-off and the flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_SP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+           $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+           $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+UNITS := build/units
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test model units function flow-place signoff clean
+
+# The test command that CI runs
+test: model units function flow-place
+
+# Reference model and the generated cases
+model:
+	python3 -m unittest discover -s model
+	python3 model/make_cases.py --check
+
+# Unit benches: each must end with its PASS line and print no FAIL
+unit = mkdir -p $(UNITS) && iverilog -g2012 -DFUNCTIONAL -o $(UNITS)/$(1).vvp $(2) 2>&1 | { grep -v sorry || true; } && \
+       vvp -n $(UNITS)/$(1).vvp $(3) | tee $(UNITS)/$(1).log | tail -3 && \
+       grep -q PASS $(UNITS)/$(1).log && ! grep -qE '^(FAIL|ERROR)|BENCH FAIL' $(UNITS)/$(1).log
+
+units:
+	$(call unit,datapath,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
+	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS))
+	$(call unit,datapath_late,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
+	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+extra_stage=1) \
+	  && { echo "latency check passed a late FIFO write"; exit 1; } || grep -q "latency 13 differs" $(UNITS)/datapath_late.log
+	$(call unit,spi_csr,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv rtl/reset_sync.sv \
+	  rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS))
+	$(call unit,monitor,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP))
+	$(call unit,bias_tracker,tests/bias_tracker_tb.sv rtl/bias_tracker.sv rtl/cell_clock_gate.sv $(CELLS))
+	$(call unit,lms,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv rtl/sram_tp_512x32.sv \
+	  rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
+	$(call unit,lms_6,-P lms_tb.FIR_TAPS=6 tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv \
+	  rtl/sram_tp_512x32.sv rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
+
+# Sign-off's own function checks on the RTL and the chip bench
+function:
+	signoff run signoff/dunstable.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The flow through placement, its floorplan check and the early sign-off of the placed database
+flow-place:
+	$(MAKE) -C flow place check early
+
+# Every level from a clean checkout, then the whole sign-off
+signoff: flow-place
+	signoff run signoff/dunstable.toml
+
+clean:
+	rm -rf build/units build/signoff build/flow
