@@ -10,10 +10,10 @@ SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 UNITS := build/units
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: test model units function flow-place signoff clean
+.PHONY: test model units function flow-place checks signoff clean
 
 # The test command that CI runs
-test: model units function flow-place
+test: model units function flow-place checks
 
 # Reference model and the generated cases
 model:
@@ -47,6 +47,11 @@ function:
 # The flow through placement, its floorplan check and the early sign-off of the placed database
 flow-place:
 	$(MAKE) -C flow place check early
+
+# Own checks on the placed database: scan shift through every chain, no unknown control output
+# after reset, utilization; each also seen failing on its bad input
+checks: flow-place
+	$(MAKE) -C checks all selftest
 
 # Every level from a clean checkout, then the whole sign-off
 signoff: flow-place

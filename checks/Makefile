@@ -1,0 +1,111 @@
+# Project checks: scan shift, four-state reset, utilization
+CHECKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(CHECKS)/..)
+BUILD ?= $(ROOT)/build/checks
+CASES := $(ROOT)/tests/cases
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+THREADS ?= 4
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization \
+        selftest scan-shift-bad xprop-bad utilization-bad
+
+all: scan-shift xprop utilization
+
+# Kit models
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+PAD_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+# The kit's flop and latch models switch Q in zero time, so in Icarus a flop behind a
+# deeper clock tree can capture its neighbour's new value. Gate-level runs take a copy,
+# generated under the build folder, whose flop and latch outputs have 0.1 ns of delay.
+Q_DELAY_MODELS := $(BUILD)/models/cells_q_delay.v
+$(Q_DELAY_MODELS): $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -E '/^module sg13g2_(s?df|dl)/,/^endmodule/ s/^(\s*)buf \((Q|Q_N),/\1buf #0.1 (\2,/' $< > $@
+	grep -q 'buf #0.1 (Q,' $@
+
+GATE_MODELS := $(Q_DELAY_MODELS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PAD_MODELS) $(SRAM_MODELS)
+simulate = iverilog -g2012 -DFUNCTIONAL -o $(1).vvp $(2) 2>&1 | { grep -v 'sorry' || true; } && \
+           timeout $(3) vvp -n $(1).vvp $(4) | tee $(1).log && grep -q '^PASS' $(1).log
+
+# Verilog netlist of a placed database
+write_netlist = cd $(ROOT) && NETLIST_DB=$(1) NETLIST_OUT=$(2) \
+                openroad -no_init -threads $(THREADS) -exit $(CHECKS)/write_netlist.tcl > $(2:.v=.log) 2>&1
+
+# Scan shift through every chain of the placed netlist
+SCAN_DB ?= $(ROOT)/build/flow/3_3_place.odb
+SCAN_DIR ?= $(BUILD)/scan
+
+scan-shift: $(Q_DELAY_MODELS)
+	mkdir -p $(SCAN_DIR)
+	test -f $(SCAN_DB)
+	$(call write_netlist,$(SCAN_DB),$(SCAN_DIR)/dunstable_scan.v)
+	python3 $(CHECKS)/scan_chains.py $(SCAN_DIR)/dunstable_scan.v --plusargs $(SCAN_DIR)/plusargs.txt \
+	    --order $(SCAN_DIR)/order.txt | tee $(SCAN_DIR)/chains.txt
+	$(call simulate,$(SCAN_DIR)/scan_shift,$(CHECKS)/scan_shift_tb.sv $(SCAN_DIR)/dunstable_scan.v $(GATE_MODELS),\
+	    1800,$$(cat $(SCAN_DIR)/plusargs.txt))
+
+# Four-state reset: RTL, synthesized netlist, placed netlist
+XPROP_DIR ?= $(BUILD)/xprop
+XPROP_SYNTH ?= $(ROOT)/build/flow/1_synth.v
+XPROP_DB ?= $(SCAN_DB)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
+# XPROP_SWAP names files that stand in for the RTL files of the same name.
+XPROP_RTL = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(XPROP_SWAP)),$(ROOT)/$(file)))
+
+xprop: xprop-rtl xprop-synth xprop-place
+
+xprop-rtl:
+	mkdir -p $(XPROP_DIR)
+	$(call simulate,$(XPROP_DIR)/rtl,$(CHECKS)/xprop_tb.sv $(XPROP_RTL) $(CELL_MODELS) $(PAD_MODELS) $(SRAM_MODELS),300)
+
+xprop-synth: $(Q_DELAY_MODELS)
+	mkdir -p $(XPROP_DIR)
+	test -f $(XPROP_SYNTH)
+	$(call simulate,$(XPROP_DIR)/synth,$(CHECKS)/xprop_tb.sv $(XPROP_SYNTH) $(GATE_MODELS),600)
+
+xprop-place: $(Q_DELAY_MODELS)
+	mkdir -p $(XPROP_DIR)
+	test -f $(XPROP_DB)
+	$(call write_netlist,$(XPROP_DB),$(XPROP_DIR)/dunstable_place.v)
+	$(call simulate,$(XPROP_DIR)/place,$(CHECKS)/xprop_tb.sv $(XPROP_DIR)/dunstable_place.v $(GATE_MODELS),600)
+
+# Utilization of a database against the specification's target
+UTIL_DB ?= $(ROOT)/build/flow/3_3_place.odb
+
+utilization:
+	mkdir -p $(BUILD)
+	cd $(ROOT) && UTIL_DB=$(UTIL_DB) openroad -python -no_init -exit $(CHECKS)/utilization.py 2>&1 \
+	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(BUILD)/utilization.log
+
+# Each check on a bad input from tests/cases: the check must fail, with its own message
+BAD := $(BUILD)/bad
+bad_db = mkdir -p $(BAD) && cd $(ROOT) && BAD_IN=$(1) BAD_OUT=$(2) openroad -python -no_init -exit $(3) > $(2:.odb=.log) 2>&1
+
+selftest: scan-shift-bad xprop-bad utilization-bad
+
+scan-shift-bad:
+	$(call bad_db,$(SCAN_DB),$(BAD)/cs_clear.odb,$(CASES)/scan_cs_clear.py)
+	! $(MAKE) --no-print-directory scan-shift SCAN_DB=$(BAD)/cs_clear.odb SCAN_DIR=$(BAD)/scan > $(BAD)/scan-shift.log 2>&1
+	grep -E '^(chain|FAIL)' $(BAD)/scan/scan_shift.log | tail -5
+	grep -q '^FAIL' $(BAD)/scan/scan_shift.log
+
+xprop-bad:
+	mkdir -p $(BAD)/xprop
+	sed -f $(CASES)/xprop_lane_toggle_no_reset.sed $(ROOT)/rtl/dac_fifo.sv > $(BAD)/xprop/dac_fifo.sv
+	! cmp -s $(ROOT)/rtl/dac_fifo.sv $(BAD)/xprop/dac_fifo.sv
+	! $(MAKE) --no-print-directory xprop-rtl XPROP_SWAP=$(BAD)/xprop/dac_fifo.sv XPROP_DIR=$(BAD)/xprop > $(BAD)/xprop.log 2>&1
+	tail -4 $(BAD)/xprop/rtl.log
+	grep -q '^FAIL' $(BAD)/xprop/rtl.log
+
+utilization-bad:
+	$(call bad_db,$(UTIL_DB),$(BAD)/crowded.odb,$(CASES)/utilization_crowded.py)
+	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/crowded.odb BUILD=$(BAD) > $(BAD)/utilization-run.log 2>&1
+	grep 'utilization\|FAIL' $(BAD)/utilization.log
+	grep -q 'FAIL: utilization .* over the 52% target' $(BAD)/utilization.log
