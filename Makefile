@@ -46,7 +46,7 @@ function:
 
 # The flow through placement, its floorplan check and the early sign-off of the placed database
 flow-place:
-	$(MAKE) -C flow place check early
+	$(MAKE) -C flow place check pad-spread early
 
 # Own checks on the placed database: scan shift through every chain, no unknown control output
 # after reset, utilization; each also seen failing on its bad input

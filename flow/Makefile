@@ -7,7 +7,10 @@ BUILD ?= $(ROOT)/build/flow
 LOGS = $(BUILD)/logs
 export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION GROWTH KEEPOUT_RATIO \
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
-       PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS
+       PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
+       CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP \
+       TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -24,7 +27,7 @@ PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
 run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan pdn regions place check check-db early pad-spread clean
+.PHONY: all synth floorplan pdn regions place cts grt route final gds clock-report check check-db early pad-spread clean
 
 # Source stamps
 # Stages depend on a stamp for each source, not on the source itself. A stamp is rewritten
@@ -45,6 +48,11 @@ floorplan: $(BUILD)/2_4_scan_swap.odb
 pdn: $(BUILD)/2_5_pdn.odb
 regions: $(BUILD)/2_6_regions.odb
 place: $(BUILD)/3_3_place.odb
+cts: $(BUILD)/4_2_cts_repair.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Synthesis
 $(BUILD)/pad_cells.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
@@ -89,6 +97,49 @@ $(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,$(FLOW)/detail
                          $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
 	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,3_3_place)
 
+# Clock trees
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(call stamp,$(FLOW)/clock_tree.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
+                      $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+	$(call run,$(OPENROAD) $(FLOW)/clock_tree.tcl,4_1_cts)
+
+# Setup and hold repair on the trees, at slow and fast
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,$(FLOW)/cts_repair.tcl $(FLOW)/corners.tcl \
+                             $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+	$(call run,$(OPENROAD) $(FLOW)/cts_repair.tcl,4_2_cts_repair)
+
+# Routing: global with antenna repair and fill cells, then detailed on pinned cores
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl \
+                      $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,5_1_grt)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.tcl $(FLOW)/load.tcl $(FLOW)/config.mk)
+	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/detail_route.tcl,5_2_route)
+
+# Metal fill, final database and DEF
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/load.tcl)
+	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
+
+# GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in.
+# The platform's technology file names no LEF and finds its map beside itself, so a copy
+# with both as full paths is made in the build folder.
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LAYOUT_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+             $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM)/sg13g2.map</map-file>|' $< > $@
+
+# The SRAMs' abstracts name empty bit-cell views, which the merge may leave empty.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	$(call run,cd $(BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(LAYOUT_GDS)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
 # Checks
 CHECK_DB ?= $(BUILD)/3_3_place.odb
 check: $(BUILD)/3_3_place.odb check-db
@@ -101,6 +152,15 @@ pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(FLOW)/load.tcl $(
 	status=0; \
 	for corner in slow fast; do \
 	    $(call run,export CORNER=$$corner SPREAD_DB=$(SPREAD_DB) && $(OPENROAD) $(FLOW)/pad_spread.tcl,pad_spread_$$corner) || status=1; \
+	done; \
+	exit $$status
+
+# Clock insertion delay and skew at the slow and the fast corner, each in a session of its own
+CLOCK_DB ?= $(BUILD)/4_2_cts_repair.odb
+clock-report: $(CLOCK_DB) $(call stamp,$(FLOW)/clock_report.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/func.sdc)
+	status=0; \
+	for corner in slow fast; do \
+	    $(call run,export CORNER=$$corner CLOCK_DB=$(CLOCK_DB) && $(OPENROAD) $(FLOW)/clock_report.tcl,clock_report_$$corner) || status=1; \
 	done; \
 	exit $$status
 

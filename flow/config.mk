@@ -45,3 +45,35 @@ SIGNAL_LAYERS = Metal2-Metal5
 # Checks
 # Each lane's data pads must switch within this many ns of its clock pad, at slow and fast.
 PAD_SPREAD_NS = 0.6
+
+# Clock tree
+# Liberty's default fanout of 8 binds the tree, so clusters stop at 8 sinks.
+CTS_ROOT_BUFFER      = sg13g2_buf_16
+CTS_BUFFERS          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE     = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE  = 100
+# SRAM and clock-gate branches are brought to the registers' arrival by chains of this
+# buffer, one for about each step of delay at the slow corner.
+CTS_BALANCE_BUFFER   = sg13g2_buf_2
+CTS_BALANCE_STEP     = 0.1
+# Insertion delay from the pad and skew, as clock:latency_ns:skew_ns ("-" for no latency limit)
+CLOCK_LIMITS = CORE_CLK:3.5:0.6 DCO:3.5:0.5 MON_CLK:3.5:0.5 SCK:-:0.5
+
+# Repair after the tree, at slow and fast
+SETUP_MARGIN = 0.05
+HOLD_MARGIN  = 0.05
+
+# Routing
+# Tracks on the cells' own grid (0.48 um sites, 0.42 um between Metal1 tracks), and
+# global-route adjustments that keep Metal2 clear for pin access.
+TRACK_PITCH_X   = 0.48
+TRACK_PITCH_Y   = 0.42
+GRT_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ANTENNA_CELL    = sg13g2_antennanp
+ANTENNA_MARGIN  = 20
+# The router runs on eight threads pinned to these cores, every other stage on THREADS.
+ROUTE_THREADS   = 8
+ROUTE_CPUS      = 7-14
+# Plain fill cells only: the decap cells break the kit's rule M1.b.
+FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -58,6 +58,66 @@ proc arrival {port edge delay} {
     return [get_property [lindex $points end] arrival]
 }
 
+# Shared clock path
+# The lane clock pad and the data pads are launched through one DCO tree. Timed apart,
+# each would take the 5% derates on that shared trunk in opposite directions, a
+# pessimism that no silicon shows. Each lane is credited with the early-late difference
+# at the deepest tree buffer that all its registers share, as the timer's own
+# reconvergence credit does between a launch and a capture path.
+proc tree_path {pin} {
+    set block [ord::get_db_block]
+    set path {}
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend path "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $path
+}
+
+proc shared_credit {ports} {
+    set registers [get_fanin -to [get_ports $ports] -startpoints_only -only_cells]
+    set shared ""
+    foreach register $registers {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin] != 1} {
+            continue
+        }
+        set path [tree_path $clock_pin]
+        if {$shared eq ""} {
+            set shared $path
+        } else {
+            set kept {}
+            foreach name $shared {
+                if {[lsearch -exact $path $name] >= 0} {
+                    lappend kept $name
+                }
+            }
+            set shared $kept
+        }
+    }
+    if {[llength $shared] == 0} {
+        return [list 0.0 "no shared tree buffer"]
+    }
+    set name [lindex $shared 0]
+    set pin [get_pins $name]
+    set credit [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    return [list $credit $name]
+}
+
 # Spread by lane
 # The lane clock falls on the DCO edge that launches the data: the toggle register flips and
 # the XNOR with its falling-edge copy goes low. The XNOR is not unate, so the timer also finds
@@ -77,7 +137,17 @@ foreach lane $lanes {
         lappend failures "$clock has no path from the DCO pad"
         continue
     }
-    puts $report [format "%s %-12s fall %7.3f %7.3f" $lane $clock $clock_early $clock_late]
+    set lane_ports [list $clock]
+    foreach bit $bits {
+        lappend lane_ports "lane_${lane}_d\[$bit\]"
+    }
+    set credit 0.0
+    set shared "ideal clock"
+    if {$clocking ne "ideal DCO clock, no tree yet: placement estimate"} {
+        lassign [shared_credit $lane_ports] credit shared
+    }
+    puts $report [format "%s %-12s fall %7.3f %7.3f (shared path credit %.3f ns at %s)" $lane $clock $clock_early \
+                      $clock_late $credit $shared]
     set worst_early ""
     set worst_late ""
     set verdict pass
@@ -95,9 +165,10 @@ foreach lane $lanes {
                 set verdict fail
                 continue
             }
-            # Early data against the late clock, late data against the early clock
-            set spread_early [expr {$early - $clock_late}]
-            set spread_late [expr {$late - $clock_early}]
+            # Early data against the late clock, late data against the early clock, less the
+            # shared path's credit
+            set spread_early [expr {$early - $clock_late + $credit}]
+            set spread_late [expr {$late - $clock_early - $credit}]
             puts $report [format "%s %-12s %-4s %7.3f %7.3f %7.3f %7.3f" $lane $port $edge $early $late \
                               $spread_early $spread_late]
             if {$worst_early eq "" || $spread_early < [lindex $worst_early 0]} {
