@@ -23,25 +23,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "dco", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "mon_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "dco",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "mon_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dunstable_tb",
-    "files": ["tb/dunstable_tb.sv"],
-    "inc": ["tests/cases"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dunstable_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shapes",
+      "+test=spi",
+      "+test=resets",
+      "+test=min_resets +seed=3",
+      "+test=min_resets +seed=7",
+      "+test=commit",
+      "+test=lms",
+      "+test=bias",
+      "+test=bank_write",
+      "+test=lanes +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dunstable_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_drive_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drive_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
