@@ -10,9 +10,11 @@ assembly and the board designer need beyond *Dunstable-MDL ports and registers*.
 Pad ring and supplies
 =====================
 
-The die is square, sized by the east side's 22 pads (*Dunstable-MDL specification*, section
-Floorplan). The pads of each side are spread evenly between the 180 um corner cells, and IO fillers
-close every gap so the ring's supply rails are continuous. The pad order is:
+The die is 2,166 um square, sized by the east side's 22 pads with 2 um between them
+(*Dunstable-MDL specification*, section Floorplan). The pads of each side are spread evenly between
+the 180 um corner cells, 2.0 um apart on the east side, 5.7 um on the west and north sides and
+24.8 um on the south side, and IO fillers close every gap so the ring's supply rails are continuous.
+The pad order is:
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +70,19 @@ Keep-out for the process monitor and temperature sensor
 =======================================================
 
 A square at the southwest corner of the core, a fifth of the core width on a side and snapped to
-whole rows, is kept for the process monitor and the temperature sensor. With the first outline (a
-1,570 um core centred in a 2,120 um die) it runs from (275, 275) to (592.5, 592.5) um in die
-coordinates. The hand-off LEF leaves it free of obstructions on Metal1 to Metal5, so the final box
-can be read from it.
+whole rows, is kept for the process monitor and the temperature sensor. With the built outline (a
+1,651.86 um core centred in the 2,166 um die) it is 332.64 um square and runs from (256.8, 257.04)
+to (589.44, 589.68) um in die coordinates. The outline is drawn again from each synthesis, so the
+hand-off LEF leaves the keep-out free of obstructions on Metal1 to Metal5, and the final box can be
+read from it.
 
 The keep-out holds no cells, no signal wiring and no clock wiring on Metal1 to Metal5. The TopMetal1
 and TopMetal2 straps of the core grid pass over it, so the sensors can take VDD and VSS from them
 through via stacks. The static IR-drop figure of the sign-off does not include the sensors' current,
 and the drop they add on those straps is theirs to check. Their signals must reach the pads outside
-the core, through the 95 um between the core and the pad ring or through extra pads. The nearest
-core logic is the SPI and reset logic to the north and the monitor capture to the east.
+the core, through the space of about 77 um between the core and the pad ring (the core ring takes
+34 um of it) or through extra pads. The nearest core logic is the SPI and reset logic to the north
+and the monitor capture to the east.
 
 Board-level timing
 ==================
@@ -141,7 +145,7 @@ Scan ports and modes
      - as ``shift``, one or more ``core_clk`` pulses
 
 There are four chains, ``scan_in[k]`` to ``scan_out[k]``, balanced and ordered by placement, with
-about 1,100 flops each (estimate). Falling-edge registers come first in their chains, and lockup
+1,243 flops each in the placed design. Falling-edge registers come first in their chains, and lockup
 latches join clock trees. In ``test_mode`` the CSR domain resets and the chip-select clear are
 masked, so a pattern controls every flop through the chains and ``rst_n`` alone. Clock gates are
 held open by ``scan_en``. The SRAM macros are outside the chains and are tested over SPI. The chains

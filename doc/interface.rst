@@ -204,11 +204,11 @@ Addresses are word addresses. An address not listed ignores writes and reads 0.
    * - 0x0000-0x003F
      - see below
      - control and status registers
-   * - 0x0040-0x004B
+   * - 0x0040-0x0045
      - RW
-     - shadow coefficients, tap k at 0x40 + k for k < ``FIR_TAPS``: 12-bit signed in [11:0], read
-       sign-extended
-   * - 0x0050-0x005B
+     - shadow coefficients, tap k at 0x40 + k for k < ``FIR_TAPS`` (6): 12-bit signed in [11:0],
+       read sign-extended
+   * - 0x0050-0x0055
      - RO
      - active coefficients, tap k at 0x50 + k, as the shadow set
    * - 0x0200-0x03FF
@@ -246,8 +246,8 @@ datapath, DCO and MON_CLK resets change no register.
    * - 0x00
      - ID
      - RO
-     - 0x4D444C08
-     - 0x4D444C00 OR ``FIR_TAPS`` (8 by default)
+     - 0x4D444C06
+     - 0x4D444C00 OR ``FIR_TAPS`` (6 in this design)
    * - 0x01
      - CONTROL
      - RW
@@ -372,7 +372,14 @@ datapath, DCO and MON_CLK resets change no register.
 Register writes take effect in the cycle they reach the core. PILOT, BIAS_LOOP, the set points,
 LMS_CTRL, LMS_ALIGN and MON_SCALE are read while shots, windows and passes run, so the host changes
 them between shots with ``lms_en`` clear and the engine idle. ``shot_active`` is set from a
-trigger's acceptance until the shot's last sample has been issued.
+trigger's acceptance until the shot's last sample has been issued. ``lms_busy`` is set from a
+capture's arm until its pass has set commit pending, or until the capture is dropped.
+
+The ``underrun`` flag is set again by every underrun after a clear. The DAC FIFO's read side
+raises an underrun level for each DCO cycle in which it finds the FIFO empty after it has started
+reading. The level crosses to the core through a two-flop synchronizer, and every core cycle in
+which it is seen sets STATUS[0]. A level of one DCO cycle (20 ns) lasts longer than two core
+cycles, so no underrun is missed.
 
 Where requests meet
 ===================

@@ -33,8 +33,9 @@ Linearizer
    interpolation. The tracked bias and a square-wave pilot dither are then added.
 
 Predistortion FIR
-   ``FIR_TAPS`` taps (8 by default, 6 to 12 accepted), 16-bit unsigned data and 12-bit signed
-   coefficients, with an active and a shadow set. A new set takes effect only at a shot start.
+   ``FIR_TAPS`` taps, 16-bit unsigned data and 12-bit signed coefficients, with an active and a
+   shadow set. From 6 to 12 taps are allowed, and the first synthesis set 6 (run record *FIR tap
+   count from the first synthesis*). A new set takes effect only at a shot start.
 
 Bias tracker
    An I/Q lock-in over whole pilot periods of the monitor signal, normalized by the mean power in a
@@ -176,7 +177,9 @@ A table bubble costs one issue cycle, which the surplus recovers within about 60
 therefore needs the issue stage to stop for more than 400 ns, which only a reset does.
 
 When the DCO side finds the FIFO empty after it has started reading, it sends the idle code on both
-lanes for that cycle and sets the sticky ``underrun`` flag.
+lanes for that cycle and raises its underrun level for the cycle. The level reaches the core through
+a two-flop synchronizer and sets the sticky ``underrun`` flag in every core cycle it is seen, so an
+underrun after the flag has been cleared sets it again.
 
 Shots and triggers
 ------------------
@@ -296,10 +299,9 @@ FIR multiplies, so the gradient has the sign the FIR needs. The factor of one ha
 mu.
 
 The pass writes every shadow tap and then sets commit pending. LMS_ERROR takes min(2^32 - 1, sum of
-``|e[i]|``) and LMS_PASSES counts up. A pass takes 512 * ``FIR_TAPS`` cycles plus under 100, so with
-8 taps it ends within 4,196 cycles (36.5 us) and with 12 taps within 6,244 cycles (54.3 us). It
-spans four to six shots, and its coefficients reach the FIR at the first shot start after the
-commit.
+``|e[i]|``) and LMS_PASSES counts up. A pass takes 512 * ``FIR_TAPS`` cycles plus about 30, so with
+6 taps it ends after about 3,100 cycles (27 us). It spans about three shots, and its coefficients
+reach the FIR at the first shot start after the commit.
 
 Commit
 ------
@@ -307,9 +309,10 @@ Commit
 The shadow set is copied to the active set when shot sample 0 enters the FIR while commit is
 pending. Sample 0 uses the new set, and the copy clears commit pending. The host commits with the
 COMMIT register, and the engine commits at the end of each pass. Host shadow writes and host commits
-are refused while ``lms_en`` is set or a commit is pending, so a shot start never copies a
-half-written set. A pass that has started runs to its end even if ``lms_en`` is cleared, so the host
-waits until ``lms_busy`` and ``capture_outstanding`` are 0 before it writes the shadow set itself.
+are refused while ``lms_en`` is set, while ``lms_busy`` is set (from the arm to the end of the pass)
+or while a commit is pending, so a shot start never copies a half-written set. A pass that has
+started runs to its end and commits even if ``lms_en`` is cleared, and the host's writes stay
+refused until that set has been copied, so the engine can never overwrite a host write.
 
 Alignment limit
 ---------------
@@ -463,7 +466,7 @@ pointer, or data held still while a synchronized toggle qualifies it:
      - entries in flops, Gray write pointer through two DCO flops
    * - DCO to CORE
      - read pointer, read-side release, ``fifo_ready``, underrun
-     - Gray pointer, ``sync2`` for levels, toggle for the event
+     - Gray pointer, ``sync2`` for the three levels
    * - CORE to MON_CLK
      - shot marker, capture arm with C
      - toggles, C held until the acknowledge
@@ -578,8 +581,8 @@ Test
 Scan is full. Every flop becomes ``sg13g2_sdfrbp_1`` and is stitched into four chains,
 ``scan_in[k]`` to ``scan_out[k]``, in placement order. Falling-edge registers come first in their
 chain, and a lockup latch (``sg13g2_dllrq_1``) joins two clock trees wherever a chain passes from
-one to the other. The design has about 4,500 flops (estimate), so a chain holds about 1,100 and one
-load takes about 45 us at the 25 MHz shift clock.
+one to the other. The design has 4,972 flops with 6 taps, so each chain holds 1,243 (run record
+*First runs of the project checks*) and one load takes about 50 us at the 25 MHz shift clock.
 
 ``test_mode`` selects the ``core_clk`` pad in the three test clock muxes (``cell_clock_mux``) of
 DCO, MON_CLK and SCK, so every domain shifts and captures on one clock. It also holds the reset
@@ -617,6 +620,13 @@ square, with pads abutting. A filler gap of g between pads adds 23 g (2,166 um w
 ring has 88 slots for 81 pads. Between the pad ring's inner edge (1,760 um) and a 1,570 um core
 there are 95 um on each side for the core ring and the pad connections.
 
+The built ring keeps at least 2 um of IO filler between two pads, so the die is 2,166 um square
+(run record *First placement of the full RTL*). The other sides spread their n pads evenly over the
+1,806 um between the corners, (1,806 - 80 n) / (n + 1) apart: 5.7 um on the west and north sides and
+24.8 um on the south side. The core ring takes 34 um outside the core (a 10 um offset and two 10 um
+rings 4 um apart), and the flow refuses a core that leaves less than 45 um to the pad ring. The built
+core leaves about 77 um on each side.
+
 Core
 ----
 
@@ -633,9 +643,23 @@ From the first estimate:
    keep-out 1,570 / 5                                = 314 um square
    check    1,228,970 / (1,570^2 - 314^2)            = 51.9%
 
-The outline is drawn again from the first synthesis: the synthesized cell area, the growth of the
-scan swap and about 15% for the clock tree and repair, with the core snapped to whole rows (3.78 um)
-and sites (0.48 um). Utilization is judged on the final database, without fill and decap.
+The outline is drawn again from each synthesis: the synthesized cell area without buffers, the
+growth of the scan swap and 15% on both for the clock tree and repair, with the core snapped to whole
+rows (3.78 um) and sites (0.48 um). For the 6-tap netlist (535,651 um2 of logic, run record *Port
+registers fenced by their pads*, and 99,233 um2 of scan swap as the floorplan step reports it):
+
+::
+
+   cells    (535,651 + 99,233) * 1.15                = 730,117 um2
+   needed   (730,117 + 628,970) / (0.52 * 24/25)     = 2,722,530 um2
+   side     sqrt(2,722,530) = 1,650.0 um            -> 437 rows = 1,651.86 um
+   keep-out 1,651.86 / 5 = 330.4 um                 -> 88 rows  = 332.64 um
+
+The built core is 1,651.68 um wide (whole sites) and 1,651.86 um high, with a 332.64 um keep-out,
+and the placed design fills 50.05% of it (run record *First runs of the project checks*). The core
+is larger than planned because the logic and the scan swap came to 634,884 um2 against the
+600,000 um2 estimate, and the 15% growth is kept on top. Utilization is judged on the final
+database, without fill and decap.
 
 The keep-out gets no cells and no signal or clock wiring, on Metal1 to Metal5. The TopMetal grid
 passes over it.
@@ -644,8 +668,9 @@ Regions and macros
 ------------------
 
 Every macro has its pins on its bottom edge, so R0 faces them south and MX north. Macros keep a
-40 um halo and stand on the core edges where they can. A strip 60 um deep along the north and east
-core edges is kept free of macros for the lane registers.
+40 um halo and stand on the core edges where they can. Strips 60 um deep are kept free of macros
+along the north and east core edges for the lane registers, and along the south edge east of the
+keep-out for the ADC capture registers.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +680,9 @@ core edges is kept free of macros for the lane registers.
      - Contents
    * - north and east edges
      - the 60 um lane strip: lane B registers along the north edge, lane A registers along the east
-       edge, each under its pad
+       edge, each in a fence under its pad
+   * - south edge, east of the keep-out
+     - the 60 um ADC strip: the capture registers of each ``mon_d`` bit in a fence beside its pad
    * - northwest
      - the four wave banks in two rows facing one channel, with the bank registers and the bank
        select in it
@@ -666,66 +693,110 @@ core edges is kept free of macros for the lane registers.
    * - centre
      - linearizer, FIR, CSR, bias tracker
    * - south
-     - monitor capture east of the keep-out, pins facing the south pads, with the MON_CLK capture
-       logic between it and the pads
+     - monitor capture east of the keep-out and above the ADC strip, pins facing the south pads,
+       with the MON_CLK capture logic between it and the pads
    * - southeast
-     - drive capture on the south edge, pins facing the LMS engine above it
+     - drive capture above the ADC strip, pins facing the LMS engine above it
    * - west, above the keep-out
      - SPI, trigger and reset synchronizers
 
-Positions for the first 1,570 um core, in um from the core's southwest corner, before they are
-snapped to rows (3.78 um) and sites (0.48 um). They follow from the rules, so they move with the
-outline:
+Positions in um from the core's southwest corner, planned for the first 1,570 um core (before
+snapping to rows and sites) and as built on the 1,651.86 um core. They follow from the rules, so they
+move with the outline:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 14 14 44
+   :widths: 13 9 10 10 10 10 38
 
    * - Instance
      - Orient.
-     - x
-     - y
+     - x, planned
+     - y, planned
+     - x, built
+     - y, built
      - Rule
    * - ``u_wave0``
      - R0
      - 0
      - 1,278.66
+     - 0
+     - 1,357.02
      - top at the strip (60) and halo (40) below the north edge
    * - ``u_wave1``
      - R0
      - 496.64
      - 1,278.66
+     - 496.32
+     - 1,357.02
      - next column, macro width plus two halos
    * - ``u_wave2``
      - MX
      - 0
      - 947.32
+     - 0
+     - 1,028.16
      - 140 um channel below the upper row: two halos and 60 um of cells
    * - ``u_wave3``
      - MX
      - 496.64
      - 947.32
+     - 496.32
+     - 1,028.16
      - as ``u_wave2``
    * - ``u_lintab``
      - R0
      - 993.28
      - 1,278.66
+     - 993.12
+     - 1,357.02
      - third column of the upper row, at the channel's end
    * - ``u_moncap``
      - R0
      - 317.52
      - 100
-     - at the keep-out's east edge (314 um snapped to rows), strip and halo above the south edge
+     - 332.64
+     - 98.28
+     - at the keep-out's east edge, strip and halo above the south edge
    * - ``u_drvcap``
      - MX
      - 1,053.36
      - 0
-     - on the south edge, strip and halo from the east edge
+     - 1,134.72
+     - 98.28
+     - strip and halo from the east edge; built strip and halo above the south edge as well
+
+The floorplan check (``make -C flow check``) holds the placed database to these rules. The drive
+capture is where the build departs from the plan. On the south edge it covered the fences of
+``mon_d[7]`` to ``mon_d[11]``, so it was lifted by strip and halo like the monitor capture, and the
+check now keeps every macro out of the south strip east of the keep-out (run record *Port registers
+fenced by their pads*).
 
 The bank registers stand in the channel, about 40 um from the ``A_DOUT`` pins, and the select logic
 then drives the table address across at most about 1,000 um, well inside a cycle because the table's
 address setup is negative. The monitor capture leaves 60 um of rows below its halo for the capture
 registers.
+
+Port fences
+-----------
+
+The placer does not put the port registers under their pads by itself. In the first placement of the
+6-tap netlist the lane pads spread by up to +2.96 ns, and the worst setup endpoint was an ADC capture
+register (-0.065 ns). Every lane pad (clock and data, 26 in all) and every ``mon_d`` pad (12) is
+therefore given an exclusive fence at the core edge facing it, centred on the pad's pin. A fence is
+28.8 um wide and four rows (15.12 um) deep, well inside its strip. The size is set by the lane
+clock's fence, the fullest, where two scan flops, the XNOR, the pad driver and two scan buffers take
+about 50 um of the 115 um of rows.
+
+A lane fence holds the pad's launch register (two for the lane clock), its ``cell_lane_gate`` with
+a tie cell of its own, and the ``sg13g2_buf_8`` that drives the pad. An ADC fence holds the rising-
+and falling-edge capture registers of its bit. Every fenced register passes the scan chain on
+through a ``sg13g2_buf_1`` in its fence (52 in all), so the chain wire does not load the launch.
+With the fences the worst ADC capture setup slack went from -0.065 to +0.61 ns at placement (run
+record *Port registers fenced by their pads*).
+
+The keep-out's placement blockage is lifted for global placement and put back after it, because the
+placer counted it inside every fence and diverged. The keep-out has no rows, so no cell can land in
+it meanwhile.
 
 Power grid
 ----------
@@ -797,14 +868,57 @@ Lane B launches at the north pads from the DCO that enters on the east side, and
 balanced to the north strip as its own tree. The pad-spread script measures each lane at both
 corners from the first placement on.
 
+As built
+--------
+
+Every lane pad, clock and data alike, is driven by its own ``sg13g2_buf_8`` in its fence. The 30 mA
+pad's rising delay at the slow corner into 2 pF grows from 3.07 to 3.36 ns as its input edge slows
+from 0.02 to 0.64 ns, and ``sg13g2_xnor2_1`` on its own gave 0.3 to 0.9 ns edges (run record *Port
+registers fenced by their pads*). Each lane's spine is a feed buffer at the DCO test clock mux, a
+trunk buffer at the middle of the lane and a ``sg13g2_buf_4`` tap for each pair of lane registers.
+The lane clock's toggle register sits two ``sg13g2_buf_2`` behind its tap, which sets the clock
+launch late (run record *Clock trees and the lane spines*).
+
+The spread measured so far, in ns against +/-0.6 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 14 20
+
+   * - Database
+     - Lane A, slow
+     - Lane B, slow
+     - Lane A, fast
+     - Lane B, fast
+     - Run record
+   * - placed with fences, ideal clocks
+     - -0.493, +0.598
+     - -0.494, +0.595
+     - -0.190, +0.509
+     - -0.189, +0.511
+     - *Lane pad spread at placement*
+   * - clock tree with lane spines, wiring estimated
+     - -0.658, +0.623
+     - -0.642, +0.650
+     - -0.227, +0.583
+     - -0.218, +0.602
+     - *Clock trees and the lane spines*
+
+On the clock tree both lanes fail at the slow corner, and lane B at the fast corner by 2 ps. The
+budget above gave the OCV 0.92 ns of the window, on about 4.6 ns after the spine. As built, about
+5 ns of each pad's path is not shared with the clock pad's path (the tap, the register, the lane
+gate, the pad driver and the pad), the OCV on it takes about 1.0 ns, and the slow window is 1.28 ns
+wide against 1.2 ns. The launch offset centres the slow window, but the window itself must be
+narrowed by a shorter unshared path. This is open.
+
 Monitor ADC capture
 ===================
 
 The ADC data are valid from 2.5 ns before to 2.5 ns after each MON_CLK edge at the pads. Rising- and
-falling-edge registers stand beside the south pads on a short MON_CLK branch. The input pads rise in
-about 0.13 ns and fall in about 0.68 ns at the slow corner, so a falling MON_CLK edge reaches its
-registers about 0.55 ns later than a rising data edge. Hold binds for the falling-edge registers:
-the clock latency to them minus the data delay must stay under about 1.7 ns. Setup binds for the
-rising-edge registers, whose data delay may exceed the clock latency by at most about 1.2 ns. A
-branch latency of about 0.5 ns from the pad meets both, and hold repair adds data delay only where
-needed.
+falling-edge registers stand in a fence beside each ``mon_d`` pad (section Port fences) on a short
+MON_CLK branch. The input pads rise in about 0.13 ns and fall in about 0.68 ns at the slow corner,
+so a falling MON_CLK edge reaches its registers about 0.55 ns later than a rising data edge. Hold
+binds for the falling-edge registers: the clock latency to them minus the data delay must stay under
+about 1.7 ns. Setup binds for the rising-edge registers, whose data delay may exceed the clock
+latency by at most about 1.2 ns. A branch latency of about 0.5 ns from the pad meets both, and hold
+repair adds data delay only where needed.
