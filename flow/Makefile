@@ -9,7 +9,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP \
+       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS
 export TMPDIR = /tmp
 
@@ -119,7 +119,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.t
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/load.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
-# GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in.
+# GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,
+# then Activ and GatPoly fill in its top cell.
 # The platform's technology file names no LEF and finds its map beside itself, so a copy
 # with both as full paths is made in the build folder.
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -134,11 +135,12 @@ $(BUILD)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
 	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM)/sg13g2.map</map-file>|' $< > $@
 
 # The SRAMs' abstracts name empty bit-cell views, which the merge may leave empty.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(call stamp,$(FLOW)/fill_front.py)
 	$(call run,cd $(BUILD) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(LAYOUT_GDS)" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+	$(call run,klayout -zz -rd gds=$@ -rd keepout="$$(cat $(BUILD)/6_final.keepout)" -r $(FLOW)/fill_front.py,6_fill_front)
 
 # Checks
 CHECK_DB ?= $(BUILD)/3_3_place.odb

@@ -57,6 +57,10 @@ CTS_BUFFER_DISTANCE  = 100
 # buffer, one for about each step of delay at the slow corner.
 CTS_BALANCE_BUFFER   = sg13g2_buf_2
 CTS_BALANCE_STEP     = 0.1
+# Lane spines: one tap buffer for each pair of lane registers, and the lane clock's
+# launch register this many balance buffers behind its data
+LANE_TAP_BUFFER      = sg13g2_buf_4
+LANE_LAUNCH_BUFFERS  = 2
 # Insertion delay from the pad and skew, as clock:latency_ns:skew_ns ("-" for no latency limit)
 CLOCK_LIMITS = CORE_CLK:3.5:0.6 DCO:3.5:0.5 MON_CLK:3.5:0.5 SCK:-:0.5
 

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of ``make -C flow place check`` at the slow corner
-(1.08 V, 125 C) with the functional constraints. Placed timing uses ideal clocks,
-so hold is reported but not repaired yet. No run has reached global routing, so
-overflow and DRC count are not measured.
+Each row is one run of the flow with the functional constraints. Up to detailed
+placement, timing is read at the slow corner (1.08 V, 125 C) with ideal clocks, so hold
+is reported but not repaired. From the clock tree on, setup is read at the slow corner
+and hold at the worse of slow and fast, with propagated clocks. The last row is
+sign-off's own reading of the routed database, with extracted parasitics, in the
+functional mode (the shift mode's worst are -4.345 ns setup and -3.241 ns hold).
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,43 @@ overflow and DRC count are not measured.
      - not run
      - 1,310,164
      - 50.1%
+   * - :doc:`clock_tree`
+     - full RTL, 6 taps
+     - clock tree and repair
+     - +0.052
+     - 0
+     - +0.010
+     - not run
+     - not run
+     - 1,401,448
+     - 51%
+   * - :doc:`route_first` (global route)
+     - full RTL, 6 taps
+     - global route, repaired
+     - -0.502
+     - -7.742
+     - -0.229
+     - 0
+     - not run
+     - 1,479,618
+     - 54%
+   * - :doc:`route_first` (detailed route)
+     - full RTL, 6 taps
+     - detailed route, GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 1,479,618
+     - 54%
+   * - :doc:`first_pass`
+     - full RTL, 6 taps
+     - sign-off
+     - -1.255
+     - -18.55
+     - -0.017
+     - 0
+     - 40 (density)
+     - 1,479,618
+     - 54.2%

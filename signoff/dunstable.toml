@@ -1,6 +1,8 @@
 # Dunstable-MDL, the whole chip
 include = "signoff/dunstable.limits.toml"
 design = "design.json"
+# A flat 2.2 mm die with 47,000 cells and 87,000 fill cells: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"

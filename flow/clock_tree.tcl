@@ -1,0 +1,326 @@
+# Clock trees for CORE_CLK, DCO, MON_CLK and SCK, built at the slow corner
+source $::env(FLOW)/load.tcl
+load_stage 3_3_place
+read_sdc $::env(ROOT)/constraints/func.sdc
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Test clock muxes beside their pads
+# Each mux goes to the core edge in front of its clock pad, so that a domain's tree starts
+# there and not beside the other test logic. The buffers that repair put on the long wire
+# from the pad to the mux are taken out first; the tree builder buffers what is left.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach {pad mux} {u_pad_dco u_dco_mux u_pad_mon_clk u_mon_mux u_pad_spi_sck u_sck_mux} {
+    set pad_pin [[$block findInst $pad] findITerm p2c]
+    set wire_buffers {}
+    set net [$pad_pin getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+                lappend wire_buffers [[$iterm getInst] getName]
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    if {[llength $wire_buffers] > 0} {
+        remove_buffers {*}$wire_buffers
+    }
+    set box [$pad_pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+    set cell [$block findInst u_core.u_clock_reset.$mux.u_cell]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts "clock tree: $mux beside $pad at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]), [llength $wire_buffers] wire buffers removed"
+}
+detailed_placement
+
+# The falling-edge registers take their clock through an inverter from synthesis. A copy
+# of it beside each group of loads keeps the builder from buffering an inverted net.
+repair_clock_inverters
+
+# Trees
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
+# sinks. Test mode is held off, so each clock mux starts the tree of its own domain, and
+# the builder balances the gated branches against the free ones level by level. No
+# non-default rule is applied, because repair_timing later stops on one (ODB-0445).
+clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# Legal places for the tree's buffers
+# Buffers that landed in a port fence join no group, so legalisation moves them out.
+detailed_placement
+check_placement -verbose
+
+# Lane spines
+# Each lane's thirteen pads must switch within 0.6 ns of each other, so its registers
+# need a clock that divides as late as possible. The builder's tree splits them near its
+# root, and the derates on the unshared branches alone cost about 0.4 ns of the window.
+# Each lane gets its own spine instead: a feed buffer beside the DCO mux, a trunk buffer
+# at the middle of the lane, and one tap buffer for each pair of neighbouring registers.
+# The falling-edge copy register keeps an inverter of its own behind its tap.
+proc connect_clock {block iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc new_clock_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_cell {block master name x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set spine_roots {}
+set mux_output [[[$block findInst u_core.u_clock_reset.u_dco_mux.u_cell] findITerm X] getNet]
+set mux_box [[$block findInst u_core.u_clock_reset.u_dco_mux.u_cell] getBBox]
+foreach lane {a b} {
+    set registers {}
+    foreach register [get_fanin -to [get_ports "lane_${lane}_ck lane_${lane}_d*"] -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $register]
+        set clock_pin [$inst findITerm CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        set inverted [expr {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                               $inst $inverted]
+    }
+    # Lane A runs up the east edge, lane B along the north edge
+    set axis [expr {$lane eq "a" ? 1 : 0}]
+    set registers [lsort -integer -index $axis $registers]
+    set xs {}
+    set ys {}
+    foreach register $registers {
+        lappend xs [lindex $register 0]
+        lappend ys [lindex $register 1]
+    }
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    set feed [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_feed [$mux_box xMin] [$mux_box yMin]]
+    [$feed findITerm A] connect $mux_output
+    set feed_net [new_clock_net $block lane_${lane}_spine_feed_net]
+    [$feed findITerm X] connect $feed_net
+    set trunk [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_trunk $middle_x $middle_y]
+    [$trunk findITerm A] connect $feed_net
+    set trunk_net [new_clock_net $block lane_${lane}_spine_net]
+    [$trunk findITerm X] connect $trunk_net
+
+    for {set index 0} {$index < [llength $registers]} {incr index 2} {
+        set pair [lrange $registers $index [expr {$index + 1}]]
+        set tap_x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
+        set tap_y [expr {([lindex $pair 0 1] + [lindex $pair end 1]) / 2}]
+        set tap_index [expr {$index / 2}]
+        set tap [new_cell $block $::env(LANE_TAP_BUFFER) lane_${lane}_spine_tap_$tap_index $tap_x $tap_y]
+        [$tap findITerm A] connect $trunk_net
+        set tap_net [new_clock_net $block lane_${lane}_spine_tap_net_$tap_index]
+        [$tap findITerm X] connect $tap_net
+        foreach register $pair {
+            lassign $register x y inst inverted
+            if {$inverted} {
+                set inverter [new_cell $block sg13g2_inv_2 [$inst getName]_spine_inv $x $y]
+                [$inverter findITerm A] connect $tap_net
+                set inverted_net [new_clock_net $block [$inst getName]_spine_clock]
+                [$inverter findITerm Y] connect $inverted_net
+                connect_clock $block [$inst findITerm CLK] $inverted_net
+            } else {
+                connect_clock $block [$inst findITerm CLK] $tap_net
+            }
+        }
+    }
+    lappend spine_roots [list lane_${lane}_spine_feed [lmap register $registers {[lindex $register 2] getName}]]
+    puts "clock tree: lane $lane spine with [llength $registers] registers, trunk at ([expr {$middle_x / 1000.0}], [expr {$middle_y / 1000.0}])"
+}
+
+# Tree buffers and inverters left without a load are taken out
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend idle $inst
+        }
+    }
+    if {[llength $idle] == 0} {
+        break
+    }
+    foreach inst $idle {
+        set net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "clock tree: $removed idle tree cells removed"
+detailed_placement
+
+# Branch balancing
+# The builder gives the SRAMs and the clock gates a shallow tree of their own, so they are
+# clocked up to 1.3 ns before the registers. A chain of buffers in front of each SRAM clock
+# pin and each clock gate brings its sinks to the registers' median arrival on the same
+# edge. Buffers scale with the corner like the tree's own, so the balance holds at fast.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set unit $::env(CTS_BALANCE_STEP)
+
+proc tree_sinks {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set found [concat $found [tree_sinks [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]]]
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc rise_latency {pin_name} {
+    set pin [get_pins $pin_name]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set half [expr {[get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
+    return [expr {$rise > $fall ? $rise - $half : $rise}]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_* $master]} {
+        foreach name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend branches [list "[$inst getName]/$name" [list "[$inst getName]/$name"]]
+            }
+        }
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend branches [list "[$inst getName]/CLK" [tree_sinks [[$inst findITerm GCLK] getNet]]]
+    }
+}
+
+foreach root $spine_roots {
+    lassign $root feed registers
+    set sinks {}
+    foreach name $registers {
+        lappend sinks $name/CLK
+    }
+    lappend branches [list $feed/A $sinks]
+}
+
+# Median arrival of each clock's rising edge at its flops, macros and clock gates aside
+array set arrivals {}
+foreach pin [all_registers -rise_clock [all_clocks] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        lappend arrivals([get_name $clock]) [rise_latency [get_full_name $pin]]
+    }
+}
+array set target {}
+foreach name [array names arrivals] {
+    set sorted [lsort -real $arrivals($name)]
+    set target($name) [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set count 0
+foreach branch $branches {
+    lassign $branch root sinks
+    set clock [get_name [lindex [get_property [get_pins $root] clocks] 0]]
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [rise_latency $sink]}]
+    }
+    set mean [expr {$total / [llength $sinks]}]
+    set stages [expr {max(0, int(($target($clock) - $mean) / $unit + 0.5))}]
+    regexp {^(.*)/([^/]+)$} $root -> inst_name pin_name
+    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr count
+        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins $root] -location $location \
+            -buffer_name clkbal_$count -net_name clkbal_net_$count
+    }
+    puts [format "clock tree: %s (%s, %d sinks) at %.3f ns against %.3f ns, %d buffers" $root $clock \
+              [llength $sinks] $mean $target($clock) $stages]
+}
+foreach net [$block getNets] {
+    if {[string match clkbal_net_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+# Late launch of the lane clocks
+# The pads' rise and fall differ, which leaves the window leaning late, so each lane
+# clock's toggle register takes its clock through a few more buffers than its data.
+foreach lane {a b} {
+    foreach register [get_fanin -to [get_ports lane_${lane}_ck] -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $register]
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set stage 0} {$stage < $::env(LANE_LAUNCH_BUFFERS)} {incr stage} {
+            incr count
+            insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins [get_full_name $register]/CLK] \
+                -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+                -buffer_name clkbal_$count -net_name clkbal_net_$count
+        }
+        puts "clock tree: lane $lane launch register [$inst getName] late by $::env(LANE_LAUNCH_BUFFERS) buffers"
+    }
+}
+foreach net [$block getNets] {
+    if {[string match clkbal_net_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set reports $::env(BUILD)/reports
+report_cts -out_file $reports/cts_summary.txt
+report_clock_skew > $reports/cts_skew.txt
+report_design_area
+
+global_connect
+write_db $::env(BUILD)/4_1_cts.odb

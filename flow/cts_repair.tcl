@@ -1,0 +1,63 @@
+# Setup and hold repair on the built trees, at the slow and the fast corner together
+source $::env(FLOW)/corners.tcl
+load_stage 4_1_cts
+
+# Constraints again, now with the trees built
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# The lane ports are left to the pad-spread script and balanced by hand. With both corners
+# loaded, a forwarded clock's latency mixes them (slow data against a fast strobe), and the
+# repair would buffer a lane for a miss that neither corner has on its own.
+set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
+
+# The chip ports end on the pads' own pins, so a port net has no room for a buffer. Left
+# free, hold repair put one between the port and the pad, in the pad ring.
+set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+estimate_parasitics -placement
+
+proc summary {label} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
+                  [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+                  [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+summary "tree built"
+
+# Setup, then hold
+# Hold repair also covers the SRAMs' input pins, whose Liberty hold reaches 1 ns at the
+# slow corner; the margin keeps the routed wires from undoing it.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+summary "setup repaired"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+summary "hold repaired"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+summary "placed"
+set reports $::env(BUILD)/reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/cts_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold_$corner.txt
+}
+set out [open $reports/cts_summary.txt w]
+foreach corner {slow fast} {
+    puts $out "${corner}_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
+    puts $out "${corner}_tns_ns [format %.3f [total_negative_slack -corner $corner -max]]"
+    puts $out "${corner}_hold_ns [format %.3f [worst_slack -corner $corner -min]]"
+}
+close $out
+report_design_area
+
+global_connect
+write_db $::env(BUILD)/4_2_cts_repair.odb
