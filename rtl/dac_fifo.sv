@@ -188,9 +188,9 @@ module dac_fifo (
             if (fill == 6'd32) begin
                 running_q <= 1'b1;
             end
-            if (running_q && fill == 6'd0) begin
-                underrun_q <= 1'b1;
-            end
+            // A level for each empty cycle, so every underrun after a status clear is seen again.
+            // One DCO cycle spans more than two core cycles, so the synchronizer never misses it.
+            underrun_q   <= running_q & (fill == 6'd0);
             if (read_fire) begin
                 read_ptr_q  <= read_ptr_next;
                 read_gray_q <= read_ptr_next ^ (read_ptr_next >> 1);
