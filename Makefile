@@ -10,7 +10,7 @@ SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 UNITS := build/units
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model units function flow-place checks signoff clean
+.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-final function-final layout-png clean
 
 # The test command that CI runs
 test: model units function flow-place checks
@@ -53,9 +53,27 @@ flow-place:
 checks: flow-place
 	$(MAKE) -C checks all selftest
 
-# Every level from a clean checkout, then the whole sign-off
-signoff: flow-place
-	signoff run signoff/dunstable.toml
+# Every level from a clean checkout to GDS, the project's own scripts and the whole sign-off.
+# It keeps going past a failing step (make -k) and fails at the end if any step failed.
+signoff:
+	$(MAKE) -k signoff-steps
+
+signoff-steps: model units flow-gds own-final function-final
+
+flow-gds: flow-place
+	$(MAKE) -C flow cts grt route final gds clock-report
+	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/4_2_cts_repair.odb
+
+own-final: flow-gds
+	$(MAKE) -C checks all
+	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb BUILD=$(CURDIR)/build/checks/final
+
+function-final: flow-gds
+	signoff run signoff/dunstable.toml --out build/signoff/full
+
+# The README's layout picture, drawn from the placed database
+layout-png: flow-place
+	cd build/flow && PNG_DB=3_3_place.odb PNG_OUT=$(CURDIR)/runs/layout.png openroad -python -exit $(CURDIR)/flow/layout_png.py
 
 clean:
 	rm -rf build/units build/signoff build/flow
