@@ -72,7 +72,8 @@
       "+test=lms",
       "+test=bias",
       "+test=bank_write",
-      "+test=lanes +seed=2"
+      "+test=lanes +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

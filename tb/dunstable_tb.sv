@@ -104,6 +104,9 @@ module dunstable_tb;
   real dco_offset = 3.1;
   real mon_offset = 11.7;
   bit mon_running = 1'b1;
+  bit core_running = 1'b1;
+  bit dco_running = 1'b1;
+  int mon_pulses = 0;
   realtime rst_release_time = 0.0;
 
   function automatic void fail(string message);
@@ -128,10 +131,12 @@ module dunstable_tb;
   // ---------------------------------------------------------------------------
   // clocks
 
+  // a stopped clock rests low and keeps its phase
   task automatic run_core_clock();
     #(0.9);
     forever begin
-      core_clk = 1'b1;
+      if (core_running)
+        core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -141,18 +146,21 @@ module dunstable_tb;
   task automatic run_dco();
     #(dco_offset);
     forever begin
-      dco = 1'b1;
+      if (dco_running)
+        dco = 1'b1;
       #(10.0);
       dco = 1'b0;
       #(10.0);
     end
   endtask
 
-  // a stopped MON_CLK rests low and keeps its phase
+  // a stopped MON_CLK can still be given single cycles
   task automatic run_mon_clock();
     #(mon_offset);
     forever begin
-      if (mon_running) begin
+      if (mon_running || mon_pulses > 0) begin
+        if (!mon_running)
+          mon_pulses--;
         mon_clk = 1'b1;
         #(10.0);
         mon_clk = 1'b0;
@@ -709,13 +717,19 @@ module dunstable_tb;
   realtime lane_a_change = -100.0;
   realtime lane_b_change = -100.0;
   int lane_pin_faults = 0;
+  bit scan_log_on = 1'b0;
+  int scan_log_a [$];
+  int scan_log_b [$];
   int lane_rises = 0;
   bit watch_on = 1'b0;
   int watch_pairs = 0;
   int watch_bad = 0;
 
+  realtime pins_resume_time = 0.0;
+
+  // lane timing holds in the functional mode with every clock running
   function automatic bit pins_checked();
-    return rst_n && ($realtime - rst_release_time > 300.0);
+    return rst_n && !test_mode && ($realtime - rst_release_time > 300.0) && ($realtime - pins_resume_time > 300.0);
   endfunction
 
   function automatic void pin_fault(string message);
@@ -779,8 +793,15 @@ module dunstable_tb;
       if (a != FILLER || lane_b_code != FILLER)
         watch_bad++;
     end
-    dac_push(t, a, lane_b_code);
-    rx_pair(a, lane_b_code, t);
+    if (test_mode) begin
+      if (scan_log_on) begin
+        scan_log_a.push_back(a);
+        scan_log_b.push_back(lane_b_code);
+      end
+    end else begin
+      dac_push(t, a, lane_b_code);
+      rx_pair(a, lane_b_code, t);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -793,6 +814,7 @@ module dunstable_tb;
   real plant_alpha = 0.5;
   real plant_delay = 30.0;
   real light_on = 1.0;
+  int plant_step = 0;
   real plant_state = 0.0;
   int mon_count = 0;
   int mon_record [65536];
@@ -835,7 +857,7 @@ module dunstable_tb;
         int v;
         u = plant_transfer(dac_at($realtime + 2.5 - plant_delay)) * light_on + plant_dark;
         plant_state = plant_state + plant_alpha * (u - plant_state);
-        v = clamp(int'(plant_state), 0, 4095);
+        v = clamp(int'(plant_state) + plant_step * ((mon_count / 37) % 5), 0, 4095);
         mon_d = 12'(v);
         mon_record[mon_count & 65535] = v;
         mon_count++;
@@ -2121,6 +2143,38 @@ module dunstable_tb;
     expect_read(REG_BIAS, target - 100, 32'hFFFF, "bias clamped at its maximum");
     expect_sticky(7'h40, "bias clamp");
     rx_expect_clean("bias");
+    rx_off();
+
+    // a monitor level that steps inside and between windows: each quotient must use its own window's power
+    write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
+    reg_write(REG_BIAS_LIMIT, 32'h7FFF_8000);
+    clear_status();
+    plant_step = 150;
+    #(3000.0);
+    reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
+    #(1000.0);
+    expect_lockin_window(16, 1, 1'b0, "window of a stepping monitor level");
+    plant_step = 0;
+
+    // integrator fraction: a constant monitor gives q = 0, so with a set point of -1 each window adds
+    // exactly 1/256. The windows that follow one shot (about 200) must leave the integer part where
+    // the host wrote it.
+    light_on = 0.0;
+    reg_write(REG_POWER_FLOOR, 0);
+    reg_write(REG_SETPOINT_IDLE, 'hFFFF);
+    for (int b = 0; b < 4; b++)
+      reg_write(REG_SETPOINT0 + b, 'hFFFF);
+    reg_write(REG_BIAS_LOOP, 1 << 8);
+    write_bias(40);
+    write_control(control_word(1'b1, 0, 1'b1, 1'b1, 1'b0));
+    fire_trigger(1'b1);
+    #(70000.0);
+    write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
+    expect_read(REG_BIAS, 40, 32'hFFFF, "integrator after 1/256 steps");
+    expect_lockin_window(16, 1, 1'b0, "window of a constant monitor level");
+    expect_read(REG_LOCKIN_QUOT, 0, 32'hFFFF, "quotient of a constant monitor level");
+    light_on = 1.0;
+    expect_sticky(7'h00, "integrator fraction");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2247,6 +2301,141 @@ module dunstable_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test mode: every domain on core_clk, resets straight from rst_n, SPI clocked by core_clk
+
+  task automatic stop_clocks();
+    core_running = 1'b0;
+    dco_running = 1'b0;
+    mon_running = 1'b0;
+    #(40.0);
+  endtask
+
+  task automatic start_clocks();
+    core_running = 1'b1;
+    dco_running = 1'b1;
+    mon_running = 1'b1;
+  endtask
+
+  // In test mode the frame counter runs from the reset release on every core_clk edge, so frames
+  // follow each other without gaps. MOSI changes a quarter period after each rising edge.
+  task automatic scan_mode_frames(input logic [63:0] frames [3]);
+    for (int f = 0; f < 3; f++)
+      for (int i = 63; i >= 0; i--) begin
+        if (f > 0 || i < 63) begin
+          @(posedge core_clk);
+          #(core_period / 4.0);
+        end
+        spi_mosi = frames[f][i];
+      end
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    spi_mosi = 1'b0;
+  endtask
+
+  // idle pairs interleaved with underruns: the data pairs alone must repeat with the pilot period
+  task automatic check_scan_stream(input int pairs_per_period, input string what);
+    int data_a [$];
+    int data_b [$];
+    int half_filler;
+    int mismatches;
+    bit varied;
+    half_filler = 0;
+    foreach (scan_log_a[i]) begin
+      if (scan_log_a[i] == FILLER && scan_log_b[i] == FILLER)
+        continue;
+      if (scan_log_a[i] == FILLER || scan_log_b[i] == FILLER)
+        half_filler++;
+      data_a.push_back(scan_log_a[i]);
+      data_b.push_back(scan_log_b[i]);
+    end
+    $display("%t %s: %0d data pairs in %0d lane cycles", $realtime, what, data_a.size(), scan_log_a.size());
+    check(data_a.size() >= 100, $sformatf("%s: %0d data pairs in %0d lane cycles", what, data_a.size(), scan_log_a.size()));
+    check(half_filler == 0, $sformatf("%s: %0d pairs with one idle code", what, half_filler));
+    mismatches = 0;
+    varied = 1'b0;
+    for (int k = 0; k + pairs_per_period < data_a.size(); k++) begin
+      if (data_a[k] != data_a[k + pairs_per_period] || data_b[k] != data_b[k + pairs_per_period]) begin
+        mismatches++;
+        if (mismatches <= 3)
+          fail($sformatf("%s: data pair %0d is 0x%03x/0x%03x, %0d pairs later 0x%03x/0x%03x", what, k, data_a[k], data_b[k],
+                         pairs_per_period, data_a[k + pairs_per_period], data_b[k + pairs_per_period]));
+      end
+      if (data_a[k] != data_a[0] || data_b[k] != data_b[0])
+        varied = 1'b1;
+    end
+    check(mismatches == 0, $sformatf("%s: %0d data pairs break the pilot period", what, mismatches));
+    check(varied, $sformatf("%s: no dither on the data pairs", what));
+  endtask
+
+  task automatic test_scan_mode();
+    logic [63:0] frames [3];
+
+    boot();
+    write_table('h3400 >> 7, 19274, -300);
+    write_idle('h3400);
+    write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b0));
+    wait_status(ST_FIFO_READY, 1'b1, 20000.0, "fifo_ready");
+
+    // the MON side is still in reset one MON_CLK edge after its reset bit clears
+    mon_running = 1'b0;
+    #(60.0);
+    reg_write(REG_RESET, 4);
+    reg_write(REG_RESET, 0);
+    mon_pulses = 1;
+    #(200.0);
+    expect_read(REG_STATUS, 0, 32'h1 << ST_MON_READY, "mon_ready one MON_CLK edge after the MON reset");
+    mon_running = 1'b1;
+    wait_status(ST_MON_READY, 1'b1, 5000.0, "mon_ready after the MON reset");
+
+    // one shot leaves the marker toggle set on both sides
+    fire_trigger(1'b1);
+    #(12000.0);
+    expect_counts(1, 0, "shot before test mode");
+
+    // chip reset with every clock stopped, taken in test mode
+    rx_off();
+    stop_clocks();
+    rst_n = 1'b0;
+    #(20.0);
+    test_mode = 1'b1;
+    #(100.0);
+
+    // only core_clk runs in test mode, the monitor input holds one value
+    mon_d = 12'h2A5;
+    frames[0] = {8'h02, 16'(REG_PILOT), 8'h00, 32'h012C_0005};
+    frames[1] = {8'h02, 16'(REG_IDLE), 8'h00, 32'h0000_3400};
+    frames[2] = {8'h02, 16'(REG_CONTROL), 8'h00, 32'(control_word(1'b0, 0, 1'b1, 1'b0, 1'b0))};
+    spi_mosi = frames[0][63];
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+    model_chip_reset();
+    #(20.0);
+    core_running = 1'b1;
+    scan_mode_frames(frames);
+
+    // lanes on core_clk after the pilot has settled
+    #(3000.0);
+    scan_log_on = 1'b1;
+    #(3000.0);
+    scan_log_on = 1'b0;
+
+    // back to the functional mode without a reset
+    stop_clocks();
+    test_mode = 1'b0;
+    #(20.0);
+    start_clocks();
+    pins_resume_time = $realtime;
+    #(200.0);
+    check_scan_stream(5, "test mode lanes");
+    expect_read(REG_PILOT, 32'h012C_0005, 32'h0FFF_00FF, "PILOT written in test mode");
+    expect_read(REG_IDLE, 'h3400, 32'hFFFF, "IDLE written in test mode");
+    expect_read(REG_CONTROL, control_word(1'b0, 0, 1'b1, 1'b0, 1'b0), 32'h3F, "CONTROL written in test mode");
+    expect_read(REG_LOCKIN_P, 0, 32'hFFFF_FFFF, "no window without a marker since the reset");
+    expect_counts(0, 0, "COUNTS after the reset in test mode");
+    expect_read(ACTIVE_BASE, 1024, 32'hFFFF_FFFF, "active tap 0 after the reset in test mode");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2283,6 +2472,7 @@ module dunstable_tb;
       "bias": test_bias();
       "bank_write": test_bank_write();
       "lanes": test_lanes();
+      "test_mode": test_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
