@@ -34,8 +34,8 @@ south-west keep-out for the process monitor and temperature sensor in red.
 | Static IR drop per rail | 3% | not computed (VSS not in one piece) | b598d88, `runs/first_pass.rst` |
 | DRC, LVS | clean | LVS clean; DRC 40 density markers, no geometry rule | b598d88, `runs/first_pass.rst` |
 | Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8) | 508f793, `runs/fir_taps.rst` |
-| Coverage, lines and branches | 90% | passes | 3f324f2, `make function` |
-| Mutants | 26 of 30 and 14 of 20 | 21 of 30 (control set passes) | 3f324f2, `make function` |
+| Coverage, lines and branches | 90% | passes | c96a960, `make function` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | c96a960, `make function` |
 
 The chip is **not signed off**: the first whole `signoff run` (b598d88, build/signoff/full, 23 minutes) passed 19
 checks, LVS among them, and every miss stands in `signoff/pending` with its figure and cause. The pad-spread and
@@ -44,9 +44,14 @@ rest on ideal clocks and are estimates; those marked routed come from sign-off's
 
 Open: the lane window (about 5 ns of each pad's path is not shared with the lane clock pad, so 5% OCV alone exceeds
 +-0.6 ns), the routed setup and slew misses on long nets, the grid and density fill, the crossing table, the shift-mode
-tester budgets, a gate-level failure of `+test=lms` from random start states, the mutant shortfall, and the LMS
+tester budgets, a gate-level failure of `+test=lms` from random start states, and the LMS
 alignment uncertainty of one MON_CLK cycle (second review case 3, listed in `doc/design_review.rst`). RTL freeze has
 not been declared.
+
+Three mutants survive, each read and judged invisible at the pins: the LMS accumulators also load while the engine
+is idle (only power changes, since arming clears them), the SPI write-seen flag without a reset (it differs only while
+the register file is still held in reset), and port B of the monitor memory clocked on the other edge (its inputs hold
+for the whole cycle and it never sees back-to-back reads).
 
 ## Documents
 
