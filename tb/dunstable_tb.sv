@@ -1728,7 +1728,7 @@ module dunstable_tb;
   longint cand_error [64];
   int cand_start [64];
   int cand_count = 0;
-  int record_start = 0;
+  int record_starts [$];
   int lms_mu = 8;
   int lms_offset = 0;
   int lms_delay = 0;
@@ -1801,33 +1801,58 @@ module dunstable_tb;
     reg_read(REG_LMS_ERROR, value);
     lms_candidates(env_shot_bank, trigger_index + 2 * lms_delay - 4, trigger_index + 2 * lms_delay + 40, bias_value);
     found = -1;
+    record_starts.delete();
     for (int i = 0; i < cand_count; i++)
-      if (found < 0 && taps_equal(taps, cand_taps[i]) && longint'(value) == cand_error[i])
-        found = i;
+      if (taps_equal(taps, cand_taps[i]) && longint'(value) == cand_error[i]) begin
+        if (found < 0)
+          found = i;
+        record_starts.push_back(trigger_index + 2 * lms_delay - 4 + cand_start[i]);
+      end
     if (found < 0) begin
       fail($sformatf("%s: pass wrote taps%s, LMS_ERROR %0d; no monitor alignment of the model gives them",
                      what, taps_text(taps), value));
       for (int i = 0; i < cand_count; i += 8)
         $display("  model at offset %0d: taps%s error %0d", cand_start[i], taps_text(cand_taps[i]), cand_error[i]);
     end else begin
-      record_start = trigger_index + 2 * lms_delay - 4 + cand_start[found];
-      $display("%t %s: pass matches the model at monitor offset %0d, taps%s", $realtime, what, cand_start[found], taps_text(taps));
+      $display("%t %s: pass matches the model at monitor offset %0d%s, taps%s", $realtime, what, cand_start[found],
+               (record_starts.size() > 1) ? $sformatf(" and %0d others", record_starts.size() - 1) : "", taps_text(taps));
     end
     result_set = add_set(taps);
   endtask
 
+  function automatic logic [31:0] monitor_word(int start, int w);
+    return {4'd0, 12'(mon_record[(start + 2 * w + 1) & 65535]), 4'd0, 12'(mon_record[(start + 2 * w) & 65535])};
+  endfunction
+
   // a few words of both capture records, read over SPI once the pass is done
   task automatic expect_capture_words(input string what);
     int words [4];
+    logic [31:0] seen [4];
+    int start;
     words = '{0, 1, 255, 511};
     foreach (words[i]) begin
       int w;
       w = words[i];
       expect_read('hC00 + w, {drive_s[w][15:0], drive_xv[w][15:0]}, 32'hFFFF_FFFF, $sformatf("%s: drive capture word %0d", what, w));
-      expect_read(MONITOR_CAPTURE_BASE + w,
-                  {4'd0, mon_record[(record_start + 2 * w + 1) & 65535][11:0], 4'd0, mon_record[(record_start + 2 * w) & 65535][11:0]},
-                  32'hFFFF_FFFF, $sformatf("%s: monitor capture word %0d", what, w));
+      reg_read(MONITOR_CAPTURE_BASE + w, seen[i]);
     end
+
+    // A pass with every error saturated gives the same taps and LMS_ERROR at many monitor alignments,
+    // so the words read back choose among those alignments.
+    start = (record_starts.size() > 0) ? record_starts[0] : 0;
+    for (int j = record_starts.size() - 1; j >= 0; j--) begin
+      bit agree;
+      agree = 1'b1;
+      foreach (words[i])
+        if (seen[i] != monitor_word(record_starts[j], words[i]))
+          agree = 1'b0;
+      if (agree)
+        start = record_starts[j];
+    end
+    foreach (words[i])
+      check(seen[i] == monitor_word(start, words[i]),
+            $sformatf("%s: monitor capture word %0d: address 0x%04x read 0x%08x, expected 0x%08x (mask 0xffffffff)",
+                      what, words[i], MONITOR_CAPTURE_BASE + words[i], seen[i], monitor_word(start, words[i])));
   endtask
 
   task automatic commit_shot(input int new_set, input string what);
