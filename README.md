@@ -44,7 +44,8 @@ rest on ideal clocks and are estimates; those marked routed come from sign-off's
 
 Open: the lane window (about 5 ns of each pad's path is not shared with the lane clock pad, so 5% OCV alone exceeds
 +-0.6 ns), the routed setup and slew misses on long nets, the grid and density fill, the crossing table, the shift-mode
-tester budgets, a gate-level failure of `+test=lms` from random start states, and the LMS
+tester budgets, a gate-level rerun of `+test=lms` (its failure from random start states was a bench fault, fixed in
+9803b9e and passing by hand on both netlists, not yet re-run through sign-off's gatesim), and the LMS
 alignment uncertainty of one MON_CLK cycle (second review case 3, listed in `doc/design_review.rst`). RTL freeze has
 not been declared.
 
