@@ -10,7 +10,8 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
        CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
-       TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS
+       TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
+       SLEW_MARGIN CAP_MARGIN GRT_HOLD_MARGIN ANTENNA_ROUNDS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -116,7 +117,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.t
 	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/detail_route.tcl,5_2_route)
 
 # Metal fill, final database and DEF
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/load.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
 # GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,

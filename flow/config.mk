@@ -67,6 +67,10 @@ CLOCK_LIMITS = CORE_CLK:3.5:0.6 DCO:3.5:0.5 MON_CLK:3.5:0.5 SCK:-:0.5
 # Repair after the tree, at slow and fast
 SETUP_MARGIN = 0.05
 HOLD_MARGIN  = 0.05
+# Percent under the Liberty slew and capacitance limits for repair_design, for the
+# routed wires that come out longer than their estimate
+SLEW_MARGIN  = 10
+CAP_MARGIN   = 10
 
 # Routing
 # Tracks on the cells' own grid (0.48 um sites, 0.42 um between Metal1 tracks), and
@@ -76,6 +80,11 @@ TRACK_PITCH_Y   = 0.42
 GRT_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ANTENNA_CELL    = sg13g2_antennanp
 ANTENNA_MARGIN  = 20
+# Rounds of antenna repair and rerouting after detailed routing
+ANTENNA_ROUNDS  = 3
+# Hold is repaired on the placement estimate at global route (see global_route.tcl). A
+# margin of 0.2 ns cost 4,148 buffers and put 2 ns of delay on the chip-select net.
+GRT_HOLD_MARGIN = 0.1
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14

@@ -29,6 +29,10 @@ proc summary {label} {
 }
 summary "tree built"
 
+# Slew, capacitance and fanout on the nets that the trees lengthened
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+summary "design repaired"
+
 # Setup, then hold
 # Hold repair also covers the SRAMs' input pins, whose Liberty hold reaches 1 ns at the
 # slow corner; the margin keeps the routed wires from undoing it.

@@ -7,11 +7,12 @@ import pya
 ACTIV_FILL = (1, 22)
 POLY_FILL = (5, 22)
 
-# Tile of 10 x 5 um: an Activ square and a GatPoly bar, each 1.6 um or more from the other
-# and from the next tile's shapes.
+# Tile of 10 x 5 um: an Activ square and two GatPoly bars, each 1.15 um or more from the
+# other shapes and from the next tile's. One bar of 3 x 1.4 um left the global GatPoly
+# density under 15%.
 TILE = (10.0, 5.0)
 ACTIV_BOX = (0.8, 0.8, 4.2, 4.2)
-POLY_BOX = (5.8, 1.8, 8.8, 3.2)
+POLY_BOXES = ((5.4, 0.5, 9.6, 1.8), (5.4, 2.95, 9.6, 4.25))
 
 # Fill keeps 2 um from every cell's outline (pads, SRAMs, standard and fill cells), and
 # the keep-out stays bare for the monitor and sensor added at assembly.
@@ -27,9 +28,11 @@ def um(value):
     return int(round(value / dbu))
 
 
+# The metal fill comes in a cell of its own over the whole ring, which is no outline.
 cells = pya.Region()
 for inst in top.each_inst():
-    cells.insert(inst.bbox())
+    if not inst.cell.name.endswith("_DEF_FILL"):
+        cells.insert(inst.bbox())
 cells.merge()
 x0, y0, x1, y1 = (float(value) for value in keepout.split())  # noqa: F821
 blocked = cells.sized(um(CELL_MARGIN)) + pya.Region(pya.Box(um(x0), um(y0), um(x1), um(y1))).sized(um(CELL_MARGIN))
@@ -45,7 +48,8 @@ while x + width <= die.right:
     while y + height <= die.top:
         tile = pya.Box(x, y, x + width, y + height)
         activ.insert(pya.Box(x + um(ACTIV_BOX[0]), y + um(ACTIV_BOX[1]), x + um(ACTIV_BOX[2]), y + um(ACTIV_BOX[3])))
-        poly.insert(pya.Box(x + um(POLY_BOX[0]), y + um(POLY_BOX[1]), x + um(POLY_BOX[2]), y + um(POLY_BOX[3])))
+        for box in POLY_BOXES:
+            poly.insert(pya.Box(x + um(box[0]), y + um(box[1]), x + um(box[2]), y + um(box[3])))
         y += height
     x += width
 activ = activ.inside(free)

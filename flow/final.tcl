@@ -2,9 +2,11 @@
 source $::env(FLOW)/load.tcl
 load_stage 5_2_route
 
-# Metal fill for the density rules, over the core less the keep-out
-# The keep-out is left bare for the monitor and sensor added at assembly, so the fill
-# goes into the two rectangles around it.
+# Metal fill for the density rules
+# Fill covers everything inside the pad ring but the keep-out, the ring space too, and
+# stands 0.8 um apart (1.2 um in the platform's rules), which Metal2 to Metal4 need for
+# their 25% in every 800 um window. The keep-out is left bare for the monitor and sensor
+# added at assembly.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set keepout {}
@@ -14,20 +16,26 @@ foreach blockage [$block getBlockages] {
         set keepout $box
     }
 }
-set um [expr {double([$block getDbUnitsPerMicron])}]
-lassign [list [expr {[$core xMin] / $um}] [expr {[$core yMin] / $um}] [expr {[$core xMax] / $um}] \
-             [expr {[$core yMax] / $um}]] x0 y0 x1 y1
 if {$keepout eq ""} {
     error "final: the keep-out blockage is missing"
 }
-set kx [expr {[$keepout xMax] / $um}]
-set ky [expr {[$keepout yMax] / $um}]
-density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json -area [list $kx $y0 $x1 $y1]
-density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json -area [list $x0 $ky $kx $y1]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set pad_depth [expr {[[[ord::get_db] findMaster sg13g2_IOPadIOVdd] getHeight] / $um}]
+set ring [expr {$pad_depth + 1.0}]
+lassign [list [expr {[$die xMin] / $um + $ring}] [expr {[$die yMin] / $um + $ring}] \
+             [expr {[$die xMax] / $um - $ring}] [expr {[$die yMax] / $um - $ring}]] x0 y0 x1 y1
+lassign [list [expr {[$keepout xMin] / $um}] [expr {[$keepout yMin] / $um}] \
+             [expr {[$keepout xMax] / $um}] [expr {[$keepout yMax] / $um}]] kx0 ky0 kx1 ky1
+set rules $::env(FLOW)/fill.json
+density_fill -rules $rules -area [list $x0 $y0 $x1 $ky0]
+density_fill -rules $rules -area [list $x0 $ky0 $kx0 $y1]
+density_fill -rules $rules -area [list $kx1 $ky0 $x1 $y1]
+density_fill -rules $rules -area [list $kx0 $ky1 $kx1 $y1]
 
 # The keep-out's box, for the front-end fill in the GDS
 set out [open $::env(BUILD)/6_final.keepout w]
-puts $out [format "%.3f %.3f %.3f %.3f" [expr {[$keepout xMin] / $um}] [expr {[$keepout yMin] / $um}] $kx $ky]
+puts $out [format "%.3f %.3f %.3f %.3f" $kx0 $ky0 $kx1 $ky1]
 close $out
 
 global_connect

@@ -84,14 +84,16 @@ proc summary {label} {
 set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
 estimate_parasitics -global_routing
 summary "global route"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+summary "design repaired"
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 
 # Hold repair on global-route parasitics reroutes after every buffer and had not ended
-# after ten minutes for 142 endpoints, so hold is repaired on the placement estimate.
-# That estimate reads up to 0.19 ns more hold than the routes at the SRAM and ADC pins,
-# which the extra 0.15 ns of margin covers.
+# after ten minutes for 142 endpoints, so hold is repaired on the placement estimate with
+# a margin of its own for the longer routed wires.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 0.15}] -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 

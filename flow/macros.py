@@ -54,9 +54,12 @@ print(f"macros: keep-out {keepout}")
 # Rows end at the halos and the keep-out
 halo_dbu = int(round(halo * um))
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+# The row that starts on the keep-out's top edge is cut as well. Its lower rail would lie half
+# inside the keep-out's Metal1 obstruction, where the grid drops it, and leave the row's VSS
+# pins over the keep-out unconnected.
 for row in list(block.getRows()):
     box = row.getBBox()
-    if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+    if box.xMin() < x1 and box.xMax() > x0 and box.yMin() <= y1 and box.yMax() > y0:
         # The keep-out stands in the southwest corner, so the part of the row east of it stays.
         name, site, orient, spacing = row.getName(), row.getSite(), row.getOrient(), row.getSpacing()
         origin_x, origin_y = row.getOrigin()

@@ -6,7 +6,8 @@ placement, timing is read at the slow corner (1.08 V, 125 C) with ideal clocks, 
 is reported but not repaired. From the clock tree on, setup is read at the slow corner
 and hold at the worse of slow and fast, with propagated clocks. The last row is
 sign-off's own reading of the routed database, with extracted parasitics, in the
-functional mode (the shift mode's worst are -4.345 ns setup and -3.241 ns hold).
+functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setup and
+-3.241 ns hold, in :doc:`second_pass` -4.718 ns setup).
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +112,23 @@ functional mode (the shift mode's worst are -4.345 ns setup and -3.241 ns hold).
      - 40 (density)
      - 1,479,618
      - 54.2%
+   * - :doc:`second_pass` (global route)
+     - full RTL, 6 taps
+     - global route, repaired
+     - -0.227
+     - -2.348
+     - -0.092
+     - 0
+     - not run
+     - 1,415,280
+     - 52%
+   * - :doc:`second_pass`
+     - full RTL, 6 taps
+     - sign-off
+     - -1.955
+     - -18.06
+     - -0.068
+     - 0
+     - 489 (density, fill spacing)
+     - 1,415,280
+     - 52.1%

@@ -9,6 +9,29 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# IO ring supplies, fed at the middle of each supply pad's TopMetal2 ring bar
+[power]
+sources.IOVDD = [
+    ["TopMetal2", 2059.75, 632.0],
+    ["TopMetal2", 2059.75, 1042.0],
+    ["TopMetal2", 2059.75, 1534.0],
+    ["TopMetal2", 654.0, 2059.75],
+    ["TopMetal2", 1083.0, 2059.75],
+    ["TopMetal2", 1597.0, 2059.75],
+    ["TopMetal2", 454.0, 106.25],
+    ["TopMetal2", 106.25, 1168.0],
+]
+sources.IOVSS = [
+    ["TopMetal2", 2118.75, 714.0],
+    ["TopMetal2", 2118.75, 1206.0],
+    ["TopMetal2", 2118.75, 1616.0],
+    ["TopMetal2", 740.0, 2118.75],
+    ["TopMetal2", 1254.0, 2118.75],
+    ["TopMetal2", 1683.0, 2118.75],
+    ["TopMetal2", 559.0, 47.25],
+    ["TopMetal2", 47.25, 1083.0],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
