@@ -20,32 +20,33 @@ south-west keep-out for the process monitor and temperature sensor in red.
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV, placed | 8.695 ns, WNS no worse than -0.43 ns at placement | WNS -0.016 ns, TNS -0.122 ns (ideal clocks) | 06d472d, `runs/place_fences.rst` |
-| Setup, routed and extracted, `func` at slow | slack >= 0 | -1.255 ns, 59 endpoints (monitor read path, unbuffered long nets) | b598d88, `runs/first_pass.rst` |
-| Hold, routed, `func` at fast | slack >= 0 | -0.017 ns, one scan path | b598d88, `runs/first_pass.rst` |
+| Setup, routed and extracted, `func` at slow | slack >= 0 | -1.955 ns, 68 endpoints (long nets near the monitor memory) | 6338339, `runs/second_pass.rst` |
+| Hold, routed, `func` at slow and fast | slack >= 0 | -0.068 ns at slow, -0.027 ns at fast (3 endpoints) | 6338339, `runs/second_pass.rst` |
 | Both modes (`shift` at 40 ns) | slack >= 0 | shift hold -3.24 ns, removal -2.52 ns, MISO setup -4.35 ns (tester budgets) | b598d88, `runs/first_pass.rst` |
 | Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | 2.13, 1.87, 1.76 ns at slow (extracted) | b598d88, `make -C flow clock-report`, `runs/clock_tree.rst` |
 | Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.36 / 0.33 (DCO), 0.25 (MON_CLK) ns at slow; sign-off's MON_CLK port skew 0.86 ns | b598d88, `runs/clock_tree.rst`, `runs/first_pass.rst` |
 | Lane pad spread, each lane, slow and fast | +-0.6 ns | placement estimate -0.49 / +0.60 ns; on the tree -0.66 / +0.65 ns at slow (miss) | 06d472d `runs/pad_spread_place.rst`; b598d88 `runs/clock_tree.rst` |
 | Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | e877449, `make units` (tests/datapath_tb.sv) |
 | Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | d51f75a, chip bench `+test=workload` |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 50.05% placed; 56.52% routed (hold buffers and trees) | a7ecf64 `runs/checks_first.rst`; b598d88 `make -C checks utilization` |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 50.05% placed; 52.1% routed | a7ecf64 `runs/checks_first.rst`; 6338339 `runs/second_pass.rst` |
 | Southwest keep-out, a fifth of the core width | empty | 332.64 um square, no cell (floorplan check) | 06d472d, `make -C flow check` |
-| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing check passes; VSS rail cut above the keep-out | b598d88, `runs/first_pass.rst` |
-| Static IR drop per rail | 3% | not computed (VSS not in one piece) | b598d88, `runs/first_pass.rst` |
-| DRC, LVS | clean | LVS clean; DRC 40 density markers, no geometry rule | b598d88, `runs/first_pass.rst` |
+| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | 6338339, `runs/second_pass.rst` |
+| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.08% | 6338339, `runs/second_pass.rst` |
+| DRC, LVS | clean | LVS clean; DRC 19 density and 470 fill-spacing markers, no rule on drawn wiring or cells | 6338339, `runs/second_pass.rst` |
 | Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8) | 508f793, `runs/fir_taps.rst` |
 | Coverage, lines and branches | 90% | passes | c96a960, `make function` |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | c96a960, `make function` |
 
-The chip is **not signed off**: the first whole `signoff run` (b598d88, build/signoff/full, 23 minutes) passed 19
-checks, LVS among them, and every miss stands in `signoff/pending` with its figure and cause. The pad-spread and
+The chip is **not signed off**: the second whole `signoff run` (6338339, build/signoff/full2, 25 minutes) passed 20
+checks, LVS, routing, equivalence and mutants among them; grid, IR drop, antenna and gatesim met their bars and failed
+only on pending rows that no longer matched, since removed. Every remaining miss stands in `signoff/pending` with its
+figure and cause. The pad-spread and
 utilization misses are the project's own scripts, listed there under keys without a colon. The figures at placement
 rest on ideal clocks and are estimates; those marked routed come from sign-off's extracted parasitics.
 
 Open: the lane window (about 5 ns of each pad's path is not shared with the lane clock pad, so 5% OCV alone exceeds
-+-0.6 ns), the routed setup and slew misses on long nets, the grid and density fill, the crossing table, the shift-mode
-tester budgets, a gate-level rerun of `+test=lms` (its failure from random start states was a bench fault, fixed in
-9803b9e and passing by hand on both netlists, not yet re-run through sign-off's gatesim), and the LMS
++-0.6 ns), the routed setup and slew misses on long nets, the last hold endpoints, the density fill and its seams, the crossing table, the shift-mode
+tester budgets, and the LMS
 alignment uncertainty of one MON_CLK cycle (second review case 3, listed in `doc/design_review.rst`). RTL freeze has
 not been declared.
 
