@@ -45,7 +45,8 @@ utilization misses are the project's own scripts, listed there under keys withou
 rest on ideal clocks and are estimates; those marked routed come from sign-off's extracted parasitics.
 
 Open: the lane window (about 5 ns of each pad's path is not shared with the lane clock pad, so 5% OCV alone exceeds
-+-0.6 ns), the routed setup and slew misses on long nets, the last hold endpoints, the density fill and its seams, the crossing table, the shift-mode
++-0.6 ns), the four-state reset check on the placed netlist of the second flow pass (unknown control outputs, a listed
+miss that CI runs and reports), the routed setup and slew misses on long nets, the last hold endpoints, the density fill and its seams, the crossing table, the shift-mode
 tester budgets, and the LMS
 alignment uncertainty of one MON_CLK cycle (second review case 3, listed in `doc/design_review.rst`). RTL freeze has
 not been declared.
