@@ -31,12 +31,28 @@ units:
 	$(call unit,datapath_late,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
 	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+extra_stage=1) \
 	  && { echo "latency check passed a late FIFO write"; exit 1; } || grep -q "latency 13 differs" $(UNITS)/datapath_late.log
+	rm -f $(UNITS)/datapath_gray.log && $(call unit,datapath_gray,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
+	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+break_gray=1) \
+	  && { echo "Gray pointer check passed a broken DAC FIFO pointer"; exit 1; } \
+	  || { grep -q "DAC FIFO write Gray pointer" $(UNITS)/datapath_gray.log && grep -q "DAC FIFO read Gray pointer" $(UNITS)/datapath_gray.log; }
 	$(call unit,spi_csr,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv rtl/reset_sync.sv \
 	  rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS))
+	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv \
+	  rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS),+break_ack=1 +break_rdata=1 +break_release=1) \
+	  && { echo "SPI crossing checks passed a broken handshake and reset release"; exit 1; } \
+	  || { grep -q "acknowledge .* without an open request" $(UNITS)/spi_csr_break.log && grep -q "held_rdata changed" $(UNITS)/spi_csr_break.log \
+	  && grep -q "SCK domain reset released 6 edges" $(UNITS)/spi_csr_break.log; }
 	$(call unit,monitor,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP))
+	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1) \
+	  && { echo "monitor crossing checks passed broken pointers and a moved arm delay"; exit 1; } \
+	  || { grep -q "monitor FIFO write Gray pointer" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read Gray pointer" $(UNITS)/monitor_break.log \
+	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log; }
 	$(call unit,bias_tracker,tests/bias_tracker_tb.sv rtl/bias_tracker.sv rtl/cell_clock_gate.sv $(CELLS))
 	$(call unit,lms,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv rtl/sram_tp_512x32.sv \
 	  rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
+	rm -f $(UNITS)/lms_break.log && $(call unit,lms_break,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv \
+	  rtl/sram_tp_512x32.sv rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS),+break_arm=1) \
+	  && { echo "arm delay check passed a moved arm delay"; exit 1; } || grep -q "arm_delay_q moved" $(UNITS)/lms_break.log
 	$(call unit,lms_6,-P lms_tb.FIR_TAPS=6 tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv \
 	  rtl/sram_tp_512x32.sv rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
 
@@ -71,8 +87,10 @@ own-final: flow-gds
 	$(MAKE) -C checks all
 	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb BUILD=$(CURDIR)/build/checks/final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
+SIGNOFF_FLAGS ?=
 function-final: flow-gds
-	signoff run signoff/dunstable.toml --out build/signoff/full
+	signoff run signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 
 # The README's layout picture, drawn from the placed database
 layout-png: flow-place

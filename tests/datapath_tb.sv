@@ -398,6 +398,96 @@ module datapath_tb;
         end
     end
 
+    // Gray pointers, at most one bit per edge of the own clock
+    // Each edge is judged one edge later from the values seen before both edges. A larger step is
+    // allowed only from an edge where the pointer or the synchroniser receiving it was in reset.
+    function automatic int bits_changed(input logic [5:0] earlier, input logic [5:0] later);
+        int count;
+        count = 0;
+        for (int i = 0; i < 6; i++) begin
+            count += int'(earlier[i] !== later[i]);
+        end
+        return count;
+    endfunction
+
+    task automatic gray_step(input string name, input logic [5:0] earlier, input logic [5:0] later, input bit judged);
+        int count;
+        count = bits_changed(earlier, later);
+        if (judged && count > 1) begin
+            errors++;
+            $display("FAIL t=%0t: %s Gray pointer stepped %b to %b, %0d bits in one edge", $time, name, earlier,
+                     later, count);
+        end
+    endtask
+
+    logic [5:0] write_gray_seen = '0;
+    bit         write_gray_judged = 0;
+    int         write_gray_steps = 0;
+    logic [5:0] read_gray_seen = '0;
+    bit         read_gray_judged = 0;
+    int         read_gray_steps = 0;
+
+    always @(negedge fifo_core_rst_n) write_gray_judged = 0;
+    always @(negedge dco_rst_n) read_gray_judged = 0;
+
+    always @(posedge core_clk) begin
+        gray_step("DAC FIFO write", write_gray_seen, u_fifo.write_gray_q, write_gray_judged);
+        write_gray_steps += int'(write_gray_judged && u_fifo.write_gray_q !== write_gray_seen);
+        write_gray_seen   = u_fifo.write_gray_q;
+        write_gray_judged = fifo_core_rst_n && dco_rst_n;
+    end
+
+    always @(posedge dco_clk) begin
+        gray_step("DAC FIFO read", read_gray_seen, u_fifo.read_gray_q, read_gray_judged);
+        read_gray_steps += int'(read_gray_judged && u_fifo.read_gray_q !== read_gray_seen);
+        read_gray_seen   = u_fifo.read_gray_q;
+        read_gray_judged = dco_rst_n && fifo_core_rst_n;
+    end
+
+    // +break_gray=1 flips three bits of each pointer across one edge of its own clock. The window
+    // opens after an edge of the receiving clock and closes before the next one, so the other
+    // side never samples the bad value and only the Gray checks fail.
+    real dco_rise = 0.0;
+
+    always @(posedge dco_clk) dco_rise = $realtime;
+
+    logic [5:0] bad_gray;
+    logic [5:0] good_gray;
+
+    initial begin
+        int break_gray;
+        if (!$value$plusargs("break_gray=%d", break_gray)) begin
+            break_gray = 0;
+        end
+        if (break_gray != 0) begin
+            wait (shot_active);
+            repeat (100) @(negedge core_clk);
+
+            @(posedge dco_clk);
+            #0.5;
+            bad_gray = u_fifo.write_gray_q ^ 6'b010101;
+            force u_fifo.write_gray_q = bad_gray;
+            @(posedge core_clk);
+            #0.5;
+            good_gray = u_fifo.write_ptr_q ^ (u_fifo.write_ptr_q >> 1);
+            force u_fifo.write_gray_q = good_gray;
+            release u_fifo.write_gray_q;
+
+            forever begin
+                @(posedge core_clk);
+                if (dco_rise + 20.0 - $realtime > 1.0 && dco_rise + 20.0 - $realtime < 7.0) break;
+            end
+            #0.5;
+            bad_gray = u_fifo.read_gray_q ^ 6'b101010;
+            force u_fifo.read_gray_q = bad_gray;
+            @(posedge dco_clk);
+            #0.5;
+            good_gray = u_fifo.read_ptr_q ^ (u_fifo.read_ptr_q >> 1);
+            force u_fifo.read_gray_q = good_gray;
+            release u_fifo.read_gray_q;
+        end
+    end
+
     // host port
     int host_refused_count = 0;
 
@@ -637,6 +727,7 @@ module datapath_tb;
             fail($sformatf("latency %0d differs from the design value %0d", latency_max, LATENCY_DESIGN));
         end
         $display("LATENCY %0d (min %0d, max %0d, over %0d shot samples)", latency_max, latency_min, latency_max, latency_count);
+        $display("GRAY steps checked: write pointer %0d, read pointer %0d", write_gray_steps, read_gray_steps);
 
         if (errors != 0) begin
             $display("FAIL: %0d errors", errors);

@@ -247,6 +247,54 @@ module lms_tb;
     end
   end
 
+  // Held arm delay: arm_delay_q and arm_req_q move only at an arm, when arm_req_q equals the
+  // synchronised acknowledge, so no capture is outstanding
+  logic [9:0] arm_delay_seen = '0;
+  logic       arm_req_seen = 1'b0;
+  logic       arm_ack_seen = 1'b0;
+  bit         arm_judged = 0;
+  int         arms_checked = 0;
+
+  always @(negedge core_rst_n) arm_judged = 0;
+
+  always @(posedge core_clk) begin
+    if (arm_judged && arm_req_seen !== arm_ack_seen) begin
+      if (u_monitor.arm_delay_q !== arm_delay_seen) begin
+        $display("FAIL: arm_delay_q moved %0d to %0d with a capture outstanding (arm_req_q %b, ack_core %b), at %0t",
+                 arm_delay_seen, u_monitor.arm_delay_q, arm_req_seen, arm_ack_seen, $time);
+        errors++;
+      end
+      if (u_monitor.arm_req_q !== arm_req_seen) begin
+        $display("FAIL: arm_req_q flipped with a capture outstanding, at %0t", $time);
+        errors++;
+      end
+    end
+    arms_checked += int'(arm_judged && u_monitor.arm_req_q !== arm_req_seen);
+    arm_delay_seen = u_monitor.arm_delay_q;
+    arm_req_seen   = u_monitor.arm_req_q;
+    arm_ack_seen   = u_monitor.ack_core;
+    arm_judged     = core_rst_n;
+  end
+
+  // +break_arm=1 changes arm_delay_q for one core cycle while the capture it armed is being written
+  logic [9:0] arm_delay_kept;
+
+  initial begin
+    int break_arm;
+    if (!$value$plusargs("break_arm=%d", break_arm)) begin
+      break_arm = 0;
+    end
+    if (break_arm != 0) begin
+      wait (u_monitor.capture_state_q == 2'd2);
+      @(negedge core_clk);
+      arm_delay_kept = u_monitor.arm_delay_q;
+      force u_monitor.arm_delay_q = ~arm_delay_kept;
+      @(negedge core_clk);
+      force u_monitor.arm_delay_q = arm_delay_kept;
+      release u_monitor.arm_delay_q;
+    end
+  end
+
   // Commit flag as the FIR keeps it: set by the engine, cleared by the next shot start
   always @(posedge core_clk) begin
     if (lms_commit) begin
@@ -528,6 +576,7 @@ module lms_tb;
       run_pass("random", 1'b0, 1'b0);
     end
 
+    $display("ARMS checked against the acknowledge: %0d", arms_checked);
     if (errors == 0) begin
       $display("PASS: lms_tb with FIR_TAPS=%0d", FIR_TAPS);
     end else begin

@@ -209,6 +209,151 @@ module monitor_tb;
     end
   end
 
+  // Gray pointers, at most one bit per edge of the own clock
+  // Each edge is judged one edge later from the values seen before both edges. A larger step is
+  // allowed only from an edge where the pointer or the synchroniser receiving it was in reset. The
+  // read pointer's clear under fifo_hold is such a step, since csr_mon_reset holds the MON side.
+  function automatic int bits_changed(input logic [3:0] earlier, input logic [3:0] later);
+    int count;
+    count = 0;
+    for (int i = 0; i < 4; i++) begin
+      count += int'(earlier[i] !== later[i]);
+    end
+    return count;
+  endfunction
+
+  task automatic gray_step(input string name, input logic [3:0] earlier, input logic [3:0] later, input bit judged);
+    int count;
+    count = bits_changed(earlier, later);
+    if (judged && count > 1) begin
+      $display("FAIL: monitor FIFO %s Gray pointer stepped %b to %b, %0d bits in one edge, at %0t", name, earlier,
+               later, count, $time);
+      errors++;
+    end
+  endtask
+
+  logic [3:0] wr_gray_seen = '0;
+  bit         wr_gray_judged = 0;
+  int         wr_gray_steps = 0;
+  logic [3:0] rd_gray_seen = '0;
+  bit         rd_gray_judged = 0;
+  int         rd_gray_steps = 0;
+
+  always @(negedge mon_rst_n) wr_gray_judged = 0;
+  always @(negedge core_rst_n) rd_gray_judged = 0;
+
+  always @(posedge mon_clk) begin
+    gray_step("write", wr_gray_seen, dut.wr_gray_q, wr_gray_judged);
+    wr_gray_steps += int'(wr_gray_judged && dut.wr_gray_q !== wr_gray_seen);
+    wr_gray_seen   = dut.wr_gray_q;
+    wr_gray_judged = mon_rst_n && core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    gray_step("read", rd_gray_seen, dut.rd_gray_q, rd_gray_judged);
+    rd_gray_steps += int'(rd_gray_judged && dut.rd_gray_q !== rd_gray_seen);
+    rd_gray_seen   = dut.rd_gray_q;
+    rd_gray_judged = core_rst_n && mon_rst_n;
+  end
+
+  // Held arm delay: arm_delay_q and arm_req_q move only at an arm, when arm_req_q equals the
+  // synchronised acknowledge, so no capture is outstanding
+  logic [9:0] arm_delay_seen = '0;
+  logic       arm_req_seen = 1'b0;
+  logic       arm_ack_seen = 1'b0;
+  bit         arm_judged = 0;
+  int         arm_delay_moves = 0;
+
+  always @(negedge core_rst_n) arm_judged = 0;
+
+  always @(posedge core_clk) begin
+    if (arm_judged && arm_req_seen !== arm_ack_seen) begin
+      if (dut.arm_delay_q !== arm_delay_seen) begin
+        $display("FAIL: arm_delay_q moved %0d to %0d with a capture outstanding (arm_req_q %b, ack_core %b), at %0t",
+                 arm_delay_seen, dut.arm_delay_q, arm_req_seen, arm_ack_seen, $time);
+        errors++;
+      end
+      if (dut.arm_req_q !== arm_req_seen) begin
+        $display("FAIL: arm_req_q flipped with a capture outstanding, at %0t", $time);
+        errors++;
+      end
+    end
+    arm_delay_moves += int'(arm_judged && dut.arm_delay_q !== arm_delay_seen);
+    arm_delay_seen = dut.arm_delay_q;
+    arm_req_seen   = dut.arm_req_q;
+    arm_ack_seen   = dut.ack_core;
+    arm_judged     = core_rst_n;
+  end
+
+  // +break_gray=1 flips three bits of each FIFO pointer across one edge of its own clock. The window
+  // opens after an edge of the receiving clock and closes before its next edge, and it is placed
+  // where the bad value changes nothing on the own side (no full match, no pop), so only the Gray
+  // checks fail. +break_arm=1 changes arm_delay_q for one core cycle while the capture it armed is
+  // being written.
+  real        mon_rise = 0.0;
+  logic [3:0] bad_gray;
+  logic [3:0] good_gray;
+  logic [3:0] full_match;
+  logic [9:0] arm_delay_kept;
+
+  always @(posedge mon_clk) mon_rise = $realtime;
+
+  initial begin
+    int break_gray;
+    if (!$value$plusargs("break_gray=%d", break_gray)) begin
+      break_gray = 0;
+    end
+    if (break_gray != 0) begin
+      wait (entries > 100);
+
+      forever begin
+        @(posedge core_clk);
+        if (mon_rise + 20.0 - $realtime > 1.0 && mon_rise + 20.0 - $realtime < 7.0) break;
+      end
+      #0.5;
+      full_match = {~dut.rd_gray_mon[3:2], dut.rd_gray_mon[1:0]};
+      bad_gray   = dut.wr_gray_q ^ 4'b0111;
+      if (bad_gray == full_match) begin
+        bad_gray = dut.wr_gray_q ^ 4'b1110;
+      end
+      force dut.wr_gray_q = bad_gray;
+      @(posedge mon_clk);
+      #0.5;
+      good_gray = dut.wr_bin_q ^ (dut.wr_bin_q >> 1);
+      force dut.wr_gray_q = good_gray;
+      release dut.wr_gray_q;
+
+      forever begin
+        @(posedge mon_clk);
+        #0.5;
+        if (mon_valid) break;
+      end
+      bad_gray = dut.rd_gray_q ^ 4'b1011;
+      force dut.rd_gray_q = bad_gray;
+      @(posedge core_clk);
+      #0.5;
+      good_gray = dut.rd_bin_q ^ (dut.rd_bin_q >> 1);
+      force dut.rd_gray_q = good_gray;
+      release dut.rd_gray_q;
+    end
+  end
+
+  initial begin
+    int break_arm;
+    if (!$value$plusargs("break_arm=%d", break_arm)) begin
+      break_arm = 0;
+    end
+    if (break_arm != 0) begin
+      wait (dut.capture_state_q == 2'd2);
+      @(negedge core_clk);
+      arm_delay_kept = dut.arm_delay_q;
+      force dut.arm_delay_q = ~arm_delay_kept;
+      @(negedge core_clk);
+      force dut.arm_delay_q = arm_delay_kept;
+      release dut.arm_delay_q;
+    end
+  end
+
   int shots = 0;
 
   task automatic fire_shot();
@@ -480,6 +625,8 @@ module monitor_tb;
       errors++;
     end
 
+    $display("GRAY steps checked: write pointer %0d, read pointer %0d; arm_delay_q moves checked: %0d",
+             wr_gray_steps, rd_gray_steps, arm_delay_moves);
     if (errors == 0) begin
       $display("PASS: monitor_tb, %0d FIFO entries, %0d arms", entries, arms);
     end else begin

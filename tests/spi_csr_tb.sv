@@ -467,6 +467,191 @@ module spi_csr_tb;
         expect32($sformatf("read %04h", address), got, want);
     endtask
 
+    // Crossing checks
+    task automatic crossing_fail(input string what);
+        errors++;
+        $display("FAIL %0t ns: %s", $time, what);
+    endtask
+
+    // Read handshake: every rd_toggle flip gets exactly one ack_toggle flip before the next one,
+    // and held_rdata is still from that acknowledge to the transmit load at the 32nd edge
+    int  read_requests = 0;
+    int  read_acks = 0;
+    int  read_loads = 0;
+    bit  read_open = 0;
+    bit  read_taken = 0;
+    real ack_time = 0.0;
+    real rdata_time = 0.0;
+
+    always @(negedge rst_n) begin
+        read_open  = 0;
+        read_taken = 0;
+    end
+
+    always @(u_spi.rd_toggle) begin
+        if (sck_rst_n === 1'b1) begin
+            if (read_open) begin
+                crossing_fail($sformatf("read request %0d before the previous one was acknowledged", read_requests + 1));
+            end
+            read_requests++;
+            read_open  = 1;
+            read_taken = 0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (rd_valid === 1'b1) begin
+            read_taken = 1;
+        end
+    end
+
+    always @(u_spi.ack_toggle) begin
+        if (core_rst_n === 1'b1) begin
+            ack_time = $realtime;
+            if (!read_open) begin
+                crossing_fail($sformatf("read acknowledge after acknowledge %0d without an open request", read_acks));
+            end else begin
+                read_acks++;
+                if (!read_taken) begin
+                    crossing_fail($sformatf("read acknowledge %0d without an rd_valid pulse", read_acks));
+                end
+            end
+            read_open = 0;
+        end
+    end
+
+    always @(u_spi.held_rdata) begin
+        rdata_time = $realtime;
+    end
+
+    always @(posedge sck_clk) begin
+        if (sck_rst_n === 1'b1 && u_spi.frame_rst_n === 1'b1 && u_spi.at_answer && u_spi.command_q == 8'h03 &&
+            u_spi.ack_sck == u_spi.rd_toggle) begin
+            read_loads++;
+            if (read_open) begin
+                crossing_fail("tx_shift loads held_rdata before the acknowledge of its request");
+            end
+            if (rdata_time > ack_time) begin
+                crossing_fail($sformatf("held_rdata changed %0.1f ns after the acknowledge, before tx_shift loads it",
+                                        rdata_time - ack_time));
+            end
+        end
+    end
+
+    // SCK domain release after rst_n rises, or spi_cs_n rises while the SCK domain is in reset
+    // Silicon takes a fifth edge when u_cs_sync misses the first one. Simulation never does, so
+    // the bench holds the release to the fourth edge and 4 core cycles.
+    localparam int  RELEASE_EDGES = 4;
+    localparam real RELEASE_NS    = RELEASE_EDGES * 2.0 * CORE_HALF;
+
+    string release_cause = "";
+    real   release_start = 0.0;
+    int    release_edges = 0;
+    int    release_count = 0;
+
+    task automatic release_timing(input string cause);
+        release_cause = cause;
+        release_start = $realtime;
+        release_edges = 0;
+    endtask
+
+    always @(negedge rst_n) begin
+        release_cause = "";
+    end
+
+    always @(posedge rst_n) begin
+        if (!test_mode && spi_cs_n === 1'b1 && sck_rst_n === 1'b0) begin
+            release_timing("rst_n");
+        end
+    end
+
+    always @(posedge spi_cs_n) begin
+        if (!test_mode && rst_n === 1'b1 && sck_rst_n === 1'b0) begin
+            release_timing("spi_cs_n");
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (release_cause != "") begin
+            release_edges++;
+        end
+    end
+
+    always @(posedge sck_rst_n) begin
+        if (release_cause != "") begin
+            release_count++;
+            $display("RELEASE of the SCK domain reset: %0d CORE_CLK edges, %0.1f ns after %s rose",
+                     release_edges, $realtime - release_start, release_cause);
+            if (release_edges > RELEASE_EDGES || $realtime - release_start > RELEASE_NS) begin
+                crossing_fail($sformatf("SCK domain reset released %0d edges, %0.1f ns after %s, limit %0d edges, %0.1f ns",
+                                        release_edges, $realtime - release_start, release_cause, RELEASE_EDGES,
+                                        RELEASE_NS));
+            end
+            release_cause = "";
+        end
+    end
+
+    // +break_ack=1 flips ack_toggle for two core cycles between frames, with no read open and SCK
+    // idle, so the SCK side never sees it. +break_rdata=1 changes held_rdata for 5 ns after the
+    // acknowledge of a read and puts it back before the 32nd edge, so the word shifted out is right.
+    // +break_release=1 holds sck_reset_q low for two more edges after the chip reset.
+    logic        ack_kept;
+    logic [31:0] rdata_kept;
+
+    initial begin
+        int break_ack;
+        if (!$value$plusargs("break_ack=%d", break_ack)) begin
+            break_ack = 0;
+        end
+        if (break_ack != 0) begin
+            wait (read_frames == 3);
+            @(posedge spi_cs_n);
+            #10.0;
+            if (read_open) begin
+                $display("ERROR: +break_ack found a read open");
+            end
+            ack_kept = u_spi.ack_toggle;
+            force u_spi.ack_toggle = ~ack_kept;
+            repeat (2) @(posedge core_clk);
+            #1.0;
+            force u_spi.ack_toggle = ack_kept;
+            release u_spi.ack_toggle;
+        end
+    end
+
+    initial begin
+        int break_rdata;
+        if (!$value$plusargs("break_rdata=%d", break_rdata)) begin
+            break_rdata = 0;
+        end
+        if (break_rdata != 0) begin
+            wait (read_frames == 5);
+            @(u_spi.rd_toggle);
+            @(u_spi.ack_toggle);
+            #5.0;
+            rdata_kept = u_spi.held_rdata;
+            force u_spi.held_rdata = ~rdata_kept;
+            #5.0;
+            force u_spi.held_rdata = rdata_kept;
+            release u_spi.held_rdata;
+        end
+    end
+
+    initial begin
+        int break_release;
+        if (!$value$plusargs("break_release=%d", break_release)) begin
+            break_release = 0;
+        end
+        if (break_release != 0) begin
+            wait (rst_n === 1'b0);
+            @(posedge rst_n);
+            force u_clock_reset.sck_reset_q = 1'b0;
+            repeat (RELEASE_EDGES + 1) @(posedge core_clk);
+            @(negedge core_clk);
+            release u_clock_reset.sck_reset_q;
+        end
+    end
+
     typedef enum {SHOT, IGNORED, UNDERRUN, DARK, DROPPED, CLAMPED} event_t;
 
     task automatic pulse(input event_t which);
@@ -963,6 +1148,14 @@ module spi_csr_tb;
         check_counts("after the second reset");
 
         $display("longest answer: %0d core cycles (limit %0d)", answer_max, ANSWER_MAX);
+        $display("READ handshakes checked: %0d requests, %0d acknowledges, %0d transmit loads",
+                 read_requests, read_acks, read_loads);
+        if (read_open) begin
+            crossing_fail("last read request left without an acknowledge");
+        end
+        if (release_count != 2) begin
+            crossing_fail($sformatf("SCK domain release timed %0d times, expected 2", release_count));
+        end
         if (errors == 0) begin
             $display("PASS spi_csr_tb");
             $finish;
