@@ -14,14 +14,24 @@ create_clock -name CORE_CLK -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks CORE_CLK]
 set_clock_uncertainty -hold 0.05 [get_clocks CORE_CLK]
 
+# Functional inputs
+# The tester holds every functional input still for the whole shift: no reset, no trigger,
+# SPI deselected and the ADC bus at zero. Only the scan inputs change, so only they get
+# input budgets below.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 0 [get_ports trigger]
+set_case_analysis 1 [get_ports spi_cs_n]
+set_case_analysis 0 [get_ports spi_mosi]
+set_case_analysis 0 [get_ports {mon_d[*]}]
+
 # Tester pins
-# The tester drives and strobes every pin on the core_clk pad's edge. We give it a quarter
-# of the 40 ns period on each side (10 ns) and hold it to 0 ns, at the pins like every
-# other budget of this chip.
+# The tester drives the scan inputs up to 10 ns after the core_clk pad's edge and holds
+# them to 0 ns. It strobes the outputs 5 ns before the next edge, late enough for MISO,
+# which leaves on the falling edge through a 4 mA pad into 10 pF (about 10 ns at slow).
 set tester [list -clock CORE_CLK]
-set tester_inputs [get_ports {scan_in[*] rst_n trigger spi_mosi spi_cs_n mon_d[*]}]
+set tester_inputs [get_ports {scan_in[*]}]
 set tester_outputs [get_ports {scan_out[*] spi_miso lane_a_ck lane_b_ck lane_a_d[*] lane_b_d[*]}]
 set_input_delay {*}$tester -min 0.0 $tester_inputs
 set_input_delay {*}$tester -max 10.0 $tester_inputs
 set_output_delay {*}$tester -min 0.0 $tester_outputs
-set_output_delay {*}$tester -max 10.0 $tester_outputs
+set_output_delay {*}$tester -max 5.0 $tester_outputs

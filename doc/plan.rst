@@ -480,6 +480,71 @@ pointer, or data held still while a synchronized toggle qualifies it:
 The monitor FIFO is filled at 50 M entries/s and drained by the core at up to 115 M entries/s, so it
 never holds more than the pointer crossing's few entries and needs no flow control.
 
+Held data
+---------
+
+Three crossings carry words that are not synchronized themselves. Each word is loaded on the same
+edge that flips its toggle, the toggle passes two flops of the receiving clock, and the receiver
+takes the word only when the synchronized toggle allows it. The constraints bound every path
+between the clocks to 8.695 ns, so a word is safe if it is still for longer than that before the
+edge that takes it and until after that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - Word
+     - Clocks
+     - Qualified by
+     - Still before the taking edge
+     - Still until
+   * - ``held_addr``, ``held_data``
+     - SCK to CORE_CLK
+     - ``wr_toggle``, ``rd_toggle`` through ``sync2``
+     - two core periods (17.4 ns)
+     - the 24th edge of the next frame
+   * - ``held_rdata``
+     - CORE_CLK to SCK
+     - ``ack_toggle`` through ``u_ack_sync``
+     - two SCK periods (100 ns at 20 MHz)
+     - the next read request
+   * - ``arm_delay_q``
+     - CORE_CLK to MON_CLK
+     - ``arm_req_q`` through ``u_arm_sync``
+     - two MON_CLK periods (40 ns)
+     - the acknowledge has come back
+
+The held SPI frame is the plain case. It changes only at the 24th edge of a read frame or the 64th
+edge of a write frame, and the core has taken it within three core cycles of that edge.
+
+**SPI read data.** The core loads ``held_rdata`` and flips ``ack_toggle`` on the same CORE_CLK edge,
+when ``rd_done`` answers a read. ``ack_sck`` is the second SCK flop after ``ack_toggle``, so it can
+show the new value only after the second rising SCK edge that follows the core edge. The transmit
+register loads at the 32nd edge, and only if ``ack_sck`` equals ``rd_toggle`` before that edge, so
+``held_rdata`` has been still for at least two SCK periods when it is taken. It changes again only
+on the next ``rd_done``. The CSR serves one request at a time, only reads give ``rd_done``, and the
+next read request comes at the 24th edge of a later frame, after the load.
+
+The comparison holds only while every read request gets exactly one acknowledge before the next
+request. The core answers every read, a refused one too, within the 30 core cycles (261 ns) that
+*Dunstable-MDL ports and registers* allows, and two requests are at least 24 SCK periods (1.2 us at
+20 MHz) apart. An acknowledge that misses the 32nd edge makes the frame read 0, and it still lands
+long before the next request, so the toggles agree again. A chip reset clears both toggles.
+
+**Monitor arm delay.** The core loads ``arm_delay_q`` (C, from ``mon_delay``) and flips ``arm_req_q``
+on the same CORE_CLK edge. The MON side reads ``arm_delay_q`` only in CAPTURE_IDLE, on the edge after
+``arm_mon``, the second flop of ``u_arm_sync``, has come to differ from ``ack_q``. ``arm_mon`` changes
+at the second MON_CLK edge after the core edge at the earliest, so the delay has been still for at
+least two MON_CLK periods when it is read.
+
+``arm_delay_q`` changes again only at the next arm, and an arm needs ``capture_outstanding`` low. The
+flag is cleared only when ``ack_q`` has come back through ``u_ack_sync``, and a dropped capture keeps
+it set until then. The MON side flips ``ack_q`` in one of two ways. It does so after the last capture
+write, long after it read the delay. Or it does so while the MON side is held in reset, in which case
+the state machine sits in CAPTURE_IDLE and after release sees ``arm_mon`` equal to ``ack_q``, so it
+never reads the delay of that arm. A chip reset clears both sides at once. The delay therefore cannot
+change between the arm and the edge that reads it.
+
 Resets
 ======
 
@@ -567,8 +632,9 @@ Each reset must be held long enough for every clock, pipeline and handshake it h
 
 For the chip reset we ask five cycles of the 50 MHz clocks, about three times what the lane
 registers need. The lanes are defined only after such a reset with DCO running. After ``rst_n``
-rises, the SCK domain is released on CORE_CLK while ``spi_cs_n`` is high (at most 3 core cycles), so
-the first frame may start 50 ns after ``rst_n`` rises.
+rises, the SCK domain is released on the fourth CORE_CLK edge while ``spi_cs_n`` is high, or on the
+fifth if ``u_cs_sync`` misses the first, which is within about 4 core cycles (35 ns), so the first
+frame may start 50 ns after ``rst_n`` rises.
 
 The CSR resets are level bits. A host sets one with a frame and clears it with a later frame, and
 the two writes take effect at least 64 SCK periods apart, 3.2 us at 20 MHz. That is more than 25
