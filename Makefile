@@ -66,11 +66,8 @@ flow-place:
 
 # Own checks on the placed database: scan shift through every chain, no unknown control output
 # after reset, utilization; each also seen failing on its bad input
-# The four-state check on the placed netlist fails since the second flow pass (6338339) and is a listed miss
-# (xprop_place in signoff/pending): it still runs and prints its verdict, and does not stop the rest.
 checks: flow-place
-	$(MAKE) -C checks scan-shift xprop-rtl xprop-synth utilization selftest
-	$(MAKE) -C checks xprop-place || echo "LISTED MISS xprop_place: unknown control output on the placed netlist"
+	$(MAKE) -C checks scan-shift xprop utilization selftest
 
 # Every level from a clean checkout to GDS, the project's own scripts and the whole sign-off.
 # It keeps going past a failing step (make -k) and fails at the end if any step failed.

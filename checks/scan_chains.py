@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 LATCH = re.compile(r"^sg13g2_dllrq")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
+AND_GATE = re.compile(r"^sg13g2_and2_")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?=,|$)", re.S)
 
@@ -120,6 +121,11 @@ class Netlist:
                 found += self.chain_loads(pins["X"], inverted)
             elif INVERTER.match(master) and "Y" in pins:
                 found += self.chain_loads(pins["Y"], not inverted)
+            elif AND_GATE.match(master) and pin in ("A", "B") and "X" in pins:
+                # The gate before a scan_out pad, which holds the pad at 0 in func
+                other = pins["B" if pin == "A" else "A"]
+                if self.buffered_source(other) == (self.test_mode, False):
+                    found += self.chain_loads(pins["X"], inverted)
         return found
 
     def trace(self, number):

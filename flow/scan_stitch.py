@@ -41,22 +41,33 @@ size = -(-len(flops) // chains)
 parts = [flops[k * size:(k + 1) * size] for k in range(chains)]
 
 # Falling-edge registers lead, and each chain keeps one clock tree together
+# A synchroniser's first stage must drive its second stage alone, so it never ends a chain
+# or hands over to a lockup latch: it is never the last register of a run on one tree.
 for part in parts:
     part.sort(key=lambda flop: (not flop["falling"], flop["tree"]))
-    # A chain never ends on a synchroniser's first stage.
-    if plan.FIRST_STAGE.search(part[-1]["inst"].getName()):
-        for index in range(len(part) - 2, -1, -1):
-            if not plan.FIRST_STAGE.search(part[index]["inst"].getName()) and part[index]["falling"] == part[-1]["falling"]:
-                part.append(part.pop(index))
-                break
+    runs = []
+    for flop in part:
+        if runs and (runs[-1][0]["falling"], runs[-1][0]["tree"]) == (flop["falling"], flop["tree"]):
+            runs[-1].append(flop)
         else:
-            sys.exit("scan_stitch: every candidate chain end is a synchroniser's first stage")
+            runs.append([flop])
+    for run in runs:
+        if plan.FIRST_STAGE.search(run[-1]["inst"].getName()):
+            for index in range(len(run) - 2, -1, -1):
+                if not plan.FIRST_STAGE.search(run[index]["inst"].getName()):
+                    run.append(run.pop(index))
+                    break
+            else:
+                sys.exit(f"scan_stitch: every register of a run on {run[0]['tree']} is a synchroniser's first stage")
+    part[:] = [flop for run in runs for flop in run]
 
 
 def port_net(pad, pin):
     return block.findInst(pad).findITerm(pin)
 
 
+test_mode = port_net("u_pad_test_mode", "p2c").getNet()
+gate_master = db.findMaster("sg13g2_and2_1")
 latches = 0
 buffers = 0
 buffer_master = db.findMaster("sg13g2_buf_1")
@@ -108,9 +119,18 @@ with open(f"{build}/reports/scan_chains.txt", "w") as report:
                 buffers += 1
             report.write(f"{number} {'fall' if flop['falling'] else 'rise'} {flop['tree']} {inst.getName()}\n")
             previous = flop
+        # The pad takes the chain through an AND with test_mode, so that it drives 0 in func
+        # as the specification states, not the state of the chain's last register.
+        gate = odb.dbInst_create(block, gate_master, f"scan_out_gate_{number}")
+        gate.setLocation(*part[-1]["inst"].getLocation())
+        gate.setPlacementStatus("PLACED")
+        gate.findITerm("A").connect(source)
+        gate.findITerm("B").connect(test_mode)
+        gated = odb.dbNet_create(block, f"scan_out_{number}_gated")
+        gate.findITerm("X").connect(gated)
         output = port_net(f"u_pad_scan_out_{number}", "c2p")
         output.disconnect()
-        output.connect(source)
+        output.connect(gated)
         print(f"scan_stitch: chain {number}: {len(part)} flops, ends at {part[-1]['inst'].getName()}")
 
 print(f"scan_stitch: {len(flops)} flops in {chains} chains, {latches} lockup latches, "
