@@ -9,9 +9,9 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
+       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
-       SLEW_MARGIN CAP_MARGIN GRT_HOLD_MARGIN ANTENNA_ROUNDS
+       SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -28,7 +28,7 @@ PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
 run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan pdn regions place cts grt route final gds clock-report check check-db early pad-spread clean
+.PHONY: all synth floorplan pdn regions place cts grt route eco final gds clock-report check check-db early pad-spread clean
 
 # Source stamps
 # Stages depend on a stamp for each source, not on the source itself. A stamp is rewritten
@@ -42,6 +42,29 @@ $(STAMPS)/%.md5: FORCE
 	+@mkdir -p $(@D) && sum=$$(md5sum < $(ROOT)/$*) && { [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@; }
 
 FORCE:
+
+# Setting stamps
+# A stage also depends on the values of the settings that it reads, kept the same way, so
+# that a new hold margin reroutes the chip without synthesising it again.
+settings = $(STAMPS)/settings/$(1).txt
+$(STAMPS)/settings/%.txt: FORCE
+	+@mkdir -p $(@D) && value='$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))' && \
+	  { [ "$$value" = "$$(cat $@ 2>/dev/null)" ] || echo "$$value" > $@; }
+
+SETTINGS_synth     = DESIGN FIR_TAPS CLOCK_PERIOD_PS DONT_USE
+SETTINGS_floorplan = UTILIZATION GROWTH KEEPOUT_RATIO CORE_SIDE PAD_GAP RING_SPACE SCAN_FLOP
+SETTINGS_macros    = MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
+SETTINGS_regions   = PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
+SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS
+SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
+SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+                     CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS
+SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS
+SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
+                     SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS
+SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
+                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 all: place check
 
 synth: $(BUILD)/1_synth.odb
@@ -52,6 +75,7 @@ place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_2_cts_repair.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -60,20 +84,21 @@ $(BUILD)/pad_cells.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 	mkdir -p $(BUILD)
 	awk '/^module/ {cell = $$2} /^[ \t]*inout pad;/ { if (cell ~ /IOPadIn$$/) sub(/inout/, "input"); else if (cell ~ /IOPadOut/) sub(/inout/, "output") } {print}' $< > $@
 
-$(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/config.mk) $(BUILD)/pad_cells.v
+$(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) $(FLOW)/synth.tcl) $(call settings,synth) $(BUILD)/pad_cells.v
 	$(call run,yosys -c $(FLOW)/synth.tcl,1_synth)
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(call stamp,$(FLOW)/load.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/synth_odb.tcl,1_synth_odb)
 
 # Floorplan: outline, pad ring, macros and keep-out, scan flops
-$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.odb $(call stamp,$(FLOW)/floorplan.py $(FLOW)/plan.py $(FLOW)/liberty.tcl)
+$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.odb $(call stamp,$(FLOW)/floorplan.py $(FLOW)/plan.py $(FLOW)/liberty.tcl) \
+                           $(call settings,floorplan)
 	$(call run,$(PYROAD) $(FLOW)/floorplan.py,2_1_outline)
 
 $(BUILD)/2_2_padring.odb: $(BUILD)/2_1_outline.odb $(call stamp,$(FLOW)/padring.py $(FLOW)/plan.py)
 	$(call run,$(PYROAD) $(FLOW)/padring.py,2_2_padring)
 
-$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_padring.odb $(call stamp,$(FLOW)/macros.py $(FLOW)/plan.py)
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_padring.odb $(call stamp,$(FLOW)/macros.py $(FLOW)/plan.py) $(call settings,macros)
 	$(call run,$(PYROAD) $(FLOW)/macros.py,2_3_macros)
 
 $(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_3_macros.odb $(call stamp,$(FLOW)/scan_swap.py)
@@ -84,40 +109,49 @@ $(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(call stamp,$(FLOW)/pdn.tcl $(
 	$(call run,$(OPENROAD) $(FLOW)/pdn.tcl,2_5_pdn)
 
 # Port registers fenced by their pads
-$(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(call stamp,$(FLOW)/port_regions.py $(FLOW)/plan.py $(FLOW)/liberty.tcl)
+$(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(call stamp,$(FLOW)/port_regions.py $(FLOW)/plan.py $(FLOW)/liberty.tcl) \
+                           $(call settings,regions)
 	$(call run,$(PYROAD) $(FLOW)/port_regions.py,2_6_regions)
 
 # Placement: global, scan stitching, repair and detailed
-$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(call stamp,$(FLOW)/global_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(call stamp,$(FLOW)/global_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl) \
+                          $(call settings,place)
 	$(call run,$(OPENROAD) $(FLOW)/global_place.tcl,3_1_global)
 
-$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(call stamp,$(FLOW)/scan_stitch.py $(FLOW)/plan.py)
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(call stamp,$(FLOW)/scan_stitch.py $(FLOW)/plan.py) $(call settings,stitch)
 	$(call run,$(PYROAD) $(FLOW)/scan_stitch.py,3_2_scan_stitch)
 
 $(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,$(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
-                         $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+                         $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,place)
 	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,3_3_place)
 
 # Clock trees
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(call stamp,$(FLOW)/clock_tree.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
-                      $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+                      $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,cts)
 	$(call run,$(OPENROAD) $(FLOW)/clock_tree.tcl,4_1_cts)
 
 # Setup and hold repair on the trees, at slow and fast
 $(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,$(FLOW)/cts_repair.tcl $(FLOW)/corners.tcl \
-                             $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+                             $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,repair)
 	$(call run,$(OPENROAD) $(FLOW)/cts_repair.tcl,4_2_cts_repair)
 
 # Routing: global with antenna repair and fill cells, then detailed on pinned cores
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl \
-                      $(FLOW)/config.mk $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+                      $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,grt)
 	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,5_1_grt)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.tcl $(FLOW)/load.tcl $(FLOW)/config.mk)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.tcl $(FLOW)/load.tcl) $(call settings,route)
 	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/detail_route.tcl,5_2_route)
 
+# Timing ECO on extracted wiring: repairs, then the touched nets routed again
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl \
+                      $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
+	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
+	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)
+	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
+
 # Metal fill, final database and DEF
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
 # GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,

@@ -18,9 +18,10 @@ DONT_USE     = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 # Floorplan
 # Utilization counts cells and macros over the core less the keep-out. The tree and
 # timing repair add about 15% to the placed cell area, so the core is drawn for the
-# synthesized area, the scan swap and that growth together.
+# synthesized area, the scan swap and that growth together. At 1.15 the second pass
+# ended at 52.1% routed, so the growth allows 17%.
 UTILIZATION   = 0.52
-GROWTH        = 1.15
+GROWTH        = 1.17
 KEEPOUT_RATIO = 0.2
 MACRO_HALO    = 40
 EDGE_STRIP    = 60
@@ -57,6 +58,8 @@ CTS_BUFFER_DISTANCE  = 100
 # buffer, one for about each step of delay at the slow corner.
 CTS_BALANCE_BUFFER   = sg13g2_buf_2
 CTS_BALANCE_STEP     = 0.1
+# SRAM ports are clocked this much before the registers that take their read data.
+CTS_SRAM_EARLY       = 0.3
 # Lane spines: one tap buffer for each pair of lane registers, and the lane clock's
 # launch register this many balance buffers behind its data
 LANE_TAP_BUFFER      = sg13g2_buf_4
@@ -71,6 +74,9 @@ HOLD_MARGIN  = 0.05
 # routed wires that come out longer than their estimate
 SLEW_MARGIN  = 10
 CAP_MARGIN   = 10
+# Longest unbuffered net for repair_design after the tree, for the slew of the longest
+# nets. At 300 um it took 1,925 buffers, most of them on strong drivers.
+MAX_WIRE_UM  = 800
 
 # Routing
 # Tracks on the cells' own grid (0.48 um sites, 0.42 um between Metal1 tracks), and
@@ -83,8 +89,13 @@ ANTENNA_MARGIN  = 20
 # Rounds of antenna repair and rerouting after detailed routing
 ANTENNA_ROUNDS  = 3
 # Hold is repaired on the placement estimate at global route (see global_route.tcl). A
-# margin of 0.2 ns cost 4,148 buffers and put 2 ns of delay on the chip-select net.
-GRT_HOLD_MARGIN = 0.1
+# margin of 0.2 ns cost 4,148 buffers and put 2 ns of delay on the chip-select net, and
+# 0.1 ns left three endpoints 16 to 68 ps short on the extracted wiring.
+GRT_HOLD_MARGIN = 0.15
+# Timing ECO on the routed database, on extracted wiring
+ECO_SETUP_MARGIN = 0.0
+ECO_HOLD_MARGIN  = 0.03
+ECO_HOLD_SWAP    = sg13g2_buf_1
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14
