@@ -154,6 +154,45 @@ foreach lane {a b} {
     puts "clock tree: lane $lane spine with [llength $registers] registers, trunk at ([expr {$middle_x / 1000.0}], [expr {$middle_y / 1000.0}])"
 }
 
+# ADC falling-edge branch
+# The mon_clk pad passes a falling edge about 0.6 ns later than a rising one (0.85 against
+# 0.22 ns at slow), so the falling-edge capture registers, behind the whole tree and an
+# inverter, were clocked 0.75 ns after the rising-edge ones. They get a short branch of
+# their own from the MON_CLK mux instead: a trunk buffer beside the mux and an inverter
+# at each pair of registers. Balancing below brings the branch to the tree's arrival.
+set mon_mux [$block findInst u_core.u_clock_reset.u_mon_mux.u_cell]
+set mon_output [[$mon_mux findITerm X] getNet]
+set mon_box [$mon_mux getBBox]
+set fall_registers {}
+foreach register [get_fanout -from [get_ports {mon_d[*]}] -endpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $register]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend fall_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+}
+set fall_registers [lsort -integer -index 0 $fall_registers]
+set trunk [new_cell $block $::env(CTS_ROOT_BUFFER) adc_fall_trunk [$mon_box xMin] [$mon_box yMin]]
+[$trunk findITerm A] connect $mon_output
+set trunk_net [new_clock_net $block adc_fall_trunk_net]
+[$trunk findITerm X] connect $trunk_net
+for {set index 0} {$index < [llength $fall_registers]} {incr index 2} {
+    set pair [lrange $fall_registers $index [expr {$index + 1}]]
+    set tap_x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
+    set tap_y [expr {([lindex $pair 0 1] + [lindex $pair end 1]) / 2}]
+    set tap_index [expr {$index / 2}]
+    set tap [new_cell $block sg13g2_inv_4 adc_fall_tap_$tap_index $tap_x $tap_y]
+    [$tap findITerm A] connect $trunk_net
+    set tap_net [new_clock_net $block adc_fall_tap_net_$tap_index]
+    [$tap findITerm Y] connect $tap_net
+    foreach register $pair {
+        connect_clock $block [[lindex $register 2] findITerm CLK] $tap_net
+    }
+}
+lappend spine_roots [list adc_fall_trunk [lmap register $fall_registers {[lindex $register 2] getName}]]
+puts "clock tree: ADC falling-edge branch with [llength $fall_registers] registers"
+
 # Tree buffers and inverters left without a load are taken out
 set removed 0
 while {1} {
@@ -227,7 +266,7 @@ foreach inst [$block getInsts] {
         foreach name {A_CLK B_CLK} {
             set iterm [$inst findITerm $name]
             if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend branches [list "[$inst getName]/$name" [list "[$inst getName]/$name"]]
+                lappend branches [list "[$inst getName]/$name" [list "[$inst getName]/$name"] [string index $name 0]]
             }
         }
     } elseif {[string match sg13g2_slgcp_* $master]} {
@@ -261,16 +300,44 @@ foreach name [array names arrivals] {
     set target($name) [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# SRAM read ports
+# A read takes up to 7 ns of the 8.695 ns core period at the slow corner, while the address
+# and data inputs have about 5 ns to spare. Each SRAM port is therefore brought to the median
+# arrival of the registers that its read data reaches, less CTS_SRAM_EARLY, instead of the
+# clock's median. The earlier clock also eases the SRAM inputs' hold.
+proc read_target {root port} {
+    regexp {^(.*)/[^/]+$} $root -> inst_name
+    set arrivals {}
+    foreach register [get_fanout -from [get_pins "$inst_name/${port}_DOUT*"] -endpoints_only -only_cells] {
+        set pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $pin] == 1} {
+            lappend arrivals [rise_latency [get_full_name $pin]]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return ""
+    }
+    set sorted [lsort -real $arrivals]
+    return [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $::env(CTS_SRAM_EARLY)}]
+}
+
 set count 0
 foreach branch $branches {
-    lassign $branch root sinks
+    lassign $branch root sinks port
     set clock [get_name [lindex [get_property [get_pins $root] clocks] 0]]
     set total 0.0
     foreach sink $sinks {
         set total [expr {$total + [rise_latency $sink]}]
     }
     set mean [expr {$total / [llength $sinks]}]
-    set stages [expr {max(0, int(($target($clock) - $mean) / $unit + 0.5))}]
+    set goal $target($clock)
+    if {$port ne ""} {
+        set read_goal [read_target $root $port]
+        if {$read_goal ne ""} {
+            set goal [expr {min($goal, $read_goal)}]
+        }
+    }
+    set stages [expr {max(0, int(($goal - $mean) / $unit + 0.5))}]
     regexp {^(.*)/([^/]+)$} $root -> inst_name pin_name
     set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
     set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
@@ -280,7 +347,7 @@ foreach branch $branches {
             -buffer_name clkbal_$count -net_name clkbal_net_$count
     }
     puts [format "clock tree: %s (%s, %d sinks) at %.3f ns against %.3f ns, %d buffers" $root $clock \
-              [llength $sinks] $mean $target($clock) $stages]
+              [llength $sinks] $mean $goal $stages]
 }
 foreach net [$block getNets] {
     if {[string match clkbal_net_* [$net getName]]} {
@@ -312,6 +379,37 @@ foreach net [$block getNets] {
         $net setSigType CLOCK
     }
 }
+# Lockup latches on their launching register's leaf
+# The builder takes a latch's enable for no sink of its own and left each lockup latch on
+# an inner tree net (up to 430 ps of slew at typical). Each goes to the leaf net of the
+# register that launches into it, whose clock it must follow.
+proc launching_register {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(LOCKUP_LATCH)} {
+        continue
+    }
+    set register [launching_register [$inst findITerm D]]
+    if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+        error "clock tree: no launching register found for [$inst getName]"
+    }
+    set leaf [[$register findITerm CLK] getNet]
+    connect_clock $block [$inst findITerm GATE_N] $leaf
+    puts "clock tree: [$inst getName] on [$leaf getName], the leaf of [$register getName]"
+}
+
 detailed_placement
 check_placement -verbose
 
