@@ -30,7 +30,7 @@ proc summary {label} {
 summary "tree built"
 
 # Slew, capacitance and fanout on the nets that the trees lengthened
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
 summary "design repaired"
 
 # Setup, then hold

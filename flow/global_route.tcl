@@ -84,6 +84,8 @@ proc summary {label} {
 set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
 estimate_parasitics -global_routing
 summary "global route"
+# Long nets were split after the tree. With a wire-length limit here, on global-route
+# parasitics, repair_design had not finished after 20 minutes.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 summary "design repaired"
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -93,13 +95,24 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # a margin of its own for the longer routed wires.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
 detailed_placement
 check_placement -verbose
 
 # The incremental route after the repair ran for over ten minutes without a line of
 # output, so the design is routed again from the start (about a minute and a half).
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+summary "hold repaired"
+
+# Setup once more on the new routes
+# Hold buffers and legalisation move cells after the setup repair above. In the second
+# pass that left a long net on a small gate that nothing repaired again (-1.955 ns at slow).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_setup.rpt -verbose
 estimate_parasitics -global_routing
 summary "repaired"
 
