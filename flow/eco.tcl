@@ -1,0 +1,192 @@
+# Timing ECO on the routed database
+# The last setup, hold and slew misses are repaired on extracted wiring, and only the nets
+# whose pins were added or moved are routed again.
+source $::env(FLOW)/corners.tcl
+load_stage 5_2_route
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+# Lane ports: judged by the pad-spread script, as in the repair after the tree
+set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
+# Every net on a pad stays as routed. A change on a pad's core-side net during the
+# incremental global route stopped it (GRT-0703 at the pad pin).
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+
+# Extracted wiring from flow/extract.tcl, read for each corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/5_2_route.spef
+}
+
+proc summary {label} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
+                  [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+                  [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+summary "routed"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_${corner}_before.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_${corner}_before.txt
+}
+
+# Where every cell stands and what it connects before the repair
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $pins]
+}
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [cell_state $inst]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Hold cells on failing setup paths
+# Hold is repaired at global route on the placement estimate with a margin, so some delay
+# cells sit on paths that miss setup on the extracted wiring (two on the chip-select clear,
+# for the falling-edge MISO register). One becomes a plain buffer where the hold slack
+# through it, at both corners, exceeds the delay it gives at the slow corner and the ECO's
+# hold margin. The cell is swapped rather than removed, since removing a buffer during the
+# incremental global route stopped it (GRT-0703).
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -corner slow] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match hold* [get_name $cell]] && [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+            dict set hold_cells [get_name $cell] 1
+        }
+    }
+}
+# One at a time, so that each judgement sees the slack that the last removal left.
+set removed_hold 0
+proc on_pad_net {cell_name} {
+    foreach iterm [[[ord::get_db_block] findInst $cell_name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach name [lsort [dict keys $hold_cells]] {
+    if {[on_pad_net $name]} {
+        continue
+    }
+    set output [get_pins $name/X]
+    set input [get_pins $name/A]
+    set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                         [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    set slack [get_property $output slack_min]
+    if {$slack > $delay + $::env(ECO_HOLD_MARGIN)} {
+        replace_cell $name $::env(ECO_HOLD_SWAP)
+        incr removed_hold
+        puts [format "eco: %s to %s, %.3f ns of delay against %.3f ns of hold slack" $name $::env(ECO_HOLD_SWAP) $delay $slack]
+    }
+}
+puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup paths swapped"
+
+# Repairs
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+detailed_placement
+
+# Nets on a new, moved or resized cell lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [cell_state $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# Nets of cells that the repair removed
+foreach name [array names before] {
+    if {[$block findInst $name] ne "NULL"} {
+        continue
+    }
+    foreach {pin net_name} [lindex $before($name) 3] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched $net_name $net
+        }
+    }
+}
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# Antenna repair on the new routes, as after detailed routing
+set round 0
+while {[check_antennas -report_file $reports/eco_antenna_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
+}
+puts "eco: $round rounds of antenna repair"
+check_antennas -report_file $reports/eco_antenna.txt
+
+write_db $::env(BUILD)/5_3_eco.odb
+
+# Timing after the ECO, on wiring extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $::env(BUILD)/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/5_3_eco.spef
+}
+summary "after eco"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+set out [open $reports/eco_summary.txt w]
+foreach corner {slow fast} {
+    puts $out "${corner}_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
+    puts $out "${corner}_tns_ns [format %.3f [total_negative_slack -corner $corner -max]]"
+    puts $out "${corner}_hold_ns [format %.3f [worst_slack -corner $corner -min]]"
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_$corner.txt
+}
+close $out
