@@ -1,12 +1,13 @@
 # Metal fill and the final database
 source $::env(FLOW)/load.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Metal fill for the density rules
-# Fill covers everything inside the pad ring but the keep-out, the ring space too, and
-# stands 0.8 um apart (1.2 um in the platform's rules), which Metal2 to Metal4 need for
-# their 25% in every 800 um window. The keep-out is left bare for the monitor and sensor
-# added at assembly.
+# Fill covers everything inside the pad ring, the ring space too, and stands 0.8 um apart
+# (1.2 um in the platform's rules), which Metal2 to Metal4 need for their 25% in every
+# 800 um window. Smaller shapes after the first fill the gaps between core wires.
+# One area keeps one grid of fill shapes. Four areas around the keep-out each started a
+# grid of their own, and shapes broke the fill spacing where two areas met.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set keepout {}
@@ -27,11 +28,19 @@ lassign [list [expr {[$die xMin] / $um + $ring}] [expr {[$die yMin] / $um + $rin
              [expr {[$die xMax] / $um - $ring}] [expr {[$die yMax] / $um - $ring}]] x0 y0 x1 y1
 lassign [list [expr {[$keepout xMin] / $um}] [expr {[$keepout yMin] / $um}] \
              [expr {[$keepout xMax] / $um}] [expr {[$keepout yMax] / $um}]] kx0 ky0 kx1 ky1
-set rules $::env(FLOW)/fill.json
-density_fill -rules $rules -area [list $x0 $y0 $x1 $ky0]
-density_fill -rules $rules -area [list $x0 $ky0 $kx0 $y1]
-density_fill -rules $rules -area [list $kx1 $ky0 $x1 $y1]
-density_fill -rules $rules -area [list $kx0 $ky1 $kx1 $y1]
+density_fill -rules $::env(FLOW)/fill.json -area [list $x0 $y0 $x1 $y1]
+
+# The keep-out is left bare for the monitor and sensor added at assembly.
+set removed 0
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
+        [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+        odb::dbFill_destroy $fill
+        incr removed
+    }
+}
+puts "final: [llength [$block getFills]] fill shapes, $removed taken out of the keep-out"
 
 # The keep-out's box, for the front-end fill in the GDS
 set out [open $::env(BUILD)/6_final.keepout w]
