@@ -77,12 +77,7 @@ set_max_delay 8.0 -ignore_clock_latency -from $static_inputs
 # Asynchronous inputs: bounded, no hold relation (see above)
 set_false_path -hold -from $static_inputs
 
-# The scan outputs carry chain ends in this mode, read by nobody. A 4 mA pad takes about
-# 10 ns into its 10 pF, so they are bounded by half the 40 ns shift period instead.
-# Scan outputs: bounded, no hold relation (see above)
-set_max_delay 20.0 -ignore_clock_latency -to $scan_outputs
-# Scan outputs: bounded, no hold relation (see above)
-set_false_path -hold -to $scan_outputs
+# The scan outputs are gated with test_mode, held at 0 in this mode, so they carry no path.
 
 # Clock-domain crossings
 # CORE_CLK, DCO, MON_CLK and SCK are asynchronous. Every crossing between them is a Gray
