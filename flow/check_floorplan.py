@@ -209,6 +209,32 @@ def sinks(net):
     return found
 
 
+def source(net):
+    """The net that a net is buffered from, through the buffers that repair put in."""
+    while net is not None:
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            return net
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return net
+
+
+# Each chain ends through an AND with test_mode, so that scan_out drives 0 in func.
+test_mode = block.findInst("u_pad_test_mode").findITerm("p2c").getNet()
+
+
+def reaches_scan_out(net, pad):
+    for iterm in sinks(net):
+        gate = iterm.getInst()
+        if not gate.getMaster().getName().startswith("sg13g2_and2_"):
+            continue
+        other = gate.findITerm("B" if iterm.getMTerm().getName() == "A" else "A").getNet()
+        output = gate.findITerm("X").getNet()
+        if source(other) == test_mode and output is not None and pad.findITerm("c2p") in sinks(output):
+            return True
+    return False
+
+
 chained = set()
 chains = int(os.environ["SCAN_CHAINS"])
 for number in range(chains):
@@ -232,6 +258,8 @@ for number in range(chains):
             fail(f"chain {number} loops back at {inst.getName()}")
             break
         if inst.getMaster().getName().startswith(latch_family):
+            if order and plan.FIRST_STAGE.search(order[-1]):
+                fail(f"chain {number}: a synchroniser's first stage, {order[-1]}, drives a lockup latch")
             previous = "latch"
         else:
             tree, falling = plan.clock_tree(inst)
@@ -243,7 +271,7 @@ for number in range(chains):
             previous = (tree, falling)
         order.append(inst.getName())
         net = inst.findITerm("Q").getNet()
-    if net is None or end.findITerm("c2p") not in sinks(net) or not order:
+    if net is None or not reaches_scan_out(net, end) or not order:
         fail(f"chain {number} does not reach scan_out[{number}]")
     elif plan.FIRST_STAGE.search(order[-1]):
         fail(f"chain {number} ends on a synchroniser's first stage, {order[-1]}")

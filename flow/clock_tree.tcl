@@ -382,7 +382,10 @@ foreach net [$block getNets] {
 # Lockup latches on their launching register's leaf
 # The builder takes a latch's enable for no sink of its own and left each lockup latch on
 # an inner tree net (up to 430 ps of slew at typical). Each goes to the leaf net of the
-# register that launches into it, whose clock it must follow.
+# register that launches into it, whose clock it must follow, and stands beside that
+# register, in its fence if it has one. Left where the stitcher put it, at the next
+# register of the chain, a latch on a lane tap stretched the tap's wire and put 0.4 ns
+# on two lane pads.
 proc launching_register {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -407,6 +410,18 @@ foreach inst [$block getInsts] {
     }
     set leaf [[$register findITerm CLK] getNet]
     connect_clock $block [$inst findITerm GATE_N] $leaf
+    set tie [$block findInst "[$inst getName]_tie"]
+    set group [$register getGroup]
+    foreach cell [list $inst $tie] {
+        if {$cell eq "NULL"} {
+            continue
+        }
+        $cell setLocation {*}[$register getLocation]
+        $cell setPlacementStatus PLACED
+        if {$group ne "NULL"} {
+            $group addInst $cell
+        }
+    }
     puts "clock tree: [$inst getName] on [$leaf getName], the leaf of [$register getName]"
 }
 
