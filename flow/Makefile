@@ -9,7 +9,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
+       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS
 export TMPDIR = /tmp
@@ -59,7 +59,7 @@ SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS
 SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
 SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
                      CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS
-SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS
+SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS

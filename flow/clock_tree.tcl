@@ -409,6 +409,12 @@ foreach inst [$block getInsts] {
         error "clock tree: no launching register found for [$inst getName]"
     }
     set leaf [[$register findITerm CLK] getNet]
+    # A full leaf (the fanout limit of 8) hands the latch to the net that feeds the leaf's
+    # own buffer, which passes beside it.
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    if {[llength [$leaf getITerms]] > $::env(CTS_CLUSTER_SIZE) && [$leaf_driver findITerm A] ne "NULL"} {
+        set leaf [[$leaf_driver findITerm A] getNet]
+    }
     connect_clock $block [$inst findITerm GATE_N] $leaf
     set tie [$block findInst "[$inst getName]_tie"]
     set group [$register getGroup]

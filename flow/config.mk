@@ -70,6 +70,7 @@ CLOCK_LIMITS = CORE_CLK:3.5:0.6 DCO:3.5:0.5 MON_CLK:3.5:0.5 SCK:-:0.5
 # Repair after the tree, at slow and fast
 SETUP_MARGIN = 0.05
 HOLD_MARGIN  = 0.05
+TEST_MODE_BUFFER = sg13g2_buf_8
 # Percent under the Liberty slew and capacitance limits for repair_design, for the
 # routed wires that come out longer than their estimate
 SLEW_MARGIN  = 10

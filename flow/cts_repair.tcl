@@ -33,6 +33,21 @@ summary "tree built"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
 summary "design repaired"
 
+# test_mode driver
+# test_mode is a constant in both modes, so no repair times its net, and the pad alone drove
+# the test clock muxes and the scan output gates across the die (1.93 ns of slew at its
+# pin against the pad's 1.2 ns). A strong buffer at the core edge beside the pad drives
+# them instead.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set test_pin [[$block findInst u_pad_test_mode] findITerm p2c]
+set pin_box [$test_pin getBBox]
+set test_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10000) / 1000.0}]
+set test_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10000) / 1000.0}]
+set test_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_test_mode/p2c]] -filter "direction == input"]
+insert_buffer -buffer_cell $::env(TEST_MODE_BUFFER) -load_pins $test_loads -location [list $test_x $test_y] \
+    -buffer_name test_mode_buffer -net_name test_mode_core
+
 # Setup, then hold
 # Hold repair also covers the SRAMs' input pins, whose Liberty hold reaches 1 ns at the
 # slow corner; the margin keeps the routed wires from undoing it.
