@@ -102,7 +102,7 @@ load_ff = 10000
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out*", "spi_miso", "lane_a_ck", "lane_b_ck", "lane_a_d*", "lane_b_d*"]
