@@ -7,12 +7,12 @@ import pya
 ACTIV_FILL = (1, 22)
 POLY_FILL = (5, 22)
 
-# Tile of 10 x 5 um: an Activ square and two GatPoly bars, each 1.15 um or more from the
+# Tile of 10 x 5 um: an Activ square and two GatPoly bars, each 1 um or more from the
 # other shapes and from the next tile's. One bar of 3 x 1.4 um left the global GatPoly
-# density under 15%.
+# density under 15%, and two of 4.2 x 1.3 um 14.99% once the core had grown.
 TILE = (10.0, 5.0)
 ACTIV_BOX = (0.8, 0.8, 4.2, 4.2)
-POLY_BOXES = ((5.4, 0.5, 9.6, 1.8), (5.4, 2.95, 9.6, 4.25))
+POLY_BOXES = ((5.4, 0.45, 9.6, 1.9), (5.4, 2.9, 9.6, 4.35))
 
 # Fill keeps 2 um from every cell's outline (pads, SRAMs, standard and fill cells), and
 # the keep-out stays bare for the monitor and sensor added at assembly.

@@ -4,8 +4,9 @@ load_stage 5_3_eco
 
 # Metal fill for the density rules
 # Fill covers everything inside the pad ring, the ring space too, and stands 0.8 um apart
-# (1.2 um in the platform's rules), which Metal2 to Metal4 need for their 25% in every
-# 800 um window. Smaller shapes after the first fill the gaps between core wires.
+# (1.2 um in the platform's rules), 0.5 um on Metal2 and Metal3, which need it for their
+# 25% in every 800 um window and Metal2 for its 35% over the chip. Smaller shapes after
+# the first fill the gaps between core wires.
 # One area keeps one grid of fill shapes. Four areas around the keep-out each started a
 # grid of their own, and shapes broke the fill spacing where two areas met.
 set block [ord::get_db_block]
