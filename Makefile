@@ -10,7 +10,7 @@ SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 UNITS := build/units
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-final function-final layout-png clean
+.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean
 
 # The test command that CI runs
 test: model units function flow-place checks
@@ -74,10 +74,15 @@ checks: flow-place
 signoff:
 	$(MAKE) -k signoff-steps
 
-signoff-steps: model units flow-gds own-final function-final
+signoff-steps: model units flow-gds own-tree own-final function-final
 
 flow-gds: flow-place
-	$(MAKE) -C flow cts grt route final gds clock-report
+	$(MAKE) -C flow cts grt route eco final gds
+
+# Clock insertion and skew, and the lane pad spread, on the built trees. A miss here fails
+# make signoff at the end without holding back the checks and the sign-off.
+own-tree: flow-gds
+	$(MAKE) -C flow clock-report
 	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/4_2_cts_repair.odb
 
 own-final: flow-gds
