@@ -165,6 +165,13 @@ Raising ``spi_cs_n`` clears the bit counter, the shift registers and MISO at onc
 this way has no effect. A frame that reached its last edge is carried out however soon ``spi_cs_n``
 rises, because the held frame is not cleared by chip select.
 
+After a chip reset the SCK side leaves reset on CORE_CLK, on the fourth core edge (the fifth if the
+chip-select synchronizer misses the first) after ``rst_n`` has risen with ``spi_cs_n`` high. With
+clock latency and the crossing's 8.695 ns bound, the release reaches the SCK registers up to about
+65 ns later. The first frame after a reset must therefore keep ``spi_cs_n`` high for at least 50 ns
+after ``rst_n`` rises and give at least half an SCK period from ``spi_cs_n`` falling to the first
+rising edge, 75 ns in all. Later frames need only the usual mode-0 lead.
+
 The core must answer a read within 30 core cycles of the request. At 20 MHz the acknowledge has to
 reach the SCK side before the 30th rising edge, 6 SCK periods (300 ns) after the request. The
 request takes up to 3 core cycles to cross and the acknowledge toggle one more, which leaves 30

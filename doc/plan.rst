@@ -17,6 +17,11 @@ trigger arrives.
 The ports and registers are specified in *Dunstable-MDL ports and registers*. The notes for chip
 assembly and the board are in *Dunstable-MDL integration notes*.
 
+The RTL is frozen at commit e877449, the last change to ``rtl/``, as of the third pass to GDS. The
+scan outputs' gate and every other change since then are in the flow, the constraints and the
+sign-off configuration. A later RTL change needs its reason from a report, a review or a failing
+test, named in its commit.
+
 Function
 ========
 
@@ -975,7 +980,9 @@ budget above gave the OCV 0.92 ns of the window, on about 4.6 ns after the spine
 5 ns of each pad's path is not shared with the clock pad's path (the tap, the register, the lane
 gate, the pad driver and the pad), the OCV on it takes about 1.0 ns, and the slow window is 1.28 ns
 wide against 1.2 ns. The launch offset centres the slow window, but the window itself must be
-narrowed by a shorter unshared path. This is open.
+narrowed by a shorter unshared path. This is open. Sign-off also applies the lane clocks'
+0.6 ns setup uncertainty to the window, which takes its whole early half, so there the window
+cannot be met with the kit's pads at all (run record *Third pass to GDS*).
 
 Monitor ADC capture
 ===================
@@ -988,3 +995,11 @@ binds for the falling-edge registers: the clock latency to them minus the data d
 about 1.7 ns. Setup binds for the rising-edge registers, whose data delay may exceed the clock
 latency by at most about 1.2 ns. A branch latency of about 0.5 ns from the pad meets both, and hold
 repair adds data delay only where needed.
+
+As built, the rising-edge registers hang on the MON_CLK tree, and the pad's slow falling edge
+(0.85 ns against 0.22 ns rising at slow) put the falling-edge registers, behind the whole tree and
+an inverter, 0.75 ns after them. That broke the 0.5 ns skew between port registers. The
+falling-edge registers now take a branch of their own from the MON_CLK test mux: one
+``sg13g2_buf_16`` beside the mux and an ``sg13g2_inv_4`` at each pair of registers. On the placed
+wiring estimate the branch reaches its registers at 2.39 ns against the tree's median of 2.30 ns,
+both counted from the edge that each register takes (run record *Third pass to GDS*).

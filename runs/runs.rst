@@ -132,3 +132,23 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 489 (density, fill spacing)
      - 1,415,280
      - 52.1%
+   * - :doc:`third_pass` (global route)
+     - full RTL, 6 taps
+     - global route, repaired
+     - -0.187
+     - -0.215
+     - +0.009
+     - 0
+     - not run
+     - 1,430,542
+     - 52%
+   * - :doc:`third_pass`
+     - full RTL, 6 taps
+     - ECO, sign-off
+     - -0.587
+     - -3.798
+     - met
+     - 0
+     - 1 (M2.j density)
+     - 1,430,886
+     - 54.4%

@@ -17,39 +17,51 @@ south-west keep-out for the process monitor and temperature sensor in red.
 
 ## Targets and results
 
+The flow figures come from `make signoff` in a clean clone: the databases from commit 5b0d21f, the fill and GDS
+and the sign-off (`build/signoff/full`) from 4e37588, as `runs/third_pass.rst` tells. Figures before routing rest on
+estimated wiring and are estimates; those marked routed come from sign-off's own extraction.
+
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV, placed | 8.695 ns, WNS no worse than -0.43 ns at placement | WNS -0.016 ns, TNS -0.122 ns (ideal clocks) | 06d472d, `runs/place_fences.rst` |
-| Setup, routed and extracted, `func` at slow | slack >= 0 | -1.955 ns, 68 endpoints (long nets near the monitor memory) | 6338339, `runs/second_pass.rst` |
-| Hold, routed, `func` at slow and fast | slack >= 0 | -0.068 ns at slow, -0.027 ns at fast (3 endpoints) | 6338339, `runs/second_pass.rst` |
-| Both modes (`shift` at 40 ns) | slack >= 0 | shift hold -3.24 ns, removal -2.52 ns, MISO setup -4.35 ns (tester budgets) | b598d88, `runs/first_pass.rst` |
-| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | 2.13, 1.87, 1.76 ns at slow (extracted) | b598d88, `make -C flow clock-report`, `runs/clock_tree.rst` |
-| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.36 / 0.33 (DCO), 0.25 (MON_CLK) ns at slow; sign-off's MON_CLK port skew 0.86 ns | b598d88, `runs/clock_tree.rst`, `runs/first_pass.rst` |
-| Lane pad spread, each lane, slow and fast | +-0.6 ns | placement estimate -0.49 / +0.60 ns; on the tree -0.66 / +0.65 ns at slow (miss) | 06d472d `runs/pad_spread_place.rst`; b598d88 `runs/clock_tree.rst` |
+| Setup, routed, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | -0.587 ns, 30 endpoints, TNS -3.80 ns (monitor FIFO read select and monitor memory read) | 4e37588, `runs/third_pass.rst` |
+| Hold, routed, `func` at slow, typical and fast | slack >= 0 | met at every corner | 4e37588, `runs/third_pass.rst` |
+| Both modes (`shift` at 40 ns) | slack >= 0 | shift setup, removal and outputs met; shift hold -0.405 ns at slow (7 functional crossings) | 4e37588, `runs/third_pass.rst` |
+| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 3.30, 3.37, 2.44 ns at slow (estimated wiring) | 5b0d21f, `make -C flow clock-report`, `runs/third_pass.rst` |
+| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.495 / 0.260 (DCO), 0.292 (MON_CLK), 0.168 (SCK) ns at slow (estimated); sign-off's port skew met | 5b0d21f and 4e37588, `runs/third_pass.rst` |
+| Lane pad spread, each lane, slow and fast | +-0.6 ns | on the tree -0.663 / +0.639 ns at slow (miss), within at fast; sign-off's lane window -0.694 / -0.801 ns at slow | 5b0d21f and 4e37588, `runs/third_pass.rst` |
 | Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | e877449, `make units` (tests/datapath_tb.sv) |
-| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | d51f75a, chip bench `+test=workload` |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 50.05% placed; 52.1% routed | a7ecf64 `runs/checks_first.rst`; 6338339 `runs/second_pass.rst` |
-| Southwest keep-out, a fifth of the core width | empty | 332.64 um square, no cell (floorplan check) | 06d472d, `make -C flow check` |
-| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | 6338339, `runs/second_pass.rst` |
-| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.08% | 6338339, `runs/second_pass.rst` |
-| DRC, LVS | clean | LVS clean; DRC 19 density and 470 fill-spacing markers, no rule on drawn wiring or cells | 6338339, `runs/second_pass.rst` |
+| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | 4e37588, chip bench `+test=workload` in sign-off |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 49.70% placed; 54.40% routed (miss) | 4e37588, `runs/third_pass.rst` |
+| Southwest keep-out, a fifth of the core width | empty | 332.64 um square, no cell (floorplan check) | 4e37588, `make -C flow check` |
+| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | 4e37588, `runs/third_pass.rst` |
+| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.07% | 4e37588, `runs/third_pass.rst` |
+| DRC, LVS | clean | LVS clean; DRC one marker, M2.j (Metal2 global density 31.78% against 35%) | 4e37588, `runs/third_pass.rst` |
 | Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8) | 508f793, `runs/fir_taps.rst` |
-| Coverage, lines and branches | 90% | passes | c96a960, `make function` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | c96a960, `make function` |
+| Coverage, lines and branches | 90% | passes | 4e37588, `runs/third_pass.rst` |
+| Mutants | 26 of 30 and 14 of 20 | passes | 4e37588, `runs/third_pass.rst` |
 
-The chip is **not signed off**: the second whole `signoff run` (6338339, build/signoff/full2, 25 minutes) passed 20
-checks, LVS, routing, equivalence and mutants among them; grid, IR drop, antenna and gatesim met their bars and failed
-only on pending rows that no longer matched, since removed. Every remaining miss stands in `signoff/pending` with its
-figure and cause. The pad-spread and
-utilization misses are the project's own scripts, listed there under keys without a colon. The figures at placement
-rest on ideal clocks and are estimates; those marked routed come from sign-off's extracted parasitics.
+The chip is **not signed off**: the third whole `signoff run` ended with 25 checks passed, LVS, crossings, equivalence, gatesim and mutants among them, and DRC, slack, clocks and record failed, the last two only on pending rows that no longer matched and are since removed. Every remaining miss stands in
+`signoff/pending` with its figure and cause. The pad-spread and utilization misses are the project's own scripts,
+listed there under keys without a colon.
 
-Open: the lane window (about 5 ns of each pad's path is not shared with the lane clock pad, so 5% OCV alone exceeds
-+-0.6 ns), the four-state reset check on the placed netlist of the second flow pass (unknown control outputs, a listed
-miss that CI runs and reports), the routed setup and slew misses on long nets, the last hold endpoints, the density fill and its seams, the crossing table, the shift-mode
-tester budgets, and the LMS
-alignment uncertainty of one MON_CLK cycle (second review case 3, listed in `doc/design_review.rst`). RTL freeze has
-not been declared.
+The RTL is frozen at commit e877449 (declared in the specification's opening section). Changes since then are in
+the flow, the constraints and the sign-off configuration, and a later RTL change needs its reason from a report, a
+review or a failing test.
+
+Open:
+
+- The lane window. The lane clocks' locked setup uncertainty of 0.6 ns (3% of 20 ns) takes the whole early half of
+  the +-0.6 ns pad window, and 5% OCV on about 4.5 ns of unshared pad path per side takes about 0.45 ns more. No
+  placement or RTL change can close it with the kit's 30 mA pads. The requirement's window is a spread between pads,
+  to which a clock's setup uncertainty does not apply, so the locked limit is taken to misstate it; the item stays
+  pending. The project's own spread script, which leaves the uncertainty out, misses by about 60 ps at slow.
+- Setup at slow on the monitor FIFO read select and the monitor memory's read, slew and capacitance on the same
+  `sg13g2_buf_1` fanout trees, one clock pin at 180 ps at typical, and shift-mode hold on functional crossings.
+- Utilization 54.40% routed: the hold buffers and repairs outgrew the 17% that the core was drawn for.
+- Metal2 global density (M2.j) under 35%.
+- The LMS alignment uncertainty of one MON_CLK cycle (second review case 3, `doc/design_review.rst`).
+- The first SPI frame after a chip reset needs 75 ns from `rst_n` with chip select high to its first SCK edge
+  (specified in `doc/interface.rst`); the crossing proofs rest on properties that the unit benches check.
 
 Three mutants survive, each read and judged invisible at the pins: the LMS accumulators also load while the engine
 is idle (only power changes, since arming clears them), the SPI write-seen flag without a reset (it differs only while
@@ -82,5 +94,6 @@ synthesis through detailed placement with its floorplan check, the pad-spread es
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the project's own scripts (clock insertion and
 skew, pad spread on the tree, scan shift, four-state reset, utilization on the routed database, the latency check)
-and then the whole `signoff run`; it takes about an hour and runs outside CI. `make layout-png` redraws the picture
+and then the whole `signoff run`; it takes about an hour and a half and runs outside CI. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which sign-off's record check compares later runs with. `make layout-png` redraws the picture
 above from the placed database (`flow/layout_png.py`).
