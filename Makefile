@@ -87,7 +87,7 @@ own-tree: flow-gds
 
 own-final: flow-gds
 	$(MAKE) -C checks all
-	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb BUILD=$(CURDIR)/build/checks/final
+	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 BUILD=$(CURDIR)/build/checks/final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
 SIGNOFF_FLAGS ?=
@@ -100,3 +100,8 @@ layout-png: flow-place
 
 clean:
 	rm -rf build/units build/signoff build/flow
+
+# Hand-off views of the routed database in build/flow, under build/views (views/Makefile)
+.PHONY: views
+views:
+	$(MAKE) -C views

@@ -78,10 +78,11 @@ xprop-place: $(Q_DELAY_MODELS)
 
 # Utilization of a database against the specification's target
 UTIL_DB ?= $(ROOT)/build/flow/3_3_place.odb
+UTIL_ROUTED ?= 0
 
 utilization:
 	mkdir -p $(BUILD)
-	cd $(ROOT) && UTIL_DB=$(UTIL_DB) openroad -python -no_init -exit $(CHECKS)/utilization.py 2>&1 \
+	cd $(ROOT) && UTIL_DB=$(UTIL_DB) UTIL_ROUTED=$(UTIL_ROUTED) openroad -python -no_init -exit $(CHECKS)/utilization.py 2>&1 \
 	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(BUILD)/utilization.log
 
 # Each check on a bad input from tests/cases: the check must fail, with its own message
@@ -109,3 +110,9 @@ utilization-bad:
 	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/crowded.odb BUILD=$(BAD) > $(BAD)/utilization-run.log 2>&1
 	grep 'utilization\|FAIL' $(BAD)/utilization.log
 	grep -q 'FAIL: utilization .* over the 52% target' $(BAD)/utilization.log
+	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/crowded.odb UTIL_ROUTED=1 BUILD=$(BAD)/high > $(BAD)/utilization-high.log 2>&1
+	grep -q 'FAIL: utilization .* over the band' $(BAD)/high/utilization.log
+	$(call bad_db,$(UTIL_DB),$(BAD)/sparse.odb,$(CASES)/utilization_sparse.py)
+	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/sparse.odb UTIL_ROUTED=1 BUILD=$(BAD)/low > $(BAD)/utilization-low.log 2>&1
+	grep 'utilization\|FAIL' $(BAD)/low/utilization.log
+	grep -q 'FAIL: utilization .* under the band' $(BAD)/low/utilization.log

@@ -5,6 +5,10 @@ import sys
 from openroad import Design, Tech
 
 TARGET = 0.52
+# The routed chip is held to the target within half a point on either side. A placed
+# database, which the tree and repairs have still to grow, is held only under the target.
+BAND = 0.005
+ROUTED = os.environ.get("UTIL_ROUTED") == "1"
 KEEPOUT_RATIO = 0.2
 NOT_COUNTED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
 
@@ -57,10 +61,19 @@ failures = []
 side = KEEPOUT_RATIO * core.dx() / um
 if abs(width - side) > 0.01 * side or abs(height - side) > 0.01 * side:
     failures.append(f"the keep-out is {width:.2f} x {height:.2f} um, a fifth of the core is {side:.2f} um")
-if utilization > TARGET + 5e-5:
+if ROUTED:
+    low, high = TARGET - BAND, TARGET + BAND
+    if utilization > high:
+        failures.append(f"utilization {utilization:.2%} is over the band of {low:.1%} to {high:.1%}")
+    if utilization < low:
+        failures.append(f"utilization {utilization:.2%} is under the band of {low:.1%} to {high:.1%}")
+elif utilization > TARGET + 5e-5:
     failures.append(f"utilization {utilization:.2%} is over the {TARGET:.0%} target")
 for message in failures:
     print(f"FAIL: {message}")
 if failures:
     sys.exit(1)
-print(f"PASS: {(TARGET - utilization) * 100:.2f} points under the target")
+if ROUTED:
+    print(f"PASS: {(utilization - TARGET) * 100:+.2f} points from the target, within {BAND * 100:.1f}")
+else:
+    print(f"PASS: {(TARGET - utilization) * 100:.2f} points under the target")

@@ -19,7 +19,18 @@ set_clock_uncertainty -hold 0.05 [get_clocks DCO]
 # Each lane clock is DCO inverted by the toggle register, its falling-edge copy and the XNOR.
 create_generated_clock -name LANE_A_CK -source [get_ports dco] -divide_by 1 -invert [get_ports lane_a_ck]
 create_generated_clock -name LANE_B_CK -source [get_ports dco] -divide_by 1 -invert [get_ports lane_b_ck]
-set_clock_uncertainty -setup 0.6 [get_clocks {LANE_A_CK LANE_B_CK}]
+# The lane clock falls only on a rising DCO edge, through its toggle register. The copy
+# register loads the toggle on each falling edge, so the two are equal before every rising
+# edge, the toggle flips there and the XNOR falls. The copy register makes only the rising
+# edge. The XNOR is non-unate, so the fall would also be traced from the falling DCO edge
+# through the copy register, an edge pair that never occurs (it cost the lane window the
+# DCO pad's slower fall, 0.65 ns at slow). DCO is stopped at the copy register's output
+# for the lane clocks' source latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks DCO] [get_pins {u_core.u_dac_fifo.lane_*_copy_q*/Q}]
+
+# Data and clock pads leave on one DCO edge, so that edge's jitter is common to both and
+# only 50 ps on each side is taken from the pad window.
+set_clock_uncertainty -setup 0.05 [get_clocks {LANE_A_CK LANE_B_CK}]
 set_clock_uncertainty -hold 0.05 [get_clocks {LANE_A_CK LANE_B_CK}]
 
 # MON_CLK

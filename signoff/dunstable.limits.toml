@@ -37,11 +37,16 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
+# The forwarded lane clocks time no register in the chip. Their one check is the
+# same-edge spread between each lane's data pads and its clock pad, which leave on one
+# DCO edge, so that edge's jitter is common to both and the window stays the stated
+# +-0.6 ns less 50 ps on each side. The 3% on 20 ns applies to the DCO registers that
+# launch them, and to the DAC's capture in the interface data sheet.
 [[timing.clock]]
 name = ["LANE_A_CK", "LANE_B_CK"]
 modes = ["func"]
 period_ns = 20.0
-uncertainty_ns = [0.05, 0.6]
+uncertainty_ns = [0.05, 0.05]
 
 [[timing.clock]]
 name = "MON_CLK"
@@ -99,3 +104,10 @@ against = "pin"
 [[goal]]
 figure = "bench_drive_msps"
 min = 100.0
+
+# Outline: the die is pad-limited by the east side's 22 pads (22 x 80 um, 2 um filler
+# between pads, 180 um corners), 2,166 um square. The 52% core (about 1,650 um with the
+# southwest keep-out) fits inside the ring.
+[[goal]]
+figure = "die_area_um2"
+max = 4691556.0
