@@ -11,7 +11,8 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
        CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
-       SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS
+       SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
+       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -55,16 +56,18 @@ SETTINGS_synth     = DESIGN FIR_TAPS CLOCK_PERIOD_PS DONT_USE
 SETTINGS_floorplan = UTILIZATION GROWTH KEEPOUT_RATIO CORE_SIDE PAD_GAP RING_SPACE SCAN_FLOP
 SETTINGS_macros    = MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
 SETTINGS_regions   = PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
-SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS
+SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
 SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
                      CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS
-SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS
+SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS REPAIR_DONT_USE \
+                     CTS_TRUNK_SINK_BUFFER CTS_BUFFER_DISTANCE
+SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
-                     SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS
+                     SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
-                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE
 all: place check
 
 synth: $(BUILD)/1_synth.odb
@@ -72,7 +75,7 @@ floorplan: $(BUILD)/2_4_scan_swap.odb
 pdn: $(BUILD)/2_5_pdn.odb
 regions: $(BUILD)/2_6_regions.odb
 place: $(BUILD)/3_3_place.odb
-cts: $(BUILD)/4_2_cts_repair.odb
+cts: $(BUILD)/4_3_shift_hold.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
@@ -135,8 +138,13 @@ $(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,$(FLOW)/cts_repai
                              $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,repair)
 	$(call run,$(OPENROAD) $(FLOW)/cts_repair.tcl,4_2_cts_repair)
 
+# Hold in scan shift, where the crossings between domains become paths of one clock
+$(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/shift_hold.tcl $(FLOW)/corners.tcl \
+                             $(ROOT)/constraints/shift.sdc $(ROOT)/constraints/common.sdc) $(call settings,shift)
+	$(call run,$(OPENROAD) $(FLOW)/shift_hold.tcl,4_3_shift_hold)
+
 # Routing: global with antenna repair and fill cells, then detailed on pinned cores
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl \
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_3_shift_hold.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl \
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,grt)
 	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,5_1_grt)
 

@@ -16,12 +16,13 @@ DONT_USE     = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                sg13g2_dllrq_1 sg13g2_IOPad*
 
 # Floorplan
-# Utilization counts cells and macros over the core less the keep-out. The tree and
-# timing repair add about 15% to the placed cell area, so the core is drawn for the
-# synthesized area, the scan swap and that growth together. At 1.15 the second pass
-# ended at 52.1% routed, so the growth allows 17%.
+# Utilization counts cells and macros over the core less the keep-out. The core is drawn
+# for the synthesized area, the scan swap and the growth that the tree, the repairs, the
+# hold buffers and the antenna diodes bring, so that the routed chip lands on the target.
+# The third pass grew 27% to the routed chip (1,922 hold buffers); with the smaller hold
+# margins the global-route trial of this pass stood at 25% (52.29% at global route).
 UTILIZATION   = 0.52
-GROWTH        = 1.17
+GROWTH        = 1.25
 KEEPOUT_RATIO = 0.2
 MACRO_HALO    = 40
 EDGE_STRIP    = 60
@@ -41,6 +42,10 @@ LOCKUP_LATCH  = sg13g2_dllrq_1
 
 # Placement
 PLACE_DENSITY = 0.60
+# Every repair after synthesis leaves out the weakest buffer. With it, fanout repair grew
+# trees of sg13g2_buf_1 on the monitor FIFO read select whose long nets broke the slew
+# and capacitance limits and set the worst setup path at slow (third pass).
+REPAIR_DONT_USE = sg13g2_buf_1
 SIGNAL_LAYERS = Metal2-Metal5
 
 # Checks
@@ -64,6 +69,8 @@ CTS_SRAM_EARLY       = 0.3
 # launch register this many balance buffers behind its data
 LANE_TAP_BUFFER      = sg13g2_buf_4
 LANE_LAUNCH_BUFFERS  = 2
+# A register that the builder leaves on a trunk net gets a leaf buffer of this type
+CTS_TRUNK_SINK_BUFFER = sg13g2_buf_4
 # Insertion delay from the pad and skew, as clock:latency_ns:skew_ns ("-" for no latency limit)
 CLOCK_LIMITS = CORE_CLK:3.5:0.6 DCO:3.5:0.5 MON_CLK:3.5:0.5 SCK:-:0.5
 
@@ -89,10 +96,15 @@ ANTENNA_CELL    = sg13g2_antennanp
 ANTENNA_MARGIN  = 20
 # Rounds of antenna repair and rerouting after detailed routing
 ANTENNA_ROUNDS  = 3
-# Hold is repaired on the placement estimate at global route (see global_route.tcl). A
-# margin of 0.2 ns cost 4,148 buffers and put 2 ns of delay on the chip-select net, and
-# 0.1 ns left three endpoints 16 to 68 ps short on the extracted wiring.
-GRT_HOLD_MARGIN = 0.15
+# Hold is repaired on the placement estimate at global route (see global_route.tcl). At
+# 0.15 ns the margin itself made the work: 1,426 endpoints sat under it against a handful
+# that missed, and 1,329 buffers went in (third pass). The ECO on extracted wiring mends
+# what a small margin leaves.
+GRT_HOLD_MARGIN = 0.05
+# Hold in scan shift, repaired once after the tree with the shift constraints loaded. At
+# 0.1 ns it took 624 buffers for 576 endpoints under the margin, against about 30 that
+# missed (global-route trial of this pass).
+SHIFT_HOLD_MARGIN = 0.02
 # Timing ECO on the routed database, on extracted wiring
 ECO_SETUP_MARGIN = 0.0
 ECO_HOLD_MARGIN  = 0.03

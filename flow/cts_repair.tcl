@@ -17,7 +17,7 @@ set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
 set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*} $::env(REPAIR_DONT_USE)]
 estimate_parasitics -placement
 
 proc summary {label} {
@@ -47,6 +47,47 @@ set test_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10000) 
 set test_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_test_mode/p2c]] -filter "direction == input"]
 insert_buffer -buffer_cell $::env(TEST_MODE_BUFFER) -load_pins $test_loads -location [list $test_x $test_y] \
     -buffer_name test_mode_buffer -net_name test_mode_core
+
+# Registers on trunk nets
+# The builder leaves some registers on a net between tree buffers, up to 700 um from its
+# driver, where they see the whole trunk wire (one clock pin at 180 ps of slew against 150
+# at typical, third pass). Each one further than a buffer step from the driver gets a
+# leaf buffer of its own beside it, which also puts it one level down like its neighbours.
+# Lockup latches keep their launching register's timing and are left where they are.
+set trunk_sinks 0
+foreach net [$block getNets] {
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+            incr buffers
+        } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || $buffers == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set driver_box [$driver getBBox]
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        set distance [expr {(abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])) / 1000.0}]
+        if {$distance <= $::env(CTS_BUFFER_DISTANCE)} {
+            continue
+        }
+        incr trunk_sinks
+        set pin [get_pins -of_objects [get_cells [[$sink getInst] getName]] -filter "name == CLK"]
+        insert_buffer -buffer_cell $::env(CTS_TRUNK_SINK_BUFFER) -load_pins $pin \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name clkbuf_trunk_$trunk_sinks -net_name clknet_trunk_$trunk_sinks
+    }
+}
+puts "repair: $trunk_sinks registers on trunk nets given a leaf buffer"
+summary "trunk sinks buffered"
 
 # Setup, then hold
 # Hold repair also covers the SRAMs' input pins, whose Liberty hold reaches 1 ns at the

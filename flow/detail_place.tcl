@@ -10,7 +10,7 @@ set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # No pad is swapped for a stronger one: the RTL chooses each pad type.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*} $::env(REPAIR_DONT_USE)]
 
 # Legal start
 detailed_placement

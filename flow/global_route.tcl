@@ -1,12 +1,12 @@
 # Global routing with antenna protection, then fill cells
 source $::env(FLOW)/corners.tcl
-load_stage 4_2_cts_repair
+load_stage 4_3_shift_hold
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 # Lane ports: judged by the pad-spread script, as in the repair after the tree
 set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*} $::env(REPAIR_DONT_USE)]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
