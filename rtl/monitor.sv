@@ -292,6 +292,7 @@ module monitor (
 
   // FIFO read side, held clear until the MON side's release has been seen
   logic [3:0] rd_bin_q;
+  logic [7:0] rd_select_q;
   logic [3:0] rd_bin_next;
   logic [3:0] wr_gray_core;
   logic       fifo_hold;
@@ -316,18 +317,29 @@ module monitor (
   assign fifo_empty  = (rd_gray_q == wr_gray_core);
   assign fifo_pop    = ~fifo_hold & ~fifo_empty & ~mon_valid;
   assign rd_bin_next = rd_bin_q + 4'd1;
-  assign fifo_entry  = fifo_mem[rd_bin_q[2:0]];
+
+  // rd_select_q holds rd_bin_q[2:0] decoded one-hot, so each select bit drives only one entry's 25
+  // gates. A binary select fanned out to about 100 mux inputs a bit and missed setup at the slow corner.
+  always_comb begin
+    fifo_entry = '0;
+    for (int i = 0; i < 8; i++) begin
+      fifo_entry |= fifo_mem[i] & {25{rd_select_q[i]}};
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      rd_bin_q  <= '0;
-      rd_gray_q <= '0;
+      rd_bin_q    <= '0;
+      rd_gray_q   <= '0;
+      rd_select_q <= 8'd1;
     end else if (fifo_hold) begin
-      rd_bin_q  <= '0;
-      rd_gray_q <= '0;
+      rd_bin_q    <= '0;
+      rd_gray_q   <= '0;
+      rd_select_q <= 8'd1;
     end else if (fifo_pop) begin
-      rd_bin_q  <= rd_bin_next;
-      rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_bin_q    <= rd_bin_next;
+      rd_gray_q   <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_select_q <= {rd_select_q[6:0], rd_select_q[7]};
     end
   end
 

@@ -256,6 +256,20 @@ module monitor_tb;
     rd_gray_judged = core_rst_n && mon_rst_n;
   end
 
+  // One-hot read select against the binary read pointer
+  int select_checks = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      select_checks++;
+      if (dut.rd_select_q !== 8'(1 << dut.rd_bin_q[2:0])) begin
+        $display("FAIL: monitor FIFO read select %b does not decode rd_bin_q %0d, at %0t", dut.rd_select_q,
+                 dut.rd_bin_q[2:0], $time);
+        errors++;
+      end
+    end
+  end
+
   // Held arm delay: arm_delay_q and arm_req_q move only at an arm, when arm_req_q equals the
   // synchronised acknowledge, so no capture is outstanding
   logic [9:0] arm_delay_seen = '0;
@@ -289,12 +303,14 @@ module monitor_tb;
   // opens after an edge of the receiving clock and closes before its next edge, and it is placed
   // where the bad value changes nothing on the own side (no full match, no pop), so only the Gray
   // checks fail. +break_arm=1 changes arm_delay_q for one core cycle while the capture it armed is
-  // being written.
+  // being written. +break_select=1 moves the read select to the next entry for one core cycle in
+  // which nothing is popped, so only the select check fails.
   real        mon_rise = 0.0;
   logic [3:0] bad_gray;
   logic [3:0] good_gray;
   logic [3:0] full_match;
   logic [9:0] arm_delay_kept;
+  logic [7:0] select_kept;
 
   always @(posedge mon_clk) mon_rise = $realtime;
 
@@ -351,6 +367,26 @@ module monitor_tb;
       @(negedge core_clk);
       force dut.arm_delay_q = arm_delay_kept;
       release dut.arm_delay_q;
+    end
+  end
+
+  initial begin
+    int break_select;
+    if (!$value$plusargs("break_select=%d", break_select)) begin
+      break_select = 0;
+    end
+    if (break_select != 0) begin
+      wait (entries > 200);
+      forever begin
+        @(negedge core_clk);
+        if (mon_valid) break;
+      end
+      select_kept = dut.rd_select_q;
+      force dut.rd_select_q = {select_kept[6:0], select_kept[7]};
+      @(posedge core_clk);
+      #0.5;
+      force dut.rd_select_q = select_kept;
+      release dut.rd_select_q;
     end
   end
 
@@ -627,6 +663,7 @@ module monitor_tb;
 
     $display("GRAY steps checked: write pointer %0d, read pointer %0d; arm_delay_q moves checked: %0d",
              wr_gray_steps, rd_gray_steps, arm_delay_moves);
+    $display("read select checked on %0d core cycles", select_checks);
     if (errors == 0) begin
       $display("PASS: monitor_tb, %0d FIFO entries, %0d arms", entries, arms);
     end else begin
