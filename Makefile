@@ -43,10 +43,10 @@ units:
 	  || { grep -q "acknowledge .* without an open request" $(UNITS)/spi_csr_break.log && grep -q "held_rdata changed" $(UNITS)/spi_csr_break.log \
 	  && grep -q "SCK domain reset released 6 edges" $(UNITS)/spi_csr_break.log; }
 	$(call unit,monitor,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP))
-	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1) \
-	  && { echo "monitor crossing checks passed broken pointers and a moved arm delay"; exit 1; } \
+	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1 +break_select=1) \
+	  && { echo "monitor checks passed broken pointers, a moved arm delay and a wrong read select"; exit 1; } \
 	  || { grep -q "monitor FIFO write Gray pointer" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read Gray pointer" $(UNITS)/monitor_break.log \
-	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log; }
+	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read select" $(UNITS)/monitor_break.log; }
 	$(call unit,bias_tracker,tests/bias_tracker_tb.sv rtl/bias_tracker.sv rtl/cell_clock_gate.sv $(CELLS))
 	$(call unit,lms,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv rtl/sram_tp_512x32.sv \
 	  rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
@@ -90,9 +90,14 @@ own-final: flow-gds
 	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 BUILD=$(CURDIR)/build/checks/final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
+# The board designer's lane table (build/flow/reports/pad_spread.rst) follows, on the routed
+# database with the sign-off's own extraction, whether or not the sign-off passed.
 SIGNOFF_FLAGS ?=
 function-final: flow-gds
-	signoff run signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS)
+	status=0; signoff run signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb \
+	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
+	exit $$status
 
 # The README's layout picture, drawn from the placed database
 layout-png: flow-place

@@ -9,7 +9,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS \
+       CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
        REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER
@@ -59,7 +59,7 @@ SETTINGS_regions   = PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER MACRO_HALO EDGE
 SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
 SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-                     CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS
+                     CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS
 SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS REPAIR_DONT_USE \
                      CTS_TRUNK_SINK_BUFFER CTS_BUFFER_DISTANCE
 SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
@@ -193,10 +193,11 @@ check-db:
 
 # Lane pad spread at the slow and the fast corner, each in a session of its own
 SPREAD_DB ?= $(BUILD)/3_3_place.odb
-pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/common.sdc)
+SPREAD_SPEF ?=
+pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
 	status=0; \
 	for corner in slow fast; do \
-	    $(call run,export CORNER=$$corner SPREAD_DB=$(SPREAD_DB) && $(OPENROAD) $(FLOW)/pad_spread.tcl,pad_spread_$$corner) || status=1; \
+	    $(call run,export CORNER=$$corner SPREAD_DB=$(SPREAD_DB) SPREAD_SPEF=$(SPREAD_SPEF) && $(OPENROAD) $(FLOW)/pad_spread.tcl,pad_spread_$$corner) || status=1; \
 	done; \
 	exit $$status
 
