@@ -119,25 +119,45 @@ foreach lane {a b} {
     set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 
+    # Neighbours share a tap where they stand close enough
+    set groups {}
+    set index 0
+    while {$index < [llength $registers]} {
+        set first [lindex $registers $index]
+        set second [lindex $registers [expr {$index + 1}]]
+        if {$second ne "" && abs([lindex $first $axis] - [lindex $second $axis]) <= $::env(LANE_PAIR_UM) * 1000} {
+            lappend groups [list $first $second]
+            incr index 2
+        } else {
+            lappend groups [list $first]
+            incr index
+        }
+    }
+
+    # Trunks side by side at the middle of the lane, each with at most a cluster of taps
     set feed [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_feed [$mux_box xMin] [$mux_box yMin]]
     [$feed findITerm A] connect $mux_output
     set feed_net [new_clock_net $block lane_${lane}_spine_feed_net]
     [$feed findITerm X] connect $feed_net
-    set trunk [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_trunk $middle_x $middle_y]
-    [$trunk findITerm A] connect $feed_net
-    set trunk_net [new_clock_net $block lane_${lane}_spine_net]
-    [$trunk findITerm X] connect $trunk_net
+    set trunk_count [expr {([llength $groups] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+    set trunk_nets {}
+    for {set trunk_index 0} {$trunk_index < $trunk_count} {incr trunk_index} {
+        set trunk [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_trunk_$trunk_index $middle_x $middle_y]
+        [$trunk findITerm A] connect $feed_net
+        set trunk_net [new_clock_net $block lane_${lane}_spine_net_$trunk_index]
+        [$trunk findITerm X] connect $trunk_net
+        lappend trunk_nets $trunk_net
+    }
 
-    for {set index 0} {$index < [llength $registers]} {incr index 2} {
-        set pair [lrange $registers $index [expr {$index + 1}]]
-        set tap_x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
-        set tap_y [expr {([lindex $pair 0 1] + [lindex $pair end 1]) / 2}]
-        set tap_index [expr {$index / 2}]
+    set tap_index 0
+    foreach group $groups {
+        set tap_x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        set tap_y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
         set tap [new_cell $block $::env(LANE_TAP_BUFFER) lane_${lane}_spine_tap_$tap_index $tap_x $tap_y]
-        [$tap findITerm A] connect $trunk_net
+        [$tap findITerm A] connect [lindex $trunk_nets [expr {$tap_index * $trunk_count / [llength $groups]}]]
         set tap_net [new_clock_net $block lane_${lane}_spine_tap_net_$tap_index]
         [$tap findITerm X] connect $tap_net
-        foreach register $pair {
+        foreach register $group {
             lassign $register x y inst inverted
             if {$inverted} {
                 set inverter [new_cell $block sg13g2_inv_2 [$inst getName]_spine_inv $x $y]
@@ -149,9 +169,10 @@ foreach lane {a b} {
                 connect_clock $block [$inst findITerm CLK] $tap_net
             }
         }
+        incr tap_index
     }
     lappend spine_roots [list lane_${lane}_spine_feed [lmap register $registers {[lindex $register 2] getName}]]
-    puts "clock tree: lane $lane spine with [llength $registers] registers, trunk at ([expr {$middle_x / 1000.0}], [expr {$middle_y / 1000.0}])"
+    puts "clock tree: lane $lane spine with [llength $registers] registers on $tap_index taps and $trunk_count trunks at ([expr {$middle_x / 1000.0}], [expr {$middle_y / 1000.0}])"
 }
 
 # ADC falling-edge branch
@@ -414,6 +435,12 @@ foreach inst [$block getInsts] {
     set leaf_driver [[$leaf getFirstOutput] getInst]
     if {[llength [$leaf getITerms]] > $::env(CTS_CLUSTER_SIZE) && [$leaf_driver findITerm A] ne "NULL"} {
         set leaf [[$leaf_driver findITerm A] getNet]
+    }
+    # A lane tap keeps only its registers, so that the taps of a lane stay matched. A latch
+    # behind a lane register takes the lane's feed net instead, ahead of the trunks. It then
+    # closes before its register launches, which is the safe side for a lockup latch.
+    if {[regexp {^lane_([ab])_spine_tap_net_} [$leaf getName] -> lane]} {
+        set leaf [$block findNet lane_${lane}_spine_feed_net]
     }
     connect_clock $block [$inst findITerm GATE_N] $leaf
     set tie [$block findInst "[$inst getName]_tie"]

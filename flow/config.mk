@@ -65,10 +65,15 @@ CTS_BALANCE_BUFFER   = sg13g2_buf_2
 CTS_BALANCE_STEP     = 0.1
 # SRAM ports are clocked this much before the registers that take their read data.
 CTS_SRAM_EARLY       = 0.3
-# Lane spines: one tap buffer for each pair of lane registers, and the lane clock's
-# launch register this many balance buffers behind its data
-LANE_TAP_BUFFER      = sg13g2_buf_4
-LANE_LAUNCH_BUFFERS  = 2
+# Lane spines: a tap buffer for each register or each pair of registers standing within
+# LANE_PAIR_UM of each other, and the lane clock's launch register this many balance
+# buffers behind its data. Pairs up to 300 um apart keep each lane on one trunk of seven
+# taps: a second trunk, needed past eight taps, took 45 ps of common-path credit from the
+# far bits at slow. With the clock pad's fall traced through its toggle register alone,
+# two launch buffers left the clock 0.11 ns late of the window's centre at slow.
+LANE_TAP_BUFFER      = sg13g2_buf_8
+LANE_PAIR_UM         = 300
+LANE_LAUNCH_BUFFERS  = 1
 # A register that the builder leaves on a trunk net gets a leaf buffer of this type
 CTS_TRUNK_SINK_BUFFER = sg13g2_buf_4
 # Insertion delay from the pad and skew, as clock:latency_ns:skew_ns ("-" for no latency limit)

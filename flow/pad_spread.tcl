@@ -202,13 +202,15 @@ foreach lane $lanes {
             lappend failures [format "lane %s: the data spread over %.3f ns around %s, wider than the %.3f ns window" \
                                   $lane $width $clock [expr {$window_late - $window_early}]]
         }
-    } elseif {[lindex $worst_early 0] < $window_early} {
-        lappend failures [format "lane %s: %s (%s) leads the %s edge of %s by %.3f ns" $lane \
-                              {*}[lrange $worst_early 1 3] $clock [expr {-[lindex $worst_early 0]}]]
-    }
-    if {[lindex $worst_late 0] > $window_late} {
-        lappend failures [format "lane %s: %s (%s) trails the %s edge of %s by %.3f ns" $lane \
-                              {*}[lrange $worst_late 1 3] $clock [lindex $worst_late 0]]
+    } else {
+        if {[lindex $worst_early 0] < $window_early} {
+            lappend failures [format "lane %s: %s (%s) leads the %s edge of %s by %.3f ns" $lane \
+                                  {*}[lrange $worst_early 1 3] $clock [expr {-[lindex $worst_early 0]}]]
+        }
+        if {[lindex $worst_late 0] > $window_late} {
+            lappend failures [format "lane %s: %s (%s) trails the %s edge of %s by %.3f ns" $lane \
+                                  {*}[lrange $worst_late 1 3] $clock [lindex $worst_late 0]]
+        }
     }
     lappend worst_paths [list min [lindex $worst_early 1] [lindex $worst_early 2]] \
         [list max [lindex $worst_late 1] [lindex $worst_late 2]]
@@ -345,6 +347,10 @@ puts [format "%-5s %-30s %-30s %-17s %s" lane "early (ns), pad, edge" "late (ns)
 foreach entry $summary {
     lassign $entry lane worst_early worst_late window_early window_late
     set verdict [expr {[lindex $worst_early 0] < $window_early || [lindex $worst_late 0] > $window_late ? "fail" : "pass"}]
+    if {$clocking ne "propagated clocks"} {
+        set width [expr {[lindex $worst_late 0] - [lindex $worst_early 0]}]
+        set verdict [format "%s, width %.3f ns" [expr {$width > $window_late - $window_early ? "fail" : "pass"}] $width]
+    }
     puts [format "%-5s %-30s %-30s %-17s %s" $lane \
               "[ns [lindex $worst_early 0]] [lindex $worst_early 1] [lindex $worst_early 2]" \
               "[ns [lindex $worst_late 0]] [lindex $worst_late 1] [lindex $worst_late 2]" \
