@@ -5,43 +5,38 @@ Dunstable-MDL integration notes
 Dunstable-MDL is delivered as a whole die: pad ring, core logic and seven SRAM macros in one flat
 level, ``dunstable``. Chip assembly adds the process monitor and the temperature sensor in the
 keep-out that the core leaves free at its southwest corner, and the bond pads. These notes give what
-assembly and the board designer need beyond *Dunstable-MDL ports and registers*.
+assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
+sheet holds the timing at the pads.
 
-Pad ring and supplies
-=====================
+Unless a figure names another run, it comes from the third pass to GDS (commit 4e37588, run record
+*Third pass to GDS*). That design is not signed off, and what stays open is listed at the end.
+
+Pad ring
+========
 
 The die is 2,166 um square, sized by the east side's 22 pads with 2 um between them
 (*Dunstable-MDL specification*, section Floorplan). The pads of each side are spread evenly between
 the 180 um corner cells, 2.0 um apart on the east side, 5.7 um on the west and north sides and
-24.8 um on the south side, and IO fillers close every gap so the ring's supply rails are continuous.
-The pad order is:
+24.8 um on the south side, and IO fillers close every gap so that the ring's supply rails are
+continuous. Each lane clock stands in the middle of its twelve data pads, with an IO supply pair to
+about four outputs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 20 66
+The pinout below lists every pad cell with its side, its place on that side and the centre of the
+cell in die coordinates. The west and east sides are counted from south to north, the north and
+south sides from west to east. Signal pads carry their port's name, and supply pads the supply
+they connect.
 
-   * - Side
-     - Direction
-     - Pads in order
-   * - west
-     - south to north
-     - ``scan_out[3:0]``, ``scan_in[3:0]`` (bit 3 first), ``scan_en``, ``test_mode``, IOVSS, IOVDD,
-       ``trigger``, ``rst_n``, ``core_clk``, VSS, VDD, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``,
-       ``spi_sck``
-   * - east
-     - south to north
-     - VDD, VSS, ``lane_a_d[0:2]``, IOVDD, IOVSS, ``lane_a_d[3:5]``, IOVDD, ``lane_a_ck``, IOVSS,
-       ``lane_a_d[6:8]``, IOVDD, IOVSS, ``lane_a_d[9:11]``, ``dco``
-   * - north
-     - west to east
-     - VDD, VSS, ``lane_b_d[0:2]``, IOVDD, IOVSS, ``lane_b_d[3:5]``, IOVDD, ``lane_b_ck``, IOVSS,
-       ``lane_b_d[6:8]``, IOVDD, IOVSS, ``lane_b_d[9:11]``
-   * - south
-     - west to east
-     - VDD, VSS, IOVDD, IOVSS, ``mon_d[0:5]``, ``mon_clk``, ``mon_d[6:11]``
+.. include:: pinout.rst
 
-Each lane clock stands in the middle of its twelve data pads, with an IO supply pair to about four
-outputs. The supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
+The kit's IO cells end in a 70 um wide pad pin, centred on the cell's outer edge, and carry no bond
+pad. Assembly places one bond pad on each of the 81 pad cells. The ring has room for seven more
+80 um pads (one on the west, one on the north and five on the south side), which assembly may use
+for the sensors' pins. Adding pads means drawing the pad ring again.
+
+Supplies
+========
+
+The supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
 ``sg13g2_IOPadIOVss``, named ``u_vdd_<side><k>`` and so on:
 
 =======  ====  ====  ======  ======
@@ -56,70 +51,145 @@ total    4     4     8       8
 
 VDD is the 1.2 V core supply (1.08 V to 1.32 V over the corners) and IOVDD the 3.3 V IO supply
 (3.0 V to 3.6 V). Every signal is 3.3 V CMOS at the pins, so the DAC, the ADC and the SPI host must
-accept 3.3 V levels. The core draws about 42 mA from VDD (estimate), about 10 mA per VDD pad. Each
-lane draws about 6 mA from IOVDD on average into 5 pF when its data toggle every cycle, and up to
-about 150 mA in the few nanoseconds after an edge when all 13 outputs switch together (estimate), so
-the board should decouple IOVDD next to the east and north sides.
+accept 3.3 V levels.
 
-The kit's IO cells end in a 70 um wide pad pin on their outer edge and carry no bond pad. Assembly
-places one bond pad on each of the 81 pad cells. The ring has room for seven more 80 um pads (one on
-the west, one on the north and five on the south side), which assembly may use for the sensors'
-pins. Adding pads means drawing the pad ring again.
+IOVDD and IOVSS run only in the pad ring, along the rails that the pad cells and fillers share. VDD
+and VSS enter the core from their four pads each through the core ring, two 10 um rings on TopMetal1
+and TopMetal2 with 4 um between them, 10 um outside the core. Straps 4 um wide at 75.6 um pitch run
+across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the Metal1 rails of
+the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
+supplies to the macros' Metal4 pins.
+
+Sign-off of the third pass reads a static IR drop of 0.06% of VDD on the VDD rail and 0.07% on the
+VSS rail, against 3% allowed, and a power of 66.2 mW. Each lane draws about 6 mA from IOVDD on
+average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds
+after an edge when all 13 outputs switch together (estimate), so the board should decouple IOVDD
+next to the east and north sides.
 
 Keep-out for the process monitor and temperature sensor
 =======================================================
 
 A square at the southwest corner of the core, a fifth of the core width on a side and snapped to
-whole rows, is kept for the process monitor and the temperature sensor. With the built outline (a
-1,651.86 um core centred in the 2,166 um die) it is 332.64 um square and runs from (256.8, 257.04)
-to (589.44, 589.68) um in die coordinates. The outline is drawn again from each synthesis, so the
-hand-off LEF leaves the keep-out free of obstructions on Metal1 to Metal5, and the final box can be
-read from it.
+whole rows, is kept for the process monitor and the temperature sensor. In the third-pass database
+it runs from (254.88, 253.26) to (587.52, 585.90) um in die coordinates, 332.64 um on a side. The
+final stage writes this box beside the database (``6_final.keepout``) each time the chip is built,
+because the outline is drawn again from each synthesis.
 
-The keep-out holds no cells, no signal wiring and no clock wiring on Metal1 to Metal5. The TopMetal1
-and TopMetal2 straps of the core grid pass over it, so the sensors can take VDD and VSS from them
-through via stacks. The static IR-drop figure of the sign-off does not include the sensors' current,
-and the drop they add on those straps is theirs to check. Their signals must reach the pads outside
-the core, through the space of about 77 um between the core and the pad ring (the core ring takes
-34 um of it) or through extra pads. The nearest core logic is the SPI and reset logic to the north
-and the monitor capture to the east.
+The box holds no cells, no signal or clock wiring and no fill on Metal1 to Metal5, and no front-end
+fill on Activ or GatPoly. The hand-off LEF leaves it free of obstructions on those layers. Only the
+core grid passes over it: in the third pass, VDD straps on TopMetal1 at x = 306.28, 381.88, 457.48
+and 533.08 um and on TopMetal2 at y = 304.66, 380.26, 455.86 and 531.46 um, VSS straps on
+TopMetal1 at x = 268.48, 344.08, 419.68, 495.28 and 570.88 um and on TopMetal2 at y = 266.86,
+342.46, 418.06, 493.66 and 569.26 um (strap centres, each strap 4 um wide), with TopVia2 where
+straps of one supply cross. The sensors take VDD and VSS from these straps through via stacks of
+their own. The IR-drop figure above does not include the sensors' current, and the drop they add on
+those straps is theirs to check.
+
+The sensors' signals must reach pads outside the core, through the space of about 75 um between
+the core and the pad ring (the core ring takes 34 um of it) or through extra pads. The nearest core
+logic is the SPI and reset logic to the north and the monitor capture to the east.
+
+Clocks
+======
+
+Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
+muxes that select ``core_clk`` in ``test_mode``. On the
+repaired trees of the third pass (``make -C flow clock-report`` on the clean-clone build of commit
+5b0d21f, wiring estimated from placement) the insertion delay from each pad at the slow corner was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Sinks (rise / fall)
+     - Insertion delay (ns)
+     - Skew (ns)
+     - Limits (ns)
+   * - CORE_CLK
+     - ``core_clk``
+     - 4,484
+     - 2.806 to 3.301
+     - 0.495
+     - 3.5, 0.6
+   * - DCO
+     - ``dco``
+     - 60 / 3
+     - 2.630 to 3.372
+     - 0.260 / 0.129
+     - 3.5, 0.5
+   * - MON_CLK
+     - ``mon_clk``
+     - 290 / 12
+     - 2.111 to 2.442
+     - 0.292 / 0.125
+     - 3.5, 0.5
+   * - SCK
+     - ``spi_sck``
+     - 147 / 1
+     - 2.265 to 3.062
+     - 0.168
+     - skew 0.5
+
+The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
+The periods and duty cycles that the routed chip tolerates at each pad are in the data sheet.
+
+Reset and start-up
+==================
+
+The chip reset is asynchronous and released on each clock through its synchronizer. The lane
+registers take it synchronously on DCO edges, and the SCK domain is released on CORE_CLK, so every
+clock but SCK must run while the chip leaves reset:
+
+#. Run ``core_clk``, ``dco`` and ``mon_clk``. Hold ``test_mode``, ``scan_en``, ``trigger`` and
+   ``spi_sck`` low and ``spi_cs_n`` high.
+#. Hold ``rst_n`` low for at least 100 ns. The lanes show the idle code 0x800 from the next DCO
+   edges, and each lane clock stops high after a whole phase.
+#. Release ``rst_n``. Keep ``spi_cs_n`` high for at least 50 ns after it rises, and start the
+   first frame no sooner than 75 ns after it, counted to the first rising SCK edge. A frame started
+   earlier may find the SCK domain still in reset and is then lost (*Dunstable-MDL ports and
+   registers*, section SPI frames). Later frames need only the usual mode-0 lead.
+#. The lane clocks run at once and the data stay at 0x800 until the DAC FIFO has filled, about
+   0.75 us after the DCO side's release (estimate), and STATUS[22] (``fifo_ready``) then reads 1.
+   STATUS[23] (``mon_ready``) reads 1 once the MON_CLK side is out of reset. Triggers before
+   ``fifo_ready`` are ignored and counted.
+#. Load the table, the wave banks and the coefficients over SPI, then set CONTROL.
+
+The CSR resets (RESET[2:0]) are level bits that the host sets with one frame and clears with a
+later one, which makes each of them long enough by construction.
 
 Board-level timing
 ==================
 
-Times below are at the chip's pads. The limits are in *Dunstable-MDL ports and registers*, section
-Ports, and the figures that sign-off will measure are in the two tables at the end.
+The data sheet in *Dunstable-MDL ports and registers* gives every interface's figures at the pads,
+at the slow and the fast corner. The board adds its own trace delays between the chip's pads and
+the other side's pins.
 
 DAC lanes
-   Each lane carries a sample per DCO cycle, data switching with the falling edge of its lane clock
-   and taken by the DAC on the rising edge. The lane clock is DCO inverted, so its high phase is the
-   DCO's low phase. Setup at the DAC is the DCO high time less the pad spread and the trace
-   mismatch, and hold is the DCO low time less the same. With a 50% DCO and traces matched to 0.1 ns
-   that leaves 10 - 0.6 - 0.1 - 3.0 = 6.3 ns of setup margin and 10 - 0.6 - 0.1 - 1.5 = 7.8 ns of
-   hold margin (estimate). The DCO high time must therefore stay above 3.7 ns and its low time above
-   2.2 ns. Lane A and the ``dco`` input are on the east side and lane B on the north side, so the
-   board routes lane B's traces round the north-east corner. The two lanes need no matching to each
-   other.
+   Each lane carries a sample per DCO cycle, data switching with the falling edge of its lane
+   clock and taken by the DAC on the rising edge. The lane clock is DCO inverted, so its low phase
+   follows the DCO's high phase. Lane A and the ``dco`` input are on the east side and lane B on
+   the north side, so the board routes lane B's traces round the north-east corner. Within a lane
+   the traces must match to 0.1 ns, and the two lanes need no matching to each other.
 
 Monitor ADC
-   The valid window of the ports table holds at the chip's pads, so it must include the board's skew
-   between ``mon_clk`` and ``mon_d``. The pads are on the south side with ``mon_clk`` in the middle
-   of the data.
+   The ADC's valid window of 2.5 ns on each side of every ``mon_clk`` edge holds at the chip's
+   pads, so it must include the board's skew between ``mon_clk`` and ``mon_d``. The pads are on
+   the south side with ``mon_clk`` in the middle of the data. At the slow corner the chip needs
+   the data for 2.17 ns after each edge (data sheet), which leaves 0.33 ns of the window to the
+   board.
 
 SPI
-   Mode 0 at up to 20 MHz, with the input and output delays of the ports table. From the kit's
-   Liberty, SCK to MISO at the pad is about 8 ns at the slow corner into 5 pF (estimate), so at
-   20 MHz the host's 10 ns leaves about 7 ns of the 25 ns half period. MISO is always driven, also
-   while ``spi_cs_n`` is high, so on a shared bus it needs an external buffer enabled by chip
-   select.
+   Mode 0 at up to 20 MHz. MISO is always driven, also while ``spi_cs_n`` is high, so on a shared
+   bus it needs an external buffer enabled by chip select.
 
-Trigger and reset
-   ``trigger`` is asynchronous, with the minimum pulse widths of the ports table. ``rst_n`` is
-   asynchronous. Its minimum length is given in *Dunstable-MDL specification*, section Resets, and
-   it must be held with DCO and MON_CLK running, because the lane outputs are reset on DCO edges.
+Trigger
+   ``trigger`` is asynchronous and passes a two-flop synchronizer on CORE_CLK. It must stay high
+   for at least 20 ns and low for at least 20 ns between pulses. A trigger during a shot, or before
+   ``fifo_ready``, is ignored and counted.
 
-Scan ports and modes
-====================
+Scan
+====
 
 .. list-table::
    :header-rows: 1
@@ -137,138 +207,117 @@ Scan ports and modes
      - 1
      - 1
      - ``core_clk`` at up to 25 MHz clocks every domain through the test clock muxes; ``dco``,
-       ``mon_clk`` and ``spi_sck`` are not used and should be held low; ``rst_n`` reaches every flop
+       ``mon_clk`` and ``spi_sck`` are not used and are held low; ``rst_n`` reaches every flop
        directly
    * - capture
      - 1
      - 0
      - as ``shift``, one or more ``core_clk`` pulses
 
-There are four chains, ``scan_in[k]`` to ``scan_out[k]``, balanced and ordered by placement, with
-1,243 flops each in the placed design. Falling-edge registers come first in their chains, and lockup
-latches join clock trees. In ``test_mode`` the CSR domain resets and the chip-select clear are
-masked, so a pattern controls every flop through the chains and ``rst_n`` alone. Clock gates are
-held open by ``scan_en``. The SRAM macros are outside the chains and are tested over SPI. The chains
-exist only in the stitched netlist of the hand-off. The RTL ties ``scan_out`` to 0.
+There are four chains, ``scan_in[k]`` to ``scan_out[k]``, each with 1,243 flops in placement order.
+Falling-edge registers come first in their chains, and nine lockup latches join the clock trees.
+The chains do not invert. In ``test_mode`` the CSR domain resets and the chip-select clear are
+masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
+flop through the chains and ``rst_n`` alone. Clock gates are held open by ``scan_en``. The SRAM
+macros are outside the chains and are tested over SPI. The chains exist only in the stitched
+netlist of the hand-off, and the RTL ties ``scan_out`` to 0.
+
+The tester shifts as the shift constraints assume:
+
+* ``test_mode`` and ``scan_en`` high, ``rst_n`` and ``spi_cs_n`` high, ``trigger``, ``spi_mosi``
+  and ``mon_d`` low, held still for the whole shift;
+* ``core_clk`` at 40 ns (25 MHz);
+* ``scan_in[3:0]`` driven between 5 and 10 ns after each rising ``core_clk`` edge, since a chain's
+  first register may stand across the die behind 3 ns of tree;
+* ``scan_out[3:0]`` strobed 5 ns before the next rising edge, 35 ns after the last.
+
+A bit at ``scan_in[1]`` appears at ``scan_out[1]`` after 1,243 cycles, and at the other three
+outputs after 1,242, because their chains start with falling-edge registers that capture half a
+cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
+gives the chip's margins on this protocol.
 
 Hand-off
 ========
 
-The Makefile builds the hand-off views from the routed database.
+``make views`` builds the hand-off views from the routed database in ``build/flow`` into
+``build/views``. It fails at once if ``6_final.odb`` or ``6_final.gds`` is missing, fails if any
+step fails or leaves an empty file, and takes about two minutes. ``make -C views docs``
+measures the data sheet and writes the pinout above from the same database, into the two generated
+files that this document and *Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the
+run in their first lines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 26 60
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the whole die: pad ring with corners and fillers, core, SRAM macros, fill; the keep-out empty
-       on Metal1 to Metal5; no bond pads
+     - ``dunstable.gds``
+     - the whole die as the flow streamed it: pad ring with corners and fillers, core, SRAM
+       macros, metal and front-end fill; the keep-out empty on Metal1 to Metal5; no bond pads
    * - LEF
-     - the die as one macro: its outline, a pin on each pad cell's pad pin, obstructions over the
-       rest, and the keep-out left open
+     - ``dunstable.lef``
+     - the die as one block: its outline, the 57 signal ports on the pad pins at the die edge
+       (Metal5), VDD and VSS on the core grid, obstructions drawn from the shapes and the keep-out
+       open on Metal1 to Metal5; IOVDD and IOVSS are pins without shapes, since they exist only in
+       the pad ring
    * - Liberty
-     - an interface timing model of the chip in ``func`` mode at the slow, typical and fast corners
+     - ``dunstable_slow.lib``, ``_typ``, ``_fast``
+     - an interface timing model in ``func`` at each corner, each written in a session of its own
+       on that corner's parasitics; the lane clocks appear as outputs timed from ``dco``
    * - netlist
-     - the routed and stitched Verilog netlist with pad cells, SRAM macros, scan chains, lockup
-       latches and hold buffers
+     - ``dunstable.v``, ``dunstable_lvs.v``
+     - the routed netlist with pad cells, SRAM macros, scan chains, lockup latches and hold
+       buffers, and the same with supply connections for LVS
    * - SPEF
-     - extracted parasitics of the routed design at each corner
+     - ``dunstable_slow.spef``, ``_typ``, ``_fast``
+     - the routed wiring extracted by OpenROAD with the platform's rules; those rules hold one RC
+       model, so the three files carry the same wiring and only the cell views differ by corner
    * - SDC
-     - the constraints by mode, ``func`` and ``shift``, with the written reason of every exception
+     - ``dunstable_func.sdc``, ``dunstable_shift.sdc``
+     - the constraints of each mode as the timer resolved them, with propagated clocks; the written
+       reason of every exception stands in the project's constraint files
+   * - scan chains
+     - ``scan_chains.txt``, ``scan_chains.csv``
+     - ports, length, latency and lockup latches of each chain, and its elements in shift order
+       with edge and functional clock
    * - pinout
-     - the pad order above, with the pad cell and die coordinates of each pad
+     - ``pinout.csv``
+     - the pinout table above
 
-If the design is not signed off when it is handed over, the views come from the best routed
-database, and the README says so.
+The views stay in the build folder. If the design is not signed off when it is handed over, they
+come from the best routed database, and the README says so.
 
-Tables for the board designer
-=============================
+Open limitations
+================
 
-Both tables are filled from the routed design. Until then their figures read "to be measured", and
-the last column names the run that will fill them.
+The third pass is not signed off. These are the points that remain:
 
-Pad spread per lane
--------------------
-
-The spread is each data pad's switching time minus the clock pad's falling edge, over all twelve
-data bits, rising and falling.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 22 22 32
-
-   * - Lane
-     - Corner
-     - Earliest data edge
-     - Latest data edge
-     - Filled by
-   * - A
-     - slow
-     - to be measured
-     - to be measured
-     - pad-spread script on the routed database
-   * - A
-     - fast
-     - to be measured
-     - to be measured
-     - pad-spread script on the routed database
-   * - B
-     - slow
-     - to be measured
-     - to be measured
-     - pad-spread script on the routed database
-   * - B
-     - fast
-     - to be measured
-     - to be measured
-     - pad-spread script on the routed database
-
-Interface timing
-----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 14 28
-
-   * - Parameter
-     - Slow
-     - Fast
-     - Filled by
-   * - lane data valid before lane clock rising edge, 50% DCO
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - lane data valid after lane clock rising edge, 50% DCO
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``dco`` to lane clock falling edge, both lanes
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``mon_d`` setup to ``mon_clk`` edge, required
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``mon_d`` hold after ``mon_clk`` edge, required
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``spi_mosi``, ``spi_cs_n`` setup to ``spi_sck`` rising, required
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``spi_mosi``, ``spi_cs_n`` hold after ``spi_sck`` rising, required
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``spi_sck`` falling to ``spi_miso`` valid, 5 pF
-     - to be measured
-     - to be measured
-     - sign-off timing, ``func``
-   * - ``core_clk`` to ``scan_out``, 5 pF
-     - to be measured
-     - to be measured
-     - sign-off timing, ``shift``
+* **Lane window.** At the slow corner some lane data pads switch up to 0.72 ns before their lane
+  clock's falling edge (data sheet), against the 0.6 ns of the specification. Sign-off of the third
+  pass, which also took the lane clocks' 0.6 ns setup uncertainty into the window, missed it by
+  0.694 ns and 0.801 ns. With the 50 ps uncertainty locked since commit 8da9dbe, the same database
+  misses only the early side, by 0.137 ns. The DAC itself still sees more than 6 ns of setup and
+  hold margin.
+* **Core speed at slow.** At 1.08 V and 125 C, 30 paths into the monitor FIFO's read select and the
+  monitor memory's read miss setup by up to 0.587 ns (sign-off), so until they are fixed the core
+  clock needs about 9.3 ns at that corner rather than 8.695 ns. The same buffer trees break the
+  slew and capacitance limits on a few pins, and one clock pin has a 180 ps edge at typical. The
+  read select is decoded one-hot since commit f4bc97a, which no routed database has yet.
+* **Scan capture through crossings.** In ``shift``, seven paths between what are different clocks
+  in ``func`` miss hold by up to 0.405 ns at slow (sign-off), so a capture cycle through them may
+  take the wrong value at that corner. The flow repairs hold in ``shift`` after the tree since
+  commit 877e2a5, which no routed database has yet.
+* **Utilization.** The routed core is 54.40% full against 52% (the project's utilization check),
+  because hold buffers and repairs outgrew the allowance. It changes nothing at the pins but leaves
+  less room for later repairs. The core is drawn for more growth since commit 877e2a5.
+* **Metal2 density.** The die's global Metal2 density is 31.78% against the kit's minimum of 35%
+  (rule M2.j, sign-off's DRC), the one DRC marker left. Assembly must not count on it being met.
+* **LMS alignment.** The monitor record's start is uncertain by one MON_CLK cycle, so adaptation
+  under-weights components near 50 MHz (*Dunstable-MDL specification*, section Alignment limit).
+  The host should low-pass its target shapes.
+* **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
+  reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
+  unit benches check.

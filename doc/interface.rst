@@ -496,3 +496,26 @@ The minimum length of each reset is derived in *Dunstable-MDL specification*, se
 
 A shot aborted by a reset is counted in COUNTS[15:0] as started. The ``shot_active`` bit falls at
 the abort.
+
+Data sheet
+==========
+
+The tables give each interface's timing at the pads at the slow and the fast corner. They are
+measured on the routed database by ``make -C views docs``, each corner in a session of its own,
+and the paragraph at the head of the tables names the database and its run. A figure marked "needed by
+the chip" is the least that the other side must give, and its margin is what the other side's own
+timing leaves over it.
+
+The lane figures are taken from the rising DCO edge that launches the data and the lane clock's
+falling edge. Each data edge is compared with the clock's falling edge, and both are credited with
+the OCV of the clock buffers they share. The setup seen by the DAC runs from the latest data edge
+to the earliest rising clock edge, and the hold from the latest rising clock edge to the earliest
+data edge of the next sample. Both have 0.1 ns of board trace mismatch and 0.6 ns of DCO jitter (3%
+of the 20 ns period) taken off, and the DAC needs 3.0 ns and 1.5 ns.
+
+A duty cycle is tolerated while three things hold: every half-cycle path keeps its slack as the
+phase it crosses shortens, every clock pulse stays 1.0 ns wide at the registers after the tree has
+shortened it (the kit's flops ask at most 0.85 ns at the slow corner, the SRAMs 0.4 ns), and, for
+``dco``, the DAC keeps its setup in the DCO high phase and its hold in the low phase.
+
+.. include:: datasheet.rst
