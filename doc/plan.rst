@@ -702,8 +702,11 @@ Core
 ----
 
 The core is square at 52% utilization, counted as cell area plus macro area over the core area less
-the keep-out. The keep-out is a square at the southwest corner, a fifth of the core width on a side.
-From the first estimate:
+the keep-out, without fill cells. The routed chip must land within half a point of the target, at
+51.5% to 52.5%: a larger core costs die area and wire length, a smaller one routing room and the
+room that the last repairs need. The placed database, which the tree and the repairs have still to
+grow, is held only under 52%. The keep-out is a square at the southwest corner, a fifth of the core
+width on a side. From the first estimate:
 
 ::
 
@@ -714,23 +717,24 @@ From the first estimate:
    keep-out 1,570 / 5                                = 314 um square
    check    1,228,970 / (1,570^2 - 314^2)            = 51.9%
 
+The planned size is corrected to the synthesized design: 36,798 logic cells at FIR_TAPS = 6
+(41,024 at 8 taps, run record *FIR taps*), against the 32,000 of the first estimate. The design keeps
+6 taps and its function as specified; nothing was added or cut to meet the estimate.
+
 The outline is drawn again from each synthesis: the synthesized cell area without buffers, the
-growth of the scan swap and 15% on both for the clock tree and repair, with the core snapped to whole
-rows (3.78 um) and sites (0.48 um). For the 6-tap netlist (535,651 um2 of logic, run record *Port
-registers fenced by their pads*, and 99,233 um2 of scan swap as the floorplan step reports it):
+growth of the scan swap, and a growth factor on both for the clock trees, the repairs, the hold
+buffers and the antenna diodes, with the core snapped to whole rows (3.78 um) and sites (0.48 um).
+The factor is measured, not assumed. The third pass grew 27% from the scan netlist to the routed
+chip, 1,922 hold buffers of it, and ended at 54.40%. With the hold margins cut at their cause (run
+record *Fourth pass to GDS*) the factor is 1.25. For the netlist of the fourth pass (535,600 um2
+of logic and 99,393 um2 of scan swap, as the floorplan step reports them):
 
 ::
 
-   cells    (535,651 + 99,233) * 1.15                = 730,117 um2
-   needed   (730,117 + 628,970) / (0.52 * 24/25)     = 2,722,530 um2
-   side     sqrt(2,722,530) = 1,650.0 um            -> 437 rows = 1,651.86 um
-   keep-out 1,651.86 / 5 = 330.4 um                 -> 88 rows  = 332.64 um
-
-The built core is 1,651.68 um wide (whole sites) and 1,651.86 um high, with a 332.64 um keep-out,
-and the placed design fills 50.05% of it (run record *First runs of the project checks*). The core
-is larger than planned because the logic and the scan swap came to 634,884 um2 against the
-600,000 um2 estimate, and the 15% growth is kept on top. Utilization is judged on the final
-database, without fill and decap.
+   cells    (535,600 + 99,393) * 1.25                = 793,741 um2
+   needed   (793,741 + 628,970) / (0.52 * 24/25)     = 2,850,063 um2
+   side     sqrt(2,850,063) = 1,688.2 um            -> 447 rows = 1,689.66 um
+   keep-out 1,689.66 / 5 = 337.9 um                 -> 90 rows  = 340.20 um
 
 The keep-out gets no cells and no signal or clock wiring, on Metal1 to Metal5. The TopMetal grid
 passes over it.
