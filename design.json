@@ -64,12 +64,12 @@
     "plusargs": [
       "+test=workload",
       "+test=shapes",
-      "+test=spi",
-      "+test=resets",
-      "+test=min_resets +seed=3",
+      "+test=spi,reset_write",
+      "+test=resets,first_shot",
+      "+test=min_resets,release_edge +seed=3",
       "+test=min_resets +seed=7",
       "+test=commit",
-      "+test=lms",
+      "+test=lms,dco_capture",
       "+test=bias",
       "+test=bank_write",
       "+test=lanes +seed=2",

@@ -1520,13 +1520,15 @@ module dunstable_tb;
     #(3000.0);
     env_abort_ok = 1'b1;
     reg_write(REG_RESET, 4);
-    expect_read(REG_STATUS, 0, 32'h1 << ST_MON_READY, "mon_ready during MON reset");
+    expect_read(REG_STATUS, 0, (32'h1 << ST_MON_READY) | (32'h1 << ST_SHOT_ACTIVE), "mon_ready and shot_active during MON reset");
     reg_write(REG_RESET, 0);
     env_abort_ok = 1'b0;
     fire_trigger(1'b1);
     expected_shots++;
     expect_read(TABLE_BASE + 104, {tab_val[104][15:0], tab_slope[104][15:0]}, 32'hFFFF_FFFF, "first access after MON reset");
     wait_quiet(20000.0, "shot right after MON reset");
+    foreach (hyps[i])
+      check(hyps[i].aborted == 1, $sformatf("MON reset in mid-shot: lanes fit a stream with %0d aborted shots", hyps[i].aborted));
     wait_status(ST_MON_READY, 1'b1, 20000.0, "mon_ready after MON reset");
     expect_sticky(7'h00, "after MON reset");
     fire_trigger(1'b1);
@@ -2326,6 +2328,377 @@ module dunstable_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // light at the lanes: the first pair of a shot, timed from its trigger edge
+
+  bit light_armed = 1'b0;
+  int light_a = 0;
+  int light_b = 0;
+  realtime light_time = 0.0;
+  real light_delays [$];
+
+  // the pair is on the pins from the falling lane clock edge before the DAC takes it
+  always @(posedge lane_a_ck)
+    if (light_armed && lane_a_d == 12'(light_a) && lane_b_d == 12'(light_b) && lane_a_fall > trigger_time) begin
+      light_time = lane_a_fall;
+      light_armed = 1'b0;
+    end
+
+  // codes of shot samples 0 and 1 after a settled idle stream without dither
+  function automatic void set_light_pair(int bank);
+    Hyp h;
+    int idle_code;
+    h = new();
+    h.shot = 1'b0;
+    h.b = bias_value;
+    h.set = active_set;
+    h.c = 0;
+    for (int k = 0; k < 12; k++)
+      h.x[k] = UNKNOWN;
+    for (int k = 0; k < 12; k++)
+      idle_code = step_sample(h);
+    h.shot = 1'b1;
+    h.n = 0;
+    h.bank = bank;
+    light_a = step_sample(h);
+    light_b = step_sample(h);
+    check(light_a != UNKNOWN && light_b != UNKNOWN && idle_code != UNKNOWN && idle_code != FILLER
+          && !(light_a == idle_code && light_b == idle_code),
+          $sformatf("bench: shot pair 0x%03x/0x%03x cannot be told from the idle code 0x%03x", light_a, light_b, idle_code));
+  endfunction
+
+  task automatic light_shot(input string what);
+    realtime fired;
+    real delay;
+    light_armed = 1'b1;
+    fired = $realtime;
+    fire_trigger(1'b1);
+    while (light_armed && $realtime - fired < 3000.0)
+      #(10.0);
+    if (light_armed) begin
+      light_armed = 1'b0;
+      fail($sformatf("%s: no light within 3 us of the trigger", what));
+    end else begin
+      delay = light_time - fired;
+      light_delays.push_back(delay);
+      $display("%t %s: trigger to light %0.1f ns", $realtime, what, delay);
+    end
+    wait_quiet(20000.0, what);
+  endtask
+
+  // after a reset that empties the DAC FIFO the lanes carry 0x800 until the DCO side reads again
+  task automatic wait_lanes_reading(input real timeout_ns, input string what);
+    realtime start;
+    start = $realtime;
+    do
+      @(posedge lane_a_ck);
+    while (lane_a_d == FILLER && lane_b_d == FILLER && $realtime - start < timeout_ns);
+    check(lane_a_d != FILLER || lane_b_d != FILLER, $sformatf("%s: lanes at 0x800 for %0.0f ns", what, timeout_ns));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // S6: the first shot after each reset has the trigger-to-light delay of every later shot
+
+  task automatic test_first_shot();
+    int kinds [3];
+    string names [3];
+    int shots;
+    real low;
+    real high;
+
+    boot();
+    standard_setup(0, 32);
+    set_light_pair(0);
+    rx_restart();
+
+    // steady state after the configuration
+    for (int i = 0; i < 4; i++) begin
+      light_shot($sformatf("steady shot %0d", i + 1));
+      #(real'($urandom_range(0, 3000)));
+    end
+
+    // chip reset: CONTROL is the first frame after it and the trigger follows at once
+    chip_reset(100.0);
+    #(first_access_delay);
+    write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b0));
+    set_one_bias(bias_value);
+    set_one_set(active_set);
+    set_light_pair(0);
+    rx_restart(0.0);
+    light_shot("first shot after chip reset");
+    shots = 1;
+    for (int i = 0; i < 3; i++) begin
+      #(real'($urandom_range(0, 3000)));
+      light_shot($sformatf("shot %0d after chip reset", i + 2));
+      shots++;
+    end
+
+    // CSR resets for one frame, the trigger as soon as the lanes leave 0x800
+    kinds = '{2, 1, 4};
+    names = '{"DCO", "datapath", "MON_CLK"};
+    foreach (kinds[i]) begin
+      bit empties;
+      empties = kinds[i] != 4;
+      if (empties)
+        rx_off();
+      reg_write(REG_RESET, kinds[i]);
+      reg_write(REG_RESET, 0);
+      if (empties) begin
+        wait_lanes_reading(3000.0, $sformatf("after the %s reset", names[i]));
+        #(real'(i) * 7.0);
+        rx_restart(0.0);
+      end
+      light_shot($sformatf("first shot after %s reset", names[i]));
+      shots++;
+      for (int k = 0; k < 3; k++) begin
+        #(real'($urandom_range(0, 3000)));
+        light_shot($sformatf("shot %0d after %s reset", k + 2, names[i]));
+        shots++;
+      end
+    end
+
+    // one delay for every shot, first or later
+    low = 1.0e9;
+    high = 0.0;
+    foreach (light_delays[i]) begin
+      if (light_delays[i] < low)
+        low = light_delays[i];
+      if (light_delays[i] > high)
+        high = light_delays[i];
+    end
+    $display("%t trigger to light over %0d shots: %0.1f to %0.1f ns", $realtime, light_delays.size(), low, high);
+    check(light_delays.size() == 20, $sformatf("first shot: %0d of 20 shots timed", light_delays.size()));
+    check(high - low <= 40.0, $sformatf("first shot: trigger to light spreads %0.1f ns over the shots, more than 40 ns", high - low));
+    check(low >= 550.0 && high <= 750.0, $sformatf("first shot: trigger to light %0.1f to %0.1f ns, outside 650 +- 100 ns", low, high));
+    expect_counts(shots, 0, "first shot");
+    expect_sticky(7'h00, "first shot");
+    rx_expect_clean("first shot");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // S5: DCO reset in the middle of an armed capture
+
+  task automatic test_dco_capture();
+    int result;
+    int index;
+    logic [31:0] status;
+    int lms_control;
+    int busy_bits;
+
+    boot();
+    standard_setup(0, 256);
+    lms_mu = 8;
+    lms_offset = 0;
+    lms_delay = 190;
+    lms_align = 64;
+    lms_scale = 2000;
+    reg_write(REG_LMS_CTRL, lms_mu | (lms_offset << 16));
+    reg_write(REG_LMS_ALIGN, lms_delay | (lms_align << 16));
+    reg_write(REG_MON_SCALE, lms_scale);
+    lms_control = control_word(1'b1, 0, 1'b0, 1'b0, 1'b1);
+    write_control(lms_control);
+    rx_restart();
+    busy_bits = (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_COMMIT_PENDING) | (32'h1 << ST_CAPTURE_OUTSTANDING)
+                | (32'h1 << ST_LMS_BUSY) | (32'h1 << ST_FIFO_READY) | (32'h1 << ST_SHOT_ACTIVE);
+
+    // The reset lands about 4 us after the trigger, at drive sample 390 or so. With C = 190 the MON
+    // side has begun writing and acknowledges about 14 us after the trigger, after the next shot's start.
+    fire_trigger(1'b1);
+    #(800.0);
+    rx_off();
+    fork
+      reg_write(REG_RESET, 2);
+      begin
+        @(spi_last_edge);
+        $display("%t DCO reset written %0.0f ns after the trigger", $realtime, $realtime - trigger_time);
+      end
+    join
+    watch_pairs = 0;
+    watch_bad = 0;
+    watch_on = 1'b1;
+    read_status(status);
+    check((status & busy_bits) == ((32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_CAPTURE_OUTSTANDING)),
+          $sformatf("DCO reset in a capture: STATUS 0x%08x while held, expected capture_dropped and capture_outstanding alone", status));
+    fire_trigger(1'b0);
+    watch_on = 1'b0;
+    check(watch_pairs >= 160, $sformatf("lane clock during DCO reset: %0d rising edges in 3.3 us", watch_pairs));
+    check(watch_bad == 0, $sformatf("lane data not 0x800 on %0d of %0d pairs during DCO reset", watch_bad, watch_pairs));
+    reg_write(REG_RESET, 0);
+    wait_lanes_reading(3000.0, "after the DCO reset in a capture");
+    rx_restart(0.0);
+
+    // the next shot plays but cannot arm before the dropped capture's acknowledge
+    fire_trigger(1'b1);
+    read_status(status);
+    check((status & busy_bits) == ((32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_CAPTURE_OUTSTANDING) | (32'h1 << ST_FIFO_READY)
+                                   | (32'h1 << ST_SHOT_ACTIVE)),
+          $sformatf("shot after the DCO reset: STATUS 0x%08x, expected no arm while the dropped capture is outstanding", status));
+    wait_status(ST_CAPTURE_OUTSTANDING, 1'b0, 30000.0, "acknowledge of the dropped capture");
+    wait_quiet(20000.0, "shot while the dropped capture is outstanding");
+    expect_read(REG_STATUS, (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_FIFO_READY) | (32'h1 << ST_TRIGGER_IGNORED),
+                busy_bits | (32'h1 << ST_TRIGGER_IGNORED), "after the acknowledge of the dropped capture");
+    expect_read(REG_LMS_PASSES, 0, 32'hFFFF, "no pass on a capture cut by a DCO reset");
+    expect_counts(2, 1, "DCO reset in a capture");
+    clear_status();
+
+    // the next capture is whole
+    fire_trigger(1'b1);
+    index = trigger_mon_index;
+    wait_quiet(20000.0, "capture shot after the DCO reset");
+    lms_expect_pass(0, index, "pass after a DCO reset in a capture", result);
+    expect_capture_words("pass after a DCO reset in a capture");
+    write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b0));
+    commit_shot(result, "commit after a DCO reset in a capture");
+    expect_counts(4, 1, "end of DCO reset in a capture");
+    expect_sticky(7'h00, "end of DCO reset in a capture");
+    rx_expect_clean("DCO reset in a capture");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // a trigger stepped across the end of each reset
+
+  task automatic test_release_edge();
+    int kinds [3];
+    string names [3];
+    int shots;
+    int ignored;
+    int seen_shots;
+    int seen_ignored;
+    int taken;
+    int dropped;
+
+    boot();
+    standard_setup(0, 32);
+    set_light_pair(0);
+    shots = 0;
+    ignored = 0;
+
+    // CSR resets: the trigger from the releasing frame's last edge to 11 core cycles after it
+    kinds = '{1, 2, 4};
+    names = '{"datapath", "DCO", "MON_CLK"};
+    foreach (kinds[i]) begin
+      taken = 0;
+      dropped = 0;
+      for (int step = 0; step < 16; step++) begin
+        real offset;
+        offset = real'(step) * core_period * 0.7 + real'(i) * 1.3;
+        reg_write(REG_RESET, kinds[i]);
+        light_armed = 1'b1;
+        fork
+          reg_write(REG_RESET, 0);
+          begin
+            @(spi_last_edge);
+            #(offset);
+            fire_trigger(1'b0);
+          end
+        join
+        #(2000.0);
+        counts(seen_shots, seen_ignored);
+        if (seen_shots == shots + 1 && seen_ignored == ignored) begin
+          taken++;
+          shots++;
+          check(kinds[i] == 4, $sformatf("%s reset: trigger %0.1f ns after the releasing edge accepted before fifo_ready",
+                                          names[i], offset));
+          check(!light_armed, $sformatf("%s reset: trigger %0.1f ns after the releasing edge counted but no light",
+                                         names[i], offset));
+          #(10000.0);
+        end else if (seen_shots == shots && seen_ignored == ignored + 1) begin
+          dropped++;
+          ignored++;
+          check(light_armed, $sformatf("%s reset: trigger %0.1f ns after the releasing edge ignored but the shot played",
+                                        names[i], offset));
+        end else begin
+          fail($sformatf("%s reset: trigger %0.1f ns after the releasing edge: COUNTS %0d/%0d, before %0d/%0d",
+                         names[i], offset, seen_shots, seen_ignored, shots, ignored));
+          shots = seen_shots;
+          ignored = seen_ignored;
+        end
+        light_armed = 1'b0;
+      end
+      $display("%t %s reset release: %0d triggers accepted, %0d ignored", $realtime, names[i], taken, dropped);
+      if (kinds[i] == 4)
+        check(taken > 0 && dropped > 0, "MON_CLK reset release: the trigger sweep did not reach both outcomes");
+    end
+    expect_sticky(7'h08, "triggers across the CSR reset releases");
+
+    // chip reset: a 40 ns trigger pulse from inside the reset to after its release
+    dropped = 0;
+    for (int step = 0; step < 18; step++) begin
+      real offset;
+      offset = -90.0 + real'(step) * 8.3;
+      fork
+        chip_reset(100.0);
+        begin
+          #(100.0 + offset);
+          fire_trigger(1'b0);
+        end
+      join
+      #(first_access_delay);
+      counts(seen_shots, seen_ignored);
+      check(seen_shots == 0, $sformatf("chip reset: shot counted after a trigger %0.1f ns from the release", offset));
+      if (offset + 40.0 <= 0.0)
+        check(seen_ignored == 0, $sformatf("chip reset: trigger ending %0.1f ns before the release counted", -offset - 40.0));
+      else if (offset >= 40.0)
+        check(seen_ignored == 1, $sformatf("chip reset: trigger %0.1f ns after the release not counted", offset));
+      else
+        check(seen_ignored <= 1, $sformatf("chip reset: %0d triggers counted for one pulse", seen_ignored));
+      dropped += seen_ignored;
+    end
+    $display("%t chip reset release: %0d of 18 trigger pulses counted as ignored", $realtime, dropped);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // no port takes a transfer while the logic behind it is in reset
+
+  task automatic test_reset_write();
+    logic [31:0] value;
+    int kept_value;
+    int kept_slope;
+
+    boot();
+    load_table_standard();
+    write_bank_word(0, 5, 'h3210, 'h3456);
+    kept_value = tab_val[100];
+    kept_slope = tab_slope[100];
+
+    // Whole frames while rst_n is low. The two rounds leave the write request toggle at both values,
+    // so a request flag that kept its state through the reset would replay a frame in one of them.
+    for (int round = 0; round < 2; round++) begin
+      write_idle('h1234 + round);
+      if (round == 1)
+        reg_write(REG_SETPOINT_IDLE, 'h0042);
+      expect_read(REG_IDLE, 'h1234 + round, 32'hFFFF, "IDLE before the chip reset");
+      rx_off();
+      rst_n = 1'b0;
+      #(100.0);
+      reg_write(REG_IDLE, 'h5A5A);
+      reg_write(REG_CONTROL, 32'h1F);
+      reg_read(REG_ID, value);
+      check(value == 0, $sformatf("read during chip reset returned 0x%08x", value));
+      #(100.0);
+      rst_n = 1'b1;
+      rst_release_time = $realtime;
+      model_chip_reset();
+      #(first_access_delay);
+      expect_read(REG_IDLE, 0, 32'hFFFF, "write frame during chip reset");
+      expect_read(REG_CONTROL, 0, 32'h3F, "write frame during chip reset");
+      expect_read(REG_SETPOINT_IDLE, 0, 32'hFFFF, "SETPOINT_IDLE after chip reset");
+      expect_counts(0, 0, "after frames during chip reset");
+      expect_read(REG_STATUS, 32'h0, 32'h7F, "no flag after frames during chip reset");
+    end
+
+    // datapath reset: register writes are served, memory writes refused
+    reg_write(REG_RESET, 1);
+    reg_write(TABLE_BASE + 100, 32'hDEAD_BEEF);
+    reg_write(BANK_BASE + 5, 32'h0BAD_F00D);
+    write_idle('h2222);
+    reg_write(REG_RESET, 0);
+    expect_read(TABLE_BASE + 100, {kept_value[15:0], kept_slope[15:0]}, 32'hFFFF_FFFF, "table write during datapath reset");
+    expect_bank_word(0, 5, "bank write during datapath reset");
+    expect_read(REG_IDLE, 'h2222, 32'hFFFF, "register write during datapath reset");
+    expect_sticky(7'h02, "memory writes during datapath reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test mode: every domain on core_clk, resets straight from rst_n, SPI clocked by core_clk
 
   task automatic stop_clocks();
@@ -2486,7 +2859,25 @@ module dunstable_tb;
       watchdog();
     join_none
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
+
+    // a run may chain tests by commas, each from its own chip reset
+    begin
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (names[i])
+        run_test(names[i]);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "shapes": test_shapes();
       "spi": test_spi();
@@ -2498,10 +2889,13 @@ module dunstable_tb;
       "bank_write": test_bank_write();
       "lanes": test_lanes();
       "test_mode": test_scan_mode();
-      default: fail($sformatf("unknown test %s", test_name));
+      "first_shot": test_first_shot();
+      "dco_capture": test_dco_capture();
+      "release_edge": test_release_edge();
+      "reset_write": test_reset_write();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic watchdog();
     #(8.0e6);

@@ -1,0 +1,295 @@
+==========================
+Dunstable-MDL verification
+==========================
+
+The chip testbench (``tb/dunstable_tb.sv``) drives ``dunstable`` at its pins only: the four clocks,
+``rst_n``, the trigger, an SPI host in mode 0 and a monitor ADC fed by a model of the modulator and
+photodiode. Every lane pair is checked against the bench's model of the arithmetic in
+*Dunstable-MDL specification*, which keeps a set of possible pipeline states and advances each of
+them with the pair seen at the pins. Registers and memories are checked by reading them back over
+SPI. A run is chosen by ``+test=NAME`` (and ``+seed=N`` where it draws random times). A run may
+chain tests, as in ``+test=resets,first_shot``, and each test then begins with its own chip reset.
+Sign-off runs the list in the design description's bench entry and takes twelve runs at most, so the
+last four tests below run behind ``spi``, ``resets``, ``min_resets`` (seed 3) and ``lms``. Unit
+benches under ``tests/`` look at single blocks from inside and are not counted here.
+
+Tests
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ``+test``
+     - What it drives and checks
+   * - ``workload``
+     - back-to-back shots of the canonical scenario, every sample against the reference codes, drive
+       rate at the lanes (``drive_msps``), no underrun
+   * - ``shapes``
+     - two more canonical shapes, the bank switched during each shot for the next one
+   * - ``spi``
+     - reset values, field widths, chip select at its earliest, odd runs of reads, frames cut by
+       chip select and by a chip reset, the first frame after a chip reset
+   * - ``resets``
+     - each reset alone in the middle of a shot, then a frame right after it and a shot against
+       the model
+   * - ``min_resets``
+     - chip reset of 100 ns across an SPI write, each CSR reset and all three for one frame, a chip
+       reset while the CSR resets are held, all from random points in a shot
+   * - ``commit``
+     - shadow writes and commits across shot starts (R1)
+   * - ``lms``
+     - LMS passes against the model, captures around the acknowledge, a MON_CLK reset in a capture
+       and in a pass, MON_CLK stopped in a capture, full-scale error
+   * - ``bias``
+     - bias loop at the transfer peak, dark windows, clamp, lock-in sums against the monitor samples
+   * - ``bank_write``
+     - a bank write swept across the trigger of its own bank (R9)
+   * - ``lanes``
+     - lane clock and data edges, a DCO reset and a chip reset on an idle stream
+   * - ``test_mode``
+     - frames and lanes on ``core_clk`` in test mode, a chip reset with every clock stopped
+   * - ``first_shot``
+     - trigger-to-light delay of the first shot after each reset and of three later shots (S6)
+   * - ``dco_capture``
+     - DCO reset in the middle of an armed capture (S5)
+   * - ``release_edge``
+     - a trigger stepped across the end of every reset
+   * - ``reset_write``
+     - SPI frames while the chip reset is held, memory and register writes while the datapath reset
+       is held
+
+Trigger to light
+================
+
+``first_shot`` times each shot from the trigger's rising edge at its pin to the falling lane clock
+edge that puts shot sample 0 on lane A. The shape and the table are chosen so that the first pair of
+a shot differs from the idle code, and dither is off. After a chip reset the trigger follows the
+frame that sets ``play_en`` again. After a DCO or datapath reset it is fired on the first lane clock
+edge at which the lanes leave 0x800, which is when the DCO side starts reading and ``fifo_ready``
+rises. After a MON_CLK reset it follows the releasing frame. Four steady shots and three shots after
+each first shot are spaced at random.
+
+The check is that all 20 delays lie within 40 ns of each other (two DCO cycles) and within
+0.65 +- 0.1 us, around the specification's estimate. In the sign-off run (seed 1, behind ``resets``)
+the delays are 633 to 659 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Shots
+     - First after the reset
+     - Later shots
+     - Spread of the group
+   * - steady, after the configuration
+     - 639 ns (shot 1)
+     - 639 to 659 ns
+     - 20 ns
+   * - after a chip reset
+     - 643 ns
+     - 638 to 645 ns
+     - 7 ns
+   * - after a DCO reset
+     - 650 ns
+     - 645 to 649 ns
+     - 5 ns
+   * - after a datapath reset
+     - 643 ns
+     - 633 to 640 ns
+     - 10 ns
+   * - after a MON_CLK reset
+     - 636 ns
+     - 646 to 658 ns
+     - 22 ns
+
+The first shot after a reset sees the same delay as the later ones, as the full FIFO before
+``fifo_ready`` intends.
+
+DCO reset in a capture
+======================
+
+``dco_capture`` arms a capture with C = 190 and writes RESET[1] so that it lands about 4 us after the
+trigger. At that time the drive capture is near sample 390 and the MON side has begun writing its
+record. While the reset is held STATUS must show ``capture_dropped`` and ``capture_outstanding`` with
+``lms_busy``, ``shot_active`` and ``fifo_ready`` low, a trigger is counted as ignored, and the lanes
+must show 0x800 on a running clock for every pair. After the release the next trigger is fired as
+soon as the lanes leave 0x800. Its shot is checked against the model, and it must not arm, because
+the MON side acknowledges the dropped capture only about 14 us after the first trigger. After that
+acknowledge no pass has run and no commit is pending. The following shot arms a whole capture,
+whose pass, taps, LMS_ERROR and capture words must match the model, and it is committed by a shot.
+
+Reset matrix
+============
+
+The specification defines five resets: the chip reset (``rst_n``), the core datapath, DCO and
+MON_CLK resets (RESET[0] to RESET[2]) and chip select. For each we ask for six cases. The table names
+the run and the check behind each one, and says plainly where a case has no test.
+
+Through SPI, the earliest access after a CSR reset ends is the read request at the 24th edge of the
+next frame, about 1.3 us after the releasing frame's last edge. The first cycles after a CSR reset are
+therefore reached through the trigger pin only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 56 14
+
+   * - Reset
+     - Case
+     - Run and check
+     - Status
+   * - chip
+     - alone, mid-traffic
+     - ``resets``: 200 ns, 4 us into a shot. ``min_resets``: 100 ns, 1 to 7 us into a shot, ten
+       times. The next frame reads ID, COUNTS 0, CONTROL 0 and unity taps, and the next shot matches
+       the model.
+     - covered
+   * - chip
+     - access right after
+     - ``spi``: the first frame after the release is a write, and in another run a read, starting
+       50 ns after ``rst_n`` rises, the earliest allowed. ``release_edge``: a 40 ns trigger pulse,
+       its start stepped by 8.3 ns from 90 ns before the release to 51 ns after it, is never a shot,
+       is not counted when it ends inside the reset and is counted once when it starts 40 ns or more
+       after the release.
+     - covered
+   * - chip
+     - minimum length
+     - ``min_resets`` and ``spi``: 100 ns with DCO and MON_CLK running.
+     - covered
+   * - chip
+     - together
+     - ``min_resets``: a 100 ns chip reset while all three CSR resets are held, RESET reads 0
+       after it.
+     - covered
+   * - chip
+     - random start state
+     - ``min_resets`` (seeds 3 and 7): random points in a shot. Every run starts from Verilator's
+       random initial state, with one seed. ``test_mode``: a chip reset with every clock stopped.
+     - covered
+   * - chip
+     - each cycle of a crossing
+     - ``min_resets``: stepped from 0 to 42.5 ns after the last edge of an IDLE write, about five of
+       the write's six core cycles to the register. No other crossing is stepped.
+     - partial
+   * - datapath
+     - alone, mid-traffic
+     - ``resets``: 3 us into a shot. A bank read is refused while held, the trigger after the release
+       is ignored and counted, the active set is kept, the next shot matches the model.
+     - covered
+   * - datapath
+     - access right after
+     - ``resets`` and ``min_resets``: the next frame reads a bank word or a table entry.
+       ``release_edge``: a trigger at 16 steps from the releasing frame's last edge to 11 core cycles
+       after it is always ignored, counted once, and gives no light.
+     - covered
+   * - datapath
+     - minimum length
+     - ``min_resets``: one frame, three times in each seed. ``reset_write``: table and bank writes
+       during a one-frame reset are refused (``access_refused``) and a register write is served.
+     - covered
+   * - datapath
+     - together
+     - ``min_resets``: all three CSR resets for one frame, and with the chip reset. No pair of two
+       CSR resets is run.
+     - partial
+   * - datapath
+     - random start state
+     - ``min_resets``: random points in a shot, two seeds.
+     - covered
+   * - datapath
+     - each cycle of a crossing
+     - ``min_resets``: the frame start stepped over three phases of the clocks, each at a random point
+       in a shot. The DAC FIFO pointers and the capture handshake are not stepped cycle by cycle.
+     - miss
+   * - DCO
+     - alone, mid-traffic
+     - ``resets``: in a shot, at least 160 lane clock edges and only 0x800 while held, ``fifo_ready``
+       low. ``lanes``: on a dithered idle stream. ``dco_capture``: in an armed capture, as above.
+     - covered
+   * - DCO
+     - access right after
+     - ``release_edge``: triggers from the releasing edge to 11 core cycles after it are all ignored
+       and counted, no light. ``first_shot`` and ``dco_capture``: the trigger on the first lane
+       clock edge after the lanes leave 0x800 is accepted.
+     - covered
+   * - DCO
+     - minimum length
+     - ``min_resets``: one frame.
+     - covered
+   * - DCO
+     - together
+     - ``min_resets``: all three CSR resets, and with the chip reset.
+     - partial
+   * - DCO
+     - random start state
+     - ``min_resets``: random points in a shot, two seeds.
+     - covered
+   * - DCO
+     - each cycle of a crossing
+     - as for the datapath reset. The release is not stepped against the read side's release
+       synchronizer or the Gray pointers.
+     - miss
+   * - MON_CLK
+     - alone, mid-traffic
+     - ``resets``: in a shot, ``mon_ready`` and ``shot_active`` low while held, and the lanes must fit
+       an aborted shot. ``lms``: in a capture (dropped, no pass) and in a pass (nothing dropped).
+     - covered
+   * - MON_CLK
+     - access right after
+     - ``release_edge``: a trigger at 16 steps from the releasing edge to 11 core cycles after it is
+       either accepted with light 0.65 us later or ignored without light, counted exactly once, and
+       both outcomes occur. ``resets``: a trigger 90 ns after the releasing frame's last edge plays a
+       shot.
+     - covered
+   * - MON_CLK
+     - minimum length
+     - ``min_resets``: one frame. ``test_mode``: MON_CLK stopped, ``mon_ready`` still low one
+       MON_CLK edge after the bit clears.
+     - covered
+   * - MON_CLK
+     - together
+     - ``min_resets``: all three CSR resets, and with the chip reset.
+     - partial
+   * - MON_CLK
+     - random start state
+     - ``min_resets``: random points in a shot.
+     - covered
+   * - MON_CLK
+     - each cycle of a crossing
+     - ``lms``: one point inside a capture. The marker and arm toggles and the monitor FIFO pointers
+       are not stepped.
+     - miss
+   * - chip select
+     - alone, mid-traffic
+     - ``spi``: a write cut after 40 bits changes nothing, the next frame works.
+     - covered
+   * - chip select
+     - access right after
+     - ``spi``: chip select high 25 ns after the last edge and 25 ns before the next frame, writes
+       then reads of five registers.
+     - covered
+   * - chip select
+     - minimum length
+     - ``spi``: as above, below the 50 ns that the specification asks.
+     - covered
+   * - chip select
+     - together
+     - ``spi``: a chip reset in the middle of a frame, then the first frame after it.
+     - covered
+   * - chip select
+     - random start state
+     - none, a frame is cut at bit 40 only.
+     - miss
+   * - chip select
+     - each cycle of a crossing
+     - none, chip select rises 25 or 40 ns after the last edge only, never stepped over the held
+       frame's crossing.
+     - miss
+
+The write request flag on the core side (``wr_seen``) has no test that would catch it without its
+reset. The same chip reset clears the held frame in the SCK domain and asserts the core reset, so a
+stale flag could only replay the all-zero frame, a write of 0 to ID, which changes nothing. In the
+functional mode the core clock's edges during the reset synchronizer's two cycles also load the flag
+from its cleared synchronizer. ``reset_write`` sends whole frames while ``rst_n`` is low, once with
+each value of the request toggle, and checks that no register took them and that nothing was written
+at the release. It passes on the RTL and on a copy with the flag's reset removed.
