@@ -99,9 +99,9 @@ function-final: flow-gds
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 
-# The README's layout picture, drawn from the placed database
-layout-png: flow-place
-	cd build/flow && PNG_DB=3_3_place.odb PNG_OUT=$(CURDIR)/runs/layout.png openroad -python -exit $(CURDIR)/flow/layout_png.py
+# The README's picture of the routed chip, drawn from its GDS
+layout-png: flow-gds
+	klayout -zz -rd gds=$(CURDIR)/build/flow/6_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
 
 clean:
 	rm -rf build/units build/signoff build/flow

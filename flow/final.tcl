@@ -6,7 +6,8 @@ load_stage 5_3_eco
 # Fill covers everything inside the pad ring, the ring space too, and stands 0.8 um apart
 # (1.2 um in the platform's rules), 0.5 um on Metal2 and Metal3, which need it for their
 # 25% in every 800 um window and Metal2 for its 35% over the chip. Smaller shapes after
-# the first fill the gaps between core wires.
+# the first fill the gaps between core wires. Metal2 starts with 5 um squares, the widest
+# fill the kit allows, and still needs the pad ring's Metal2 fill added in the GDS stage.
 # One area keeps one grid of fill shapes. Four areas around the keep-out each started a
 # grid of their own, and shapes broke the fill spacing where two areas met.
 set block [ord::get_db_block]
