@@ -153,7 +153,17 @@ foreach lane {a b} {
     foreach group $groups {
         set tap_x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
         set tap_y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-        set tap [new_cell $block $::env(LANE_TAP_BUFFER) lane_${lane}_spine_tap_$tap_index $tap_x $tap_y]
+        # The tap of the lane clock's registers sets where the clock pad falls in the data,
+        # and a tap whose pair stands far apart drives the longest wire. Each gets a cell of
+        # its own, so that the data taps arrive together and the clock at the window's centre.
+        set master $::env(LANE_TAP_BUFFER)
+        set registers_here [lmap register $group {[lindex $register 2] getName}]
+        if {[lsearch -glob $registers_here *lane_${lane}_toggle_q*] >= 0} {
+            set master $::env(LANE_CLOCK_TAP_BUFFER)
+        } elseif {abs([lindex $group 0 $axis] - [lindex $group end $axis]) > $::env(LANE_WIDE_PAIR_UM) * 1000} {
+            set master $::env(LANE_WIDE_TAP_BUFFER)
+        }
+        set tap [new_cell $block $master lane_${lane}_spine_tap_$tap_index $tap_x $tap_y]
         [$tap findITerm A] connect [lindex $trunk_nets [expr {$tap_index * $trunk_count / [llength $groups]}]]
         set tap_net [new_clock_net $block lane_${lane}_spine_tap_net_$tap_index]
         [$tap findITerm X] connect $tap_net
@@ -437,10 +447,17 @@ foreach inst [$block getInsts] {
         set leaf [[$leaf_driver findITerm A] getNet]
     }
     # A lane tap keeps only its registers, so that the taps of a lane stay matched. A latch
-    # behind a lane register takes the lane's feed net instead, ahead of the trunks. It then
-    # closes before its register launches, which is the safe side for a lockup latch.
+    # behind a lane register takes the trunk above its tap instead, or the lane's feed net
+    # if the trunk is full. It then closes before its register launches, which is the safe
+    # side for a lockup latch. On the feed net, a wire across the die, one latch's enable
+    # saw 183 ps of slew at typical.
     if {[regexp {^lane_([ab])_spine_tap_net_} [$leaf getName] -> lane]} {
-        set leaf [$block findNet lane_${lane}_spine_feed_net]
+        set trunk [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        if {[llength [$trunk getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+            set leaf $trunk
+        } else {
+            set leaf [$block findNet lane_${lane}_spine_feed_net]
+        }
     }
     connect_clock $block [$inst findITerm GATE_N] $leaf
     set tie [$block findInst "[$inst getName]_tie"]

@@ -66,14 +66,20 @@ CTS_BALANCE_STEP     = 0.1
 # SRAM ports are clocked this much before the registers that take their read data.
 CTS_SRAM_EARLY       = 0.3
 # Lane spines: a tap buffer for each register or each pair of registers standing within
-# LANE_PAIR_UM of each other, and the lane clock's launch register this many balance
-# buffers behind its data. Pairs up to 300 um apart keep each lane on one trunk of seven
+# LANE_PAIR_UM of each other. Pairs up to 300 um apart keep each lane on one trunk of seven
 # taps: a second trunk, needed past eight taps, took 45 ps of common-path credit from the
-# far bits at slow. With the clock pad's fall traced through its toggle register alone,
-# two launch buffers left the clock 0.11 ns late of the window's centre at slow.
-LANE_TAP_BUFFER      = sg13g2_buf_8
-LANE_PAIR_UM         = 300
-LANE_LAUNCH_BUFFERS  = 1
+# far bits at slow. A pair wider than LANE_WIDE_PAIR_UM gets the stronger tap, since its
+# registers arrived 45 ps after the others (fourth pass, lane B). The lane clock's toggle
+# register and its copy take LANE_CLOCK_TAP_BUFFER and then LANE_LAUNCH_BUFFERS balance
+# buffers, which set where the clock pad falls between the data pads' edges: one buffer
+# behind an sg13g2_buf_8 tap left the clock 35 to 46 ps late of the window's centre at
+# slow, and none behind a weaker tap brings it about 50 ps earlier (Liberty tables).
+LANE_TAP_BUFFER       = sg13g2_buf_8
+LANE_WIDE_TAP_BUFFER  = sg13g2_buf_16
+LANE_WIDE_PAIR_UM     = 150
+LANE_CLOCK_TAP_BUFFER = sg13g2_buf_1
+LANE_PAIR_UM          = 300
+LANE_LAUNCH_BUFFERS   = 0
 # A register that the builder leaves on a trunk net gets a leaf buffer of this type
 CTS_TRUNK_SINK_BUFFER = sg13g2_buf_4
 # Insertion delay from the pad and skew, as clock:latency_ns:skew_ns ("-" for no latency limit)
@@ -114,6 +120,10 @@ SHIFT_HOLD_MARGIN = 0.02
 ECO_SETUP_MARGIN = 0.0
 ECO_HOLD_MARGIN  = 0.03
 ECO_HOLD_SWAP    = sg13g2_buf_1
+# A driver whose routed net reaches this slew at slow, and a memory output that reaches
+# further than a buffer step (CTS_BUFFER_DISTANCE), gets this buffer beside it
+ECO_MAX_SLEW_NS  = 1.5
+ECO_DRIVE_BUFFER = sg13g2_buf_8
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14

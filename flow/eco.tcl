@@ -112,6 +112,65 @@ puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup 
 
 # Repairs
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
+
+# Drivers of long routed nets
+# repair_design gave up on some nets (RSZ-0075): an sg13g2_nand4_1 on the monitor FIFO read
+# kept a routed wire with 4.5 ns of slew at slow, and the monitor memory's read data drove
+# up to 78 fF against its 64 fF limit (fourth pass, sign-off's extraction). Each such driver
+# gets a strong buffer beside it, which takes the whole wire. The sign-off's extraction
+# reads about 12% more capacitance at slow than this one, so the slew bound sits well under
+# the Liberty limit, and every memory output that reaches further than a buffer step away
+# is buffered.
+proc buffer_driver {iterm} {
+    upvar driven driven
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] == 0} {
+        return
+    }
+    incr driven
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+}
+set driven 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_IOPad* [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        if {[$master isBlock]} {
+            set box [$iterm getBBox]
+            set reach 0
+            foreach load [$net getITerms] {
+                set load_box [$load getBBox]
+                set reach [expr {max($reach, abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]))}]
+            }
+            if {$reach > $::env(CTS_BUFFER_DISTANCE) * 1000} {
+                buffer_driver $iterm
+            }
+        } else {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] == 1 && [get_property $pin slew_max] > $::env(ECO_MAX_SLEW_NS)} {
+                buffer_driver $iterm
+            }
+        }
+    }
+}
+puts "eco: $driven drivers of long nets buffered"
+summary "long nets buffered"
+
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
 detailed_placement
