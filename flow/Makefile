@@ -10,7 +10,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
        CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
        CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS \
-       LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_CLOCK_TAP_BUFFER \
+       LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER ECO_MEMORY_SLEW_NS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
        REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER
@@ -61,7 +61,7 @@ SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
 SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
                      CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS \
-                     LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_CLOCK_TAP_BUFFER
+                     LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER
 SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS REPAIR_DONT_USE \
                      CTS_TRUNK_SINK_BUFFER CTS_BUFFER_DISTANCE
 SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
@@ -69,7 +69,7 @@ SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL AN
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
-                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE
+                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS
 all: place check
 
 synth: $(BUILD)/1_synth.odb

@@ -153,14 +153,17 @@ foreach lane {a b} {
     foreach group $groups {
         set tap_x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
         set tap_y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-        # The tap of the lane clock's registers sets where the clock pad falls in the data,
-        # and a tap whose pair stands far apart drives the longest wire. Each gets a cell of
-        # its own, so that the data taps arrive together and the clock at the window's centre.
+        # The tap of the lane clock's registers sets where the clock pad falls in the data. A
+        # tap whose pair stands far apart drives the longest wire, and one at the far end of
+        # the trunk sees its whole wire. Each gets a cell of its own, so that the data taps
+        # arrive together and the clock at the window's centre.
         set master $::env(LANE_TAP_BUFFER)
         set registers_here [lmap register $group {[lindex $register 2] getName}]
         if {[lsearch -glob $registers_here *lane_${lane}_toggle_q*] >= 0} {
             set master $::env(LANE_CLOCK_TAP_BUFFER)
-        } elseif {abs([lindex $group 0 $axis] - [lindex $group end $axis]) > $::env(LANE_WIDE_PAIR_UM) * 1000} {
+        } elseif {abs([lindex $group 0 $axis] - [lindex $group end $axis]) > $::env(LANE_WIDE_PAIR_UM) * 1000
+                  || abs(([lindex $group 0 $axis] + [lindex $group end $axis]) / 2 - ($axis ? $middle_y : $middle_x))
+                     > $::env(LANE_FAR_TAP_UM) * 1000} {
             set master $::env(LANE_WIDE_TAP_BUFFER)
         }
         set tap [new_cell $block $master lane_${lane}_spine_tap_$tap_index $tap_x $tap_y]

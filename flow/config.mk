@@ -71,12 +71,15 @@ CTS_SRAM_EARLY       = 0.3
 # far bits at slow. A pair wider than LANE_WIDE_PAIR_UM gets the stronger tap, since its
 # registers arrived 45 ps after the others (fourth pass, lane B). The lane clock's toggle
 # register and its copy take LANE_CLOCK_TAP_BUFFER and then LANE_LAUNCH_BUFFERS balance
-# buffers, which set where the clock pad falls between the data pads' edges: one buffer
-# behind an sg13g2_buf_8 tap left the clock 35 to 46 ps late of the window's centre at
-# slow, and none behind a weaker tap brings it about 50 ps earlier (Liberty tables).
+# buffers, which set where the clock pad falls between the data pads' edges. On the
+# routed trials at slow, one buffer behind an sg13g2_buf_8 tap left the clock 35 to 46 ps
+# late of the window's centre, none behind an sg13g2_buf_2 tap 30 ps early, and none behind
+# an sg13g2_buf_1 tap within 10 ps. A tap further than LANE_FAR_TAP_UM from the trunk also
+# takes the stronger cell: the far bits of lane B arrived 45 ps after the middle ones.
 LANE_TAP_BUFFER       = sg13g2_buf_8
 LANE_WIDE_TAP_BUFFER  = sg13g2_buf_16
 LANE_WIDE_PAIR_UM     = 150
+LANE_FAR_TAP_UM       = 500
 LANE_CLOCK_TAP_BUFFER = sg13g2_buf_1
 LANE_PAIR_UM          = 300
 LANE_LAUNCH_BUFFERS   = 0
@@ -117,13 +120,17 @@ GRT_HOLD_MARGIN = 0.05
 # missed (global-route trial of this pass).
 SHIFT_HOLD_MARGIN = 0.02
 # Timing ECO on the routed database, on extracted wiring
-ECO_SETUP_MARGIN = 0.0
+# The sign-off's extraction reads about 12% more capacitance at slow than the flow's, which
+# left paths through long, heavily loaded nets 0.3 to 0.6 ns worse at sign-off (fourth pass)
+ECO_SETUP_MARGIN = 0.3
 ECO_HOLD_MARGIN  = 0.03
 ECO_HOLD_SWAP    = sg13g2_buf_1
 # A driver whose routed net reaches this slew at slow, and a memory output that reaches
 # further than a buffer step (CTS_BUFFER_DISTANCE), gets this buffer beside it
 ECO_MAX_SLEW_NS  = 1.5
 ECO_DRIVE_BUFFER = sg13g2_buf_8
+# A memory input over this slew at slow (its limit is 0.595 ns) gets the buffer beside it
+ECO_MEMORY_SLEW_NS = 0.45
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14
