@@ -121,6 +121,26 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -m
 # reads about 12% more capacitance at slow than this one, so the slew bound sits well under
 # the Liberty limit, and every memory output that reaches further than a buffer step away
 # is buffered.
+# A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at
+# the pins themselves, a hundred of them crowded the channels under the memories, and the
+# incremental global route and the next antenna round stopped on congestion (GRT-0232,
+# DRT-0352, two trials).
+proc buffer_location {iterm} {
+    set box [$iterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set macro [$inst getBBox]
+        set step [expr {($::env(MACRO_HALO) + 10) * 1000}]
+        if {$y - [$macro yMin] < [$macro yMax] - $y} {
+            set y [expr {[$macro yMin] - $step}]
+        } else {
+            set y [expr {[$macro yMax] + $step}]
+        }
+    }
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 proc buffer_driver {iterm} {
     upvar driven driven
     set net [$iterm getNet]
@@ -134,9 +154,7 @@ proc buffer_driver {iterm} {
         return
     }
     incr driven
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads -location [buffer_location $iterm] \
         -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
 }
 set driven 0
@@ -169,7 +187,7 @@ foreach inst [$block getInsts] {
     }
 }
 # Memory inputs have a slew limit of their own, 0.595 ns at slow. An address pin at the end
-# of a long net saw 0.80 ns at sign-off; the buffer goes beside the pin.
+# of a long net saw 0.80 ns at sign-off; it gets a buffer of its own near it.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -184,9 +202,7 @@ foreach inst [$block getInsts] {
             continue
         }
         incr driven
-        set box [$iterm getBBox]
-        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin \
-            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin -location [buffer_location $iterm] \
             -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
     }
 }

@@ -152,3 +152,33 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 1 (M2.j density)
      - 1,430,886
      - 54.4%
+   * - :doc:`fourth_pass` (``flow_g``, global route)
+     - one-hot read select
+     - global route, repaired
+     - +0.031
+     - 0
+     - -0.298
+     - 0
+     - not run
+     - 1,432,363
+     - 52.29%
+   * - :doc:`fourth_pass` (``flow_h``)
+     - one-hot read select
+     - ECO, sign-off timing
+     - -0.702
+     - -3.904
+     - -0.053 (lane window)
+     - 0
+     - not run
+     - 1,424,664
+     - 52.01%
+   * - :doc:`fourth_pass` (``flow_j``)
+     - one-hot read select
+     - ECO, sign-off timing
+     - -0.370
+     - -2.561
+     - +0.028
+     - 0
+     - not run
+     - 1,427,562
+     - 52.12%
