@@ -154,7 +154,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.t
 	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/detail_route.tcl,5_2_route)
 
 # Timing ECO on extracted wiring: repairs, then the touched nets routed again
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl \
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl \
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
 	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
 	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)

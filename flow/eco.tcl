@@ -255,37 +255,9 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
-# Antenna repair on the new routes, as after detailed routing
-set round 0
-while {[check_antennas -report_file $reports/eco_antenna_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
-    incr round
-    remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -iterations 5
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
-}
-puts "eco: $round rounds of antenna repair"
-check_antennas -report_file $reports/eco_antenna.txt
-
-write_db $::env(BUILD)/5_3_eco.odb
-
-# Timing after the ECO, on wiring extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(BUILD)/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/5_3_eco.spef
-}
-summary "after eco"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
-set out [open $reports/eco_summary.txt w]
-foreach corner {slow fast} {
-    puts $out "${corner}_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
-    puts $out "${corner}_tns_ns [format %.3f [total_negative_slack -corner $corner -max]]"
-    puts $out "${corner}_hold_ns [format %.3f [worst_slack -corner $corner -min]]"
-    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_$corner.txt
-    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_$corner.txt
-}
-close $out
+# Antenna rounds in a session of their own
+# This session's incremental global route ends with some congestion left to the detailed
+# router, and a repair_antennas here then handed the router guides that it refused
+# (DRT-0352, two trials). A new session reads the routed wiring without that state.
+write_db $::env(BUILD)/5_3_eco_routed.odb
+exec openroad -no_init -threads $::env(ROUTE_THREADS) -exit $::env(FLOW)/eco_antenna.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,52 @@
+# Antenna rounds after the timing ECO, then the ECO's database and its extraction
+source $::env(FLOW)/corners.tcl
+load_stage 5_3_eco_routed
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set reports $::env(BUILD)/reports
+
+proc summary {label} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
+                  [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+                  [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+
+# Antenna repair on the new routes, as after detailed routing
+set round 0
+while {[check_antennas -report_file $reports/eco_antenna_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
+}
+puts "eco: $round rounds of antenna repair"
+check_antennas -report_file $reports/eco_antenna.txt
+
+write_db $::env(BUILD)/5_3_eco.odb
+
+# Timing after the ECO, on wiring extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $::env(BUILD)/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/5_3_eco.spef
+}
+summary "after eco"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+set out [open $reports/eco_summary.txt w]
+foreach corner {slow fast} {
+    puts $out "${corner}_wns_ns [format %.3f [worst_slack -corner $corner -max]]"
+    puts $out "${corner}_tns_ns [format %.3f [total_negative_slack -corner $corner -max]]"
+    puts $out "${corner}_hold_ns [format %.3f [worst_slack -corner $corner -min]]"
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_$corner.txt
+}
+close $out
