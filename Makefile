@@ -92,11 +92,12 @@ own-final: flow-gds
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
 # The board designer's lane table (build/flow/reports/pad_spread.rst) follows, on the routed
-# database with the sign-off's own extraction, whether or not the sign-off passed.
+# database with the sign-off's own extraction, whether or not the sign-off passed. The database
+# is held as signed off: a stage stamp that came in with a later commit must not rebuild it here.
 SIGNOFF_FLAGS ?=
 function-final: flow-gds
 	status=0; signoff run signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb \
+	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb -o $(CURDIR)/build/flow/6_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 

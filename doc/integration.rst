@@ -8,8 +8,9 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-Unless a figure names another run, it comes from the third pass to GDS (commit 4e37588, run record
-*Third pass to GDS*). That design is not signed off, and what stays open is listed at the end.
+Unless a figure names another run, it comes from the release 1.0 run, ``make signoff`` in a clean
+clone at commit ec867b8 (run record *Release 1.0*). That design is not signed off, and what stays
+open is listed at the end.
 
 Pad ring
 ========
@@ -60,8 +61,8 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off of the third pass reads a static IR drop of 0.06% of VDD on the VDD rail and 0.07% on the
-VSS rail, against 3% allowed, and a power of 66.2 mW. Each lane draws about 6 mA from IOVDD on
+Sign-off reads a static IR drop of 0.06% of VDD on the VDD rail (0.73 mV) and 0.08% on the VSS
+rail (1.01 mV), against 3% allowed, and a power of 66.2 mW. Each lane draws about 6 mA from IOVDD on
 average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds
 after an edge when all 13 outputs switch together (estimate), so the board should decouple IOVDD
 next to the east and north sides.
@@ -70,17 +71,17 @@ Keep-out for the process monitor and temperature sensor
 =======================================================
 
 A square at the southwest corner of the core, a fifth of the core width on a side and snapped to
-whole rows, is kept for the process monitor and the temperature sensor. In the third-pass database
-it runs from (254.88, 253.26) to (587.52, 585.90) um in die coordinates, 332.64 um on a side. The
+whole rows, is kept for the process monitor and the temperature sensor. In the release database it
+runs from (238.08, 238.14) to (578.28, 578.34) um in die coordinates, 340.20 um on a side. The
 final stage writes this box beside the database (``6_final.keepout``) each time the chip is built,
 because the outline is drawn again from each synthesis.
 
 The box holds no cells, no signal or clock wiring and no fill on Metal1 to Metal5, and no front-end
 fill on Activ or GatPoly. The hand-off LEF leaves it free of obstructions on those layers. Only the
-core grid passes over it: in the third pass, VDD straps on TopMetal1 at x = 306.28, 381.88, 457.48
-and 533.08 um and on TopMetal2 at y = 304.66, 380.26, 455.86 and 531.46 um, VSS straps on
-TopMetal1 at x = 268.48, 344.08, 419.68, 495.28 and 570.88 um and on TopMetal2 at y = 266.86,
-342.46, 418.06, 493.66 and 569.26 um (strap centres, each strap 4 um wide), with TopVia2 where
+core grid passes over it: in the release database, VDD straps on TopMetal1 at x = 289.48, 365.08,
+440.68 and 516.28 um and on TopMetal2 at y = 289.54, 365.14, 440.74 and 516.34 um, VSS straps on
+TopMetal1 at x = 251.68, 327.28, 402.88, 478.48 and 554.08 um and on TopMetal2 at y = 251.74,
+327.34, 402.94, 478.54 and 554.14 um (strap centres, each strap 4 um wide), with TopVia2 where
 straps of one supply cross. The sensors take VDD and VSS from these straps through via stacks of
 their own. The IR-drop figure above does not include the sensors' current, and the drop they add on
 those straps is theirs to check.
@@ -93,9 +94,9 @@ Clocks
 ======
 
 Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
-muxes that select ``core_clk`` in ``test_mode``. On the
-repaired trees of the third pass (``make -C flow clock-report`` on the clean-clone build of commit
-5b0d21f, wiring estimated from placement) the insertion delay from each pad at the slow corner was:
+muxes that select ``core_clk`` in ``test_mode``. On the repaired trees of the release run
+(``make -C flow clock-report``, wiring estimated from placement) the insertion delay from each pad
+at the slow corner was:
 
 .. list-table::
    :header-rows: 1
@@ -108,27 +109,27 @@ repaired trees of the third pass (``make -C flow clock-report`` on the clean-clo
      - Limits (ns)
    * - CORE_CLK
      - ``core_clk``
-     - 4,484
-     - 2.806 to 3.301
-     - 0.495
+     - 4,492
+     - 2.732 to 3.171
+     - 0.439
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 60 / 3
-     - 2.630 to 3.372
-     - 0.260 / 0.129
+     - 2.446 to 3.318
+     - 0.460 / 0.051
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
      - 290 / 12
-     - 2.111 to 2.442
-     - 0.292 / 0.125
+     - 2.085 to 2.467
+     - 0.382 / 0.137
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
-     - 147 / 1
-     - 2.265 to 3.062
-     - 0.168
+     - 148 / 1
+     - 2.326 to 3.122
+     - 0.247
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -214,7 +215,7 @@ Scan
      - 0
      - as ``shift``, one or more ``core_clk`` pulses
 
-There are four chains, ``scan_in[k]`` to ``scan_out[k]``, each with 1,243 flops in placement order.
+There are four chains, ``scan_in[k]`` to ``scan_out[k]``, each with 1,245 flops in placement order.
 Falling-edge registers come first in their chains, and nine lockup latches join the clock trees.
 The chains do not invert. In ``test_mode`` the CSR domain resets and the chip-select clear are
 masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
@@ -231,7 +232,7 @@ The tester shifts as the shift constraints assume:
   first register may stand across the die behind 3 ns of tree;
 * ``scan_out[3:0]`` strobed 5 ns before the next rising edge, 35 ns after the last.
 
-A bit at ``scan_in[1]`` appears at ``scan_out[1]`` after 1,243 cycles, and at the other three
+A bit at ``scan_in[1]`` appears at ``scan_out[1]`` after 1,245 cycles, and at the other three
 outputs after 1,242, because their chains start with falling-edge registers that capture half a
 cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
 gives the chip's margins on this protocol.
@@ -293,28 +294,21 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-The third pass is not signed off. These are the points that remain:
+Release 1.0 is not signed off. These are the points that remain:
 
-* **Lane window.** At the slow corner some lane data pads switch up to 0.72 ns before their lane
-  clock's falling edge (data sheet), against the 0.6 ns of the specification. Sign-off of the third
-  pass, which also took the lane clocks' 0.6 ns setup uncertainty into the window, missed it by
-  0.694 ns and 0.801 ns. With the 50 ps uncertainty locked since commit 8da9dbe, the same database
-  misses only the early side, by 0.137 ns. The DAC itself still sees more than 6 ns of setup and
-  hold margin.
-* **Core speed at slow.** At 1.08 V and 125 C, 30 paths into the monitor FIFO's read select and the
-  monitor memory's read miss setup by up to 0.587 ns (sign-off), so until they are fixed the core
-  clock needs about 9.3 ns at that corner rather than 8.695 ns. The same buffer trees break the
-  slew and capacitance limits on a few pins, and one clock pin has a 180 ps edge at typical. The
-  read select is decoded one-hot since commit f4bc97a, which no routed database has yet.
-* **Scan capture through crossings.** In ``shift``, seven paths between what are different clocks
-  in ``func`` miss hold by up to 0.405 ns at slow (sign-off), so a capture cycle through them may
-  take the wrong value at that corner. The flow repairs hold in ``shift`` after the tree since
-  commit 877e2a5, which no routed database has yet.
-* **Utilization.** The routed core is 54.40% full against 52% (the project's utilization check),
-  because hold buffers and repairs outgrew the allowance. It changes nothing at the pins but leaves
-  less room for later repairs. The core is drawn for more growth since commit 877e2a5.
-* **Metal2 density.** The die's global Metal2 density is 31.78% against the kit's minimum of 35%
-  (rule M2.j, sign-off's DRC), the one DRC marker left. Assembly must not count on it being met.
+* **Lane window.** At the slow corner lane B's data pads switch up to 0.554 ns before the lane
+  clock's falling edge, 4 ps more than the 0.55 ns that the specification's 0.6 ns window leaves
+  after the clock's 50 ps uncertainty (board table in *Dunstable-MDL ports and registers*, section
+  Data sheet). Lane A is within the window at slow and fast, and lane B at fast; at typical, sign-off
+  reads lane A's latest pad 6 ps late. The DAC itself still sees more than 6 ns of setup and hold
+  margin.
+* **Core speed at slow.** At 1.08 V and 125 C, 9 paths from the monitor reset through the monitor
+  FIFO's hold and pop logic into ``mon_first`` and ``mon_second`` miss setup by up to 0.605 ns
+  (sign-off), so until they are fixed the core clock needs about 9.3 ns at that corner rather than
+  8.695 ns. Typical and fast meet 8.695 ns.
+* **Slew.** The read enable of one wave SRAM sees a 0.905 ns edge at slow against its 0.595 ns limit,
+  and ``scan_out[3]``'s pad input 2.502 ns against 2.5 ns. Neither changes the function; the first
+  lengthens that SRAM's read at slow.
 * **LMS alignment.** The monitor record's start is uncertain by one MON_CLK cycle, so adaptation
   under-weights components near 50 MHz (*Dunstable-MDL specification*, section Alignment limit).
   The host should low-pass its target shapes.

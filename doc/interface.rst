@@ -519,3 +519,9 @@ shortened it (the kit's flops ask at most 0.85 ns at the slow corner, the SRAMs 
 ``dco``, the DAC keeps its setup in the DCO high phase and its hold in the low phase.
 
 .. include:: datasheet.rst
+
+The lane rows of the data sheet are timed on the flow's own extraction. The figures of record for
+the board are the lane table below, which ``make signoff`` writes on the same database with the
+sign-off's extraction, so that they are the sign-off's lane window itself.
+
+.. include:: lane_spread.rst

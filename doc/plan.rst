@@ -17,10 +17,14 @@ trigger arrives.
 The ports and registers are specified in *Dunstable-MDL ports and registers*. The notes for chip
 assembly and the board are in *Dunstable-MDL integration notes*.
 
-The RTL is frozen at commit e877449, the last change to ``rtl/``, as of the third pass to GDS. The
-scan outputs' gate and every other change since then are in the flow, the constraints and the
-sign-off configuration. A later RTL change needs its reason from a report, a review or a failing
-test, named in its commit.
+The RTL was frozen at commit e877449, as of the third pass to GDS. One change has come in since,
+in commit f4bc97a: the monitor FIFO's read select is kept decoded one-hot, for the worst setup path
+of the third pass's sign-off. A later RTL change needs its reason from a report, a review or a
+failing test, named in its commit.
+
+Release 1.0 is declared at commit ec867b8 for the RTL, the constraints and the flow, with the result
+of its ``make signoff`` in the run record *Release 1.0*: not signed off, with the misses that the
+README lists.
 
 Function
 ========

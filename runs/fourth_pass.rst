@@ -188,3 +188,126 @@ Metal2 and 2 um from the die edge). On the third-pass routing the sign-off's DRC
      - 4,691,556
      - 31.78%
      - 38.37%
+
+Attempts on the last misses
+---------------------------
+
+**Lane window.** Three changes, each measured on routed wiring with the sign-off's extraction
+(``signoff run --only slack``; board table from ``flow/pad_spread.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Change
+     - Lane A at slow
+     - Lane B at slow
+     - Sign-off's worst
+   * - third pass
+     - none (old 0.6 ns uncertainty)
+     - -1.323 / +0.651
+     - -1.351 / +0.694
+     - -0.801 hold
+   * - third pass
+     - fall traced through the toggle register
+     - -0.684 / +0.446
+     - -0.687 / +0.470
+     - -0.137 hold
+   * - ``flow_h``
+     - one launch buffer, ``sg13g2_buf_8`` taps, latches off the taps
+     - -0.583 / +0.514
+     - -0.603 / +0.511
+     - -0.053 hold
+   * - ``flow_j``
+     - no launch buffer behind an ``sg13g2_buf_2`` clock tap, wide pairs on ``sg13g2_buf_16``
+     - -0.512 / +0.570
+     - -0.522 / +0.581
+     - -0.031 setup
+   * - release
+     - ``sg13g2_buf_1`` clock tap, far taps on ``sg13g2_buf_16``
+     - -0.533 / +0.546
+     - -0.554 / +0.539
+     - -0.004 hold (slow), -0.006 setup (typical)
+
+Per bit the spread is now 1.07 to 1.09 ns against the 1.1 ns window, and the clock tap's cell moves
+the centre in steps of 30 to 40 ps, so the last 4 to 6 ps need a finer knob than a cell choice, for
+example a trimmed wire on the clock's tap or matched trunk wiring. The late bits of lane B are the
+far end of its trunk (45 ps after the middle bits in ``flow_j``).
+
+**Setup at slow.** The one-hot select and the end of ``sg13g2_buf_1`` fanout trees took the FIFO
+read select off the worst list. What is left is the monitor reset and the FIFO's hold and pop logic
+(``fifo_hold``, ``fifo_pop``) fanning out over long routed nets into ``mon_first``, ``mon_second``
+and ``rd_bin_q``, through weak gates such as an ``sg13g2_and3_1`` driving 275 fF (1.5 ns at slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ECO
+     - Flow's extraction
+     - Sign-off
+   * - third pass
+     - repair only
+     - -0.260
+     - -0.587 (30 endpoints)
+   * - ``flow_h``
+     - repair only
+     - -0.106
+     - -0.702 (11)
+   * - ``flow_j``
+     - drivers over 1.5 ns of slew and memory outputs buffered
+     - -0.021
+     - -0.370 (13)
+   * - ``flow_k`` (``flow_j`` routing)
+     - and 0.3 ns setup margin, memory inputs over 0.45 ns buffered
+     - --
+     - -0.771 (9)
+   * - ``flow_k``, second ECO
+     - slew bound 1.0 ns, memory inputs 0.35 ns
+     - +0.063
+     - setup met, hold -0.107 at the SRAM address pins
+   * - release
+     - as ``flow_k``'s first ECO
+     - -0.049
+     - -0.605 (9)
+
+The flow's extraction reads these paths 0.3 to 0.6 ns better than the sign-off's, so every repair
+stopped short. The ECO with the 1.0 ns bound closed setup at sign-off but broke hold at the SRAM
+address pins after its reroute, which a second repair round on the new wiring would have to mend.
+The cleaner fix is at the cause: the hold and pop terms reach about 80 registers across the
+monitor's core side, and registering ``fifo_hold`` (both its terms are register outputs) would cut
+the path at its root. That is an RTL change to the frozen design and was not made in this pass.
+
+Results
+-------
+
+.. list-table:: Third pass against the release run of this pass (sign-off unless marked)
+   :header-rows: 1
+
+   * - Class
+     - Third pass
+     - Release run
+   * - setup, ``func`` at slow
+     - -0.587 ns, 30 endpoints
+     - -0.605 ns, 9 endpoints (TNS -3.80 to -1.15 ns)
+   * - lane window
+     - -0.694 / -0.801 ns
+     - -0.004 ns (hold, slow), -0.006 ns (setup, typical)
+   * - slew / capacitance
+     - 23 / 5 pins at slow, 1 / 1 at typical
+     - 2 / 0 pins at slow, 1 / 0 at typical
+   * - clock slew
+     - 180 ps at typical
+     - met
+   * - hold in ``shift``
+     - -0.405 ns, 7 endpoints
+     - met at every corner
+   * - DRC
+     - M2.j (Metal2 31.78%)
+     - clean (Metal2 37.85%)
+   * - utilization (own check)
+     - 54.40% routed, 1,922 hold buffers
+     - 52.17% routed, 694 hold buffers
+   * - checks passed
+     - 25
+     - 25 (the four that fail carry only the misses above and stale pending rows)

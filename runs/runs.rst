@@ -182,3 +182,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - not run
      - 1,427,562
      - 52.12%
+   * - :doc:`release`
+     - one-hot read select
+     - sign-off, clean clone
+     - -0.605
+     - -1.153
+     - -0.004 (lane window)
+     - 0
+     - 0
+     - 1,429,035
+     - 52.17%
