@@ -103,10 +103,15 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
 ## Documents
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
-- `doc/interface.rst`: ports, registers, memory map, and what happens where requests meet.
-- `doc/integration.rst`: notes for chip assembly and the board.
+- `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
+  sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
+  generated from the release database).
+- `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
+  generated).
+- `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of flow runs and a record of each run that decided something.
+- `runs/`: the table of flow runs and a record of each run that decided something; `runs/fourth_pass.rst`
+  has the closure of this release class by class and `runs/release.rst` the release run.
 
 ## Tools and tests
 
