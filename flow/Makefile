@@ -92,7 +92,7 @@ $(BUILD)/pad_cells.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 $(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) $(FLOW)/synth.tcl) $(call settings,synth) $(BUILD)/pad_cells.v
 	$(call run,yosys -c $(FLOW)/synth.tcl,1_synth)
 
-$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(call stamp,$(FLOW)/load.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl)
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v $(call stamp,$(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl $(FLOW)/synth_odb.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/synth_odb.tcl,1_synth_odb)
 
 # Floorplan: outline, pad ring, macros and keep-out, scan flops
@@ -110,7 +110,7 @@ $(BUILD)/2_4_scan_swap.odb: $(BUILD)/2_3_macros.odb $(call stamp,$(FLOW)/scan_sw
 	$(call run,$(PYROAD) $(FLOW)/scan_swap.py,2_4_scan_swap)
 
 # Power grid
-$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(call stamp,$(FLOW)/pdn.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl)
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan_swap.odb $(call stamp,$(FLOW)/pdn.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/pdn.tcl,2_5_pdn)
 
 # Port registers fenced by their pads
@@ -119,49 +119,49 @@ $(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(call stamp,$(FLOW)/port_regions
 	$(call run,$(PYROAD) $(FLOW)/port_regions.py,2_6_regions)
 
 # Placement: global, scan stitching, repair and detailed
-$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(call stamp,$(FLOW)/global_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl) \
+$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(call stamp,$(FLOW)/global_place.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl) \
                           $(call settings,place)
 	$(call run,$(OPENROAD) $(FLOW)/global_place.tcl,3_1_global)
 
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global.odb $(call stamp,$(FLOW)/scan_stitch.py $(FLOW)/plan.py) $(call settings,stitch)
 	$(call run,$(PYROAD) $(FLOW)/scan_stitch.py,3_2_scan_stitch)
 
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,$(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb $(call stamp,$(FLOW)/detail_place.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl \
                          $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,place)
 	$(call run,$(OPENROAD) $(FLOW)/detail_place.tcl,3_3_place)
 
 # Clock trees
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(call stamp,$(FLOW)/clock_tree.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl \
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(call stamp,$(FLOW)/clock_tree.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl \
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,cts)
 	$(call run,$(OPENROAD) $(FLOW)/clock_tree.tcl,4_1_cts)
 
 # Setup and hold repair on the trees, at slow and fast
-$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,$(FLOW)/cts_repair.tcl $(FLOW)/corners.tcl \
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb $(call stamp,$(FLOW)/cts_repair.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
                              $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,repair)
 	$(call run,$(OPENROAD) $(FLOW)/cts_repair.tcl,4_2_cts_repair)
 
 # Hold in scan shift, where the crossings between domains become paths of one clock
-$(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/shift_hold.tcl $(FLOW)/corners.tcl \
+$(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/shift_hold.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
                              $(ROOT)/constraints/shift.sdc $(ROOT)/constraints/common.sdc) $(call settings,shift)
 	$(call run,$(OPENROAD) $(FLOW)/shift_hold.tcl,4_3_shift_hold)
 
 # Routing: global with antenna repair and fill cells, then detailed on pinned cores
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_3_shift_hold.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl \
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_3_shift_hold.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,grt)
 	$(call run,$(OPENROAD) $(FLOW)/global_route.tcl,5_1_grt)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.tcl $(FLOW)/load.tcl) $(call settings,route)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl) $(call settings,route)
 	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/detail_route.tcl,5_2_route)
 
 # Timing ECO on extracted wiring: repairs, then the touched nets routed again
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl \
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
 	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
 	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)
 	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
 
 # Metal fill, final database and DEF
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
 # GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,
@@ -196,7 +196,7 @@ check-db:
 # Lane pad spread at the slow and the fast corner, each in a session of its own
 SPREAD_DB ?= $(BUILD)/3_3_place.odb
 SPREAD_SPEF ?=
-pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
+pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(FLOW)/rc.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc)
 	status=0; \
 	for corner in slow fast; do \
 	    $(call run,export CORNER=$$corner SPREAD_DB=$(SPREAD_DB) SPREAD_SPEF=$(SPREAD_SPEF) && $(OPENROAD) $(FLOW)/pad_spread.tcl,pad_spread_$$corner) || status=1; \
@@ -205,7 +205,7 @@ pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(ROOT)/constraints
 
 # Clock insertion delay and skew at the slow and the fast corner, each in a session of its own
 CLOCK_DB ?= $(BUILD)/4_2_cts_repair.odb
-clock-report: $(CLOCK_DB) $(call stamp,$(FLOW)/clock_report.tcl $(FLOW)/load.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/func.sdc)
+clock-report: $(CLOCK_DB) $(call stamp,$(FLOW)/clock_report.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/func.sdc)
 	status=0; \
 	for corner in slow fast; do \
 	    $(call run,export CORNER=$$corner CLOCK_DB=$(CLOCK_DB) && $(OPENROAD) $(FLOW)/clock_report.tcl,clock_report_$$corner) || status=1; \

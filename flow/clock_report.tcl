@@ -1,7 +1,7 @@
 # Clock insertion delay from the pad and skew over every sink, at one corner
 source $::env(FLOW)/load.tcl
 read_db $::env(CLOCK_DB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+rc_setup
 read_sdc $::env(ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
@@ -18,8 +18,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    # The corner's own capacitance scale, as the sign-off extracts (rc.tcl)
+    file mkdir $::env(BUILD)/reports
+    read_spef [extract_corners $::env(BUILD)/reports/clock_report_$corner $corner]
     set wiring "extracted wiring"
 } else {
     estimate_parasitics -placement

@@ -120,9 +120,10 @@ GRT_HOLD_MARGIN = 0.05
 # missed (global-route trial of this pass).
 SHIFT_HOLD_MARGIN = 0.02
 # Timing ECO on the routed database, on extracted wiring
-# The sign-off's extraction reads about 12% more capacitance at slow than the flow's, which
-# left paths through long, heavily loaded nets 0.3 to 0.6 ns worse at sign-off (fourth pass)
-ECO_SETUP_MARGIN = 0.3
+# The flow's extraction now reads as the sign-off's does (rc.tcl: the kit's cut resistances,
+# the corner's capacitance scale, the sign-off's cell views), where before it read paths
+# through long nets 0.3 to 0.6 ns better and the fourth pass held a 0.3 ns margin for that.
+ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN  = 0.03
 ECO_HOLD_SWAP    = sg13g2_buf_1
 # A driver whose routed net reaches this slew at slow, and a memory output that reaches

@@ -1,4 +1,7 @@
 # Kit views with the slow and the fast corner in one session, for repair across corners
+# The standard cells' Liberty is the platform's copy, which the sign-off reads (an older
+# revision than the kit's, with other delay tables); pads and SRAMs are the kit's.
+source $::env(FLOW)/rc.tcl
 set kit $::env(KIT)
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -15,7 +18,7 @@ array set views {
 }
 foreach corner {slow fast} {
     lassign $views($corner) cell_view pad_view sram_view
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_view}.lib
+    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cell_view}.lib
     read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_${pad_view}.lib
     foreach macro $macros {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${sram_view}.lib
@@ -24,5 +27,5 @@ foreach corner {slow fast} {
 
 proc load_stage {name} {
     read_db $::env(BUILD)/$name.odb
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    rc_setup {slow fast}
 }

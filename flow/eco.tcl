@@ -26,9 +26,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
-# Extracted wiring from flow/extract.tcl, read for each corner
+# Extracted wiring from flow/extract.tcl, each corner's own copy (rc.tcl)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/5_2_route.spef
+    read_spef -corner $corner $::env(BUILD)/5_2_route_$corner.spef
 }
 
 proc summary {label} {
@@ -117,8 +117,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -m
 # repair_design gave up on some nets (RSZ-0075): an sg13g2_nand4_1 on the monitor FIFO read
 # kept a routed wire with 4.5 ns of slew at slow, and the monitor memory's read data drove
 # up to 78 fF against its 64 fF limit (fourth pass, sign-off's extraction). Each such driver
-# gets a strong buffer beside it, which takes the whole wire. The sign-off's extraction
-# reads about 12% more capacitance at slow than this one, so the slew bound sits well under
+# gets a strong buffer beside it, which takes the whole wire. The slew bound sits well under
 # the Liberty limit, and every memory output that reaches further than a buffer step away
 # is buffered.
 # A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at

@@ -33,11 +33,8 @@ check_antennas -report_file $reports/eco_antenna.txt
 write_db $::env(BUILD)/5_3_eco.odb
 
 # Timing after the ECO, on wiring extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(BUILD)/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/5_3_eco.spef
+foreach corner {slow fast} spef [extract_corners $::env(BUILD)/5_3_eco {slow fast}] {
+    read_spef -corner $corner $spef
 }
 summary "after eco"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt

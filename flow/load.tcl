@@ -9,8 +9,9 @@ foreach macro $macros {
 }
 
 source $::env(FLOW)/liberty.tcl
+source $::env(FLOW)/rc.tcl
 
 proc load_stage {name} {
     read_db $::env(BUILD)/$name.odb
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    rc_setup
 }

@@ -21,7 +21,8 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
     read_liberty $kit/sg13g2_sram/lib/${macro}_${sram_view}.lib
 }
 read_db $::env(SPREAD_DB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW)/rc.tcl
+rc_setup
 
 set limit $::env(PAD_SPREAD_NS)
 set failures {}
@@ -71,8 +72,8 @@ if {[llength [get_cells -quiet clkbuf_*]] == 0} {
 
 # Parasitics
 # SPREAD_SPEF names a SPEF or a folder with one for each corner view, such as the
-# sign-off's parasitics folder. Without it a SPEF beside the database is taken, and
-# failing that a placement estimate.
+# sign-off's parasitics folder. Without it the corner's SPEF beside the database (the
+# flow's extraction, NAME_CORNER.spef) is taken, and failing that a placement estimate.
 set spef ""
 if {[info exists ::env(SPREAD_SPEF)] && $::env(SPREAD_SPEF) ne ""} {
     set spef $::env(SPREAD_SPEF)
@@ -82,8 +83,8 @@ if {[info exists ::env(SPREAD_SPEF)] && $::env(SPREAD_SPEF) ne ""} {
     if {![file exists $spef]} {
         error "pad spread: no parasitics at $spef"
     }
-} elseif {[file exists [file rootname $::env(SPREAD_DB)].spef]} {
-    set spef [file rootname $::env(SPREAD_DB)].spef
+} elseif {[file exists [file rootname $::env(SPREAD_DB)]_$corner.spef]} {
+    set spef [file rootname $::env(SPREAD_DB)]_$corner.spef
 }
 if {$spef ne ""} {
     read_spef $spef

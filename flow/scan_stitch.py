@@ -67,7 +67,9 @@ def port_net(pad, pin):
 
 
 test_mode = port_net("u_pad_test_mode", "p2c").getNet()
-gate_master = db.findMaster("sg13g2_and2_1")
+# The gate drives the chain's last wire into the scan-out pad, whose input allows 2.5 ns of
+# slew at slow: sg13g2_and2_1 reached 2.502 ns there at sign-off on the release run.
+gate_master = db.findMaster("sg13g2_and2_2")
 latches = 0
 buffers = 0
 buffer_master = db.findMaster("sg13g2_buf_1")

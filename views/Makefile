@@ -50,7 +50,7 @@ $(VIEWS_OUT)/dunstable.lef: $(VIEWS_DB) $(VIEWS)/lef.tcl
 	$(call run,$(OPENROAD) $(VIEWS)/lef.tcl,lef)
 
 # Parasitics and the timing model, each corner in a session of its own
-$(VIEWS_OUT)/dunstable_%.spef: $(VIEWS_DB) $(VIEWS)/spef.tcl $(VIEWS)/kit.tcl
+$(VIEWS_OUT)/dunstable_%.spef: $(VIEWS_DB) $(VIEWS)/spef.tcl $(VIEWS)/kit.tcl $(ROOT)/flow/rc.tcl
 	$(call run,export CORNER=$* && $(OPENROAD) $(VIEWS)/spef.tcl,spef_$*)
 
 $(VIEWS_OUT)/dunstable_%.lib: $(VIEWS_OUT)/dunstable_%.spef $(VIEWS_DB) $(VIEWS)/liberty.tcl $(VIEWS)/kit.tcl $(SDC)

@@ -8,7 +8,8 @@ foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Cells, pads and SRAMs; the SRAMs' fast view is characterised at -55 C
+# Cells, pads and SRAMs; the SRAMs' fast view is characterised at -55 C. The standard cells'
+# Liberty is the platform's copy, which the sign-off reads (an older revision than the kit's).
 array set views {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
@@ -19,7 +20,7 @@ if {![info exists views($corner)]} {
     error "kit: no views for corner $corner"
 }
 lassign $views($corner) cell_view pad_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_view}.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cell_view}.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_${pad_view}.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_${sram_view}.lib

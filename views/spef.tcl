@@ -1,8 +1,11 @@
 # Extracted parasitics of the routed chip at one corner
+# The platform's rules hold one RC model (index 0). As the sign-off extracts, the cut
+# layers take the kit's resistances and the capacitance is scaled for the corner: 1.12 at
+# slow, 0.88 at fast, 1 at typical (flow/rc.tcl).
 source [file join [file dirname [info script]] kit.tcl]
-
-# The platform's rules hold one RC model (index 0), so every corner gets the same wiring for
-# now; only the cells' views differ between them.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(VIEWS_OUT)/dunstable_$corner.spef
+source $::env(ROOT)/flow/rc.tcl
+rc_setup
+set base $::env(VIEWS_OUT)/dunstable_${corner}_nominal
+extract_corners $base $corner
+file rename -force ${base}_$corner.spef $::env(VIEWS_OUT)/dunstable_$corner.spef
+file delete $base.spef
