@@ -77,7 +77,7 @@ signoff:
 signoff-steps: model units flow-gds own-tree own-final function-final
 
 flow-gds: flow-place
-	$(MAKE) -C flow cts grt route eco final gds
+	$(MAKE) -C flow cts grt route eco trim final gds
 
 # Clock insertion and skew on the built trees. A miss here fails make signoff at the end
 # without holding back the checks and the sign-off. The lane pad spread is judged on the

@@ -13,7 +13,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER ECO_MEMORY_SLEW_NS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
-       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER
+       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -30,7 +30,7 @@ PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
 run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan pdn regions place cts grt route eco final gds clock-report check check-db early pad-spread clean
+.PHONY: all synth floorplan pdn regions place cts grt route eco trim final gds clock-report check check-db early pad-spread clean
 
 # Source stamps
 # Stages depend on a stamp for each source, not on the source itself. A stamp is rewritten
@@ -68,6 +68,7 @@ SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
                      FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS
 all: place check
@@ -81,6 +82,7 @@ cts: $(BUILD)/4_3_shift_hold.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+trim: $(BUILD)/5_4_lane_trim.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -158,10 +160,20 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
 	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
 	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)
-	$(call run,cd $(ROOT) && taskset -c $(ROUTE_CPUS) openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
+	$(call run,export ECO_FROM=5_2_route ECO_STAGE=5_3_eco_1 ECO_TAG=eco_1 && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_1)
+	$(call run,export ECO_FROM=5_3_eco_1 ECO_STAGE=5_3_eco ECO_TAG=eco && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
+
+# Lane trim: the cells that load the lane registers sized for the window at every corner
+# (lane_trim.py), measured on the ECO's wiring, then routed and measured again
+$(BUILD)/5_4_lane_trim.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/lane_trim.py $(FLOW)/lane_trim_run.sh $(FLOW)/lane_trim_measure.tcl \
+                            $(FLOW)/lane_trim_apply.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl \
+                            $(FLOW)/corners.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,trim)
+	$(call run,cd $(ROOT) && $(FLOW)/lane_trim_run.sh $(TRIM_ROUNDS) $(ROUTE_CPUS) $(ROUTE_THREADS),5_4_lane_trim)
 
 # Metal fill, final database and DEF
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/5_4_lane_trim.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
 # GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,

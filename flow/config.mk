@@ -132,6 +132,12 @@ ECO_MAX_SLEW_NS  = 1.5
 ECO_DRIVE_BUFFER = sg13g2_buf_8
 # A memory input over this slew at slow (its limit is 0.595 ns) gets the buffer beside it
 ECO_MEMORY_SLEW_NS = 0.45
+# Lane trim: measuring sessions run side by side, one thread each, and rounds of measuring,
+# resizing and routing (lane_trim_run.sh). The routing moved a round's result by up to 7 ps
+# from its prediction on the release database (fifth pass); the next round starts from what
+# was routed, and a round that loses is dropped.
+TRIM_JOBS       = 12
+TRIM_ROUNDS     = 3
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14

@@ -1,8 +1,14 @@
 # Timing ECO on the routed database
 # The last setup, hold and slew misses are repaired on extracted wiring, and only the nets
-# whose pins were added or moved are routed again.
+# whose pins were added or moved are routed again. ECO_FROM names the stage read, with its
+# extraction at each corner beside it, and ECO_STAGE the one written (eco_antenna.tcl).
+# The ECO runs twice: the nets that the first pass adds are timed on an estimate until they
+# are routed, and on one trial a memory input that the first pass sped up missed hold by
+# 0.131 ns once extracted, where the pass had read +0.032 (fifth pass). The second pass
+# starts from the first one's extraction.
 source $::env(FLOW)/corners.tcl
-load_stage 5_2_route
+load_stage $::env(ECO_FROM)
+set tag $::env(ECO_TAG)
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +34,7 @@ set reports $::env(BUILD)/reports
 
 # Extracted wiring from flow/extract.tcl, each corner's own copy (rc.tcl)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/5_2_route_$corner.spef
+    read_spef -corner $corner $::env(BUILD)/$::env(ECO_FROM)_$corner.spef
 }
 
 proc summary {label} {
@@ -39,10 +45,10 @@ proc summary {label} {
     }
 }
 summary "routed"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical_before.txt
 foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_${corner}_before.txt
-    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_${corner}_before.txt
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/${tag}_setup_${corner}_before.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/${tag}_hold_${corner}_before.txt
 }
 
 # Where every cell stands and what it connects before the repair
@@ -247,16 +253,16 @@ foreach {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 # The new buffers crowd some pins' neighbourhoods: one trial stopped here on GRT-0232. The
 # detailed router clears the little overflow that is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${tag}_route_drc.rpt -verbose 1
 
 # Antenna rounds in a session of their own
 # This session's incremental global route ends with some congestion left to the detailed
 # router, and a repair_antennas here then handed the router guides that it refused
 # (DRT-0352, two trials). A new session reads the routed wiring without that state.
-write_db $::env(BUILD)/5_3_eco_routed.odb
+write_db $::env(BUILD)/$::env(ECO_STAGE)_routed.odb
 exec openroad -no_init -threads $::env(ROUTE_THREADS) -exit $::env(FLOW)/eco_antenna.tcl >@ stdout 2>@ stderr

@@ -9,6 +9,7 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
 }
 array set views {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 if {![info exists views($corner)]} {

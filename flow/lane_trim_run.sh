@@ -1,0 +1,67 @@
+#!/bin/bash
+# Lane trim in rounds on the ECO's database (flow/lane_trim.py has the method).
+#   lane_trim_run.sh ROUNDS CPUS THREADS
+# Each round finds the knobs of its database, measures every variant at slow, typical and fast
+# (TRIM_JOBS sessions at a time, one thread each), chooses, resizes and routes the chosen cells
+# (lane_trim_apply.tcl, pinned to CPUS) and measures the routed result. The next round starts
+# from it. A round that changes nothing ends the trim; one whose routed result has a worse
+# worst slack than its start is dropped, since the routing moved its bits further than its
+# model allowed, and ends the trim too. The database kept becomes 5_4_lane_trim.odb with its
+# SPEF files; build/flow/reports/lane_trim.rpt has every round's choice and measurement.
+set -euo pipefail
+rounds=$1 cpus=$2 threads=$3
+jobs=${TRIM_JOBS:-6}
+flow=$(cd "$(dirname "$0")" && pwd)
+top=$BUILD/lane_trim
+rm -rf "$top"
+mkdir -p "$top" "$BUILD/reports"
+measure() {  # dir db spef_base variant corner changes
+    CORNER=$5 TRIM_DB=$2 TRIM_SPEF=${3}_$5.spef TRIM_CHANGES=$6 TRIM_OUT=$1/$4_$5.txt \
+        openroad -no_init -threads 1 -exit "$flow/lane_trim_measure.tcl" > "$1/$4_$5.log" 2>&1 \
+        || { tail -5 "$1/$4_$5.log"; echo "lane trim: session $4 at $5 failed"; return 1; }
+}
+export -f measure
+export flow
+stage=5_3_eco
+report=$BUILD/reports/lane_trim.rpt
+: > "$report"
+for round in $(seq 1 "$rounds"); do
+    dir=$top/round_$round
+    mkdir -p "$dir"
+    for corner in slow typ fast; do
+        test -s "$BUILD/${stage}_$corner.spef" || { echo "lane trim: no $BUILD/${stage}_$corner.spef"; exit 1; }
+    done
+    CORNER=slow TRIM_DB=$BUILD/$stage.odb TRIM_KNOBS=$dir/knobs.txt openroad -no_init -threads 1 \
+        -exit "$flow/lane_trim_measure.tcl" > "$dir/knobs.log" 2>&1 || { tail -5 "$dir/knobs.log"; exit 1; }
+    python3 "$flow/lane_trim.py" plan "$dir/knobs.txt" "$dir"
+    for variant in $(cat "$dir/variants.txt"); do
+        for corner in slow typ fast; do
+            echo "$dir $BUILD/$stage.odb $BUILD/$stage $variant $corner $dir/$variant.changes"
+        done
+    done | xargs -P "$jobs" -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" "$5"'
+    python3 "$flow/lane_trim.py" choose "$dir/knobs.txt" "$dir" "$dir/changes.txt"
+    { echo "# round $round on $stage"; cat "$dir/changes.txt.rpt"; } >> "$report"
+    if [ ! -s "$dir/changes.txt" ]; then
+        echo "# round $round changes nothing; the trim ends" >> "$report"
+        break
+    fi
+    next=5_4_lane_trim_r$round
+    TRIM_FROM=$stage TRIM_TO=$next TRIM_CHANGES=$dir/changes.txt \
+        taskset -c "$cpus" openroad -no_init -threads "$threads" -exit "$flow/lane_trim_apply.tcl"
+    for corner in slow typ fast; do echo "$dir $BUILD/$next.odb $BUILD/$next after $corner"; done \
+        | xargs -P 3 -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" ""'
+    python3 "$flow/lane_trim.py" verify "$dir" "$dir/changes.txt"
+    sed -n '/^# measured after/,$p' "$dir/changes.txt.rpt" >> "$report"
+    before=$(python3 "$flow/lane_trim.py" worst "$dir" base)
+    after=$(python3 "$flow/lane_trim.py" worst "$dir" after)
+    if awk -v a="$after" -v b="$before" 'BEGIN { exit !(a < b) }'; then
+        echo "# round $round: worst slack $after ns after routing against $before before; dropped, the trim ends" >> "$report"
+        break
+    fi
+    echo "# round $round: worst slack $before -> $after ns; kept" >> "$report"
+    stage=$next
+done
+echo "# kept: $stage" >> "$report"
+cp "$BUILD/$stage.odb" "$BUILD/5_4_lane_trim.odb"
+for corner in slow typ fast; do cp "$BUILD/${stage}_$corner.spef" "$BUILD/5_4_lane_trim_$corner.spef"; done
+cat "$report"
