@@ -13,7 +13,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER ECO_MEMORY_SLEW_NS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
-       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS
+       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS ECO_PATH_SLEW_NS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -70,7 +70,7 @@ SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL AN
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
-                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS
+                     FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS ECO_PATH_SLEW_NS
 all: place check
 
 synth: $(BUILD)/1_synth.odb

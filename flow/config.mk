@@ -124,20 +124,24 @@ SHIFT_HOLD_MARGIN = 0.02
 # the corner's capacitance scale, the sign-off's cell views), where before it read paths
 # through long nets 0.3 to 0.6 ns better and the fourth pass held a 0.3 ns margin for that.
 ECO_SETUP_MARGIN = 0.05
-ECO_HOLD_MARGIN  = 0.03
+# The ECO times the nets it adds on an estimate until they are routed: memory inputs read
+# +0.031 and +0.032 ns of hold in the ECO and -0.011 and -0.131 ns once routed (fifth pass)
+ECO_HOLD_MARGIN  = 0.08
 ECO_HOLD_SWAP    = sg13g2_buf_1
 # A driver whose routed net reaches this slew at slow, and a memory output that reaches
 # further than a buffer step (CTS_BUFFER_DISTANCE), gets this buffer beside it
 ECO_MAX_SLEW_NS  = 1.5
+# The same for a driver on a path that misses setup at slow
+ECO_PATH_SLEW_NS = 0.8
 ECO_DRIVE_BUFFER = sg13g2_buf_8
 # A memory input over this slew at slow (its limit is 0.595 ns) gets the buffer beside it
 ECO_MEMORY_SLEW_NS = 0.45
 # Lane trim: measuring sessions run side by side, one thread each, and rounds of measuring,
-# resizing and routing (lane_trim_run.sh). The routing moved a round's result by up to 7 ps
-# from its prediction on the release database (fifth pass); the next round starts from what
-# was routed, and a round that loses is dropped.
+# resizing and routing, lane A and lane B in turn (lane_trim_run.sh). The routing moved a
+# round's result by up to 7 ps from its prediction on the release database and 12 ps on a
+# trial (fifth pass); each round starts from what was routed, and a round that loses is dropped.
 TRIM_JOBS       = 12
-TRIM_ROUNDS     = 3
+TRIM_ROUNDS     = 4
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14

@@ -211,7 +211,35 @@ foreach inst [$block getInsts] {
             -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
     }
 }
-puts "eco: $driven drivers of long nets and memory inputs buffered"
+# Drivers on the paths that miss setup at slow
+# A gate that drives a long routed wire on a failing path gets the buffer too, under the
+# general bound: an sg13g2_nand2_2 behind the monitor memory's read data drove 230 fF at
+# 1.23 ns of slew into mon_word[19], and repair_timing, unable to buffer it (RSZ-0075), left
+# that path at -0.100 ns (fifth pass).
+set path_driven 0
+set seen {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -corner slow] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_PATH_SLEW_NS)} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]
+            || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]
+            || [[$iterm getNet] getName] in $seen} {
+            continue
+        }
+        lappend seen [[$iterm getNet] getName]
+        buffer_driver $iterm
+        incr path_driven
+    }
+}
+puts "eco: $driven drivers of long nets and memory inputs buffered, $path_driven of them on failing paths"
 summary "long nets buffered"
 
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)

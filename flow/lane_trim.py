@@ -13,7 +13,8 @@ in finer steps (fifth pass, runs/fifth_pass.rst):
          delays the clock pad, and the toggle register's clock tap, whose delay scales with
          the corner unlike the loads';
   tap    a data register pair's clock tap, which moves both bits and, through the trunk's
-         load, the lane's other bits a little.
+         load, the lane's other bits a little (measured, but not listed as a knob since its
+         trunk is routed again: 12 ps from the prediction on the fifth pass's trial).
 
 flow/lane_trim_measure.tcl measures each lane data port's setup and hold slack at one corner
 with a set of cells resized. This script plans the measurements (every data knob at one size
@@ -22,15 +23,18 @@ takes each change as adding its measured shift to the base and chooses, for each
 sizes that give the largest smallest slack over the lane's ports, both sides and all corners:
 every combination of the clock knobs, for each the best tap and data sizes of each tap's ports,
 then single-knob moves on the full model (the taps' shifts of other bits included) while they
-gain. The routed result is measured again (verify); the next round starts from it, unless its
-worst slack fell, in which case that round's database is dropped and the trim ends.
+gain. A round trims one lane; the routed result is measured again (verify) and the next round
+starts from it, unless that lane's worst slack fell or the other lane's did, in which case the
+round's database is dropped and that lane is trimmed no further.
 
     lane_trim.py plan KNOBS DIR          writes DIR/<variant>.changes and DIR/variants.txt
-    lane_trim.py choose KNOBS DIR OUT    reads DIR/<variant>_<corner>.txt, writes OUT (changes)
-                                         and OUT.rpt (the choice and the predicted slack)
+    lane_trim.py choose KNOBS DIR OUT [LANES]
+                                         reads DIR/<variant>_<corner>.txt, writes OUT (changes)
+                                         and OUT.rpt (the choice and the predicted slack) for the
+                                         lanes named (a, b or ab; all unless given)
     lane_trim.py verify DIR OUT          reads DIR/after_<corner>.txt and appends it to OUT.rpt,
                                          with a note where a lane fell 2 ps under its prediction
-    lane_trim.py worst DIR NAME          the worst slack of DIR/NAME_<corner>.txt
+    lane_trim.py worst DIR NAME [LANES]  the worst slack of DIR/NAME_<corner>.txt over the lanes
 """
 import itertools
 import os
@@ -270,8 +274,10 @@ def choose_lane(model, lane):
     return ports, choice
 
 
-def choose(knobs_path, folder, out):
+def choose(knobs_path, folder, out, lanes=None):
     knobs = read_knobs(knobs_path)
+    if lanes:
+        knobs = {n: k for n, k in knobs.items() if k["lane"] in lanes}
     model = Model(knobs, folder)
     report = ["# Lane trim: choice from the measured windows (slack in ns, smallest over both sides)",
               "# lane corner base chosen"]
@@ -310,6 +316,8 @@ def verify(folder, out):
     for corner in CORNERS:
         rows = read_rows(os.path.join(folder, f"after_{corner}.txt"))
         for lane in ("a", "b"):
+            if (lane, corner) not in predicted:
+                continue
             measured = min(min(v) for p, v in rows.items() if p.startswith(f"lane_{lane}_"))
             lines.append(f"# {lane} {corner} {predicted[(lane, corner)]:.6f} {measured:.6f}")
             if measured < predicted[(lane, corner)] - VERIFY_NS:
@@ -322,9 +330,10 @@ def verify(folder, out):
     print("\n".join(lines))
 
 
-def worst(folder, name):
-    """The smallest slack over both lanes, both sides and every corner of one measurement."""
-    value = min(min(min(v) for v in read_rows(os.path.join(folder, f"{name}_{corner}.txt")).values())
+def worst(folder, name, lanes="ab"):
+    """The smallest slack over the lanes, both sides and every corner of one measurement."""
+    value = min(min(min(v) for p, v in read_rows(os.path.join(folder, f"{name}_{corner}.txt")).items()
+                    if p[5] in lanes)
                 for corner in CORNERS)
     print(f"{value:.6f}")
 
@@ -332,11 +341,11 @@ def worst(folder, name):
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "plan":
         plan(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 5 and sys.argv[1] == "choose":
-        choose(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif len(sys.argv) in (5, 6) and sys.argv[1] == "choose":
+        choose(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "verify":
         verify(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 4 and sys.argv[1] == "worst":
-        worst(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "worst":
+        worst(*sys.argv[2:])
     else:
         sys.exit(__doc__)

@@ -3,10 +3,10 @@
 #   lane_trim_run.sh ROUNDS CPUS THREADS
 # Each round finds the knobs of its database, measures every variant at slow, typical and fast
 # (TRIM_JOBS sessions at a time, one thread each), chooses, resizes and routes the chosen cells
-# (lane_trim_apply.tcl, pinned to CPUS) and measures the routed result. The next round starts
-# from it. A round that changes nothing ends the trim; one whose routed result has a worse
-# worst slack than its start is dropped, since the routing moved its bits further than its
-# model allowed, and ends the trim too. The database kept becomes 5_4_lane_trim.odb with its
+# (lane_trim_apply.tcl, pinned to CPUS) and measures the routed result. Rounds take lane A and
+# lane B in turn. The next round starts from the routed result, unless the trimmed lane did not
+# gain or the other lane lost (the routing moved the bits further than the model allowed): then
+# the round is dropped, and that lane, like one whose round changes nothing, is not trimmed again. The database kept becomes 5_4_lane_trim.odb with its
 # SPEF files; build/flow/reports/lane_trim.rpt has every round's choice and measurement.
 set -euo pipefail
 rounds=$1 cpus=$2 threads=$3
@@ -25,7 +25,15 @@ export flow
 stage=5_3_eco
 report=$BUILD/reports/lane_trim.rpt
 : > "$report"
+done_lanes=""
 for round in $(seq 1 "$rounds"); do
+    # Rounds take lane A and lane B in turn, so that routing that misses in one lane does not
+    # cost the other lane its gain
+    lane=$( [ $((round % 2)) = 1 ] && echo a || echo b )
+    other=$( [ "$lane" = a ] && echo b || echo a )
+    if [[ "$done_lanes" == *$lane* ]]; then
+        continue
+    fi
     dir=$top/round_$round
     mkdir -p "$dir"
     for corner in slow typ fast; do
@@ -39,11 +47,12 @@ for round in $(seq 1 "$rounds"); do
             echo "$dir $BUILD/$stage.odb $BUILD/$stage $variant $corner $dir/$variant.changes"
         done
     done | xargs -P "$jobs" -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" "$5"'
-    python3 "$flow/lane_trim.py" choose "$dir/knobs.txt" "$dir" "$dir/changes.txt"
-    { echo "# round $round on $stage"; cat "$dir/changes.txt.rpt"; } >> "$report"
+    python3 "$flow/lane_trim.py" choose "$dir/knobs.txt" "$dir" "$dir/changes.txt" "$lane"
+    { echo "# round $round, lane $lane, on $stage"; cat "$dir/changes.txt.rpt"; } >> "$report"
     if [ ! -s "$dir/changes.txt" ]; then
-        echo "# round $round changes nothing; the trim ends" >> "$report"
-        break
+        echo "# round $round changes nothing in lane $lane" >> "$report"
+        done_lanes="$done_lanes$lane"
+        continue
     fi
     next=5_4_lane_trim_r$round
     TRIM_FROM=$stage TRIM_TO=$next TRIM_CHANGES=$dir/changes.txt \
@@ -52,13 +61,17 @@ for round in $(seq 1 "$rounds"); do
         | xargs -P 3 -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" ""'
     python3 "$flow/lane_trim.py" verify "$dir" "$dir/changes.txt"
     sed -n '/^# measured after/,$p' "$dir/changes.txt.rpt" >> "$report"
-    before=$(python3 "$flow/lane_trim.py" worst "$dir" base)
-    after=$(python3 "$flow/lane_trim.py" worst "$dir" after)
-    if awk -v a="$after" -v b="$before" 'BEGIN { exit !(a < b) }'; then
-        echo "# round $round: worst slack $after ns after routing against $before before; dropped, the trim ends" >> "$report"
-        break
+    before=$(python3 "$flow/lane_trim.py" worst "$dir" base "$lane")
+    after=$(python3 "$flow/lane_trim.py" worst "$dir" after "$lane")
+    before_other=$(python3 "$flow/lane_trim.py" worst "$dir" base "$other")
+    after_other=$(python3 "$flow/lane_trim.py" worst "$dir" after "$other")
+    if awk -v a="$after" -v b="$before" -v ao="$after_other" -v bo="$before_other" \
+           'BEGIN { exit !(a <= b || ao < bo - 0.0005) }'; then
+        echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; dropped, lane $lane trimmed no further" >> "$report"
+        done_lanes="$done_lanes$lane"
+        continue
     fi
-    echo "# round $round: worst slack $before -> $after ns; kept" >> "$report"
+    echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; kept" >> "$report"
     stage=$next
 done
 echo "# kept: $stage" >> "$report"
