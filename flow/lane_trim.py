@@ -13,8 +13,8 @@ in finer steps (fifth pass, runs/fifth_pass.rst):
          delays the clock pad, and the toggle register's clock tap, whose delay scales with
          the corner unlike the loads';
   tap    a data register pair's clock tap, which moves both bits and, through the trunk's
-         load, the lane's other bits a little (measured, but not listed as a knob since its
-         trunk is routed again: 12 ps from the prediction on the fifth pass's trial).
+         load, the lane's other bits a little. Its input sits on the lane's trunk, which is
+         routed again with it: one trial lane fell 12 ps from its prediction (fifth pass).
 
 flow/lane_trim_measure.tcl measures each lane data port's setup and hold slack at one corner
 with a set of cells resized. This script plans the measurements (every data knob at one size
@@ -25,13 +25,15 @@ every combination of the clock knobs, for each the best tap and data sizes of ea
 then single-knob moves on the full model (the taps' shifts of other bits included) while they
 gain. A round trims one lane; the routed result is measured again (verify) and the next round
 starts from it, unless that lane's worst slack fell or the other lane's did, in which case the
-round's database is dropped and that lane is trimmed no further.
+round's database is dropped; that lane's next round then leaves the data taps alone, and after
+a second drop the lane is trimmed no further.
 
     lane_trim.py plan KNOBS DIR          writes DIR/<variant>.changes and DIR/variants.txt
-    lane_trim.py choose KNOBS DIR OUT [LANES]
+    lane_trim.py choose KNOBS DIR OUT [LANES [KINDS]]
                                          reads DIR/<variant>_<corner>.txt, writes OUT (changes)
                                          and OUT.rpt (the choice and the predicted slack) for the
-                                         lanes named (a, b or ab; all unless given)
+                                         lanes named (a, b or ab; all unless given), with the knob
+                                         kinds named (data,clock,tap unless given)
     lane_trim.py verify DIR OUT          reads DIR/after_<corner>.txt and appends it to OUT.rpt,
                                          with a note where a lane fell 2 ps under its prediction
     lane_trim.py worst DIR NAME [LANES]  the worst slack of DIR/NAME_<corner>.txt over the lanes
@@ -274,11 +276,14 @@ def choose_lane(model, lane):
     return ports, choice
 
 
-def choose(knobs_path, folder, out, lanes=None):
+def choose(knobs_path, folder, out, lanes=None, kinds="data,clock,tap"):
     knobs = read_knobs(knobs_path)
+    plan_knobs = dict(knobs)
     if lanes:
         knobs = {n: k for n, k in knobs.items() if k["lane"] in lanes}
-    model = Model(knobs, folder)
+    model = Model(plan_knobs, folder)
+    knobs = {n: k for n, k in knobs.items() if k["kind"] in kinds.split(",")}
+    model.knobs = knobs
     report = ["# Lane trim: choice from the measured windows (slack in ns, smallest over both sides)",
               "# lane corner base chosen"]
     chosen = []
@@ -341,7 +346,7 @@ def worst(folder, name, lanes="ab"):
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "plan":
         plan(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) in (5, 6) and sys.argv[1] == "choose":
+    elif len(sys.argv) in (5, 6, 7) and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "verify":
         verify(sys.argv[2], sys.argv[3])

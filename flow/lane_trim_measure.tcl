@@ -72,10 +72,10 @@ if {[info exists ::env(TRIM_KNOBS)] && $::env(TRIM_KNOBS) ne ""} {
                 if {$q eq "NULL" || [$q getNet] eq "NULL"} {
                     continue
                 }
-                # The lane clock's tap sets where the clock falls and scales with the corner
-                # unlike the loads. The data taps are left alone: one on the routed trial moved
-                # its lane 12 ps from the prediction, since its trunk was routed again (fifth pass).
-                if {[string match *toggle_q* [$inst getName]]} {
+                # The register's clock tap: the lane clock's tap sets where the clock falls and
+                # scales with the corner unlike the loads, and a data tap moves its pair of bits
+                # (fifth pass). A data tap is listed once for each of its ports.
+                if {$kind eq "data" || [string match *toggle_q* [$inst getName]]} {
                     set tap [[[$inst findITerm CLK] getNet] getFirstOutput]
                     if {$tap ne "NULL" && [string match lane_*_spine_tap_* [[$tap getInst] getName]]} {
                         set cell [$tap getInst]

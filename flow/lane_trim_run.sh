@@ -6,7 +6,8 @@
 # (lane_trim_apply.tcl, pinned to CPUS) and measures the routed result. Rounds take lane A and
 # lane B in turn. The next round starts from the routed result, unless the trimmed lane did not
 # gain or the other lane lost (the routing moved the bits further than the model allowed): then
-# the round is dropped, and that lane, like one whose round changes nothing, is not trimmed again. The database kept becomes 5_4_lane_trim.odb with its
+# the round is dropped and the lane's next round leaves the data taps alone; a lane dropped
+# twice, or whose round changes nothing, is not trimmed again. The database kept becomes 5_4_lane_trim.odb with its
 # SPEF files; build/flow/reports/lane_trim.rpt has every round's choice and measurement.
 set -euo pipefail
 rounds=$1 cpus=$2 threads=$3
@@ -26,6 +27,7 @@ stage=5_3_eco
 report=$BUILD/reports/lane_trim.rpt
 : > "$report"
 done_lanes=""
+no_taps=""
 for round in $(seq 1 "$rounds"); do
     # Rounds take lane A and lane B in turn, so that routing that misses in one lane does not
     # cost the other lane its gain
@@ -47,8 +49,12 @@ for round in $(seq 1 "$rounds"); do
             echo "$dir $BUILD/$stage.odb $BUILD/$stage $variant $corner $dir/$variant.changes"
         done
     done | xargs -P "$jobs" -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" "$5"'
-    python3 "$flow/lane_trim.py" choose "$dir/knobs.txt" "$dir" "$dir/changes.txt" "$lane"
-    { echo "# round $round, lane $lane, on $stage"; cat "$dir/changes.txt.rpt"; } >> "$report"
+    kinds=data,clock,tap
+    if [[ "$no_taps" == *$lane* ]]; then
+        kinds=data,clock
+    fi
+    python3 "$flow/lane_trim.py" choose "$dir/knobs.txt" "$dir" "$dir/changes.txt" "$lane" "$kinds"
+    { echo "# round $round, lane $lane, knobs $kinds, on $stage"; cat "$dir/changes.txt.rpt"; } >> "$report"
     if [ ! -s "$dir/changes.txt" ]; then
         echo "# round $round changes nothing in lane $lane" >> "$report"
         done_lanes="$done_lanes$lane"
@@ -67,8 +73,13 @@ for round in $(seq 1 "$rounds"); do
     after_other=$(python3 "$flow/lane_trim.py" worst "$dir" after "$other")
     if awk -v a="$after" -v b="$before" -v ao="$after_other" -v bo="$before_other" \
            'BEGIN { exit !(a <= b || ao < bo - 0.0005) }'; then
-        echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; dropped, lane $lane trimmed no further" >> "$report"
-        done_lanes="$done_lanes$lane"
+        if [[ "$no_taps" == *$lane* ]]; then
+            echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; dropped, lane $lane trimmed no further" >> "$report"
+            done_lanes="$done_lanes$lane"
+        else
+            echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; dropped, lane $lane's next round without the data taps" >> "$report"
+            no_taps="$no_taps$lane"
+        fi
         continue
     fi
     echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; kept" >> "$report"
