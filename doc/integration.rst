@@ -8,9 +8,9 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-Unless a figure names another run, it comes from the release 1.0 run, ``make signoff`` in a clean
-clone at commit ec867b8 (run record *Release 1.0*). That design is not signed off, and what stays
-open is listed at the end.
+Unless a figure names another run, it comes from the release 1.1 run, ``make signoff`` in a clean
+clone declared at commit ff03929 (run record *Release 1.1*). That design is not signed off, and what
+stays open is listed at the end.
 
 Pad ring
 ========
@@ -110,26 +110,26 @@ at the slow corner was:
    * - CORE_CLK
      - ``core_clk``
      - 4,492
-     - 2.732 to 3.171
-     - 0.439
+     - 2.842 to 3.259
+     - 0.417
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 60 / 3
-     - 2.446 to 3.318
-     - 0.460 / 0.051
+     - 2.542 to 3.402
+     - 0.478 / 0.045
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
      - 290 / 12
-     - 2.085 to 2.467
-     - 0.382 / 0.137
+     - 2.152 to 2.541
+     - 0.389 / 0.142
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
      - 148 / 1
-     - 2.326 to 3.122
-     - 0.247
+     - 2.424 to 3.217
+     - 0.263
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -294,21 +294,13 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.0 is not signed off. These are the points that remain:
+Release 1.1 is not signed off. These are the points that remain:
 
-* **Lane window.** At the slow corner lane B's data pads switch up to 0.554 ns before the lane
-  clock's falling edge, 4 ps more than the 0.55 ns that the specification's 0.6 ns window leaves
-  after the clock's 50 ps uncertainty (board table in *Dunstable-MDL ports and registers*, section
-  Data sheet). Lane A is within the window at slow and fast, and lane B at fast; at typical, sign-off
-  reads lane A's latest pad 6 ps late. The DAC itself still sees more than 6 ns of setup and hold
-  margin.
-* **Core speed at slow.** At 1.08 V and 125 C, 9 paths from the monitor reset through the monitor
-  FIFO's hold and pop logic into ``mon_first`` and ``mon_second`` miss setup by up to 0.605 ns
-  (sign-off), so until they are fixed the core clock needs about 9.3 ns at that corner rather than
-  8.695 ns. Typical and fast meet 8.695 ns.
-* **Slew.** The read enable of one wave SRAM sees a 0.905 ns edge at slow against its 0.595 ns limit,
-  and ``scan_out[3]``'s pad input 2.502 ns against 2.5 ns. Neither changes the function; the first
-  lengthens that SRAM's read at slow.
+* **Lane window.** At the typical corner lane B's latest data pad (``lane_b_d[0]``) switches 1 ps
+  later than the 0.55 ns after the lane clock's falling edge that the specification's 0.6 ns window
+  leaves after the clock's 50 ps uncertainty. Lane A is within the window at every corner, and lane
+  B at slow and fast (board table in *Dunstable-MDL ports and registers*, section Data sheet). The
+  DAC itself still sees more than 6 ns of setup and hold margin.
 * **LMS alignment.** The monitor record's start is uncertain by one MON_CLK cycle, so adaptation
   under-weights components near 50 MHz (*Dunstable-MDL specification*, section Alignment limit).
   The host should low-pass its target shapes.

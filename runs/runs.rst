@@ -192,3 +192,23 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,429,035
      - 52.17%
+   * - :doc:`fifth_pass` (``flow_l``)
+     - one-hot read select
+     - two-pass ECO, sign-off's extraction in the flow
+     - +0.090
+     - 0
+     - -0.009 (lane window, before the trim)
+     - 0
+     - not run
+     - 1,426,366
+     - 52.07%
+   * - :doc:`release_1_1`
+     - one-hot read select
+     - sign-off, clean clone
+     - +0.090
+     - 0
+     - -0.001 (lane window, lane B at typical)
+     - 0
+     - 0
+     - 1,426,363
+     - 52.07%

@@ -10,83 +10,77 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.0, drawn from its GDS by `make layout-png`: Metal1 to Metal5 in blue,
+The routed chip of release 1.1, drawn from its GDS by `make layout-png`: Metal1 to Metal5 in blue,
 red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table SRAM stand in the
 northwest, the monitor and drive-capture memories in the south, and the southwest keep-out for the
 process monitor and temperature sensor is the empty square that only the TopMetal grid crosses.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is declared at commit ec867b8 for the RTL, the constraints and the flow; the commits
-after it carry its records, the documents, the pending list and one change to `make signoff`
-itself (its board-table step now holds the signed-off database instead of rebuilding a stage). `make signoff
-SIGNOFF_FLAGS=--record` ran in a clean clone started at a4a1d0f. Two commits that changed only the
-timing ECO stage (`flow/eco.tcl`, `flow/eco_antenna.tcl`) were pulled into the clone while its
-detailed router was running, before the ECO stage started, so every stage of the database was
-built from the files of ec867b8 (`runs/release.rst`). The RTL was frozen at commit e877449; the one
-change since, f4bc97a, decodes the monitor FIFO's read select one-hot for the worst setup path of
-the third pass, and the unit bench, the chip bench, coverage and mutants were run on it.
+Release 1.1 is declared at commit ff03929 for the RTL, the constraints and the flow. `make signoff
+SIGNOFF_FLAGS=--record` ran in a clean clone started at 5e2803f; ff03929, which changes only the
+lane trim stage, was pulled into the clone during its ECO, before that stage started, so every
+stage of the database was built from the files of ff03929 (`runs/release_1_1.rst`). The RTL is
+unchanged since release 1.0 (last change f4bc97a).
 
-**The chip is not signed off.** The run ended in SIGNOFF FAIL with 25 checks passed, among them
-LVS, equivalence, gate-level simulation, crossings, IR drop, antenna and routing. DRC (no marker in
-any deck) and the clock checks failed only on pending rows with nothing left under them, which the
-pending list of the commits after it drops (a rerun of the timing checks on the same database reads
-the clocks as passing and the rest as open). Register hold is met at every corner in both modes.
-What stays open is listed below and in `signoff/pending`, each with its best figure.
+**The chip is not signed off, by one picosecond.** The run ended in SIGNOFF FAIL with 27 checks
+passed, among them DRC (no marker in any deck), LVS, equivalence, gate-level simulation, crossings,
+IR drop, antenna, routing and clocks. Slack and electrical failed on one lane-window endpoint,
+`lane_b_d[0]` at -0.001 ns (setup at typical), and on release 1.0's pending rows for setup, slew
+and the window's hold side, which had nothing left under them; with the pending list of the
+commit that follows, a rerun of the timing checks on the same database reads electrical and clocks as passing and slack as open on that one endpoint.
+Register setup and hold and every slew are met at every corner in both modes.
 
 ## Targets and results
 
-Every figure comes from the release run (commit ec867b8, `build/signoff/full` of the clean clone,
-recorded in `runs/signoff.csv` and `runs/release.rst`) unless it names another. Figures marked
-estimated rest on the placement's wiring estimate; the rest come from the sign-off's own
-extraction.
+Every figure comes from the release 1.1 run (commit ff03929, `build/signoff/full` of the clean
+clone, recorded in `runs/signoff.csv` and `runs/release_1_1.rst`) unless it names another. Figures
+marked estimated rest on the placement's wiring estimate; the rest come from the sign-off's own
+extraction, which the flow now reproduces (`flow/rc.tcl`).
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | **-0.605 ns**, 9 endpoints, TNS -1.153 ns (monitor FIFO hold and pop logic into `mon_first`, `mon_second`) | ec867b8, release run |
-| Setup, `func` at typical and fast | slack >= 0 | met | ec867b8, release run |
-| Hold, `func`, every corner | slack >= 0 | met | ec867b8, release run |
-| Both modes (`shift` at 40 ns), every corner | slack >= 0 | setup and hold met | ec867b8, release run |
-| Lane window (pad spread, each lane, slow and fast) | +-0.6 ns less 50 ps | **-0.004 ns** hold at slow (3 pads), **-0.006 ns** setup at typical (7 pads); fast met | ec867b8, release run, board table |
-| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 3.17, 3.32, 2.47 ns at slow (estimated); sign-off's clocks check passes | ec867b8, `make -C flow clock-report` in the release run |
-| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.439 / 0.460 (DCO), 0.382 (MON_CLK), 0.247 (SCK) ns at slow (estimated) | ec867b8, release run |
-| Slew and capacitance | Liberty limits | capacitance met; slew over on 2 pins (**0.905 ns** at an SRAM `A_REN` against 0.595, and 2 ps over on `scan_out[3]`'s pad input) | ec867b8, release run |
-| Clock slew | 150 ps at typical | met | ec867b8, release run |
-| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | ec867b8, `make units` |
+| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.090 ns (monitor reset into `rd_bin_q`; -0.605 ns in release 1.0) | ff03929, release 1.1 run |
+| Setup, `func` at typical and fast | slack >= 0 | met | ff03929, release 1.1 run |
+| Hold, `func`, every corner | slack >= 0 | met, +0.078 ns at fast, +0.129 ns at slow (registers and memories); shift +0.018 ns at slow | ff03929, release 1.1 run |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | setup and hold met | ff03929, release 1.1 run |
+| Lane window (pad spread, each lane, every corner) | +-0.6 ns less 50 ps | lane A met; lane B **-0.001 ns** setup at typical (`lane_b_d[0]`), met at slow and fast | ff03929, release 1.1 run, board table |
+| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 3.26, 3.40, 2.54 ns at slow (estimated); sign-off's clocks check passes | ff03929, `make -C flow clock-report` in the release 1.1 run |
+| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.417 / 0.478 (DCO), 0.389 (MON_CLK), 0.263 (SCK) ns at slow (estimated) | ff03929, release 1.1 run |
+| Slew and capacitance | Liberty limits | met | ff03929, release 1.1 run |
+| Clock slew | 150 ps at typical | met | ff03929, release 1.1 run |
+| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | ff03929, `make units` |
 | Trigger to light | equal shot to shot | 633 to 659 ns over 20 shots, first shot after each reset within the spread | 6f4bea1, chip bench `+test=resets,first_shot` |
-| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | ec867b8, release run |
-| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5 routed | 52.17% routed | ec867b8, release run (`make -C checks utilization`) |
-| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | ec867b8, release run |
-| Southwest keep-out, a fifth of the core width | empty | 340.20 um square, no cell and no Metal1 to Metal5 | ec867b8, release run |
-| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | ec867b8, release run |
-| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.08% | ec867b8, release run |
-| DRC, LVS | clean | no marker in any deck (Metal2 global density 37.85%); LVS clean | ec867b8, release run |
+| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | ff03929, release 1.1 run |
+| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5 routed | 52.07% routed | ff03929, release 1.1 run (`make -C checks utilization`) |
+| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | ff03929, release 1.1 run |
+| Southwest keep-out, a fifth of the core width | empty | 340.20 um square, no cell and no Metal1 to Metal5 | ff03929, release 1.1 run |
+| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | ff03929, release 1.1 run |
+| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.08% | ff03929, release 1.1 run |
+| DRC, LVS | clean | no marker in any deck; LVS clean | ff03929, release 1.1 run |
 | Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8), the planned size corrected in the specification | 508f793, `runs/fir_taps.rst` |
-| Coverage, lines and branches | 90% | 98.2% and 98.2% | 6f4bea1, `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | ec867b8, release run |
+| Coverage, lines and branches | 90% | 98.2% and 98.2% | ff03929, release 1.1 run |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | ff03929, release 1.1 run |
 
 ## Closed and open
 
-Closed in this release (`runs/fourth_pass.rst` has each cause and the figures before and after):
-the shift-mode hold on functional crossings (a shift-mode hold pass after the tree), the clock slew
-on a long leaf (registers left on trunk nets get a leaf buffer), the capacitance misses and most of
-the slew misses (no `sg13g2_buf_1` in repair, the FIFO read select decoded one-hot, long routed nets
-and memory outputs buffered in the ECO), the Metal2 density (31.78% to 37.85% of the die), the utilization (1,922 hold
-buffers down to 694, the core drawn for the measured growth and held to 52% +-0.5), and the lane
-window from -0.694 / -0.801 ns to within 6 ps (the lane clock's fall traced through its toggle
-register only, then the taps and the clock's launch rebalanced).
+Closed in release 1.1 (`runs/fifth_pass.rst` has each cause and the figures before and after):
+setup at slow (-0.605 ns in release 1.0) and the two slew pins, once the flow's extraction and
+views were made the sign-off's (the platform's `setRC.tcl` had set the cut layers at a tenth of
+the kit's resistance, the corners' capacitance scale was missing, and the cell Liberty was another
+revision), with the ECO run twice and drivers on failing paths buffered; hold after the ECO; and
+the lane window's hold side at slow and lane A's setup at typical, by the new lane trim stage,
+which sizes the cells that load the lane registers from windows measured at every corner.
+Release 1.0 closed the shift-mode hold, the clock slew on a long leaf, the capacitance misses,
+the Metal2 density and the utilization band (`runs/fourth_pass.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup at slow, -0.605 ns on 9 endpoints: the monitor reset and FIFO hold and pop logic drive long
-  routed nets through weak gates into `mon_first` and `mon_second`. The flow's own extraction reads
-  the path at -0.05 ns, so the ECO's slew bound did not reach it. A trial ECO with a tighter bound met
-  setup at sign-off but broke hold at the SRAM address pins by 0.107 ns.
-- Slew on an SRAM read enable (0.905 ns against 0.595 at slow) and 2 ps over on `scan_out[3]`'s pad
-  input.
-- The lane window, missed by 4 ps (hold at slow) and 6 ps (setup at typical). 5% OCV on the
-  unshared pad paths takes 0.9 ns of the 1.1 ns window, and the clock tap's cell moves the clock in
-  steps of 30 to 40 ps.
+- The lane window on lane B, missed by 1 ps (setup at typical on `lane_b_d[0]`). The lane's room
+  between the slow corner's hold side and the typical corner's setup side is a few picoseconds at
+  most, and the trim's resized cells land 2 to 12 ps from its prediction once routed; the trim
+  dropped both of its rounds for lane B. Five attempts are recorded (`runs/fourth_pass.rst`,
+  `runs/fifth_pass.rst`).
 - The LMS alignment uncertainty of one MON_CLK cycle (second review case 3, `doc/design_review.rst`).
 - The first SPI frame after a chip reset needs 75 ns from `rst_n` with chip select high to its first
   SCK edge (specified in `doc/interface.rst`); the crossing proofs rest on properties that the unit
@@ -110,8 +104,9 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
   generated).
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of flow runs and a record of each run that decided something; `runs/fourth_pass.rst`
-  has the closure of this release class by class and `runs/release.rst` the release run.
+- `runs/`: the table of flow runs and a record of each run that decided something; `runs/fifth_pass.rst`
+  has the closure of release 1.1 and `runs/release_1_1.rst` its run (`runs/fourth_pass.rst` and
+  `runs/release.rst` those of release 1.0).
 
 ## Tools and tests
 
@@ -134,7 +129,7 @@ synthesis through detailed placement with its floorplan check, the lane pad spre
 (clock insertion and skew on the trees, scan shift, four-state reset, the routed utilization band,
 the latency check), then the whole `signoff run`, and last the board designer's lane table on the
 routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It takes
-about an hour and a half and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
+about two hours and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, which sign-off's record check compares later runs with. `make views` then
 writes the hand-off views under `build/views`, and `make -C views docs VIEWS_RUN=...` the pinout
 and data-sheet tables in `doc/`. `make layout-png` draws the picture above from the routed GDS
