@@ -35,6 +35,15 @@ units:
 	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+break_gray=1) \
 	  && { echo "Gray pointer check passed a broken DAC FIFO pointer"; exit 1; } \
 	  || { grep -q "DAC FIFO write Gray pointer" $(UNITS)/datapath_gray.log && grep -q "DAC FIFO read Gray pointer" $(UNITS)/datapath_gray.log; }
+	$(call unit,dac_fifo_reset,tests/dac_fifo_reset_tb.sv rtl/clock_reset.sv rtl/dac_fifo.sv rtl/sync2.sv rtl/reset_sync.sv \
+	  rtl/cell_clock_mux.sv rtl/cell_lane_gate.sv $(CELLS))
+	rm -f $(UNITS)/dac_fifo_reset_break.log && $(call unit,dac_fifo_reset_break,tests/dac_fifo_reset_tb.sv rtl/clock_reset.sv rtl/dac_fifo.sv \
+	  rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv rtl/cell_lane_gate.sv $(CELLS),+break_pointer=1 +break_alive=1 +break_read=1 \
+	  +break_credit=1 +break_gray=1) && { echo "DAC FIFO reset checks passed planted faults"; exit 1; } \
+	  || for message in "DAC FIFO not empty at the" "credit returned" "fifo_ready high while" "underrun with" "adds up to" \
+	    "write into a full FIFO" "from a DCO edge inside the reset" "with no pair issued since the reset" "before fifo_ready" \
+	    "expected pair" "DAC FIFO write Gray pointer stepped" "DAC FIFO read Gray pointer stepped"; do \
+	    grep -q "$$message" $(UNITS)/dac_fifo_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,spi_csr,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv rtl/reset_sync.sv \
 	  rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS))
 	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv \
@@ -42,11 +51,29 @@ units:
 	  && { echo "SPI crossing checks passed a broken handshake and reset release"; exit 1; } \
 	  || { grep -q "acknowledge .* without an open request" $(UNITS)/spi_csr_break.log && grep -q "held_rdata changed" $(UNITS)/spi_csr_break.log \
 	  && grep -q "SCK domain reset released 6 edges" $(UNITS)/spi_csr_break.log; }
+	rm -f $(UNITS)/spi_cs_break.log && $(call unit,spi_cs_break,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv \
+	  rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS),+break_cs_clear=1 +break_cs_toggle=1) \
+	  && { echo "chip select checks passed a kept frame position and a cleared write toggle"; exit 1; } \
+	  || for message in "MISO 1 with chip select high" "cut at edge 33 + 10.0 ns: read" "6 core cycles later" \
+	    "0 write pulses for one frame" "2 write pulses for one frame"; do \
+	    grep -q "$$message" $(UNITS)/spi_cs_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,monitor,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP))
 	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1 +break_select=1) \
 	  && { echo "monitor checks passed broken pointers, a moved arm delay and a wrong read select"; exit 1; } \
 	  || { grep -q "monitor FIFO write Gray pointer" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read Gray pointer" $(UNITS)/monitor_break.log \
 	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read select" $(UNITS)/monitor_break.log; }
+	$(call unit,monitor_reset,tests/monitor_reset_tb.sv rtl/clock_reset.sv rtl/monitor.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv \
+	  rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS))
+	rm -f $(UNITS)/monitor_reset_break.log && $(call unit,monitor_reset_break,tests/monitor_reset_tb.sv rtl/clock_reset.sv rtl/monitor.sv \
+	  rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS),+break_ack=1 +break_handshake=1 \
+	  +break_drop=1 +break_capture=1 +break_marker=1 +break_fifo=1 +break_gray=1) && { echo "monitor reset checks passed planted faults"; exit 1; } \
+	  || for message in "acknowledge without an open arm" "after the MON_CLK reset met it" "capture_done and" "which a reset met" \
+	    "dropped without a reset" "with no capture armed" "after the MON_CLK reset met capture" "port A write 100 of capture" \
+	    "acknowledged after 511 port A writes" "samples after the flagged entry" "without a shot" "has no flagged entry" \
+	    "not one rising and the next falling" "after 000" "not the first pair taken" "while the MON side is in reset" \
+	    "MON side not clear at its release" "not empty at mon_ready" "monitor FIFO write Gray pointer stepped" \
+	    "monitor FIFO read Gray pointer stepped" "monitor entries in 100 core cycles"; do \
+	    grep -q "$$message" $(UNITS)/monitor_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,bias_tracker,tests/bias_tracker_tb.sv rtl/bias_tracker.sv rtl/cell_clock_gate.sv $(CELLS))
 	$(call unit,lms,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv rtl/sram_tp_512x32.sv \
 	  rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))

@@ -11,7 +11,8 @@ SPI. A run is chosen by ``+test=NAME`` (and ``+seed=N`` where it draws random ti
 chain tests, as in ``+test=resets,first_shot``, and each test then begins with its own chip reset.
 Sign-off runs the list in the design description's bench entry and takes twelve runs at most, so the
 last four tests below run behind ``spi``, ``resets``, ``min_resets`` (seed 3) and ``lms``. Unit
-benches under ``tests/`` look at single blocks from inside and are not counted here.
+benches under ``tests/`` look at single blocks from inside. They are listed under Unit benches, and
+the reset matrix cites those that step a reset over a crossing.
 
 Tests
 =====
@@ -199,8 +200,16 @@ therefore reached through the trigger pin only.
    * - datapath
      - each cycle of a crossing
      - ``min_resets``: the frame start stepped over three phases of the clocks, each at a random point
-       in a shot. The DAC FIFO pointers and the capture handshake are not stepped cycle by cycle.
-     - miss
+       in a shot. Unit run ``dac_fifo_reset``: RESET[0] set 0 to 7 core edges after a write pointer
+       update, in three rounds at random DCO phases. Both sides must leave reset empty, the credit
+       may return only on the third core edge after the read side leaves reset, the credit plus two
+       for every pair in flight or unread must be 64 after every core edge, and the lanes must show
+       the idle code from the first DCO edge in the reset and then every pair issued after the
+       release, in order. Unit run ``monitor_reset``: RESET[0] set 0 to 7 core edges after an arm
+       and 0 to 13 core edges over the acknowledge. Every capture that it meets is acknowledged once
+       and dropped once, and the next shot arms a whole capture. A sample source stands in for the
+       wave player and P1 to P12, and the LMS engine is not in the bench.
+     - covered
    * - DCO
      - alone, mid-traffic
      - ``resets``: in a shot, at least 160 lane clock edges and only 0x800 while held, ``fifo_ready``
@@ -226,9 +235,13 @@ therefore reached through the trigger pin only.
      - covered
    * - DCO
      - each cycle of a crossing
-     - as for the datapath reset. The release is not stepped against the read side's release
-       synchronizer or the Gray pointers.
-     - miss
+     - ``min_resets`` as for the datapath reset. Unit run ``dac_fifo_reset``: RESET[1] set on a core
+       edge in each of 23 bins (0.87 ns) of the DCO period, which meets the read pointer update and
+       its two core flops at every phase, and in a second sweep released in each bin, against the
+       read side's release synchronizer. The checks are those of the datapath reset, with ``fifo_ready``
+       low through the reset and one Gray bit per edge. The capture drop by RESET[1] is checked in
+       ``dco_capture`` only, at one point.
+     - covered
    * - MON_CLK
      - alone, mid-traffic
      - ``resets``: in a shot, ``mon_ready`` and ``shot_active`` low while held, and the lanes must fit
@@ -256,9 +269,14 @@ therefore reached through the trigger pin only.
      - covered
    * - MON_CLK
      - each cycle of a crossing
-     - ``lms``: one point inside a capture. The marker and arm toggles and the monitor FIFO pointers
-       are not stepped.
-     - miss
+     - ``lms``: one point inside a capture. Unit run ``monitor_reset``: RESET[2] set 0 to 7 core edges
+       after the shot that flips the marker and arm toggles, 0 to 13 core edges over the acknowledge,
+       and 0 to 5 core edges after a monitor FIFO write in two rounds. A capture that it meets must
+       be acknowledged within 86 ns, dropped once and get no port A write after the reset. No shot
+       from before the release may get a flagged entry, both FIFO sides must leave reset empty, the
+       first entry after it must be the first pair taken, and the next shot must arm 512 words that
+       start 2 (C + 1) samples after its flagged entry.
+     - covered
    * - chip select
      - alone, mid-traffic
      - ``spi``: a write cut after 40 bits changes nothing, the next frame works.
@@ -278,13 +296,25 @@ therefore reached through the trigger pin only.
      - covered
    * - chip select
      - random start state
-     - none, a frame is cut at bit 40 only.
-     - miss
+     - Unit run ``spi_csr``: 120 frames cut after a random rising edge (1 to 63) and a random time in
+       that SCK period (0.5 ns steps, SCK high or low), with a write, read or unknown command and
+       0 to 2 random frames before each. MISO must be 0 at once, and the write and read that follow
+       the cut must work. A read cut at or after its 24th edge must be answered exactly once.
+     - covered
    * - chip select
      - each cycle of a crossing
-     - none, chip select rises 25 or 40 ns after the last edge only, never stepped over the held
-       frame's crossing.
-     - miss
+     - Unit run ``spi_csr``: chip select raised 1 to 61 ns after a write's last edge in 2 ns steps,
+       over ``u_wr_sync``, ``wr_seen`` and the CSR request latch, then high for 50 ns. IDLE must hold
+       the word 6 core cycles after the edge, the frame must give exactly one write pulse and the next
+       frame must read it back. A read cut 1 to 61 ns after its 24th edge in 2 ns steps must be
+       answered once, and the next read must return its register.
+     - covered
+
+Every check of the unit runs above is also seen failing on a planted fault, forced into the RTL
+from the bench, in the runs ``dac_fifo_reset_break``, ``monitor_reset_break`` and ``spi_cs_break``
+of ``make units``. Each bench holds every reset for one SPI frame at 20 MHz (3.2 us, 369 core
+cycles) from the core edge that sets it, as the RESET register does, and draws its wait before each
+step and the phase of the other clock from ``+seed=N``.
 
 The write request flag on the core side (``wr_seen``) has no test that would catch it without its
 reset. The same chip reset clears the held frame in the SCK domain and asserts the core reset, so a
@@ -293,3 +323,35 @@ functional mode the core clock's edges during the reset synchronizer's two cycle
 from its cleared synchronizer. ``reset_write`` sends whole frames while ``rst_n`` is low, once with
 each value of the request toggle, and checks that no register took them and that nothing was written
 at the release. It passes on the RTL and on a copy with the flag's reset removed.
+
+Unit benches
+============
+
+``make units`` runs each bench and passes only when every run ends with its PASS line and every
+``_break`` run fails with the messages of its planted faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Runs
+     - Bench and what it checks
+   * - ``datapath``, ``datapath_late``, ``datapath_gray``
+     - ``tests/datapath_tb.sv``: wave player, linearizer, FIR and DAC FIFO against an in-bench model,
+       the 12-cycle latency and the Gray pointers
+   * - ``dac_fifo_reset``, ``dac_fifo_reset_break``
+     - ``tests/dac_fifo_reset_tb.sv``: DAC FIFO behind ``clock_reset``, datapath and DCO resets
+       stepped over the pointer crossings and the release
+   * - ``spi_csr``, ``spi_csr_break``, ``spi_cs_break``
+     - ``tests/spi_csr_tb.sv``: ``clock_reset``, SPI target and CSR, registers, the read handshake,
+       the SCK release and chip select cut at random points and stepped over the held frame's crossing
+   * - ``monitor``, ``monitor_break``
+     - ``tests/monitor_tb.sv``: DDR capture, monitor FIFO, markers, capture handshake and port B
+   * - ``monitor_reset``, ``monitor_reset_break``
+     - ``tests/monitor_reset_tb.sv``: monitor behind ``clock_reset``, datapath and MON_CLK resets
+       stepped over the capture handshake, the marker and arm toggles and the FIFO pointers
+   * - ``bias_tracker``
+     - ``tests/bias_tracker_tb.sv``: lock-in, divider and integrator against the reference vectors
+   * - ``lms``, ``lms_break``, ``lms_6``
+     - ``tests/lms_tb.sv``: monitor and LMS engine, passes against the reference vectors at 8 and
+       6 taps, the held arm delay

@@ -746,6 +746,158 @@ module spi_csr_tb;
         expect32("mon_scale", {16'd0, mon_scale}, {16'd0, written[23][15:0]});
     endtask
 
+    // Frames cut by chip select
+    // The frame is cut phase ns after its rising edge cut_edge, with SCK high for the first half of
+    // that period, and chip select then stays high for gap ns. A read cut at or after the 24th
+    // edge has made its request.
+    int  cs_errors = 0;
+    int  cut_frames = 0;
+    int  cs_step = -1;
+    bit  cut_plant = 0;
+
+    task automatic cs_fail(input string what);
+        errors++;
+        cs_errors++;
+        if (cs_errors <= 20) begin
+            $display("FAIL %0t ns: %s", $time, what);
+        end
+    endtask
+
+    task automatic spi_cut(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                           input int cut_edge, input real phase, input real gap);
+        logic [63:0] outgoing;
+        logic        miso_cut;
+        outgoing = {command, address, 8'h00, data};
+        spi_cs_n = 1'b0;
+        #(SCK_HALF - 5.0);
+        spi_mosi = outgoing[63];
+        #5.0;
+        for (int i = 0; i < cut_edge; i++) begin
+            spi_sck = 1'b1;
+            if (i < cut_edge - 1) begin
+                #(SCK_HALF);
+                spi_sck = 1'b0;
+                #20.0;
+                spi_mosi = outgoing[62-i];
+                #(SCK_HALF - 20.0);
+            end
+        end
+        if (phase < SCK_HALF) begin
+            #(phase);
+            spi_cs_n = 1'b1;
+            #0.2;
+            miso_cut = spi_miso;
+            #(SCK_HALF - phase - 0.2);
+            spi_sck = 1'b0;
+        end else begin
+            #(SCK_HALF);
+            spi_sck = 1'b0;
+            #(phase - SCK_HALF);
+            spi_cs_n = 1'b1;
+            #0.2;
+            miso_cut = spi_miso;
+        end
+        if (miso_cut !== 1'b0) begin
+            cs_fail($sformatf("MISO %b with chip select high after a cut at edge %0d", miso_cut, cut_edge));
+        end
+        spi_mosi = 1'b0;
+        #(gap - 0.2);
+        cut_frames++;
+        if (command == 8'h03 && cut_edge >= 24) begin
+            read_frames++;
+        end
+    endtask
+
+    // Register table entries 0 to 13, without RESET
+    task automatic random_register(output int index, output logic [31:0] value);
+        index = $urandom_range(13);
+        value = $urandom();
+        if (reg_address[index] == 16'h01) begin
+            value[5] = 1'b0;
+        end
+    endtask
+
+    task automatic cs_write(input int index, input logic [31:0] value);
+        spi_write(reg_address[index], value);
+        written[reg_address[index]] = value & reg_mask[index];
+    endtask
+
+    task automatic cs_read(input string label, input int index);
+        logic [31:0] got;
+        spi_read(reg_address[index], got);
+        if (got !== written[reg_address[index]]) begin
+            cs_fail($sformatf("%s: read %04h gave %08h, expected %08h", label, reg_address[index], got,
+                              written[reg_address[index]]));
+        end
+    endtask
+
+    // Write frame with chip select raised after ns after its last edge. The CSR must hold the
+    // word 6 core cycles after that edge, whatever chip select does.
+    task automatic cs_step_write(input real after, input logic [31:0] value);
+        real saved_after;
+        real saved_gap;
+        int  pulses_before;
+        pulses_before = wr_pulses;
+        saved_after = cs_after;
+        saved_gap   = cs_gap;
+        cs_after    = after;
+        cs_gap      = 50.0;
+        fork
+            cs_write(1, value);
+            begin
+                @(u_spi.wr_toggle);
+                #(6 * 2.0 * CORE_HALF);
+                if (idle_level !== value[15:0]) begin
+                    cs_fail($sformatf("chip select %0.1f ns after the last edge: IDLE %04h 6 core cycles later, expected %04h",
+                                      after, idle_level, value[15:0]));
+                end
+            end
+        join
+        cs_after = saved_after;
+        cs_gap   = saved_gap;
+        settle();
+        if (wr_pulses != pulses_before + 1) begin
+            cs_fail($sformatf("chip select %0.1f ns after the last edge: %0d write pulses for one frame", after,
+                              wr_pulses - pulses_before));
+        end
+    endtask
+
+    // +break_cs_clear=1 keeps the frame position and MISO through the chip select of the first cut,
+    // a read cut while MISO shows 1. +break_cs_toggle=1 puts wr_toggle back when chip select rises
+    // 1 ns and 41 ns after a write's last edge, as if chip select cleared the held frame.
+    initial begin
+        int break_cs_clear;
+        if (!$value$plusargs("break_cs_clear=%d", break_cs_clear)) begin
+            break_cs_clear = 0;
+        end
+        if (break_cs_clear != 0) begin
+            wait (cut_plant);
+            force u_spi.frame_rst_n = 1'b1;
+            @(negedge spi_cs_n);
+            #1.0;
+            release u_spi.frame_rst_n;
+        end
+    end
+
+    initial begin
+        int  break_cs_toggle;
+        logic kept;
+        if (!$value$plusargs("break_cs_toggle=%d", break_cs_toggle)) begin
+            break_cs_toggle = 0;
+        end
+        if (break_cs_toggle != 0) begin
+            for (int planted = 0; planted < 2; planted++) begin
+                wait (cs_step == 20 * planted);
+                @(posedge spi_cs_n);
+                kept = u_spi.wr_toggle;
+                force u_spi.wr_toggle = ~kept;
+                #0.5;
+                release u_spi.wr_toggle;
+                $display("planted: wr_toggle put back at chip select, step %0d, %0t ns", cs_step, $time);
+            end
+        end
+    end
+
     // Scenario
     logic [31:0] value;
     logic [31:0] expected;
@@ -1056,6 +1208,74 @@ module spi_csr_tb;
         answer_check = 1'b1;
         $display("latest answer still shifted out: %0d core cycles after the request (memory delay %0d)",
                  delivered_cycles, delivered_max);
+
+        // Chip select cut at random points of random frames, each after up to two random frames
+        $display("chip select cuts");
+        for (int trial = 0; trial < 120; trial++) begin
+            int          index;
+            int          cut_edge;
+            real         phase;
+            logic [7:0]  command;
+            logic [31:0] data;
+            string       label;
+            for (int n = $urandom_range(2); n > 0; n--) begin
+                random_register(index, value);
+                if ($urandom_range(1)) begin
+                    cs_write(index, value);
+                end else begin
+                    cs_read("random frame", index);
+                end
+            end
+            random_register(index, data);
+            case ($urandom_range(3))
+                0, 1: command = 8'h02;
+                2: command = 8'h03;
+                default: command = $urandom();
+            endcase
+            cut_edge = 1 + $urandom_range(62);
+            phase    = 0.5 + 0.5 * $urandom_range(98);
+            if (trial == 0) begin
+                command  = 8'h03;
+                index    = 13;
+                cut_edge = 33;
+                phase    = 10.0;
+            end
+            label = $sformatf("after command %02h to %04h cut at edge %0d + %0.1f ns", command,
+                              (trial == 0) ? 16'h0011 : reg_address[index], cut_edge, phase);
+            cut_plant = (trial == 0);
+            spi_cut(command, (trial == 0) ? 16'h0011 : reg_address[index], data, cut_edge, phase,
+                    50.0 + 0.5 * $urandom_range(300));
+            cut_plant = 0;
+            random_register(index, value);
+            cs_write(index, value);
+            cs_read(label, index);
+        end
+        check_outputs();
+        check_counts("chip select cuts");
+        $display("chip select cut %0d frames", cut_frames);
+
+        // Chip select stepped over the held frame's crossing into core_clk
+        $display("chip select steps");
+        for (int step = 0; step < 31; step++) begin
+            cs_step = step;
+            value = $urandom();
+            cs_step_write(1.0 + 2.0 * step, value);
+            cs_read($sformatf("write with chip select %0.1f ns after its last edge", 1.0 + 2.0 * step), 1);
+            check_read(16'h0011, lockin_i);
+        end
+        for (int step = 0; step < 31; step++) begin
+            int index;
+            cs_step = 31 + step;
+            index = 1 + step % 13;
+            spi_cut(8'h03, reg_address[index], 32'h0, 24 + (1 + 2 * step) / 50, (1.0 + 2.0 * step) - 50.0 * ((1 + 2 * step) / 50),
+                    50.0);
+            cs_read($sformatf("read cut %0d ns after its request", 1 + 2 * step), index);
+            value = $urandom();
+            cs_write(2, value);
+            cs_read($sformatf("write after a read cut %0d ns after its request", 1 + 2 * step), 2);
+        end
+        cs_step = -1;
+        check_counts("chip select steps");
 
         // Domain resets
         $display("domain resets");
