@@ -104,18 +104,28 @@ signoff:
 signoff-steps: model units flow-gds own-tree own-final function-final
 
 flow-gds: flow-place
-	$(MAKE) -C flow cts grt route eco trim final gds
+	$(MAKE) -C flow cts grt route eco trim clock-eco final gds
 
-# Clock insertion and skew on the built trees. A miss here fails make signoff at the end
-# without holding back the checks and the sign-off. The lane pad spread is judged on the
-# routed database after the sign-off (function-final), since the tree's wiring estimate
-# read its late side 0.1 ns worse than the extraction.
+# Clock insertion and skew on the routed database, with the flow's own extraction of it at
+# slow and fast (the sign-off's SPEF), then the report on its bad inputs. A miss here fails
+# make signoff at the end without holding back the checks and the sign-off. The lane pad
+# spread is judged on the routed database after the sign-off (function-final).
 own-tree: flow-gds
-	$(MAKE) -C flow clock-report
+	status=0; \
+	{ $(MAKE) -C flow extract && $(MAKE) -C flow clock-report CLOCK_DB=$(CURDIR)/build/flow/6_final.odb \
+	      CLOCK_SPEF=$(CURDIR)/build/flow/6_final; } || status=1; \
+	$(MAKE) -C checks clock-report-bad || status=1; \
+	exit $$status
 
+# The checks on the placed database as CI runs them, then utilization, scan shift and the
+# four-state reset on the routed one, after the trees, the shift hold buffers, the ECO and
+# the lane trim
 own-final: flow-gds
-	$(MAKE) -C checks all
-	$(MAKE) -C checks utilization UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 BUILD=$(CURDIR)/build/checks/final
+	status=0; \
+	$(MAKE) -C checks all || status=1; \
+	$(MAKE) -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
+	    SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final BUILD=$(CURDIR)/build/checks/final || status=1; \
+	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
 # The board designer's lane table (build/flow/reports/pad_spread.rst) follows, on the routed

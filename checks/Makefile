@@ -9,7 +9,7 @@ THREADS ?= 4
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization \
-        selftest scan-shift-bad xprop-bad utilization-bad
+        selftest scan-shift-bad xprop-bad utilization-bad clock-report-bad
 
 all: scan-shift xprop utilization
 
@@ -70,11 +70,14 @@ xprop-synth: $(Q_DELAY_MODELS)
 	test -f $(XPROP_SYNTH)
 	$(call simulate,$(XPROP_DIR)/synth,$(CHECKS)/xprop_tb.sv $(XPROP_SYNTH) $(GATE_MODELS),600)
 
+# XPROP_STAGE names the netlist and its run (place, or final on the routed database).
+XPROP_STAGE ?= place
+
 xprop-place: $(Q_DELAY_MODELS)
 	mkdir -p $(XPROP_DIR)
 	test -f $(XPROP_DB)
-	$(call write_netlist,$(XPROP_DB),$(XPROP_DIR)/dunstable_place.v)
-	$(call simulate,$(XPROP_DIR)/place,$(CHECKS)/xprop_tb.sv $(XPROP_DIR)/dunstable_place.v $(GATE_MODELS),600)
+	$(call write_netlist,$(XPROP_DB),$(XPROP_DIR)/dunstable_$(XPROP_STAGE).v)
+	$(call simulate,$(XPROP_DIR)/$(XPROP_STAGE),$(CHECKS)/xprop_tb.sv $(XPROP_DIR)/dunstable_$(XPROP_STAGE).v $(GATE_MODELS),600)
 
 # Utilization of a database against the specification's target
 UTIL_DB ?= $(ROOT)/build/flow/3_3_place.odb
@@ -116,3 +119,26 @@ utilization-bad:
 	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/sparse.odb UTIL_ROUTED=1 BUILD=$(BAD)/low > $(BAD)/utilization-low.log 2>&1
 	grep 'utilization\|FAIL' $(BAD)/low/utilization.log
 	grep -q 'FAIL: utilization .* under the band' $(BAD)/low/utilization.log
+
+# The clock report on the routed database at slow (make -C flow clock-report), outside the
+# selftest since CI builds no clock tree: a tighter insertion limit, an extraction that
+# stops after 20,000 nets, and no extraction at all
+CLOCK_DB ?= $(ROOT)/build/flow/6_final.odb
+CLOCK_SPEF ?= $(ROOT)/build/flow/6_final
+clock_report = ! $(MAKE) --no-print-directory -C $(ROOT)/flow clock-report CLOCK_CORNERS=slow CLOCK_DB=$(CLOCK_DB) \
+               BUILD=$(BAD)/clock/$(1) $(2) > $(BAD)/clock/$(1).log 2>&1
+
+clock-report-bad:
+	mkdir -p $(BAD)/clock
+	test -f $(CLOCK_DB)
+	test -s $(CLOCK_SPEF)_slow.spef
+	$(call clock_report,tight,CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LIMITS=CORE_CLK:2.0:0.6)
+	grep 'CLOCK FAIL' $(BAD)/clock/tight.log
+	grep -q 'CLOCK FAIL: CORE_CLK (rise): insertion delay .* limit 2.000 ns' $(BAD)/clock/tight.log
+	awk '{ print } /^\*END/ && ++nets == 20000 { exit }' $(CLOCK_SPEF)_slow.spef > $(BAD)/clock/partial_slow.spef
+	$(call clock_report,partial,CLOCK_SPEF=$(BAD)/clock/partial)
+	grep 'CLOCK FAIL' $(BAD)/clock/partial.log
+	grep -q 'CLOCK FAIL: .* drivers with loads have no parasitics' $(BAD)/clock/partial.log
+	$(call clock_report,unextracted,CLOCK_SPEF=)
+	grep 'CLOCK FAIL' $(BAD)/clock/unextracted.log
+	grep -q 'CLOCK FAIL: .* is routed and has no extraction' $(BAD)/clock/unextracted.log

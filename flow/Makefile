@@ -13,7 +13,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER ECO_MEMORY_SLEW_NS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
-       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS ECO_PATH_SLEW_NS
+       REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS ECO_PATH_SLEW_NS LANE_WIRE
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -30,7 +30,7 @@ PYROAD = cd $(ROOT) && openroad -python -threads $(THREADS) -exit
 run = set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; $(1) 2>&1 | tee $(LOGS)/$(2).log
 
 SHELL = /bin/bash
-.PHONY: all synth floorplan pdn regions place cts grt route eco trim final gds clock-report check check-db early pad-spread clean
+.PHONY: all synth floorplan pdn regions place cts grt route eco trim clock-eco final gds extract clock-report check check-db early pad-spread clean
 
 # Source stamps
 # Stages depend on a stamp for each source, not on the source itself. A stamp is rewritten
@@ -68,7 +68,7 @@ SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
-SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS LANE_WIRE ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
                      FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS ECO_PATH_SLEW_NS
 all: place check
@@ -83,6 +83,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 trim: $(BUILD)/5_4_lane_trim.odb
+clock-eco: $(BUILD)/5_5_clock_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -168,12 +169,19 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW
 # Lane trim: the cells that load the lane registers sized for the window at every corner
 # (lane_trim.py), measured on the ECO's wiring, then routed and measured again
 $(BUILD)/5_4_lane_trim.odb: $(BUILD)/5_3_eco.odb $(call stamp,$(FLOW)/lane_trim.py $(FLOW)/lane_trim_run.sh $(FLOW)/lane_trim_measure.tcl \
-                            $(FLOW)/lane_trim_apply.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl \
+                            $(FLOW)/lane_trim_apply.tcl $(FLOW)/lane_wire_apply.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl \
                             $(FLOW)/corners.tcl $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,trim)
 	$(call run,cd $(ROOT) && $(FLOW)/lane_trim_run.sh $(TRIM_ROUNDS) $(ROUTE_CPUS) $(ROUTE_THREADS),5_4_lane_trim)
 
+# Clock ECO: a trunk buffer that the repair step put under a lone register taken out again
+# (clock_eco.tcl has the cause), routed and extracted
+$(BUILD)/5_5_clock_eco.odb: $(BUILD)/5_4_lane_trim.odb $(call stamp,$(FLOW)/clock_eco.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/load.tcl \
+                            $(FLOW)/rc.tcl $(FLOW)/liberty.tcl $(FLOW)/corners.tcl $(ROOT)/constraints/func.sdc) $(call settings,route)
+	$(call run,export CLOCK_ECO_FROM=5_4_lane_trim CLOCK_ECO_TO=5_5_clock_eco && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	    openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/clock_eco.tcl,5_5_clock_eco)
+
 # Metal fill, final database and DEF
-$(BUILD)/6_final.odb: $(BUILD)/5_4_lane_trim.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
+$(BUILD)/6_final.odb: $(BUILD)/5_5_clock_eco.odb $(call stamp,$(FLOW)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
 	$(call run,$(OPENROAD) $(FLOW)/final.tcl,6_final)
 
 # GDS: the DEF streamed by KLayout with the cells', pads' and SRAMs' layouts merged in,
@@ -215,12 +223,26 @@ pad-spread: $(SPREAD_DB) $(call stamp,$(FLOW)/pad_spread.tcl $(FLOW)/rc.tcl $(RO
 	done; \
 	exit $$status
 
+# Parasitics of the final database, extracted as the sign-off extracts them: 6_final.spef at
+# nominal capacitance and 6_final_slow.spef and 6_final_fast.spef scaled (rc.tcl)
+extract: $(BUILD)/6_final.spef
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb $(call stamp,$(FLOW)/extract.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl)
+	rm -f $(BUILD)/6_final.spef $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef
+	$(call run,export EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_SPEF=$@ && $(OPENROAD) $(FLOW)/extract.tcl,6_extract) \
+	    && test -s $(BUILD)/6_final_slow.spef && test -s $(BUILD)/6_final_fast.spef \
+	    || { rm -f $(BUILD)/6_final.spef $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef; exit 1; }
+
 # Clock insertion delay and skew at the slow and the fast corner, each in a session of its own
+# A placed or clock tree database is timed on wiring estimated from its placement. A routed one
+# is timed on its extraction: CLOCK_SPEF names the base, of which CLOCK_SPEF_slow.spef and
+# CLOCK_SPEF_fast.spef are read (make extract writes $(BUILD)/6_final).
 CLOCK_DB ?= $(BUILD)/4_2_cts_repair.odb
+CLOCK_SPEF ?=
+CLOCK_CORNERS ?= slow fast
 clock-report: $(CLOCK_DB) $(call stamp,$(FLOW)/clock_report.tcl $(FLOW)/load.tcl $(FLOW)/rc.tcl $(FLOW)/liberty.tcl $(ROOT)/constraints/func.sdc)
 	status=0; \
-	for corner in slow fast; do \
-	    $(call run,export CORNER=$$corner CLOCK_DB=$(CLOCK_DB) && $(OPENROAD) $(FLOW)/clock_report.tcl,clock_report_$$corner) || status=1; \
+	for corner in $(CLOCK_CORNERS); do \
+	    $(call run,export CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) && $(OPENROAD) $(FLOW)/clock_report.tcl,clock_report_$$corner) || status=1; \
 	done; \
 	exit $$status
 

@@ -9,7 +9,8 @@ set corner $::env(CORNER)
 set failures {}
 
 # Parasitics
-# A routed database is extracted, a placed one estimated from its placement.
+# A routed database is read with the extraction named by CLOCK_SPEF at this corner's scale
+# (make extract), a placed one estimated from its placement.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -17,14 +18,63 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+set spef_base ""
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef_base $::env(CLOCK_SPEF)
+}
 if {$routed} {
-    # The corner's own capacitance scale, as the sign-off extracts (rc.tcl)
-    file mkdir $::env(BUILD)/reports
-    read_spef [extract_corners $::env(BUILD)/reports/clock_report_$corner $corner]
-    set wiring "extracted wiring"
+    set spef ${spef_base}_$corner.spef
+    if {$spef_base eq "" || ![file readable $spef]} {
+        puts "CLOCK FAIL: $::env(CLOCK_DB) is routed and has no extraction at the $corner corner\
+              (CLOCK_SPEF '$spef_base')"
+        exit 1
+    }
+    read_spef $spef
+    set wiring "extracted wiring ([file tail $spef])"
+} elseif {$spef_base ne ""} {
+    puts "CLOCK FAIL: $::env(CLOCK_DB) is not routed, so its extraction $spef_base does not apply"
+    exit 1
 } else {
     estimate_parasitics -placement
     set wiring "wiring estimated from placement"
+}
+
+# Annotation
+# A net that the SPEF leaves out is timed as bare pins and reads early, so every driver
+# with a load must be annotated. Drivers with no load, and the bond pad nets between a
+# port and its pad, have no wire to annotate.
+if {$routed} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set bare {}
+    foreach line [split $listing \n] {
+        if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        set driver [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+        if {$driver eq "NULL"} {
+            lappend bare $inst_name/$pin_name
+            continue
+        }
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $driver && !([string match sg13g2_IOPad* [[[$load getInst] getMaster] getName]]
+                                      && [[$load getMTerm] getName] eq "pad")} {
+                lappend bare $inst_name/$pin_name
+                break
+            }
+        }
+    }
+    if {[llength $bare] > 0} {
+        puts "CLOCK FAIL: [llength $bare] drivers with loads have no parasitics in $spef, first [lindex $bare 0]"
+        exit 1
+    }
 }
 
 # Sinks
@@ -92,8 +142,16 @@ file mkdir $::env(BUILD)/reports
 set detail [open $::env(BUILD)/reports/clock_sinks_$corner.txt w]
 puts $detail "# clock edge sink latency_ns ($corner, $wiring)"
 set rows {}
+if {[llength $::env(CLOCK_LIMITS)] == 0} {
+    lappend failures "no clock limits are set (CLOCK_LIMITS)"
+}
 foreach entry $::env(CLOCK_LIMITS) {
     lassign [split $entry :] name latency_limit skew_limit
+    if {!([string is double -strict $latency_limit] || $latency_limit eq "-")
+        || ![string is double -strict $skew_limit]} {
+        lappend failures "clock $name has no numeric limits in '$entry'"
+        continue
+    }
     if {[llength [get_clocks -quiet $name]] == 0} {
         lappend failures "clock $name is not in the constraints"
         continue

@@ -142,6 +142,14 @@ ECO_MEMORY_SLEW_NS = 0.45
 # trial (fifth pass); each round starts from what was routed, and a round that loses is dropped.
 TRIM_JOBS       = 12
 TRIM_ROUNDS     = 4
+# Lane wire: lane B's clock tap, a buf_1 beside the toggle register, moved out along the trunk
+# to x = 800 um as a buf_8. The pads' rise and fall lie 0.09 ns apart at slow and 0.26 at
+# typical, so the lane's centre moves between corners; cell delay scales with the corner while
+# wire delay follows only the capacitance scale. The move adds about 27 ps of wire to the clock
+# at every corner and takes 21 ps of cell delay off it at slow, 9 at typical. On the release 1.1
+# database x = 900, 850, 800, 750 and 700 um moved lane B's clock by -17.5, -9.7, -1.9, +5.5
+# and +13.1 ps at slow and by -4.9, +1.0, +7.0, +12.6 and +18.3 ps at typical (sixth pass).
+LANE_WIRE       = lane_b_spine_tap_3 sg13g2_buf_8 800 1908.9
 # The router runs on eight threads pinned to these cores, every other stage on THREADS.
 ROUTE_THREADS   = 8
 ROUTE_CPUS      = 7-14

@@ -1,6 +1,6 @@
 # Metal fill and the final database
 source $::env(FLOW)/load.tcl
-load_stage 5_4_lane_trim
+load_stage 5_5_clock_eco
 
 # Metal fill for the density rules
 # Fill covers everything inside the pad ring, the ring space too, and stands 0.8 um apart

@@ -7,7 +7,8 @@
 # lane B in turn. The next round starts from the routed result, unless the trimmed lane did not
 # gain or the other lane lost (the routing moved the bits further than the model allowed): then
 # the round is dropped and the lane's next round leaves the data taps alone; a lane dropped
-# twice, or whose round changes nothing, is not trimmed again. The database kept becomes 5_4_lane_trim.odb with its
+# twice, or whose round changes nothing, is not trimmed again. The lane wire step (LANE_WIRE) then
+# moves a lane clock's tap, with the same test for keeping it. The database kept becomes 5_4_lane_trim.odb with its
 # SPEF files; build/flow/reports/lane_trim.rpt has every round's choice and measurement.
 set -euo pipefail
 rounds=$1 cpus=$2 threads=$3
@@ -85,6 +86,41 @@ for round in $(seq 1 "$rounds"); do
     echo "# round $round: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; kept" >> "$report"
     stage=$next
 done
+
+# Lane wire: a lane clock's tap moved out along its trunk and resized (LANE_WIRE, lines of
+# "instance master x y" split by ';'), kept on the same terms as a round
+if [ -n "${LANE_WIRE:-}" ]; then
+    dir=$top/wire
+    mkdir -p "$dir"
+    echo "$LANE_WIRE" | tr ';' '\n' | sed 's/^ *//' > "$dir/changes.txt"
+    lane=$(sed -n 's/^lane_\([ab]\)_.*/\1/p' "$dir/changes.txt" | head -1)
+    test -n "$lane" || { echo "lane wire: no lane in LANE_WIRE"; exit 1; }
+    other=$( [ "$lane" = a ] && echo b || echo a )
+    for corner in slow typ fast; do
+        echo "$dir $BUILD/$stage.odb $BUILD/$stage base $corner"
+    done | xargs -P 3 -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" ""'
+    next=5_4_lane_wire
+    TRIM_FROM=$stage TRIM_TO=$next TRIM_CHANGES=$dir/changes.txt \
+        taskset -c "$cpus" openroad -no_init -threads "$threads" -exit "$flow/lane_wire_apply.tcl"
+    for corner in slow typ fast; do echo "$dir $BUILD/$next.odb $BUILD/$next after $corner"; done \
+        | xargs -P 3 -L 1 bash -c 'measure "$0" "$1" "$2" "$3" "$4" ""'
+    before=$(python3 "$flow/lane_trim.py" worst "$dir" base "$lane")
+    after=$(python3 "$flow/lane_trim.py" worst "$dir" after "$lane")
+    before_other=$(python3 "$flow/lane_trim.py" worst "$dir" base "$other")
+    after_other=$(python3 "$flow/lane_trim.py" worst "$dir" after "$other")
+    { echo "# lane wire, lane $lane, on $stage:"; sed 's/^/#   /' "$dir/changes.txt"
+      for corner in slow typ fast; do
+          echo "# $corner before / after (setup hold, ns)"
+          paste "$dir/base_$corner.txt" "$dir/after_$corner.txt" | awk '/^lane_/ {print "#   " $1, $2, $3, "/", $5, $6}'
+      done; } >> "$report"
+    if awk -v a="$after" -v b="$before" -v ao="$after_other" -v bo="$before_other" \
+           'BEGIN { exit !(a <= b || ao < bo - 0.0005) }'; then
+        echo "# lane wire: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; dropped" >> "$report"
+    else
+        echo "# lane wire: lane $lane $before -> $after ns, lane $other $before_other -> $after_other ns; kept" >> "$report"
+        stage=$next
+    fi
+fi
 echo "# kept: $stage" >> "$report"
 cp "$BUILD/$stage.odb" "$BUILD/5_4_lane_trim.odb"
 for corner in slow typ fast; do cp "$BUILD/${stage}_$corner.spef" "$BUILD/5_4_lane_trim_$corner.spef"; done
