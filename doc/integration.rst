@@ -8,9 +8,9 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-Unless a figure names another run, it comes from the release 1.1 run, ``make signoff`` in a clean
-clone declared at commit ff03929 (run record *Release 1.1*). That design is not signed off, and what
-stays open is listed at the end.
+Unless a figure names another run, it comes from the release 1.2 run, ``make signoff`` in a clean
+clone of commit 64ff8fc (run record *Release 1.2*). That design is signed off (SIGNOFF PASS), and
+what stays open is listed at the end.
 
 Pad ring
 ========
@@ -94,9 +94,9 @@ Clocks
 ======
 
 Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
-muxes that select ``core_clk`` in ``test_mode``. On the repaired trees of the release run
-(``make -C flow clock-report``, wiring estimated from placement) the insertion delay from each pad
-at the slow corner was:
+muxes that select ``core_clk`` in ``test_mode``. On the routed database of the release run, with its
+extraction at the slow corner (``make -C flow clock-report`` on ``6_final``), the insertion delay
+from each pad was:
 
 .. list-table::
    :header-rows: 1
@@ -110,26 +110,26 @@ at the slow corner was:
    * - CORE_CLK
      - ``core_clk``
      - 4,492
-     - 2.842 to 3.259
-     - 0.417
+     - 2.446 to 2.954
+     - 0.509
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 60 / 3
-     - 2.542 to 3.402
-     - 0.478 / 0.045
+     - 1.899 to 2.883
+     - 0.481 / 0.106
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
      - 290 / 12
-     - 2.152 to 2.541
-     - 0.389 / 0.142
+     - 2.336 to 2.748
+     - 0.412 / 0.034
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
      - 148 / 1
-     - 2.424 to 3.217
-     - 0.263
+     - 2.107 to 2.893
+     - 0.292
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -294,16 +294,13 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.1 is not signed off. These are the points that remain:
+Release 1.2 is signed off. These points remain outside the sign-off:
 
-* **Lane window.** At the typical corner lane B's latest data pad (``lane_b_d[0]``) switches 1 ps
-  later than the 0.55 ns after the lane clock's falling edge that the specification's 0.6 ns window
-  leaves after the clock's 50 ps uncertainty. Lane A is within the window at every corner, and lane
-  B at slow and fast (board table in *Dunstable-MDL ports and registers*, section Data sheet). The
-  DAC itself still sees more than 6 ns of setup and hold margin.
 * **LMS alignment.** The monitor record's start is uncertain by one MON_CLK cycle, so adaptation
   under-weights components near 50 MHz (*Dunstable-MDL specification*, section Alignment limit).
   The host should low-pass its target shapes.
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
+* **DCO skew.** DCO's tree keeps 19 ps of its 0.5 ns skew limit at slow. Its early end is the scan
+  chains' lockup latches on the lane spines (run record *Sixth pass*).

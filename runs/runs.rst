@@ -212,3 +212,23 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,426,363
      - 52.07%
+   * - :doc:`sixth_pass` (``trial_m``)
+     - one-hot read select
+     - lane trim with the lane wire step on release 1.1's ECO database
+     - +0.090
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - :doc:`release_1_2`
+     - one-hot read select
+     - sign-off, clean clone
+     - +0.090
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - 0
+     - 1,426,358
+     - 52.07%

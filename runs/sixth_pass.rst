@@ -4,8 +4,9 @@ Sixth pass: the lane window across corners, own checks on the routed chip
 Release 1.1 (:doc:`release_1_1`) missed its sign-off on one endpoint, ``lane_b_d[0]``
 output_setup at typical by 1 ps, with slow and fast met. This pass measured where lane B's
 centre moves between corners and moved it with a knob that scales differently from cell
-delay. The trials ran on copies of the release 1.1 databases under ``build/lane13`` and
-``build/trial_m`` (not committed); the record run is :doc:`release_1_2`.
+delay. The trials ran on copies of the release 1.1 databases in scratch build folders
+(``lane13`` for the measurements and tap positions, ``trial_m`` for the whole lane trim stage,
+not committed); the record run is :doc:`release_1_2`.
 
 Lane window
 -----------
@@ -189,3 +190,20 @@ the netlist holds fill cells, antenna diodes, delay-cell hold buffers and the tr
 placed run's order and shift 160 bits with no error, and the reset check reads no unknown
 control output. The scan check's failing run on a bad input stays on the placed database, since
 its case (``tests/cases/scan_cs_clear.py``) stops on a routed one (ODB-0373, a dont_touch net).
+
+Reset matrix
+------------
+
+The five cells of the reset matrix that had no test (``doc/verification.rst``) now have unit
+runs in ``make units``: ``dac_fifo_reset`` steps the datapath reset over the DAC FIFO's pointer
+crossing and the DCO reset over 23 phase bins of the DCO period, set and released, against the
+read side's release synchronizer and the Gray pointers (70 trials); ``monitor_reset`` steps the
+datapath and MON_CLK resets over the capture handshake, the marker and arm toggles and the
+monitor FIFO pointers (56 trials); ``spi_csr`` cuts 120 frames at random edges and times and
+steps chip select from 1 to 61 ns after a frame's last edge over the held frame's crossing. Each
+reset is held for its minimum, one SPI frame. Every check was seen failing on a fault planted
+from the bench (``dac_fifo_reset_break``, ``monitor_reset_break``, ``spi_cs_break``). The unit
+runs took ``make units`` from 22 to 50 s. In the DAC FIFO bench a sample source stands in for the
+wave player and the FIR, and the LMS engine is not in the monitor bench; the DCO reset's drop of
+a capture is checked in the chip bench's ``dco_capture`` at one point only. The "together" cells
+stay partial: no pair of two CSR resets is run.

@@ -10,83 +10,89 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.1, drawn from its GDS by `make layout-png`: Metal1 to Metal5 in blue,
+The routed chip of release 1.2, drawn from its GDS by `make layout-png`: Metal1 to Metal5 in blue,
 red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table SRAM stand in the
 northwest, the monitor and drive-capture memories in the south, and the southwest keep-out for the
 process monitor and temperature sensor is the empty square that only the TopMetal grid crosses.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is declared at commit ff03929 for the RTL, the constraints and the flow. `make signoff
-SIGNOFF_FLAGS=--record` ran in a clean clone started at 5e2803f; ff03929, which changes only the
-lane trim stage, was pulled into the clone during its ECO, before that stage started, so every
-stage of the database was built from the files of ff03929 (`runs/release_1_1.rst`). The RTL is
+Release 1.2 is declared at commit 64ff8fc. `make signoff SIGNOFF_FLAGS=--record` ran in a clean
+clone of that commit with nothing pulled in while it ran (`runs/release_1_2.rst`). The RTL is
 unchanged since release 1.0 (last change f4bc97a).
 
-**The chip is not signed off, by one picosecond.** The run ended in SIGNOFF FAIL with 27 checks
-passed, among them DRC (no marker in any deck), LVS, equivalence, gate-level simulation, crossings,
-IR drop, antenna, routing and clocks. Slack and electrical failed on one lane-window endpoint,
-`lane_b_d[0]` at -0.001 ns (setup at typical), and on release 1.0's pending rows for setup, slew
-and the window's hold side, which had nothing left under them; with the pending list of the
-commit that follows, a rerun of the timing checks on the same database reads electrical and clocks as passing and slack as open on that one endpoint.
-Register setup and hold and every slew are met at every corner in both modes.
+**The chip is signed off: SIGNOFF PASS on `dunstable`, 29 checks passed, nothing pending.** The
+project's own scripts in the same run passed too: clock insertion and skew on the routed database
+with the sign-off's extraction, scan shift through every chain and the four-state reset on the
+placed and on the routed netlist, the routed utilization band, and the board's lane table at slow
+and fast. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run (commit ff03929, `build/signoff/full` of the clean
-clone, recorded in `runs/signoff.csv` and `runs/release_1_1.rst`) unless it names another. Figures
-marked estimated rest on the placement's wiring estimate; the rest come from the sign-off's own
-extraction, which the flow now reproduces (`flow/rc.tcl`).
+Every figure comes from the release 1.2 run (commit 64ff8fc, `build/signoff/full` of the clean
+clone, recorded in `runs/signoff.csv` and `runs/release_1_2.rst`) unless it names another. The
+flow's extraction is the sign-off's (`flow/rc.tcl`), and the project's own clock report reads it.
 
 | Target (the specification's) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.090 ns (monitor reset into `rd_bin_q`; -0.605 ns in release 1.0) | ff03929, release 1.1 run |
-| Setup, `func` at typical and fast | slack >= 0 | met | ff03929, release 1.1 run |
-| Hold, `func`, every corner | slack >= 0 | met, +0.078 ns at fast, +0.129 ns at slow (registers and memories); shift +0.018 ns at slow | ff03929, release 1.1 run |
-| Both modes (`shift` at 40 ns), every corner | slack >= 0 | setup and hold met | ff03929, release 1.1 run |
-| Lane window (pad spread, each lane, every corner) | +-0.6 ns less 50 ps | lane A met; lane B **-0.001 ns** setup at typical (`lane_b_d[0]`), met at slow and fast | ff03929, release 1.1 run, board table |
-| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 3.26, 3.40, 2.54 ns at slow (estimated); sign-off's clocks check passes | ff03929, `make -C flow clock-report` in the release 1.1 run |
-| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.417 / 0.478 (DCO), 0.389 (MON_CLK), 0.263 (SCK) ns at slow (estimated) | ff03929, release 1.1 run |
-| Slew and capacitance | Liberty limits | met | ff03929, release 1.1 run |
-| Clock slew | 150 ps at typical | met | ff03929, release 1.1 run |
-| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | ff03929, `make units` |
+| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.090 ns (monitor reset into `rd_bin_q`) | 64ff8fc, release 1.2 run |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.466 and +2.271 ns | 64ff8fc, release 1.2 run |
+| Hold, `func`, every corner | slack >= 0 | met, +0.129 / +0.102 / +0.078 ns at slow / typical / fast; shift +0.018 ns at slow | 64ff8fc, release 1.2 run |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | setup and hold met | 64ff8fc, release 1.2 run |
+| Lane window (pad spread, each lane, every corner) | +-0.6 ns less 50 ps | met: worst +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 ns at typical, +0.049 / +0.341 ns at fast; lane B -0.545 / +0.542 ns at slow in the board table (was -0.001 ns at typical in release 1.1) | 64ff8fc, release 1.2 run, board table |
+| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 2.954, 2.883, 2.748 ns at slow, extracted | 64ff8fc, `make -C flow clock-report` on `6_final` in the release 1.2 run |
+| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.509 / 0.481 (DCO), 0.412 (MON_CLK), 0.292 (SCK) ns at slow, extracted | 64ff8fc, release 1.2 run |
+| Slew and capacitance | Liberty limits | met, 0 pins over | 64ff8fc, release 1.2 run |
+| Clock slew | 150 ps at typical | met, 112 ps | 64ff8fc, release 1.2 run |
+| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | 64ff8fc, `make units` |
 | Trigger to light | equal shot to shot | 633 to 659 ns over 20 shots, first shot after each reset within the spread | 6f4bea1, chip bench `+test=resets,first_shot` |
-| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | ff03929, release 1.1 run |
-| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5 routed | 52.07% routed | ff03929, release 1.1 run (`make -C checks utilization`) |
-| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | ff03929, release 1.1 run |
-| Southwest keep-out, a fifth of the core width | empty | 340.20 um square, no cell and no Metal1 to Metal5 | ff03929, release 1.1 run |
-| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | ff03929, release 1.1 run |
-| Static IR drop per rail | 3% | VDD 0.06%, VSS 0.08% | ff03929, release 1.1 run |
-| DRC, LVS | clean | no marker in any deck; LVS clean | ff03929, release 1.1 run |
+| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | 64ff8fc, release 1.2 run |
+| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5 routed | 52.07% routed | 64ff8fc, release 1.2 run (`make -C checks utilization`) |
+| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | 64ff8fc, release 1.2 run |
+| Southwest keep-out, a fifth of the core width | empty | 340.20 um square, no cell and no Metal1 to Metal5 | 64ff8fc, release 1.2 run |
+| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | 64ff8fc, release 1.2 run |
+| Static IR drop per rail | 3% | VDD 0.061%, VSS 0.085% | 64ff8fc, release 1.2 run |
+| DRC, LVS | clean | no marker in any deck; LVS clean | 64ff8fc, release 1.2 run |
 | Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8), the planned size corrected in the specification | 508f793, `runs/fir_taps.rst` |
-| Coverage, lines and branches | 90% | 98.2% and 98.2% | ff03929, release 1.1 run |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | ff03929, release 1.1 run |
+| Coverage, lines and branches | 90% | 98.2% and 98.2% | 64ff8fc, release 1.2 run |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | 64ff8fc, release 1.2 run |
 
 ## Closed and open
 
-Closed in release 1.1 (`runs/fifth_pass.rst` has each cause and the figures before and after):
-setup at slow (-0.605 ns in release 1.0) and the two slew pins, once the flow's extraction and
-views were made the sign-off's (the platform's `setRC.tcl` had set the cut layers at a tenth of
-the kit's resistance, the corners' capacitance scale was missing, and the cell Liberty was another
-revision), with the ECO run twice and drivers on failing paths buffered; hold after the ECO; and
-the lane window's hold side at slow and lane A's setup at typical, by the new lane trim stage,
-which sizes the cells that load the lane registers from windows measured at every corner.
-Release 1.0 closed the shift-mode hold, the clock slew on a long leaf, the capacitance misses,
-the Metal2 density and the utilization band (`runs/fourth_pass.rst`).
+Closed in release 1.2 (`runs/sixth_pass.rst` has each cause and the figures before and after):
 
-Open, each in `signoff/pending` with its figure:
+- The lane window on lane B. Its centre moved between corners with the pads' rise and fall, which
+  lie 0.09 ns apart at slow and 0.26 ns at typical, and every cell knob moved slow and typical
+  alike. The lane trim's last step now moves lane B's clock tap out along its trunk as a buf_8,
+  trading cell delay on the clock side for wire delay, which follows only the capacitance scale.
+  The clock then moves 9 ps more at typical than at slow, and lane B went from -1.0 ps to +4.3 ps
+  at its worst corner.
+- DCO skew on the routed chip, 0.612 ns at slow against 0.5 once it was read on the extraction: a
+  trunk buffer that the repair step put under `read_alive_q`, after counting an idle inverter copy
+  as a buffer, is taken out by a clock ECO stage (`flow/clock_eco.tcl`), 0.481 ns.
+- The project's own checks now run on the routed database in `make signoff`: insertion and skew
+  with the sign-off's extraction, and scan shift and the four-state reset on the final netlist.
+- The reset matrix's five cells without a test: unit runs step the datapath, DCO and MON_CLK resets
+  over the DAC FIFO and monitor crossings and chip select over the held frame's crossing and from
+  random states, each check seen failing on a planted fault (`doc/verification.rst`).
 
-- The lane window on lane B, missed by 1 ps (setup at typical on `lane_b_d[0]`). The lane's room
-  between the slow corner's hold side and the typical corner's setup side is a few picoseconds at
-  most, and the trim's resized cells land 2 to 12 ps from its prediction once routed; the trim
-  dropped both of its rounds for lane B. Five attempts are recorded (`runs/fourth_pass.rst`,
-  `runs/fifth_pass.rst`).
+Release 1.1 closed setup at slow, the slew pins and hold after the ECO (`runs/fifth_pass.rst`),
+release 1.0 the shift-mode hold, the clock slew, the capacitance misses, the Metal2 density and
+the utilization band (`runs/fourth_pass.rst`).
+
+Open, none of them on the pending list, since the sign-off does not judge them:
+
 - The LMS alignment uncertainty of one MON_CLK cycle (second review case 3, `doc/design_review.rst`).
+- DCO keeps 19 ps of skew room. The tree step still leaves idle inverter copies on three DCO and
+  twelve MON_CLK leaves, and the lane spines were balanced on the placement estimate; fixing both in
+  the tree step changes every stage from the tree on and was not run.
 - The first SPI frame after a chip reset needs 75 ns from `rst_n` with chip select high to its first
   SCK edge (specified in `doc/interface.rst`); the crossing proofs rest on properties that the unit
   benches check.
-- The reset matrix in `doc/verification.rst` lists the cells that no test covers: no reset stepped
-  over every cycle of a clock crossing, chip select from a random start, and pairs of CSR resets.
+- In the reset matrix, no pair of two CSR resets is run, and the DAC FIFO bench has a sample source
+  in place of the wave player and the FIR.
+- The scan check's run on a bad input uses the placed database only: its case stops on the routed
+  one (ODB-0373, a dont_touch net).
 
 Three mutants survive. The SPI write-seen flag without a reset differs only while the register file
 is held in reset; a chip-bench test sends whole SPI frames during the reset (`+test=spi,reset_write`)
@@ -104,9 +110,10 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
   generated).
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of flow runs and a record of each run that decided something; `runs/fifth_pass.rst`
-  has the closure of release 1.1 and `runs/release_1_1.rst` its run (`runs/fourth_pass.rst` and
-  `runs/release.rst` those of release 1.0).
+- `runs/`: the table of flow runs and a record of each run that decided something; `runs/sixth_pass.rst`
+  has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
+  `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
+  release 1.0).
 
 ## Tools and tests
 
@@ -126,8 +133,9 @@ synthesis through detailed placement with its floorplan check, the lane pad spre
 (scan shift, four-state reset, utilization), each also seen failing on a bad input (`make checks`).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the project's own scripts
-(clock insertion and skew on the trees, scan shift, four-state reset, the routed utilization band,
-the latency check), then the whole `signoff run`, and last the board designer's lane table on the
+(clock insertion and skew on the routed database with the sign-off's extraction, scan shift and
+the four-state reset on the placed and on the routed netlist, the routed utilization band, the
+latency check), then the whole `signoff run`, and last the board designer's lane table on the
 routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It takes
 about two hours and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, which sign-off's record check compares later runs with. `make views` then
