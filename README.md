@@ -137,7 +137,7 @@ synthesis through detailed placement with its floorplan check, the lane pad spre
 the four-state reset on the placed and on the routed netlist, the routed utilization band, the
 latency check), then the whole `signoff run`, and last the board designer's lane table on the
 routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It takes
-about two hours and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
+about two and a quarter hours (the release 1.2 run took 2 h 13 min) and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, which sign-off's record check compares later runs with. `make views` then
 writes the hand-off views under `build/views`, and `make -C views docs VIEWS_RUN=...` the pinout
 and data-sheet tables in `doc/`. `make layout-png` draws the picture above from the routed GDS
