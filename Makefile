@@ -8,12 +8,16 @@ SRAM_SP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNITS := build/units
+# The unit benches read the release's sources, or with SRC the ECO's patched copy
+SRC := .
+SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean
+.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
+        eco-src eco-synth eco-model eco-units eco-function
 
 # The test command that CI runs
-test: model units function flow-place checks
+test: model units function eco-model eco-units eco-function flow-place checks
 
 # Reference model and the generated cases
 model:
@@ -26,46 +30,46 @@ unit = mkdir -p $(UNITS) && iverilog -g2012 -DFUNCTIONAL -o $(UNITS)/$(1).vvp $(
        grep -q PASS $(UNITS)/$(1).log && ! grep -qE '^(FAIL|ERROR)|BENCH FAIL' $(UNITS)/$(1).log
 
 units:
-	$(call unit,datapath,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
-	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS))
-	$(call unit,datapath_late,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
-	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+extra_stage=1) \
+	$(call unit,datapath,$(SRC)/tests/datapath_tb.sv $(SRC)/rtl/wave_player.sv $(SRC)/rtl/linearizer.sv $(SRC)/rtl/fir.sv $(SRC)/rtl/dac_fifo.sv \
+	  $(SRC)/rtl/sram_sp_512x32.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS))
+	$(call unit,datapath_late,$(SRC)/tests/datapath_tb.sv $(SRC)/rtl/wave_player.sv $(SRC)/rtl/linearizer.sv $(SRC)/rtl/fir.sv $(SRC)/rtl/dac_fifo.sv \
+	  $(SRC)/rtl/sram_sp_512x32.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+extra_stage=1) \
 	  && { echo "latency check passed a late FIFO write"; exit 1; } || grep -q "latency 13 differs" $(UNITS)/datapath_late.log
-	rm -f $(UNITS)/datapath_gray.log && $(call unit,datapath_gray,tests/datapath_tb.sv rtl/wave_player.sv rtl/linearizer.sv rtl/fir.sv rtl/dac_fifo.sv \
-	  rtl/sram_sp_512x32.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+break_gray=1) \
+	rm -f $(UNITS)/datapath_gray.log && $(call unit,datapath_gray,$(SRC)/tests/datapath_tb.sv $(SRC)/rtl/wave_player.sv $(SRC)/rtl/linearizer.sv $(SRC)/rtl/fir.sv $(SRC)/rtl/dac_fifo.sv \
+	  $(SRC)/rtl/sram_sp_512x32.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS),+break_gray=1) \
 	  && { echo "Gray pointer check passed a broken DAC FIFO pointer"; exit 1; } \
 	  || { grep -q "DAC FIFO write Gray pointer" $(UNITS)/datapath_gray.log && grep -q "DAC FIFO read Gray pointer" $(UNITS)/datapath_gray.log; }
-	$(call unit,dac_fifo_reset,tests/dac_fifo_reset_tb.sv rtl/clock_reset.sv rtl/dac_fifo.sv rtl/sync2.sv rtl/reset_sync.sv \
-	  rtl/cell_clock_mux.sv rtl/cell_lane_gate.sv $(CELLS))
-	rm -f $(UNITS)/dac_fifo_reset_break.log && $(call unit,dac_fifo_reset_break,tests/dac_fifo_reset_tb.sv rtl/clock_reset.sv rtl/dac_fifo.sv \
-	  rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv rtl/cell_lane_gate.sv $(CELLS),+break_pointer=1 +break_alive=1 +break_read=1 \
+	$(call unit,dac_fifo_reset,$(SRC)/tests/dac_fifo_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/dac_fifo.sv $(SYNC) $(SRC)/rtl/reset_sync.sv \
+	  $(SRC)/rtl/cell_clock_mux.sv $(SRC)/rtl/cell_lane_gate.sv $(CELLS))
+	rm -f $(UNITS)/dac_fifo_reset_break.log && $(call unit,dac_fifo_reset_break,$(SRC)/tests/dac_fifo_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/dac_fifo.sv \
+	  $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_mux.sv $(SRC)/rtl/cell_lane_gate.sv $(CELLS),+break_pointer=1 +break_alive=1 +break_read=1 \
 	  +break_credit=1 +break_gray=1) && { echo "DAC FIFO reset checks passed planted faults"; exit 1; } \
 	  || for message in "DAC FIFO not empty at the" "credit returned" "fifo_ready high while" "underrun with" "adds up to" \
 	    "write into a full FIFO" "from a DCO edge inside the reset" "with no pair issued since the reset" "before fifo_ready" \
 	    "expected pair" "DAC FIFO write Gray pointer stepped" "DAC FIFO read Gray pointer stepped"; do \
 	    grep -q "$$message" $(UNITS)/dac_fifo_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
-	$(call unit,spi_csr,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv rtl/reset_sync.sv \
-	  rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS))
-	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv \
-	  rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS),+break_ack=1 +break_rdata=1 +break_release=1) \
+	$(call unit,spi_csr,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) $(SRC)/rtl/reset_sync.sv \
+	  $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS))
+	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) \
+	  $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS),+break_ack=1 +break_rdata=1 +break_release=1) \
 	  && { echo "SPI crossing checks passed a broken handshake and reset release"; exit 1; } \
 	  || { grep -q "acknowledge .* without an open request" $(UNITS)/spi_csr_break.log && grep -q "held_rdata changed" $(UNITS)/spi_csr_break.log \
 	  && grep -q "SCK domain reset released 6 edges" $(UNITS)/spi_csr_break.log; }
-	rm -f $(UNITS)/spi_cs_break.log && $(call unit,spi_cs_break,tests/spi_csr_tb.sv rtl/clock_reset.sv rtl/spi_slave.sv rtl/csr.sv rtl/sync2.sv \
-	  rtl/reset_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv $(CELLS),+break_cs_clear=1 +break_cs_toggle=1) \
+	rm -f $(UNITS)/spi_cs_break.log && $(call unit,spi_cs_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) \
+	  $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS),+break_cs_clear=1 +break_cs_toggle=1) \
 	  && { echo "chip select checks passed a kept frame position and a cleared write toggle"; exit 1; } \
 	  || for message in "MISO 1 with chip select high" "cut at edge 33 + 10.0 ns: read" "6 core cycles later" \
 	    "0 write pulses for one frame" "2 write pulses for one frame"; do \
 	    grep -q "$$message" $(UNITS)/spi_cs_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
-	$(call unit,monitor,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP))
-	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,tests/monitor_tb.sv rtl/monitor.sv rtl/sync2.sv rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1 +break_select=1) \
+	$(call unit,monitor,$(SRC)/tests/monitor_tb.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP))
+	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,$(SRC)/tests/monitor_tb.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1 +break_select=1) \
 	  && { echo "monitor checks passed broken pointers, a moved arm delay and a wrong read select"; exit 1; } \
 	  || { grep -q "monitor FIFO write Gray pointer" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read Gray pointer" $(UNITS)/monitor_break.log \
 	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read select" $(UNITS)/monitor_break.log; }
-	$(call unit,monitor_reset,tests/monitor_reset_tb.sv rtl/clock_reset.sv rtl/monitor.sv rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv \
-	  rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS))
-	rm -f $(UNITS)/monitor_reset_break.log && $(call unit,monitor_reset_break,tests/monitor_reset_tb.sv rtl/clock_reset.sv rtl/monitor.sv \
-	  rtl/sync2.sv rtl/reset_sync.sv rtl/cell_clock_mux.sv rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS),+break_ack=1 +break_handshake=1 \
+	$(call unit,monitor_reset,$(SRC)/tests/monitor_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_mux.sv \
+	  $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS))
+	rm -f $(UNITS)/monitor_reset_break.log && $(call unit,monitor_reset_break,$(SRC)/tests/monitor_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/monitor.sv \
+	  $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_mux.sv $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS),+break_ack=1 +break_handshake=1 \
 	  +break_drop=1 +break_capture=1 +break_marker=1 +break_fifo=1 +break_gray=1) && { echo "monitor reset checks passed planted faults"; exit 1; } \
 	  || for message in "acknowledge without an open arm" "after the MON_CLK reset met it" "capture_done and" "which a reset met" \
 	    "dropped without a reset" "with no capture armed" "after the MON_CLK reset met capture" "port A write 100 of capture" \
@@ -74,14 +78,14 @@ units:
 	    "MON side not clear at its release" "not empty at mon_ready" "monitor FIFO write Gray pointer stepped" \
 	    "monitor FIFO read Gray pointer stepped" "monitor entries in 100 core cycles"; do \
 	    grep -q "$$message" $(UNITS)/monitor_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
-	$(call unit,bias_tracker,tests/bias_tracker_tb.sv rtl/bias_tracker.sv rtl/cell_clock_gate.sv $(CELLS))
-	$(call unit,lms,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv rtl/sram_tp_512x32.sv \
-	  rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
-	rm -f $(UNITS)/lms_break.log && $(call unit,lms_break,tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv \
-	  rtl/sram_tp_512x32.sv rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS),+break_arm=1) \
+	$(call unit,bias_tracker,$(SRC)/tests/bias_tracker_tb.sv $(SRC)/rtl/bias_tracker.sv $(SRC)/rtl/cell_clock_gate.sv $(CELLS))
+	$(call unit,lms,$(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/sram_tp_512x32.sv \
+	  $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
+	rm -f $(UNITS)/lms_break.log && $(call unit,lms_break,$(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv \
+	  $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS),+break_arm=1) \
 	  && { echo "arm delay check passed a moved arm delay"; exit 1; } || grep -q "arm_delay_q moved" $(UNITS)/lms_break.log
-	$(call unit,lms_6,-P lms_tb.FIR_TAPS=6 tests/lms_tb.sv rtl/lms.sv rtl/monitor.sv rtl/sync2.sv rtl/cell_clock_gate.sv \
-	  rtl/sram_tp_512x32.sv rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
+	$(call unit,lms_6,-P lms_tb.FIR_TAPS=6 $(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv \
+	  $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
 
 # Sign-off's own function checks on the RTL and the chip bench
 function:
@@ -143,9 +147,43 @@ layout-png: flow-gds
 	klayout -zz -rd gds=$(CURDIR)/build/flow/6_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
 
 clean:
-	rm -rf build/units build/signoff build/flow
+	rm -rf build/units build/signoff build/flow build/eco1
+
+# ECO 1
+# The release's RTL, bench, tests and model stay frozen. The ECO's change is one patch
+# (eco/eco1.patch), applied here to a copy under build/eco1/src. The copy is renewed file by
+# file only where its content changed, so that the stages after it keep their dates.
+ECO := build/eco1
+ECO_SRC := $(ECO)/src
+ECO_FILES := rtl tb tests model design.json
+
+eco-src:
+	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
+	cp -r $(ECO_FILES) $(ECO)/src.new/
+	patch -s -p1 -d $(ECO)/src.new < eco/eco1.patch
+	find $(ECO)/src.new -name '*.orig' -delete
+	rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO)/src.new
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
+
+# The patched RTL through the release's own synthesis script
+eco-synth: eco-src
+	$(MAKE) -C flow BUILD=$(CURDIR)/$(ECO) \
+	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
+	    $(CURDIR)/$(ECO)/1_synth.v
 
 # Hand-off views of the routed database in build/flow, under build/views (views/Makefile)
 .PHONY: views
 views:
 	$(MAKE) -C views
+
+# The patched copy's model, unit benches and the ECO level's function checks
+eco-model: eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/model
+	python3 $(ECO_SRC)/model/make_cases.py --check
+
+eco-units: eco-src
+	$(MAKE) units SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
+
+eco-function: eco-src
+	signoff run signoff/dunstable_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco1_function

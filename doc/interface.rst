@@ -358,8 +358,8 @@ datapath, DCO and MON_CLK resets change no register.
      - LMS_ALIGN
      - RW
      - 0
-     - [9:0] monitor capture delay C in MON_CLK cycles after the arm arrives, [24:16] alignment D (0
-       to 511)
+     - [9:0] monitor capture delay C in MON_CLK cycles, counted from the light flag in release 1.3
+       (from the arm's arrival in release 1.2), [24:16] alignment D (0 to 511)
    * - 0x17
      - MON_SCALE
      - RW
@@ -381,6 +381,17 @@ LMS_CTRL, LMS_ALIGN and MON_SCALE are read while shots, windows and passes run, 
 them between shots with ``lms_en`` clear and the engine idle. ``shot_active`` is set from a
 trigger's acceptance until the shot's last sample has been issued. ``lms_busy`` is set from a
 capture's arm until its pass has set commit pending, or until the capture is dropped.
+
+Release 1.3 (ECO 1) changes what C means. The MON side now waits for the light flag of the shot
+that armed the capture, a toggle that the DCO side flips on the edge that loads shot sample 0 into
+the lane registers, and C counts from there. The first recorded sample is taken ``20 (C + 1)`` ns
+plus 0 to 10 ns after the flag reaches the MON side. C then covers only the path from the lane
+pads through the DAC, the modulator, the photodiode and the ADC, so a value calibrated on release
+1.2, which also held the trigger-to-light delay, is far too large. After ECO 1 the host calibrates
+C again to the plant's delay in whole cycles, then D in whole samples. Up to half a sample (5 ns)
+of misalignment can remain, since the record's mean delay moved by about 5 ns and D steps in
+10 ns. The record's spread from shot to shot is the longer MON_CLK half-cycle, so the ADC clock's
+duty cycle should be held near 50%.
 
 The ``underrun`` flag is set again by every underrun after a clear. The DAC FIFO's read side
 raises an underrun level for each DCO cycle in which it finds the FIFO empty after it has started

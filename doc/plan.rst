@@ -326,23 +326,107 @@ refused until that set has been copied, so the engine can never overwrite a host
 Alignment limit
 ---------------
 
-The start crossing into the MON_CLK domain leaves the monitor record's start uncertain by one
-MON_CLK cycle (20 ns, two samples), and the light's arrival relative to the MON_CLK edges is uniform
-over that cycle. Averaged over many passes the measured response is the true one multiplied by
-``|sin(pi f T) / (pi f T)|`` with T = 20 ns:
+In release 1.2 the capture is armed on CORE_CLK at the shot start, while the light of shot sample 0
+leaves the lane pads a fixed time after the DCO edge that read its pair. The core edge that follows
+that read falls anywhere within one core period, so the arm moves against the light by up to
+8.7 ns from shot to shot. The arm then crosses into MON_CLK through one rising-edge synchronizer,
+which adds up to one 20 ns cycle. The two terms are independent and uniform, so the
+light-to-record delay spreads over about 28.7 ns, and the measured response is the true one
+multiplied by ``|sinc(f T1) sinc(f T2)|`` with T1 = 8.7 ns and T2 = 20 ns
+(sinc(u) = sin(pi u) / (pi u)). The chip bench's spread run (``+test=spread``) measured
+SPREAD_R12 on the release 1.2 RTL.
 
-=========  ==================
-f          averaged gain
-=========  ==================
-5 MHz      0.98
-10 MHz     0.94
-25 MHz     0.64
-50 MHz     0 (Nyquist rate)
-=========  ==================
+=========  ======================  ======================
+f          averaged gain, 1.2      averaged gain, ECO 1
+=========  ======================  ======================
+5 MHz      0.98                    1.00
+10 MHz     0.92                    0.98
+25 MHz     0.59                    0.90
+50 MHz     0 (Nyquist rate)        0.64
+=========  ======================  ======================
 
-A smaller step only averages more, towards the same gain, so it cannot remove the error. The LMS
-therefore converges to a biased solution for components near the Nyquist rate. This release has no
-fix. The host should low-pass its target shapes. Below 10 MHz the gain error stays under 6%.
+A smaller step only averages more, towards the same gain, so it cannot remove the error. In
+release 1.2 the LMS therefore converges to a biased solution for components near the Nyquist rate,
+and the host should low-pass its target shapes. Below 10 MHz the gain error stays under 8%. ECO 1
+ties the record to the light, which leaves one half-cycle term (next section).
+
+ECO 1: record tied to the light
+-------------------------------
+
+Release 1.3 is release 1.2 with ECO 1. The DCO side flags the light of every shot, and the MON side
+starts its wait from that flag instead of from the arm.
+
+* Each DAC FIFO entry carries a flag beside its pair. The FIR passes a first-sample mark along
+  with shot sample 0's code (``code_first``), and the FIFO sets the flag of the entry whose even
+  code it is. The DCO side flips a light toggle on the edge that reads a flagged entry, which is
+  the edge that loads that pair into the lane registers. The toggle takes only the chip reset.
+* The core arms the capture exactly as in release 1.2, with the same request, acknowledge, drop,
+  timeout and reset rules.
+* Once the MON side has seen the arm it waits for the next flip of the light toggle, which it
+  samples with a rising-edge and a falling-edge two-flop synchronizer. At a rising edge the
+  falling one shows the toggle as it stood 30 ns earlier and the rising one as it stood 40 ns
+  earlier, so whichever shows the flip first tells which edge took it first. That edge's sample
+  starts the record, C + 1 cycles later.
+* A rising-first record writes words ``{fall(n), rise(n)}`` as in release 1.2. A falling-first
+  record starts one sample earlier, at a falling-edge sample, and writes ``{rise(n+1), fall(n)}``,
+  the earlier sample again in the low half. The pair registers hold only the current cycle's
+  samples, so one more 12-bit register (``fall_prev_q``) keeps the falling sample before them.
+  The record keeps its 512 words on port A, and the LMS engine and its indexing are unchanged.
+
+The first recorded sample is taken ``20 (C + 1)`` ns plus 0 to 10 ns after the toggle's flip
+reaches the synchronizers. The light-to-record delay therefore spreads over the longer MON_CLK
+half-cycle at the registers: 10 ns at 50% duty, plus the ADC clock's duty-cycle error and the
+tree's rise-to-fall offset at the synchronizers (under 0.5 ns at slow). A flip that lands within
+a flop's resolution window of an edge can cost one more sample, rarely. The spread run measured
+SPREAD_E1 on the ECO 1 RTL at 50% duty and SPREAD_E1_DUTY at 45/55.
+
+**C and D.** C (LMS_ALIGN[9:0]) now counts MON_CLK cycles from the light flag, not from the arm, so
+it no longer holds the trigger-to-light delay of the FIFO and pipeline. It holds only the time from
+the lane pads through the DAC, the modulator, the photodiode and the ADC, less the toggle's own
+crossing, and its range stays 0 to 1,023. The host calibrates C and D again after ECO 1: C to
+the plant's delay in whole cycles, then D to the best match in whole samples. D steps in 10 ns,
+and the mean delay moved by about 5 ns, so up to half a sample of misalignment can remain after
+calibration (45 degrees at 25 MHz).
+
+**The arm comes first.** The arm must reach the MON side before the same shot's light, or the MON
+side would wait for the next shot. Both leave from the shot start (core edge t0):
+
+=====================================================  ============================
+Step                                                   Time after t0
+=====================================================  ============================
+arm toggle flips (next core edge)                      8.7 ns
+arm through the rising synchronizer, seen by the FSM   at most 8.7 + 8.7 + 60 = 77 ns
+sample 0 issued, its pair's odd code written           13 core cycles, 113 ns
+write pointer through two DCO flops, pair read         at least 40 ns, so 153 ns
+toggle through a synchronizer, seen by the FSM         at least 30 ns, so 183 ns
+=====================================================  ============================
+
+The 8.7 ns terms are the crossing bound on each wire. The table takes an empty FIFO ahead of sample
+0, which the credit loop never allows once ``fifo_ready`` is set. Shots start only with
+``fifo_ready``, and in the steady state about 22 entries (440 ns) stand ahead of sample 0, so the
+real margin is over 0.5 us. Even at the lowest level the arm is seen at least 106 ns before the
+light.
+
+**No arm waits for ever.** The toggle flips on every shot, whether or not the shot armed a capture.
+
+* A DCO-domain reset empties the FIFO, and a flagged entry not yet read is lost. The core drops the
+  capture (every CSR reset does), and the MON side starts on the next shot's light, writes and
+  acknowledges. That acknowledge clears the outstanding capture, and the shot after it arms again.
+* A dropped capture is handled the same way: the MON side still writes and acknowledges, and the
+  core, which has already dropped it, only clears the outstanding capture.
+* While DCO is stopped no toggle comes and no shot can start, since the credit runs out. The
+  core's timeout drops the capture after 71.2 us. When DCO runs again, the flagged entry is read,
+  or after a DCO reset the next shot's entry, and adaptation resumes.
+* A MON_CLK-domain reset makes the MON side acknowledge at once, as in release 1.2. The wait for
+  the light starts only after an arm, and the reference copy of the toggle follows the
+  synchronizers in every other state, so a flip that came before the arm is never taken.
+
+The longest capture grows by the wait for the light, at most 32 entries and the pointer crossing
+(about 0.9 us), to 31.7 us against the 71.2 us timeout.
+
+The new flops take their domains' resets like the synchronizers beside them: the light toggle the
+DCO chip reset, the synchronizers the MON_CLK chip reset, and the MON side's state, ``fall_prev_q``
+and the reference copy the MON_CLK reset.
 
 Memories
 ========
