@@ -8,6 +8,18 @@ SRAM_SP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 SRAM_TP := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNITS := build/units
+# Planted faults of the monitor benches and the messages that each must print; the ECO's
+# benches add their own (eco/units.mk)
+MONITOR_BREAKS := +break_gray=1 +break_arm=1 +break_select=1
+MONITOR_MESSAGES := "monitor FIFO write Gray pointer" "monitor FIFO read Gray pointer" "arm_delay_q moved" \
+                    "monitor FIFO read select"
+MONITOR_RESET_BREAKS :=
+MONITOR_RESET_MESSAGES := "acknowledge without an open arm" "after the MON_CLK reset met it" "capture_done and" \
+    "which a reset met" "dropped without a reset" "with no capture armed" "after the MON_CLK reset met capture" \
+    "port A write 100 of capture" "acknowledged after 511 port A writes" "samples after the flagged entry" \
+    "without a shot" "has no flagged entry" "not one rising and the next falling" "after 000" "not the first pair taken" \
+    "while the MON side is in reset" "MON side not clear at its release" "not empty at mon_ready" \
+    "monitor FIFO write Gray pointer stepped" "monitor FIFO read Gray pointer stepped" "monitor entries in 100 core cycles"
 # The unit benches read the release's sources, or with SRC the ECO's patched copy
 SRC := .
 SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
@@ -62,21 +74,16 @@ units:
 	    "0 write pulses for one frame" "2 write pulses for one frame"; do \
 	    grep -q "$$message" $(UNITS)/spi_cs_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,monitor,$(SRC)/tests/monitor_tb.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP))
-	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,$(SRC)/tests/monitor_tb.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP),+break_gray=1 +break_arm=1 +break_select=1) \
-	  && { echo "monitor checks passed broken pointers, a moved arm delay and a wrong read select"; exit 1; } \
-	  || { grep -q "monitor FIFO write Gray pointer" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read Gray pointer" $(UNITS)/monitor_break.log \
-	  && grep -q "arm_delay_q moved" $(UNITS)/monitor_break.log && grep -q "monitor FIFO read select" $(UNITS)/monitor_break.log; }
+	rm -f $(UNITS)/monitor_break.log && $(call unit,monitor_break,$(SRC)/tests/monitor_tb.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP),$(MONITOR_BREAKS)) \
+	  && { echo "monitor checks passed planted faults"; exit 1; } \
+	  || for message in $(MONITOR_MESSAGES); do \
+	    grep -q "$$message" $(UNITS)/monitor_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,monitor_reset,$(SRC)/tests/monitor_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_mux.sv \
 	  $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS))
 	rm -f $(UNITS)/monitor_reset_break.log && $(call unit,monitor_reset_break,$(SRC)/tests/monitor_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/monitor.sv \
 	  $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_mux.sv $(SRC)/rtl/sram_tp_512x32.sv $(SRAM_TP) $(CELLS),+break_ack=1 +break_handshake=1 \
-	  +break_drop=1 +break_capture=1 +break_marker=1 +break_fifo=1 +break_gray=1) && { echo "monitor reset checks passed planted faults"; exit 1; } \
-	  || for message in "acknowledge without an open arm" "after the MON_CLK reset met it" "capture_done and" "which a reset met" \
-	    "dropped without a reset" "with no capture armed" "after the MON_CLK reset met capture" "port A write 100 of capture" \
-	    "acknowledged after 511 port A writes" "samples after the flagged entry" "without a shot" "has no flagged entry" \
-	    "not one rising and the next falling" "after 000" "not the first pair taken" "while the MON side is in reset" \
-	    "MON side not clear at its release" "not empty at mon_ready" "monitor FIFO write Gray pointer stepped" \
-	    "monitor FIFO read Gray pointer stepped" "monitor entries in 100 core cycles"; do \
+	  +break_drop=1 +break_capture=1 +break_marker=1 +break_fifo=1 +break_gray=1 $(MONITOR_RESET_BREAKS)) && { echo "monitor reset checks passed planted faults"; exit 1; } \
+	  || for message in $(MONITOR_RESET_MESSAGES); do \
 	    grep -q "$$message" $(UNITS)/monitor_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
 	$(call unit,bias_tracker,$(SRC)/tests/bias_tracker_tb.sv $(SRC)/rtl/bias_tracker.sv $(SRC)/rtl/cell_clock_gate.sv $(CELLS))
 	$(call unit,lms,$(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/sram_tp_512x32.sv \
@@ -183,7 +190,7 @@ eco-model: eco-src
 	python3 $(ECO_SRC)/model/make_cases.py --check
 
 eco-units: eco-src
-	$(MAKE) units SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
+	$(MAKE) -f Makefile -f eco/units.mk units eco-light SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
 
 eco-function: eco-src
 	signoff run signoff/dunstable_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco1_function

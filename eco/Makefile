@@ -11,7 +11,7 @@ LOGS = $(BUILD)/logs
 export KIT BUILD FLOW ROOT ECO THREADS ECO_START RELEASE_NETLIST ECO_NETLIST SCAN_FLOP LOCKUP_LATCH SCAN_CHAINS \
        ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE SLEW_MARGIN CAP_MARGIN \
        MAX_WIRE_UM ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT \
-       ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES
+       ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES ECO_HOLD_ROUNDS
 export TMPDIR = /tmp
 
 OPENROAD = cd $(ROOT) && openroad -no_init -threads $(ECO_THREADS) -exit
@@ -45,7 +45,7 @@ SETTINGS_cones  = ECO_START RELEASE_NETLIST ECO_NETLIST SCAN_FLOP ANTENNA_CELL
 SETTINGS_place  = ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT ECO_CLOCK_REACH_UM SCAN_FLOP
 SETTINGS_clock  = ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES ANTENNA_CELL
 SETTINGS_scan   = SCAN_FLOP LOCKUP_LATCH SCAN_CHAINS
-SETTINGS_repair = ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM REPAIR_DONT_USE \
+SETTINGS_repair = ECO_HOLD_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM REPAIR_DONT_USE \
                   SIGNAL_LAYERS ECO_MAX_DISPLACEMENT ANTENNA_CELL
 SETTINGS_route  = SIGNAL_LAYERS FILL_CELLS ROUTE_THREADS ANTENNA_CELL ANTENNA_ROUNDS
 

@@ -20,3 +20,5 @@ ECO_CLOCK_CANDIDATES = 20
 
 # Repair: the release's ECO margins (flow/config.mk), ECO_HOLD_MARGIN being the memory
 # pins' margin, and SHIFT_HOLD_MARGIN in scan shift
+# Rounds of hold repair, each judged on parasitics read again
+ECO_HOLD_ROUNDS = 4

@@ -98,12 +98,29 @@ if {$mode eq "func"} {
     summary "design repaired"
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
     summary "setup repaired"
-    # The memory pins' margin of the release's ECO, for the new fall_prev_q paths into port A
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
-} else {
-    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 2
 }
-summary "hold repaired"
+
+# Hold in rounds
+# Each round's result is judged on freshly estimated new nets and the release's extraction
+# of the rest: the first trial's repair read +0.120 ns at slow and -0.403 ns once the
+# parasitics were read again (the new port A data paths).
+# In functional mode the margin is the memory pins' one of the release's ECO, for the new
+# fall_prev_q paths into port A.
+set margin [expr {$mode eq "func" ? $::env(ECO_HOLD_MARGIN) : $::env(SHIFT_HOLD_MARGIN)}]
+proc refresh {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD)/${::tag}_keep_$corner.spef
+    }
+}
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    refresh
+    if {[worst_slack -corner slow -min] >= 0 && [worst_slack -corner fast -min] >= 0} {
+        break
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+    summary "hold round $round"
+}
 
 # Only new and resized cells move
 set locked {}
@@ -133,10 +150,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair ($mode): $added cells added, $resized resized"
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/${tag}_keep_$corner.spef
-}
+refresh
 summary "placed"
 reports ""
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_electrical.txt
