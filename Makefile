@@ -26,7 +26,7 @@ SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
-        eco-src eco-synth eco-model eco-units eco-function
+        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final
 
 # The test command that CI runs
 test: model units function eco-model eco-units eco-function flow-place checks
@@ -112,7 +112,7 @@ checks: flow-place
 signoff:
 	$(MAKE) -k signoff-steps
 
-signoff-steps: model units flow-gds own-tree own-final function-final
+signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final
 
 flow-gds: flow-place
 	$(MAKE) -C flow cts grt route eco trim clock-eco final gds
@@ -194,3 +194,27 @@ eco-units: eco-src
 
 eco-function: eco-src
 	signoff run signoff/dunstable_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco1_function
+
+# ECO 1 on the release database (eco/Makefile): cones, placement, clock leaves, scan, repair,
+# routing, fill, GDS and extraction
+eco-gds: flow-gds eco-synth
+	$(MAKE) -C eco final gds extract
+
+# The project's own scripts on the ECO database: insertion and skew on its extraction, the
+# lane window at every corner, utilization, scan shift through every chain and the four-state
+# reset on the ECO's RTL, netlist and routed database
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+eco-own: eco-gds
+	status=0; \
+	$(MAKE) -C eco clock-report lanes-final || status=1; \
+	$(MAKE) -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
+	    UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO)/eco1_final.odb XPROP_STAGE=eco1 XPROP_SYNTH=$(CURDIR)/$(ECO)/1_synth.v \
+	    RTL_FILES="$(ECO_RTL)" BUILD=$(CURDIR)/$(ECO)/checks || status=1; \
+	exit $$status
+
+# The ECO level's sign-off, then the board's lane table from its extraction
+eco-function-final: eco-gds
+	status=0; signoff run signoff/dunstable_eco1.toml --out build/signoff/eco1_full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
+	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco1_full/parasitics || status=1; \
+	exit $$status

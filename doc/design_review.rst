@@ -5,7 +5,8 @@ Dunstable-MDL design review
 The plan was reviewed by reading, against the requirements, before design work began. The review
 worked concrete cases through it at limits, errors and mode changes, and recomputed its budgets. No
 flow or simulation was run for it. A second reading of the plan found six more cases. Every case but
-one is settled in *Dunstable-MDL specification*, and the open one (S3) is listed there. The last
+one is settled in *Dunstable-MDL specification*, and the open one (S3) is listed there and fixed by
+ECO 1, whose own review follows at the end. The last
 column names the tests and runs that now cover each case, and says what is still missing. Chip bench
 runs are ``tb/dunstable_tb.sv`` on the RTL with the named ``+test``, unit benches run under ``make
 units`` and model tests under ``make model``.
@@ -177,13 +178,15 @@ Second reading
      - model test ``test_flat_section_below_mid_scale_raises_taps``; unit bench
        ``tests/lms_tb.sv``; chip bench run ``+test=lms``
    * - S3
-     - The monitor record's start is uncertain by one MON_CLK cycle, which averages the measured
-       response with a gain of 0.64 at 25 MHz (0 at the Nyquist rate). A smaller LMS step only
-       averages towards the same gain.
+     - The monitor record's start moves against the light by the arm's core edge (8.7 ns) and the
+       arm's MON_CLK synchronizer (20 ns), so the light-to-record delay spreads over about 28.7 ns,
+       not the one cycle first stated. The measured response is averaged with a gain of 0.92 at
+       10 MHz and 0.59 at 25 MHz. A smaller LMS step only averages towards the same gain.
      - minor
-     - Open, no fix in this release. The LMS converges to a biased solution for components near the
-       Nyquist rate, so a host should low-pass its target shapes.
-     - none, open and listed in the specification, section Alignment limit. Chip bench run
+     - Open in release 1.2, whose specification (section Alignment limit) now gives the measured
+       spread and gains. Fixed by ECO 1 (release 1.3), which ties the record to the light (E1 to
+       E6 below).
+     - chip bench run ``+test=spread`` on the release 1.2 RTL measured 27.9 ns. Chip bench run
        ``+test=lms`` accepts the result of every plausible record start.
    * - S4
      - A DCO-domain reset sent the DAC a runt lane clock edge, because the lane clock registers took
@@ -211,3 +214,87 @@ Second reading
      - chip bench runs ``+test=resets`` and ``+test=min_resets`` (a trigger right after each
        reset is ignored and counted); unit bench ``tests/datapath_tb.sv`` (trigger before
        ``fifo_ready``). Missing: the first shot's trigger-to-light delay is not measured.
+
+ECO 1 review
+============
+
+ECO 1 ties the monitor record to the light (*Dunstable-MDL specification*, section ECO 1: record
+tied to the light). Its plan was reviewed by reading, against the released specification and RTL,
+before the change was made. Unit benches run under ``make eco-units`` on the patched copy, and
+the chip bench runs are those of the patched bench under ``make eco-function``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - With an arm 3 ns into a cycle and C = 0 the falling synchronizer is first, but when the
+       record starts the pair registers hold R(2) and F(2), while the wanted first word is
+       {R(2), F(1)}. The only such word on hand starts 10 ns late, and the spread grows to 30 ns.
+     - serious
+     - Fixed. ``fall_prev_q`` keeps the falling sample before the pair registers' one, and a
+       falling-first record is built from it and waits one cycle more.
+     - unit bench ``tests/monitor_tb.sv`` with ``+sweep=1`` and ``+sweep=2``: the light flipped
+       every 0.5 ns over a period and within 1 ps of both edges, C = 0 to 5 and 1,023, each
+       record's first word checked against the flip (first sample 20.001 to 29.999 ns after the
+       flip at C = 0, spread 9.998 ns)
+   * - E2
+     - The arm moves against the light by one core period, so halving the MON_CLK term alone
+       leaves about 18.7 ns of spread. Release 1.2's own spread is about 28.7 ns, not 20 ns.
+     - serious
+     - Fixed. The DCO side flips a light toggle on every shot's sample 0 pair, and the MON side
+       starts the C wait from the first synchronizer of either edge that sees it after the arm.
+       The release 1.2 specification now states its measured spread.
+     - chip bench run ``+test=spread``, 20 CORE_CLK and 20 MON_CLK phases against DCO:
+       9.6 ns on the ECO, 27.9 ns on the release 1.2 RTL
+   * - E3
+     - A new flop first in a chain changes the scan-in pad's net, or lets a synchronizer's first
+       stage drive the chain.
+     - minor
+     - Fixed. New flops join runs of their own tree and edge after a chain's first flop, and a
+       new synchronizer's first stage stands just ahead of its second.
+     - scan shift through every chain on the ECO netlist (``make eco-own``); the sign-off's
+       crossings check on the ECO database
+   * - E4
+     - D steps in 10 ns and the mean delay moves by about 5 ns, so a plant calibrated before the
+       ECO is left half a sample off.
+     - minor
+     - Fixed in the specification and the interface document: C and D are calibrated again, and up
+       to half a sample remains.
+     - chip bench run ``+test=lms,dco_capture`` with C and D from the new calibration
+   * - E5
+     - The half-cycle is not 10 ns: the falling and rising branches reach their registers up to
+       about 0.3 ns apart at slow, and the ADC clock has its own duty-cycle error.
+     - minor
+     - Fixed in the specification: the limit is the longer half-cycle at the registers.
+     - chip bench run ``+test=spread +mon_duty=45`` (10.6 ns at 45/55); unit bench runs at 45/55 and
+       55/45 duty (spread 10.998 ns against 11 ns)
+   * - E6
+     - Twelve more MON_CLK flops add tree leaves, scan positions and hold paths into port A of the
+       monitor memory, whose hold requirement is about 1.0 ns at slow.
+     - minor
+     - Fixed. The registers stand beside the pair registers, and their hold is repaired with the
+       memory pins' margin of the release's ECO.
+     - the ECO level's sign-off run (hold at every corner in both modes, clocks); clock report on
+       the ECO database
+   * - Resets
+     - A DCO-domain reset between the arm and the light, a stopped DCO and a MON_CLK reset while
+       the MON side waits could leave an arm waiting for a light that never comes.
+     - serious
+     - The toggle flips on every shot, so the MON side completes on the next shot's light, and the
+       core's drop and timeout rules are unchanged (specification, section ECO 1).
+     - unit bench ``tests/light_tb.sv`` (real DAC FIFO and monitor: DCO reset between arm and
+       light, DCO stopped and restarted, MON_CLK reset in the wait, the first capture after each,
+       each seen failing on a planted fault); ``tests/monitor_reset_tb.sv`` (resets stepped over
+       the wait); chip bench run ``+test=light_resets``
+
+Three mutants of the patched monitor survive the unit benches, and each was judged equivalent by
+reading. The rising synchronizer's term in the light event is redundant, since the falling one
+always samples later. The light synchronizers on the MON_CLK reset instead of the chip reset cannot
+differ, since no arm reaches the wait before they settle. A reference copy that follows the toggle
+in every state behaves as the patched RTL does.

@@ -334,7 +334,7 @@ which adds up to one 20 ns cycle. The two terms are independent and uniform, so 
 light-to-record delay spreads over about 28.7 ns, and the measured response is the true one
 multiplied by ``|sinc(f T1) sinc(f T2)|`` with T1 = 8.7 ns and T2 = 20 ns
 (sinc(u) = sin(pi u) / (pi u)). The chip bench's spread run (``+test=spread``) measured
-SPREAD_R12 on the release 1.2 RTL.
+27.9 ns on the release 1.2 RTL (20 CORE_CLK and 20 MON_CLK phases against DCO).
 
 =========  ======================  ======================
 f          averaged gain, 1.2      averaged gain, ECO 1
@@ -378,7 +378,7 @@ reaches the synchronizers. The light-to-record delay therefore spreads over the 
 half-cycle at the registers: 10 ns at 50% duty, plus the ADC clock's duty-cycle error and the
 tree's rise-to-fall offset at the synchronizers (under 0.5 ns at slow). A flip that lands within
 a flop's resolution window of an edge can cost one more sample, rarely. The spread run measured
-SPREAD_E1 on the ECO 1 RTL at 50% duty and SPREAD_E1_DUTY at 45/55.
+9.6 ns on the ECO 1 RTL at 50% duty and 10.6 ns at 45/55.
 
 **C and D.** C (LMS_ALIGN[9:0]) now counts MON_CLK cycles from the light flag, not from the arm, so
 it no longer holds the trigger-to-light delay of the FIFO and pipeline. It holds only the time from

@@ -8,10 +8,10 @@ include $(ECO)/config.mk
 BUILD ?= $(ROOT)/build/eco1
 RELEASE = $(ROOT)/build/flow
 LOGS = $(BUILD)/logs
-export KIT BUILD FLOW ROOT ECO THREADS ECO_START RELEASE_NETLIST ECO_NETLIST SCAN_FLOP LOCKUP_LATCH SCAN_CHAINS \
+export KIT BUILD FLOW ROOT ECO THREADS FINAL_FROM ECO_DRIVE_BUFFER ECO_MAX_SLEW_NS ECO_FIX_HOLD_MARGIN SIZE_SLEW_NS SIZE_ROUNDS SIZE_HOLD_MARGIN ECO_START RELEASE_NETLIST ECO_NETLIST SCAN_FLOP LOCKUP_LATCH SCAN_CHAINS \
        ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE SLEW_MARGIN CAP_MARGIN \
        MAX_WIRE_UM ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT \
-       ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES ECO_HOLD_ROUNDS
+       ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES ECO_HOLD_ROUNDS ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM MACRO_HALO GRT_ADJUSTMENTS
 export TMPDIR = /tmp
 
 OPENROAD = cd $(ROOT) && openroad -no_init -threads $(ECO_THREADS) -exit
@@ -23,8 +23,8 @@ run = (set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; start=$$(date +%s); $
       status=$$?; echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; exit $$status)
 
 SHELL = /bin/bash
-.PHONY: all cones place clock scan repair route final gds extract lanes-route lanes-final lanes-release \
-        clock-report pad-spread timing scan-check reports
+.PHONY: all cones place clock scan repair route fix final gds extract lanes-route lanes-fix lanes-final lanes-release \
+        clock-report pad-spread timing scan-check changes reports
 
 # Source and setting stamps, as in flow/Makefile: a stage depends on each source's checksum
 # and on the values of the settings that it reads
@@ -42,12 +42,14 @@ $(STAMPS)/settings/eco1_%.txt: FORCE
 	  { [ "$$value" = "$$(cat $@ 2>/dev/null)" ] || echo "$$value" > $@; }
 
 SETTINGS_cones  = ECO_START RELEASE_NETLIST ECO_NETLIST SCAN_FLOP ANTENNA_CELL
-SETTINGS_place  = ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT ECO_CLOCK_REACH_UM SCAN_FLOP
+SETTINGS_place  = MACRO_HALO ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT ECO_CLOCK_REACH_UM SCAN_FLOP
 SETTINGS_clock  = ECO_FANOUT_LIMIT ECO_MAX_DISPLACEMENT ECO_CLOCK_REACH_UM ECO_CLOCK_CANDIDATES ANTENNA_CELL
 SETTINGS_scan   = SCAN_FLOP LOCKUP_LATCH SCAN_CHAINS
-SETTINGS_repair = ECO_HOLD_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM REPAIR_DONT_USE \
+SETTINGS_repair = ECO_MAX_SLEW_NS ECO_FIX_HOLD_MARGIN ECO_HOLD_ROUNDS ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM MACRO_HALO ECO_SETUP_MARGIN ECO_HOLD_MARGIN SHIFT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM REPAIR_DONT_USE \
                   SIGNAL_LAYERS ECO_MAX_DISPLACEMENT ANTENNA_CELL
-SETTINGS_route  = SIGNAL_LAYERS FILL_CELLS ROUTE_THREADS ANTENNA_CELL ANTENNA_ROUNDS
+SETTINGS_final  = FINAL_FROM
+SETTINGS_size   = ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER ANTENNA_CELL ECO_SETUP_MARGIN SIZE_SLEW_NS SIZE_ROUNDS SIZE_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM ECO_MAX_DISPLACEMENT
+SETTINGS_route  = GRT_ADJUSTMENTS SIGNAL_LAYERS FILL_CELLS ROUTE_THREADS ANTENNA_CELL ANTENNA_ROUNDS
 
 all: final gds extract
 
@@ -57,6 +59,7 @@ clock: $(BUILD)/eco1_3_clock.odb
 scan: $(BUILD)/eco1_4_scan.odb
 repair: $(BUILD)/eco1_5_shift.odb
 route: $(BUILD)/eco1_6_route.odb
+fix: $(BUILD)/eco1_8_route.odb
 final: $(BUILD)/eco1_final.odb
 gds: $(BUILD)/eco1_final.gds
 extract: $(BUILD)/eco1_final.spef
@@ -87,10 +90,11 @@ REPAIR_SOURCES = $(call stamp,$(ECO)/repair.tcl $(ECO)/touched.py $(ECO)/spef_ke
 repair_step = $(call run,export TOUCHED_DB=$(BUILD)/$(1).odb TOUCHED_OUT=$(BUILD)/$(2)_input.touched && \
                 $(PYROAD) $(ECO)/touched.py,$(2)_touched) && \
               for corner in slow fast; do \
-                  python3 $(ECO)/spef_keep.py $(RELEASE)/6_final_$$corner.spef $(BUILD)/$(2)_keep_$$corner.spef \
-                      $(BUILD)/$(2)_input.touched || exit 1; \
+                  if [ -n "$(4)" ]; then cp $(4)_$$corner.spef $(BUILD)/$(2)_keep_$$corner.spef; \
+                  else python3 $(ECO)/spef_keep.py $(RELEASE)/6_final_$$corner.spef $(BUILD)/$(2)_keep_$$corner.spef \
+                      $(BUILD)/$(2)_input.touched || exit 1; fi; \
               done && \
-              $(call run,export REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_MODE=$(3) && $(OPENROAD) $(ECO)/repair.tcl,$(2))
+              $(call run,export REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_MODE=$(3) $(5) && $(OPENROAD) $(ECO)/repair.tcl,$(2))
 
 $(BUILD)/eco1_5_repair.odb: $(BUILD)/eco1_4_scan.odb $(REPAIR_SOURCES)
 	$(call repair_step,eco1_4_scan,eco1_5_repair,func)
@@ -98,18 +102,46 @@ $(BUILD)/eco1_5_repair.odb: $(BUILD)/eco1_4_scan.odb $(REPAIR_SOURCES)
 $(BUILD)/eco1_5_shift.odb: $(BUILD)/eco1_5_repair.odb $(REPAIR_SOURCES)
 	$(call repair_step,eco1_5_repair,eco1_5_shift,shift)
 
-# Touched nets routed again (incremental global route, detailed route), then antenna rounds
-# and the extraction at slow, typical and fast in a session of their own (flow/eco_antenna.tcl)
-$(BUILD)/eco1_6_route.odb: $(BUILD)/eco1_5_shift.odb $(call stamp,$(ECO)/route.py $(ECO)/touched.py $(FLOW)/eco_antenna.tcl \
-                           $(FLOW)/corners.tcl $(FLOW)/rc.tcl $(ROOT)/constraints/func.sdc) $(call settings,route)
-	$(call run,export TOUCHED_DB=$(BUILD)/eco1_5_shift.odb TOUCHED_OUT=$(BUILD)/eco1_6_route.touched && \
-	  $(PYROAD) $(ECO)/touched.py,eco1_6_touched)
-	$(call run,export ROUTE_FROM=eco1_5_shift ROUTE_STAGE=eco1_6_route && $(PYROUTER) $(ECO)/route.py,eco1_6_route)
-	$(call run,export ECO_STAGE=eco1_6_route ECO_TAG=eco1_6_route && $(ROUTER) $(FLOW)/eco_antenna.tcl,eco1_6_antenna)
+# Touched nets routed again (global route of the nets without wires, detailed route), then antenna rounds
+# and the extraction at slow, typical and fast in a session of their own (antenna.tcl).
+# ROUTE_BASE is the database whose wires the touched nets are judged against.
+route_step = $(call run,export TOUCHED_DB=$(BUILD)/$(1).odb TOUCHED_OUT=$(BUILD)/$(2).touched ECO_START=$(3) && \
+               $(PYROAD) $(ECO)/touched.py,$(2)_touched) && \
+             $(call run,export ROUTE_FROM=$(1) ROUTE_STAGE=$(2) && $(PYROUTER) $(ECO)/route.py,$(2)) && \
+             $(call run,export ANTENNA_STAGE=$(2) && $(ROUTER) $(ECO)/antenna.tcl,$(2)_antenna)
+ROUTE_SOURCES = $(call stamp,$(ECO)/route.py $(ECO)/touched.py $(ECO)/antenna.tcl $(ECO)/crossings.sdc $(FLOW)/corners.tcl \
+                $(FLOW)/rc.tcl $(ROOT)/constraints/func.sdc) $(call settings,route)
+
+$(BUILD)/eco1_6_route.odb: $(BUILD)/eco1_5_shift.odb $(ROUTE_SOURCES)
+	$(call route_step,eco1_5_shift,eco1_6_route,$(ECO_START))
+
+# Hold and setup once more on the routed and extracted wiring, then those nets routed again.
+# The antenna diodes are left free there (no cell is held as a diode): buffering a routed net
+# with a diode on it stopped repair_design (RSZ-3006), and the route step checks antennas again.
+# Setup is left to the sizing step before it, with no margin here: repair_timing on the routed
+# database stopped on a neighbour's net (ODB-0373).
+FIX_ENV = ANTENNA_CELL=none ECO_SETUP_MARGIN=0
+$(BUILD)/eco1_7_size.odb: $(BUILD)/eco1_6_route.odb $(call stamp,$(ECO)/size.tcl $(ECO)/crossings.sdc $(FLOW)/corners.tcl \
+                          $(FLOW)/rc.tcl $(ROOT)/constraints/func.sdc) $(call settings,size)
+	$(call run,export SIZE_FROM=eco1_6_route SIZE_TO=eco1_7_size SIZE_MODE=func SIZE_SPEF=eco1_6_route && $(OPENROAD) $(ECO)/size.tcl,eco1_7_size)
+
+$(BUILD)/eco1_7_size_shift.odb: $(BUILD)/eco1_7_size.odb $(call stamp,$(ECO)/size.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
+                                $(ROOT)/constraints/shift.sdc) $(call settings,size)
+	$(call run,export SIZE_FROM=eco1_7_size SIZE_TO=eco1_7_size_shift SIZE_MODE=shift SIZE_SPEF=eco1_6_route && $(OPENROAD) $(ECO)/size.tcl,eco1_7_size_shift)
+
+$(BUILD)/eco1_7_fix.odb: $(BUILD)/eco1_7_size_shift.odb $(REPAIR_SOURCES)
+	$(call repair_step,eco1_7_size_shift,eco1_7_fix,fix,$(BUILD)/eco1_6_route,$(FIX_ENV))
+
+$(BUILD)/eco1_7_shift.odb: $(BUILD)/eco1_7_fix.odb $(REPAIR_SOURCES)
+	$(call repair_step,eco1_7_fix,eco1_7_shift,fix_shift,$(BUILD)/eco1_6_route,$(FIX_ENV))
+
+$(BUILD)/eco1_8_route.odb: $(BUILD)/eco1_7_shift.odb $(ROUTE_SOURCES)
+	$(call route_step,eco1_7_shift,eco1_8_route,$(BUILD)/eco1_6_route.odb)
 
 # Fill cells, metal fill, final database and DEF
-$(BUILD)/eco1_final.odb: $(BUILD)/eco1_6_route.odb $(call stamp,$(ECO)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl)
-	$(call run,export FINAL_FROM=eco1_6_route && $(OPENROAD) $(ECO)/final.tcl,eco1_final)
+$(BUILD)/eco1_final.odb: $(BUILD)/$(FINAL_FROM).odb $(call stamp,$(ECO)/final.tcl $(FLOW)/fill.json $(FLOW)/load.tcl $(FLOW)/rc.tcl) \
+                          $(call settings,final)
+	$(call run,$(OPENROAD) $(ECO)/final.tcl,eco1_final)
 
 # GDS as the release streams it (flow/Makefile, 6_final.gds), front-end fill included
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -150,6 +182,9 @@ lanes-release:
 lanes-route: $(BUILD)/eco1_6_route.odb
 	$(call lanes,$<,$(BUILD)/eco1_6_route,eco1_6_route,release)
 
+lanes-fix: $(BUILD)/eco1_8_route.odb
+	$(call lanes,$<,$(BUILD)/eco1_8_route,eco1_8_route,release)
+
 lanes-final: $(BUILD)/eco1_final.spef
 	$(call lanes,$(BUILD)/eco1_final.odb,$(BUILD)/eco1_final,eco1_final,release)
 
@@ -174,4 +209,9 @@ timing: $(BUILD)/eco1_final.spef
 scan-check: $(BUILD)/eco1_final.odb
 	$(MAKE) -C $(ROOT)/checks scan-shift SCAN_DB=$(BUILD)/eco1_final.odb BUILD=$(BUILD)/checks
 
-reports: lanes-final clock-report pad-spread timing scan-check
+# Cells added, removed, resized and moved, and nets rerouted, against the release database
+changes: $(BUILD)/eco1_final.odb
+	$(call run,export CHANGES_DB=$< CHANGES_OUT=$(BUILD)/reports/eco1_final_changes.txt && \
+	  $(PYROAD) $(ECO)/changes.py,eco1_changes)
+
+reports: lanes-final clock-report pad-spread timing scan-check changes

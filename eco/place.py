@@ -56,6 +56,24 @@ def clock_anchor(name, point):
     return min((center(other) for other in others), key=lambda xy: abs(xy[0] - point[0]) + abs(xy[1] - point[1]))
 
 
+# Memories with their halo
+halo = float(env["MACRO_HALO"]) * block.getDbUnitsPerMicron()
+keep_clear = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        keep_clear.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
+
+def outside(point):
+    """A target inside a memory's halo goes to the nearest edge of it."""
+    x, y = point
+    for x0, y0, x1, y1 in keep_clear:
+        if x0 < x < x1 and y0 < y < y1:
+            x, y = min([(x0, y), (x1, y), (x, y0), (x, y1)], key=lambda edge: abs(edge[0] - x) + abs(edge[1] - y))
+    return (x, y)
+
+
 # Targets
 # Each new cell starts at the centroid of the placed cells it connects to and of the other
 # new cells' current targets, settled over a few rounds. On a wide net only the driver
@@ -64,7 +82,10 @@ def clock_anchor(name, point):
 # crossing wire runs from the sending domain's logic to the synchroniser. A new register
 # further than a leaf cluster's reach from every register of its own tree and edge stands
 # at the nearest of them instead, so that it can join that register's leaf (the DCO and
-# the falling MON_CLK registers are few).
+# the falling MON_CLK registers are few). A target inside a memory's halo moves to its
+# nearest edge: the port A data muxes, between pair registers south of u_moncap and the
+# capture state north of it, were otherwise legalized north of the memory, and their nets
+# to the pins on its south edge ran 1.3 to 1.5 mm round it.
 targets = {}
 for _ in range(100):
     moved = 0.0
@@ -92,6 +113,7 @@ for _ in range(100):
                 anchor = clock_anchor(name, point)
                 if abs(anchor[0] - point[0]) + abs(anchor[1] - point[1]) > reach:
                     point = anchor
+            point = outside(point)
             if name in targets:
                 moved = max(moved, abs(point[0] - targets[name][0]) + abs(point[1] - targets[name][1]))
             else:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # A copy of a SPEF without the nets that an ECO stage changed or removed
 #   spef_keep.py IN OUT TOUCHED
+import re
 import sys
 
 source, target, listing = sys.argv[1:4]
@@ -16,7 +17,8 @@ with open(source) as reader, open(target, "w") as writer:
         elif in_map and line.startswith("*") and not line.startswith("*NAME_MAP"):
             parts = line.split(None, 1)
             if len(parts) == 2 and parts[0][1:].isdigit():
-                names[parts[0]] = parts[1].strip()
+                # The SPEF escapes the dots and dollars that the database keeps bare
+                names[parts[0]] = re.sub(r"\\([^\[\]])", r"\1", parts[1].strip())
             else:
                 in_map = False
         if line.startswith("*D_NET"):

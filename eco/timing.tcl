@@ -38,13 +38,27 @@ proc latency {pin} {
     return [list [expr {$rise > $half ? $rise - $half : $rise}] [expr {$rise > $half}]]
 }
 set block [ord::get_db_block]
-set file [open $::env(BUILD)/eco1_1_cones.json]
-regexp {"new_registers": \[([^\]]*)\]} [read $file] -> listing
-close $file
+# The new registers as the clock stage listed them, one a line, name first
 set news {}
-foreach item [split $listing ,] {
-    set name [string map {\\\\ \\} [string trim [string trim $item] \"]]
-    lappend news $name
+set file [open $::env(BUILD)/reports/eco1_3_clock.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) .* sinks, driver } $line -> name]} {
+        lappend news $name
+    }
+}
+close $file
+# Clock pins by name: the timer's names are the database's without its backslashes, and a
+# pin pattern would read their brackets as a class
+array set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set clock_pins([get_full_name $pin]) $pin
+}
+proc clock_pin {name} {
+    set key "[string map [list "\\" ""] $name]/CLK"
+    if {[info exists ::clock_pins($key)]} {
+        return $::clock_pins($key)
+    }
+    return ""
 }
 set registers {}
 foreach inst [$block getInsts] {
@@ -56,7 +70,7 @@ set out [open ${base}_arrivals.txt w]
 puts $out "# register clock edge arrival_ns neighbours min_ns max_ns"
 foreach name $news {
     set inst [$block findInst $name]
-    set pin [get_pins [list "[$inst getName]/CLK"]]
+    set pin [clock_pin [$inst getName]]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     lassign [latency $pin] arrival falling
     lassign [$inst getLocation] x y
@@ -69,7 +83,7 @@ foreach name $news {
         if {abs($ox - $x) + abs($oy - $y) > 100000} {
             continue
         }
-        set other_pin [get_pins -quiet [list "[$other getName]/CLK"]]
+        set other_pin [clock_pin [$other getName]]
         if {[llength $other_pin] != 1 || [llength [get_property $other_pin clocks]] == 0
             || [get_name [lindex [get_property $other_pin clocks] 0]] ne $clock} {
             continue

@@ -11,14 +11,48 @@ odb = "build/eco1/eco1_final.odb"
 gds = "build/eco1/eco1_final.gds"
 
 # What the ECO may change on the release database
-# Ports, pins, their order, the outline and every placed cell stay as signed off in release 1.2.
-# Filler cells are taken out where new cells stand and put back in the gaps around them, and the
-# gates that only the replaced cones used are swept.
+# Ports, pins, their order, the outline and every placed cell stay as signed off in release 1.2,
+# but for the gates that only the replaced cones used, which the ECO sweeps (eco/cones.py). They
+# are listed by name below, written by eco/swept.py from the release's DEF and the ECO's.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells move aside for the ECO's new cells; swept gates of the replaced cones are counted by cells_removed"
+# 190 cells swept (eco/swept.py)
+except = [
+    "_38235_", "_38237_", "_38238_", "_38239_", "_38240_", "_38253_",
+    "_38254_", "_64360_", "_64361_", "_64363_", "_64364_", "_64365_",
+    "_64366_", "_64367_", "_64368_", "_64370_", "_64371_", "_64372_",
+    "_64373_", "_64374_", "_64375_", "_64376_", "_64377_", "_64381_",
+    "_64382_", "_64383_", "_64384_", "_64385_", "_64386_", "_64387_",
+    "_64388_", "_64389_", "_64390_", "_64391_", "_64392_", "_64393_",
+    "_64394_", "_64396_", "_64397_", "_64398_", "_64399_", "_64401_",
+    "_64402_", "_64403_", "_64405_", "_64407_", "_64409_", "_64410_",
+    "_64412_", "_64413_", "_64415_", "_64416_", "_64417_", "_64419_",
+    "_64421_", "_64422_", "_64424_", "_64425_", "_64426_", "_64427_",
+    "_64428_", "_64429_", "_64430_", "_64431_", "_64432_", "_64433_",
+    "_64434_", "_64435_", "_64436_", "_64437_", "_64439_", "_64440_",
+    "_64441_", "_64442_", "_64443_", "_64444_", "_64445_", "_64446_",
+    "_64447_", "_64448_", "_64449_", "_64450_", "_64451_", "_64452_",
+    "_64453_", "_64454_", "_64455_", "_64484_", "_64485_", "_64487_",
+    "_64489_", "_64490_", "_64491_", "_64492_", "_64493_", "_64494_",
+    "_64495_", "_64496_", "_64497_", "_64498_", "_64499_", "_64500_",
+    "_64501_", "_64502_", "_64503_", "_64504_", "_64505_", "_64506_",
+    "_64507_", "_64508_", "_64509_", "_64510_", "_64511_", "_64512_",
+    "_64513_", "_64514_", "_64515_", "_64516_", "_64517_", "_64518_",
+    "_64519_", "_64520_", "_64521_", "_64522_", "_76171_", "_76172_",
+    "_76173_", "_76405_", "_76406_", "_76407_", "_76409_", "_76410_",
+    "_76411_", "_76412_", "_76413_", "_76417_", "fanout1104", "fanout1105",
+    "fanout3384", "hold6182", "hold6183", "hold6184", "hold6186", "hold6187",
+    "hold6188", "hold6189", "hold6190", "hold6191", "hold6195", "hold6197",
+    "hold6198", "hold6205", "hold6206", "hold6208", "hold6210", "hold6213",
+    "hold6227", "hold6230", "hold6233", "hold6235", "hold6237", "hold6251",
+    "hold6374", "hold6414", "hold6438", "hold6447", "hold6449", "hold6450",
+    "hold6790", "hold6798", "hold6801", "hold6804", "hold6817", "hold6818",
+    "load_slew3387", "load_slew3388", "load_slew3390", "load_slew3391", "load_slew3392", "load_slew3393",
+    "load_slew3404", "wire3389", "wire3394", "wire3395", "wire3396", "wire3397",
+    "wire3398", "wire3399", "wire3402", "wire6501",
+]
+reason = "the gates swept from the replaced fan-in cones of the changed registers and memory pins drive nothing once the ECO's cones stand in their place"
 
 # The ECO's own targets, set from the patch's synthesis before the first ECO run (build/eco1/1_synth.v
 # against the release's netlist): 57 new registers, and 490 gates in the fan-in cones of the new and
@@ -71,7 +105,7 @@ sources.IOVSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "eco/func_eco1.sdc"]
+sdc = ["constraints/func.sdc", "eco/crossings.sdc"]
 
 [[mode]]
 name = "shift"
@@ -192,7 +226,7 @@ reason = "Gray pointers, one sync2 a bit: DAC FIFO write pointer CORE_CLK to DCO
 # Light toggle (ECO 1)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_dac_fifo.light_toggle_q"]
+from = ["u_core.light_toggle"]
 reason = "DCO to MON_CLK: the light toggle flips once a shot, on the DCO edge that reads the entry holding sample 0, and holds for a whole shot (512 DCO cycles); a rising-edge and a falling-edge sync2 each take it, and only the first of them to change is used"
 
 # Toggles

@@ -27,6 +27,21 @@ with the sign-off's extraction, scan shift through every chain and the four-stat
 placed and on the routed netlist, the routed utilization band, and the board's lane table at slow
 and fast. `signoff/pending` is empty.
 
+## Release 1.3 (ECO 1), in progress
+
+Release 1.3 is to be release 1.2 with ECO 1, which ties the monitor record to the light (review
+case S3, *Dunstable-MDL specification*, section ECO 1: record tied to the light). The release's RTL,
+bench and scripts stay frozen, so `make` still rebuilds the release 1.2 database. The change is one
+patch, `eco/eco1.patch`, which `make eco-src` applies to a copy under `build/eco1/src`. The ECO
+stages in `eco/Makefile` then work on the release 1.2 database, and `signoff/dunstable_eco1.toml`
+signs off the result with the same limits, a frozen table and the ECO's own targets.
+
+**Release 1.3 is not declared yet.** The ECO level has been run stage by stage in the working build
+folder (`runs/eco1_first_pass.rst`), not yet by one `make signoff` from a clean checkout. Until that
+run, the database for chip assembly stays the release 1.2 one (`build/flow/6_final.odb`).
+
+ECO1_TABLE
+
 ## Targets and results
 
 Every figure comes from the release 1.2 run (commit 64ff8fc, `build/signoff/full` of the clean
@@ -82,7 +97,10 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
-- The LMS alignment uncertainty of one MON_CLK cycle (second review case 3, `doc/design_review.rst`).
+- The LMS alignment uncertainty (second review case S3, `doc/design_review.rst`). It is larger than
+  first stated: the chip bench's spread run measured 27.9 ns on the release 1.2 RTL (one core period
+  and one MON_CLK cycle), which averages the response with a gain of 0.92 at 10 MHz and 0.59 at
+  25 MHz. ECO 1 fixes it (9.6 ns measured on the ECO RTL, under the 10 ns half-cycle).
 - DCO keeps 19 ps of skew room. The tree step still leaves idle inverter copies on three DCO and
   twelve MON_CLK leaves, and the lane spines were balanced on the placement estimate; fixing both in
   the tree step changes every stage from the tree on and was not run.
@@ -131,12 +149,20 @@ lock,design,bench,coverage,mutants` on the RTL and the chip bench (`make functio
 synthesis through detailed placement with its floorplan check, the lane pad spread's width and
 `signoff run --early` on the placed database (`make flow-place`), and the project's own checks
 (scan shift, four-state reset, utilization), each also seen failing on a bad input (`make checks`).
+For ECO 1 it also runs the patched copy's model tests (`make eco-model`), its unit benches with the
+light sweeps and the light reset bench (`make eco-units`), and `signoff run
+signoff/dunstable_eco1.toml --only lock,design,bench,coverage,mutants` on the patched RTL and bench
+(`make eco-function`).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the project's own scripts
 (clock insertion and skew on the routed database with the sign-off's extraction, scan shift and
 the four-state reset on the placed and on the routed netlist, the routed utilization band, the
 latency check), then the whole `signoff run`, and last the board designer's lane table on the
-routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It takes
+routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It then
+makes ECO 1 on that database (`make eco-gds`), runs the own scripts on the ECO database (`make
+eco-own`: insertion and skew on its extraction, the lane window at every corner, utilization, scan
+shift and the four-state reset) and the whole `signoff run signoff/dunstable_eco1.toml` with the
+board's lane table from its extraction (`make eco-function-final`). The release 1.2 part takes
 about two and a quarter hours (the release 1.2 run took 2 h 13 min) and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, which sign-off's record check compares later runs with. `make views` then
 writes the hand-off views under `build/views`, and `make -C views docs VIEWS_RUN=...` the pinout
