@@ -26,7 +26,7 @@ SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
-        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final
+        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release
 
 # The test command that CI runs
 test: model units function eco-model eco-units eco-function flow-place checks
@@ -218,3 +218,15 @@ eco-function-final: eco-gds
 	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco1_full/parasitics || status=1; \
 	exit $$status
+
+# The ECO's spread runs on the release 1.2 RTL: a copy of the project with the patched bench and
+# only those runs, judged by the sign-off's bench check (design review E2). It prints the
+# release's light-to-record spread as a figure and holds it to no limit.
+RELEASE_SPREAD := $(ECO)/release_spread
+eco-spread-release: eco-src
+	rm -rf $(RELEASE_SPREAD) && mkdir -p $(RELEASE_SPREAD)
+	cp -r rtl doc flow constraints model tests signoff design.json $(RELEASE_SPREAD)/
+	cp -r $(ECO_SRC)/tb $(RELEASE_SPREAD)/
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=spread", \
+	    "+test=spread +mon_duty=45"]; open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(RELEASE_SPREAD)/design.json
+	cd $(RELEASE_SPREAD) && signoff run signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/release_spread

@@ -250,7 +250,7 @@ the chip bench runs are those of the patched bench under ``make eco-function``.
      - Fixed. The DCO side flips a light toggle on every shot's sample 0 pair, and the MON side
        starts the C wait from the first synchronizer of either edge that sees it after the arm.
        The release 1.2 specification now states its measured spread.
-     - chip bench run ``+test=spread``, 20 CORE_CLK and 20 MON_CLK phases against DCO:
+     - chip bench run ``+test=spread +light_record``, 24 CORE_CLK and 48 MON_CLK phases against DCO:
        9.6 ns on the ECO, 27.9 ns on the release 1.2 RTL
    * - E3
      - A new flop first in a chain changes the scan-in pad's net, or lets a synchronizer's first
@@ -266,13 +266,16 @@ the chip bench runs are those of the patched bench under ``make eco-function``.
      - minor
      - Fixed in the specification and the interface document: C and D are calibrated again, and up
        to half a sample remains.
-     - chip bench run ``+test=lms,dco_capture`` with C and D from the new calibration
+     - chip bench run ``+test=lms,dco_capture +light_record`` with C = 0 and D = 2 from the new
+       calibration (D = 64 in release 1.2): every pass matches the reference model with the record
+       24.4 ns after the light. Missing: convergence is not shown, on either RTL, since the bench's
+       plant and table give an LMS_ERROR that goes up and down from pass to pass.
    * - E5
      - The half-cycle is not 10 ns: the falling and rising branches reach their registers up to
        about 0.3 ns apart at slow, and the ADC clock has its own duty-cycle error.
      - minor
      - Fixed in the specification: the limit is the longer half-cycle at the registers.
-     - chip bench run ``+test=spread +mon_duty=45`` (10.6 ns at 45/55); unit bench runs at 45/55 and
+     - chip bench run ``+test=spread +mon_duty=45 +light_record`` (10.6 ns at 45/55); unit bench runs at 45/55 and
        55/45 duty (spread 10.998 ns against 11 ns)
    * - E6
      - Twelve more MON_CLK flops add tree leaves, scan positions and hold paths into port A of the
@@ -291,7 +294,8 @@ the chip bench runs are those of the patched bench under ``make eco-function``.
      - unit bench ``tests/light_tb.sv`` (real DAC FIFO and monitor: DCO reset between arm and
        light, DCO stopped and restarted, MON_CLK reset in the wait, the first capture after each,
        each seen failing on a planted fault); ``tests/monitor_reset_tb.sv`` (resets stepped over
-       the wait); chip bench run ``+test=light_resets``
+       the wait); chip bench run ``+test=light_resets +light_record`` (each stage seen failing on a
+       fault planted with the bench built with ``BENCH_FAULTS``)
 
 Three mutants of the patched monitor survive the unit benches, and each was judged equivalent by
 reading. The rising synchronizer's term in the light event is redundant, since the falling one

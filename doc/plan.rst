@@ -334,7 +334,8 @@ which adds up to one 20 ns cycle. The two terms are independent and uniform, so 
 light-to-record delay spreads over about 28.7 ns, and the measured response is the true one
 multiplied by ``|sinc(f T1) sinc(f T2)|`` with T1 = 8.7 ns and T2 = 20 ns
 (sinc(u) = sin(pi u) / (pi u)). The chip bench's spread run (``+test=spread``) measured
-27.9 ns on the release 1.2 RTL (20 CORE_CLK and 20 MON_CLK phases against DCO).
+27.9 ns on the release 1.2 RTL (24 CORE_CLK and 48 MON_CLK phases against DCO, ``make
+eco-spread-release``).
 
 =========  ======================  ======================
 f          averaged gain, 1.2      averaged gain, ECO 1

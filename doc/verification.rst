@@ -355,3 +355,43 @@ Unit benches
    * - ``lms``, ``lms_break``, ``lms_6``
      - ``tests/lms_tb.sv``: monitor and LMS engine, passes against the reference vectors at 8 and
        6 taps, the held arm delay
+
+ECO 1
+=====
+
+ECO 1's change to the RTL, the benches and the model is one patch applied to a copy
+(``make eco-src``), and its tests run on that copy. The chip bench takes ``+light_record`` when the
+design starts the record from the light, which selects the ECO's expectations. Without it the same
+bench runs on the release 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=spread +light_record``
+     - Shots over 24 CORE_CLK phases and 48 MON_CLK phases against DCO. The ADC pins carry each
+       sample's index, the record's first word is read over SPI, and the delay from sample 0 at the
+       lane pins to the record's first sample must spread over at most the longer MON_CLK
+       half-cycle plus one sample. Prints ``FIGURE light_spread_ns``.
+   * - ``+test=spread +mon_duty=45 +light_record``
+     - The same with MON_CLK at 45/55 duty (design review E5)
+   * - ``+test=light_resets +light_record``
+     - A CSR DCO reset between the arm and the light, DCO stopped for 80 us and restarted, a CSR
+       MON reset while the MON side waits, and the first capture after each. Each check was seen
+       failing on a fault planted with the bench built with ``BENCH_FAULTS`` (``+break_drop``,
+       ``+break_timeout``, ``+break_stuck_ack``, ``+break_light_wait``).
+   * - ``+test=lms,dco_capture +light_record``
+     - The LMS passes with C = 0 and D = 2 from the new calibration, each matched to the reference
+       model. Convergence is not shown.
+   * - ``make eco-spread-release``
+     - The two spread runs on the release 1.2 RTL (27.9 ns)
+   * - ``make eco-units``
+     - The unit benches on the copy, with ``monitor_sweep_c0``, ``monitor_sweep_c``,
+       ``monitor_duty45``, ``monitor_duty55`` (the light flipped over a whole MON_CLK period) and
+       ``light``, ``light_break`` (``tests/light_tb.sv``: the real DAC FIFO and monitor through each
+       reset, each check seen failing on a planted fault)
+
+The spread runs and ``light_resets`` are chained so that the copy's bench keeps to twelve runs:
+``+test=spread,light_resets``, ``+test=commit,test_mode`` and ``+test=bias,bank_write``.

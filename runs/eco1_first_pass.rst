@@ -44,3 +44,52 @@ failing setup paths in place (four cells, where they fit without moving a neighb
 new net whose driver is over 1.5 ns of slew at slow, puts a delay cell in front of each endpoint
 that still misses hold, in functional and in shift mode, and puts back the antenna diodes of the
 memory inputs whose nets the sweep took. The fix round's cells and nets are then routed again.
+
+Result
+------
+
+With the fix round, the sign-off of ``dunstable_eco1`` on the working tree's ECO database
+(``build/signoff/eco1_full2``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route before the fix round
+     - With the fix round
+     - Release 1.2
+   * - Setup, ``func``, CORE_CLK at slow
+     - -0.571 ns (6 endpoints)
+     - +0.028 ns
+     - +0.090 ns
+   * - Hold, ``func``, registers at fast
+     - -0.022 ns
+     - +0.076 ns
+     - +0.078 ns
+   * - Hold, ``shift``, at slow
+     - -0.019 ns
+     - +0.095 ns
+     - +0.018 ns
+   * - Slew pins over, slow
+     - 56
+     - 0
+     - 0
+   * - Lane window, worst (setup / hold at slow)
+     - unchanged
+     - +0.0084 / +0.0021 ns
+     - +0.0084 / +0.0021 ns
+   * - Skew at slow, CORE_CLK / DCO / MON_CLK
+     - 0.509 / 0.494 / 0.452 ns
+     - 0.521 / 0.494 / 0.445 ns
+     - 0.509 / 0.481 / 0.412 ns
+   * - Utilization, routed
+     - not read
+     - 52.43%
+     - 52.07%
+
+The lane registers and spines were not touched, and the lane window read the same at every corner
+after each routing step (``make -C eco lanes-route lanes-final``). DCO skew keeps 6 ps of room: the
+light toggle sits on a DCO leaf beside ``read_alive_q``'s neighbours.
+
+Not done here: one ``make signoff`` from a clean checkout, so the stages have run in one working
+build but not in a single clean run.

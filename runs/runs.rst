@@ -232,3 +232,23 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,426,358
      - 52.07%
+   * - :doc:`eco1_first_pass` (route before the fix round)
+     - ECO 1 patch
+     - ECO stages to the first routing, on release 1.2's database
+     - -0.571
+     - -2.681
+     - -0.022 (rise_q to pair_first_q at fast)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - :doc:`eco1_first_pass`
+     - ECO 1 patch
+     - ECO stages with the fix round, sign-off of ``dunstable_eco1`` in the working tree
+     - +0.028
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - DRC_ROW
+     - not read
+     - 52.43%

@@ -40,7 +40,48 @@ signs off the result with the same limits, a frozen table and the ECO's own targ
 folder (`runs/eco1_first_pass.rst`), not yet by one `make signoff` from a clean checkout. Until that
 run, the database for chip assembly stays the release 1.2 one (`build/flow/6_final.odb`).
 
-ECO1_TABLE
+Figures of the ECO level's development run: `signoff run signoff/dunstable_eco1.toml` on the ECO
+database made by `make -C eco final gds extract` in the working tree at commit COMMIT (run
+`build/signoff/eco1_full2`, function checks in `build/signoff/eco1_function2`), and the own scripts
+on the same database (`make -C eco clock-report lanes-final`, `make -C checks` as `make eco-own` runs
+them). Release 1.2's figures are those of its release run.
+
+| Target (the specification's) | Limit | ECO 1 | Release 1.2 |
+|---|---|---|---|
+| Setup, `func`, registers at slow | slack >= 0 | +0.028 ns (CORE_CLK) | +0.090 ns |
+| Setup, `func`, typical and fast | slack >= 0 | met, +1.718 and +2.340 ns | +2.466, +2.271 ns |
+| Hold, `func`, registers at fast | slack >= 0 | +0.076 ns | +0.078 ns |
+| Hold, `shift`, slow and fast | slack >= 0 | +0.095 and +0.076 ns | +0.018 ns at slow |
+| Lane window, every corner | +-0.6 ns less 50 ps | unchanged: +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 at typical, +0.049 / +0.341 at fast | the same |
+| Insertion delay | 3.5 ns | at most 2.967 ns (CORE_CLK) at slow, extracted | 2.954 ns |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.521 / 0.494 / 0.445 / 0.294 ns at slow | 0.509 / 0.481 / 0.412 / 0.292 ns |
+| Slew, capacitance | Liberty limits | met, 0 pins over | met |
+| Utilization, routed | 52% +-0.5 | 52.43% | 52.07% |
+| Scan shift, four-state reset | every chain, no unknown output | pass on the ECO netlist (4 chains), RTL, synthesized and routed netlists | pass |
+| Light-to-record spread | longer MON_CLK half-cycle plus one sample | 9.6 ns at 50% duty, 10.6 ns at 45/55 (chip bench) | 27.9 ns (no limit) |
+| Crossings, structure, equivalence, LVS, DRC, antenna, IR, power | clean | RESULTS | passed |
+
+The ECO's own targets, on the frozen check's figures (bounds set from the patch's synthesis before
+the first ECO run, with their reasons in `signoff/dunstable_eco1.toml`):
+
+| Figure | Bound | Measured |
+|---|---|---|
+| cells added | 1,000 | ADDED |
+| cells removed (swept gates) | 250 | REMOVED |
+| cells resized | 200 | RESIZED |
+| cells moved | 0 | MOVED |
+| nets rerouted | 3,000 | REROUTED |
+
+Open for release 1.3:
+
+- One `make signoff` from a clean checkout, which rebuilds release 1.2 and then makes and signs
+  off ECO 1, has not been run; until then release 1.3 is not declared, and `runs/signoff.csv` holds
+  the development run's row for `dunstable_eco1`.
+- DCO skew rose from 0.481 to 0.494 ns (6 ps of room) with the light toggle's leaf. MON_CLK skew rose
+  from 0.412 to 0.445 ns.
+- The chip bench shows the LMS passes matching the model with the new C and D, not convergence
+  (review case E4).
+- The hand-off views, data sheet, pinout, lane table and picture are still release 1.2's.
 
 ## Targets and results
 
