@@ -249,6 +249,6 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - +0.002 (lane window, lane A hold at slow)
      - 0
-     - DRC_ROW
+     - 0
      - not read
      - 52.43%

@@ -14,3 +14,20 @@ dunstable,setup_slack_ns,0.007198
 dunstable,synth_cells,43587
 dunstable,timed_endpoints,30554
 dunstable,wire_length_um,2.78441e+06
+dunstable_eco1,bench_drive_msps,100
+dunstable_eco1,bench_light_spread_duty45_ns,10.6
+dunstable_eco1,bench_light_spread_ns,9.6
+dunstable_eco1,cell_area_um2,807187
+dunstable_eco1,core_area_um2,2.85485e+06
+dunstable_eco1,die_area_um2,4.69156e+06
+dunstable_eco1,excepted_endpoints,10880
+dunstable_eco1,exceptions,19
+dunstable_eco1,hold_slack_ns,0.002145
+dunstable_eco1,max_delays_ns,45.39
+dunstable_eco1,multicycles,-1
+dunstable_eco1,period_ns,8.695
+dunstable_eco1,power_mw,66.8844
+dunstable_eco1,setup_slack_ns,0.007198
+dunstable_eco1,synth_cells,42912
+dunstable_eco1,timed_endpoints,30897
+dunstable_eco1,wire_length_um,2.94254e+06

@@ -41,10 +41,16 @@ folder (`runs/eco1_first_pass.rst`), not yet by one `make signoff` from a clean 
 run, the database for chip assembly stays the release 1.2 one (`build/flow/6_final.odb`).
 
 Figures of the ECO level's development run: `signoff run signoff/dunstable_eco1.toml` on the ECO
-database made by `make -C eco final gds extract` in the working tree at commit COMMIT (run
+database made by `make -C eco final gds extract` in the working tree with the scripts of commit 7e4cb9f (run
 `build/signoff/eco1_full2`, function checks in `build/signoff/eco1_function2`), and the own scripts
 on the same database (`make -C eco clock-report lanes-final`, `make -C checks` as `make eco-own` runs
 them). Release 1.2's figures are those of its release run.
+
+Every check of `dunstable_eco1` passed, but not in one run, so the level is not signed off yet. In
+`eco1_full2` all 29 checks but `design` passed, which failed on the bench's 15 runs (twelve at most).
+The runs were then chained into twelve, and `eco1_function2` passed `design`, `bench`, `coverage`
+(98.4% lines, 98.4% branches), `mutants` (27 of 30 and 20 of 20, the survivors those of release 1.2)
+and `gatesim` on that list.
 
 | Target (the specification's) | Limit | ECO 1 | Release 1.2 |
 |---|---|---|---|
@@ -59,18 +65,18 @@ them). Release 1.2's figures are those of its release run.
 | Utilization, routed | 52% +-0.5 | 52.43% | 52.07% |
 | Scan shift, four-state reset | every chain, no unknown output | pass on the ECO netlist (4 chains), RTL, synthesized and routed netlists | pass |
 | Light-to-record spread | longer MON_CLK half-cycle plus one sample | 9.6 ns at 50% duty, 10.6 ns at 45/55 (chip bench) | 27.9 ns (no limit) |
-| Crossings, structure, equivalence, LVS, DRC, antenna, IR, power | clean | RESULTS | passed |
+| Crossings, structure, equivalence, LVS, DRC, antenna, IR, power | clean | all passed: crossings 16 of 16, equivalence with the patched netlist, LVS, DRC, antenna, IR 0.087%, power 66.9 mW, gate-level runs 24 of 24 | passed |
 
 The ECO's own targets, on the frozen check's figures (bounds set from the patch's synthesis before
 the first ECO run, with their reasons in `signoff/dunstable_eco1.toml`):
 
 | Figure | Bound | Measured |
 |---|---|---|
-| cells added | 1,000 | ADDED |
-| cells removed (swept gates) | 250 | REMOVED |
-| cells resized | 200 | RESIZED |
-| cells moved | 0 | MOVED |
-| nets rerouted | 3,000 | REROUTED |
+| cells added | 1,000 | 740 |
+| cells removed (swept gates) | 250 | 190 |
+| cells resized | 200 | 4 |
+| cells moved | 0 | 0 |
+| nets rerouted | 3,000 | 1,534 |
 
 Open for release 1.3:
 
