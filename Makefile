@@ -112,7 +112,8 @@ checks: flow-place
 signoff:
 	$(MAKE) -k signoff-steps
 
-signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final
+signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final \
+    eco-spread-release
 
 flow-gds: flow-place
 	$(MAKE) -C flow cts grt route eco trim clock-eco final gds
@@ -149,9 +150,10 @@ function-final: flow-gds
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 
-# The README's picture of the routed chip, drawn from its GDS
-layout-png: flow-gds
-	klayout -zz -rd gds=$(CURDIR)/build/flow/6_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
+# The README's picture of the routed chip, drawn from the GDS of the database that goes to chip
+# assembly (release 1.3: the ECO database)
+layout-png: eco-gds
+	klayout -zz -rd gds=$(CURDIR)/$(ECO)/eco1_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
 
 clean:
 	rm -rf build/units build/signoff build/flow build/eco1
@@ -179,10 +181,20 @@ eco-synth: eco-src
 	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
 	    $(CURDIR)/$(ECO)/1_synth.v
 
-# Hand-off views of the routed database in build/flow, under build/views (views/Makefile)
-.PHONY: views
+# Hand-off views under build/views (views/Makefile). Release 1.3 is release 1.2 with ECO 1, so
+# they come from the ECO database, with the ECO's crossing bound in the functional SDC;
+# views-release-1.2 writes release 1.2's from build/flow under build/views_1_2.
+# views-docs writes the pinout and data sheet into doc/ (VIEWS_RUN names the run).
+VIEWS_ECO = VIEWS_DB=$(CURDIR)/$(ECO)/eco1_final.odb VIEWS_GDS=$(CURDIR)/$(ECO)/eco1_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
+.PHONY: views views-docs views-release-1.2
 views:
-	$(MAKE) -C views
+	$(MAKE) -C views $(VIEWS_ECO)
+
+views-docs:
+	$(MAKE) -C views docs $(VIEWS_ECO)
+
+views-release-1.2:
+	$(MAKE) -C views VIEWS_OUT=$(CURDIR)/build/views_1_2
 
 # The patched copy's model, unit benches and the ECO level's function checks
 eco-model: eco-src

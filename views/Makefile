@@ -10,10 +10,12 @@ VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
 VIEWS_OUT ?= $(ROOT)/build/views
 # Names the run behind the database in the generated documents, e.g. "third pass, commit 4e37588"
 VIEWS_RUN ?=
+# ECO additions to the functional constraints, paths from the project root (e.g. eco/crossings.sdc)
+FUNC_SDC_EXTRA ?=
 LOGS = $(VIEWS_OUT)/logs
 CORNERS = slow typ fast
 MODES = func shift
-export KIT ROOT VIEWS VIEWS_DB VIEWS_OUT VIEWS_RUN
+export KIT ROOT VIEWS VIEWS_DB VIEWS_OUT VIEWS_RUN FUNC_SDC_EXTRA
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -25,7 +27,8 @@ PYROAD = cd $(ROOT) && openroad -python -no_init -threads $(THREADS) -exit
 # Each step logs under build/views/logs and fails the make, with the end of its log, if its tool fails.
 run = mkdir -p $(LOGS) && { $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; echo "views: $(2) failed"; exit 1; }; }
 
-SDC = $(ROOT)/constraints/common.sdc $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
+SDC = $(ROOT)/constraints/common.sdc $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc \
+      $(addprefix $(ROOT)/,$(FUNC_SDC_EXTRA))
 FILES = $(VIEWS_OUT)/dunstable.gds $(VIEWS_OUT)/dunstable.lef \
         $(foreach corner,$(CORNERS),$(VIEWS_OUT)/dunstable_$(corner).spef $(VIEWS_OUT)/dunstable_$(corner).lib) \
         $(VIEWS_OUT)/dunstable.v $(VIEWS_OUT)/dunstable_lvs.v \

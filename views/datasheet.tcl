@@ -98,7 +98,7 @@ proc credit {path other} {
 # rise to the earliest data edge of the next cycle. Board trace matching and the DCO's
 # jitter (3% of its period) come off both.
 if {$part eq "lanes"} {
-    read_sdc $::env(ROOT)/constraints/func.sdc
+    read_func_sdc
     delete_generated_clock [get_clocks {LANE_A_CK LANE_B_CK}]
     set_output_delay 0.0 -clock DCO [get_ports {lane_a_ck lane_b_ck lane_a_d[*] lane_b_d[*]}]
     set_propagated_clock [all_clocks]
@@ -161,7 +161,7 @@ if {$part eq "lanes"} {
 
 # Functional mode: clocks, monitor ADC, SPI and trigger
 if {$part eq "func"} {
-    read_sdc $::env(ROOT)/constraints/func.sdc
+    read_func_sdc
     set_propagated_clock [all_clocks]
 
     # Register paths by edge pair, with the constraints' uncertainty. A half-cycle path

@@ -27,3 +27,14 @@ foreach macro $macros {
 }
 
 read_db $::env(VIEWS_DB)
+
+# The functional mode's constraints: constraints/func.sdc and, for a database with an ECO,
+# the ECO's own additions (FUNC_SDC_EXTRA, paths from the project root), as its sign-off reads them
+proc read_func_sdc {} {
+    read_sdc $::env(ROOT)/constraints/func.sdc
+    if {[info exists ::env(FUNC_SDC_EXTRA)]} {
+        foreach file $::env(FUNC_SDC_EXTRA) {
+            read_sdc $::env(ROOT)/$file
+        }
+    }
+}

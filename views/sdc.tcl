@@ -1,7 +1,11 @@
 # Constraints of one mode, resolved by the timer
 source [file join [file dirname [info script]] kit.tcl]
 set mode $::env(MODE)
-read_sdc $::env(ROOT)/constraints/$mode.sdc
+if {$mode eq "func"} {
+    read_func_sdc
+} else {
+    read_sdc $::env(ROOT)/constraints/$mode.sdc
+}
 
 # The views are of the routed chip, so its clocks are propagated.
 set_propagated_clock [all_clocks]
