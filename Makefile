@@ -25,11 +25,22 @@ SRC := .
 SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
+.PHONY: test test-release test-eco test-flow model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
         eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release
 
-# The test command that CI runs
-test: model units function eco-model eco-units eco-function flow-place checks
+# The test command that CI runs. Its three parts share no build folder and run side by side,
+# each in order and with its output kept together.
+test:
+	$(MAKE) -j3 --output-sync=recurse test-release test-eco test-flow
+
+test-release:
+	$(MAKE) -j1 model units function
+
+test-eco:
+	$(MAKE) -j1 eco-model eco-units eco-function
+
+test-flow:
+	$(MAKE) -j1 flow-place checks
 
 # Reference model and the generated cases
 model:
