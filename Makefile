@@ -26,7 +26,7 @@ SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-release test-eco test-flow model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
-        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release
+        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release eco-converge
 
 # The test command that CI runs. Its three parts share no build folder and run side by side,
 # each in order and with its output kept together.
@@ -253,3 +253,23 @@ eco-spread-release: eco-src
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=spread", \
 	    "+test=spread +mon_duty=45"]; open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(RELEASE_SPREAD)/design.json
 	cd $(RELEASE_SPREAD) && signoff run signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/release_spread
+
+# LMS convergence after the new calibration (design review E4). A further bench and model patch,
+# eco/lms_converge.patch, goes on a copy of the ECO's sources, and the sign-off's bench check runs
+# only that run there, since the ECO level's bench already holds its limit of twelve runs. The
+# model's convergence tests run first, then eco/lms_residual.py, the model's estimate for a plant
+# sampled part of a sample late. CONVERGE_ARGS=+break_align=5 puts D five samples off its
+# calibration, which the run must fail (CONVERGE_NAME keeps that copy apart).
+CONVERGE_NAME ?= converge
+CONVERGE := $(ECO)/$(CONVERGE_NAME)
+CONVERGE_ARGS ?=
+eco-converge: eco-src
+	rm -rf $(CONVERGE) && mkdir -p $(CONVERGE)
+	cp -r $(ECO_SRC)/. $(CONVERGE)/
+	cp -r doc flow constraints signoff $(CONVERGE)/
+	patch -s -p1 -d $(CONVERGE) < eco/lms_converge.patch
+	python3 -m unittest discover -s $(CONVERGE)/model
+	python3 eco/lms_residual.py $(CONVERGE)/model
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [sys.argv[2]]; \
+	    open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(CONVERGE)/design.json "+test=lms_converge +light_record $(CONVERGE_ARGS)"
+	cd $(CONVERGE) && signoff run signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/eco1_$(CONVERGE_NAME)

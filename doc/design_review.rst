@@ -268,8 +268,12 @@ the chip bench runs are those of the patched bench under ``make eco-function``.
        to half a sample remains.
      - chip bench run ``+test=lms,dco_capture +light_record`` with C = 0 and D = 2 from the new
        calibration (D = 64 in release 1.2): every pass matches the reference model with the record
-       24.4 ns after the light. Missing: convergence is not shown, on either RTL, since the bench's
-       plant and table give an LMS_ERROR that goes up and down from pass to pass.
+       24.4 ns after the light. That run's table is not the plant's inverse, so it shows no
+       convergence on either RTL. ``make eco-converge`` runs ``+test=lms_converge +light_record``
+       on a linear plant: LMS_ERROR 33 times lower over sixty passes, taps within 7 codes of the
+       inverse, and the run fails with D five samples off. Open: the residual itself is not run
+       on RTL. The model's estimate (``eco/lms_residual.py``) for a white drive gives no
+       convergence at half a sample.
    * - E5
      - The half-cycle is not 10 ns: the falling and rising branches reach their registers up to
        about 0.3 ns apart at slow, and the ADC clock has its own duty-cycle error.

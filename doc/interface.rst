@@ -391,7 +391,10 @@ pads through the DAC, the modulator, the photodiode and the ADC, so a value cali
 C again to the plant's delay in whole cycles, then D in whole samples. Up to half a sample (5 ns)
 of misalignment can remain, since the record's mean delay moved by about 5 ns and D steps in
 10 ns. The record's spread from shot to shot is the longer MON_CLK half-cycle, so the ADC clock's
-duty cycle should be held near 50%.
+duty cycle should be held near 50%. With shapes that have content up to the Nyquist rate, that
+residual can keep the LMS from converging (an estimate from the reference model, in the
+specification's section on ECO 1), so target shapes should be low-pass filtered and LMS_ERROR
+checked after calibration.
 
 The ``underrun`` flag is set again by every underrun after a clear. The DAC FIFO's read side
 raises an underrun level for each DCO cycle in which it finds the FIFO empty after it has started

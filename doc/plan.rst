@@ -389,6 +389,15 @@ the plant's delay in whole cycles, then D to the best match in whole samples. D 
 and the mean delay moved by about 5 ns, so up to half a sample of misalignment can remain after
 calibration (45 degrees at 25 MHz).
 
+With the record on whole samples the LMS converges. On a linear plant with one pole at 0.2 a
+sample, which two taps undo, sixty passes with C and D from the new calibration bring LMS_ERROR
+down 33 times and the taps to within 7 codes of 1280 and -256 (``make eco-converge``). D five
+samples off does not converge. The residual costs more than the averaged gain suggests when the
+drive has content up to the Nyquist rate. The reference model's estimate for a white drive on the
+same plant (``eco/lms_residual.py``) gives 38 times lower at no residual, 2.5 times at a quarter
+sample, with the taps far from the inverse, and no convergence at half a sample. The host should
+therefore low-pass its target shapes, as for release 1.2, and check LMS_ERROR after calibration.
+
 **The arm comes first.** The arm must reach the MON side before the same shot's light, or the MON
 side would wait for the next shot. Both leave from the shot start (core edge t0):
 

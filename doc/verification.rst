@@ -384,7 +384,17 @@ bench runs on the release 1.2 RTL.
        ``+break_timeout``, ``+break_stuck_ack``, ``+break_light_wait``).
    * - ``+test=lms,dco_capture +light_record``
      - The LMS passes with C = 0 and D = 2 from the new calibration, each matched to the reference
-       model. Convergence is not shown.
+       model. This run checks the protocol, not convergence. Its table is not the inverse of the
+       bench's raised-sine plant and the mean error is positive, so every pass raises all taps
+       together. The reference model continued on the same set-up saturates every tap by pass 20.
+   * - ``make eco-converge``
+     - ``+test=lms_converge +light_record``, from ``eco/lms_converge.patch`` on a copy of the
+       ECO's sources, since the ECO level's bench already holds twelve runs. An identity table, a
+       PRBS shape and a linear plant with one pole at 0.2, which the taps 1280 and -256 undo.
+       Sixty passes with C and D from the new calibration, each matched to the reference model.
+       LMS_ERROR must fall at least 16 times and every tap must end within 16 codes of its
+       expected value. ``CONVERGE_ARGS=+break_align=5`` puts D five samples off, and the run must
+       then fail. The model's ``LmsConvergenceTest`` checks both cases on the same plant.
    * - ``make eco-spread-release``
      - The two spread runs on the release 1.2 RTL (27.9 ns)
    * - ``make eco-units``
