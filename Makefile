@@ -124,7 +124,7 @@ signoff:
 	$(MAKE) -k signoff-steps
 
 signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final \
-    eco-spread-release
+    eco-spread-release eco-converge
 
 flow-gds: flow-place
 	$(MAKE) -C flow cts grt route eco trim clock-eco final gds

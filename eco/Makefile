@@ -23,6 +23,7 @@ run = (set -o pipefail; mkdir -p $(LOGS) $(BUILD)/reports; start=$$(date +%s); $
       status=$$?; echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; exit $$status)
 
 SHELL = /bin/bash
+.SHELLFLAGS := -o pipefail -c
 .PHONY: all cones place clock scan repair route fix final gds extract lanes-route lanes-fix lanes-final lanes-release \
         clock-report pad-spread timing scan-check changes reports
 
@@ -176,16 +177,20 @@ lanes = for corner in slow typ fast; do \
                 cd $(ROOT) && openroad -no_init -threads 1 -exit $(FLOW)/lane_trim_measure.tcl,$(3)_lanes_$$corner) || exit 1; \
         done; python3 $(ECO)/lanes.py $(BUILD)/reports $(3) $(4) | tee $(BUILD)/reports/$(3)_lanes.txt
 
-lanes-release:
+# The release's own figures, which every later table sets beside its own
+RELEASE_LANES = $(BUILD)/reports/release_lanes.txt
+$(RELEASE_LANES): $(RELEASE)/6_final.odb
 	$(call lanes,$(RELEASE)/6_final.odb,$(RELEASE)/5_5_clock_eco,release)
 
-lanes-route: $(BUILD)/eco1_6_route.odb
+lanes-release: $(RELEASE_LANES)
+
+lanes-route: $(BUILD)/eco1_6_route.odb $(RELEASE_LANES)
 	$(call lanes,$<,$(BUILD)/eco1_6_route,eco1_6_route,release)
 
-lanes-fix: $(BUILD)/eco1_8_route.odb
+lanes-fix: $(BUILD)/eco1_8_route.odb $(RELEASE_LANES)
 	$(call lanes,$<,$(BUILD)/eco1_8_route,eco1_8_route,release)
 
-lanes-final: $(BUILD)/eco1_final.spef
+lanes-final: $(BUILD)/eco1_final.spef $(RELEASE_LANES)
 	$(call lanes,$(BUILD)/eco1_final.odb,$(BUILD)/eco1_final,eco1_final,release)
 
 # Insertion delay and skew, and the lane pad spread, with the release's own scripts

@@ -121,6 +121,23 @@ flow's extraction is the sign-off's (`flow/rc.tcl`), and the project's own clock
 
 ## Closed and open
 
+Closed in release 1.3 (`runs/eco1_first_pass.rst` has the ECO's development, `runs/release_1_3.rst`
+its release run):
+
+- The LMS alignment uncertainty (second review case S3). The spread from the light to the record was
+  27.9 ns on the release 1.2 RTL (one core period and one MON_CLK cycle), which averages the
+  response with a gain of 0.92 at 10 MHz and 0.59 at 25 MHz; the specification's section Alignment
+  limit now states that figure. ECO 1 starts the record from a light toggle on the DCO side, and the
+  spread is 9.6 ns at 50% MON_CLK duty and 10.6 ns at 45/55, inside the longer half-cycle plus one
+  sample (review cases E1 to E6, `doc/design_review.rst`).
+- LMS convergence with C and D from the new calibration (E4). The ECO bench's own LMS run checks
+  each pass against the model and shows no convergence, since its table is not the plant's
+  inverse. `make eco-converge` adds a run on a linear plant that two taps undo: LMS_ERROR 33.0
+  times lower over sixty passes and every tap within 7 codes of the inverse
+  (`build/signoff/eco1_converge` in the working tree, with the patch of commit 99d158d). It fails, as it must, with D five samples off
+  (`build/signoff/eco1_converge_fault`, 1.0 times lower). It stands outside the ECO level's bench,
+  which holds its limit of twelve runs, and outside the release run, which came before it.
+
 Closed in release 1.2 (`runs/sixth_pass.rst` has each cause and the figures before and after):
 
 - The lane window on lane B. Its centre moved between corners with the pads' rise and fall, which
@@ -144,13 +161,18 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
-- The LMS alignment uncertainty (second review case S3, `doc/design_review.rst`). It is larger than
-  first stated: the chip bench's spread run measured 27.9 ns on the release 1.2 RTL (one core period
-  and one MON_CLK cycle), which averages the response with a gain of 0.92 at 10 MHz and 0.59 at
-  25 MHz. ECO 1 fixes it (9.6 ns measured on the ECO RTL, under the 10 ns half-cycle).
-- DCO keeps 19 ps of skew room. The tree step still leaves idle inverter copies on three DCO and
-  twelve MON_CLK leaves, and the lane spines were balanced on the placement estimate; fixing both in
-  the tree step changes every stage from the tree on and was not run.
+- The half-sample residual that the calibration of C and D leaves (E4) is not run on RTL, since the
+  bench's plant samples whole samples. The reference model's estimate for a white drive on the
+  convergence run's plant (`python3 eco/lms_residual.py build/eco1/converge/model`, 80 passes)
+  gives LMS_ERROR 37.8 times lower with no residual, 2.5 times lower with the taps far from the
+  inverse at a quarter sample, and no convergence at half a sample (tap 0 at its limit). The
+  specification and the interface document tell the host to low-pass its shapes and to check
+  LMS_ERROR after calibration.
+- DCO skew on the ECO database is 0.494 ns at slow, 6 ps under its limit (0.481 ns in release 1.2),
+  after the light toggle joined a DCO leaf. MON_CLK skew rose from 0.412 to 0.445 ns.
+- The tree step of release 1.2 still leaves idle inverter copies on three DCO and twelve MON_CLK
+  leaves, and the lane spines were balanced on the placement estimate. Fixing both in the tree step
+  changes every stage from the tree on and was not run.
 - The first SPI frame after a chip reset needs 75 ns from `rst_n` with chip select high to its first
   SCK edge (specified in `doc/interface.rst`); the crossing proofs rest on properties that the unit
   benches check.
