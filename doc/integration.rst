@@ -8,9 +8,13 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-Unless a figure names another run, it comes from the release 1.2 run, ``make signoff`` in a clean
-clone of commit 64ff8fc (run record *Release 1.2*). That design is signed off (SIGNOFF PASS), and
-what stays open is listed at the end.
+The delivered database is release 1.3's: release 1.2 with ECO 1, which ties the monitor record to
+the light (*Dunstable-MDL specification*, section ECO 1: record tied to the light). Unless a figure
+names another run, it comes from the release 1.3 run, ``make signoff`` in a clean clone of commit
+6f4c493 (run record *Release 1.3*), on the ECO database ``build/eco1/eco1_final.odb``. Both levels,
+``dunstable`` and ``dunstable_eco1``, are signed off (SIGNOFF PASS), and what stays open is listed
+at the end. ECO 1 holds every port, pin and release cell where it was, so the pad ring, the
+floorplan and the keep-out below are release 1.2's.
 
 Pad ring
 ========
@@ -94,8 +98,8 @@ Clocks
 ======
 
 Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
-muxes that select ``core_clk`` in ``test_mode``. On the routed database of the release run, with its
-extraction at the slow corner (``make -C flow clock-report`` on ``6_final``), the insertion delay
+muxes that select ``core_clk`` in ``test_mode``. On the ECO database of the release run, with its
+extraction at the slow corner (``make -C eco clock-report`` on ``eco1_final``), the insertion delay
 from each pad was:
 
 .. list-table::
@@ -109,27 +113,27 @@ from each pad was:
      - Limits (ns)
    * - CORE_CLK
      - ``core_clk``
-     - 4,492
-     - 2.446 to 2.954
-     - 0.509
+     - 4,529
+     - 2.446 to 2.967
+     - 0.521
      - 3.5, 0.6
    * - DCO
      - ``dco``
-     - 60 / 3
-     - 1.899 to 2.883
-     - 0.481 / 0.106
+     - 61 / 3
+     - 1.903 to 2.887
+     - 0.494 / 0.107
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
-     - 290 / 12
-     - 2.336 to 2.748
-     - 0.412 / 0.034
+     - 307 / 14
+     - 2.364 to 2.809
+     - 0.445 / 0.038
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
      - 148 / 1
-     - 2.107 to 2.893
-     - 0.292
+     - 2.107 to 2.894
+     - 0.294
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -215,8 +219,9 @@ Scan
      - 0
      - as ``shift``, one or more ``core_clk`` pulses
 
-There are four chains, ``scan_in[k]`` to ``scan_out[k]``, each with 1,245 flops in placement order.
-Falling-edge registers come first in their chains, and nine lockup latches join the clock trees.
+There are four chains, ``scan_in[k]`` to ``scan_out[k]``, with 1,264, 1,250, 1,272 and 1,251 flops
+in placement order (1,245 each in release 1.2, before ECO 1 added 57 registers to their runs).
+Falling-edge registers stand in runs of their own, and ten lockup latches join the clock trees.
 The chains do not invert. In ``test_mode`` the CSR domain resets and the chip-select clear are
 masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
 flop through the chains and ``rst_n`` alone. Clock gates are held open by ``scan_en``. The SRAM
@@ -232,20 +237,21 @@ The tester shifts as the shift constraints assume:
   first register may stand across the die behind 3 ns of tree;
 * ``scan_out[3:0]`` strobed 5 ns before the next rising edge, 35 ns after the last.
 
-A bit at ``scan_in[1]`` appears at ``scan_out[1]`` after 1,245 cycles, and at the other three
-outputs after 1,242, because their chains start with falling-edge registers that capture half a
-cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
+A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after 1,263, 1,250, 1,271 and 1,250 cycles. Each
+chain but chain 1 is one cycle shorter than its flop count, because a falling-edge register in it
+captures half a cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
 gives the chip's margins on this protocol.
 
 Hand-off
 ========
 
-``make views`` builds the hand-off views from the routed database in ``build/flow`` into
-``build/views``. It fails at once if ``6_final.odb`` or ``6_final.gds`` is missing, fails if any
-step fails or leaves an empty file, and takes about two minutes. ``make -C views docs``
-measures the data sheet and writes the pinout above from the same database, into the two generated
-files that this document and *Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the
-run in their first lines.
+``make views`` builds the hand-off views from the ECO database in ``build/eco1`` into
+``build/views``, with the ECO's crossing bound added to the functional constraints. It fails at
+once if ``eco1_final.odb`` or ``eco1_final.gds`` is missing, fails if any step fails or leaves an
+empty file, and takes about two minutes. ``make views-docs`` measures the data sheet and writes
+the pinout above from the same database, into the two generated files that this document and
+*Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the run in their first lines.
+``make views-release-1.2`` writes release 1.2's views from ``build/flow`` into ``build/views_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +300,17 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.2 is signed off. These points remain outside the sign-off:
+Release 1.3 is signed off. These points remain outside the sign-off:
 
-* **LMS alignment.** The monitor record's start is uncertain by one MON_CLK cycle, so adaptation
-  under-weights components near 50 MHz (*Dunstable-MDL specification*, section Alignment limit).
-  The host should low-pass its target shapes.
+* **LMS alignment.** With ECO 1 the record's start spreads over the longer MON_CLK half-cycle
+  (9.6 ns measured at 50% duty, 10.6 ns at 45/55), and up to half a sample of misalignment can
+  remain after the host calibrates C and D again. For shapes with content up to the Nyquist rate
+  the reference model estimates that this residual can keep the LMS from converging
+  (*Dunstable-MDL specification*, section ECO 1: record tied to the light). The host should
+  low-pass its target shapes and check LMS_ERROR after calibration.
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps 19 ps of its 0.5 ns skew limit at slow. Its early end is the scan
-  chains' lockup latches on the lane spines (run record *Sixth pass*).
+* **DCO skew.** DCO's tree keeps 6 ps of its 0.5 ns skew limit at slow (0.494 ns, 19 ps in release
+  1.2 before the light toggle joined a DCO leaf). Its early end is the scan chains' lockup latches
+  on the lane spines (run record *Sixth pass*).

@@ -252,3 +252,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - not read
      - 52.43%
+   * - :doc:`release_1_3`
+     - ECO 1 patch
+     - sign-off of both levels, clean clone
+     - +0.028
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - 0
+     - 1,436,156
+     - 52.43%

@@ -10,65 +10,80 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.2, drawn from its GDS by `make layout-png`: Metal1 to Metal5 in blue,
-red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table SRAM stand in the
-northwest, the monitor and drive-capture memories in the south, and the southwest keep-out for the
-process monitor and temperature sensor is the empty square that only the TopMetal grid crosses.
+The routed chip of release 1.3, drawn from the ECO database's GDS with the command of `make
+layout-png`: Metal1 to
+Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
+southwest keep-out for the process monitor and temperature sensor is the empty square that only
+the TopMetal grid crosses.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is declared at commit 64ff8fc. `make signoff SIGNOFF_FLAGS=--record` ran in a clean
-clone of that commit with nothing pulled in while it ran (`runs/release_1_2.rst`). The RTL is
-unchanged since release 1.0 (last change f4bc97a).
+Release 1.3 is release 1.2 with ECO 1, which ties the monitor record to the light (review case S3,
+*Dunstable-MDL specification*, section ECO 1: record tied to the light). It is declared at commit
+6f4c493. `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of that commit with nothing
+pulled in while it ran (`runs/release_1_3.rst`). It rebuilt release 1.2's database from the
+frozen sources, byte for byte the same as release 1.2's, signed it off, made ECO 1 on it and
+signed that off. The commits after 6f4c493 run `make test`'s parts side by side, fix the ECO's
+lane table step (below), add `make eco-converge` and update the documents and records. They change
+no RTL, constraint, flow or ECO stage script, and no sign-off configuration.
 
-**The chip is signed off: SIGNOFF PASS on `dunstable`, 29 checks passed, nothing pending.** The
-project's own scripts in the same run passed too: clock insertion and skew on the routed database
-with the sign-off's extraction, scan shift through every chain and the four-state reset on the
-placed and on the routed netlist, the routed utilization band, and the board's lane table at slow
-and fast. `signoff/pending` is empty.
+**Both levels are signed off: SIGNOFF PASS on `dunstable` (29 checks) and on `dunstable_eco1`
+(30 checks, the frozen check among them).** The project's own scripts passed on both databases
+in the same run, with one gap: the ECO's table of the lane window at every corner beside release
+1.2's (`make -C eco lanes-final`) did not come out, since its script found no release figures in a
+clean build and the step hid the failure in a pipe. The sign-off's slack check reads the same
+windows at every corner and passed. Commit cbfc592 fixes the step, and the table, made afterwards
+in the same clone, shows both lanes unchanged at every corner (`runs/release_1_3.rst`).
+`signoff/pending` is empty.
 
-## Release 1.3 (ECO 1), in progress
+**The database for chip assembly is the ECO's**, `build/eco1/eco1_final.odb` with its GDS
+`build/eco1/eco1_final.gds`. `make views` writes its hand-off views under `build/views` (GDS, LEF,
+Liberty at three corners, the scan and LVS netlists, SPEF, SDC by mode and the scan chain table),
+and the data sheet, pinout and lane table in `doc/` come from it. Release 1.2's database
+(`build/flow/6_final.odb`) stays the frozen starting point of the ECO.
 
-Release 1.3 is to be release 1.2 with ECO 1, which ties the monitor record to the light (review
-case S3, *Dunstable-MDL specification*, section ECO 1: record tied to the light). The release's RTL,
-bench and scripts stay frozen, so `make` still rebuilds the release 1.2 database. The change is one
-patch, `eco/eco1.patch`, which `make eco-src` applies to a copy under `build/eco1/src`. The ECO
-stages in `eco/Makefile` then work on the release 1.2 database, and `signoff/dunstable_eco1.toml`
-signs off the result with the same limits, a frozen table and the ECO's own targets.
+The RTL, bench and scripts of release 1.2 are frozen, so `make` still rebuilds its database. The
+ECO's change is one patch, `eco/eco1.patch`, which `make eco-src` applies to a copy under
+`build/eco1/src`. The ECO stages in `eco/Makefile` then work on the release 1.2 database, and
+`signoff/dunstable_eco1.toml` signs off the result with the same limits, a frozen table and the
+ECO's own targets.
 
-**Release 1.3 is not declared yet.** The ECO level has been run stage by stage in the working build
-folder (`runs/eco1_first_pass.rst`), not yet by one `make signoff` from a clean checkout. Until that
-run, the database for chip assembly stays the release 1.2 one (`build/flow/6_final.odb`).
+Every figure below comes from the release 1.3 run (commit 6f4c493, `build/signoff/full` and
+`build/signoff/eco1_full` of the clean clone, recorded in `runs/signoff.csv` and
+`runs/release_1_3.rst`) unless it names another. The flow's extraction is the sign-off's
+(`flow/rc.tcl`), and the project's own clock report reads it.
 
-Figures of the ECO level's development run: `signoff run signoff/dunstable_eco1.toml` on the ECO
-database made by `make -C eco final gds extract` in the working tree with the scripts of commit 7e4cb9f (run
-`build/signoff/eco1_full2`, function checks in `build/signoff/eco1_function2`), and the own scripts
-on the same database (`make -C eco clock-report lanes-final`, `make -C checks` as `make eco-own` runs
-them). Release 1.2's figures are those of its release run.
+| Target (the specification's) | Limit | Release 1.3, ECO database | Release 1.2 database | Source |
+|---|---|---|---|---|
+| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.028 ns (drive-capture memory read into `drv_word[24]`) | met, +0.090 ns (monitor reset into `rd_bin_q`) | sign-off |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.482 and +2.281 ns; recovery +1.718 and +2.340 ns | met, +2.466 and +2.271 ns | sign-off |
+| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.095 / +0.095 / +0.076 ns | met, +0.129 / +0.102 / +0.078 ns | sign-off |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.095 / +0.083 / +0.076 ns | met; shift hold +0.018 / +0.036 / +0.051 ns | sign-off |
+| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met, unchanged: +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 ns at typical, +0.049 / +0.341 ns at fast; board table lane A -0.548 / +0.531 ns, lane B -0.545 / +0.542 ns at slow | the same | sign-off; board table (`make -C flow pad-spread`) |
+| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 2.967, 2.887, 2.809 ns at slow, extracted | at most 2.954, 2.883, 2.748 ns | own clock report (`make -C eco clock-report`, `make -C flow clock-report`) |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.521 / 0.494 / 0.445 / 0.294 ns at slow, extracted | 0.509 / 0.481 / 0.412 / 0.292 ns | own clock report |
+| Slew, capacitance, fanout | Liberty limits | met, 0 pins over | met, 0 pins over | sign-off |
+| Clock slew | 150 ps at typical | met, 113 ps | met, 112 ps | sign-off |
+| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | 12 cycles | `make units`, `make eco-units` |
+| Light-to-record spread (ECO 1's limit: longer MON_CLK half-cycle plus one sample) | 10 ns + 10 ns at 50% duty | 9.6 ns; 10.6 ns at 45/55 duty | 27.9 ns (no limit) | sign-off bench figures; `make eco-spread-release` |
+| Trigger to light | equal shot to shot | 633.0 to 659.3 ns over 20 shots, first shot after each reset within the spread | the same | sign-off bench, `+test=resets,first_shot` |
+| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | 100.0 | sign-off goals |
+| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5, routed | 52.43% | 52.07% | own check (`make -C checks utilization`) |
+| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | the same | sign-off |
+| Southwest keep-out, a fifth of the core width | empty | 340.20 um square; placement check passes with every release cell held | 340.20 um square, no cell and no Metal1 to Metal5 | sign-off |
+| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | the same | sign-off |
+| Static IR drop per rail | 3% | VDD 0.061%, VSS 0.087% | VDD 0.061%, VSS 0.085% | sign-off |
+| Power, `test=workload` at typical | reported | 66.9 mW | 66.3 mW | sign-off |
+| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean, equal to the patched netlist, 24 of 24 | the same, equal to the release netlist | sign-off |
+| Crossings | every crossing listed and structured | 16 of 16, with the light toggle's synchronizers | 15 of 15 | sign-off |
+| Coverage, lines and branches | 90% | 98.4% and 98.4% | 98.2% and 98.2% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | 27 of 30 and 20 of 20 | sign-off |
+| Scan shift and the four-state reset | every chain, no unknown output | pass: 4 chains on the ECO netlist; RTL, synthesized and routed netlists | pass, placed and routed netlists | own checks (`make eco-own`, `make own-final`) |
+| Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,790 logic cells | 36,798 logic cells at 6 taps (41,024 at 8) | sign-off; `runs/fir_taps.rst` (508f793) |
 
-Every check of `dunstable_eco1` passed, but not in one run, so the level is not signed off yet. In
-`eco1_full2` all 29 checks but `design` passed, which failed on the bench's 15 runs (twelve at most).
-The runs were then chained into twelve, and `eco1_function2` passed `design`, `bench`, `coverage`
-(98.4% lines, 98.4% branches), `mutants` (27 of 30 and 20 of 20, the survivors those of release 1.2)
-and `gatesim` on that list.
-
-| Target (the specification's) | Limit | ECO 1 | Release 1.2 |
-|---|---|---|---|
-| Setup, `func`, registers at slow | slack >= 0 | +0.028 ns (CORE_CLK) | +0.090 ns |
-| Setup, `func`, typical and fast | slack >= 0 | met, +1.718 and +2.340 ns | +2.466, +2.271 ns |
-| Hold, `func`, registers at fast | slack >= 0 | +0.076 ns | +0.078 ns |
-| Hold, `shift`, slow and fast | slack >= 0 | +0.095 and +0.076 ns | +0.018 ns at slow |
-| Lane window, every corner | +-0.6 ns less 50 ps | unchanged: +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 at typical, +0.049 / +0.341 at fast | the same |
-| Insertion delay | 3.5 ns | at most 2.967 ns (CORE_CLK) at slow, extracted | 2.954 ns |
-| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.521 / 0.494 / 0.445 / 0.294 ns at slow | 0.509 / 0.481 / 0.412 / 0.292 ns |
-| Slew, capacitance | Liberty limits | met, 0 pins over | met |
-| Utilization, routed | 52% +-0.5 | 52.43% | 52.07% |
-| Scan shift, four-state reset | every chain, no unknown output | pass on the ECO netlist (4 chains), RTL, synthesized and routed netlists | pass |
-| Light-to-record spread | longer MON_CLK half-cycle plus one sample | 9.6 ns at 50% duty, 10.6 ns at 45/55 (chip bench) | 27.9 ns (no limit) |
-| Crossings, structure, equivalence, LVS, DRC, antenna, IR, power | clean | all passed: crossings 16 of 16, equivalence with the patched netlist, LVS, DRC, antenna, IR 0.087%, power 66.9 mW, gate-level runs 24 of 24 | passed |
-
-The ECO's own targets, on the frozen check's figures (bounds set from the patch's synthesis before
-the first ECO run, with their reasons in `signoff/dunstable_eco1.toml`):
+The ECO's own targets, on the frozen check's figures. The bounds were set from the patch's
+synthesis before the first ECO run, with their reasons in `signoff/dunstable_eco1.toml`.
 
 | Figure | Bound | Measured |
 |---|---|---|
@@ -78,46 +93,15 @@ the first ECO run, with their reasons in `signoff/dunstable_eco1.toml`):
 | cells moved | 0 | 0 |
 | nets rerouted | 3,000 | 1,534 |
 
-Open for release 1.3:
+The frozen check kept every port, pin, the pin order, the outline and the placement of every
+release cell but the 190 swept gates that `frozen.except` names (`eco/swept.py`).
 
-- One `make signoff` from a clean checkout, which rebuilds release 1.2 and then makes and signs
-  off ECO 1, has not been run; until then release 1.3 is not declared, and `runs/signoff.csv` holds
-  the development run's row for `dunstable_eco1`.
-- DCO skew rose from 0.481 to 0.494 ns (6 ps of room) with the light toggle's leaf. MON_CLK skew rose
-  from 0.412 to 0.445 ns.
-- The chip bench shows the LMS passes matching the model with the new C and D, not convergence
-  (review case E4).
-- The hand-off views, data sheet, pinout, lane table and picture are still release 1.2's.
+## Release 1.2
 
-## Targets and results
-
-Every figure comes from the release 1.2 run (commit 64ff8fc, `build/signoff/full` of the clean
-clone, recorded in `runs/signoff.csv` and `runs/release_1_2.rst`) unless it names another. The
-flow's extraction is the sign-off's (`flow/rc.tcl`), and the project's own clock report reads it.
-
-| Target (the specification's) | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.090 ns (monitor reset into `rd_bin_q`) | 64ff8fc, release 1.2 run |
-| Setup, `func` at typical and fast | slack >= 0 | met, +2.466 and +2.271 ns | 64ff8fc, release 1.2 run |
-| Hold, `func`, every corner | slack >= 0 | met, +0.129 / +0.102 / +0.078 ns at slow / typical / fast; shift +0.018 ns at slow | 64ff8fc, release 1.2 run |
-| Both modes (`shift` at 40 ns), every corner | slack >= 0 | setup and hold met | 64ff8fc, release 1.2 run |
-| Lane window (pad spread, each lane, every corner) | +-0.6 ns less 50 ps | met: worst +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 ns at typical, +0.049 / +0.341 ns at fast; lane B -0.545 / +0.542 ns at slow in the board table (was -0.001 ns at typical in release 1.1) | 64ff8fc, release 1.2 run, board table |
-| Insertion delay from the pad (CORE_CLK, DCO, MON_CLK) | 3.5 ns | at most 2.954, 2.883, 2.748 ns at slow, extracted | 64ff8fc, `make -C flow clock-report` on `6_final` in the release 1.2 run |
-| Skew, CORE_CLK / others | 0.6 / 0.5 ns | 0.509 / 0.481 (DCO), 0.412 (MON_CLK), 0.292 (SCK) ns at slow, extracted | 64ff8fc, release 1.2 run |
-| Slew and capacitance | Liberty limits | met, 0 pins over | 64ff8fc, release 1.2 run |
-| Clock slew | 150 ps at typical | met, 112 ps | 64ff8fc, release 1.2 run |
-| Waveform address to DAC FIFO write | 15 cycles | 12 cycles, every sample | 64ff8fc, `make units` |
-| Trigger to light | equal shot to shot | 633 to 659 ns over 20 shots, first shot after each reset within the spread | 6f4bea1, chip bench `+test=resets,first_shot` |
-| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | 64ff8fc, release 1.2 run |
-| Utilization (cells and macros over the core less the keep-out) | 52% +-0.5 routed | 52.07% routed | 64ff8fc, release 1.2 run (`make -C checks utilization`) |
-| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | 64ff8fc, release 1.2 run |
-| Southwest keep-out, a fifth of the core width | empty | 340.20 um square, no cell and no Metal1 to Metal5 | 64ff8fc, release 1.2 run |
-| Signals Metal1 to Metal5, grid TopMetal1/2 and Metal5 over SRAMs | as stated | routing, grid and antenna checks pass | 64ff8fc, release 1.2 run |
-| Static IR drop per rail | 3% | VDD 0.061%, VSS 0.085% | 64ff8fc, release 1.2 run |
-| DRC, LVS | clean | no marker in any deck; LVS clean | 64ff8fc, release 1.2 run |
-| Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,798 logic cells at 6 taps (41,024 at 8), the planned size corrected in the specification | 508f793, `runs/fir_taps.rst` |
-| Coverage, lines and branches | 90% | 98.2% and 98.2% | 64ff8fc, release 1.2 run |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | 64ff8fc, release 1.2 run |
+Release 1.2 was declared at commit 64ff8fc after its own clean-clone run (`runs/release_1_2.rst`):
+SIGNOFF PASS on `dunstable`, 29 checks, with the own scripts passing. Its RTL is unchanged since
+release 1.0 (last change f4bc97a). The release 1.3 run rebuilt the same database from the same
+frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
@@ -134,9 +118,11 @@ its release run):
   each pass against the model and shows no convergence, since its table is not the plant's
   inverse. `make eco-converge` adds a run on a linear plant that two taps undo: LMS_ERROR 33.0
   times lower over sixty passes and every tap within 7 codes of the inverse
-  (`build/signoff/eco1_converge` in the working tree, with the patch of commit 99d158d). It fails, as it must, with D five samples off
-  (`build/signoff/eco1_converge_fault`, 1.0 times lower). It stands outside the ECO level's bench,
-  which holds its limit of twelve runs, and outside the release run, which came before it.
+  (`build/signoff/eco1_converge` in the working tree, with the patch of commit 99d158d). It fails,
+  as it must, with D five samples off (`build/signoff/eco1_converge_fault`, 1.0 times lower). It
+  stands outside the ECO level's bench, which holds its limit of twelve runs, and outside the
+  release run, which came before it. The run and the model show convergence with the record on
+  whole samples; the residual is open (below).
 
 Closed in release 1.2 (`runs/sixth_pass.rst` has each cause and the figures before and after):
 
@@ -169,7 +155,13 @@ Open, none of them on the pending list, since the sign-off does not judge them:
   specification and the interface document tell the host to low-pass its shapes and to check
   LMS_ERROR after calibration.
 - DCO skew on the ECO database is 0.494 ns at slow, 6 ps under its limit (0.481 ns in release 1.2),
-  after the light toggle joined a DCO leaf. MON_CLK skew rose from 0.412 to 0.445 ns.
+  after the light toggle joined a DCO leaf. MON_CLK skew rose from 0.412 to 0.445 ns, and its
+  later tree leaves the monitor ADC's hold at `mon_d` 0.15 ns of margin against the ADC's 2.5 ns at
+  slow, down from 0.21 ns (data sheet).
+- CI (`make test`) took 26 minutes at the last landed stop, against about 20 asked, with its parts
+  in series. They now run side by side. A rehearsal from a clean clone with an empty HOME passed
+  (exit 0), but on seven cores shared with the release run it took 47 minutes, so its time on CI
+  is not measured yet.
 - The tree step of release 1.2 still leaves idle inverter copies on three DCO and twelve MON_CLK
   leaves, and the lane spines were balanced on the placement estimate. Fixing both in the tree step
   changes every stage from the tree on and was not run.
@@ -192,13 +184,14 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
   sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
-  generated from the release database).
+  generated from the ECO database of the release 1.3 run).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
   generated).
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of flow runs and a record of each run that decided something; `runs/sixth_pass.rst`
-  has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
+- `runs/`: the table of flow runs and a record of each run that decided something.
+  `runs/eco1_first_pass.rst` has ECO 1's development and `runs/release_1_3.rst` the release 1.3 run;
+  `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
   release 1.0).
 
@@ -212,16 +205,16 @@ The test command, which CI runs from `.ci/run`:
 
     make test
 
-It runs the reference model's own tests and checks the generated cases (`make model`), the unit
-benches including the latency check (`make units`), `signoff run signoff/dunstable.toml --only
-lock,design,bench,coverage,mutants` on the RTL and the chip bench (`make function`), the flow from
-synthesis through detailed placement with its floorplan check, the lane pad spread's width and
-`signoff run --early` on the placed database (`make flow-place`), and the project's own checks
-(scan shift, four-state reset, utilization), each also seen failing on a bad input (`make checks`).
-For ECO 1 it also runs the patched copy's model tests (`make eco-model`), its unit benches with the
-light sweeps and the light reset bench (`make eco-units`), and `signoff run
-signoff/dunstable_eco1.toml --only lock,design,bench,coverage,mutants` on the patched RTL and bench
-(`make eco-function`).
+It runs three parts side by side, each in order. The first runs the reference model's own tests
+and checks the generated cases (`make model`), the unit benches including the latency check (`make
+units`) and `signoff run signoff/dunstable.toml --only lock,design,bench,coverage,mutants` on the
+RTL and the chip bench (`make function`). The second runs the patched copy's model tests (`make
+eco-model`), its unit benches with the light sweeps and the light reset bench (`make eco-units`),
+and `signoff run signoff/dunstable_eco1.toml --only lock,design,bench,coverage,mutants` on the
+patched RTL and bench (`make eco-function`). The third runs the flow from synthesis through
+detailed placement with its floorplan check, the lane pad spread's width and `signoff run --early`
+on the placed database (`make flow-place`), and the project's own checks (scan shift, four-state
+reset, utilization), each also seen failing on a bad input (`make checks`).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the project's own scripts
 (clock insertion and skew on the routed database with the sign-off's extraction, scan shift and
@@ -231,9 +224,13 @@ routed database with the sign-off's own extraction (`build/flow/reports/pad_spre
 makes ECO 1 on that database (`make eco-gds`), runs the own scripts on the ECO database (`make
 eco-own`: insertion and skew on its extraction, the lane window at every corner, utilization, scan
 shift and the four-state reset) and the whole `signoff run signoff/dunstable_eco1.toml` with the
-board's lane table from its extraction (`make eco-function-final`). The release 1.2 part takes
-about two and a quarter hours (the release 1.2 run took 2 h 13 min) and runs outside CI. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`, which sign-off's record check compares later runs with. `make views` then
-writes the hand-off views under `build/views`, and `make -C views docs VIEWS_RUN=...` the pinout
-and data-sheet tables in `doc/`. `make layout-png` draws the picture above from the routed GDS
-(`flow/chip_png.py`).
+board's lane table from its extraction (`make eco-function-final`). Last come the spread runs on
+the release 1.2 RTL (`make eco-spread-release`) and, from commit 99d158d on, the LMS convergence
+run (`make eco-converge`). The release 1.3 run took 4 h 23 min, outside CI. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which sign-off's record check compares
+later runs with.
+
+`make views` then writes the hand-off views of the ECO database under `build/views`, and `make
+views-docs VIEWS_RUN=...` the pinout and data-sheet tables in `doc/` (`make views-release-1.2`
+writes release 1.2's views from `build/flow`). `make layout-png` draws the picture above from the
+ECO database's GDS (`flow/chip_png.py`).
