@@ -178,8 +178,12 @@ Then, in the same clone:
 * ``make views`` and ``make views-docs VIEWS_RUN="release 1.3 run, commit 6f4c493"`` wrote the
   hand-off views of the ECO database (GDS, LEF, Liberty at three corners, the scan and LVS
   netlists, SPEF, SDC by mode, the scan chain table and pinout, each checked non-empty) and the
-  pinout and data sheet in ``doc/``. Against release 1.2 the data sheet moves by 0.01 ns on most
-  rows; the ADC hold at ``mon_d`` needs 2.35 ns at slow (2.29 ns before), 0.15 ns of margin.
+  pinout and data sheet in ``doc/``. Against release 1.2 most rows of the data sheet move by
+  0.01 ns. The ADC hold at ``mon_d`` needs 2.35 ns at slow (2.29 ns before), 0.15 ns of margin.
+  The ``mon_clk`` duty cycle that the chip takes at slow narrowed from 24.8 to 90.3% to 25.5 to
+  71.2%, since the ECO's falling-edge light synchronizer and record paths get half a cycle, and the
+  shortest ``mon_clk`` period met rose from 12.13 to 12.61 ns, both far from the 50% and 20 ns
+  that the ADC clock runs at.
 * The picture ``runs/layout.png`` was drawn from ``build/eco1/eco1_final.gds`` with the command
   of ``make layout-png``.
 * ``doc/lane_spread.rst`` is the board's lane table of the ECO database from this run

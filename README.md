@@ -157,7 +157,8 @@ Open, none of them on the pending list, since the sign-off does not judge them:
 - DCO skew on the ECO database is 0.494 ns at slow, 6 ps under its limit (0.481 ns in release 1.2),
   after the light toggle joined a DCO leaf. MON_CLK skew rose from 0.412 to 0.445 ns, and its
   later tree leaves the monitor ADC's hold at `mon_d` 0.15 ns of margin against the ADC's 2.5 ns at
-  slow, down from 0.21 ns (data sheet).
+  slow, down from 0.21 ns. The `mon_clk` duty cycle that the chip takes at slow narrowed from 24.8
+  to 90.3% to 25.5 to 71.2%, since the ECO's falling-edge paths get half a cycle (data sheet).
 - CI (`make test`) took 26 minutes at the last landed stop, against about 20 asked, with its parts
   in series. They now run side by side. A rehearsal from a clean clone with an empty HOME passed
   (exit 0), but on seven cores shared with the release run it took 47 minutes, so its time on CI
