@@ -1,4 +1,4 @@
-# Project checks: scan shift, four-state reset, utilization
+# Project checks: scan shift, four-state reset, utilization, spare cells
 CHECKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(CHECKS)/..)
 BUILD ?= $(ROOT)/build/checks
@@ -8,8 +8,8 @@ THREADS ?= 4
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization \
-        selftest scan-shift-bad xprop-bad utilization-bad clock-report-bad
+.PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization spare-table \
+        selftest scan-shift-bad scan-shift-spare-bad xprop-bad utilization-bad spare-table-bad clock-report-bad
 
 all: scan-shift xprop utilization
 
@@ -88,17 +88,42 @@ utilization:
 	cd $(ROOT) && UTIL_DB=$(UTIL_DB) UTIL_ROUTED=$(UTIL_ROUTED) openroad -python -no_init -exit $(CHECKS)/utilization.py 2>&1 \
 	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(BUILD)/utilization.log
 
+# Spare-cell table of a database with spare groups
+SPARE_DB ?= $(SCAN_DB)
+SPARE_OUT ?= $(BUILD)/spare/spare_table.rst
+
+spare-table:
+	mkdir -p $(dir $(SPARE_OUT)) $(BUILD)/spare
+	cd $(ROOT) && SPARE_DB=$(SPARE_DB) SPARE_OUT=$(SPARE_OUT) openroad -python -no_init -threads $(THREADS) -exit eco/spare_table.py 2>&1 \
+	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(BUILD)/spare/$(notdir $(SPARE_OUT:.rst=.log))
+
 # Each check on a bad input from tests/cases: the check must fail, with its own message
 BAD := $(BUILD)/bad
 bad_db = mkdir -p $(BAD) && cd $(ROOT) && BAD_IN=$(1) BAD_OUT=$(2) openroad -python -no_init -exit $(3) > $(2:.odb=.log) 2>&1
 
+# The spare cases join the selftest when the scan database holds spare cells, as the bad
+# netlist of scan-shift-bad shows.
 selftest: scan-shift-bad xprop-bad utilization-bad
+	if grep -qE '^ *sg13g2_[a-z0-9_]+ +spare_' $(BAD)/scan/dunstable_scan.v; then \
+	    $(MAKE) --no-print-directory scan-shift-spare-bad spare-table-bad; \
+	else \
+	    echo "selftest: $(SCAN_DB) holds no spare cells, so their cases do not apply"; \
+	fi
 
 scan-shift-bad:
 	$(call bad_db,$(SCAN_DB),$(BAD)/cs_clear.odb,$(CASES)/scan_cs_clear.py)
 	! $(MAKE) --no-print-directory scan-shift SCAN_DB=$(BAD)/cs_clear.odb SCAN_DIR=$(BAD)/scan > $(BAD)/scan-shift.log 2>&1
 	grep -E '^(chain|FAIL)' $(BAD)/scan/scan_shift.log | tail -5
 	grep -q '^FAIL' $(BAD)/scan/scan_shift.log
+
+# A database without spare cells fails here with the case's own message.
+scan-shift-spare-bad:
+	$(call bad_db,$(SCAN_DB),$(BAD)/spare_loaded.odb,$(CASES)/scan_spare_loaded.py) \
+	    || { grep '^scan_spare_loaded' $(BAD)/spare_loaded.log; exit 1; }
+	! $(MAKE) --no-print-directory scan-shift SCAN_DB=$(BAD)/spare_loaded.odb SCAN_DIR=$(BAD)/spare_scan \
+	    > $(BAD)/scan-shift-spare.log 2>&1
+	grep '^scan_chains' $(BAD)/spare_scan/chains.txt
+	grep -q '^scan_chains: spare flop .* outside the chains: Q drives' $(BAD)/spare_scan/chains.txt
 
 xprop-bad:
 	mkdir -p $(BAD)/xprop
@@ -107,6 +132,12 @@ xprop-bad:
 	! $(MAKE) --no-print-directory xprop-rtl XPROP_SWAP=$(BAD)/xprop/dac_fifo.sv XPROP_DIR=$(BAD)/xprop > $(BAD)/xprop.log 2>&1
 	tail -4 $(BAD)/xprop/rtl.log
 	grep -q '^FAIL' $(BAD)/xprop/rtl.log
+	mkdir -p $(BAD)/xprop_read
+	sed -f $(CASES)/xprop_unlisted_unknown.sed $(ROOT)/rtl/csr.sv > $(BAD)/xprop_read/csr.sv
+	! cmp -s $(ROOT)/rtl/csr.sv $(BAD)/xprop_read/csr.sv
+	! $(MAKE) --no-print-directory xprop-rtl XPROP_SWAP=$(BAD)/xprop_read/csr.sv XPROP_DIR=$(BAD)/xprop_read > $(BAD)/xprop_read.log 2>&1
+	grep 'REVISION' $(BAD)/xprop_read/rtl.log
+	grep -q '^REVISION read has unknown bits' $(BAD)/xprop_read/rtl.log
 
 utilization-bad:
 	$(call bad_db,$(UTIL_DB),$(BAD)/crowded.odb,$(CASES)/utilization_crowded.py)
@@ -119,6 +150,21 @@ utilization-bad:
 	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/sparse.odb UTIL_ROUTED=1 BUILD=$(BAD)/low > $(BAD)/utilization-low.log 2>&1
 	grep 'utilization\|FAIL' $(BAD)/low/utilization.log
 	grep -q 'FAIL: utilization .* under the band' $(BAD)/low/utilization.log
+
+# An open spare input, then a spare output that drives a gate (the scan check's spare case)
+spare-table-bad:
+	$(call bad_db,$(SPARE_DB),$(BAD)/spare_open.odb,$(CASES)/spare_input_open.py) \
+	    || { grep '^spare_input_open' $(BAD)/spare_open.log; exit 1; }
+	! $(MAKE) --no-print-directory spare-table SPARE_DB=$(BAD)/spare_open.odb SPARE_OUT=$(BAD)/spare/open.rst \
+	    > $(BAD)/spare-table-open.log 2>&1
+	grep '^SPARE FAIL' $(BUILD)/spare/open.log
+	grep -q '^SPARE FAIL: group .* not tied, first .* is open' $(BUILD)/spare/open.log
+	$(call bad_db,$(SPARE_DB),$(BAD)/spare_table_loaded.odb,$(CASES)/scan_spare_loaded.py) \
+	    || { grep '^scan_spare_loaded' $(BAD)/spare_table_loaded.log; exit 1; }
+	! $(MAKE) --no-print-directory spare-table SPARE_DB=$(BAD)/spare_table_loaded.odb SPARE_OUT=$(BAD)/spare/loaded.rst \
+	    > $(BAD)/spare-table-loaded.log 2>&1
+	grep '^SPARE FAIL' $(BUILD)/spare/loaded.log
+	grep -q '^SPARE FAIL: group .* loaded, first .*/Q drives' $(BUILD)/spare/loaded.log
 
 # The clock report on the routed database at slow (make -C flow clock-report), outside the
 # selftest since CI builds no clock tree: a tighter insertion limit, an extraction that

@@ -13,6 +13,13 @@ INVERTER = re.compile(r"^sg13g2_inv")
 AND_GATE = re.compile(r"^sg13g2_and2_")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?=,|$)", re.S)
+OUTPUT_PORT = re.compile(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\\\S+|\w+)\s*;", re.M)
+
+# A spare flop stays out of the chains, held by the tie cells of its group
+SPARE = "spare_"
+SPARE_TIES = {"CLK": "sg13g2_tielo", "D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo",
+              "RESET_B": "sg13g2_tiehi"}
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 
 
 def net_name(text):
@@ -25,6 +32,7 @@ def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
     body = text[text.index(");", text.index("module ")) + 2:]
+    ports = {net_name(name) for name in OUTPUT_PORT.findall(body)}
     for master, name, pins in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "inout"):
             continue
@@ -40,12 +48,12 @@ def read_netlist(path):
             else:
                 loads[net].append((name, pin))
         cells[name] = (master, connections)
-    return cells, drivers, loads
+    return cells, drivers, loads, ports
 
 
 class Netlist:
     def __init__(self, path):
-        self.cells, self.drivers, self.loads = read_netlist(path)
+        self.cells, self.drivers, self.loads, self.ports = read_netlist(path)
         self.clock_root = self.pad_net("u_pad_core_clk", "p2c")
         self.test_mode = self.pad_net("u_pad_test_mode", "p2c")
         self.scan_en = self.pad_net("u_pad_scan_en", "p2c")
@@ -158,6 +166,28 @@ class Netlist:
                 elements.append((name, "latch", self.clock_parity(pins["GATE_N"])))
             net = pins["Q"]
 
+    def spare_faults(self, name):
+        """Why a spare flop outside the chains is not held idle (empty when it is)."""
+        _, pins = self.cells[name]
+        faults = []
+        for pin, tie in SPARE_TIES.items():
+            net = pins.get(pin)
+            driver = self.drivers.get(net) if net else None
+            if driver is None or self.cells[driver[0]][0] != tie or driver[1] != TIE_PINS[tie]:
+                source = "open" if net is None else f"on {net}, " + (
+                    f"driven by {self.cells[driver[0]][0]} {driver[0]}" if driver else "undriven")
+                faults.append(f"{pin} is not tied by an {tie} ({source})")
+        for pin in ("Q", "Q_N"):
+            net = pins.get(pin)
+            if net is None:
+                continue
+            loads = [f"{load}.{load_pin}" for load, load_pin in self.loads.get(net, [])]
+            if net in self.ports:
+                loads.append(f"port {net}")
+            if loads:
+                faults.append(f"{pin} drives {', '.join(loads[:3])}" + (" and more" if len(loads) > 3 else ""))
+        return faults
+
 
 def latency(elements):
     """Shift latency in cycles, with scan_in set 5 ns after a rising edge and
@@ -213,9 +243,20 @@ def main():
         order += [f"{number} {kind} {'fall' if clock else 'rise'} {name}" for name, kind, clock in elements]
         plusargs += [f"+latency{number}={cycles}", f"+invert{number}={int(inverted)}"]
 
-    missing = sorted(flops - stitched)
+    outside = sorted(flops - stitched)
+    spares = [name for name in outside if name.startswith(SPARE)]
+    missing = [name for name in outside if not name.startswith(SPARE)]
+    failed = False
+    for name in spares:
+        for fault in netlist.spare_faults(name):
+            print(f"scan_chains: spare flop {name} outside the chains: {fault}")
+            failed = True
+    if spares and not failed:
+        print(f"spare flops: {len(spares)} outside the chains, each tied off with its outputs unloaded")
     if missing:
         print(f"scan_chains: {len(missing)} scan flops in no chain, first {missing[0]}")
+        failed = True
+    if failed:
         sys.exit(1)
     with open(args.plusargs, "w") as handle:
         handle.write("\n".join(plusargs) + "\n")

@@ -55,7 +55,7 @@ print(f"core          {core.dx() / um:.2f} x {core.dy() / um:.2f} um, {core_area
 print(f"keep-out      {width:.2f} x {height:.2f} um, {keepout_area:,.0f} um2")
 print(f"cells         {cells:,.0f} um2")
 print(f"macros        {macros:,.0f} um2")
-print(f"utilization   {utilization:.2%} against the {TARGET:.0%} target")
+print(f"utilization   {utilization:.4%} against the {TARGET:.0%} target")
 
 failures = []
 side = KEEPOUT_RATIO * core.dx() / um
@@ -64,11 +64,11 @@ if abs(width - side) > 0.01 * side or abs(height - side) > 0.01 * side:
 if ROUTED:
     low, high = TARGET - BAND, TARGET + BAND
     if utilization > high:
-        failures.append(f"utilization {utilization:.2%} is over the band of {low:.1%} to {high:.1%}")
+        failures.append(f"utilization {utilization:.4%} is over the band of {low:.1%} to {high:.1%}")
     if utilization < low:
-        failures.append(f"utilization {utilization:.2%} is under the band of {low:.1%} to {high:.1%}")
+        failures.append(f"utilization {utilization:.4%} is under the band of {low:.1%} to {high:.1%}")
 elif utilization > TARGET + 5e-5:
-    failures.append(f"utilization {utilization:.2%} is over the {TARGET:.0%} target")
+    failures.append(f"utilization {utilization:.4%} is over the {TARGET:.0%} target")
 for message in failures:
     print(f"FAIL: {message}")
 if failures:

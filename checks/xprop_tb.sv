@@ -12,11 +12,16 @@ module xprop_tb;
     // must show the idle code at least this long after the release.
     localparam real IDLE_NS = 500.0;
     localparam real RUN_NS = 1000.0;
+    localparam real SCK_HALF = 25.0;
+    localparam logic [15:0] REVISION = 16'h001a;
 
     logic        core_clk = 1'b0;
     logic        dco = 1'b0;
     logic        mon_clk = 1'b0;
     logic        rst_n = 1'b1;
+    logic        spi_sck = 1'b0;
+    logic        spi_cs_n = 1'b1;
+    logic        spi_mosi = 1'b0;
     logic [11:0] mon_d = 12'h5a3;
     wire         spi_miso;
     wire  [3:0]  scan_out;
@@ -29,9 +34,9 @@ module xprop_tb;
         .core_clk  (core_clk),
         .rst_n     (rst_n),
         .trigger   (1'b0),
-        .spi_sck   (1'b0),
-        .spi_cs_n  (1'b1),
-        .spi_mosi  (1'b0),
+        .spi_sck   (spi_sck),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
         .test_mode (1'b0),
         .scan_en   (1'b0),
         .scan_in   (4'd0),
@@ -66,11 +71,38 @@ module xprop_tb;
         mon_d <= {mon_d[10:0], mon_d[11] ^ mon_d[9]};
     end
 
+    // SPI read frame, mode 0: MISO sampled before each rising edge, MOSI moved 10 ns after each falling edge
+    task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+        logic [63:0] frame;
+        frame = {8'h03, address, 8'h00, 32'd0};
+        data = 32'd0;
+        spi_mosi = frame[63];
+        spi_cs_n = 1'b0;
+        #(SCK_HALF);
+        for (int i = 63; i >= 0; i--) begin
+            if (i < 32) begin
+                data[i] = spi_miso;
+            end
+            spi_sck = 1'b1;
+            #(SCK_HALF);
+            spi_sck = 1'b0;
+            if (i > 0) begin
+                #(10.0);
+                spi_mosi = frame[i - 1];
+                #(SCK_HALF - 10.0);
+            end
+        end
+        #(15.0);
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+    endtask
+
     int unknown;
     int not_idle;
     int lane_edges;
     logic [1:0] lane_clocks;
     real release_time;
+    logic [31:0] revision;
 
     task automatic report(input string what);
         if (unknown + not_idle < 8) begin
@@ -118,10 +150,19 @@ module xprop_tb;
             $display("lane clocks not running");
             unknown++;
         end
+
+        // REVISION over SPI: 0 where the address is unlisted, never unknown
+        spi_read(REVISION, revision);
+        $display("SPI read of REVISION (0x%04h): 0x%08h", REVISION, revision);
+        if ($isunknown(revision)) begin
+            $display("REVISION read has unknown bits");
+            unknown++;
+        end
+
         if (unknown == 0 && not_idle == 0) begin
-            $display("PASS: every control output known after reset, lanes at 0x800");
+            $display("PASS: every control output known after reset, lanes at 0x800, REVISION read known");
         end else begin
-            $display("FAIL: outputs unknown or lanes not idle after reset");
+            $display("FAIL: outputs unknown, lanes not idle or REVISION read unknown after reset");
         end
         $finish;
     end
