@@ -23,21 +23,27 @@ MONITOR_RESET_MESSAGES := "acknowledge without an open arm" "after the MON_CLK r
 # The unit benches read the release's sources, or with SRC the ECO's patched copy
 SRC := .
 SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
+CSR := $(SRC)/rtl/csr.sv $(wildcard $(SRC)/rtl/revision_bit.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-release test-eco test-flow model units function flow-place checks signoff signoff-steps flow-gds own-tree own-final function-final layout-png clean \
-        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release eco-converge
+.PHONY: test test-release test-eco test-eco2 test-flow model units function flow-place checks signoff signoff-steps flow-gds flow-extract own-tree own-final function-final layout-png clean \
+        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release eco-converge \
+        eco-src-copy eco2-src-copy eco2-src eco2-synth eco2-model eco2-units eco2-function eco2-gds eco2-own eco2-function-final
 
-# The test command that CI runs. Its three parts share no build folder and run side by side,
-# each in order and with its output kept together.
+# The test command that CI runs. Its four parts share no build folder and run side by side,
+# each in order and with its output kept together. Every level gets the lock, design and bench
+# checks; coverage and mutants run on the release RTL and on ECO 2's, which holds ECO 1's.
 test:
-	$(MAKE) -j3 --output-sync=recurse test-release test-eco test-flow
+	$(MAKE) -j4 --output-sync=recurse test-release test-eco test-eco2 test-flow
 
 test-release:
 	$(MAKE) -j1 model units function
 
 test-eco:
-	$(MAKE) -j1 eco-model eco-units eco-function
+	$(MAKE) -j1 eco-model eco-units eco-function ECO_FUNCTION_CHECKS=lock,design,bench
+
+test-eco2:
+	$(MAKE) -j1 eco2-model eco2-units eco2-function
 
 test-flow:
 	$(MAKE) -j1 flow-place checks
@@ -71,14 +77,14 @@ units:
 	    "write into a full FIFO" "from a DCO edge inside the reset" "with no pair issued since the reset" "before fifo_ready" \
 	    "expected pair" "DAC FIFO write Gray pointer stepped" "DAC FIFO read Gray pointer stepped"; do \
 	    grep -q "$$message" $(UNITS)/dac_fifo_reset_break.log || { echo "no \"$$message\" on its planted fault"; exit 1; }; done
-	$(call unit,spi_csr,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) $(SRC)/rtl/reset_sync.sv \
+	$(call unit,spi_csr,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(CSR) $(SYNC) $(SRC)/rtl/reset_sync.sv \
 	  $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS))
-	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) \
+	rm -f $(UNITS)/spi_csr_break.log && $(call unit,spi_csr_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(CSR) $(SYNC) \
 	  $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS),+break_ack=1 +break_rdata=1 +break_release=1) \
 	  && { echo "SPI crossing checks passed a broken handshake and reset release"; exit 1; } \
 	  || { grep -q "acknowledge .* without an open request" $(UNITS)/spi_csr_break.log && grep -q "held_rdata changed" $(UNITS)/spi_csr_break.log \
 	  && grep -q "SCK domain reset released 6 edges" $(UNITS)/spi_csr_break.log; }
-	rm -f $(UNITS)/spi_cs_break.log && $(call unit,spi_cs_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(SRC)/rtl/csr.sv $(SYNC) \
+	rm -f $(UNITS)/spi_cs_break.log && $(call unit,spi_cs_break,$(SRC)/tests/spi_csr_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/spi_slave.sv $(CSR) $(SYNC) \
 	  $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_clock_mux.sv $(CELLS),+break_cs_clear=1 +break_cs_toggle=1) \
 	  && { echo "chip select checks passed a kept frame position and a cleared write toggle"; exit 1; } \
 	  || for message in "MISO 1 with chip select high" "cut at edge 33 + 10.0 ns: read" "6 core cycles later" \
@@ -119,12 +125,20 @@ checks: flow-place
 	$(MAKE) -C checks scan-shift xprop utilization selftest
 
 # Every level from a clean checkout to GDS, the project's own scripts and the whole sign-off.
-# It keeps going past a failing step (make -k) and fails at the end if any step failed.
+# Steps that do not wait for each other run side by side: both ECOs' sources, models, unit benches
+# and syntheses beside the release flow, and each level's sign-off and own checks beside the next
+# ECO's stages. The router keeps cores 7 to 14 (ROUTE_CPUS in flow/config.mk), and the sign-off
+# runs and own checks take cores 0 to 6. The sign-off runs take turns, since each one writes the
+# run record as it ends. It keeps going past a failing step (make -k) and fails at the end if any
+# step failed.
+SIDE := taskset -c 0-6
+SIGNOFF_RUN := flock $(CURDIR)/build/signoff.lock $(SIDE) signoff run -j 7
 signoff:
-	$(MAKE) -k signoff-steps
+	mkdir -p build
+	$(MAKE) -k -j8 signoff-steps
 
 signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final \
-    eco-spread-release eco-converge
+    eco-spread-release eco-converge eco2-model eco2-units eco2-gds eco2-own eco2-function-final
 
 flow-gds: flow-place
 	$(MAKE) -C flow cts grt route eco trim clock-eco final gds
@@ -133,11 +147,14 @@ flow-gds: flow-place
 # slow and fast (the sign-off's SPEF), then the report on its bad inputs. A miss here fails
 # make signoff at the end without holding back the checks and the sign-off. The lane pad
 # spread is judged on the routed database after the sign-off (function-final).
-own-tree: flow-gds
+flow-extract: flow-gds
+	$(MAKE) -C flow extract
+
+own-tree: flow-extract
 	status=0; \
-	{ $(MAKE) -C flow extract && $(MAKE) -C flow clock-report CLOCK_DB=$(CURDIR)/build/flow/6_final.odb \
-	      CLOCK_SPEF=$(CURDIR)/build/flow/6_final; } || status=1; \
-	$(MAKE) -C checks clock-report-bad || status=1; \
+	$(SIDE) $(MAKE) -C flow clock-report CLOCK_DB=$(CURDIR)/build/flow/6_final.odb CLOCK_SPEF=$(CURDIR)/build/flow/6_final \
+	    || status=1; \
+	$(SIDE) $(MAKE) -C checks clock-report-bad || status=1; \
 	exit $$status
 
 # The checks on the placed database as CI runs them, then utilization, scan shift and the
@@ -145,8 +162,8 @@ own-tree: flow-gds
 # the lane trim
 own-final: flow-gds
 	status=0; \
-	$(MAKE) -C checks all || status=1; \
-	$(MAKE) -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
+	$(SIDE) $(MAKE) -C checks all || status=1; \
+	$(SIDE) $(MAKE) -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
 	    SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final BUILD=$(CURDIR)/build/checks/final || status=1; \
 	exit $$status
 
@@ -156,18 +173,18 @@ own-final: flow-gds
 # is held as signed off: a stage stamp that came in with a later commit must not rebuild it here.
 SIGNOFF_FLAGS ?=
 function-final: flow-gds
-	status=0; signoff run signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(SIGNOFF_RUN) signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb -o $(CURDIR)/build/flow/6_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 
 # The README's picture of the routed chip, drawn from the GDS of the database that goes to chip
-# assembly (release 1.3: the ECO database)
-layout-png: eco-gds
-	klayout -zz -rd gds=$(CURDIR)/$(ECO)/eco1_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
+# assembly (release 1.4: the ECO 2 database)
+layout-png: eco2-gds
+	klayout -zz -rd gds=$(CURDIR)/build/eco2/eco2_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
 
 clean:
-	rm -rf build/units build/signoff build/flow build/eco1
+	rm -rf build/units build/signoff build/flow build/eco1 build/eco2
 
 # ECO 1
 # The release's RTL, bench, tests and model stay frozen. The ECO's change is one patch
@@ -177,7 +194,12 @@ ECO := build/eco1
 ECO_SRC := $(ECO)/src
 ECO_FILES := rtl tb tests model design.json
 
+# CI's parts call it side by side, so one copy runs at a time.
 eco-src:
+	mkdir -p $(ECO)
+	flock $(ECO)/src.lock $(MAKE) --no-print-directory eco-src-copy
+
+eco-src-copy:
 	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
 	cp -r $(ECO_FILES) $(ECO)/src.new/
 	patch -s -p1 -d $(ECO)/src.new < eco/eco1.patch
@@ -192,17 +214,25 @@ eco-synth: eco-src
 	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
 	    $(CURDIR)/$(ECO)/1_synth.v
 
-# Hand-off views under build/views (views/Makefile). Release 1.3 is release 1.2 with ECO 1, so
-# they come from the ECO database, with the ECO's crossing bound in the functional SDC;
-# views-release-1.2 writes release 1.2's from build/flow under build/views_1_2.
-# views-docs writes the pinout and data sheet into doc/ (VIEWS_RUN names the run).
-VIEWS_ECO = VIEWS_DB=$(CURDIR)/$(ECO)/eco1_final.odb VIEWS_GDS=$(CURDIR)/$(ECO)/eco1_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
-.PHONY: views views-docs views-release-1.2
+# Hand-off views under build/views (views/Makefile). Release 1.4 is release 1.3 with ECO 2, so
+# they come from the ECO 2 database, with ECO 1's crossing bound in the functional SDC;
+# views-release-1.3 writes release 1.3's from the ECO 1 database under build/views_1_3, and
+# views-release-1.2 release 1.2's from build/flow under build/views_1_2. views-docs writes the
+# pinout, the data sheet and the spare-cell table into doc/ (VIEWS_RUN names the run).
+VIEWS_ECO1 = VIEWS_DB=$(CURDIR)/$(ECO)/eco1_final.odb VIEWS_GDS=$(CURDIR)/$(ECO)/eco1_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
+VIEWS_ECO2 = VIEWS_DB=$(CURDIR)/build/eco2/eco2_final.odb VIEWS_GDS=$(CURDIR)/build/eco2/eco2_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
+VIEWS_RUN ?=
+.PHONY: views views-docs views-release-1.3 views-release-1.2
 views:
-	$(MAKE) -C views $(VIEWS_ECO)
+	$(MAKE) -C views $(VIEWS_ECO2)
 
 views-docs:
-	$(MAKE) -C views docs $(VIEWS_ECO)
+	$(MAKE) -C views docs $(VIEWS_ECO2)
+	$(MAKE) -C checks spare-table SPARE_DB=$(CURDIR)/build/eco2/eco2_final.odb SPARE_OUT=$(CURDIR)/doc/spare_cells.rst \
+	    SPARE_RUN="$(VIEWS_RUN)" BUILD=$(CURDIR)/build/eco2/checks
+
+views-release-1.3:
+	$(MAKE) -C views $(VIEWS_ECO1) VIEWS_OUT=$(CURDIR)/build/views_1_3
 
 views-release-1.2:
 	$(MAKE) -C views VIEWS_OUT=$(CURDIR)/build/views_1_2
@@ -215,12 +245,13 @@ eco-model: eco-src
 eco-units: eco-src
 	$(MAKE) -f Makefile -f eco/units.mk units eco-light SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
 
+ECO_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
 eco-function: eco-src
-	signoff run signoff/dunstable_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco1_function
+	signoff run signoff/dunstable_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff/eco1_function
 
 # ECO 1 on the release database (eco/Makefile): cones, placement, clock leaves, scan, repair,
 # routing, fill, GDS and extraction
-eco-gds: flow-gds eco-synth
+eco-gds: flow-extract eco-synth
 	$(MAKE) -C eco final gds extract
 
 # The project's own scripts on the ECO database: insertion and skew on its extraction, the
@@ -229,15 +260,15 @@ eco-gds: flow-gds eco-synth
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
 eco-own: eco-gds
 	status=0; \
-	$(MAKE) -C eco clock-report lanes-final || status=1; \
-	$(MAKE) -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
+	$(SIDE) $(MAKE) -C eco clock-report lanes-final || status=1; \
+	$(SIDE) $(MAKE) -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
 	    UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO)/eco1_final.odb XPROP_STAGE=eco1 XPROP_SYNTH=$(CURDIR)/$(ECO)/1_synth.v \
 	    RTL_FILES="$(ECO_RTL)" BUILD=$(CURDIR)/$(ECO)/checks || status=1; \
 	exit $$status
 
 # The ECO level's sign-off, then the board's lane table from its extraction
 eco-function-final: eco-gds
-	status=0; signoff run signoff/dunstable_eco1.toml --out build/signoff/eco1_full $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco1.toml --out build/signoff/eco1_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco1_full/parasitics || status=1; \
 	exit $$status
@@ -252,7 +283,7 @@ eco-spread-release: eco-src
 	cp -r $(ECO_SRC)/tb $(RELEASE_SPREAD)/
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=spread", \
 	    "+test=spread +mon_duty=45"]; open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(RELEASE_SPREAD)/design.json
-	cd $(RELEASE_SPREAD) && signoff run signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/release_spread
+	cd $(RELEASE_SPREAD) && $(SIDE) signoff run -j 4 signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/release_spread
 
 # LMS convergence after the new calibration (design review E4). A further bench and model patch,
 # eco/lms_converge.patch, goes on a copy of the ECO's sources, and the sign-off's bench check runs
@@ -272,4 +303,62 @@ eco-converge: eco-src
 	python3 eco/lms_residual.py $(CONVERGE)/model
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [sys.argv[2]]; \
 	    open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(CONVERGE)/design.json "+test=lms_converge +light_record $(CONVERGE_ARGS)"
-	cd $(CONVERGE) && signoff run signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/eco1_$(CONVERGE_NAME)
+	cd $(CONVERGE) && $(SIDE) signoff run -j 4 signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/eco1_$(CONVERGE_NAME)
+
+# ECO 2
+# ECO 2's change is one more patch (eco/eco2.patch), applied on top of ECO 1's patched copy to a
+# copy under build/eco2/src, renewed file by file as ECO 1's is.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+
+eco2-src: eco-src
+	mkdir -p $(ECO2)
+	flock $(ECO2)/src.lock $(MAKE) --no-print-directory eco2-src-copy
+
+eco2-src-copy:
+	rm -rf $(ECO2)/src.new && mkdir -p $(ECO2)/src.new $(ECO2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_FILES)) $(ECO2)/src.new/
+	patch -s -p1 -d $(ECO2)/src.new < eco/eco2.patch
+	find $(ECO2)/src.new -name '*.orig' -delete
+	rsync -rc --delete $(ECO2)/src.new/ $(ECO2_SRC)/
+	rm -rf $(ECO2)/src.new
+	python3 eco/design_json.py $(ECO2_SRC)/design.json $(ECO2_SRC) $(ECO2)/design.json
+
+eco2-synth: eco2-src
+	$(MAKE) -C flow BUILD=$(CURDIR)/$(ECO2) \
+	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
+	    $(CURDIR)/$(ECO2)/1_synth.v
+
+eco2-model: eco2-src
+	python3 -m unittest discover -s $(ECO2_SRC)/model
+	python3 $(ECO2_SRC)/model/make_cases.py --check
+
+eco2-units: eco2-src
+	$(MAKE) -f Makefile -f eco/units.mk -f eco/units2.mk units eco-light eco2-resets SRC=$(ECO2_SRC) UNITS=$(CURDIR)/$(ECO2)/units
+
+eco2-function: eco2-src
+	signoff run signoff/dunstable_eco2.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco2_function
+
+# ECO 2 on the ECO 1 database (eco/eco2.mk): tie pairs, cones, placement, repair, spares,
+# routing, fill, GDS and extraction
+eco2-gds: eco-gds eco2-synth
+	$(MAKE) -C eco -f eco2.mk final gds extract
+
+# The project's own scripts on the ECO 2 database: insertion and skew on its extraction, the lane
+# window at every corner, the spare table, utilization, scan shift through every chain (with the
+# spares' bad input) and the four-state reset on ECO 2's RTL, netlist and routed database
+ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' 2>/dev/null)
+eco2-own: eco2-gds
+	status=0; \
+	$(SIDE) $(MAKE) -C eco -f eco2.mk clock-report lanes-final spare-table || status=1; \
+	$(SIDE) $(MAKE) -k -C checks utilization scan-shift scan-shift-spare-bad xprop-rtl xprop-synth xprop-place \
+	    UTIL_DB=$(CURDIR)/$(ECO2)/eco2_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO2)/eco2_final.odb XPROP_STAGE=eco2 \
+	    XPROP_SYNTH=$(CURDIR)/$(ECO2)/1_synth.v RTL_FILES="$(ECO2_RTL)" BUILD=$(CURDIR)/$(ECO2)/checks || status=1; \
+	exit $$status
+
+# The ECO 2 level's sign-off, then the board's lane table from its extraction
+eco2-function-final: eco2-gds
+	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco2.toml --out build/signoff/eco2_full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO2) SPREAD_DB=$(CURDIR)/$(ECO2)/eco2_final.odb \
+	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco2_full/parasitics || status=1; \
+	exit $$status
