@@ -17,7 +17,11 @@ gds = "build/eco2/eco2_final.gds"
 [frozen]
 start = "build/eco1/eco1_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
+# 8 cells swept (eco/swept.py)
+except = [
+    "_61367_", "_61368_", "_61369_", "_61370_", "_61371_", "_61372_",
+    "_61373_", "_61374_",
+]
 reason = "the gates swept from the replaced fan-in cones of the read answer's low four bits drive nothing once the ECO's cones stand in their place"
 
 # The ECO's own targets, set from the patch's synthesis and the spare plan before the first full
