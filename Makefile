@@ -351,7 +351,7 @@ ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO
 eco2-own: eco2-gds
 	status=0; \
 	$(SIDE) $(MAKE) -C eco -f eco2.mk clock-report lanes-final spare-table || status=1; \
-	$(SIDE) $(MAKE) -k -C checks utilization scan-shift scan-shift-spare-bad xprop-rtl xprop-synth xprop-place \
+	$(SIDE) $(MAKE) -k -C checks utilization scan-shift scan-shift-spare-bad spare-table-bad xprop-rtl xprop-synth xprop-place \
 	    UTIL_DB=$(CURDIR)/$(ECO2)/eco2_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO2)/eco2_final.odb XPROP_STAGE=eco2 \
 	    XPROP_SYNTH=$(CURDIR)/$(ECO2)/1_synth.v RTL_FILES="$(ECO2_RTL)" BUILD=$(CURDIR)/$(ECO2)/checks || status=1; \
 	exit $$status

@@ -12,6 +12,11 @@ design = Design(tech)
 design.readDb(os.environ["BAD_IN"])
 block = design.getBlock()
 
+# The spares carry dont_touch on the routed database, as a later fix would lift it
+for item in list(block.getInsts()) + list(block.getNets()):
+    if item.getName().startswith("spare_"):
+        item.setDoNotTouch(False)
+
 spares = sorted((inst for inst in block.getInsts() if inst.getName().startswith("spare_")),
                 key=lambda inst: inst.getName())
 if not spares:
