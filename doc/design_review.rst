@@ -306,3 +306,97 @@ reading. The rising synchronizer's term in the light event is redundant, since t
 always samples later. The light synchronizers on the MON_CLK reset instead of the chip reset cannot
 differ, since no arm reaches the wait before they settle. A reference copy that follows the toggle
 in every state behaves as the patched RTL does.
+
+ECO 2 review
+============
+
+ECO 2 adds the REVISION register and eight groups of spare cells (*Dunstable-MDL specification*,
+section ECO 2: revision register and spare cells). Its plan was reviewed by reading, against the
+released specification, checks and ECO scripts, before the change was made. Unit benches run under
+``make eco2-units`` on the patched copy, the chip bench runs are those of the patched bench under
+``make eco2-function``, and the own checks on the ECO 2 database run under ``make eco2-own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The scan check collects every scan flop and fails on one that no chain reaches, so the
+       eight spare flops fail it.
+     - serious
+     - Fixed. A ``spare_*`` flop outside the chains passes only while its clock, data, scan data
+       and scan enable come from a tie-low, its reset from a tie-high, and its outputs drive
+       nothing.
+     - scan shift through every chain on the ECO 2 netlist (``make eco2-own``), and its bad input
+       ``tests/cases/scan_spare_loaded.py`` (a spare flop's output on a gate input), which fails
+       with ``spare flop ... outside the chains: Q drives``
+   * - F2
+     - DCO skew has 6 ps of room on the ECO 1 database, and a spare group with its tie nets among
+       the DCO leaves could add 6 to 14 ps to a leaf.
+     - serious
+     - Fixed. Every group, not only the DCO one, stands 60 um or more from every cell on a DCO
+       clock net and every lane spine cell, which the placement script checks. The clock report
+       runs on the ECO 2 extraction, and the integration notes ask for the skew to be read again
+       after a fix that uses a DCO or MON_CLK spare flop.
+     - ``eco/spares.py`` and the spare table (``make -C eco -f eco2.mk spare-table``), which fails
+       on a group nearer than 60 um; the clock report on the ECO 2 extraction
+   * - F3
+     - The release run in series would take about 5 h 50 min, past the six hours a session has
+       to land in once the convergence run is added.
+     - serious
+     - Fixed. ``make signoff`` runs its steps side by side (``make -j8``), the router on cores 7
+       to 14 and the sign-off runs and own checks on cores 0 to 6, and the sign-off runs take
+       turns.
+     - the release 1.4 run's record, with its start and end times
+   * - F4
+     - The room under the utilization band was counted from a rounded 52.43%, and the cone copy
+       of the read multiplexer alone took about 1,000 um2 of the 1,880 um2 left.
+     - serious
+     - Fixed. The utilization check prints four decimals. The revision word joins the read answer
+       in the SPI slave, beside the read register, so that the ECO copies 36 gates instead of the
+       multiplexer's 302. ECO 2 made without spares reads 52.4433%, and with the eight groups
+       52.4900%.
+     - the utilization check on the ECO 2 database (``make eco2-own``)
+   * - F5
+     - REVISION reads 0 on both release 1.2 and release 1.3, and a host that applies release
+       1.2's calibration of C to ECO 1 silicon starts the record about 600 ns late.
+     - serious
+     - Fixed by the release plan. Release 1.4 replaces release 1.3 at chip assembly, and no
+       release 1.3 die is made.
+     - the README and the integration notes
+   * - F6
+     - The chip bench holds its twelve runs, and the four-state bench never drives SPI.
+     - minor
+     - Fixed. REVISION and ID are read inside an existing run, and the four-state bench reads
+       REVISION over SPI.
+     - chip bench runs (``make eco2-function``), their planted wrong value, and the four-state
+       runs on the ECO 2 RTL, netlist and routed database
+   * - F7
+     - Synthesis drops the unused tie of each pair, the cone copy brings in only the tie that a
+       register reads, and the repair clears dont_touch when it ends.
+     - minor
+     - Fixed. Both ties carry ``keep``, a stage of its own places every pair before the cone copy,
+       and the spares take dont_touch after the last repair round.
+     - the ECO 2 stages' reports (``eco2_0_ties.txt``, ``eco2_5_spares.txt``) and the spare table
+   * - F8
+     - A fourth function part as long as ECO 1's would take CI past its 20 minutes.
+     - minor
+     - Fixed. Every level gets the lock, design and bench checks in CI, and coverage and mutants
+       run on the release RTL and on ECO 2's, which holds ECO 1's.
+     - ``make test``
+   * - F9
+     - Found while the ECO was made. The cone copy compares each register input of the two
+       netlists on 256 random words, and the revision bits reach the read answer only at one
+       address behind a 16-bit decode, which random words almost never hit. It saw no change, and
+       the first trial copied nothing.
+     - serious
+     - Fixed for ECO 2. ``eco/encoded2.txt`` names the revision ties, so every register input that
+       reads them is copied. The comparison itself is unchanged, so a later ECO whose change shows
+       only at rare inputs must list its new cells there too.
+     - the sign-off's equivalence check, which proves the ECO 2 netlist equal to the synthesized
+       one; the chip bench's REVISION reads on the final netlist (gate-level run)

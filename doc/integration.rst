@@ -242,16 +242,54 @@ chain but chain 1 is one cycle shorter than its flop count, because a falling-ed
 captures half a cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
 gives the chip's margins on this protocol.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with ECO 2, which adds the REVISION register and eight groups of spare
+cells (*Dunstable-MDL specification*, section ECO 2: revision register and spare cells). It replaces
+release 1.3 at chip assembly, and no release 1.3 die is made: release 1.2 and release 1.3 both read
+0 at REVISION, and a host cannot tell which calibration of the capture delay applies. ECO 2 holds
+every port, pin and ECO 1 cell where it was, so the pad ring, the floorplan and the keep-out above
+stay as they are. Until the release 1.4 run is made and signed off, the delivered database stays
+release 1.3's.
+
+The table below is written from the ECO 2 database by ``eco/spare_table.py`` (``make views-docs``).
+Its first line names the run. The check fails if a group's input is not tied by a tie cell of its
+own group, if an output drives anything, or if the DCO group stands nearer than 60 um to the DCO
+tree or a lane spine.
+
+.. include:: spare_cells.rst
+
+Metal-only changes
+==================
+
+A fix after first silicon takes spare cells and changes only metal and via layers, so the base
+layers of release 1.4 stay as they are.
+
+* Make the change as a script on the ECO 2 database, as ECO 1 and ECO 2 are made: reconnect the
+  spare cells' inputs and outputs, reroute only the changed nets, and redo fill and extraction.
+* Step REVISION by one in the same change. Each bit's pair stands in ``u_core.u_csr.gen_revision[k]``,
+  and a bit is changed by moving the bit's Metal1 connection from one tie cell of the pair to the
+  other.
+* Give its sign-off configuration ``[frozen] keep = ["base_layers"]`` with ``start`` at the ECO 2
+  database, on top of the ports, pins, pin order, outline and placement, so that the check proves
+  that no base layer changed.
+* After a fix that uses a DCO or MON_CLK spare flop, read the tree's skew again with the clock
+  report on the new extraction before accepting it. DCO skew had 6 ps of room on the ECO 1
+  database, and a new leaf on its tree can take it.
+
 Hand-off
 ========
 
-``make views`` builds the hand-off views from the ECO database in ``build/eco1`` into
-``build/views``, with the ECO's crossing bound added to the functional constraints. It fails at
-once if ``eco1_final.odb`` or ``eco1_final.gds`` is missing, fails if any step fails or leaves an
+``make views`` builds the hand-off views from the ECO 2 database in ``build/eco2`` into
+``build/views``, with ECO 1's crossing bound added to the functional constraints. It fails at
+once if ``eco2_final.odb`` or ``eco2_final.gds`` is missing, fails if any step fails or leaves an
 empty file, and takes about two minutes. ``make views-docs`` measures the data sheet and writes
-the pinout above from the same database, into the two generated files that this document and
-*Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the run in their first lines.
-``make views-release-1.2`` writes release 1.2's views from ``build/flow`` into ``build/views_1_2``.
+the pinout above and the spare-cell table from the same database, into the generated files that
+this document and *Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the run in
+their first lines. ``make views-release-1.3`` writes release 1.3's views from ``build/eco1`` into
+``build/views_1_3``, and ``make views-release-1.2`` release 1.2's from ``build/flow`` into
+``build/views_1_2``.
 
 .. list-table::
    :header-rows: 1

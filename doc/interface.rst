@@ -375,6 +375,11 @@ datapath, DCO and MON_CLK resets change no register.
      - RO
      - 0
      - [15:0] passes committed, wraps
+   * - 0x1A
+     - REVISION
+     - RO
+     - 0x00000001
+     - [3:0] revision number, 1 on release 1.4 (0x1A is not decoded on release 1.2 and 1.3)
 
 Register writes take effect in the cycle they reach the core. PILOT, BIAS_LOOP, the set points,
 LMS_CTRL, LMS_ALIGN and MON_SCALE are read while shots, windows and passes run, so the host changes
@@ -395,6 +400,12 @@ duty cycle should be held near 50%. With shapes that have content up to the Nyqu
 residual can keep the LMS from converging (an estimate from the reference model, in the
 specification's section on ECO 1), so target shapes should be low-pass filtered and LMS_ERROR
 checked after calibration.
+
+ID reads the same on every release, and REVISION tells the releases apart from release 1.4 on.
+Release 1.2 and release 1.3 silicon read 0 at 0x1A, as at any unlisted address, and release 1.4
+(ECO 2) reads 1. Every later ECO steps the number by one, metal-only ECOs included. Each bit comes
+from a tie-high and a tie-low cell placed side by side, and a bit is changed by moving its Metal1
+connection from one cell of its pair to the other.
 
 The ``underrun`` flag is set again by every underrun after a clear. The DAC FIFO's read side
 raises an underrun level for each DCO cycle in which it finds the FIFO empty after it has started

@@ -438,6 +438,60 @@ The new flops take their domains' resets like the synchronizers beside them: the
 DCO chip reset, the synchronizers the MON_CLK chip reset, and the MON side's state, ``fall_prev_q``
 and the reference copy the MON_CLK reset.
 
+ECO 2: revision register and spare cells
+----------------------------------------
+
+Release 1.4 is release 1.3 with ECO 2. It adds a read-only REVISION register at CSR address 0x1A,
+so that host software can tell release 1.4 and every later release apart, and eight groups of spare
+cells, so that a logic fix after first silicon needs new metal masks only. The ID register and every
+existing field stay as they are, so a host written for an earlier release sees no change. REVISION
+bits [3:0] hold the revision number and bits [31:4] read 0.
+
+=======  ======================  ========
+Release  Change                  REVISION
+=======  ======================  ========
+1.2      base RTL                0
+1.3      ECO 1                   0
+1.4      ECO 2                   1
+=======  ======================  ========
+
+Release 1.2 and release 1.3 do not decode 0x1A, so it reads 0 there like any unlisted address.
+Every later ECO steps the number by one, metal-only ECOs included. Since release 1.2 and release
+1.3 silicon cannot be told apart, release 1.4 replaces release 1.3 at chip assembly and no release
+1.3 die is made. A host that applied release 1.2's calibration of C to ECO 1 silicon would start the
+record about 600 ns late.
+
+**Revision bits.** Each bit comes from its own ``revision_bit``, a tie-high and a tie-low cell
+placed side by side with the bit's net on one of them. A metal-only ECO steps the number by moving
+the Metal1 connection of a bit from one cell of its pair to the other, so no base layer changes.
+Both cells of every pair carry ``keep``, because synthesis would otherwise remove the one that
+drives nothing, and synthesis sees them as cells, so it cannot fold the bits into constants.
+
+The number joins the read answer in the SPI slave (``held_rdata <= rd_data | rd_revision``), not
+the register multiplexer, and ``rd_revision`` is the revision while the held request address is
+0x1A and 0 otherwise. A request holds its address until the next one starts, which comes after the
+answer is taken. The ECO copies the fan-in of every register input that it changes, and the
+multiplexer's cones for four bits hold about 300 gates, where this path holds 36. The answer word
+is the same as if REVISION stood in the multiplexer, since the multiplexer reads 0 at 0x1A.
+
+**Spare cells.** Eight groups, each of two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a MUX2, a
+buffer, one scan flop of the design's own type (``sg13g2_sdfrbp_1``) and their tie cells. The flop's
+clock, data, scan data and scan enable are tied low and its reset is tied high (inactive). A tie
+cell drives at most eight pins, the Liberty fanout limit, so a group has one tie-high and two
+tie-lows for its 21 inputs, and every output is open. The cells and their tie nets carry
+dont_touch. The DCO, MON_CLK and SCK groups stand at the centres of their domains' registers (the
+DAC FIFO's read side, the MON_CLK capture logic north of the monitor memory, the SPI logic), and
+five CORE_CLK groups at the centres of a five-way k-means split of the CORE_CLK registers, so that
+they follow the datapath's density. A group whose centre falls in the keep-out or a macro halo
+moves to the nearest point outside it. DCO
+skew had 6 ps of room on the ECO 1 database, so every group and its tie nets stand at least 60 um
+from every cell on a DCO clock net and every lane spine cell. No spare and no ECO 2 cell is on a
+clock net.
+
+**Utilization.** The band's upper edge, 52.5% of 2,739,215 um2, left 1,879 um2 on the ECO 1
+database (52.4314%). ECO 2 made without spares takes 326 um2 (52.4433%) for the revision logic, its
+ties and its repair, and the eight groups take 1,277 um2 (52.4900%).
+
 Memories
 ========
 

@@ -190,9 +190,23 @@ therefore reached through the trigger pin only.
      - covered
    * - datapath
      - together
-     - ``min_resets``: all three CSR resets for one frame, and with the chip reset. No pair of two
-       CSR resets is run.
-     - partial
+     - ``min_resets``: all three CSR resets for one frame, and with the chip reset. ECO 2's unit
+       runs ``csr_reset`` and ``csr_reset_seed2`` (``eco2-resets``, seeds 1 and 2): the DAC FIFO and
+       the monitor behind ``clock_reset`` with each pair of CSR resets and all three, 32 trials for
+       each combination and seed. The bits are set on one core edge, or 1 to 8 or 9 to 368 core
+       cycles apart with each held one frame from its own edge, or set and cleared one frame apart
+       as successive RESET writes can do. Each trial starts at a random point: 0 to 7 core edges
+       after a DAC FIFO write or 0 to 5 after a monitor FIFO write, between an arm and its light, in
+       the record, or 0 to 9 core edges after the core sees write 509. The checks are those of
+       ``dac_fifo_reset`` and ``monitor_reset``, with ``fifo_ready``, ``mon_ready``, the lanes and
+       the monitor stream judged against the RESET bits. A capture that any bit meets must be
+       dropped once, and after the last release the lanes and the monitor stream must run at full
+       rate and the next shot must arm a whole capture on its own light. ``csr_reset_break`` plants
+       25 faults and must print a message of each of the bench's 41 checks. ``csr_reset_one_hot``
+       decodes each bit only while it is the only one set and must fail. ``dac_fifo_reset``,
+       ``monitor_reset`` and ``light`` pass on that decode. Not run: two CSR resets through the
+       chip's pins, so trigger counting, memory refusal and the bias window see no pair.
+     - covered
    * - datapath
      - random start state
      - ``min_resets``: random points in a shot, two seeds.
@@ -227,8 +241,12 @@ therefore reached through the trigger pin only.
      - covered
    * - DCO
      - together
-     - ``min_resets``: all three CSR resets, and with the chip reset.
-     - partial
+     - ``min_resets``: all three CSR resets, and with the chip reset. Unit runs ``csr_reset`` and
+       ``csr_reset_seed2`` as for the datapath reset, with the DCO reset beside the datapath reset,
+       beside the MON_CLK reset and in all three. The lanes must show the idle code from the first
+       DCO edge that sees the bit, and the credit may return only after every bit that resets the
+       DAC FIFO has cleared. Not run through the chip's pins.
+     - covered
    * - DCO
      - random start state
      - ``min_resets``: random points in a shot, two seeds.
@@ -261,8 +279,12 @@ therefore reached through the trigger pin only.
      - covered
    * - MON_CLK
      - together
-     - ``min_resets``: all three CSR resets, and with the chip reset.
-     - partial
+     - ``min_resets``: all three CSR resets, and with the chip reset. Unit runs ``csr_reset`` and
+       ``csr_reset_seed2`` as for the datapath reset, with the MON_CLK reset beside the datapath
+       reset, beside the DCO reset and in all three. ``mon_ready`` must be low two core edges after
+       the bit is set, and a capture that the bit meets must be acknowledged within 86 ns with no
+       port A write after the bit (60.9 ns at most in both seeds). Not run through the chip's pins.
+     - covered
    * - MON_CLK
      - random start state
      - ``min_resets``: random points in a shot.
@@ -405,3 +427,34 @@ bench runs on the release 1.2 RTL.
 
 The spread runs and ``light_resets`` are chained so that the copy's bench keeps to twelve runs:
 ``+test=spread,light_resets``, ``+test=commit,test_mode`` and ``+test=bias,bank_write``.
+
+ECO 2
+=====
+
+ECO 2's patch goes on top of ECO 1's copy (``make eco2-src``), and its tests run on that copy.
+In CI every level runs the lock, design and bench checks, and coverage and mutants run on the
+release RTL and on ECO 2's, which holds ECO 1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=resets,first_shot``
+     - REVISION must read 1 and ID its unchanged value after the chip reset and after each of the
+       datapath, DCO and MON_CLK resets, and after a write of all ones to REVISION.
+       ``+break_revision=1`` flips bit 0 of every REVISION word as the bench receives it, and the
+       run then fails with ``REVISION after chip reset reads 0x00000000, expected 0x00000001``.
+   * - ``spi_csr`` (``make eco2-units``)
+     - The unit bench reads 1 at 0x1A after a write of all ones, and 0 at the unlisted 0x1B and at
+       0x401A, which shares REVISION's low bits.
+   * - four-state reset (``make eco2-own``)
+     - ``checks/xprop_tb.sv`` reads REVISION over SPI after the reset, on the RTL, the synthesized
+       netlist and the routed database, and fails on any unknown bit.
+   * - ``csr_reset``, ``csr_reset_seed2``, ``csr_reset_break``, ``csr_reset_one_hot``
+     - ``tests/csr_reset_tb.sv`` (``make eco2-units``): the DAC FIFO and the monitor behind
+       ``clock_reset`` with each pair of CSR resets and all three, from random start states over
+       the FIFO crossings (see Reset matrix). The break run plants 25 faults and must print the
+       message of each of the bench's 41 checks, and the one-hot run, a copy whose RESET bits act
+       only while alone (``tests/cases/csr_reset_one_hot.sed``), must fail.
