@@ -262,3 +262,23 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,436,156
      - 52.43%
+   * - :doc:`eco2_first_pass` (route before the fix round)
+     - ECO 2 patch
+     - ECO 2 stages to the first routing, on ECO 1's database
+     - -0.111
+     - -0.111
+     - +0.076 (fast)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - :doc:`eco2_first_pass`
+     - ECO 2 patch
+     - ECO 2 stages with the fix round, sign-off of ``dunstable_eco2`` in the working tree
+     - +0.027
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - 0
+     - not read
+     - 52.4900%

@@ -31,3 +31,20 @@ dunstable_eco1,setup_slack_ns,0.007198
 dunstable_eco1,synth_cells,42912
 dunstable_eco1,timed_endpoints,30897
 dunstable_eco1,wire_length_um,2.94254e+06
+dunstable_eco2,bench_drive_msps,100
+dunstable_eco2,bench_light_spread_duty45_ns,10.6
+dunstable_eco2,bench_light_spread_ns,9.6
+dunstable_eco2,cell_area_um2,808791
+dunstable_eco2,core_area_um2,2.85485e+06
+dunstable_eco2,die_area_um2,4.69156e+06
+dunstable_eco2,excepted_endpoints,10880
+dunstable_eco2,exceptions,19
+dunstable_eco2,hold_slack_ns,0.002144
+dunstable_eco2,max_delays_ns,45.39
+dunstable_eco2,multicycles,-1
+dunstable_eco2,period_ns,8.695
+dunstable_eco2,power_mw,66.8886
+dunstable_eco2,setup_slack_ns,0.007198
+dunstable_eco2,synth_cells,43809
+dunstable_eco2,timed_endpoints,30897
+dunstable_eco2,wire_length_um,2.94741e+06

@@ -10,12 +10,77 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.3, drawn from the ECO database's GDS with the command of `make
-layout-png`: Metal1 to
-Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+The routed chip of release 1.3, drawn from the ECO 1 database's GDS of the release 1.3 run (`make
+layout-png` now draws release 1.4's from the ECO 2 database): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
+
+## ECO 2 and release 1.4
+
+ECO 2 adds a read-only REVISION register at 0x1A (1 on ECO 2, 0 on releases 1.2 and 1.3) and eight
+groups of spare cells for metal-only fixes, as a functional ECO on the release 1.3 database
+(*Dunstable-MDL specification*, section ECO 2: revision register and spare cells; design review
+cases F1 to F9). Its RTL and test change is one more patch, `eco/eco2.patch`, applied on top of
+ECO 1's copy under `build/eco2/src`. The stages in `eco/eco2.mk` start from ECO 1's
+`eco1_final.odb`, and `signoff/dunstable_eco2.toml` signs the result off with the same limits, a
+frozen table against the ECO 1 database and the ECO's own goals. The RTL, bench and scripts of
+releases 1.2 and 1.3 are unchanged.
+
+**Release 1.4 is not declared yet.** ECO 2 was made and signed off in the working tree
+(SIGNOFF PASS on `dunstable_eco2`, 30 checks, at commit 872f58e with the sources of be5034c), and its development is in `runs/eco2_first_pass.rst`. The release run, one
+clean-clone `make signoff SIGNOFF_FLAGS=--record` over all three levels, has not been made, and
+`make signoff` in its new side-by-side form has not run whole. Until that run passes, release 1.3
+below stays the delivered database, and the data sheet, pinout and lane table in `doc/` stay
+release 1.3's. `doc/spare_cells.rst` comes from the ECO 2 development database. Release 1.4 will
+replace release 1.3 at chip assembly, and no release 1.3 die is made (F5).
+
+Every figure in this table comes from the ECO 2 development run in the working tree
+(`build/signoff/eco2_full`, `signoff run signoff/dunstable_eco2.toml --record`, whose figures
+`runs/signoff.csv` now holds for `dunstable_eco2`), and from the own scripts of `make eco2-own`
+on the same database.
+
+| Target (the specification's) | Limit | ECO 2 development database | Source |
+|---|---|---|---|
+| Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.027 ns (drive-capture memory read into `drv_word[24]`) | sign-off |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.482 and +2.281 ns; recovery +0.665 / +1.720 / +2.342 ns | sign-off |
+| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.095 / +0.095 / +0.076 ns | sign-off |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.095 / +0.083 / +0.076 ns | sign-off |
+| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met, unchanged from ECO 1: +0.0084 / +0.0021 ns (setup / hold) at slow, +0.0072 / +0.228 ns at typical, +0.049 / +0.341 ns at fast; board table lane A -0.548 / +0.531 ns, lane B -0.545 / +0.542 ns at slow | sign-off; `make -C eco -f eco2.mk lanes-final`; board table (`make -C flow pad-spread`) |
+| Insertion delay from the pad | 3.5 ns | at most 2.967 (CORE_CLK), 2.887 (DCO fall), 2.809 ns (MON_CLK) at slow, extracted | own clock report (`make -C eco -f eco2.mk clock-report`) |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.520 / 0.481 / 0.445 / 0.299 ns at slow, extracted | own clock report |
+| Slew, capacitance, fanout; clock slew | Liberty limits; 150 ps | 0 pins over; 113 ps | sign-off |
+| Utilization, routed | 52% +-0.5 | 52.4900% (52.4433% without spares) | own check (`make -C checks utilization`) |
+| Static IR drop per rail; power at typical | 3%; reported | VDD 0.061%, VSS 0.087%; 66.9 mW | sign-off |
+| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean, equal to the patched netlist, 24 of 24 | sign-off |
+| Crossings | every crossing listed and structured | 16 of 16 | sign-off |
+| Coverage, lines and branches; mutants | 90%; 26 of 30 and 14 of 20 | 98.4% and 98.4%; 27 of 30 and 20 of 20 | sign-off |
+| Scan shift, four-state reset | every chain, no unknown | 4 chains, 8 idle spare flops outside them; RTL, synthesized and routed netlists with the REVISION read (0x00000001) | own checks (`make eco2-own`) |
+| Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, every group 73 um or more from the DCO tree | own check (`make -C eco -f eco2.mk spare-table`) |
+| Sustained workload; spread | 100.0; longer half-cycle plus one sample | 100.0; 9.6 ns, 10.6 ns at 45/55 | sign-off bench figures |
+
+The ECO's own targets, on the frozen check's figures. The bounds were set from the patch's
+synthesis and the spare plan before the first full ECO 2 run, with their reasons in
+`signoff/dunstable_eco2.toml`.
+
+| Figure | Bound | Measured |
+|---|---|---|
+| cells added | 300 | 138 |
+| cells removed (swept gates) | 40 | 8 |
+| cells resized | 50 | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | 1,000 | 184 |
+
+The frozen check kept every port, pin, the pin order, the outline and the placement of every ECO 1
+cell but the 8 swept gates that `frozen.except` names (`eco/swept.py`).
+
+**Spare cells.** Eight groups (five CORE_CLK groups spread by the registers' density, and one each
+in the DCO, MON_CLK and SCK regions), each of two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a
+MUX2, a buffer and an `sg13g2_sdfrbp_1`, every input on a tie cell of its group and every output
+open, dont_touch. A group has two tie-lows and a tie-high, not one of each, since a tie cell may
+drive at most eight pins (Liberty's fanout limit). Every group stands 73 um or more from any cell
+on a DCO clock net and from the lane spines. `doc/spare_cells.rst` lists them, and
+`doc/integration.rst` gives the metal-only procedure.
 
 ## Release 1.3
 
@@ -24,9 +89,11 @@ Release 1.3 is release 1.2 with ECO 1, which ties the monitor record to the ligh
 6f4c493. `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of that commit with nothing
 pulled in while it ran (`runs/release_1_3.rst`). It rebuilt release 1.2's database from the
 frozen sources, byte for byte the same as release 1.2's, signed it off, made ECO 1 on it and
-signed that off. The commits after 6f4c493 run `make test`'s parts side by side, fix the ECO's
-lane table step (below), add `make eco-converge` and update the documents and records. They change
-no RTL, constraint, flow or ECO stage script, and no sign-off configuration.
+signed that off. The commits after 6f4c493 up to 44a4862 run `make test`'s parts side by side, fix
+the ECO's lane table step (below), add `make eco-converge` and update the documents and records.
+The later ones add ECO 2 (above) and extend the own checks (spare flops in the scan check, four
+decimals of utilization, the four-state run's SPI read). None of them changes release 1.3's RTL,
+constraints, flow, ECO 1 stage scripts or sign-off configurations.
 
 **Both levels are signed off: SIGNOFF PASS on `dunstable` (29 checks) and on `dunstable_eco1`
 (30 checks, the frozen check among them).** The project's own scripts passed on both databases
@@ -105,6 +172,17 @@ frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
+Closed by ECO 2 in the working tree, for release 1.4 (`runs/eco2_first_pass.rst`):
+
+- Host software can tell the releases apart from release 1.4 on (REVISION), and a metal-only ECO
+  can step the number and use the spare cells.
+- The reset matrix's last open cell: the CSR resets in pairs and all three together, at one frame,
+  from random start states over the DAC FIFO and monitor crossings, in a unit bench on the ECO 2
+  RTL (`tests/csr_reset_tb.sv`, `make eco2-units`), every check seen failing on a planted fault.
+- The scan check accepts idle spare flops outside the chains (F1), the utilization check prints
+  four decimals (F4), and the four-state run reads REVISION over SPI (F6), each seen failing on a
+  bad input.
+
 Closed in release 1.3 (`runs/eco1_first_pass.rst` has the ECO's development, `runs/release_1_3.rst`
 its release run):
 
@@ -147,6 +225,17 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
+- Release 1.4's run: one clean-clone `make signoff SIGNOFF_FLAGS=--record` over the three levels,
+  in the side-by-side form, which has not yet run whole, so its length against the plan's 4 h 30
+  min is not measured. Until then the views, data sheet, pinout and lane table are release 1.3's.
+- The cone comparison of both ECOs runs on 256 random words, so a change that shows only at rare
+  inputs goes unseen, as REVISION's did (F9). ECO 2 lists its ties in `eco/encoded2.txt`, and the
+  sign-off's equivalence check proves the result. A later ECO must list its new cells the same way.
+- No pair of CSR resets runs through the chip's pins, so trigger counting, memory refusal and the
+  bias window see no pair (the unit bench covers the FIFO crossings).
+- The mutants check drew no mutant in the revision logic. REVISION's checks are seen failing on the
+  bench's planted wrong value and in `spi_csr`.
+
 - The half-sample residual that the calibration of C and D leaves (E4) is not run on RTL, since the
   bench's plant samples whole samples. The reference model's estimate for a white drive on the
   convergence run's plant (`python3 eco/lms_residual.py build/eco1/converge/model`, 80 passes)
@@ -155,24 +244,25 @@ Open, none of them on the pending list, since the sign-off does not judge them:
   specification and the interface document tell the host to low-pass its shapes and to check
   LMS_ERROR after calibration.
 - DCO skew on the ECO database is 0.494 ns at slow, 6 ps under its limit (0.481 ns in release 1.2),
-  after the light toggle joined a DCO leaf. MON_CLK skew rose from 0.412 to 0.445 ns, and its
+  after the light toggle joined a DCO leaf. On the ECO 2 development database it reads 0.481 ns,
+  with no DCO tree cell or net changed. MON_CLK skew rose from 0.412 to 0.445 ns, and its
   later tree leaves the monitor ADC's hold at `mon_d` 0.15 ns of margin against the ADC's 2.5 ns at
   slow, down from 0.21 ns. The `mon_clk` duty cycle that the chip takes at slow narrowed from 24.8
   to 90.3% to 25.5 to 71.2%, since the ECO's falling-edge paths get half a cycle (data sheet).
-- CI (`make test`) took 26 minutes at the last landed stop with its parts in series. They now run
-  side by side, and a rehearsal of `.ci/run` at commit b104b49 (clean clone, empty HOME, `env -i`,
-  the machine otherwise idle) passed in 21.4 minutes. The ECO's function checks are the longest
-  part, so that is as far as running side by side takes it.
+- CI (`make test`) took 20.3 minutes at the last landing, with three parts. It now has four parts, ECO
+  1's level without coverage and mutants and ECO 2's with them (design review F8). A rehearsal of
+  `.ci/run` at commit 872f58e (clean clone, empty HOME, `env -i`) passed in 25.1 minutes, with the
+  ECO 2 sign-off running beside it on the same machine, so that figure is high and the aim of
+  about 20 minutes is not yet shown.
 - The tree step of release 1.2 still leaves idle inverter copies on three DCO and twelve MON_CLK
   leaves, and the lane spines were balanced on the placement estimate. Fixing both in the tree step
   changes every stage from the tree on and was not run.
 - The first SPI frame after a chip reset needs 75 ns from `rst_n` with chip select high to its first
   SCK edge (specified in `doc/interface.rst`); the crossing proofs rest on properties that the unit
   benches check.
-- In the reset matrix, no pair of two CSR resets is run, and the DAC FIFO bench has a sample source
-  in place of the wave player and the FIR.
-- The scan check's run on a bad input uses the placed database only: its case stops on the routed
-  one (ODB-0373, a dont_touch net).
+- The DAC FIFO reset benches have a sample source in place of the wave player and the FIR.
+- The scan check's chip-select bad input uses the placed database only: its case stops on the
+  routed one (ODB-0373, a dont_touch net). The spares' bad inputs run on the routed ECO 2 database.
 
 Three mutants survive. The SPI write-seen flag without a reset differs only while the register file
 is held in reset; a chip-bench test sends whole SPI frames during the reset (`+test=spi,reset_write`)
@@ -187,11 +277,13 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
   sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
   generated from the ECO database of the release 1.3 run).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
-  generated).
+  generated), the spare cells (`doc/spare_cells.rst`, generated from the ECO 2 development
+  database) and the metal-only procedure.
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of flow runs and a record of each run that decided something.
-  `runs/eco1_first_pass.rst` has ECO 1's development and `runs/release_1_3.rst` the release 1.3 run;
+  `runs/eco2_first_pass.rst` has ECO 2's development,
+  `runs/eco1_first_pass.rst` ECO 1's and `runs/release_1_3.rst` the release 1.3 run;
   `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
   release 1.0).
@@ -206,32 +298,39 @@ The test command, which CI runs from `.ci/run`:
 
     make test
 
-It runs three parts side by side, each in order. The first runs the reference model's own tests
+It runs four parts side by side, each in order. The first runs the reference model's own tests
 and checks the generated cases (`make model`), the unit benches including the latency check (`make
 units`) and `signoff run signoff/dunstable.toml --only lock,design,bench,coverage,mutants` on the
-RTL and the chip bench (`make function`). The second runs the patched copy's model tests (`make
-eco-model`), its unit benches with the light sweeps and the light reset bench (`make eco-units`),
-and `signoff run signoff/dunstable_eco1.toml --only lock,design,bench,coverage,mutants` on the
-patched RTL and bench (`make eco-function`). The third runs the flow from synthesis through
-detailed placement with its floorplan check, the lane pad spread's width and `signoff run --early`
-on the placed database (`make flow-place`), and the project's own checks (scan shift, four-state
-reset, utilization), each also seen failing on a bad input (`make checks`).
+RTL and the chip bench (`make function`). The second runs ECO 1's patched copy: its model tests
+(`make eco-model`), its unit benches with the light sweeps and the light reset bench (`make
+eco-units`), and `signoff run signoff/dunstable_eco1.toml --only lock,design,bench` (`make
+eco-function`). The third runs ECO 2's copy the same way (`make eco2-model`, `make eco2-units` with
+the CSR reset pair bench, and `make eco2-function` with coverage and mutants, since ECO 2's RTL
+holds ECO 1's). The fourth runs the flow from synthesis through detailed placement with its
+floorplan check, the lane pad spread's width and `signoff run --early` on the placed database
+(`make flow-place`), and the project's own checks (scan shift, four-state reset with its SPI read of
+REVISION, utilization), each also seen failing on a bad input (`make checks`).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the project's own scripts
-(clock insertion and skew on the routed database with the sign-off's extraction, scan shift and
-the four-state reset on the placed and on the routed netlist, the routed utilization band, the
-latency check), then the whole `signoff run`, and last the board designer's lane table on the
-routed database with the sign-off's own extraction (`build/flow/reports/pad_spread.rst`). It then
-makes ECO 1 on that database (`make eco-gds`), runs the own scripts on the ECO database (`make
-eco-own`: insertion and skew on its extraction, the lane window at every corner, utilization, scan
-shift and the four-state reset) and the whole `signoff run signoff/dunstable_eco1.toml` with the
-board's lane table from its extraction (`make eco-function-final`). Last come the spread runs on
-the release 1.2 RTL (`make eco-spread-release`) and, from commit 99d158d on, the LMS convergence
-run (`make eco-converge`). The release 1.3 run took 4 h 23 min, outside CI. `make signoff
-SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which sign-off's record check compares
-later runs with.
+Only `make signoff` runs the layout: every stage to GDS, the own scripts on each database and the
+whole `signoff run` of each level. It rebuilds release 1.2 (`make flow-gds`), runs the own scripts
+on its database (clock insertion and skew with the sign-off's extraction, scan shift and the
+four-state reset on the placed and routed netlists, the routed utilization band), its sign-off and
+the board's lane table (`make function-final`). It makes ECO 1 on that database (`make eco-gds`),
+runs the own scripts there (`make eco-own`) and its sign-off (`make eco-function-final`), then ECO 2
+on the ECO 1 database (`make eco2-gds`), its own scripts (`make eco2-own`: the clock report on its
+extraction, the lane window at every corner, the spare table and its bad input, utilization, scan
+shift with the spares' bad input, and the four-state reset on its RTL, netlist and routed database)
+and its sign-off (`make eco2-function-final`). The spread runs on the release 1.2 RTL (`make
+eco-spread-release`) and the LMS convergence run (`make eco-converge`) come with it. Steps that do
+not wait for each other run side by side (`make -j8`): the ECOs' sources, models, unit benches and
+syntheses beside the release flow, and each level's sign-off and own scripts beside the next ECO's
+stages. The router keeps cores 7 to 14, the sign-off runs and own scripts take cores 0 to 6, and
+the sign-off runs take turns (`flock`). The release 1.3 run took 4 h 23 min in series; the
+side-by-side form has not yet run whole. `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`, which sign-off's record check compares later runs with.
 
-`make views` then writes the hand-off views of the ECO database under `build/views`, and `make
-views-docs VIEWS_RUN=...` the pinout and data-sheet tables in `doc/` (`make views-release-1.2`
-writes release 1.2's views from `build/flow`). `make layout-png` draws the picture above from the
-ECO database's GDS (`flow/chip_png.py`).
+`make views` then writes the hand-off views of the ECO 2 database under `build/views`, and `make
+views-docs VIEWS_RUN=...` the pinout, data-sheet and spare-cell tables in `doc/` (`make
+views-release-1.3` and `make views-release-1.2` write the earlier releases' views). `make
+layout-png` draws the picture above from the ECO 2 database's GDS (`flow/chip_png.py`); the
+committed picture is release 1.3's.
