@@ -98,4 +98,7 @@ ns, lane B -0.545 / +0.542 ns at slow). ``make eco2-function`` (lock, design, be
 mutants) passed: coverage 98.4% of lines and branches, mutants 27 of 30 and 20 of 20, with the
 three survivors of release 1.2.
 
-Not run here: ``make signoff`` as a whole in its side-by-side form, and the release 1.4 run.
+``make signoff SIGNOFF_RUN='flock build/signoff.lock echo SIGNOFF-RUN'`` then ran in the working
+tree, with every stage up to date: all other steps of the three levels ran side by side and passed,
+the three sign-off stubs took their turns, and it ended with exit 0 after 903 s. Not run here:
+``make signoff`` from a clean checkout in its side-by-side form, and the release 1.4 run.

@@ -227,7 +227,11 @@ Open, none of them on the pending list, since the sign-off does not judge them:
 
 - Release 1.4's run: one clean-clone `make signoff SIGNOFF_FLAGS=--record` over the three levels,
   in the side-by-side form, which has not yet run whole, so its length against the plan's 4 h 30
-  min is not measured. Until then the views, data sheet, pinout and lane table are release 1.3's.
+  min is not measured. One check of the side-by-side form ran in the working tree at commit
+  c3c99dd, with every stage already built and the three sign-off runs replaced by `echo` through
+  `SIGNOFF_RUN`: every other step ran (models, unit benches of the three levels, own scripts on the
+  three databases, the spread and convergence runs), the sign-off stubs took their turns under
+  `flock`, and it ended with exit 0 after 15 minutes. Until then the views, data sheet, pinout and lane table are release 1.3's.
 - The cone comparison of both ECOs runs on 256 random words, so a change that shows only at rare
   inputs goes unseen, as REVISION's did (F9). ECO 2 lists its ties in `eco/encoded2.txt`, and the
   sign-off's equivalence check proves the result. A later ECO must list its new cells the same way.
