@@ -311,7 +311,12 @@ their first lines. ``make views-release-1.3`` writes release 1.3's views from ``
    * - Liberty
      - ``dunstable_slow.lib``, ``_typ``, ``_fast``
      - an interface timing model in ``func`` at each corner, each written in a session of its own
-       on that corner's parasitics; the lane clocks appear as outputs timed from ``dco``
+       on that corner's parasitics; the lane clocks appear as outputs timed from ``dco``. The
+       model is written without the board drivers of the constraints (the strong buffer on every
+       input), since the model generator counts an input's driving cell into every arc from it:
+       the board's own driver is the user's to add. On release 1.3's database that driver had
+       put 50 to 95 ps into the fast model's clock-tree arcs (``core_clk`` minimum rise 0.955
+       against 0.905 ns), which would read hold at the board's receivers better than it is
    * - netlist
      - ``dunstable.v``, ``dunstable_lvs.v``
      - the routed netlist with pad cells, SRAM macros, scan chains, lockup latches and hold

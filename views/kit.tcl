@@ -29,9 +29,39 @@ foreach macro $macros {
 read_db $::env(VIEWS_DB)
 
 # The functional mode's constraints: constraints/func.sdc and, for a database with an ECO,
-# the ECO's own additions (FUNC_SDC_EXTRA, paths from the project root), as its sign-off reads them
-proc read_func_sdc {} {
-    read_sdc $::env(ROOT)/constraints/func.sdc
+# the ECO's own additions (FUNC_SDC_EXTRA, paths from the project root), as its sign-off reads them.
+# With drivers 0, the board drivers of constraints/common.sdc (set_driving_cell on every input)
+# are left out: write_timing_model counts an input's driving cell into every arc from it, so
+# a model written with them carries the board buffer's delay, which the user's own driver
+# then adds again (clock-to-output late, and hold at the receiver read better than it is).
+proc read_func_sdc {{drivers 1}} {
+    if {$drivers} {
+        read_sdc $::env(ROOT)/constraints/func.sdc
+    } else {
+        set dir $::env(VIEWS_OUT)/sdc_no_drivers_$::env(CORNER)
+        file mkdir $dir
+        foreach name {common.sdc func.sdc} {
+            set in [open $::env(ROOT)/constraints/$name]
+            set text [read $in]
+            close $in
+            set kept {}
+            set dropped 0
+            foreach line [split $text "\n"] {
+                if {[regexp {^\s*set_driving_cell\M} $line]} {
+                    incr dropped
+                } else {
+                    lappend kept $line
+                }
+            }
+            if {$name eq "common.sdc" && $dropped != 1} {
+                error "kit: expected one set_driving_cell line in constraints/common.sdc, found $dropped"
+            }
+            set out [open $dir/$name w]
+            puts -nonewline $out [join $kept "\n"]
+            close $out
+        }
+        read_sdc $dir/func.sdc
+    }
     if {[info exists ::env(FUNC_SDC_EXTRA)]} {
         foreach file $::env(FUNC_SDC_EXTRA) {
             read_sdc $::env(ROOT)/$file

@@ -1,7 +1,7 @@
 # Interface timing model of the chip in the functional mode at one corner
 source [file join [file dirname [info script]] kit.tcl]
 read_spef $::env(VIEWS_OUT)/dunstable_$corner.spef
-read_func_sdc
+read_func_sdc 0
 
 # Lane clocks
 # Kept as generated clocks, the lane clock pins came out of the model timed against
