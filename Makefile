@@ -117,12 +117,12 @@ function:
 
 # The flow through placement, its floorplan check and the early sign-off of the placed database
 flow-place:
-	$(MAKE) -C flow place check pad-spread early
+	$(MAKE) -j1 -C flow place check pad-spread early
 
 # Own checks on the placed database: scan shift through every chain, no unknown control output
 # after reset, utilization; each also seen failing on its bad input
 checks: flow-place
-	$(MAKE) -C checks scan-shift xprop utilization selftest
+	$(MAKE) -j1 -C checks scan-shift xprop utilization selftest
 
 # Every level from a clean checkout to GDS, the project's own scripts and the whole sign-off.
 # Steps that do not wait for each other run side by side: both ECOs' sources, models, unit benches
@@ -141,20 +141,20 @@ signoff-steps: model units flow-gds own-tree own-final function-final eco-model 
     eco-spread-release eco-converge eco2-model eco2-units eco2-gds eco2-own eco2-function-final
 
 flow-gds: flow-place
-	$(MAKE) -C flow cts grt route eco trim clock-eco final gds
+	$(MAKE) -j1 -C flow cts grt route eco trim clock-eco final gds
 
 # Clock insertion and skew on the routed database, with the flow's own extraction of it at
 # slow and fast (the sign-off's SPEF), then the report on its bad inputs. A miss here fails
 # make signoff at the end without holding back the checks and the sign-off. The lane pad
 # spread is judged on the routed database after the sign-off (function-final).
 flow-extract: flow-gds
-	$(MAKE) -C flow extract
+	$(MAKE) -j1 -C flow extract
 
 own-tree: flow-extract
 	status=0; \
-	$(SIDE) $(MAKE) -C flow clock-report CLOCK_DB=$(CURDIR)/build/flow/6_final.odb CLOCK_SPEF=$(CURDIR)/build/flow/6_final \
+	$(SIDE) $(MAKE) -j1 -C flow clock-report CLOCK_DB=$(CURDIR)/build/flow/6_final.odb CLOCK_SPEF=$(CURDIR)/build/flow/6_final \
 	    || status=1; \
-	$(SIDE) $(MAKE) -C checks clock-report-bad || status=1; \
+	$(SIDE) $(MAKE) -j1 -C checks clock-report-bad || status=1; \
 	exit $$status
 
 # The checks on the placed database as CI runs them, then utilization, scan shift and the
@@ -162,8 +162,8 @@ own-tree: flow-extract
 # the lane trim
 own-final: flow-gds
 	status=0; \
-	$(SIDE) $(MAKE) -C checks all || status=1; \
-	$(SIDE) $(MAKE) -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
+	$(SIDE) $(MAKE) -j1 -C checks all || status=1; \
+	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
 	    SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final BUILD=$(CURDIR)/build/checks/final || status=1; \
 	exit $$status
 
@@ -174,7 +174,7 @@ own-final: flow-gds
 SIGNOFF_FLAGS ?=
 function-final: flow-gds
 	status=0; $(SIGNOFF_RUN) signoff/dunstable.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb -o $(CURDIR)/build/flow/6_final.odb \
+	$(MAKE) -j1 -C flow pad-spread SPREAD_DB=$(CURDIR)/build/flow/6_final.odb -o $(CURDIR)/build/flow/6_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 
@@ -210,7 +210,7 @@ eco-src-copy:
 
 # The patched RTL through the release's own synthesis script
 eco-synth: eco-src
-	$(MAKE) -C flow BUILD=$(CURDIR)/$(ECO) \
+	$(MAKE) -j1 -C flow BUILD=$(CURDIR)/$(ECO) \
 	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
 	    $(CURDIR)/$(ECO)/1_synth.v
 
@@ -228,7 +228,7 @@ views:
 
 views-docs:
 	$(MAKE) -C views docs $(VIEWS_ECO2)
-	$(MAKE) -C checks spare-table SPARE_DB=$(CURDIR)/build/eco2/eco2_final.odb SPARE_OUT=$(CURDIR)/doc/spare_cells.rst \
+	$(MAKE) -j1 -C checks spare-table SPARE_DB=$(CURDIR)/build/eco2/eco2_final.odb SPARE_OUT=$(CURDIR)/doc/spare_cells.rst \
 	    SPARE_RUN="$(VIEWS_RUN)" BUILD=$(CURDIR)/build/eco2/checks
 
 views-release-1.3:
@@ -243,7 +243,7 @@ eco-model: eco-src
 	python3 $(ECO_SRC)/model/make_cases.py --check
 
 eco-units: eco-src
-	$(MAKE) -f Makefile -f eco/units.mk units eco-light SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
+	$(MAKE) -j1 -f Makefile -f eco/units.mk units eco-light SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
 
 ECO_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
 eco-function: eco-src
@@ -252,7 +252,7 @@ eco-function: eco-src
 # ECO 1 on the release database (eco/Makefile): cones, placement, clock leaves, scan, repair,
 # routing, fill, GDS and extraction
 eco-gds: flow-extract eco-synth
-	$(MAKE) -C eco final gds extract
+	$(MAKE) -j1 -C eco final gds extract
 
 # The project's own scripts on the ECO database: insertion and skew on its extraction, the
 # lane window at every corner, utilization, scan shift through every chain and the four-state
@@ -260,8 +260,8 @@ eco-gds: flow-extract eco-synth
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
 eco-own: eco-gds
 	status=0; \
-	$(SIDE) $(MAKE) -C eco clock-report lanes-final || status=1; \
-	$(SIDE) $(MAKE) -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
+	$(SIDE) $(MAKE) -j1 -C eco clock-report lanes-final || status=1; \
+	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
 	    UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO)/eco1_final.odb XPROP_STAGE=eco1 XPROP_SYNTH=$(CURDIR)/$(ECO)/1_synth.v \
 	    RTL_FILES="$(ECO_RTL)" BUILD=$(CURDIR)/$(ECO)/checks || status=1; \
 	exit $$status
@@ -269,7 +269,7 @@ eco-own: eco-gds
 # The ECO level's sign-off, then the board's lane table from its extraction
 eco-function-final: eco-gds
 	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco1.toml --out build/signoff/eco1_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
+	$(MAKE) -j1 -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco1_full/parasitics || status=1; \
 	exit $$status
 
@@ -325,7 +325,7 @@ eco2-src-copy:
 	python3 eco/design_json.py $(ECO2_SRC)/design.json $(ECO2_SRC) $(ECO2)/design.json
 
 eco2-synth: eco2-src
-	$(MAKE) -C flow BUILD=$(CURDIR)/$(ECO2) \
+	$(MAKE) -j1 -C flow BUILD=$(CURDIR)/$(ECO2) \
 	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
 	    $(CURDIR)/$(ECO2)/1_synth.v
 
@@ -334,7 +334,7 @@ eco2-model: eco2-src
 	python3 $(ECO2_SRC)/model/make_cases.py --check
 
 eco2-units: eco2-src
-	$(MAKE) -f Makefile -f eco/units.mk -f eco/units2.mk units eco-light eco2-resets SRC=$(ECO2_SRC) UNITS=$(CURDIR)/$(ECO2)/units
+	$(MAKE) -j1 -f Makefile -f eco/units.mk -f eco/units2.mk units eco-light eco2-resets SRC=$(ECO2_SRC) UNITS=$(CURDIR)/$(ECO2)/units
 
 eco2-function: eco2-src
 	signoff run signoff/dunstable_eco2.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco2_function
@@ -342,7 +342,7 @@ eco2-function: eco2-src
 # ECO 2 on the ECO 1 database (eco/eco2.mk): tie pairs, cones, placement, repair, spares,
 # routing, fill, GDS and extraction
 eco2-gds: eco-gds eco2-synth
-	$(MAKE) -C eco -f eco2.mk final gds extract
+	$(MAKE) -j1 -C eco -f eco2.mk final gds extract
 
 # The project's own scripts on the ECO 2 database: insertion and skew on its extraction, the lane
 # window at every corner, the spare table, utilization, scan shift through every chain (with the
@@ -350,8 +350,8 @@ eco2-gds: eco-gds eco2-synth
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' 2>/dev/null)
 eco2-own: eco2-gds
 	status=0; \
-	$(SIDE) $(MAKE) -C eco -f eco2.mk clock-report lanes-final spare-table || status=1; \
-	$(SIDE) $(MAKE) -k -C checks utilization scan-shift scan-shift-spare-bad spare-table-bad xprop-rtl xprop-synth xprop-place \
+	$(SIDE) $(MAKE) -j1 -C eco -f eco2.mk clock-report lanes-final spare-table || status=1; \
+	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift scan-shift-spare-bad spare-table-bad xprop-rtl xprop-synth xprop-place \
 	    UTIL_DB=$(CURDIR)/$(ECO2)/eco2_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO2)/eco2_final.odb XPROP_STAGE=eco2 \
 	    XPROP_SYNTH=$(CURDIR)/$(ECO2)/1_synth.v RTL_FILES="$(ECO2_RTL)" BUILD=$(CURDIR)/$(ECO2)/checks || status=1; \
 	exit $$status
@@ -359,6 +359,6 @@ eco2-own: eco2-gds
 # The ECO 2 level's sign-off, then the board's lane table from its extraction
 eco2-function-final: eco2-gds
 	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco2.toml --out build/signoff/eco2_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -C flow pad-spread BUILD=$(CURDIR)/$(ECO2) SPREAD_DB=$(CURDIR)/$(ECO2)/eco2_final.odb \
+	$(MAKE) -j1 -C flow pad-spread BUILD=$(CURDIR)/$(ECO2) SPREAD_DB=$(CURDIR)/$(ECO2)/eco2_final.odb \
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco2_full/parasitics || status=1; \
 	exit $$status
