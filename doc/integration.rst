@@ -8,13 +8,15 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-The delivered database is release 1.3's: release 1.2 with ECO 1, which ties the monitor record to
-the light (*Dunstable-MDL specification*, section ECO 1: record tied to the light). Unless a figure
-names another run, it comes from the release 1.3 run, ``make signoff`` in a clean clone of commit
-6f4c493 (run record *Release 1.3*), on the ECO database ``build/eco1/eco1_final.odb``. Both levels,
-``dunstable`` and ``dunstable_eco1``, are signed off (SIGNOFF PASS), and what stays open is listed
-at the end. ECO 1 holds every port, pin and release cell where it was, so the pad ring, the
-floorplan and the keep-out below are release 1.2's.
+The delivered database is release 1.4's: release 1.2 with ECO 1, which ties the monitor record to
+the light (*Dunstable-MDL specification*, section ECO 1: record tied to the light), and ECO 2, which
+adds the REVISION register and the spare cells (section ECO 2: revision register and spare cells).
+Unless a figure names another run, it comes from the release 1.4 run, ``make signoff`` in a clean
+clone of commit 7f49392 (run record *Release 1.4*), on the ECO 2 database
+``build/eco2/eco2_final.odb``. All three levels, ``dunstable``, ``dunstable_eco1`` and
+``dunstable_eco2``, are signed off (SIGNOFF PASS), and what stays open is listed at the end. Both
+ECOs hold every port, pin and earlier cell where it was, so the pad ring, the floorplan and the
+keep-out below are release 1.2's.
 
 Pad ring
 ========
@@ -250,8 +252,7 @@ cells (*Dunstable-MDL specification*, section ECO 2: revision register and spare
 release 1.3 at chip assembly, and no release 1.3 die is made: release 1.2 and release 1.3 both read
 0 at REVISION, and a host cannot tell which calibration of the capture delay applies. ECO 2 holds
 every port, pin and ECO 1 cell where it was, so the pad ring, the floorplan and the keep-out above
-stay as they are. Until the release 1.4 run is made and signed off, the delivered database stays
-release 1.3's.
+stay as they are.
 
 The table below is written from the ECO 2 database by ``eco/spare_table.py`` (``make views-docs``).
 Its first line names the run. The check fails if a group's input is not tied by a tie cell of its
@@ -276,7 +277,7 @@ layers of release 1.4 stay as they are.
   that no base layer changed.
 * After a fix that uses a DCO or MON_CLK spare flop, read the tree's skew again with the clock
   report on the new extraction before accepting it. DCO skew had 6 ps of room on the ECO 1
-  database, and a new leaf on its tree can take it.
+  database and 19 ps on the ECO 2 database, and a new leaf on its tree can take it.
 
 Hand-off
 ========
@@ -343,7 +344,7 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.3 is signed off. These points remain outside the sign-off:
+Release 1.4 is signed off. These points remain outside the sign-off:
 
 * **LMS alignment.** With ECO 1 the record's start spreads over the longer MON_CLK half-cycle
   (9.6 ns measured at 50% duty, 10.6 ns at 45/55), and up to half a sample of misalignment can
@@ -354,6 +355,8 @@ Release 1.3 is signed off. These points remain outside the sign-off:
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps 6 ps of its 0.5 ns skew limit at slow (0.494 ns, 19 ps in release
-  1.2 before the light toggle joined a DCO leaf). Its early end is the scan chains' lockup latches
+* **DCO skew.** DCO's tree keeps 19 ps of its 0.5 ns skew limit at slow on the release 1.4
+  database (0.481 ns). It kept 6 ps on release 1.3's (0.494 ns), after the light toggle joined a
+  DCO leaf, and 19 ps in release 1.2; no DCO tree cell or net changed in ECO 2, so the difference
+  lies in the extraction of the tree's neighbours. Its early end is the scan chains' lockup latches
   on the lane spines (run record *Sixth pass*).

@@ -282,3 +282,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - not read
      - 52.4900%
+   * - :doc:`release_1_4`
+     - ECO 2 patch
+     - sign-off of the three levels, clean clone
+     - +0.027
+     - 0
+     - +0.002 (lane window, lane A hold at slow)
+     - 0
+     - 0
+     - 1,437,761
+     - 52.4900%

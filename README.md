@@ -10,13 +10,13 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.3, drawn from the ECO 1 database's GDS of the release 1.3 run (`make
-layout-png` now draws release 1.4's from the ECO 2 database): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+The routed chip of release 1.4, drawn from the ECO 2 database's GDS of the release 1.4 run (`make
+layout-png`): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
 
-## ECO 2 and release 1.4
+## Release 1.4 (ECO 2)
 
 ECO 2 adds a read-only REVISION register at 0x1A (1 on ECO 2, 0 on releases 1.2 and 1.3) and eight
 groups of spare cells for metal-only fixes, as a functional ECO on the release 1.3 database
@@ -27,20 +27,26 @@ ECO 1's copy under `build/eco2/src`. The stages in `eco/eco2.mk` start from ECO 
 frozen table against the ECO 1 database and the ECO's own goals. The RTL, bench and scripts of
 releases 1.2 and 1.3 are unchanged.
 
-**Release 1.4 is not declared yet.** ECO 2 was made and signed off in the working tree
-(SIGNOFF PASS on `dunstable_eco2`, 30 checks, at commit 872f58e with the sources of be5034c), and its development is in `runs/eco2_first_pass.rst`. The release run, one
-clean-clone `make signoff SIGNOFF_FLAGS=--record` over all three levels, has not been made, and
-`make signoff` in its new side-by-side form has not run whole. Until that run passes, release 1.3
-below stays the delivered database, and the data sheet, pinout and lane table in `doc/` stay
-release 1.3's. `doc/spare_cells.rst` comes from the ECO 2 development database. Release 1.4 will
-replace release 1.3 at chip assembly, and no release 1.3 die is made (F5).
+**Release 1.4 is declared at commit 7f49392, and its three levels are signed off: SIGNOFF PASS
+on `dunstable` (29 checks), `dunstable_eco1` (30) and `dunstable_eco2` (30, the frozen check among
+them).** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of that commit with nothing
+pulled in while it ran (`runs/release_1_4.rst`), in 3 h 48 min, the first whole run of its side-by-side
+form. It rebuilt release 1.2's and ECO 1's databases byte for byte as in releases 1.2 and 1.3, and
+ECO 2's byte for byte as in the development run (`runs/eco2_first_pass.rst`). The commits after
+7f49392 hold the run's records, the generated tables, the picture and the documents; none changes
+the RTL, constraints, flow, ECO stage scripts or sign-off configurations. `signoff/pending` is
+empty.
 
-Every figure in this table comes from the ECO 2 development run in the working tree
-(`build/signoff/eco2_full`, `signoff run signoff/dunstable_eco2.toml --record`, whose figures
-`runs/signoff.csv` now holds for `dunstable_eco2`), and from the own scripts of `make eco2-own`
-on the same database.
+**The database for chip assembly is ECO 2's**, `build/eco2/eco2_final.odb` with its GDS
+`build/eco2/eco2_final.gds`. `make views` writes its hand-off views under `build/views`, and the
+data sheet, pinout, spare-cell table and lane table in `doc/` come from it in the release 1.4 run.
+Release 1.4 replaces release 1.3 at chip assembly, and no release 1.3 die is made (F5).
 
-| Target (the specification's) | Limit | ECO 2 development database | Source |
+Every figure in this table comes from the release 1.4 run (commit 7f49392, `build/signoff/eco2_full`
+of the clean clone, whose figures `runs/signoff.csv` holds for `dunstable_eco2`), and from the own
+scripts of `make eco2-own` in the same run. Each equals the development run's.
+
+| Target (the specification's) | Limit | Release 1.4, ECO 2 database | Source |
 |---|---|---|---|
 | Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.027 ns (drive-capture memory read into `drv_word[24]`) | sign-off |
 | Setup, `func` at typical and fast | slack >= 0 | met, +2.482 and +2.281 ns; recovery +0.665 / +1.720 / +2.342 ns | sign-off |
@@ -104,10 +110,9 @@ windows at every corner and passed. Commit cbfc592 fixes the step, and the table
 in the same clone, shows both lanes unchanged at every corner (`runs/release_1_3.rst`).
 `signoff/pending` is empty.
 
-**The database for chip assembly is the ECO's**, `build/eco1/eco1_final.odb` with its GDS
-`build/eco1/eco1_final.gds`. `make views` writes its hand-off views under `build/views` (GDS, LEF,
-Liberty at three corners, the scan and LVS netlists, SPEF, SDC by mode and the scan chain table),
-and the data sheet, pinout and lane table in `doc/` come from it. Release 1.2's database
+Until release 1.4, the database for chip assembly was ECO 1's, `build/eco1/eco1_final.odb` with
+its GDS `build/eco1/eco1_final.gds`, and the data sheet, pinout and lane table in `doc/` came from
+it (`make views-release-1.3` still writes its views). Release 1.2's database
 (`build/flow/6_final.odb`) stays the frozen starting point of the ECO.
 
 The RTL, bench and scripts of release 1.2 are frozen, so `make` still rebuilds its database. The
@@ -172,7 +177,8 @@ frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
-Closed by ECO 2 in the working tree, for release 1.4 (`runs/eco2_first_pass.rst`):
+Closed in release 1.4 (`runs/eco2_first_pass.rst` has ECO 2's development, `runs/release_1_4.rst`
+its release run):
 
 - Host software can tell the releases apart from release 1.4 on (REVISION), and a metal-only ECO
   can step the number and use the spare cells.
@@ -182,6 +188,16 @@ Closed by ECO 2 in the working tree, for release 1.4 (`runs/eco2_first_pass.rst`
 - The scan check accepts idle spare flops outside the chains (F1), the utilization check prints
   four decimals (F4), and the four-state run reads REVISION over SPI (F6), each seen failing on a
   bad input.
+- `make signoff` ran whole in its side-by-side form: 3 h 48 min over three levels, against 4 h 23 min
+  for release 1.3's serial run over two, and the plan's 4 h 30 min. Its first clean run stopped
+  after 15 minutes on an order that only a clean build shows (the floorplan check beside
+  placement); commit 7f49392 runs each step's own sub-make in order.
+- CI (`make test`) took 1,254 s (20.9 minutes) with its four parts, at the landing of commit
+  6c9a447.
+- The hand-off Liberty views carried the board's input buffer in every arc, since the model
+  generator counts an input's driving cell into it: 50 to 95 ps in the fast model's clock-tree
+  arcs on the release 1.3 database, which would read hold at the board's receivers better than it
+  is. They are now written without the board drivers (commit f5ba4e7).
 
 Closed in release 1.3 (`runs/eco1_first_pass.rst` has the ECO's development, `runs/release_1_3.rst`
 its release run):
@@ -225,13 +241,6 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
-- Release 1.4's run: one clean-clone `make signoff SIGNOFF_FLAGS=--record` over the three levels,
-  in the side-by-side form, which has not yet run whole, so its length against the plan's 4 h 30
-  min is not measured. One check of the side-by-side form ran in the working tree at commit
-  c3c99dd, with every stage already built and the three sign-off runs replaced by `echo` through
-  `SIGNOFF_RUN`: every other step ran (models, unit benches of the three levels, own scripts on the
-  three databases, the spread and convergence runs), the sign-off stubs took their turns under
-  `flock`, and it ended with exit 0 after 15 minutes. Until then the views, data sheet, pinout and lane table are release 1.3's.
 - The cone comparison of both ECOs runs on 256 random words, so a change that shows only at rare
   inputs goes unseen, as REVISION's did (F9). ECO 2 lists its ties in `eco/encoded2.txt`, and the
   sign-off's equivalence check proves the result. A later ECO must list its new cells the same way.
@@ -248,16 +257,11 @@ Open, none of them on the pending list, since the sign-off does not judge them:
   specification and the interface document tell the host to low-pass its shapes and to check
   LMS_ERROR after calibration.
 - DCO skew on the ECO database is 0.494 ns at slow, 6 ps under its limit (0.481 ns in release 1.2),
-  after the light toggle joined a DCO leaf. On the ECO 2 development database it reads 0.481 ns,
+  after the light toggle joined a DCO leaf. On the ECO 2 database of release 1.4 it reads 0.481 ns,
   with no DCO tree cell or net changed. MON_CLK skew rose from 0.412 to 0.445 ns, and its
   later tree leaves the monitor ADC's hold at `mon_d` 0.15 ns of margin against the ADC's 2.5 ns at
   slow, down from 0.21 ns. The `mon_clk` duty cycle that the chip takes at slow narrowed from 24.8
   to 90.3% to 25.5 to 71.2%, since the ECO's falling-edge paths get half a cycle (data sheet).
-- CI (`make test`) took 20.3 minutes at the last landing, with three parts. It now has four parts, ECO
-  1's level without coverage and mutants and ECO 2's with them (design review F8). A rehearsal of
-  `.ci/run` at commit 872f58e (clean clone, empty HOME, `env -i`) passed in 25.1 minutes, with the
-  ECO 2 sign-off running beside it on the same machine, so that figure is high and the aim of
-  about 20 minutes is not yet shown.
 - The tree step of release 1.2 still leaves idle inverter copies on three DCO and twelve MON_CLK
   leaves, and the lane spines were balanced on the placement estimate. Fixing both in the tree step
   changes every stage from the tree on and was not run.
@@ -279,14 +283,14 @@ monitor memory clocked on the other edge is invisible because its inputs hold fo
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
   sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
-  generated from the ECO database of the release 1.3 run).
+  generated from the ECO 2 database of the release 1.4 run).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
-  generated), the spare cells (`doc/spare_cells.rst`, generated from the ECO 2 development
-  database) and the metal-only procedure.
+  generated), the spare cells (`doc/spare_cells.rst`, generated from the ECO 2 database of the
+  release 1.4 run) and the metal-only procedure.
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of flow runs and a record of each run that decided something.
-  `runs/eco2_first_pass.rst` has ECO 2's development,
+  `runs/eco2_first_pass.rst` has ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
   `runs/eco1_first_pass.rst` ECO 1's and `runs/release_1_3.rst` the release 1.3 run;
   `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
@@ -329,12 +333,12 @@ eco-spread-release`) and the LMS convergence run (`make eco-converge`) come with
 not wait for each other run side by side (`make -j8`): the ECOs' sources, models, unit benches and
 syntheses beside the release flow, and each level's sign-off and own scripts beside the next ECO's
 stages. The router keeps cores 7 to 14, the sign-off runs and own scripts take cores 0 to 6, and
-the sign-off runs take turns (`flock`). The release 1.3 run took 4 h 23 min in series; the
-side-by-side form has not yet run whole. `make signoff SIGNOFF_FLAGS=--record` also renews
+the sign-off runs take turns (`flock`). The release 1.4 run took 3 h 48 min in this form over
+the three levels (release 1.3's run, two levels in series, 4 h 23 min). `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, which sign-off's record check compares later runs with.
 
 `make views` then writes the hand-off views of the ECO 2 database under `build/views`, and `make
 views-docs VIEWS_RUN=...` the pinout, data-sheet and spare-cell tables in `doc/` (`make
 views-release-1.3` and `make views-release-1.2` write the earlier releases' views). `make
 layout-png` draws the picture above from the ECO 2 database's GDS (`flow/chip_png.py`); the
-committed picture is release 1.3's.
+committed picture is release 1.4's, drawn from the GDS of its run.
