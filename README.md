@@ -121,7 +121,9 @@ ECO's change is one patch, `eco/eco1.patch`, which `make eco-src` applies to a c
 `signoff/dunstable_eco1.toml` signs off the result with the same limits, a frozen table and the
 ECO's own targets.
 
-Every figure below comes from the release 1.3 run (commit 6f4c493, `build/signoff/full` and
+The release 1.4 run rebuilt both of these databases byte for byte and signed them off again
+(SIGNOFF PASS on `dunstable` and `dunstable_eco1`) with the same figures, so `runs/signoff.csv`
+did not change. Every figure below comes from the release 1.3 run (commit 6f4c493, `build/signoff/full` and
 `build/signoff/eco1_full` of the clean clone, recorded in `runs/signoff.csv` and
 `runs/release_1_3.rst`) unless it names another. The flow's extraction is the sign-off's
 (`flow/rc.tcl`), and the project's own clock report reads it.
