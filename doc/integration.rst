@@ -67,11 +67,11 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off reads a static IR drop of 0.06% of VDD on the VDD rail (0.73 mV) and 0.08% on the VSS
-rail (1.01 mV), against 3% allowed, and a power of 66.2 mW. Each lane draws about 6 mA from IOVDD on
-average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds
-after an edge when all 13 outputs switch together (estimate), so the board should decouple IOVDD
-next to the east and north sides.
+Sign-off reads a static IR drop of 0.061% of VDD on the VDD rail and 0.087% on the VSS rail, against
+3% allowed, and a power of 66.9 mW at typical in the sustained workload. Each lane draws about 6 mA
+from IOVDD on average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few
+nanoseconds after an edge when all 13 outputs switch together (estimate), so the board should
+decouple IOVDD next to the east and north sides.
 
 Keep-out for the process monitor and temperature sensor
 =======================================================
@@ -100,9 +100,9 @@ Clocks
 ======
 
 Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
-muxes that select ``core_clk`` in ``test_mode``. On the ECO database of the release run, with its
-extraction at the slow corner (``make -C eco clock-report`` on ``eco1_final``), the insertion delay
-from each pad was:
+muxes that select ``core_clk`` in ``test_mode``. On the delivered database, with its own
+extraction at the slow corner (``make -C eco -f eco2.mk clock-report`` on ``eco2_final``), the
+insertion delay from each pad is:
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +116,14 @@ from each pad was:
    * - CORE_CLK
      - ``core_clk``
      - 4,529
-     - 2.446 to 2.967
-     - 0.521
+     - 2.447 to 2.967
+     - 0.520
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 61 / 3
      - 1.903 to 2.887
-     - 0.494 / 0.107
+     - 0.481 / 0.107
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
@@ -134,8 +134,8 @@ from each pad was:
    * - SCK
      - ``spi_sck``
      - 148 / 1
-     - 2.107 to 2.894
-     - 0.294
+     - 2.107 to 2.895
+     - 0.299 / 0
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -182,9 +182,9 @@ DAC lanes
 Monitor ADC
    The ADC's valid window of 2.5 ns on each side of every ``mon_clk`` edge holds at the chip's
    pads, so it must include the board's skew between ``mon_clk`` and ``mon_d``. The pads are on
-   the south side with ``mon_clk`` in the middle of the data. At the slow corner the chip needs
-   the data for 2.17 ns after each edge (data sheet), which leaves 0.33 ns of the window to the
-   board.
+   the south side with ``mon_clk`` in the middle of the data. The board may add no more skew than
+   the margin of t\ :sub:`MH` in the data sheet at the slow corner, the smallest of the monitor
+   margins.
 
 SPI
    Mode 0 at up to 20 MHz. MISO is always driven, also while ``spi_cs_n`` is high, so on a shared
@@ -356,7 +356,7 @@ Release 1.4 is signed off. These points remain outside the sign-off:
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
 * **DCO skew.** DCO's tree keeps 19 ps of its 0.5 ns skew limit at slow on the release 1.4
-  database (0.481 ns). It kept 6 ps on release 1.3's (0.494 ns), after the light toggle joined a
-  DCO leaf, and 19 ps in release 1.2; no DCO tree cell or net changed in ECO 2, so the difference
+  database (section Clocks). It kept 6 ps on release 1.3's (0.494 ns), after the light toggle joined
+  a DCO leaf, and 19 ps in release 1.2; no DCO tree cell or net changed in ECO 2, so the difference
   lies in the extraction of the tree's neighbours. Its early end is the scan chains' lockup latches
   on the lane spines (run record *Sixth pass*).

@@ -162,8 +162,10 @@ arrived, else 0, and MISO shows data bit 31 from the following falling edge. A c
 0x02 or 0x03 writes nothing and reads 0.
 
 Raising ``spi_cs_n`` clears the bit counter, the shift registers and MISO at once. A frame cut short
-this way has no effect. A frame that reached its last edge is carried out however soon ``spi_cs_n``
-rises, because the held frame is not cleared by chip select.
+this way has no effect, except a read cut after its 24th edge. Its request has already crossed and
+is served in the core, so a refused one still sets ``access_refused``, and only its data are lost.
+A frame that reached its last edge is carried out however soon ``spi_cs_n`` rises, because the held
+frame is not cleared by chip select.
 
 After a chip reset the SCK side leaves reset on CORE_CLK, on the fourth core edge (the fifth if the
 chip-select synchronizer misses the first) after ``rst_n`` has risen with ``spi_cs_n`` high. With
@@ -233,7 +235,8 @@ Addresses are word addresses. An address not listed ignores writes and reads 0.
 
 Both coefficient sets reset to ``w_0`` = 1024 (0x400) and 0 for every other tap. A refused memory
 access sets the sticky ``access_refused`` flag. A refused write changes nothing, and a refused read
-returns 0.
+returns 0. Writes to the captures (0x0C00-0x0FFF) are ignored and set no flag, also while the
+datapath is in reset.
 
 Registers
 =========
@@ -381,11 +384,16 @@ datapath, DCO and MON_CLK resets change no register.
      - 0x00000001
      - [3:0] revision number, 1 on release 1.4 (0x1A is not decoded on release 1.2 and 1.3)
 
-Register writes take effect in the cycle they reach the core. PILOT, BIAS_LOOP, the set points,
-LMS_CTRL, LMS_ALIGN and MON_SCALE are read while shots, windows and passes run, so the host changes
-them between shots with ``lms_en`` clear and the engine idle. ``shot_active`` is set from a
-trigger's acceptance until the shot's last sample has been issued. ``lms_busy`` is set from a
-capture's arm until its pass has set commit pending, or until the capture is dropped.
+Register writes take effect in the cycle they reach the core. Each bias window takes its set point
+when it starts, and the idle windows after a shot keep the SETPOINT_IDLE value that the first of
+them took, so a new idle set point reaches idle windows from the next shot on. The gain shift and
+the negate bit of BIAS_LOOP are read at every integrator step. PILOT and the rest of BIAS_LOOP are
+read at every sample, and idle windows run through every gap between shots, so a change to them can
+spoil the window under way. LMS_CTRL, LMS_ALIGN and MON_SCALE are read from a capture's arm to the
+end of its pass, so the host changes them with ``lms_en`` clear and ``lms_busy`` clear.
+``shot_active`` is set from a trigger's acceptance until the shot's last sample has been issued.
+``lms_busy`` is set from a capture's arm until its pass has set commit pending, or until the capture
+is dropped.
 
 Release 1.3 (ECO 1) changes what C means. The MON side now waits for the light flag of the shot
 that armed the capture, a toggle that the DCO side flips on the edge that loads shot sample 0 into
@@ -448,9 +456,11 @@ that the order is free and which results are then correct.
      - SPI, the LMS engine
      - Host shadow writes and commits are refused (``shadow_refused``) while ``lms_en`` is 1,
        while ``lms_busy`` is 1 or while a commit is pending, and the engine writes only during its
-       pass. A pass that has started runs to its end after ``lms_en`` is cleared and commits its set,
-       so the host's writes are refused until that commit has been copied. A host write can therefore
-       never be overwritten by the engine, nor a host commit copy a half-written set.
+       pass. A capture once armed runs its pass and commits its set even if ``lms_en`` is cleared
+       before the pass starts or while it runs (unless the capture is dropped or a datapath reset
+       aborts the pass), so the host's writes are refused until that commit has been copied. A host
+       write can therefore never be overwritten by the engine, nor a host commit copy a half-written
+       set.
    * - active set
      - a commit, a shot start
      - The copy happens when shot sample 0 enters the FIR with commit pending. A commit that becomes

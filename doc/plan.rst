@@ -69,17 +69,19 @@ the testbench compares every lane sample with it. Shifts written ``>>>`` are ari
                p = slope_j * f                    (signed 16 x unsigned 7)
                l = value_j + (p >>> 7)
    pilot       c counts every issued sample (shot or idle) modulo 2H, and restarts at 0
-               on shot sample 0
+               on shot sample 0 and at a chip or datapath reset (the DCO and MON_CLK
+               resets keep it)
                dither = (dither_en and H != 0) ? (c < H ? +A : -A) : 0
    drive       x[n] = clamp(l + b_use + dither, 0, 65535)
    FIR         y[n] = sum over k of w_k * x[n-k]
                code = clamp((y + 8192) >>> 14, 0, 4095)
 
 The bias in use, ``b_use``, is loaded from the integrator when shot sample 0 is formed (and used
-from that sample on), and at once by a host write of BIAS. The FIR history is 0 after a datapath
-reset and advances only on valid samples, shot or idle. Every product of sample n uses the
-coefficient set that is active when sample n enters the FIR (P7). Both coefficient sets reset to
-unity gain, ``w_0`` = 1024 and every other tap 0.
+from that sample on), and at once by a host write of BIAS. Only the chip reset clears it, and the
+datapath, DCO and MON_CLK resets keep it. The FIR history is 0 after a datapath reset and advances
+only on valid samples, shot or idle. Every product of sample n uses the coefficient set that is
+active when sample n enters the FIR (P7). Both coefficient sets reset to unity gain, ``w_0`` = 1024
+and every other tap 0.
 
 For example, with unity gain a drive value x = 32,768 gives y = 2^25 and code (2^25 + 8192) >>>
 14 = 2,048, which is the idle code 0x800 that the lanes also show after a reset. For the table,
@@ -221,9 +223,10 @@ entry written in the MON_CLK domain on or after the arrival of a shot marker is 
 sample index t counts from the first sample of that entry (t = 0). Windows are placed on this index:
 
 * The shot window covers t = W .. W + 2HN - 1, if W + 2HN <= 1024. Otherwise the shot has no window.
-  Its set point is SETPOINT of the shot's bank.
+  Its set point is SETPOINT of the shot's bank, taken when the window starts.
 * Idle windows follow back to back from t = 1024 + W, 2HN samples each, until the next marker. A
-  window cut by a marker is discarded. Their set point is SETPOINT_IDLE.
+  window cut by a marker is discarded. They all keep the SETPOINT_IDLE value that the first of them
+  took when it started, so a new idle set point reaches the idle windows from the next shot on.
 * No window runs before the first marker after a reset, or while N = 0 or H = 0.
 
 Within a window, with j the sample index in the window (0 .. 2HN - 1) and m the 12-bit sample::
@@ -234,13 +237,15 @@ Within a window, with j the sample index in the window (0 .. 2HN - 1) and m the 
    q = sign(I) * floor(|I| * 2^14 / P)            (|q| <= 16384 because |I| <= P)
    if bias_en:  e = q - setpoint                  (17-bit signed)
                 d = e >>> g, negated if the negate bit is set
-                acc = acc + d                     (24-bit signed, 8 fraction bits)
+                acc = acc + d                     (24-bit signed, 8 fraction bits, summed
+                                                   in 25 bits without wrap)
                 bias = acc[23:8] clamped to [min, max]
 
-On a clamp the integrator is set to ``{limit, 8'b0}`` and the sticky ``bias_clamped`` flag is set. A
-window with P < F * 256 (including P = 0) is dark: it changes nothing in the integrator and sets the
-sticky ``dark_window`` flag, but LOCKIN_I, LOCKIN_Q and LOCKIN_P are still updated and LOCKIN_QUOT
-reads 0.
+An integrator near a limit therefore clamps instead of wrapping. On a clamp the integrator is set
+to ``{limit, 8'b0}`` and the sticky ``bias_clamped`` flag is set. The gain shift g and the negate
+bit are read at every step. A window with P < F * 256 (including P = 0) is dark: it changes
+nothing in the integrator and sets the sticky ``dark_window`` flag, but LOCKIN_I, LOCKIN_Q and
+LOCKIN_P are still updated and LOCKIN_QUOT reads 0.
 
 The set points exist because the lock-in result at the right bias is not zero for a shaped pulse. It
 depends on the shape, so each bank has its own set point, idle windows have theirs, and the shot
@@ -255,6 +260,13 @@ of BIAS takes precedence: an integrator step still under way when the write arri
 
 As an example, H = 16 and N = 4 give a 3.125 MHz pilot and 128-sample windows (1.28 us). With
 W = 100 the shot window covers t = 100 .. 227, and idle windows start at t = 1,124.
+
+MON_CLK may stop (section Captures). No samples arrive while it is stopped and t stands still, so a
+window that spans the stop holds samples from both sides of it. Such a window is not valid, but it
+still moves the integrator like any other. Markers are toggles, so an even number of shots during
+the stop leaves no marker, and an odd number leaves one at the restart, which places windows that
+do not line up with any shot. Windows are valid again from the marker of the first shot that starts
+after MON_CLK runs again.
 
 Adaptation
 ==========
@@ -319,9 +331,10 @@ The shadow set is copied to the active set when shot sample 0 enters the FIR whi
 pending. Sample 0 uses the new set, and the copy clears commit pending. The host commits with the
 COMMIT register, and the engine commits at the end of each pass. Host shadow writes and host commits
 are refused while ``lms_en`` is set, while ``lms_busy`` is set (from the arm to the end of the pass)
-or while a commit is pending, so a shot start never copies a half-written set. A pass that has
-started runs to its end and commits even if ``lms_en`` is cleared, and the host's writes stay
-refused until that set has been copied, so the engine can never overwrite a host write.
+or while a commit is pending, so a shot start never copies a half-written set. A capture once armed
+runs its pass and commits even if ``lms_en`` is cleared before the pass starts or while it runs,
+unless the capture is dropped or a datapath reset aborts the pass. The host's writes stay refused
+until that set has been copied, so the engine can never overwrite a host write.
 
 Alignment limit
 ---------------
@@ -389,14 +402,18 @@ the plant's delay in whole cycles, then D to the best match in whole samples. D 
 and the mean delay moved by about 5 ns, so up to half a sample of misalignment can remain after
 calibration (45 degrees at 25 MHz).
 
-With the record on whole samples the LMS converges. On a linear plant with one pole at 0.2 a
-sample, which two taps undo, sixty passes with C and D from the new calibration bring LMS_ERROR
-down 33 times and the taps to within 7 codes of 1280 and -256 (``make eco-converge``). D five
-samples off does not converge. The residual costs more than the averaged gain suggests when the
-drive has content up to the Nyquist rate. The reference model's estimate for a white drive on the
-same plant (``eco/lms_residual.py``) gives 38 times lower at no residual, 2.5 times at a quarter
-sample, with the taps far from the inverse, and no convergence at half a sample. The host should
-therefore low-pass its target shapes, as for release 1.2, and check LMS_ERROR after calibration.
+With the record on whole samples the LMS converges. On the chip bench (``make eco-converge``, the
+ECO 1 RTL with ``FIR_TAPS`` = 6), sixty passes with C = 0 and D = 2 from the new calibration,
+mu = 10 and MON_SCALE = 4,096 bring LMS_ERROR down 33 times and the taps to within 7 codes of 1280
+and -256, for an identity table, a PRBS shape that switches between two table segments (j = 80 and
+400, with a small ramp inside each), a linear plant with one pole at 0.2 a sample, which those two
+taps undo, a noiseless 12-bit monitor at the DAC's scale, and DCO and MON_CLK at 20 ns from one
+reference. D five samples off does not converge. The residual costs more than the averaged
+gain suggests when the drive has content up to the Nyquist rate. The reference model's estimate for
+a white drive on the same plant (``eco/lms_residual.py``) gives 38 times lower at no residual, 2.5
+times at a quarter sample, with the taps far from the inverse, and no convergence at half a sample.
+The host should therefore low-pass its target shapes, as for release 1.2, and check LMS_ERROR after
+calibration.
 
 **The arm comes first.** The arm must reach the MON side before the same shot's light, or the MON
 side would wait for the next shot. Both leave from the shot start (core edge t0):
@@ -600,10 +617,13 @@ Clocks and crossings
      - 50 ns or more, only during frames
      - SPI shift registers, held frame, toggles
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Insertion delay from the pad is
-at most 3.5 ns on CORE_CLK, DCO and MON_CLK, and skew at most 0.6 ns on CORE_CLK and 0.5 ns on the
-others. The clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, a Gray
-pointer, or data held still while a synchronized toggle qualifies it:
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, except that LANE_A_CK and
+LANE_B_CK take 50 ps for setup too. A lane's data and clock leave on the same DCO edge, so that
+edge's jitter is common to both. The 0.6 ns of DCO jitter is taken off the setup and hold that the
+DAC sees instead (*Dunstable-MDL ports and registers*, section Data sheet). Insertion delay from
+the pad is at most 3.5 ns on CORE_CLK, DCO and MON_CLK, and skew at most 0.6 ns on CORE_CLK and
+0.5 ns on the others. The clocks are asynchronous to each other. Every crossing is a two-flop
+synchronizer, a Gray pointer, or data held still while a synchronized toggle qualifies it:
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +739,9 @@ reset alone, because SCK runs only during frames, and chip select clears only th
    * - chip (``rst_n``)
      - Everything, including registers, coefficient sets, counters and the integrator. The lane
        clock and lane data registers take it as a synchronous reset on DCO edges, so the lane clock
-       stops high after a whole phase and the lane data show the idle code.
+       stops high after a whole phase and the lane data show the idle code. The SRAM contents
+       (table, wave banks, captures) are not reset, and after power-up they are undefined until the
+       host loads them (the captures until a capture writes them).
    * - core datapath (RESET[0])
      - Aborts the shot and any LMS pass, clears the pipeline, the FIR history, the bias window and
        the drive capture state, and resets the DAC FIFO as one unit (as a DCO reset does).
@@ -729,10 +751,12 @@ reset alone, because SCK runs only during frames, and chip select clears only th
        dropped, the core side is cleared and the read side is held. The credit (64) returns only
        after the read side's release has been synchronized back to the core. The lane clock keeps
        running, and the lane data show the idle code while the read side is in reset or not ready.
+       A running LMS pass finishes and commits, since its captures are complete before it starts.
    * - MON_CLK domain (RESET[2])
      - Aborts the shot, drops any capture, resets the monitor FIFO as one unit and the MON side
        capture state machine, and aborts the bias window. Monitor samples resume after the MON
-       side's release has been synchronized back (``mon_ready``).
+       side's release has been synchronized back (``mon_ready``). A running LMS pass finishes and
+       commits, as in a DCO reset.
    * - SCK (``spi_cs_n`` high)
      - Clears the bit counter, the shift registers and MISO at once. The held frame, the toggles and
        their synchronizers are not touched, so a frame that reached its last edge is carried out.
@@ -1102,43 +1126,31 @@ Every lane pad, clock and data alike, is driven by its own ``sg13g2_buf_8`` in i
 pad's rising delay at the slow corner into 2 pF grows from 3.07 to 3.36 ns as its input edge slows
 from 0.02 to 0.64 ns, and ``sg13g2_xnor2_1`` on its own gave 0.3 to 0.9 ns edges (run record *Port
 registers fenced by their pads*). Each lane's spine is a feed buffer at the DCO test clock mux, a
-trunk buffer at the middle of the lane and a ``sg13g2_buf_4`` tap for each pair of lane registers.
-The lane clock's toggle register sits two ``sg13g2_buf_2`` behind its tap, which sets the clock
-launch late (run record *Clock trees and the lane spines*).
+trunk buffer at the middle of the lane and an ``sg13g2_buf_8`` tap for each pair of lane
+registers, or an ``sg13g2_buf_16`` for a pair wider than 150 um or a tap further than 500 um from
+the trunk. The lane clock's toggle register and its copy hang on an ``sg13g2_buf_1`` tap with no
+launch buffer, which places the clock pad's fall near the middle of the data edges (run record
+*Fourth pass to GDS*). The lane trim stage then sizes the cells that load the lane registers for
+the window at every corner, and moves lane B's clock tap out along its trunk as an
+``sg13g2_buf_8``, trading cell delay for wire delay so that lane B stays centred at slow and
+typical (run records *Fifth pass: the flow times as the sign-off does* and *Sixth pass: the lane
+window across corners, own checks on the routed chip*).
 
-The spread measured so far, in ns against +/-0.6 ns:
+Sign-off takes the lane clocks' 50 ps of uncertainty off each side of the window, so the pads are
+held to +/-0.55 ns at every corner. The table gives the window as built and signed off, on the
+delivered ECO 2 database with the sign-off's extraction (release 1.4 run, commit 7f49392), as the
+earliest and the latest data edge against the clock pad's fall, in ns:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 14 14 14 14 20
+=====  ================  ================
+Lane   Slow              Fast
+=====  ================  ================
+A      -0.548, +0.531    -0.193, +0.501
+B      -0.545, +0.542    -0.209, +0.494
+=====  ================  ================
 
-   * - Database
-     - Lane A, slow
-     - Lane B, slow
-     - Lane A, fast
-     - Lane B, fast
-     - Run record
-   * - placed with fences, ideal clocks
-     - -0.493, +0.598
-     - -0.494, +0.595
-     - -0.190, +0.509
-     - -0.189, +0.511
-     - *Lane pad spread at placement*
-   * - clock tree with lane spines, wiring estimated
-     - -0.658, +0.623
-     - -0.642, +0.650
-     - -0.227, +0.583
-     - -0.218, +0.602
-     - *Clock trees and the lane spines*
-
-On the clock tree both lanes fail at the slow corner, and lane B at the fast corner by 2 ps. The
-budget above gave the OCV 0.92 ns of the window, on about 4.6 ns after the spine. As built, about
-5 ns of each pad's path is not shared with the clock pad's path (the tap, the register, the lane
-gate, the pad driver and the pad), the OCV on it takes about 1.0 ns, and the slow window is 1.28 ns
-wide against 1.2 ns. The launch offset centres the slow window, but the window itself must be
-narrowed by a shorter unshared path. This is open. Sign-off also applies the lane clocks'
-0.6 ns setup uncertainty to the window, which takes its whole early half, so there the window
-cannot be met with the kit's pads at all (run record *Third pass to GDS*).
+Both lanes meet the window. The least room is at slow, 2 ps on lane A's earliest edge and 8 ps on
+lane B's latest, and sign-off finds 7 ps on lane A at the typical corner. Every pad is listed in
+the lane table of *Dunstable-MDL ports and registers*, section Data sheet.
 
 Monitor ADC capture
 ===================
