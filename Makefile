@@ -20,30 +20,24 @@ MONITOR_RESET_MESSAGES := "acknowledge without an open arm" "after the MON_CLK r
     "without a shot" "has no flagged entry" "not one rising and the next falling" "after 000" "not the first pair taken" \
     "while the MON side is in reset" "MON side not clear at its release" "not empty at mon_ready" \
     "monitor FIFO write Gray pointer stepped" "monitor FIFO read Gray pointer stepped" "monitor entries in 100 core cycles"
-# The unit benches read the release's sources, or with SRC the ECO's patched copy
+# The unit benches read the sources under SRC
 SRC := .
 SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 CSR := $(SRC)/rtl/csr.sv $(wildcard $(SRC)/rtl/revision_bit.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-release test-eco test-eco2 test-flow model units function flow-place checks signoff signoff-steps flow-gds flow-extract own-tree own-final function-final layout-png clean \
-        eco-src eco-synth eco-model eco-units eco-function eco-gds eco-own eco-function-final eco-spread-release eco-converge \
-        eco-src-copy eco2-src-copy eco2-src eco2-synth eco2-model eco2-units eco2-function eco2-gds eco2-own eco2-function-final
+.PHONY: test test-release test-flow model units unit-runs function flow-place checks signoff signoff-steps flow-gds flow-extract own-tree \
+        own-final function-final layout-png clean
 
-# The test command that CI runs. Its four parts share no build folder and run side by side,
-# each in order and with its output kept together. Every level gets the lock, design and bench
-# checks; coverage and mutants run on the release RTL and on ECO 2's, which holds ECO 1's.
+# The test command that CI runs. Its two parts share no build folder and run side by side, each
+# in order and with its output kept together: the model, the unit benches and the sign-off's
+# function checks on the RTL, and the flow through placement with its early sign-off and the
+# own checks on the placed database.
 test:
-	$(MAKE) -j4 --output-sync=recurse test-release test-eco test-eco2 test-flow
+	$(MAKE) -j2 --output-sync=recurse test-release test-flow
 
 test-release:
 	$(MAKE) -j1 model units function
-
-test-eco:
-	$(MAKE) -j1 eco-model eco-units eco-function ECO_FUNCTION_CHECKS=lock,design,bench
-
-test-eco2:
-	$(MAKE) -j1 eco2-model eco2-units eco2-function
 
 test-flow:
 	$(MAKE) -j1 flow-place checks
@@ -58,7 +52,9 @@ unit = mkdir -p $(UNITS) && iverilog -g2012 -DFUNCTIONAL -o $(UNITS)/$(1).vvp $(
        vvp -n $(UNITS)/$(1).vvp $(3) | tee $(UNITS)/$(1).log | tail -3 && \
        grep -q PASS $(UNITS)/$(1).log && ! grep -qE '^(FAIL|ERROR)|BENCH FAIL' $(UNITS)/$(1).log
 
-units:
+units: unit-runs eco-light eco2-resets eco3-benches
+
+unit-runs:
 	$(call unit,datapath,$(SRC)/tests/datapath_tb.sv $(SRC)/rtl/wave_player.sv $(SRC)/rtl/linearizer.sv $(SRC)/rtl/fir.sv $(SRC)/rtl/dac_fifo.sv \
 	  $(SRC)/rtl/sram_sp_512x32.sv $(SYNC) $(SRC)/rtl/reset_sync.sv $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/cell_lane_gate.sv $(SRAM_SP) $(CELLS))
 	$(call unit,datapath_late,$(SRC)/tests/datapath_tb.sv $(SRC)/rtl/wave_player.sv $(SRC)/rtl/linearizer.sv $(SRC)/rtl/fir.sv $(SRC)/rtl/dac_fifo.sv \
@@ -124,24 +120,21 @@ flow-place:
 checks: flow-place
 	$(MAKE) -j1 -C checks scan-shift xprop utilization selftest
 
-# Every level from a clean checkout to GDS, the project's own scripts and the whole sign-off.
-# Steps that do not wait for each other run side by side: both ECOs' sources, models, unit benches
-# and syntheses beside the release flow, and each level's sign-off and own checks beside the next
-# ECO's stages. The router keeps cores 7 to 14 (ROUTE_CPUS in flow/config.mk), and the sign-off
-# runs and own checks take cores 0 to 6. The sign-off runs take turns, since each one writes the
-# run record as it ends. It keeps going past a failing step (make -k) and fails at the end if any
-# step failed.
+# The chip from a clean checkout to GDS, the project's own scripts and the whole sign-off. The
+# model and the unit benches run beside the flow, and the own checks beside the sign-off. The
+# router keeps cores 7 to 14 (ROUTE_CPUS in flow/config.mk), and the sign-off and own checks take
+# cores 0 to 6. It keeps going past a failing step (make -k) and fails at the end if any step
+# failed.
 SIDE := taskset -c 0-6
 SIGNOFF_RUN := flock $(CURDIR)/build/signoff.lock $(SIDE) signoff run -j 7
 signoff:
 	mkdir -p build
-	$(MAKE) -k -j8 signoff-steps
+	$(MAKE) -k -j4 signoff-steps
 
-signoff-steps: model units flow-gds own-tree own-final function-final eco-model eco-units eco-gds eco-own eco-function-final \
-    eco-spread-release eco-converge eco2-model eco2-units eco2-gds eco2-own eco2-function-final
+signoff-steps: model units flow-gds own-tree own-final function-final
 
 flow-gds: flow-place
-	$(MAKE) -j1 -C flow cts grt route eco trim clock-eco final gds
+	$(MAKE) -j1 -C flow cts spares grt route eco trim clock-eco final gds
 
 # Clock insertion and skew on the routed database, with the flow's own extraction of it at
 # slow and fast (the sign-off's SPEF), then the report on its bad inputs. A miss here fails
@@ -157,14 +150,15 @@ own-tree: flow-extract
 	$(SIDE) $(MAKE) -j1 -C checks clock-report-bad || status=1; \
 	exit $$status
 
-# The checks on the placed database as CI runs them, then utilization, scan shift and the
-# four-state reset on the routed one, after the trees, the shift hold buffers, the ECO and
-# the lane trim
+# The checks on the placed database as CI runs them, then utilization, scan shift, the four-state
+# reset and the spare table on the routed one, after the trees, the spares, the shift hold buffers,
+# the ECO and the lane trim, with the spares' bad inputs
 own-final: flow-gds
 	status=0; \
 	$(SIDE) $(MAKE) -j1 -C checks all || status=1; \
-	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift xprop-place UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 \
-	    SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final BUILD=$(CURDIR)/build/checks/final || status=1; \
+	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift scan-shift-spare-bad xprop-place spare-table spare-table-bad \
+	    UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final \
+	    BUILD=$(CURDIR)/build/checks/final || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for the commit that follows it.
@@ -178,187 +172,25 @@ function-final: flow-gds
 	    SPREAD_SPEF=$(CURDIR)/build/signoff/full/parasitics || status=1; \
 	exit $$status
 
-# The README's picture of the routed chip, drawn from the GDS of the database that goes to chip
-# assembly (release 1.4: the ECO 2 database)
-layout-png: eco2-gds
-	klayout -zz -rd gds=$(CURDIR)/build/eco2/eco2_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
+# The README's picture of the routed chip, drawn from its GDS
+layout-png: flow-gds
+	klayout -zz -rd gds=$(CURDIR)/build/flow/6_final.gds -rd out=$(CURDIR)/runs/layout.png -r flow/chip_png.py
 
 clean:
-	rm -rf build/units build/signoff build/flow build/eco1 build/eco2
+	rm -rf build/units build/signoff build/flow build/checks build/views
 
-# ECO 1
-# The release's RTL, bench, tests and model stay frozen. The ECO's change is one patch
-# (eco/eco1.patch), applied here to a copy under build/eco1/src. The copy is renewed file by
-# file only where its content changed, so that the stages after it keep their dates.
-ECO := build/eco1
-ECO_SRC := $(ECO)/src
-ECO_FILES := rtl tb tests model design.json
 
-# CI's parts call it side by side, so one copy runs at a time.
-eco-src:
-	mkdir -p $(ECO)
-	flock $(ECO)/src.lock $(MAKE) --no-print-directory eco-src-copy
-
-eco-src-copy:
-	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
-	cp -r $(ECO_FILES) $(ECO)/src.new/
-	patch -s -p1 -d $(ECO)/src.new < eco/eco1.patch
-	find $(ECO)/src.new -name '*.orig' -delete
-	rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO)/src.new
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
-
-# The patched RTL through the release's own synthesis script
-eco-synth: eco-src
-	$(MAKE) -j1 -C flow BUILD=$(CURDIR)/$(ECO) \
-	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
-	    $(CURDIR)/$(ECO)/1_synth.v
-
-# Hand-off views under build/views (views/Makefile). Release 1.4 is release 1.3 with ECO 2, so
-# they come from the ECO 2 database, with ECO 1's crossing bound in the functional SDC;
-# views-release-1.3 writes release 1.3's from the ECO 1 database under build/views_1_3, and
-# views-release-1.2 release 1.2's from build/flow under build/views_1_2. views-docs writes the
-# pinout, the data sheet and the spare-cell table into doc/ (VIEWS_RUN names the run).
-VIEWS_ECO1 = VIEWS_DB=$(CURDIR)/$(ECO)/eco1_final.odb VIEWS_GDS=$(CURDIR)/$(ECO)/eco1_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
-VIEWS_ECO2 = VIEWS_DB=$(CURDIR)/build/eco2/eco2_final.odb VIEWS_GDS=$(CURDIR)/build/eco2/eco2_final.gds FUNC_SDC_EXTRA=eco/crossings.sdc
+# Hand-off views under build/views (views/Makefile), from the release database. views-docs writes
+# the pinout, the data sheet and the spare-cell table into doc/ (VIEWS_RUN names the run).
 VIEWS_RUN ?=
-.PHONY: views views-docs views-release-1.3 views-release-1.2
+.PHONY: views views-docs
 views:
-	$(MAKE) -C views $(VIEWS_ECO2)
+	$(MAKE) -C views
 
 views-docs:
-	$(MAKE) -C views docs $(VIEWS_ECO2)
-	$(MAKE) -j1 -C checks spare-table SPARE_DB=$(CURDIR)/build/eco2/eco2_final.odb SPARE_OUT=$(CURDIR)/doc/spare_cells.rst \
-	    SPARE_RUN="$(VIEWS_RUN)" BUILD=$(CURDIR)/build/eco2/checks
+	$(MAKE) -C views docs
+	$(MAKE) -j1 -C checks spare-table SPARE_DB=$(CURDIR)/build/flow/6_final.odb SPARE_OUT=$(CURDIR)/doc/spare_cells.rst \
+	    SPARE_RUN="$(VIEWS_RUN)" BUILD=$(CURDIR)/build/checks/final
 
-views-release-1.3:
-	$(MAKE) -C views $(VIEWS_ECO1) VIEWS_OUT=$(CURDIR)/build/views_1_3
-
-views-release-1.2:
-	$(MAKE) -C views VIEWS_OUT=$(CURDIR)/build/views_1_2
-
-# The patched copy's model, unit benches and the ECO level's function checks
-eco-model: eco-src
-	python3 -m unittest discover -s $(ECO_SRC)/model
-	python3 $(ECO_SRC)/model/make_cases.py --check
-
-eco-units: eco-src
-	$(MAKE) -j1 -f Makefile -f eco/units.mk units eco-light SRC=$(ECO_SRC) UNITS=$(CURDIR)/$(ECO)/units
-
-ECO_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
-eco-function: eco-src
-	signoff run signoff/dunstable_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff/eco1_function
-
-# ECO 1 on the release database (eco/Makefile): cones, placement, clock leaves, scan, repair,
-# routing, fill, GDS and extraction
-eco-gds: flow-extract eco-synth
-	$(MAKE) -j1 -C eco final gds extract
-
-# The project's own scripts on the ECO database: insertion and skew on its extraction, the
-# lane window at every corner, utilization, scan shift through every chain and the four-state
-# reset on the ECO's RTL, netlist and routed database
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
-eco-own: eco-gds
-	status=0; \
-	$(SIDE) $(MAKE) -j1 -C eco clock-report lanes-final || status=1; \
-	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift xprop-rtl xprop-synth xprop-place UTIL_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
-	    UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO)/eco1_final.odb XPROP_STAGE=eco1 XPROP_SYNTH=$(CURDIR)/$(ECO)/1_synth.v \
-	    RTL_FILES="$(ECO_RTL)" BUILD=$(CURDIR)/$(ECO)/checks || status=1; \
-	exit $$status
-
-# The ECO level's sign-off, then the board's lane table from its extraction
-eco-function-final: eco-gds
-	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco1.toml --out build/signoff/eco1_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -j1 -C flow pad-spread BUILD=$(CURDIR)/$(ECO) SPREAD_DB=$(CURDIR)/$(ECO)/eco1_final.odb \
-	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco1_full/parasitics || status=1; \
-	exit $$status
-
-# The ECO's spread runs on the release 1.2 RTL: a copy of the project with the patched bench and
-# only those runs, judged by the sign-off's bench check (design review E2). It prints the
-# release's light-to-record spread as a figure and holds it to no limit.
-RELEASE_SPREAD := $(ECO)/release_spread
-eco-spread-release: eco-src
-	rm -rf $(RELEASE_SPREAD) && mkdir -p $(RELEASE_SPREAD)
-	cp -r rtl doc flow constraints model tests signoff design.json $(RELEASE_SPREAD)/
-	cp -r $(ECO_SRC)/tb $(RELEASE_SPREAD)/
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=spread", \
-	    "+test=spread +mon_duty=45"]; open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(RELEASE_SPREAD)/design.json
-	cd $(RELEASE_SPREAD) && $(SIDE) signoff run -j 4 signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/release_spread
-
-# LMS convergence after the new calibration (design review E4). A further bench and model patch,
-# eco/lms_converge.patch, goes on a copy of the ECO's sources, and the sign-off's bench check runs
-# only that run there, since the ECO level's bench already holds its limit of twelve runs. The
-# model's convergence tests run first, then eco/lms_residual.py, the model's estimate for a plant
-# sampled part of a sample late. CONVERGE_ARGS=+break_align=5 puts D five samples off its
-# calibration, which the run must fail (CONVERGE_NAME keeps that copy apart).
-CONVERGE_NAME ?= converge
-CONVERGE := $(ECO)/$(CONVERGE_NAME)
-CONVERGE_ARGS ?=
-eco-converge: eco-src
-	rm -rf $(CONVERGE) && mkdir -p $(CONVERGE)
-	cp -r $(ECO_SRC)/. $(CONVERGE)/
-	cp -r doc flow constraints signoff $(CONVERGE)/
-	patch -s -p1 -d $(CONVERGE) < eco/lms_converge.patch
-	python3 -m unittest discover -s $(CONVERGE)/model
-	python3 eco/lms_residual.py $(CONVERGE)/model
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [sys.argv[2]]; \
-	    open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $(CONVERGE)/design.json "+test=lms_converge +light_record $(CONVERGE_ARGS)"
-	cd $(CONVERGE) && $(SIDE) signoff run -j 4 signoff/dunstable.toml --only bench --out $(CURDIR)/build/signoff/eco1_$(CONVERGE_NAME)
-
-# ECO 2
-# ECO 2's change is one more patch (eco/eco2.patch), applied on top of ECO 1's patched copy to a
-# copy under build/eco2/src, renewed file by file as ECO 1's is.
-ECO2 := build/eco2
-ECO2_SRC := $(ECO2)/src
-
-eco2-src: eco-src
-	mkdir -p $(ECO2)
-	flock $(ECO2)/src.lock $(MAKE) --no-print-directory eco2-src-copy
-
-eco2-src-copy:
-	rm -rf $(ECO2)/src.new && mkdir -p $(ECO2)/src.new $(ECO2_SRC)
-	cp -r $(addprefix $(ECO_SRC)/,$(ECO_FILES)) $(ECO2)/src.new/
-	patch -s -p1 -d $(ECO2)/src.new < eco/eco2.patch
-	find $(ECO2)/src.new -name '*.orig' -delete
-	rsync -rc --delete $(ECO2)/src.new/ $(ECO2_SRC)/
-	rm -rf $(ECO2)/src.new
-	python3 eco/design_json.py $(ECO2_SRC)/design.json $(ECO2_SRC) $(ECO2)/design.json
-
-eco2-synth: eco2-src
-	$(MAKE) -j1 -C flow BUILD=$(CURDIR)/$(ECO2) \
-	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' | sed 's|build/|$(CURDIR)/build/|g')" \
-	    $(CURDIR)/$(ECO2)/1_synth.v
-
-eco2-model: eco2-src
-	python3 -m unittest discover -s $(ECO2_SRC)/model
-	python3 $(ECO2_SRC)/model/make_cases.py --check
-
-eco2-units: eco2-src
-	$(MAKE) -j1 -f Makefile -f eco/units.mk -f eco/units2.mk units eco-light eco2-resets SRC=$(ECO2_SRC) UNITS=$(CURDIR)/$(ECO2)/units
-
-eco2-function: eco2-src
-	signoff run signoff/dunstable_eco2.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco2_function
-
-# ECO 2 on the ECO 1 database (eco/eco2.mk): tie pairs, cones, placement, repair, spares,
-# routing, fill, GDS and extraction
-eco2-gds: eco-gds eco2-synth
-	$(MAKE) -j1 -C eco -f eco2.mk final gds extract
-
-# The project's own scripts on the ECO 2 database: insertion and skew on its extraction, the lane
-# window at every corner, the spare table, utilization, scan shift through every chain (with the
-# spares' bad input) and the four-state reset on ECO 2's RTL, netlist and routed database
-ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))' 2>/dev/null)
-eco2-own: eco2-gds
-	status=0; \
-	$(SIDE) $(MAKE) -j1 -C eco -f eco2.mk clock-report lanes-final spare-table || status=1; \
-	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift scan-shift-spare-bad spare-table-bad xprop-rtl xprop-synth xprop-place \
-	    UTIL_DB=$(CURDIR)/$(ECO2)/eco2_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/$(ECO2)/eco2_final.odb XPROP_STAGE=eco2 \
-	    XPROP_SYNTH=$(CURDIR)/$(ECO2)/1_synth.v RTL_FILES="$(ECO2_RTL)" BUILD=$(CURDIR)/$(ECO2)/checks || status=1; \
-	exit $$status
-
-# The ECO 2 level's sign-off, then the board's lane table from its extraction
-eco2-function-final: eco2-gds
-	status=0; $(SIGNOFF_RUN) signoff/dunstable_eco2.toml --out build/signoff/eco2_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -j1 -C flow pad-spread BUILD=$(CURDIR)/$(ECO2) SPREAD_DB=$(CURDIR)/$(ECO2)/eco2_final.odb \
-	    SPREAD_SPEF=$(CURDIR)/build/signoff/eco2_full/parasitics || status=1; \
-	exit $$status
+# Unit benches that the light toggle, the CSR resets and the lock-in's light marker brought
+include eco/units.mk eco/units2.mk eco/units3.mk

@@ -2,6 +2,7 @@
   "top": "dunstable",
   "files": [
     "rtl/sync2.sv",
+    "rtl/sync2_fall.sv",
     "rtl/reset_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
@@ -10,6 +11,7 @@
     "rtl/sram_tp_512x32.sv",
     "rtl/clock_reset.sv",
     "rtl/spi_slave.sv",
+    "rtl/revision_bit.sv",
     "rtl/csr.sv",
     "rtl/wave_player.sv",
     "rtl/linearizer.sv",
@@ -68,12 +70,12 @@
       "+test=resets,first_shot",
       "+test=min_resets,release_edge +seed=3",
       "+test=min_resets +seed=7",
-      "+test=commit",
-      "+test=lms,dco_capture",
-      "+test=bias",
-      "+test=bank_write",
+      "+test=commit,test_mode",
+      "+test=lms,dco_capture +light_record",
+      "+test=bias,bank_write",
       "+test=lanes +seed=2",
-      "+test=test_mode"
+      "+test=spread,light_resets +light_record",
+      "+test=spread +mon_duty=45 +light_record"
     ]
   },
   "spec": "doc/plan.rst",

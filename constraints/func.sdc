@@ -94,7 +94,9 @@ set_false_path -hold -from $static_inputs
 # CORE_CLK, DCO, MON_CLK and SCK are asynchronous. Every crossing between them is a Gray
 # pointer, a two-flop synchroniser or data held still while a synchronised toggle
 # qualifies it, so each is bounded by the shorter period of its two clocks (8.695 ns
-# against CORE_CLK) and has no hold relation. The SCK-domain reset release, timed as
+# against CORE_CLK) and has no hold relation. The light toggle goes from DCO into the MON_CLK
+# synchronisers, rising and falling, and the same bound keeps its wire well inside the 10 ns
+# half-cycle that the falling synchroniser samples in. The SCK-domain reset release, timed as
 # recovery against SCK, falls under the CORE_CLK to SCK bound.
 # spi_cs_n also enters the CORE_CLK domain through a synchroniser (the SCK-domain reset
 # release). Its bound counts from the SCK edge, so it is the pin's own 20 ns input delay
@@ -104,7 +106,7 @@ set_max_delay 28.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_c
 # Chip-select crossing into CORE_CLK: bounded, no hold relation (see above)
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks CORE_CLK]
 
-foreach {from to} {CORE_CLK DCO DCO CORE_CLK CORE_CLK MON_CLK MON_CLK CORE_CLK CORE_CLK SCK SCK CORE_CLK} {
+foreach {from to} {CORE_CLK DCO DCO CORE_CLK CORE_CLK MON_CLK MON_CLK CORE_CLK CORE_CLK SCK SCK CORE_CLK DCO MON_CLK} {
     # Crossing bound between asynchronous clocks (see above)
     set_max_delay 8.695 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     # Crossing: no hold relation between asynchronous clocks (see above)

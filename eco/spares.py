@@ -1,4 +1,4 @@
-# ECO 2 spare groups: gates and a scan flop with tied inputs and open outputs, for metal-only fixes
+# Spare groups: gates and a scan flop with tied inputs and open outputs, for metal-only fixes
 import math
 import os
 import re
@@ -15,7 +15,9 @@ env = os.environ
 build = env["BUILD"]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/eco2_5_shift.odb")
+stage_from = env.get("SPARES_FROM", "eco2_5_shift")
+stage_to = env.get("SPARES_TO", "eco2_5_spares")
+design.readDb(f"{build}/{stage_from}.odb")
 block = design.getBlock()
 db = design.getDb()
 um = block.getDbUnitsPerMicron()
@@ -155,7 +157,7 @@ def add(name, master):
     return inst
 
 
-report = open(f"{build}/reports/eco2_5_spares.txt", "w")
+report = open(f"{build}/reports/{stage_to}.txt", "w")
 area = 0
 for group in groups:
     x, y = targets[group]
@@ -220,6 +222,12 @@ print(line)
 report.write(line + "\n")
 report.close()
 
+# In the flow the spares go in before routing and its repairs, so they are held from here on
+if env.get("SPARES_HOLD") == "1":
+    for item in [inst for inst in block.getInsts() if inst.getName().startswith("spare_")] + \
+            [net for net in block.getNets() if net.getName().startswith("spare_")]:
+        item.setDoNotTouch(True)
+
 design.evalTclString("global_connect")
 design.evalTclString("check_placement -verbose")
-design.writeDb(f"{build}/eco2_5_spares.odb")
+design.writeDb(f"{build}/{stage_to}.odb")

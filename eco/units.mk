@@ -1,4 +1,4 @@
-# ECO 1 unit benches: read after the top Makefile by make eco-units, with SRC the patched copy
+# Unit benches of the light toggle and the record tied to it, read at the end of the top Makefile
 
 # The light rule replaces the record's old start from the flagged entry
 MONITOR_BREAKS := $(MONITOR_BREAKS) +break_phase=1 +break_ref=1

@@ -1,4 +1,4 @@
-# ECO 2 unit benches: read after the top Makefile and eco/units.mk, with SRC the patched copy
+# Unit benches of the CSR resets in pairs, read at the end of the top Makefile
 
 # CSR resets in pairs and all three together over the DAC FIFO and monitor crossings
 CSR_RESET_FILES = $(SRC)/tests/csr_reset_tb.sv $(SRC)/rtl/clock_reset.sv $(SRC)/rtl/dac_fifo.sv $(SRC)/rtl/monitor.sv $(SYNC) \

@@ -23,6 +23,9 @@ DONT_USE     = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 # margins the global-route trial of this pass stood at 25% (52.29% at global route).
 UTILIZATION   = 0.52
 GROWTH        = 1.25
+# Release 1.5 keeps release 1.2's core, which that formula gave for the release RTL, so that the
+# keep-out, the macros, the grid and the pads stand where the integration notes place them.
+CORE_SIDE     = 1689.66
 KEEPOUT_RATIO = 0.2
 MACRO_HALO    = 40
 EDGE_STRIP    = 60
@@ -119,6 +122,16 @@ GRT_HOLD_MARGIN = 0.05
 # 0.1 ns it took 624 buffers for 576 endpoints under the margin, against about 30 that
 # missed (global-route trial of this pass).
 SHIFT_HOLD_MARGIN = 0.02
+# Spares
+# Eight groups of gates and a scan flop, with tied inputs and open outputs, for metal-only
+# fixes: five CORE_CLK groups on a k-means split of its registers and one each for DCO,
+# MON_CLK and SCK. The DCO group and its tie nets keep this far from the DCO tree and the
+# lane spines.
+SPARE_GROUPS = core1 core2 core3 core4 core5 dco mon spi
+SPARE_CLOCK_CLEARANCE_UM = 60
+SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+              sg13g2_buf_1 sg13g2_inv_1 sg13g2_inv_1
+
 # Timing ECO on the routed database, on extracted wiring
 # The flow's extraction now reads as the sign-off's does (rc.tcl: the kit's cut resistances,
 # the corner's capacitance scale, the sign-off's cell views), where before it read paths

@@ -1,6 +1,6 @@
 # Global routing with antenna protection, then fill cells
 source $::env(FLOW)/corners.tcl
-load_stage 4_3_shift_hold
+load_stage 4_4_spares
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]

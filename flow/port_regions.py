@@ -22,7 +22,15 @@ core = tuple(value / um for value in (core_box.xMin(), core_box.yMin(), core_box
 # Ties next to their loads
 # Synthesis leaves a single tie cell of each kind for the whole chip. Its net then crosses
 # the die with a slew of several ns, and the timer carries that slew into every gate on it,
-# the lane data gates too. One tie per load keeps the constants local.
+# the lane data gates too. One tie per load keeps the constants local. The revision bits' tie
+# pairs stay as they are, the idle cell of each pair too (dont_touch, which the repair passes by),
+# so that a metal-only change can move a bit to the other cell.
+for inst in block.getInsts():
+    if ".u_bit.u_" in inst.getName():
+        inst.setDoNotTouch(True)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+                iterm.getNet().setDoNotTouch(True)
 design.evalTclString("repair_tie_fanout sg13g2_tiehi/L_HI")
 design.evalTclString("repair_tie_fanout sg13g2_tielo/L_LO")
 

@@ -326,6 +326,36 @@ def lms_pass(drive_s, drive_x, monitor, align, scale, mu, active):
     return LmsResult(error, accumulators, deltas, taps, lms_error)
 
 
+# monitor record timing
+
+# ECO 1: the record starts from the light toggle's flip. A rising-edge and a falling-edge
+# synchroniser both sample the toggle, and the first edge of either kind that sees the flip
+# sets the record's phase. The record's first sample is that edge's sample C + 1 periods
+# later, so the light-to-record delay spreads over the longer MON_CLK half cycle.
+MON_PERIOD_NS = 20.0
+
+
+def first_edge_after(time_ns, first_edge_ns, period_ns):
+    steps = np.floor((time_ns - first_edge_ns) / period_ns) + 1
+    return first_edge_ns + steps * period_ns
+
+
+def record_start_ns(flip_ns, c, period_ns=MON_PERIOD_NS, high_ns=MON_PERIOD_NS / 2, rise_ns=0.0):
+    """Time of the record's first sample for a flip at flip_ns; MON_CLK rises at rise_ns + k * period_ns
+    and falls high_ns later. A flip exactly on an edge is taken by the next one."""
+    rise = first_edge_after(flip_ns, rise_ns, period_ns)
+    fall = first_edge_after(flip_ns, rise_ns + high_ns, period_ns)
+    return min(rise, fall) + (c + 1) * period_ns
+
+
+def alignment_gain(frequency_hz, spreads_ns):
+    """Gain of a plant response averaged over independent uniform alignment spreads"""
+    gain = 1.0
+    for spread in spreads_ns:
+        gain *= np.sinc(frequency_hz * spread * 1e-9)
+    return float(gain)
+
+
 # modulator and monitor plant
 
 # raised-sine modulator, quadrature at mid-scale

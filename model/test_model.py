@@ -371,3 +371,27 @@ class BiasLoopTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class RecordTimingTest(unittest.TestCase):
+    def delays(self, high_ns, c=3):
+        flips = [0.05 * k for k in range(800)]
+        return [model.record_start_ns(flip, c, high_ns=high_ns) - flip for flip in flips]
+
+    def test_spread_is_the_half_cycle(self):
+        delays = self.delays(10.0)
+        self.assertAlmostEqual(max(delays) - min(delays), 10.0, delta=0.06)
+        self.assertGreater(min(delays), 4 * model.MON_PERIOD_NS)
+
+    def test_spread_follows_the_longer_half_cycle(self):
+        for high in (9.0, 11.0):
+            delays = self.delays(high)
+            self.assertAlmostEqual(max(delays) - min(delays), 11.0, delta=0.06)
+
+    def test_averaged_gain(self):
+        release = [8.695, 20.0]
+        self.assertAlmostEqual(model.alignment_gain(10e6, release), 0.92, delta=0.005)
+        self.assertAlmostEqual(model.alignment_gain(25e6, release), 0.59, delta=0.005)
+        self.assertAlmostEqual(model.alignment_gain(10e6, [10.0]), 0.98, delta=0.005)
+        self.assertAlmostEqual(model.alignment_gain(25e6, [10.0]), 0.90, delta=0.005)
+        self.assertAlmostEqual(model.alignment_gain(50e6, [10.0]), 0.64, delta=0.005)

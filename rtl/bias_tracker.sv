@@ -12,7 +12,7 @@ module bias_tracker (
   input  logic        scan_en,
 
   input  logic        mon_valid,
-  input  logic        mon_marker,
+  input  logic [1:0]  mon_marker,
   input  logic [11:0] mon_first,
   input  logic [11:0] mon_second,
   input  logic        mon_ready,
@@ -42,11 +42,12 @@ module bias_tracker (
   output logic        bias_clamped_evt
 );
 
-  // Sample serialiser
+  // Sample serialiser. The marker sits on the entry's first or second sample.
   logic        sample_valid_q;
   logic        sample_marker_q;
   logic [11:0] sample_q;
   logic        second_pending_q;
+  logic        second_marker_q;
   logic [11:0] second_q;
 
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
@@ -55,16 +56,18 @@ module bias_tracker (
       sample_marker_q  <= 1'b0;
       sample_q         <= '0;
       second_pending_q <= 1'b0;
+      second_marker_q  <= 1'b0;
       second_q         <= '0;
     end else if (mon_valid) begin
       sample_valid_q   <= 1'b1;
-      sample_marker_q  <= mon_marker;
+      sample_marker_q  <= mon_marker[0];
       sample_q         <= mon_first;
       second_pending_q <= 1'b1;
+      second_marker_q  <= mon_marker[1];
       second_q         <= mon_second;
     end else begin
       sample_valid_q   <= second_pending_q;
-      sample_marker_q  <= 1'b0;
+      sample_marker_q  <= second_pending_q & second_marker_q;
       sample_q         <= second_q;
       second_pending_q <= 1'b0;
     end
@@ -103,7 +106,7 @@ module bias_tracker (
     end else begin
       window_length_q <= {pilot_half, 1'b0} * bias_periods;
       period_q        <= {pilot_half, 1'b0};
-      shot_fits_q     <= ({7'd0, bias_offset} + window_length_q) <= 17'd1024;
+      shot_fits_q     <= ({8'd0, bias_offset} + {1'b0, window_length_q}) <= 18'd1024;
       windows_on_q    <= (pilot_half != 8'd0) && (bias_periods != 8'd0);
       idle_start_q    <= {1'b1, bias_offset};
     end
@@ -275,6 +278,7 @@ module bias_tracker (
 
   // Window result
   logic               result_valid_q;
+  logic               result_live_q;
   logic signed [31:0] result_i_q;
   logic signed [31:0] result_q_q;
   logic [31:0]        result_p_q;
@@ -284,12 +288,14 @@ module bias_tracker (
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       result_valid_q    <= 1'b0;
+      result_live_q     <= 1'b0;
       result_i_q        <= '0;
       result_q_q        <= '0;
       result_p_q        <= '0;
       result_setpoint_q <= '0;
     end else begin
       result_valid_q <= finish;
+      result_live_q  <= finish & ~bias_wr;
       if (finish) begin
         result_i_q        <= next_i;
         result_q_q        <= next_q;
@@ -387,6 +393,7 @@ module bias_tracker (
   logic               divide_negative_q;
   logic [15:0]        divide_setpoint_q;
   logic               divide_done_q;
+  logic               divide_live_q;
   logic signed [34:0] remainder_shift;
   logic signed [34:0] remainder_next;
 
@@ -405,8 +412,14 @@ module bias_tracker (
       divide_negative_q <= 1'b0;
       divide_setpoint_q <= '0;
       divide_done_q     <= 1'b0;
+      divide_live_q     <= 1'b0;
     end else begin
       divide_done_q <= 1'b0;
+      if (accept) begin
+        divide_live_q <= result_live_q & ~bias_wr;
+      end else if (bias_wr) begin
+        divide_live_q <= 1'b0;
+      end
       if (accept) begin
         divider_busy_q <= 1'b1;
       end else if (check_valid_q) begin
@@ -462,8 +475,8 @@ module bias_tracker (
 
   assign shifted = error_q >>> bias_gain;
 
-  // A host write of BIAS cancels an update in flight, because that update was formed from the
-  // integrator value the write replaces.
+  // A host write of BIAS discards the step of every window that has ended and not yet been
+  // applied. divide_live_q carries that from the window's last sample through the divider.
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       error_valid_q <= 1'b0;
@@ -473,7 +486,7 @@ module bias_tracker (
       sum_valid_q   <= 1'b0;
       total_q       <= '0;
     end else begin
-      error_valid_q <= divide_done_q & bias_en & ~bias_wr;
+      error_valid_q <= divide_done_q & divide_live_q & bias_en & ~bias_wr;
       step_valid_q  <= error_valid_q & ~bias_wr;
       sum_valid_q   <= step_valid_q & ~bias_wr;
       if (divide_done_q) begin

@@ -21,6 +21,7 @@ module csr #(
     input  logic [15:0]           rd_addr,
     output logic                  rd_done,
     output logic [31:0]           rd_data,
+    output logic [3:0]            rd_revision,
 
     // Configuration
     output logic                  play_en,
@@ -125,9 +126,11 @@ module csr #(
     localparam logic [5:0] ADDR_MON_SCALE     = 6'h17;
     localparam logic [5:0] ADDR_LMS_ERROR     = 6'h18;
     localparam logic [5:0] ADDR_LMS_PASSES    = 6'h19;
+    localparam logic [5:0] ADDR_REVISION      = 6'h1A;
 
     localparam logic [31:0] CHIP_ID   = 32'h4D44_4C00 | 32'(FIR_TAPS);
     localparam logic [4:0]  TAP_COUNT = 5'(FIR_TAPS);
+    localparam logic [3:0]  REVISION  = 4'd2;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -362,6 +365,22 @@ module csr #(
             end
         end
     end
+
+    // Revision number
+    // Each bit is a tie pair, so that a metal-only ECO can step the number by moving one Metal1
+    // connection. The bits must not be replaced by constants. The number joins the read answer
+    // in the SPI slave rather than the register multiplexer, whose cones an ECO would copy whole.
+    logic [3:0] revision;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_revision
+        revision_bit #(
+            .VALUE (REVISION[k])
+        ) u_bit (
+            .y (revision[k])
+        );
+    end
+
+    assign rd_revision = (req_addr == 16'(ADDR_REVISION)) ? revision : 4'd0;
 
     // Register read
     logic [6:0]  sticky_q;

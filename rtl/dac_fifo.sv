@@ -3,11 +3,16 @@
 // count in samples that the wave player checks before each pair. The DCO side waits until
 // the FIFO is full after every reset, then reads one entry per DCO cycle onto lanes A and B.
 // Both sides are reset together as one unit, and the lane registers only by the chip reset.
+// ECO 1: each entry carries a flag beside its pair, set when the even code is shot sample 0.
+// The DCO side flips light_toggle on every read of a flagged entry, on the edge that loads the
+// pair into the lane registers, so the toggle stands a fixed time before that pair's light.
+// The toggle takes only the chip reset, so a CSR DCO reset never flips it.
 module dac_fifo (
     input  logic        core_clk,
     input  logic        fifo_core_rst_n,
 
     input  logic        code_valid,
+    input  logic        code_first,
     input  logic        code_odd,
     input  logic [11:0] code,
 
@@ -23,7 +28,9 @@ module dac_fifo (
     output logic        lane_a_ck,
     output logic [11:0] lane_a_d,
     output logic        lane_b_ck,
-    output logic [11:0] lane_b_d
+    output logic [11:0] lane_b_d,
+
+    output logic        light_toggle
 );
 
     localparam logic [11:0] IDLE_CODE = 12'h800;
@@ -40,6 +47,7 @@ module dac_fifo (
 
     // entry storage, written on CORE_CLK and read on DCO
     logic [23:0] entry_q [32];
+    logic [31:0] entry_first_q;
 
     // write side
     logic [5:0] write_ptr_q;
@@ -76,6 +84,15 @@ module dac_fifo (
             entry_q[write_ptr_q[4:0]][11:0] <= code;
         end else if (write_odd) begin
             entry_q[write_ptr_q[4:0]][23:12] <= code;
+        end
+    end
+
+    // shot sample 0 flag of each entry, written with the even code
+    always_ff @(posedge core_clk or negedge fifo_core_rst_n) begin
+        if (!fifo_core_rst_n) begin
+            entry_first_q <= '0;
+        end else if (write_even) begin
+            entry_first_q[write_ptr_q[4:0]] <= code_first;
         end
     end
 
@@ -232,6 +249,19 @@ module dac_fifo (
             lane_b_copy_q <= lane_b_toggle_q;
         end
     end
+
+    // light toggle: flips on the DCO edge that reads the entry holding shot sample 0
+    logic light_toggle_q;
+
+    always_ff @(posedge dco_clk or negedge dco_chip_rst_n) begin
+        if (!dco_chip_rst_n) begin
+            light_toggle_q <= 1'b0;
+        end else if (read_fire && entry_first_q[read_ptr_q[4:0]]) begin
+            light_toggle_q <= ~light_toggle_q;
+        end
+    end
+
+    assign light_toggle = light_toggle_q;
 
     // lane clock XNOR and matching data gates
     cell_lane_gate u_lane_a_ck (

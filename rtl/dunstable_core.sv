@@ -43,6 +43,7 @@ module dunstable_core #(
     logic [15:0] rd_addr;
     logic        rd_done;
     logic [31:0] rd_data;
+    logic [3:0]  rd_revision;
 
     // Configuration
     logic        play_en;
@@ -130,6 +131,8 @@ module dunstable_core #(
     logic [15:0] cap_s;
     logic [15:0] cap_x;
     logic        code_valid;
+    logic        code_first;   // ECO 1: shot sample 0 code, to the DAC FIFO
+    logic        light_toggle; // ECO 1: DCO side light toggle, to the monitor
     logic        code_odd;
     logic [11:0] code;
 
@@ -140,7 +143,7 @@ module dunstable_core #(
     logic        capture_outstanding;
     logic        mon_ready;
     logic        mon_valid;
-    logic        mon_marker;
+    logic [1:0]  mon_marker;
     logic [11:0] mon_first;
     logic [11:0] mon_second;
     logic        lms_mon_read;
@@ -201,8 +204,9 @@ module dunstable_core #(
         .wr_data   (wr_data),
         .rd_valid  (rd_valid),
         .rd_addr   (rd_addr),
-        .rd_done   (rd_done),
-        .rd_data   (rd_data)
+        .rd_done     (rd_done),
+        .rd_data     (rd_data),
+        .rd_revision (rd_revision)
     );
 
     csr #(
@@ -220,6 +224,7 @@ module dunstable_core #(
         .rd_addr             (rd_addr),
         .rd_done             (rd_done),
         .rd_data             (rd_data),
+        .rd_revision         (rd_revision),
         .play_en             (play_en),
         .bank_sel            (bank_sel),
         .dither_en           (dither_en),
@@ -381,6 +386,7 @@ module dunstable_core #(
         .active_flat    (active_flat),
         .commit_pending (commit_pending),
         .code_valid     (code_valid),
+        .code_first     (code_first),
         .code_odd       (code_odd),
         .code           (code)
     );
@@ -389,6 +395,7 @@ module dunstable_core #(
         .core_clk        (core_clk),
         .fifo_core_rst_n (fifo_core_rst_n),
         .code_valid      (code_valid),
+        .code_first      (code_first),
         .code_odd        (code_odd),
         .code            (code),
         .pair_issue      (pair_issue),
@@ -401,7 +408,8 @@ module dunstable_core #(
         .lane_a_ck       (lane_a_ck),
         .lane_a_d        (lane_a_d),
         .lane_b_ck       (lane_b_ck),
-        .lane_b_d        (lane_b_d)
+        .lane_b_d        (lane_b_d),
+        .light_toggle    (light_toggle)
     );
 
     // Monitor, bias tracking and adaptation
@@ -413,6 +421,7 @@ module dunstable_core #(
         .mon_rst_n           (mon_rst_n),
         .mon_chip_rst_n      (mon_chip_rst_n),
         .mon_d               (mon_d),
+        .light_toggle        (light_toggle),
         .csr_core_reset      (csr_core_reset),
         .csr_dco_reset       (csr_dco_reset),
         .csr_mon_reset       (csr_mon_reset),

@@ -3,6 +3,8 @@
 // takes P9 and P10, and P11 rounds and clamps to the 12-bit DAC code. The host and the LMS
 // engine write the shadow set, and a pending commit copies it to the active set when shot
 // sample 0 enters at P7, so that sample already uses the new set.
+// ECO 1: code_first marks shot sample 0's code, so that the DAC FIFO can flag the pair that
+// holds it; it follows x_first through P7 to P11 beside code_valid.
 module fir #(
     parameter int FIR_TAPS = 8
 ) (
@@ -30,6 +32,7 @@ module fir #(
     output logic                     commit_pending,
 
     output logic                     code_valid,
+    output logic                     code_first,
     output logic                     code_odd,
     output logic [11:0]              code
 );
@@ -165,6 +168,7 @@ module fir #(
     logic signed [20:0] high_q [FIR_TAPS];
     logic               p7_valid_q;
     logic               p7_odd_q;
+    logic               p7_first_q;
 
     always_ff @(posedge core_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -174,6 +178,7 @@ module fir #(
             end
             p7_valid_q <= 1'b0;
             p7_odd_q   <= 1'b0;
+            p7_first_q <= 1'b0;
         end else begin
             for (int k = 0; k < FIR_TAPS; k++) begin
                 low_q[k]  <= weight[k] * $signed({1'b0, window[k][7:0]});
@@ -181,6 +186,7 @@ module fir #(
             end
             p7_valid_q <= x_valid;
             p7_odd_q   <= x_odd;
+            p7_first_q <= x_valid & x_first;
         end
     end
 
@@ -188,6 +194,7 @@ module fir #(
     logic signed [27:0] product_q [FIR_TAPS];
     logic               p8_valid_q;
     logic               p8_odd_q;
+    logic               p8_first_q;
 
     always_ff @(posedge core_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -196,12 +203,14 @@ module fir #(
             end
             p8_valid_q <= 1'b0;
             p8_odd_q   <= 1'b0;
+            p8_first_q <= 1'b0;
         end else begin
             for (int k = 0; k < FIR_TAPS; k++) begin
                 product_q[k] <= (28'(high_q[k]) <<< 8) + 28'(low_q[k]);
             end
             p8_valid_q <= p7_valid_q;
             p8_odd_q   <= p7_odd_q;
+            p8_first_q <= p7_first_q;
         end
     end
 
@@ -210,6 +219,7 @@ module fir #(
     logic signed [29:0] group_q [GROUPS];
     logic               p9_valid_q;
     logic               p9_odd_q;
+    logic               p9_first_q;
 
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
@@ -229,12 +239,14 @@ module fir #(
             end
             p9_valid_q <= 1'b0;
             p9_odd_q   <= 1'b0;
+            p9_first_q <= 1'b0;
         end else begin
             for (int g = 0; g < GROUPS; g++) begin
                 group_q[g] <= group_sum[g];
             end
             p9_valid_q <= p8_valid_q;
             p9_odd_q   <= p8_odd_q;
+            p9_first_q <= p8_first_q;
         end
     end
 
@@ -243,6 +255,7 @@ module fir #(
     logic signed [31:0] total_q;
     logic               p10_valid_q;
     logic               p10_odd_q;
+    logic               p10_first_q;
 
     always_comb begin
         total = '0;
@@ -256,10 +269,12 @@ module fir #(
             total_q     <= '0;
             p10_valid_q <= 1'b0;
             p10_odd_q   <= 1'b0;
+            p10_first_q <= 1'b0;
         end else begin
             total_q     <= total;
             p10_valid_q <= p9_valid_q;
             p10_odd_q   <= p9_odd_q;
+            p10_first_q <= p9_first_q;
         end
     end
 
@@ -284,10 +299,12 @@ module fir #(
     always_ff @(posedge core_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             code_valid <= 1'b0;
+            code_first <= 1'b0;
             code_odd   <= 1'b0;
             code       <= '0;
         end else begin
             code_valid <= p10_valid_q;
+            code_first <= p10_first_q;
             code_odd   <= p10_odd_q;
             code       <= code_next;
         end

@@ -420,7 +420,7 @@ module lms #(
   logic signed [41:0] round_constant;
   logic signed [41:0] shifted;
 
-  assign round_constant = 42'sd1 <<< (5'd19 + {1'b0, lms_mu});
+  assign round_constant = 42'sd1 <<< (6'd19 + {2'd0, lms_mu});
   assign shifted        = rounded_q >>> (6'd20 + {2'd0, lms_mu});
   assign active_tap     = active_flat[shift_tap_q * 12 +: 12];
   assign tap_sum        = {{11{active_tap[11]}}, active_tap} + {delta_q[21], delta_q};

@@ -1,11 +1,19 @@
 // Monitor ADC capture, monitor FIFO and capture handshake
 //
 // On MON_CLK we register mon_d on both edges, form one {second, first} pair per cycle and push it into
-// an 8-entry Gray-pointer FIFO that the core drains for the lock-in. The entry written on or after a
-// shot marker's arrival carries a flag. The core arms a capture by toggling a request with the delay C
-// held beside it. The MON side waits C cycles, writes 512 pairs into u_moncap port A and toggles its
-// acknowledge. On the core side we track the outstanding capture, drop it on a reset or a late
+// an 8-entry Gray-pointer FIFO that the core drains for the lock-in. The entry written when the light
+// toggle flips carries a flag on the sample that first followed the flip. The core arms a capture by
+// toggling a request with the delay C held beside it. The MON side waits C cycles, writes 512 pairs
+// into u_moncap port A and toggles its acknowledge. On the core side we track the outstanding capture, drop it on a reset or a late
 // acknowledge, and share u_moncap port B between the LMS engine and host reads.
+//
+// ECO 1: the record is tied to the light. Once the MON side has seen the arm it waits for the
+// next flip of the DCO side's light toggle, sampled by a rising-edge and a falling-edge
+// synchroniser. The first of the two to show the flip sets the record's phase, and the C wait
+// counts from there. A falling-first record starts one sample earlier, at a falling-edge
+// sample, with words {rise(n+1), fall(n)}; fall_prev_q keeps the falling sample that the pair
+// registers have already passed on. The core's request, acknowledge, drop and timeout rules
+// are unchanged.
 module monitor (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -14,6 +22,7 @@ module monitor (
   input  logic        mon_rst_n,
   input  logic        mon_chip_rst_n,
   input  logic [11:0] mon_d,
+  input  logic        light_toggle,
 
   input  logic        csr_core_reset,
   input  logic        csr_dco_reset,
@@ -31,7 +40,7 @@ module monitor (
   output logic        mon_ready,
 
   output logic        mon_valid,
-  output logic        mon_marker,
+  output logic [1:0]  mon_marker,
   output logic [11:0] mon_first,
   output logic [11:0] mon_second,
 
@@ -62,6 +71,7 @@ module monitor (
   logic [11:0] pair_second_q;
   logic        pair_warm_q;
   logic        pair_valid_q;
+  logic [11:0] fall_prev_q;
 
   always_ff @(posedge mon_clk or negedge mon_rst_n) begin
     if (!mon_rst_n) begin
@@ -94,34 +104,41 @@ module monitor (
     end
   end
 
-  // Shot marker arrival
-  logic marker_toggle_q;
-  logic marker_mon;
-  logic marker_seen_q;
-  logic marker_event;
-  logic marker_pending_q;
-  logic entry_marker;
-
-  sync2 u_marker_sync (
-    .clk   (mon_clk),
-    .rst_n (mon_chip_rst_n),
-    .d     (marker_toggle_q),
-    .q     (marker_mon)
-  );
-
-  always_ff @(posedge mon_clk or negedge mon_chip_rst_n) begin
-    if (!mon_chip_rst_n) begin
-      marker_seen_q <= 1'b0;
+  // The falling sample before the pair registers' one, for a falling-first record
+  always_ff @(posedge mon_clk or negedge mon_rst_n) begin
+    if (!mon_rst_n) begin
+      fall_prev_q <= '0;
     end else begin
-      marker_seen_q <= marker_mon;
+      fall_prev_q <= pair_second_q;
     end
   end
 
-  assign marker_event = marker_mon ^ marker_seen_q;
-  assign entry_marker = marker_event | marker_pending_q;
+  // Shot marker: the light toggle's flip, taken from the light synchronisers below. The entry
+  // written at the flip is flagged on the sample that first followed it, its rising one or, when
+  // only the falling synchroniser shows the flip, its falling one, so t = 0 is tied to the light.
+  logic       light_rise;
+  logic       light_fall;
+  logic       marker_ref_q;
+  logic       marker_event;
+  logic       marker_fall;
+  logic       marker_pending_q;
+  logic [1:0] entry_marker;
+
+  always_ff @(posedge mon_clk or negedge mon_chip_rst_n) begin
+    if (!mon_chip_rst_n) begin
+      marker_ref_q <= 1'b0;
+    end else begin
+      marker_ref_q <= light_fall;
+    end
+  end
+
+  assign marker_event = (light_fall != marker_ref_q) || (light_rise != marker_ref_q);
+  assign marker_fall  = (light_rise == marker_ref_q);
+  assign entry_marker = marker_pending_q ? 2'b01
+                      : {marker_event & marker_fall, marker_event & ~marker_fall};
 
   // FIFO write side
-  logic [24:0] fifo_mem [8];
+  logic [25:0] fifo_mem [8];
   logic [3:0]  wr_bin_q;
   logic [3:0]  wr_gray_q;
   logic [3:0]  wr_bin_next;
@@ -186,10 +203,12 @@ module monitor (
   end
 
   // Capture request and acknowledge
+  // Release 1.2's codes are kept, so that the ECO changes as few gates as it can.
   typedef enum logic [1:0] {
-    CAPTURE_IDLE,
-    CAPTURE_WAIT,
-    CAPTURE_WRITE
+    CAPTURE_IDLE  = 2'd0,
+    CAPTURE_WAIT  = 2'd1,
+    CAPTURE_WRITE = 2'd2,
+    CAPTURE_LIGHT = 2'd3
   } capture_state_t;
 
   capture_state_t capture_state_q;
@@ -200,6 +219,10 @@ module monitor (
   logic [9:0]     wait_count_q;
   logic [8:0]     write_addr_q;
   logic           capture_last;
+  logic           light_ref_q;
+  logic           light_event;
+  logic           light_fall_first;
+  logic           fall_first_q;
 
   sync2 u_arm_sync (
     .clk   (mon_clk),
@@ -209,6 +232,35 @@ module monitor (
   );
 
   assign capture_last = (capture_state_q == CAPTURE_WRITE) && (write_addr_q == CAPTURE_LAST[8:0]);
+
+  // Light toggle into MON_CLK on both edges. At a rising edge the falling synchroniser shows the
+  // toggle as it stood 30 ns earlier and the rising one as it stood 40 ns earlier, so a flip
+  // that only the falling one shows came between those two samples.
+  sync2 u_light_rise_sync (
+    .clk   (mon_clk),
+    .rst_n (mon_chip_rst_n),
+    .d     (light_toggle),
+    .q     (light_rise)
+  );
+
+  sync2_fall u_light_fall_sync (
+    .clk   (mon_clk),
+    .rst_n (mon_chip_rst_n),
+    .d     (light_toggle),
+    .q     (light_fall)
+  );
+
+  assign light_event      = (light_fall != light_ref_q) || (light_rise != light_ref_q);
+  assign light_fall_first = (light_rise == light_ref_q);
+
+  // light_ref_q follows the toggle except while a capture waits for its flip
+  always_ff @(posedge mon_clk or negedge mon_rst_n) begin
+    if (!mon_rst_n) begin
+      light_ref_q <= 1'b0;
+    end else if ((capture_state_q != CAPTURE_LIGHT) || light_event) begin
+      light_ref_q <= light_fall;
+    end
+  end
 
   // While the MON side is held in reset the acknowledge follows the request, so an arm that meets
   // the reset is answered at once and nothing is written. mon_alive_q is low for exactly that time.
@@ -226,16 +278,25 @@ module monitor (
       capture_state_q <= CAPTURE_IDLE;
       wait_count_q    <= '0;
       write_addr_q    <= '0;
+      fall_first_q    <= 1'b0;
     end else begin
       case (capture_state_q)
         CAPTURE_IDLE: begin
           write_addr_q <= '0;
           if (mon_alive_q && (arm_mon != ack_q)) begin
-            if (arm_delay_q == 10'd0) begin
+            capture_state_q <= CAPTURE_LIGHT;
+          end
+        end
+        // A falling-first record waits one cycle more, so that its first word is
+        // {pair_first_q, fall_prev_q} and both phases start C + 1 cycles after the flip.
+        CAPTURE_LIGHT: begin
+          if (light_event) begin
+            fall_first_q <= light_fall_first;
+            if ((arm_delay_q == 10'd0) && !light_fall_first) begin
               capture_state_q <= CAPTURE_WRITE;
             end else begin
               capture_state_q <= CAPTURE_WAIT;
-              wait_count_q    <= arm_delay_q - 10'd1;
+              wait_count_q    <= light_fall_first ? arm_delay_q : arm_delay_q - 10'd1;
             end
           end
         end
@@ -272,7 +333,7 @@ module monitor (
     .a_men  (port_a_write),
     .a_wen  (port_a_write),
     .a_addr (write_addr_q),
-    .a_din  ({4'd0, pair_second_q, 4'd0, pair_first_q}),
+    .a_din  (fall_first_q ? {4'd0, pair_first_q, 4'd0, fall_prev_q} : {4'd0, pair_second_q, 4'd0, pair_first_q}),
     .b_clk  (core_clk),
     .b_men  (port_b_read),
     .b_ren  (port_b_read),
@@ -298,7 +359,7 @@ module monitor (
   logic       fifo_hold;
   logic       fifo_empty;
   logic       fifo_pop;
-  logic [24:0] fifo_entry;
+  logic [25:0] fifo_entry;
 
   generate
     for (g = 0; g < 4; g++) begin : g_wr_ptr_sync
@@ -318,12 +379,12 @@ module monitor (
   assign fifo_pop    = ~fifo_hold & ~fifo_empty & ~mon_valid;
   assign rd_bin_next = rd_bin_q + 4'd1;
 
-  // rd_select_q holds rd_bin_q[2:0] decoded one-hot, so each select bit drives only one entry's 25
+  // rd_select_q holds rd_bin_q[2:0] decoded one-hot, so each select bit drives only one entry's 26
   // gates. A binary select fanned out to about 100 mux inputs a bit and missed setup at the slow corner.
   always_comb begin
     fifo_entry = '0;
     for (int i = 0; i < 8; i++) begin
-      fifo_entry |= fifo_mem[i] & {25{rd_select_q[i]}};
+      fifo_entry |= fifo_mem[i] & {26{rd_select_q[i]}};
     end
   end
 
@@ -346,25 +407,16 @@ module monitor (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mon_valid  <= 1'b0;
-      mon_marker <= 1'b0;
+      mon_marker <= '0;
       mon_first  <= '0;
       mon_second <= '0;
     end else begin
       mon_valid <= fifo_pop;
       if (fifo_pop) begin
-        mon_marker <= fifo_entry[24];
+        mon_marker <= fifo_entry[25:24];
         mon_second <= fifo_entry[23:12];
         mon_first  <= fifo_entry[11:0];
       end
-    end
-  end
-
-  // Marker toggle
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      marker_toggle_q <= 1'b0;
-    end else if (shot_start) begin
-      marker_toggle_q <= ~marker_toggle_q;
     end
   end
 

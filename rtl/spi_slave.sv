@@ -19,7 +19,8 @@ module spi_slave (
     output logic        rd_valid,
     output logic [15:0] rd_addr,
     input  logic        rd_done,
-    input  logic [31:0] rd_data
+    input  logic [31:0] rd_data,
+    input  logic [3:0]  rd_revision
 );
 
     localparam logic [7:0] CMD_WRITE = 8'h02;
@@ -190,7 +191,7 @@ module spi_slave (
             held_rdata <= 32'd0;
             ack_toggle <= 1'b0;
         end else if (rd_done) begin
-            held_rdata <= rd_data;
+            held_rdata <= rd_data | {28'd0, rd_revision};
             ack_toggle <= ~ack_toggle;
         end
     end

@@ -110,6 +110,15 @@ module wave_player (
     assign start_now  = issue_even & shot_pending_q & ~abort;
     assign even_shot  = start_now | (shot_active_q & ~abort);
 
+    // STATUS shows the bank of the last shot, so only the chip reset clears it
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            shot_bank_q <= '0;
+        end else if (start_now) begin
+            shot_bank_q <= pending_bank_q;
+        end
+    end
+
     // P0 issue registers
     logic       a_valid_q;
     logic       a_shot_q;
@@ -129,7 +138,6 @@ module wave_player (
             shot_active_q  <= 1'b0;
             shot_pending_q <= 1'b0;
             pending_bank_q <= '0;
-            shot_bank_q    <= '0;
             a_valid_q      <= 1'b0;
             a_shot_q       <= 1'b0;
             a_first_q      <= 1'b0;
@@ -167,7 +175,6 @@ module wave_player (
                 if (start_now) begin
                     shot_active_q  <= 1'b1;
                     shot_pending_q <= 1'b0;
-                    shot_bank_q    <= pending_bank_q;
                     a_bank_q       <= pending_bank_q;
                     a_index_q      <= '0;
                     index_q        <= 10'd1;

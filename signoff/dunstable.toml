@@ -152,12 +152,18 @@ from = ["u_core.u_dac_fifo.g_write_sync[*].u_sync.d", "u_core.u_dac_fifo.g_read_
         "u_core.u_monitor.g_wr_ptr_sync[*].u_sync.d", "u_core.u_monitor.g_rd_ptr_sync[*].u_sync.d"]
 reason = "Gray pointers, one sync2 a bit: DAC FIFO write pointer CORE_CLK to DCO and read pointer DCO to CORE_CLK (6 bits), monitor FIFO write pointer MON_CLK to CORE_CLK and read pointer CORE_CLK to MON_CLK (4 bits)"
 
+# Light toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.light_toggle"]
+reason = "DCO to MON_CLK: the light toggle flips once a shot, on the DCO edge that reads the entry holding sample 0, and holds for a whole shot (512 DCO cycles); a rising-edge and a falling-edge sync2 each take it, and only the first of them to change is used, for the capture record and for the lock-in's shot marker"
+
 # Toggles
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_slave.u_wr_sync.d", "u_core.u_spi_slave.rd_toggle", "u_core.u_spi_slave.ack_toggle",
-        "u_core.u_monitor.marker_toggle_q", "u_core.u_monitor.arm_req_q", "u_core.u_monitor.ack_q"]
-reason = "handshake toggles through sync2: SPI write and read requests SCK to CORE_CLK, read acknowledge CORE_CLK to SCK, shot marker and capture arm CORE_CLK to MON_CLK, capture acknowledge MON_CLK to CORE_CLK"
+        "u_core.u_monitor.arm_req_q", "u_core.u_monitor.ack_q"]
+reason = "handshake toggles through sync2: SPI write and read requests SCK to CORE_CLK, read acknowledge CORE_CLK to SCK, capture arm CORE_CLK to MON_CLK, capture acknowledge MON_CLK to CORE_CLK"
 
 # Levels
 [[crossing]]
@@ -169,13 +175,13 @@ reason = "levels through sync2 into CORE_CLK: DAC FIFO read-side release, fifo_r
 # Held data
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_dac_fifo.entry_q"]
-reason = "CORE_CLK to DCO: DAC FIFO entries in flops, read on DCO only at a read pointer behind the synchronised Gray write pointer"
+from = ["u_core.u_dac_fifo.entry_q", "u_core.u_dac_fifo.entry_first_q"]
+reason = "CORE_CLK to DCO: DAC FIFO entries and their sample 0 flags in flops, read on DCO only at a read pointer behind the synchronised Gray write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_monitor.fifo_mem"]
-reason = "MON_CLK to CORE_CLK: monitor FIFO entries in flops, read on CORE_CLK only at a read pointer behind the synchronised Gray write pointer"
+from = ["u_core.u_monitor.fifo_mem", "u_core.u_monitor.marker_fall_q"]
+reason = "MON_CLK to CORE_CLK: monitor FIFO entries in flops, read on CORE_CLK only at a read pointer behind the synchronised Gray write pointer; marker_fall_q loads with the flagged entry and holds until the next flagged entry, a shot later, and the core reads it only with that entry"
 
 [[crossing]]
 scheme = "qualified"

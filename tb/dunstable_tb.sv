@@ -29,6 +29,7 @@ module dunstable_tb;
   localparam int REG_MON_SCALE = 'h17;
   localparam int REG_LMS_ERROR = 'h18;
   localparam int REG_LMS_PASSES = 'h19;
+  localparam int REG_REVISION = 'h1A;
   localparam int SHADOW_BASE = 'h40;
   localparam int ACTIVE_BASE = 'h50;
   localparam int TABLE_BASE = 'h200;
@@ -51,6 +52,7 @@ module dunstable_tb;
   localparam int ST_MON_READY = 23;
 
   localparam int FILLER = 'h800;
+  localparam int REVISION = 1;
   localparam int UNKNOWN = -1;
 
   // pins
@@ -106,7 +108,11 @@ module dunstable_tb;
   bit mon_running = 1'b1;
   bit core_running = 1'b1;
   bit dco_running = 1'b1;
+  bit light_record = 1'b0;
   int mon_pulses = 0;
+  real mon_high = 10.0;
+  real core_phase = -1.0;
+  real mon_phase = -1.0;
   realtime rst_release_time = 0.0;
 
   function automatic void fail(string message);
@@ -133,13 +139,16 @@ module dunstable_tb;
 
   // a stopped clock rests low and keeps its phase
   task automatic run_core_clock();
+    real stretch;
     #(0.9);
     forever begin
       if (core_running)
         core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
-      #(core_period / 2.0);
+      stretch = phase_stretch(core_phase, core_period / 2.0);
+      core_phase = -1.0;
+      #(core_period / 2.0 + stretch);
     end
   endtask
 
@@ -156,20 +165,35 @@ module dunstable_tb;
 
   // a stopped MON_CLK can still be given single cycles
   task automatic run_mon_clock();
+    real stretch;
     #(mon_offset);
     forever begin
       if (mon_running || mon_pulses > 0) begin
         if (!mon_running)
           mon_pulses--;
         mon_clk = 1'b1;
-        #(10.0);
+        #(mon_high);
         mon_clk = 1'b0;
-        #(10.0);
+        stretch = phase_stretch(mon_phase, 20.0 - mon_high);
+        mon_phase = -1.0;
+        #(20.0 - mon_high + stretch);
       end else begin
         #(20.0);
       end
     end
   endtask
+
+  // A phase request lengthens one low half-period, so that the next rising edge lands the
+  // requested time after a DCO rising edge. The clock task then clears the request.
+  function automatic real phase_stretch(real phase, real low_half);
+    real rise;
+    real target;
+    if (phase < 0.0)
+      return 0.0;
+    rise = $realtime + low_half;
+    target = dco_offset + phase + 20.0 * $ceil((rise - dco_offset - phase) / 20.0 - 1.0e-6);
+    return target - rise;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // SPI host, mode 0
@@ -258,6 +282,18 @@ module dunstable_tb;
     reg_read(address, value);
     check((value & mask) == (expected & mask),
           $sformatf("%s: address 0x%04x read 0x%08x, expected 0x%08x (mask 0x%08x)", what, address, value, expected, mask));
+  endtask
+
+  // +break_revision=1 flips bit 0 of every REVISION word as the bench receives it
+  int break_revision = 0;
+
+  task automatic expect_revision(input string what);
+    logic [31:0] value;
+    reg_read(REG_REVISION, value);
+    if (break_revision != 0)
+      value[0] = ~value[0];
+    check(value == REVISION, $sformatf("REVISION %s reads 0x%08x, expected 0x%08x", what, value, REVISION));
+    expect_read(REG_ID, 32'h4D444C00 | fir_taps, 32'hFFFF_FFFF, $sformatf("ID %s", what));
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -818,6 +854,9 @@ module dunstable_tb;
   real plant_state = 0.0;
   int mon_count = 0;
   int mon_record [65536];
+  realtime mon_time [65536];
+  bit mon_rise [65536];
+  bit adc_count = 1'b0;
   realtime dac_time [64];
   int dac_code [64];
   int dac_head = 0;
@@ -845,10 +884,17 @@ module dunstable_tb;
     return plant_span * (1.0 - $cos(3.14159265358979 * (real'(code) - plant_null) / plant_halfwave)) / 2.0;
   endfunction
 
-  // data valid from 2.5 ns before to 2.5 ns after each edge, noise elsewhere
+  // Data valid from 2.5 ns before to 2.5 ns after each edge, noise elsewhere. With adc_count set
+  // every sample carries its own index, so a record word tells which samples it holds.
   task automatic run_adc();
     forever begin
       @(mon_clk);
+
+      // the edge that takes the previous sample
+      if (mon_count > 0) begin
+        mon_time[(mon_count - 1) & 65535] = $realtime;
+        mon_rise[(mon_count - 1) & 65535] = mon_clk;
+      end
       #(2.5);
       mon_d = 12'($urandom);
       #(5.0);
@@ -858,6 +904,8 @@ module dunstable_tb;
         u = plant_transfer(dac_at($realtime + 2.5 - plant_delay)) * light_on + plant_dark;
         plant_state = plant_state + plant_alpha * (u - plant_state);
         v = clamp(int'(plant_state) + plant_step * ((mon_count / 37) % 5), 0, 4095);
+        if (adc_count)
+          v = mon_count & 4095;
         mon_d = 12'(v);
         mon_record[mon_count & 65535] = v;
         mon_count++;
@@ -1363,6 +1411,8 @@ module dunstable_tb;
     expect_read('h1000, 0, 32'hFFFF_FFFF, "address beyond the map");
     reg_write(REG_ID, 32'h0);
     expect_read(REG_ID, 32'h4D444C00 | fir_taps, 32'hFFFF_FFFF, "ID is read only");
+    reg_write(REG_REVISION, 32'hFFFF_FFFF);
+    expect_revision("after a write of all ones");
 
     // a frame cut short by chip select does nothing, the next one works
     fork
@@ -1449,6 +1499,7 @@ module dunstable_tb;
     expect_counts(0, 0, "after chip reset");
     expect_read(REG_CONTROL, 0, 32'h3F, "CONTROL after chip reset");
     expect_read(ACTIVE_BASE, 1024, 32'hFFFF_FFFF, "active tap 0 after chip reset");
+    expect_revision("after chip reset");
     fire_trigger(1'b0);
     expected_shots = 0;
     expected_ignored = 1;
@@ -1480,6 +1531,7 @@ module dunstable_tb;
     expected_ignored++;
     expect_bank_word(0, 2, "first access after datapath reset");
     expect_read(ACTIVE_BASE + 1, coef[three][1], 32'hFFF, "active set kept through datapath reset");
+    expect_revision("after datapath reset");
     wait_status(ST_FIFO_READY, 1'b1, 20000.0, "fifo_ready after datapath reset");
     expect_sticky(7'h0A, "after datapath reset");
     set_one_bias(bias_value);
@@ -1506,6 +1558,7 @@ module dunstable_tb;
     fire_trigger(1'b0);
     expected_ignored++;
     expect_bank_word(0, 3, "first access after DCO reset");
+    expect_revision("after DCO reset");
     wait_status(ST_FIFO_READY, 1'b1, 20000.0, "fifo_ready after DCO reset");
     expect_sticky(7'h08, "after DCO reset");
     rx_restart();
@@ -1531,6 +1584,7 @@ module dunstable_tb;
       check(hyps[i].aborted == 1, $sformatf("MON reset in mid-shot: lanes fit a stream with %0d aborted shots", hyps[i].aborted));
     wait_status(ST_MON_READY, 1'b1, 20000.0, "mon_ready after MON reset");
     expect_sticky(7'h00, "after MON reset");
+    expect_revision("after MON reset");
     fire_trigger(1'b1);
     expected_shots++;
     wait_quiet(20000.0, "shot after MON reset");
@@ -1722,6 +1776,115 @@ module dunstable_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // light at the lanes: the first pair of a shot, timed from its trigger edge
+
+  bit light_armed = 1'b0;
+  int light_a = 0;
+  int light_b = 0;
+  realtime light_time = 0.0;
+  real light_delays [$];
+
+  // the pair is on the pins from the falling lane clock edge before the DAC takes it
+  always @(posedge lane_a_ck)
+    if (light_armed && lane_a_d == 12'(light_a) && lane_b_d == 12'(light_b) && lane_a_fall > trigger_time) begin
+      light_time = lane_a_fall;
+      light_armed = 1'b0;
+    end
+
+  // codes of shot samples 0 and 1 after a settled idle stream without dither
+  function automatic void set_light_pair(int bank);
+    Hyp h;
+    int idle_code;
+    h = new();
+    h.shot = 1'b0;
+    h.b = bias_value;
+    h.set = active_set;
+    h.c = 0;
+    for (int k = 0; k < 12; k++)
+      h.x[k] = UNKNOWN;
+    for (int k = 0; k < 12; k++)
+      idle_code = step_sample(h);
+    h.shot = 1'b1;
+    h.n = 0;
+    h.bank = bank;
+    light_a = step_sample(h);
+    light_b = step_sample(h);
+    check(light_a != UNKNOWN && light_b != UNKNOWN && idle_code != UNKNOWN && idle_code != FILLER
+          && !(light_a == idle_code && light_b == idle_code),
+          $sformatf("bench: shot pair 0x%03x/0x%03x cannot be told from the idle code 0x%03x", light_a, light_b, idle_code));
+  endfunction
+
+  task automatic light_shot(input string what);
+    realtime fired;
+    real delay;
+    light_armed = 1'b1;
+    fired = $realtime;
+    fire_trigger(1'b1);
+    while (light_armed && $realtime - fired < 3000.0)
+      #(10.0);
+    if (light_armed) begin
+      light_armed = 1'b0;
+      fail($sformatf("%s: no light within 3 us of the trigger", what));
+    end else begin
+      delay = light_time - fired;
+      light_delays.push_back(delay);
+      $display("%t %s: trigger to light %0.1f ns", $realtime, what, delay);
+    end
+    wait_quiet(20000.0, what);
+  endtask
+
+  // index of the first monitor sample taken at or after time t
+  function automatic int mon_index_after(realtime t);
+    int k;
+    k = mon_count - 2;
+    while (k > 0 && mon_count - k < 60000 && mon_time[(k - 1) & 65535] >= t)
+      k--;
+    return k;
+  endfunction
+
+  // A light-tied record's first sample is taken 20 * (C + 1) ns after the light at the earliest, later
+  // by up to the longer MON_CLK half-cycle, and by one more sample where the light meets a MON_CLK edge.
+  function automatic real record_low(int c);
+    return 20.0 * real'(c + 1) - 0.5;
+  endfunction
+
+  function automatic real record_high(int c);
+    return 20.0 * real'(c + 1) + ((mon_high > 10.0) ? mon_high : 20.0 - mon_high) + 10.5;
+  endfunction
+
+  function automatic bit record_aligned(real delay, int c);
+    return delay >= record_low(c) && delay <= record_high(c);
+  endfunction
+
+  // D for a light-tied record: DAC sample 0 is held from 10 to 20 ns after the light and reaches the
+  // monitor plant_delay later, while the record starts on average 20 * (C + 1) + 5 ns after the light
+  function automatic int light_alignment(int c);
+    real lead;
+    lead = 15.0 + plant_delay - (20.0 * real'(c + 1) + 5.0);
+    if (lead <= 0.0)
+      return 0;
+    return int'($floor(lead / 10.0 + 0.5));
+  endfunction
+
+  // A light-tied acknowledge comes later by the trigger-to-light delay less the arm crossing
+  function automatic real acknowledge_shift();
+    if (!light_record)
+      return 0.0;
+    return light_time - capture_trigger_time + record_low(lms_delay) - 60.0;
+  endfunction
+
+  // an armed shot, its light timed at the lanes
+  realtime capture_trigger_time = 0.0;
+
+  task automatic capture_trigger(output int index);
+    set_light_pair(env_shot_bank);
+    light_armed = 1'b1;
+    fire_trigger(1'b1);
+    capture_trigger_time = trigger_time;
+    index = trigger_mon_index;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // LMS pass against the bench's model, and capture ownership (R4)
 
   int drive_s [512];
@@ -1782,11 +1945,31 @@ module dunstable_tb;
     end
   endfunction
 
+  // where the matched record starts, against the light or the trigger
+  function automatic void record_report(string what);
+    int aligned;
+    if (!light_record) begin
+      $display("%t %s: record starts %0.1f ns after the trigger", $realtime, what,
+               mon_time[record_starts[0] & 65535] - capture_trigger_time);
+      return;
+    end
+    aligned = -1;
+    foreach (record_starts[i])
+      if (aligned < 0 && record_aligned(mon_time[record_starts[i] & 65535] - light_time, lms_delay))
+        aligned = i;
+    check(aligned >= 0, $sformatf("%s: record starts %0.1f ns after the light, outside %0.1f to %0.1f ns", what,
+                                  mon_time[record_starts[0] & 65535] - light_time, record_low(lms_delay), record_high(lms_delay)));
+    if (aligned >= 0)
+      $display("%t %s: record starts %0.1f ns after the light", $realtime, what, mon_time[record_starts[aligned] & 65535] - light_time);
+  endfunction
+
   // wait for one more pass, compare its taps and error with the model; returns the set it wrote
   task automatic lms_expect_pass(input int passes_before, input int trigger_index, input string what, output int result_set);
     logic [31:0] value;
     int taps [12];
     int found;
+    int origin;
+    int first;
     realtime start;
     start = $realtime;
     result_set = active_set;
@@ -1801,14 +1984,22 @@ module dunstable_tb;
     expect_read(REG_COMMIT, 1, 1, $sformatf("%s: commit pending after the pass", what));
     read_taps(SHADOW_BASE, taps);
     reg_read(REG_LMS_ERROR, value);
-    lms_candidates(env_shot_bank, trigger_index + 2 * lms_delay - 4, trigger_index + 2 * lms_delay + 40, bias_value);
+
+    // the record starts C cycles after the arm, or after the light where the monitor waits for it
+    origin = trigger_index;
+    if (light_record) begin
+      check(!light_armed, $sformatf("%s: the capture shot's light was not seen at the lanes", what));
+      origin = mon_index_after(light_time);
+    end
+    first = origin + 2 * lms_delay - 4;
+    lms_candidates(env_shot_bank, first, first + 44, bias_value);
     found = -1;
     record_starts.delete();
     for (int i = 0; i < cand_count; i++)
       if (taps_equal(taps, cand_taps[i]) && longint'(value) == cand_error[i]) begin
         if (found < 0)
           found = i;
-        record_starts.push_back(trigger_index + 2 * lms_delay - 4 + cand_start[i]);
+        record_starts.push_back(first + cand_start[i]);
       end
     if (found < 0) begin
       fail($sformatf("%s: pass wrote taps%s, LMS_ERROR %0d; no monitor alignment of the model gives them",
@@ -1816,8 +2007,10 @@ module dunstable_tb;
       for (int i = 0; i < cand_count; i += 8)
         $display("  model at offset %0d: taps%s error %0d", cand_start[i], taps_text(cand_taps[i]), cand_error[i]);
     end else begin
-      $display("%t %s: pass matches the model at monitor offset %0d%s, taps%s", $realtime, what, cand_start[found],
-               (record_starts.size() > 1) ? $sformatf(" and %0d others", record_starts.size() - 1) : "", taps_text(taps));
+      $display("%t %s: pass matches the model at monitor offset %0d%s, taps%s, LMS_ERROR %0d", $realtime, what,
+               cand_start[found], (record_starts.size() > 1) ? $sformatf(" and %0d others", record_starts.size() - 1) : "",
+               taps_text(taps), value);
+      record_report(what);
     end
     result_set = add_set(taps);
   endtask
@@ -1877,6 +2070,11 @@ module dunstable_tb;
 
     boot();
     standard_setup(0, 256);
+    if (light_record) begin
+      lms_delay = 0;
+      lms_align = light_alignment(lms_delay);
+      $display("%t record tied to the light: C %0d, D %0d", $realtime, lms_delay, lms_align);
+    end
     reg_write(REG_LMS_CTRL, lms_mu | (lms_offset << 16));
     reg_write(REG_LMS_ALIGN, lms_delay | (lms_align << 16));
     reg_write(REG_MON_SCALE, lms_scale);
@@ -1886,8 +2084,7 @@ module dunstable_tb;
 
     // one pass from a lone shot, committed by the next shot; capture reads are refused while it runs
     write_control(lms_control);
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     #(1000.0);
     expect_read('hC00, 0, 32'hFFFF_FFFF, "drive capture read during a capture");
     expect_read(MONITOR_CAPTURE_BASE, 0, 32'hFFFF_FFFF, "monitor capture read during a capture");
@@ -1902,9 +2099,9 @@ module dunstable_tb;
     // a second shot starting while the capture's acknowledge crosses back
     for (int k = 0; k < 2; k++) begin
       write_control(lms_control);
-      fire_trigger(1'b1);
-      index = trigger_mon_index;
-      #(10320.0 + real'(k) * 60.0 - 40.0);
+      capture_trigger(index);
+      #(1000.0);
+      #(10320.0 + real'(k) * 60.0 - 1040.0 + acknowledge_shift());
       fire_trigger(1'b1);
       wait_quiet(30000.0, "shots around the acknowledge");
       lms_expect_pass(passes, index, $sformatf("pass with a shot in the acknowledge window %0d", k), result);
@@ -1930,8 +2127,7 @@ module dunstable_tb;
                 (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_COMMIT_PENDING) | (32'h1 << ST_CAPTURE_OUTSTANDING) | (32'h1 << ST_LMS_BUSY),
                 "capture dropped by a MON reset");
     clear_status();
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     wait_quiet(20000.0, "capture shot after a dropped capture");
     lms_expect_pass(passes, index, "pass after a dropped capture", result);
     passes++;
@@ -1940,8 +2136,7 @@ module dunstable_tb;
 
     // MON reset during the pass leaves the pass alone
     write_control(lms_control);
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     wait_quiet(20000.0, "capture shot before a MON reset in the pass");
     reg_write(REG_RESET, 4);
     reg_write(REG_RESET, 0);
@@ -1970,8 +2165,7 @@ module dunstable_tb;
                 (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_COMMIT_PENDING) | (32'h1 << ST_CAPTURE_OUTSTANDING) | (32'h1 << ST_LMS_BUSY),
                 "late acknowledge after MON_CLK restarts");
     clear_status();
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     wait_quiet(20000.0, "capture shot after MON_CLK restarts");
     lms_expect_pass(passes, index, "pass after MON_CLK restarts", result);
     passes++;
@@ -1986,8 +2180,7 @@ module dunstable_tb;
     reg_write(REG_LMS_ALIGN, lms_delay | (lms_align << 16));
     reg_write(REG_MON_SCALE, lms_scale);
     write_control(lms_control);
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     wait_quiet(20000.0, "capture shot at full scale");
     lms_expect_pass(passes, index, "pass at full scale", result);
     passes++;
@@ -2327,64 +2520,6 @@ module dunstable_tb;
     expect_sticky(7'h00, "lanes");
   endtask
 
-  // ---------------------------------------------------------------------------
-  // light at the lanes: the first pair of a shot, timed from its trigger edge
-
-  bit light_armed = 1'b0;
-  int light_a = 0;
-  int light_b = 0;
-  realtime light_time = 0.0;
-  real light_delays [$];
-
-  // the pair is on the pins from the falling lane clock edge before the DAC takes it
-  always @(posedge lane_a_ck)
-    if (light_armed && lane_a_d == 12'(light_a) && lane_b_d == 12'(light_b) && lane_a_fall > trigger_time) begin
-      light_time = lane_a_fall;
-      light_armed = 1'b0;
-    end
-
-  // codes of shot samples 0 and 1 after a settled idle stream without dither
-  function automatic void set_light_pair(int bank);
-    Hyp h;
-    int idle_code;
-    h = new();
-    h.shot = 1'b0;
-    h.b = bias_value;
-    h.set = active_set;
-    h.c = 0;
-    for (int k = 0; k < 12; k++)
-      h.x[k] = UNKNOWN;
-    for (int k = 0; k < 12; k++)
-      idle_code = step_sample(h);
-    h.shot = 1'b1;
-    h.n = 0;
-    h.bank = bank;
-    light_a = step_sample(h);
-    light_b = step_sample(h);
-    check(light_a != UNKNOWN && light_b != UNKNOWN && idle_code != UNKNOWN && idle_code != FILLER
-          && !(light_a == idle_code && light_b == idle_code),
-          $sformatf("bench: shot pair 0x%03x/0x%03x cannot be told from the idle code 0x%03x", light_a, light_b, idle_code));
-  endfunction
-
-  task automatic light_shot(input string what);
-    realtime fired;
-    real delay;
-    light_armed = 1'b1;
-    fired = $realtime;
-    fire_trigger(1'b1);
-    while (light_armed && $realtime - fired < 3000.0)
-      #(10.0);
-    if (light_armed) begin
-      light_armed = 1'b0;
-      fail($sformatf("%s: no light within 3 us of the trigger", what));
-    end else begin
-      delay = light_time - fired;
-      light_delays.push_back(delay);
-      $display("%t %s: trigger to light %0.1f ns", $realtime, what, delay);
-    end
-    wait_quiet(20000.0, what);
-  endtask
-
   // after a reset that empties the DAC FIFO the lanes carry 0x800 until the DCO side reads again
   task automatic wait_lanes_reading(input real timeout_ns, input string what);
     realtime start;
@@ -2501,7 +2636,8 @@ module dunstable_tb;
                 | (32'h1 << ST_LMS_BUSY) | (32'h1 << ST_FIFO_READY) | (32'h1 << ST_SHOT_ACTIVE);
 
     // The reset lands about 4 us after the trigger, at drive sample 390 or so. With C = 190 the MON
-    // side has begun writing and acknowledges about 14 us after the trigger, after the next shot's start.
+    // side has begun writing (or, with the record tied to the light, is still in its C wait) and
+    // acknowledges about 14 us after the trigger, after the next shot's start.
     fire_trigger(1'b1);
     #(800.0);
     rx_off();
@@ -2541,8 +2677,7 @@ module dunstable_tb;
     clear_status();
 
     // the next capture is whole
-    fire_trigger(1'b1);
-    index = trigger_mon_index;
+    capture_trigger(index);
     wait_quiet(20000.0, "capture shot after the DCO reset");
     lms_expect_pass(0, index, "pass after a DCO reset in a capture", result);
     expect_capture_words("pass after a DCO reset in a capture");
@@ -2551,6 +2686,359 @@ module dunstable_tb;
     expect_counts(4, 1, "end of DCO reset in a capture");
     expect_sticky(7'h00, "end of DCO reset in a capture");
     rx_expect_clean("DCO reset in a capture");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // light-to-record delay: the record's first word read back against its shot's light at the lanes
+
+  real record_delays [$];
+  int record_falling = 0;
+  int light_passes = 0;
+  bit measuring = 1'b0;
+  string stage_name = "";
+
+  // Bank 0 samples 0 .. 511 are zero and MON_SCALE is 0, so every pass sees e = 0 and writes back the
+  // active taps. The lanes stay on one set while the ADC sends sample numbers.
+  task automatic light_setup();
+    boot();
+    load_table_standard();
+    for (int w = 0; w < 256; w++)
+      write_bank_word(0, w, 0, 0);
+    write_idle('h3400);
+    lms_mu = 8;
+    lms_offset = 0;
+    lms_delay = 0;
+    lms_align = 0;
+    lms_scale = 0;
+    reg_write(REG_LMS_CTRL, lms_mu | (lms_offset << 16));
+    reg_write(REG_LMS_ALIGN, lms_delay | (lms_align << 16));
+    reg_write(REG_MON_SCALE, lms_scale);
+    write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b1));
+    env_shot_bank = 0;
+    set_one_bias(bias_value);
+    set_one_set(active_set);
+    adc_count = 1'b1;
+    light_passes = 0;
+    rx_restart();
+  endtask
+
+  task automatic wait_pass(input string what, output bit done);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    do begin
+      #(2000.0);
+      reg_read(REG_LMS_PASSES, value);
+    end while (value[15:0] == light_passes[15:0] && $realtime - start < 100000.0);
+    done = value[15:0] == light_passes[15:0] + 16'd1;
+    check(done, $sformatf("%s: LMS_PASSES %0d, expected %0d", what, value[15:0], light_passes + 1));
+    if (done)
+      light_passes++;
+  endtask
+
+  // One armed shot and its pass. The record's first word, read over SPI, names the ADC sample that
+  // starts the record. The shot after it commits the pass.
+  task automatic light_capture(input string what, output real delay, output bit valid);
+    logic [31:0] word;
+    int index;
+    int origin;
+    int sample;
+    bit done;
+    realtime start;
+    valid = 1'b0;
+    delay = 0.0;
+    measuring = 1'b1;
+    capture_trigger(index);
+    start = $realtime;
+    while (light_armed && $realtime - start < 3000.0)
+      #(10.0);
+    if (light_armed) begin
+      light_armed = 1'b0;
+      measuring = 1'b0;
+      fail($sformatf("%s: no light within 3 us of the trigger", what));
+      return;
+    end
+    wait_pass(what, done);
+    measuring = 1'b0;
+    if (!done)
+      return;
+    reg_read(MONITOR_CAPTURE_BASE, word);
+    origin = mon_index_after(light_time);
+    sample = -1;
+    for (int k = origin - 1024; k < origin + 2048; k++)
+      if ((k & 4095) == word[11:0])
+        sample = k;
+    check(word[31:28] == 0 && word[15:12] == 0 && word[27:16] == 12'(sample + 1),
+          $sformatf("%s: record word 0 reads 0x%08x, not two successive samples", what, word));
+    delay = mon_time[sample & 65535] - light_time;
+    if (debug)
+      $display("%t DEBUG light at %0.2f ns, record sample %0d taken at %0.2f ns on a %s edge", $realtime, light_time, sample,
+               mon_time[sample & 65535], mon_rise[sample & 65535] ? "rising" : "falling");
+    valid = 1'b1;
+    if (!mon_rise[sample & 65535])
+      record_falling++;
+    fire_trigger(1'b1);
+    wait_quiet(20000.0, what);
+    expect_read(REG_COMMIT, 0, 1, $sformatf("%s: commit of the pass", what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // E2, E5: shots over CORE_CLK and MON_CLK phases against DCO
+
+  task automatic test_spread();
+    int steps;
+    int duty;
+    real delay;
+    bit valid;
+    real low;
+    real high;
+    real longer;
+    real limit;
+    real core_at;
+    real mon_at;
+    string figure;
+
+    steps = 24;
+    duty = 50;
+    void'($value$plusargs("spread_steps=%d", steps));
+    void'($value$plusargs("mon_duty=%d", duty));
+    longer = (mon_high > 10.0) ? mon_high : 20.0 - mon_high;
+    limit = longer + 10.0;
+    light_setup();
+    stage("spread");
+
+    // CORE_CLK phase swept with MON_CLK held, then MON_CLK swept in half steps with CORE_CLK at both
+    // ends of its sweep in turn
+    for (int k = 0; k < 3 * steps; k++) begin
+      if (k < steps) begin
+        mon_at = 5.0;
+        core_at = real'(k) * core_period / real'(steps);
+      end else begin
+        mon_at = real'(k - steps) * 10.0 / real'(steps);
+        core_at = ((k - steps) % 2 == 0) ? 0.0 : real'(steps - 1) * core_period / real'(steps);
+      end
+      mon_phase = mon_at;
+      core_phase = core_at;
+      #(200.0);
+      light_capture($sformatf("spread, capture %0d", k), delay, valid);
+      if (valid) begin
+        record_delays.push_back(delay);
+        $display("%t CORE_CLK rising %5.2f ns after DCO, MON_CLK %5.2f ns: light to record %0.1f ns", $realtime,
+                 core_at, mon_at, delay);
+      end
+    end
+
+    low = 1.0e9;
+    high = -1.0e9;
+    foreach (record_delays[i]) begin
+      if (record_delays[i] < low)
+        low = record_delays[i];
+      if (record_delays[i] > high)
+        high = record_delays[i];
+    end
+    figure = (duty == 50) ? "light_spread_ns" : $sformatf("light_spread_duty%0d_ns", duty);
+    $display("%t light to record %0.1f to %0.1f ns over %0d captures (%0d start on a falling edge), MON_CLK high %0.1f ns",
+             $realtime, low, high, record_delays.size(), record_falling, mon_high);
+    $display("FIGURE %s %0.1f", figure, high - low);
+    check(record_delays.size() == 3 * steps, $sformatf("spread: %0d of %0d captures measured", record_delays.size(), 3 * steps));
+    if (light_record) begin
+      check(high - low <= limit, $sformatf("spread: light to record spreads %0.1f ns, over the limit of %0.1f ns", high - low, limit));
+      check(record_aligned(low, lms_delay) && record_aligned(high, lms_delay),
+            $sformatf("spread: light to record %0.1f to %0.1f ns, outside %0.1f to %0.1f ns", low, high,
+                      record_low(lms_delay), record_high(lms_delay)));
+    end
+    expect_read(REG_STATUS, 0, (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_TRIGGER_IGNORED) | (32'h1 << ST_UNDERRUN),
+                "spread: no dropped capture, ignored trigger or underrun");
+    rx_expect_clean("spread");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // planted faults, +break_<fault>=<stage>: each forces one monitor signal during one stage
+
+  // The forces need the RTL hierarchy, which a gate-level netlist does not keep, so they are compiled
+  // only with BENCH_FAULTS defined.
+  string break_drop = "";
+  string break_timeout = "";
+  string break_stuck_ack = "";
+  string break_light_wait = "";
+  logic held_ack = 1'b0;
+
+  task automatic stage(input string name);
+`ifdef BENCH_FAULTS
+    release dut.u_core.u_monitor.reset_drop;
+    release dut.u_core.u_monitor.timer_expired;
+    release dut.u_core.u_monitor.ack_q;
+`endif
+    stage_name = name;
+    if (break_drop == name) begin
+      $display("%t planted fault break_drop: no capture is dropped by a reset in stage %s", $realtime, name);
+`ifdef BENCH_FAULTS
+      force dut.u_core.u_monitor.reset_drop = 1'b0;
+`endif
+    end
+    if (break_timeout == name) begin
+      $display("%t planted fault break_timeout: the capture time-out never expires in stage %s", $realtime, name);
+`ifdef BENCH_FAULTS
+      force dut.u_core.u_monitor.timer_expired = 1'b0;
+`endif
+    end
+    if (break_stuck_ack == name) begin
+      $display("%t planted fault break_stuck_ack: the MON side acknowledge is held in stage %s", $realtime, name);
+`ifdef BENCH_FAULTS
+      held_ack = dut.u_core.u_monitor.ack_q;
+      force dut.u_core.u_monitor.ack_q = held_ack;
+`endif
+    end
+    if (break_light_wait == name)
+      $display("%t planted fault break_light_wait: a measured capture stops waiting for the light in stage %s", $realtime, name);
+  endtask
+
+`ifdef BENCH_FAULTS
+  // the wait for the light ends at once, as a stale light reference would make it
+  always @(negedge mon_clk)
+    if (measuring && break_light_wait == stage_name && dut.u_core.u_monitor.capture_state_q == 2'd3) begin
+      force dut.u_core.u_monitor.capture_state_q = type(dut.u_core.u_monitor.capture_state_q)'(2'd1);
+      @(posedge mon_clk);
+      #(1.0);
+      release dut.u_core.u_monitor.capture_state_q;
+    end
+`endif
+
+  // ---------------------------------------------------------------------------
+  // resets between a capture's arm and its light, and the first capture after each
+
+  task automatic first_capture(input string what);
+    real delay;
+    bit valid;
+    light_capture(what, delay, valid);
+    if (!valid)
+      return;
+    $display("%t %s: light to record %0.1f ns", $realtime, what, delay);
+    if (light_record)
+      check(record_aligned(delay, lms_delay), $sformatf("%s: light to record %0.1f ns, outside %0.1f to %0.1f ns",
+                                                        what, delay, record_low(lms_delay), record_high(lms_delay)));
+  endtask
+
+  task automatic test_light_resets();
+    int index;
+    bit done;
+    logic [31:0] status;
+    realtime written;
+    int drop_bits;
+    string stages [4];
+    string firsts [4];
+
+    drop_bits = (32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_CAPTURE_OUTSTANDING) | (32'h1 << ST_LMS_BUSY)
+                | (32'h1 << ST_COMMIT_PENDING);
+    light_setup();
+    stages = '{"reference", "dco_reset", "dco_stop", "mon_reset"};
+    firsts = '{"capture before the resets", "first capture after a DCO reset before the light",
+               "first capture after DCO restarts", "first capture after a MON reset"};
+    foreach (stages[i]) begin
+      stage(stages[i]);
+      case (stages[i])
+        "dco_reset": begin
+          // CSR DCO reset written after the arm: the FIFO loses sample 0 before it is read
+          rx_off();
+          fork
+            reg_write(REG_RESET, 2);
+            begin
+              #(cs_lead + 63.0 * 2.0 * SCK_HALF - 350.0);
+              capture_trigger(index);
+            end
+            begin
+              @(spi_last_edge);
+              written = $realtime;
+            end
+          join
+          $display("%t DCO reset written %0.0f ns after the trigger", $realtime, written - capture_trigger_time);
+          read_status(status);
+          check(light_armed, "DCO reset before the light: sample 0 reached the lanes before the reset");
+          light_armed = 1'b0;
+          check((status & drop_bits) == ((32'h1 << ST_CAPTURE_DROPPED) | (32'h1 << ST_CAPTURE_OUTSTANDING)),
+                $sformatf("DCO reset before the light: STATUS 0x%08x while held, expected capture_dropped and capture_outstanding", status));
+          reg_write(REG_RESET, 0);
+          wait_status(ST_FIFO_READY, 1'b1, 20000.0, "fifo_ready after the DCO reset before the light");
+          wait_lanes_reading(3000.0, "after the DCO reset before the light");
+          rx_restart(0.0);
+
+          // A light-tied MON side finishes the dropped capture only at the next shot's light, so that shot
+          // cannot arm. Release 1.2 has acknowledged it by now.
+          fire_trigger(1'b1);
+          read_status(status);
+          if (light_record)
+            check(status[ST_CAPTURE_OUTSTANDING] && !status[ST_LMS_BUSY],
+                  $sformatf("DCO reset before the light: STATUS 0x%08x at the next shot, expected the dropped capture outstanding", status));
+          wait_status(ST_CAPTURE_OUTSTANDING, 1'b0, 30000.0, "DCO reset before the light: acknowledge of the dropped capture");
+          wait_quiet(20000.0, "shot after the DCO reset before the light");
+          expect_read(REG_LMS_PASSES, light_passes, 32'hFFFF, "DCO reset before the light: pass count");
+          expect_read(REG_STATUS, 32'h1 << ST_CAPTURE_DROPPED, drop_bits, "DCO reset before the light: capture dropped");
+          clear_status();
+        end
+        "dco_stop": begin
+          // DCO stopped after the arm, past the capture time-out, then restarted
+          capture_trigger(index);
+          #(300.0);
+          dco_running = 1'b0;
+          #(80000.0);
+          check(light_armed, "DCO stopped before the light: sample 0 reached the lanes");
+          read_status(status);
+          if (light_record) begin
+            check(status[ST_CAPTURE_DROPPED], $sformatf("DCO stopped: capture not dropped by its time-out, STATUS 0x%08x", status));
+            check(status[ST_CAPTURE_OUTSTANDING], $sformatf("DCO stopped: acknowledge came without a light, STATUS 0x%08x", status));
+          end else
+            check(!status[ST_CAPTURE_DROPPED], $sformatf("DCO stopped: capture dropped, STATUS 0x%08x", status));
+          dco_running = 1'b1;
+          pins_resume_time = $realtime;
+          while (light_armed && $realtime - pins_resume_time < 3000.0)
+            #(10.0);
+          check(!light_armed, "DCO restarted: no light within 3 us");
+          light_armed = 1'b0;
+          if (light_record) begin
+            wait_status(ST_CAPTURE_OUTSTANDING, 1'b0, 30000.0, "DCO restarted: acknowledge of the dropped capture");
+            wait_quiet(20000.0, "shot across the DCO stop");
+            expect_read(REG_LMS_PASSES, light_passes, 32'hFFFF, "DCO restarted: pass count");
+            expect_read(REG_STATUS, 32'h1 << ST_CAPTURE_DROPPED, drop_bits, "DCO restarted: capture dropped");
+          end else begin
+            wait_pass("DCO restarted: pass on the capture across the stop", done);
+            wait_quiet(20000.0, "shot across the DCO stop");
+            fire_trigger(1'b1);
+            wait_quiet(20000.0, "shot committing the pass across the DCO stop");
+          end
+          clear_status();
+        end
+        "mon_reset": begin
+          // CSR MON reset written while the MON side waits for the light
+          env_abort_ok = 1'b1;
+          fork
+            reg_write(REG_RESET, 4);
+            begin
+              #(cs_lead + 63.0 * 2.0 * SCK_HALF - 350.0);
+              capture_trigger(index);
+            end
+            begin
+              @(spi_last_edge);
+              written = $realtime;
+            end
+          join
+          $display("%t MON reset written %0.0f ns after the trigger", $realtime, written - capture_trigger_time);
+          reg_write(REG_RESET, 0);
+          env_abort_ok = 1'b0;
+          check(!light_armed && light_time > written, "MON reset while waiting for the light: the light came before the reset");
+          light_armed = 1'b0;
+          wait_status(ST_MON_READY, 1'b1, 20000.0, "mon_ready after the MON reset");
+          wait_status(ST_CAPTURE_OUTSTANDING, 1'b0, 30000.0, "MON reset while waiting for the light: acknowledge of the dropped capture");
+          wait_quiet(20000.0, "shot cut by the MON reset");
+          expect_read(REG_LMS_PASSES, light_passes, 32'hFFFF, "MON reset while waiting for the light: pass count");
+          expect_read(REG_STATUS, 32'h1 << ST_CAPTURE_DROPPED, drop_bits, "MON reset while waiting for the light: capture dropped");
+          clear_status();
+        end
+        default: ;
+      endcase
+      first_capture(firsts[i]);
+    end
+    stage("end");
+    rx_expect_clean("light resets");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2837,11 +3325,26 @@ module dunstable_tb;
   // main
 
   initial begin
+    int duty;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
     void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("mon_duty=%d", duty))
+      mon_high = 20.0 * real'(duty) / 100.0;
+    void'($value$plusargs("break_drop=%s", break_drop));
+    void'($value$plusargs("break_timeout=%s", break_timeout));
+    void'($value$plusargs("break_stuck_ack=%s", break_stuck_ack));
+    void'($value$plusargs("break_light_wait=%s", break_light_wait));
+    void'($value$plusargs("break_revision=%d", break_revision));
     void'($urandom(seed));
+
+    // +light_record: the design starts the record from the light, not from the arm
+    light_record = $test$plusargs("light_record");
+`ifndef BENCH_FAULTS
+    if (break_drop != "" || break_timeout != "" || break_stuck_ack != "" || break_light_wait != "")
+      fail("planted faults need the bench compiled with BENCH_FAULTS");
+`endif
     dco_offset = 2.0 + real'(seed % 7) * 2.3;
     mon_offset = 5.0 + real'(seed % 5) * 3.7;
     for (int i = 0; i < 64; i++) begin
@@ -2858,7 +3361,8 @@ module dunstable_tb;
       run_spi_host();
       watchdog();
     join_none
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s seed %0d core period %0.3f ns, monitor record tied to the %s", test_name, seed, core_period,
+             light_record ? "light" : "arm");
 
     // a run may chain tests by commas, each from its own chip reset
     begin
@@ -2893,6 +3397,8 @@ module dunstable_tb;
       "dco_capture": test_dco_capture();
       "release_edge": test_release_edge();
       "reset_write": test_reset_write();
+      "spread": test_spread();
+      "light_resets": test_light_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

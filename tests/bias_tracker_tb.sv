@@ -11,7 +11,7 @@ module bias_tracker_tb;
   logic        core_rst_n = 1'b0;
   logic        dp_rst_n = 1'b0;
   logic        mon_valid = 1'b0;
-  logic        mon_marker = 1'b0;
+  logic [1:0]  mon_marker = '0;
   logic [11:0] mon_first = '0;
   logic [11:0] mon_second = '0;
   logic        mon_ready = 1'b1;
@@ -182,7 +182,7 @@ module bias_tracker_tb;
   endtask
 
   // Entry feeder: one entry, then one or two empty cycles, as the monitor FIFO delivers them
-  task automatic send_entry(input logic marker, input logic [11:0] first, input logic [11:0] second);
+  task automatic send_entry(input logic [1:0] marker, input logic [11:0] first, input logic [11:0] second);
     @(posedge core_clk);
     mon_valid  <= 1'b1;
     mon_marker <= marker;
@@ -204,9 +204,21 @@ module bias_tracker_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
-  // One vector set: datapath reset, host write of the starting bias, then the model stream
-  task automatic run_set(input string name);
+  // One vector set: datapath reset, host write of the starting bias, then the model stream. When
+  // second is set, one sample goes ahead of the stream, so every marker falls on an entry's second
+  // sample and the windows must still match the model.
+  int break_marker = 0;
+
+  logic [11:0] feed_samples [0:MAX_SAMPLES+1];
+  logic        feed_markers [0:MAX_SAMPLES+1];
+  logic [1:0]  feed_banks [0:MAX_SAMPLES+1];
+
+  task automatic run_set(input string name, input bit second = 1'b0);
+    int          count;
+    int          errors_before;
+    logic [1:0]  flag;
     load_set(name);
+    errors_before = errors;
     dp_rst_n <= 1'b0;
     repeat (3) @(posedge core_clk);
     dp_rst_n <= 1'b1;
@@ -225,30 +237,292 @@ module bias_tracker_tb;
       errors++;
     end
 
-    for (int n = 0; n < sample_count; n += 2) begin
-      if (stream_words[n][20]) begin
-        shot(stream_words[n][17:16]);
+    count = 0;
+    if (second) begin
+      feed_samples[0] = 12'd1234;
+      feed_markers[0] = 1'b0;
+      feed_banks[0]   = '0;
+      count = 1;
+    end
+    for (int n = 0; n < sample_count; n++) begin
+      feed_samples[count] = stream_words[n][11:0];
+      feed_markers[count] = stream_words[n][20];
+      feed_banks[count]   = stream_words[n][17:16];
+      count++;
+    end
+    if (count % 2 == 1) begin
+      feed_samples[count] = 12'd1234;
+      feed_markers[count] = 1'b0;
+      feed_banks[count]   = '0;
+      count++;
+    end
+
+    // +break_marker=1 puts a second-sample marker on the entry's first sample
+    for (int n = 0; n < count; n += 2) begin
+      flag[0] = feed_markers[n];
+      flag[1] = feed_markers[n + 1];
+      if (break_marker != 0 && flag[1]) begin
+        flag = 2'b01;
       end
-      send_entry(stream_words[n][20], stream_words[n][11:0], stream_words[n + 1][11:0]);
+      if (flag != 2'b00) begin
+        shot(feed_markers[n] ? feed_banks[n] : feed_banks[n + 1]);
+      end
+      send_entry(flag, feed_samples[n], feed_samples[n + 1]);
     end
     repeat (60) @(posedge core_clk);
     if (loads_seen != window_count) begin
       $display("FAIL: %s: %0d windows finished, model has %0d", name, loads_seen, window_count);
       errors++;
+    end else if (errors != errors_before) begin
+      $display("set %s: %0d windows differ from the model", name, errors - errors_before);
+    end else if (second) begin
+      $display("set %s, markers on the second sample: %0d windows match the model", name, window_count);
     end else begin
       $display("set %s: %0d windows match the model", name, window_count);
     end
   endtask
 
+  // BIAS write against a window's step. 2HN = 2040 leaves the shot without a window, so every
+  // window is idle and its set point is 0x8000. With W = 0 each window ends on an entry's second
+  // sample, and +race_offset=1 moves the ends to first samples.
+  localparam int RACE_HALF = 255;
+  localparam int RACE_PERIODS = 4;
+  localparam int RACE_SIZE = 2 * RACE_HALF * RACE_PERIODS;
+  localparam int RACE_DELAYS = 35;
+  localparam int RACE_WINDOWS = RACE_DELAYS + 2;
+  localparam int RACE_EARLY = 600;
+
+  int race_offset = 0;
+  int race_first = 1024;
+  int cycle = 0;
+  int finish_cycle = 0;
+  int apply_cycle = 0;
+  int write_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.finish) finish_cycle = cycle;
+    if (dut.sum_valid_q) apply_cycle = cycle;
+    if (bias_wr) write_cycle = cycle;
+    cycle++;
+  end
+
+  function automatic int race_end(input int n);
+    return race_first + (n + 1) * RACE_SIZE - 1;
+  endfunction
+
+  // A bright level with the in-phase pilot at an amplitude that changes from window to window, and
+  // a little noise
+  function automatic logic [11:0] race_sample(input int t);
+    int n;
+    int j;
+    int level;
+    level = 2000 + (t * 37 + (t / 7) * 11) % 61 - 30;
+    if (t >= race_first) begin
+      n = (t - race_first) / RACE_SIZE;
+      j = (t - race_first) % RACE_SIZE;
+      level += ((j % (2 * RACE_HALF)) < RACE_HALF ? 40 : -40) * (n % 5 - 2);
+    end
+    return 12'(level);
+  endfunction
+
+  // Window 0 has no write, window 1 a write RACE_EARLY samples before its end, and window 2 + k a
+  // write k cycles after the entry that holds its last sample
+  task automatic race_write(input int delay);
+    fork
+      begin
+        repeat (delay) @(posedge core_clk);
+        bias_wr      <= 1'b1;
+        bias_wr_data <= 16'd0;
+        @(posedge core_clk);
+        bias_wr <= 1'b0;
+      end
+    join_none
+  endtask
+
+  int race_fed = 0;
+
+  task automatic race_feed();
+    for (int t = 0; t < race_end(RACE_WINDOWS - 1) + 1; t += 2) begin
+      @(posedge core_clk);
+      mon_valid  <= 1'b1;
+      mon_marker <= (t == 0) ? 2'b01 : 2'b00;
+      mon_first  <= race_sample(t);
+      mon_second <= race_sample(t + 1);
+      for (int u = t; u < t + 2; u++) begin
+        if (u == race_end(1) - RACE_EARLY) race_write(0);
+        if (u >= race_end(2) && (u - race_end(0)) % RACE_SIZE == 0) race_write((u - race_end(2)) / RACE_SIZE);
+      end
+      race_fed = t + 2;
+      @(posedge core_clk);
+      mon_valid <= 1'b0;
+      if ($urandom_range(1, 0) == 1) begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  task automatic race_check();
+    longint i_sum;
+    longint q_sum;
+    longint p_sum;
+    longint quot;
+    longint acc;
+    int     first;
+    int     relative;
+    int     step_delay;
+    int     low;
+    int     high;
+    int     bad;
+    acc = 0;
+    bad = 0;
+    low = 1 << 30;
+    high = -(1 << 30);
+    for (int n = 0; n < RACE_WINDOWS; n++) begin
+      wait (race_fed > race_end(n));
+      repeat (45) @(posedge core_clk);
+
+      i_sum = 0;
+      q_sum = 0;
+      p_sum = 0;
+      first = race_first + n * RACE_SIZE;
+      for (int j = 0; j < RACE_SIZE; j++) begin
+        i_sum += ((j % (2 * RACE_HALF)) < RACE_HALF) ? race_sample(first + j) : -race_sample(first + j);
+        q_sum += (((j + RACE_HALF / 2) % (2 * RACE_HALF)) < RACE_HALF) ? race_sample(first + j) : -race_sample(first + j);
+        p_sum += race_sample(first + j);
+      end
+      quot = ((i_sum < 0 ? -i_sum : i_sum) << 14) / p_sum;
+      if (i_sum < 0) quot = -quot;
+      if (lockin_i !== 32'(i_sum) || lockin_q !== 32'(q_sum) || lockin_p !== 32'(p_sum) || lockin_quot !== 16'(quot)) begin
+        $display("FAIL: window %0d shows I=%0d Q=%0d P=%0d quot=%0d, expected I=%0d Q=%0d P=%0d quot=%0d", n,
+                 $signed(lockin_i), $signed(lockin_q), lockin_p, $signed(lockin_quot), i_sum, q_sum, p_sum, quot);
+        bad++;
+      end
+
+      // the step is q - SETPOINT_IDLE = q + 32768, 64 to 192 LSB of bias
+      relative = write_cycle - finish_cycle;
+      if (n == 0) begin
+        step_delay = apply_cycle - finish_cycle;
+        acc += quot + 32768;
+      end else if (n == 1 || relative < 0) begin
+        acc = quot + 32768;
+      end else begin
+        acc = 0;
+      end
+      if (n >= 2) begin
+        low  = relative < low ? relative : low;
+        high = relative > high ? relative : high;
+      end
+      if (bias_value !== 16'(acc >>> 8)) begin
+        if (n == 0) begin
+          $display("FAIL: window %0d with no write: BIAS %0d, expected %0d", n, $signed(bias_value), acc >>> 8);
+        end else if (n == 1) begin
+          $display("FAIL: BIAS write %0d samples before window %0d ended: BIAS %0d, expected %0d", RACE_EARLY, n,
+                   $signed(bias_value), acc >>> 8);
+        end else begin
+          $display("FAIL: BIAS write %0d cycles after window %0d's last sample was summed (step %0d cycles after it): BIAS %0d, expected %0d",
+                   relative, n, step_delay, $signed(bias_value), acc >>> 8);
+        end
+        bad++;
+      end
+    end
+    if (low > -1 || high < step_delay + 1) begin
+      $display("FAIL: BIAS writes from %0d to %0d cycles after the last sample was summed do not cover -1 to %0d",
+               low, high, step_delay + 1);
+      bad++;
+    end
+    if (bad == 0) begin
+      $display("BIAS write from %0d to %0d cycles after a window's last sample was summed, step applied %0d cycles after it: ok",
+               low, high, step_delay);
+    end
+    errors += bad;
+  endtask
+
+  task automatic bias_write_race();
+    pilot_half   = 8'(RACE_HALF);
+    bias_periods = 8'(RACE_PERIODS);
+    bias_offset  = 10'(race_offset);
+    race_first   = 1024 + race_offset;
+    power_floor  = '0;
+    bias_gain    = 4'd0;
+    bias_negate  = 1'b0;
+    bias_en      = 1'b1;
+    bias_min     = 16'h8000;
+    bias_max     = 16'h7FFF;
+    setpoints    = {5{16'h8000}};
+    checking     = 1'b0;
+    bias_wr      <= 1'b1;
+    bias_wr_data <= 16'd0;
+    @(posedge core_clk);
+    bias_wr <= 1'b0;
+    fork
+      race_feed();
+      race_check();
+    join
+  endtask
+
+  // Shot window fit: W + 2HN <= 1024 over the whole range of W, H and N. A shot window that should
+  // not run is restarted as the idle window at t = 1024 + W and never finishes, so nothing shows at
+  // the ports and we watch the window starts inside the tracker.
+  int fit_starts;
+  int fit_first_t;
+  logic fit_first_idle;
+
+  always @(posedge core_clk) begin
+    if (dp_rst_n && dut.sample_valid_q && dut.window_start && !dut.window_abort) begin
+      if (fit_starts == 0) begin
+        fit_first_t    = dut.t_now;
+        fit_first_idle = dut.start_idle;
+      end
+      fit_starts++;
+    end
+  end
+
+  task automatic fit_case(input int half, input int periods, input int offset);
+    bit fits;
+    int want_t;
+    fits = offset + 2 * half * periods <= 1024;
+    pilot_half   = 8'(half);
+    bias_periods = 8'(periods);
+    bias_offset  = 10'(offset);
+    power_floor  = '0;
+    bias_en      = 1'b0;
+    setpoints    = '0;
+    checking     = 1'b0;
+    dp_rst_n <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    dp_rst_n <= 1'b1;
+    repeat (3) @(posedge core_clk);
+    fit_starts = 0;
+    send_entry(2'b01, 12'd2000, 12'd2000);
+    for (int t = 2; t < 1024 + offset + 4; t += 2) begin
+      send_entry(2'b00, 12'd2000, 12'd2100);
+    end
+    repeat (4) @(posedge core_clk);
+    want_t = fits ? offset : 1024 + offset;
+    if (fit_starts == 0 || fit_first_t != want_t || fit_first_idle != !fits) begin
+      $display("FAIL: W=%0d H=%0d N=%0d (W + 2HN = %0d): first window %s at t=%0d, expected %s window at t=%0d",
+               offset, half, periods, offset + 2 * half * periods, fit_starts == 0 ? "none" : fit_first_idle ? "idle" : "shot",
+               fit_first_t, fits ? "shot" : "idle", want_t);
+      errors++;
+    end else begin
+      $display("W=%0d H=%0d N=%0d (W + 2HN = %0d): first window %s at t=%0d ok", offset, half, periods,
+               offset + 2 * half * periods, fit_first_idle ? "idle" : "shot", fit_first_t);
+    end
+  endtask
+
+  task automatic shot_fit();
+    fit_case(1, 4, 1016);
+    fit_case(1, 4, 1017);
+    fit_case(255, 255, 1021);
+    fit_case(255, 255, 1022);
+    fit_case(255, 255, 1023);
+    fit_case(128, 4, 0);
+  endtask
+
   int loads_before;
   int model_windows = 0;
 
-  initial begin
-    repeat (5) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    dp_rst_n   <= 1'b1;
-    repeat (3) @(posedge core_clk);
-
+  task automatic run_model_sets();
     run_set("main");
     model_windows += window_count;
 
@@ -256,15 +530,15 @@ module bias_tracker_tb;
     checking = 1'b0;
     loads_before = loads_seen;
     shot(2'd0);
-    send_entry(1'b1, 12'd2000, 12'd2000);
+    send_entry(2'b01, 12'd2000, 12'd2000);
     for (int n = 0; n < 8; n++) begin
-      send_entry(1'b0, 12'd2000, 12'd2100);
+      send_entry(2'b00, 12'd2000, 12'd2100);
     end
     csr_mon_reset <= 1'b1;
     repeat (4) @(posedge core_clk);
     csr_mon_reset <= 1'b0;
     for (int n = 0; n < 1500; n++) begin
-      send_entry(1'b0, 12'd2000, 12'd2100);
+      send_entry(2'b00, 12'd2000, 12'd2100);
     end
     repeat (40) @(posedge core_clk);
     if (loads_seen != loads_before) begin
@@ -274,9 +548,9 @@ module bias_tracker_tb;
       $display("MON reset in mid-window: no window until the next marker ok");
     end
     shot(2'd1);
-    send_entry(1'b1, 12'd2000, 12'd2000);
+    send_entry(2'b01, 12'd2000, 12'd2000);
     for (int n = 0; n < 40; n++) begin
-      send_entry(1'b0, 12'd2000, 12'd2100);
+      send_entry(2'b00, 12'd2000, 12'd2100);
     end
     repeat (40) @(posedge core_clk);
     if (loads_seen == loads_before) begin
@@ -288,11 +562,38 @@ module bias_tracker_tb;
     model_windows += window_count;
     run_set("late");
     model_windows += window_count;
+    run_set("main", 1'b1);
+    model_windows += window_count;
+  endtask
 
-    if (errors == 0) begin
-      $display("PASS: bias_tracker_tb, %0d model windows", model_windows);
+  // +test=bias_write or +test=shot_fit runs that check alone
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "model";
+    end
+    void'($value$plusargs("break_marker=%d", break_marker));
+    void'($value$plusargs("race_offset=%d", race_offset));
+    repeat (5) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    dp_rst_n   <= 1'b1;
+    repeat (3) @(posedge core_clk);
+
+    if (test == "bias_write") begin
+      bias_write_race();
+    end else if (test == "shot_fit") begin
+      shot_fit();
     end else begin
-      $display("FAIL: bias_tracker_tb, %0d errors", errors);
+      run_model_sets();
+    end
+
+    if (errors == 0 && test == "model") begin
+      $display("PASS: bias_tracker_tb, %0d model windows", model_windows);
+    end else if (errors == 0) begin
+      $display("PASS: bias_tracker_tb %s", test);
+    end else begin
+      $display("FAIL: bias_tracker_tb %s, %0d errors", test, errors);
     end
     $finish;
   end

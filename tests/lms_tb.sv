@@ -96,6 +96,8 @@ module lms_tb;
   logic [31:0] lms_error;
   logic [15:0] lms_passes;
 
+  logic        light_toggle = 1'b0;
+
   monitor u_monitor (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
@@ -104,6 +106,7 @@ module lms_tb;
     .mon_rst_n           (mon_rst_n),
     .mon_chip_rst_n      (mon_chip_rst_n),
     .mon_d               (mon_d),
+    .light_toggle        (light_toggle),
     .csr_core_reset      (csr_core_reset),
     .csr_dco_reset       (1'b0),
     .csr_mon_reset       (csr_mon_reset),
@@ -207,8 +210,25 @@ module lms_tb;
     $display("case %s: mu %0d, O %0d, D %0d, S %0d", name, lms_mu, drv_offset, lms_align, mon_scale);
   endtask
 
+  // Light toggle from the DCO side, flipped about 150 ns after each arm. Every other arm adds half a
+  // MON_CLK period, so that consecutive records start in opposite phases.
+  int arms_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (capture_arm) begin
+      arms_seen++;
+      fork
+        begin
+          #(150.0 + 10.0 * (arms_seen % 2) + $urandom_range(0, 20) / 10.0);
+          light_toggle = ~light_toggle;
+        end
+      join_none
+    end
+  end
+
   // ADC: the record is placed so that u_moncap word 0 holds pattern samples 0 and 1. Word 0 takes the
-  // rising-edge sample 2*(C-1) edges after the edge at which the capture leaves idle.
+  // sample 2*(C-1) edges after the rising edge at which the capture leaves its wait for the light,
+  // one edge later when the falling-edge synchroniser saw the flip first.
   int edge_count = 0;
   int record_base = 1 << 30;
 
@@ -222,14 +242,16 @@ module lms_tb;
     end
   end
 
-  logic capture_idle_q = 1'b1;
+  logic capture_light_q = 1'b0;
+  int   records_by_phase [2] = '{0, 0};
 
   always @(posedge mon_clk) begin
     #1;
-    if (capture_idle_q && u_monitor.capture_state_q != 2'd0) begin
-      record_base = edge_count + 2 * (MON_DELAY - 1);
+    if (capture_light_q && u_monitor.capture_state_q != 2'd3) begin
+      record_base = edge_count + 2 * (MON_DELAY - 1) + int'(u_monitor.fall_first_q);
+      records_by_phase[u_monitor.fall_first_q]++;
     end
-    capture_idle_q = (u_monitor.capture_state_q == 2'd0);
+    capture_light_q = (u_monitor.capture_state_q == 2'd3);
   end
 
   // Port A snoop
@@ -512,16 +534,125 @@ module lms_tb;
     end
   endtask
 
+  // Rounding cases: x[i] >> 1 is 2^14 where i is a multiple of FIR_TAPS and 0 elsewhere, so acc_k is
+  // 2^14 times the sum of the errors e[i] with i = k mod FIR_TAPS, and each tap's sum is set on its
+  // own. The targets are acc_k / 2^(20 + mu), with fractions above, at and below one half, both signs.
+  real round_targets [4][8] = '{
+    '{5.75, -2.25, 1.3, -4.7, 6.5, -3.5, 0.97, -5.4},
+    '{2.75, -1.25, 1.3, -0.7, 3.5, -2.5, 0.97, -3.4},
+    '{1.75, -0.25, 0.3, -1.7, 0.5, -1.5, 1.03, -0.97},
+    '{0.75, -0.25, 0.3, -0.7, 0.5, -0.5, 0.9, -0.03}
+  };
+  int unsigned round_seed = 1;
+  int round_classes [4];
+
+  function automatic int round_random(input int range);
+    round_seed = round_seed * 1103515245 + 12345;
+    return int'((round_seed >> 8) % range);
+  endfunction
+
+  task automatic make_rounding_case(input int mu, input int offset, input int align);
+    longint error [512];
+    longint acc;
+    longint delta;
+    longint target;
+    longint unit;
+    longint error_sum;
+    longint tap;
+    int     terms;
+    int     base;
+    int     swing;
+    int     k;
+
+    if (FIR_TAPS > 8) begin
+      $display("FAIL: rounding cases are made for up to 8 taps");
+      errors++;
+    end
+    lms_mu     = 4'(mu);
+    drv_offset = 9'(offset);
+    lms_align  = 9'(align);
+    mon_scale  = 16'd4096;
+    unit       = longint'(1) << (20 + mu);
+
+    // Errors per tap in pairs around the tap's mean. S = 4096 makes ms = 16 m, and m within
+    // 2000 to 2095 keeps s = e + 16 m inside 16 bits.
+    for (k = 0; k < FIR_TAPS; k++) begin
+      terms  = (511 - k) / FIR_TAPS + 1;
+      target = longint'(round_targets[mu - 12][k] * real'(longint'(1) << (6 + mu)));
+      base   = int'(target / terms);
+      for (int j = 0; j < terms; j += 2) begin
+        swing = (j + 1 < terms) ? round_random(2000) : 0;
+        error[k + j * FIR_TAPS] = base + swing;
+        if (j + 1 < terms) error[k + (j + 1) * FIR_TAPS] = base - swing;
+      end
+      error[k] += target - longint'(base) * terms;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      monitor_pattern[i] = 12'(round_random(4096));
+    end
+    for (int i = 0; i < 512; i++) begin
+      monitor_pattern[i + align] = 12'(2000 + round_random(96));
+      drive_s[i] = 16'(error[i] + 16 * monitor_pattern[i + align]);
+      drive_x[i] = (i % FIR_TAPS == 0) ? 16'(32768 + round_random(2)) : 16'(round_random(2));
+    end
+
+    // expected pass from the specification's formulas
+    error_sum = 0;
+    for (int i = 0; i < 512; i++) begin
+      error[i] = longint'(drive_s[i]) - ((longint'(monitor_pattern[i + align]) * longint'(mon_scale)) >>> 8);
+      error[i] = error[i] > 32767 ? 32767 : error[i] < -32768 ? -32768 : error[i];
+      error_sum += error[i] < 0 ? -error[i] : error[i];
+    end
+    expected_error = error_sum > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(error_sum);
+    for (k = 0; k < FIR_TAPS; k++) begin
+      active_flat[12 * k +: 12] = (k == 0) ? 12'd1024 : 12'(round_random(1201) - 600);
+      acc = 0;
+      for (int i = k; i < 512; i++) begin
+        acc += error[i] * longint'(drive_x[i - k] >> 1);
+      end
+      delta = (acc + (longint'(1) << (19 + mu))) >>> (20 + mu);
+      tap   = $signed(active_flat[12 * k +: 12]) + delta;
+      expected_taps[k] = tap > 2047 ? 12'h7FF : tap < -2048 ? 12'h800 : 12'(tap);
+      round_classes[{acc < 0, (acc & (unit - 1)) >= unit / 2}]++;
+      $display("mu %0d tap %0d: acc / 2^%0d = %0.4f, delta %0d, tap %0d to %0d", mu, k, 20 + mu,
+               real'(acc) / real'(unit), delta, $signed(active_flat[12 * k +: 12]), $signed(expected_taps[k]));
+    end
+  endtask
+
+  task automatic rounding_passes();
+    string label;
+    int    offsets [4] = '{0, 200, 37, 511};
+    int    aligns [4] = '{3, 260, 511, 0};
+    for (int mu = 12; mu <= 15; mu++) begin
+      round_classes = '{0, 0, 0, 0};
+      make_rounding_case(mu, offsets[mu - 12], aligns[mu - 12]);
+      label = $sformatf("rounding at mu %0d", mu);
+      run_pass(label, 1'b0, 1'b0);
+      if (round_classes[0] == 0 || round_classes[1] == 0 || round_classes[2] == 0 || round_classes[3] == 0) begin
+        $display("FAIL: %s: sums above and below one half of both signs not all present (%0d %0d %0d %0d)", label,
+                 round_classes[0], round_classes[1], round_classes[2], round_classes[3]);
+        errors++;
+      end
+    end
+  endtask
+
   int writes_before;
   int commits_before;
 
+  string test;
+
   initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "cases";
+    end
     repeat (6) @(posedge mon_clk);
     rst_n = 1'b1;
     wait (mon_ready);
     repeat (20) @(posedge core_clk);
 
-    if (FIR_TAPS == 8) begin
+    if (test == "rounding") begin
+      rounding_passes();
+    end else if (FIR_TAPS == 8) begin
       load_case("tests/cases/lms_random_8.hex");
       run_pass("random", 1'b0, 1'b0);
       // the shot start clears the commit flag, as the FIR copy does
@@ -577,6 +708,11 @@ module lms_tb;
     end
 
     $display("ARMS checked against the acknowledge: %0d", arms_checked);
+    $display("records started by the rising synchroniser %0d, by the falling one %0d", records_by_phase[0], records_by_phase[1]);
+    if (records_by_phase[0] + records_by_phase[1] > 1 && (records_by_phase[0] == 0 || records_by_phase[1] == 0)) begin
+      $display("FAIL: records of one phase only");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS: lms_tb with FIR_TAPS=%0d", FIR_TAPS);
     end else begin

@@ -1,11 +1,17 @@
-// Monitor unit testbench: datapath and MON_CLK resets stepped over the capture handshake, the marker
-// and arm toggles and the monitor FIFO pointers
+// Monitor unit testbench: datapath and MON_CLK resets stepped over the capture handshake, the wait for
+// the light, the marker and arm toggles and the monitor FIFO pointers
 `timescale 1ns / 1ps
 
 module monitor_reset_tb;
 
   localparam real CORE_HALF = 4.3475;
   localparam real MON_HALF = 10.0;
+
+  // The light of a shot's sample 0 reaches the monitor about 32 DCO cycles and the FIR pipeline
+  // after the shot start.
+  localparam real LIGHT_DELAY = 700.0;
+  localparam real TIE = 0.0005;
+  localparam int  EDGE_RING = 16384;
 
   // One SPI frame at 20 MHz (64 SCK periods, 3.2 us) is the shortest CSR reset, 369 core cycles.
   localparam int  FRAME_CYCLES = 369;
@@ -93,6 +99,7 @@ module monitor_reset_tb;
   logic [31:0] cap_rdata;
   logic        drv_read;
   logic [8:0]  drv_read_addr;
+  logic        light_toggle = 1'b0;
 
   monitor dut (
     .core_clk            (core_clk),
@@ -102,6 +109,7 @@ module monitor_reset_tb;
     .mon_rst_n           (mon_rst_n),
     .mon_chip_rst_n      (mon_chip_rst_n),
     .mon_d               (mon_d),
+    .light_toggle        (light_toggle),
     .csr_core_reset      (csr_core_reset),
     .csr_dco_reset       (1'b0),
     .csr_mon_reset       (csr_mon_reset),
@@ -133,14 +141,59 @@ module monitor_reset_tb;
     .drv_word            (32'd0)
   );
 
-  // ADC: the sample taken on MON_CLK edge n is n
-  int edge_count = 0;
-  int release_edge = 0;
+  // ADC: the sample taken on MON_CLK edge n is n, and edge 1 is a rising edge
+  int  edge_count = 0;
+  int  release_edge = 0;
+  real edge_time [EDGE_RING];
 
   always @(mon_clk) begin
     edge_count = edge_count + 1;
+    edge_time[edge_count % EDGE_RING] = $realtime;
     #5;
     mon_d = 12'(edge_count + 1);
+  end
+
+  function automatic string edge_name(input int n);
+    return (n % 2 == 1) ? "rising" : "falling";
+  endfunction
+
+  // First edge at or after t
+  function automatic int edge_from(input real t);
+    int n;
+    n = edge_count;
+    while (n > 1 && edge_time[(n - 1) % EDGE_RING] >= t - TIE) begin
+      n--;
+    end
+    return n;
+  endfunction
+
+  // Light toggle from the DCO side
+  // Each shot flips it LIGHT_DELAY and a varying fraction of a MON_CLK cycle after its start, unless a
+  // datapath reset clears the FIR pipeline or the DAC FIFO before its sample 0 is read.
+  int  light_shots = 0;
+  int  flip_count = 0;
+  int  lost_flips = 0;
+  real flip_time [8];
+  real core_reset_time = -1.0;
+
+  always @(posedge csr_core_reset) core_reset_time = $realtime;
+
+  always @(posedge core_clk) begin
+    if (shot_start) begin
+      light_shots++;
+      fork
+        begin
+          #(LIGHT_DELAY + 0.1 * ((light_shots * 37) % 200));
+          if (csr_core_reset || core_reset_time > $realtime - LIGHT_DELAY - 20.0) begin
+            lost_flips++;
+          end else begin
+            light_toggle = ~light_toggle;
+            flip_time[flip_count % 8] = $realtime;
+            flip_count++;
+          end
+        end
+      join_none
+    end
   end
 
   always @(posedge mon_rst_n) release_edge = edge_count;
@@ -149,7 +202,8 @@ module monitor_reset_tb;
   typedef enum {
     ACK_SPURIOUS, ACK_LATE, OUTCOME, DONE_AFTER_RESET, DROP_WITHOUT_RESET, WRITE_NO_ARM,
     WRITE_AFTER_RESET, CAPTURE_DATA, CAPTURE_LENGTH, CAPTURE_START, MARKER_SPURIOUS, MARKER_LOST,
-    PAIR, STREAM_GAP, STREAM_STALE, STREAM_IN_RESET, RELEASE, GRAY_WRITE, GRAY_READ, STREAM_RESUME
+    PAIR, STREAM_GAP, STREAM_STALE, STREAM_IN_RESET, RELEASE, GRAY_WRITE, GRAY_READ, STREAM_RESUME,
+    CAPTURE_LIGHT, LIGHT_COVERAGE
   } check_t;
 
   int errors = 0;
@@ -180,8 +234,8 @@ module monitor_reset_tb;
   int  arm_dones = 0;
   int  arm_drops = 0;
   int  arm_writes = 0;
-  int  arm_flagged = -1;
   int  arm_delay = 0;
+  int  arm_flips = 0;
   int  word0_first = -1;
   int  drops = 0;
   real ack_latency_max = 0.0;
@@ -207,8 +261,8 @@ module monitor_reset_tb;
         arm_dones         = 0;
         arm_drops         = 0;
         arm_writes        = 0;
-        arm_flagged       = -1;
         arm_delay         = mon_delay;
+        arm_flips         = flip_count;
         word0_first       = -1;
       end
       if (arm_open && (csr_core_reset || csr_mon_reset || !dp_rst_n || !mon_ready)) begin
@@ -248,15 +302,49 @@ module monitor_reset_tb;
             if (arm_writes != 512) begin
               fail(CAPTURE_LENGTH, $sformatf("capture %0d acknowledged after %0d port A writes", arms, arm_writes));
             end
-            if (!arm_met_reset && arm_flagged >= 0 && 12'(word0_first - arm_flagged) != 12'(2 * (arm_delay + 1))) begin
-              fail(CAPTURE_START, $sformatf("capture %0d word 0 starts %0d samples after the flagged entry, expected %0d",
-                                            arms, 12'(word0_first - arm_flagged), 2 * (arm_delay + 1)));
-            end
           end
         end
       end
     end
   end
+
+  // Record start against the light
+  // Word 0 must start with the first sample, rising or falling, taken at least C + 1 MON_CLK periods
+  // after the first flip of the light since the arm. A datapath reset can clear the flip of the arming
+  // shot, and the record then waits for the next shot's.
+  int  records_checked = 0;
+
+  task automatic check_record_start(input logic [11:0] first);
+    int  low;
+    int  expected;
+    int  flip;
+    real latency;
+    records_checked++;
+    latency = 2.0 * MON_HALF * (arm_delay + 1);
+    low     = edge_count - ((edge_count - int'(first)) % 4096 + 4096) % 4096;
+    flip    = -1;
+    for (int i = flip_count - 1; i >= 0 && i >= flip_count - 8; i--) begin
+      if (flip_time[i % 8] + latency <= edge_time[low % EDGE_RING] + TIE) begin
+        flip = i;
+        break;
+      end
+    end
+    if (flip < 0) begin
+      fail(CAPTURE_START, $sformatf("capture %0d word 0 starts with the %s sample %03x with no light %0.1f ns before it",
+                                    arms, edge_name(low), first, latency));
+      return;
+    end
+    expected = edge_from(flip_time[flip % 8] + latency);
+    if (low != expected) begin
+      fail(CAPTURE_START, $sformatf("capture %0d word 0 starts with the %s sample %03x, %0.3f ns after its light, expected the %s sample %03x",
+                                    arms, edge_name(low), first, edge_time[low % EDGE_RING] - flip_time[flip % 8],
+                                    edge_name(expected), 12'(expected)));
+    end
+    if (flip != arm_flips) begin
+      fail(CAPTURE_LIGHT, $sformatf("capture %0d recorded on flip %0d of the light, the first after its arm is flip %0d",
+                                    arms, flip, arm_flips));
+    end
+  endtask
 
   // Port A writes
   always @(posedge mon_domain_clk) begin
@@ -273,6 +361,7 @@ module monitor_reset_tb;
       end else begin
         if (arm_writes == 0) begin
           word0_first = first;
+          check_record_start(first);
         end
         if (dut.u_moncap.a_addr != 9'(arm_writes) || second != first + 12'd1
             || (arm_writes > 0 && first != 12'(word0_first + 2 * arm_writes))) begin
@@ -347,9 +436,6 @@ module monitor_reset_tb;
           fail(MARKER_SPURIOUS, $sformatf("flagged entry %03x/%03x without a shot", mon_second, mon_first));
         end else begin
           markers_owed--;
-          if (arm_open && arm_flagged < 0) begin
-            arm_flagged = mon_first;
-          end
         end
       end
     end
@@ -431,7 +517,8 @@ module monitor_reset_tb;
   // pointer three entries ahead of it through one MON_CLK reset, holds the read side for 120 cycles
   // after the next release and lets the core pop in the reset after that. +break_gray=1 steps each
   // Gray pointer by more than one bit after a release, inside a window that no edge of the
-  // receiving clock samples.
+  // receiving clock samples. +break_light=1 holds mon_alive_q high through a MON_CLK reset that meets
+  // the wait for the light, so the acknowledge waits for a flip after the release.
   int  trial = 0;
   bit  clean = 0;
   int  break_ack = 0;
@@ -441,6 +528,7 @@ module monitor_reset_tb;
   int  break_marker = 0;
   int  break_fifo = 0;
   int  break_gray = 0;
+  int  break_light = 0;
   real mon_rise = 0.0;
 
   always @(posedge mon_domain_clk) mon_rise = $realtime;
@@ -453,6 +541,17 @@ module monitor_reset_tb;
     void'($value$plusargs("break_marker=%d", break_marker));
     void'($value$plusargs("break_fifo=%d", break_fifo));
     void'($value$plusargs("break_gray=%d", break_gray));
+    void'($value$plusargs("break_light=%d", break_light));
+  end
+
+  initial begin
+    wait (break_light != 0);
+    wait (trial == 62 && !clean);
+    @(posedge csr_mon_reset);
+    force dut.mon_alive_q = 1'b1;
+    @(posedge mon_rst_n);
+    release dut.mon_alive_q;
+    $display("planted: mon_alive_q held high through the MON_CLK reset of trial %0d, which met the wait for the light", trial);
   end
 
   logic       kept_bit;
@@ -531,11 +630,13 @@ module monitor_reset_tb;
     wait (capture_outstanding);
     kept_delay = dut.arm_delay_q;
     force dut.arm_delay_q = kept_delay + 10'd1;
-    wait (dut.capture_state_q != 2'd0);
+    wait (dut.capture_state_q == 2'd1 || dut.capture_state_q == 2'd2);
     @(negedge mon_domain_clk);
     release dut.arm_delay_q;
     $display("planted: port A address skipped in trial 8, capture delayed in trial 9");
   end
+
+  int marker_trial = 0;
 
   initial begin
     wait (break_marker != 0);
@@ -553,12 +654,13 @@ module monitor_reset_tb;
     release dut.u_marker_sync.stage2_q;
     release dut.marker_seen_q;
     $display("planted: marker synchronizer cleared by the MON_CLK reset of trial %0d", trial);
-    wait (trial == 40 && clean);
+    marker_trial = trial + 2;
+    wait (trial == marker_trial && clean);
     force dut.entry_marker = 1'b0;
     wait (capture_outstanding);
     repeat (40) @(posedge core_clk);
     release dut.entry_marker;
-    $display("planted: flag of the shot of trial 40 dropped");
+    $display("planted: flag of the shot of trial %0d dropped", marker_trial);
   end
 
   initial begin
@@ -656,14 +758,30 @@ module monitor_reset_tb;
   endtask
 
   // The reset bit holds for one frame from the edge that sets it, then the MON side must come
-  // back and the next shot must arm a whole capture.
+  // back and the next shot must arm a whole capture. A capture whose light a datapath reset cleared
+  // still waits for a flip, so one shot, which arms nothing, brings it and the capture is acknowledged.
+  int light_shots_needed = 0;
+
   task automatic finish_trial(input string label);
     int entries_before;
     repeat (FRAME_CYCLES) @(posedge core_clk);
     csr_core_reset <= 1'b0;
     csr_mon_reset  <= 1'b0;
-    wait_closed(label, 2000);
     wait (mon_ready && dp_rst_n);
+    repeat (20) @(posedge core_clk);
+    if ((capture_outstanding || arm_open) && dut.capture_state_q == 2'd3) begin
+      int arms_before;
+      arms_before = arms;
+      light_shots_needed++;
+      lms_en = 1'b1;
+      fire_shot();
+      repeat (2) @(posedge core_clk);
+      if (arms != arms_before) begin
+        fail(OUTCOME, $sformatf("%s: the shot for the waiting capture armed another", label));
+      end
+      repeat (150) @(posedge core_clk);
+    end
+    wait_closed(label, 2000);
     entries_before = entries;
     repeat (100) @(posedge core_clk);
     if (entries - entries_before < 30) begin
@@ -723,6 +841,25 @@ module monitor_reset_tb;
     finish_trial(label);
   endtask
 
+  // Reset set k core edges after the shot that arms a capture, while the MON side waits for its light
+  int light_waits [2];
+
+  task automatic light_trial(input bit mon_bit, input int k);
+    string label;
+    trial++;
+    label = $sformatf("trial %0d, %s reset %0d edges after the arm, before the light", trial, reset_name(mon_bit), k);
+    lms_en = 1'b1;
+    mon_delay = 10'(((($random(seed) % 8) + 8) % 8));
+    wait_cycles(20, 200);
+    fire_shot();
+    repeat (k) @(posedge core_clk);
+    if (dut.capture_state_q == 2'd3) begin
+      light_waits[mon_bit]++;
+    end
+    set_reset(mon_bit);
+    finish_trial(label);
+  endtask
+
   // MON_CLK reset set k core edges after the first core edge that sees the write pointer move,
   // with no capture armed: the steps run over u_wr_ptr_sync, the pop and u_rd_ptr_sync.
   task automatic fifo_trial(input int k);
@@ -758,6 +895,8 @@ module monitor_reset_tb;
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < 6; k++) fifo_trial(k);
     end
+    light_waits = '{0, 0};
+    for (int i = 0; i < 8; i++) light_trial(1'(i / 4), 12 + 20 * (i % 4));
 
     repeat (40) @(posedge core_clk);
     $display("TRIALS %0d: %0d arms, %0d acknowledges, %0d shots, %0d flagged entries, %0d FIFO entries, %0d releases checked",
@@ -765,6 +904,11 @@ module monitor_reset_tb;
     $display("GRAY steps checked: write pointer %0d, read pointer %0d", wr_gray_steps, rd_gray_steps);
     $display("CAPTURES dropped %0d, longest acknowledge after a MON_CLK reset %0.1f ns (limit %0.1f ns)", drops,
              ack_latency_max, ACK_LIMIT);
+    $display("LIGHT wait met by %0d datapath and %0d MON_CLK resets, %0d records checked against the light, %0d flips lost to a datapath reset, %0d captures completed on the next shot's light",
+             light_waits[0], light_waits[1], records_checked, lost_flips, light_shots_needed);
+    if (light_waits[0] == 0 || light_waits[1] == 0) begin
+      fail(LIGHT_COVERAGE, "no reset met the MON side waiting for its light");
+    end
     $display("FIRST entry after a release, samples after the release edge: %0d x 2, %0d x 3, %0d x 4, %0d x 5, %0d later",
              first_offsets[2], first_offsets[3], first_offsets[4], first_offsets[5], first_offsets[15]);
     if (errors != 0) begin

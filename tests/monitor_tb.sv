@@ -1,10 +1,18 @@
-// Monitor unit bench: DDR capture, monitor FIFO, markers, capture handshake, drops and port B reads
+// Monitor unit bench: DDR capture, monitor FIFO, markers, capture handshake, light alignment, drops and port B reads
 `timescale 1ns / 1ps
 
 module monitor_tb;
 
   localparam real CORE_PERIOD = 8.695;
-  localparam real MON_HALF = 10.0;
+  localparam real MON_PERIOD = 20.0;
+
+  // The light of a shot's sample 0 reaches the monitor about 32 DCO cycles and the FIR pipeline
+  // after the shot start.
+  localparam real LIGHT_DELAY = 700.0;
+
+  // Two times closer than this are the same edge.
+  localparam real TIE = 0.0005;
+  localparam int  EDGE_RING = 16384;
 
   logic        core_clk = 1'b0;
   logic        mon_clk = 1'b0;
@@ -39,13 +47,25 @@ module monitor_tb;
   logic        drv_read;
   logic [8:0]  drv_read_addr;
   logic [31:0] drv_word = '0;
+  logic        light_toggle = 1'b0;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
-  always begin
-    #(MON_HALF);
-    if (mon_run) begin
-      mon_clk = ~mon_clk;
+  // MON_CLK, 50% duty unless +duty=<percent high> is given
+  real mon_high = MON_PERIOD / 2;
+  real mon_low = MON_PERIOD / 2;
+
+  initial begin
+    int duty;
+    if ($value$plusargs("duty=%d", duty)) begin
+      mon_high = MON_PERIOD * duty / 100.0;
+      mon_low  = MON_PERIOD - mon_high;
+    end
+    forever begin
+      #(mon_clk ? mon_high : mon_low);
+      if (mon_run) begin
+        mon_clk = ~mon_clk;
+      end
     end
   end
 
@@ -94,6 +114,7 @@ module monitor_tb;
     .mon_rst_n           (mon_rst_n),
     .mon_chip_rst_n      (mon_chip_rst_n),
     .mon_d               (mon_d),
+    .light_toggle        (light_toggle),
     .csr_core_reset      (csr_core_reset),
     .csr_dco_reset       (csr_dco_reset),
     .csr_mon_reset       (csr_mon_reset),
@@ -127,13 +148,73 @@ module monitor_tb;
 
   int errors = 0;
 
-  // ADC: the sample for each clock edge is the running edge count, set up 5 ns ahead of the edge
-  int edge_count = 0;
+  // ADC: the sample for each clock edge is the running edge count, set up 5 ns ahead of the edge.
+  // Edge 1 is a rising edge, so odd samples are rising-edge samples.
+  int  edge_count = 0;
+  real edge_time [EDGE_RING];
 
   always @(mon_clk) begin
     edge_count = edge_count + 1;
+    edge_time[edge_count % EDGE_RING] = $realtime;
     #5;
     mon_d = 12'(edge_count + 1);
+  end
+
+  function automatic string edge_name(input int n);
+    return (n % 2 == 1) ? "rising" : "falling";
+  endfunction
+
+  // First edge at or after t, -1 if none has come yet
+  function automatic int edge_from(input real t);
+    int n;
+    n = edge_count;
+    if (edge_time[n % EDGE_RING] < t - TIE) begin
+      return -1;
+    end
+    while (n > 1 && edge_time[(n - 1) % EDGE_RING] >= t - TIE) begin
+      n--;
+    end
+    return n;
+  endfunction
+
+  function automatic bit on_edge(input real t);
+    int n;
+    n = edge_from(t);
+    return n > 0 && edge_time[n % EDGE_RING] - t < TIE;
+  endfunction
+
+  // Light toggle from the DCO side
+  // Each shot flips it LIGHT_DELAY and a varying fraction of a MON_CLK cycle after its start. With
+  // light_auto low the sweeps below place the flips themselves.
+  bit  light_auto = 1;
+  int  light_shots = 0;
+  int  flip_count = 0;
+  real flip_time [8];
+
+  task automatic flip_light();
+    light_toggle = ~light_toggle;
+    flip_time[flip_count % 8] = $realtime;
+    flip_count++;
+  endtask
+
+  // The same flip after every flop has sampled in this time step, as when a flop on an edge
+  // resolves to the old value
+  task automatic flip_light_late();
+    light_toggle <= ~light_toggle;
+    flip_time[flip_count % 8] = $realtime;
+    flip_count++;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (shot_start && light_auto) begin
+      light_shots++;
+      fork
+        begin
+          #(LIGHT_DELAY + 0.1 * ((light_shots * 37) % 200));
+          flip_light();
+        end
+      join_none
+    end
   end
 
   // Drive capture port as the engine answers it: data one cycle after the read
@@ -178,14 +259,90 @@ module monitor_tb;
     end
   end
 
-  // Port A snoop
+  // Port A snoop and record check
+  // Word 0 must start with the first sample taken at least (C + 1) MON_CLK periods after the latest
+  // light flip, rising or falling, and each word pairs that sample and the next with the earlier one
+  // in the low half. A flip exactly on an edge may be seen one sample later. Every later word follows
+  // on at the next address.
   logic [31:0] shadow [512];
   int          port_a_writes = 0;
+  int          record_delay = 0;
+  int          record_first = 0;
+  int          record_writes = 0;
+  int          record_flip = -1;
+  int          record_extra = 0;
+  real         record_after = 0.0;
+  bit          record_ok = 0;
+
+  always @(posedge core_clk) begin
+    if (capture_arm) begin
+      record_delay = mon_delay;
+    end
+  end
+
+  task automatic start_record(input logic [31:0] word);
+    int  low;
+    int  expected;
+    real latency;
+    int  flip;
+    record_ok     = 1;
+    record_writes = 1;
+    record_flip   = -1;
+    record_extra  = 0;
+    latency       = MON_PERIOD * (record_delay + 1);
+    low           = edge_count - ((edge_count - int'(word[11:0])) % 4096 + 4096) % 4096;
+    record_first  = low;
+    if (word[27:16] !== 12'(word[11:0] + 1) || word[31:28] !== 4'd0 || word[15:12] !== 4'd0) begin
+      $display("FAIL: record word 0 = %08x is not two consecutive samples, earlier one low, at %0t", word, $time);
+      errors++;
+      record_ok = 0;
+      return;
+    end
+    flip = -1;
+    for (int i = flip_count - 1; i >= 0 && i >= flip_count - 8; i--) begin
+      if (flip_time[i % 8] + latency <= edge_time[low % EDGE_RING] + TIE) begin
+        flip = i;
+        break;
+      end
+    end
+    if (flip < 0) begin
+      $display("FAIL: record from the %s sample %03x with no light at least %0.3f ns before it (C=%0d), at %0t",
+               edge_name(low), word[11:0], latency, record_delay, $time);
+      errors++;
+      record_ok = 0;
+      return;
+    end
+    record_flip  = flip;
+    record_after = edge_time[low % EDGE_RING] - flip_time[flip % 8];
+    expected     = edge_from(flip_time[flip % 8] + latency);
+    record_extra = low - expected;
+    if (record_extra != 0 && !(record_extra == 1 && on_edge(flip_time[flip % 8]))) begin
+      $display("FAIL: record from the %s sample %03x, %0.3f ns after the light, expected the %s sample %03x (C=%0d), at %0t",
+               edge_name(low), word[11:0], record_after, edge_name(expected), 12'(expected), record_delay, $time);
+      errors++;
+      record_ok = 0;
+    end
+  endtask
 
   always @(posedge mon_clk) begin
+    logic [31:0] expected;
     if (dut.u_moncap.a_men && dut.u_moncap.a_wen) begin
       shadow[dut.u_moncap.a_addr] = dut.u_moncap.a_din;
       port_a_writes++;
+      if (dut.u_moncap.a_addr == 9'd0) begin
+        start_record(dut.u_moncap.a_din);
+      end else begin
+        expected = {4'd0, 12'(record_first + 2 * record_writes + 1), 4'd0, 12'(record_first + 2 * record_writes)};
+        if (dut.u_moncap.a_addr != 9'(record_writes) || dut.u_moncap.a_din !== expected) begin
+          if (record_ok) begin
+            $display("FAIL: record word %0d = %08x at address %0d, expected %08x, at %0t", record_writes,
+                     dut.u_moncap.a_din, dut.u_moncap.a_addr, expected, $time);
+            errors++;
+          end
+          record_ok = 0;
+        end
+        record_writes++;
+      end
     end
   end
 
@@ -195,6 +352,17 @@ module monitor_tb;
   int core_cycle = 0;
   int arm_cycle = 0;
   int drop_cycle = 0;
+
+  // the core edge that issues an arm, and the flips before it
+  real arm_time = 0.0;
+  int  arm_flips = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.arm) begin
+      arm_time  = $realtime;
+      arm_flips = flip_count;
+    end
+  end
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -390,6 +558,42 @@ module monitor_tb;
     end
   end
 
+  // +break_phase=1 forces fall_first_q low through the first falling-first record. +break_ref=1 holds
+  // light_ref_q from the first shot, which arms nothing, until the next capture waits for its light,
+  // so that capture starts on the stale flip.
+  initial begin
+    int break_phase;
+    if (!$value$plusargs("break_phase=%d", break_phase)) begin
+      break_phase = 0;
+    end
+    if (break_phase != 0) begin
+      wait (dut.fall_first_q === 1'b1 && (dut.capture_state_q == 2'd1 || dut.capture_state_q == 2'd2));
+      force dut.fall_first_q = 1'b0;
+      wait (dut.capture_state_q == 2'd0);
+      release dut.fall_first_q;
+      $display("planted: fall_first_q low through one falling-first record");
+    end
+  end
+
+  logic ref_kept;
+
+  initial begin
+    int break_ref;
+    if (!$value$plusargs("break_ref=%d", break_ref)) begin
+      break_ref = 0;
+    end
+    if (break_ref != 0) begin
+      wait (shot_start);
+      ref_kept = dut.light_ref_q;
+      force dut.light_ref_q = ref_kept;
+      wait (dut.capture_state_q == 2'd3);
+      @(posedge mon_clk);
+      #1;
+      release dut.light_ref_q;
+      $display("planted: light_ref_q held from the first shot to the next capture's wait");
+    end
+  end
+
   int shots = 0;
 
   task automatic fire_shot();
@@ -435,21 +639,25 @@ module monitor_tb;
     end
   endtask
 
-  // Full capture check: 512 words written, read back on port B, consecutive from the expected start
-  task automatic check_capture(input logic [11:0] flagged_first, input int delay);
+  // Full capture check: 512 words written, read back on port B, each equal to the record that port A
+  // wrote, and that record aligned to the first light after the arm
+  task automatic check_capture(input int delay);
     logic        refused;
     logic [31:0] data;
-    logic [11:0] expected_first;
     int          bad;
     bad = 0;
-    expected_first = 12'(flagged_first + 2 * (delay + 1));
+    if (!record_ok || record_flip != arm_flips || record_writes != 512) begin
+      $display("FAIL: capture with C=%0d: record on flip %0d, first light after the arm is flip %0d, %0d words%s",
+               delay, record_flip, arm_flips, record_writes, record_ok ? "" : ", record check failed");
+      errors++;
+    end
     for (int j = 0; j < 512; j++) begin
       host_read(1'b1, 9'(j), refused, data);
       if (refused || data !== shadow[j]
-          || data !== {4'd0, 12'(expected_first + 2 * j + 1), 4'd0, 12'(expected_first + 2 * j)}) begin
+          || data !== {4'd0, 12'(record_first + 2 * j + 1), 4'd0, 12'(record_first + 2 * j)}) begin
         if (bad < 4) begin
           $display("FAIL: capture word %0d = %08x (refused %0d), expected %03x/%03x", j, data, refused,
-                   12'(expected_first + 2 * j + 1), 12'(expected_first + 2 * j));
+                   12'(record_first + 2 * j + 1), 12'(record_first + 2 * j));
         end
         bad++;
       end
@@ -457,8 +665,8 @@ module monitor_tb;
     if (bad != 0) begin
       errors++;
     end else begin
-      $display("capture with C=%0d ok: word 0 starts %0d samples after the flagged entry", delay,
-               2 * (delay + 1));
+      $display("capture with C=%0d ok: word 0 starts with the %s sample %0.3f ns after the light", delay,
+               edge_name(record_first), record_after);
     end
   endtask
 
@@ -494,6 +702,186 @@ module monitor_tb;
     end
   endtask
 
+  // Light sweep capture: arm with the given C, then flip the light offset ns after a rising edge of
+  // MON_CLK once the MON side waits for it. A negative offset lands before that edge.
+  int  sweep_extra = 0;
+  real sweep_after = 0.0;
+
+  task automatic light_capture(input int delay, input real offset, input bit late = 0);
+    int arms_before;
+    int dones_before;
+    int writes_before;
+    int flip;
+    arms_before   = arms;
+    dones_before  = dones;
+    writes_before = port_a_writes;
+    mon_delay     <= 10'(delay);
+    fire_shot();
+    repeat (20) @(posedge core_clk);
+    @(posedge mon_clk);
+    #(MON_PERIOD + offset);
+    flip = flip_count;
+    if (late) flip_light_late();
+    else flip_light();
+    wait_outstanding_clear(2000 + 3 * delay);
+    @(posedge core_clk);
+    if (arms != arms_before + 1 || dones != dones_before + 1 || port_a_writes - writes_before != 512
+        || record_flip != flip || !record_ok) begin
+      $display("FAIL: light %0.3f ns after a rising edge, C=%0d: %0d arms, %0d done, %0d port A writes, record on flip %0d, expected %0d",
+               offset, delay, arms - arms_before, dones - dones_before, port_a_writes - writes_before, record_flip, flip);
+      errors++;
+    end
+    sweep_extra = record_extra;
+    sweep_after = record_after;
+  endtask
+
+  // Flips stepped over one MON_CLK period in 0.5 ns steps with C taking the sweep's values in turn,
+  // then a few ps either side of both edges for each C. First sample minus flip, less the C + 1
+  // periods, must spread over no more than the longer half-cycle. Flips exactly on an edge may be
+  // seen one sample later, so they come last and are reported apart.
+  task automatic light_sweep(input int sweep);
+    int    delays [3];
+    int    near_ps [4];
+    int    edge_ps [2];
+    real   lowest [3];
+    real   highest [3];
+    int    rising [3];
+    int    falling [3];
+    int    flips [3];
+    int    count;
+    int    nears;
+    real   longer;
+    real   after;
+    real   all_lowest;
+    real   all_highest;
+    string phase;
+    string late;
+    string seen;
+    if (sweep == 1) begin
+      delays = '{0, 0, 0};
+      count  = 1;
+      nears  = 4;
+    end else begin
+      delays = '{1, 2, 5};
+      count  = 3;
+      nears  = 2;
+    end
+    near_ps     = '{-1, 1, -3, 3};
+    edge_ps[0]  = 0;
+    edge_ps[1]  = int'(mon_high * 1000.0);
+    longer      = mon_high > mon_low ? mon_high : mon_low;
+    all_lowest  = 1.0e9;
+    all_highest = -1.0e9;
+    for (int k = 0; k < 3; k++) begin
+      lowest[k]  = 1.0e9;
+      highest[k] = -1.0e9;
+      rising[k]  = 0;
+      falling[k] = 0;
+      flips[k]   = 0;
+    end
+    for (int p = 0; p < 40 + count * 2 * nears; p++) begin
+      int d;
+      int offset_ps;
+      if (p < 40) begin
+        d         = p % count;
+        offset_ps = 500 * p;
+        if (offset_ps == edge_ps[0] || offset_ps == edge_ps[1]) continue;
+      end else begin
+        d         = (p - 40) / (2 * nears);
+        offset_ps = edge_ps[(p - 40) % 2] + near_ps[(p - 40) % (2 * nears) / 2];
+      end
+      light_capture(delays[d], offset_ps / 1000.0);
+      after = sweep_after - MON_PERIOD * (delays[d] + 1);
+      flips[d]++;
+      if (sweep_after < lowest[d]) lowest[d] = sweep_after;
+      if (sweep_after > highest[d]) highest[d] = sweep_after;
+      if (after < all_lowest) all_lowest = after;
+      if (after > all_highest) all_highest = after;
+      if (record_first % 2 == 1) rising[d]++;
+      else falling[d]++;
+      if (sweep_extra != 0) begin
+        $display("FAIL: light %0d ps after a rising edge, C=%0d, recorded one sample late", offset_ps, delays[d]);
+        errors++;
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      $display("LIGHT C=%0d duty %0.0f/%0.0f: %0d flips, %0d rising-first and %0d falling-first records, first sample %0.3f to %0.3f ns after the flip, spread %0.3f ns",
+               delays[k], 100.0 * mon_high / MON_PERIOD, 100.0 * mon_low / MON_PERIOD, flips[k], rising[k], falling[k],
+               lowest[k], highest[k], highest[k] - lowest[k]);
+      if (lowest[k] < MON_PERIOD * (delays[k] + 1) - TIE || highest[k] - lowest[k] > longer + TIE || rising[k] == 0
+          || falling[k] == 0) begin
+        $display("FAIL: LIGHT C=%0d first sample %0.3f to %0.3f ns after the flip, spread over %0.3f ns or one phase missing",
+                 delays[k], lowest[k], highest[k], longer);
+        errors++;
+      end
+    end
+    $display("LIGHT latency (C + 1) x %0.3f ns + %0.3f ns, spread %0.3f ns, limit %0.3f ns (longer half-cycle)", MON_PERIOD,
+             all_lowest, all_highest - all_lowest, longer);
+    if (all_lowest < -TIE || all_highest - all_lowest > longer + TIE) begin
+      $display("FAIL: LIGHT spread %0.3f ns over the longer half-cycle %0.3f ns", all_highest - all_lowest, longer);
+      errors++;
+    end
+    for (int k = 0; k < count; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        light_capture(delays[k], edge_ps[i % 2] / 1000.0, i / 2);
+        phase = edge_name(record_first);
+        late  = sweep_extra != 0 ? ", one sample late" : "";
+        seen  = i / 2 ? "after" : "before";
+        $display("LIGHT C=%0d flip exactly on the %s edge, sampled %s it: %s-first record, first sample %0.3f ns after the flip%s",
+                 delays[k], edge_name(1 + i % 2), seen, phase, sweep_after, late);
+      end
+    end
+  endtask
+
+  // Light near the arm, C = 0. The MON side has taken the arm at the earliest on the first rising edge
+  // after the core edge that issues it, and takes the toggle as the falling synchroniser shows it two
+  // edges later. So a flip up to the high phase after the arm is always treated as old, and one more
+  // than a period and the high phase after it is always the light the record waits for. A flip in
+  // between may be either. When the first flip is taken as old, the next shot's flip starts the record.
+  int near_first = 0;
+  int near_second = 0;
+
+  task automatic light_near_arm(input real after_arm);
+    int  flip;
+    int  dones_before;
+    real after;
+    bit  old_flip;
+    bit  new_flip;
+    dones_before = dones;
+    mon_delay    <= 10'd0;
+    @(posedge core_clk);
+    shots++;
+    shot_start <= 1'b1;
+    flip = flip_count;
+    fork
+      begin
+        #(CORE_PERIOD + after_arm);
+        flip_light();
+      end
+      begin
+        @(posedge core_clk);
+        shot_start <= 1'b0;
+      end
+    join
+    repeat (70) @(posedge core_clk);
+    fire_shot();
+    repeat (20) @(posedge core_clk);
+    flip_light();
+    wait_outstanding_clear(2500);
+    @(posedge core_clk);
+    after    = flip_time[flip % 8] - arm_time;
+    old_flip = after <= mon_high + TIE;
+    new_flip = after > MON_PERIOD + mon_high - TIE;
+    if (dones != dones_before + 1 || !record_ok || record_writes != 512
+        || !(record_flip == flip && !old_flip || record_flip == flip + 1 && !new_flip)) begin
+      $display("FAIL: light %0.3f ns after the arm: record on flip %0d of %0d and %0d, record check %0s, %0d done",
+               after, record_flip, flip, flip + 1, record_ok ? "passed" : "failed", dones - dones_before);
+      errors++;
+    end
+    if (record_flip == flip) near_first++;
+    else near_second++;
+  endtask
+
   logic [11:0] flagged;
   logic        refused;
   logic [31:0] data;
@@ -502,7 +890,11 @@ module monitor_tb;
   int          drops_before;
   int          dones_before;
 
+  // The light sweeps run on their own with +sweep=1 (C = 0) or +sweep=2 (C = 1, 2 and 5).
+  int sweep = 0;
+
   initial begin
+    void'($value$plusargs("sweep=%d", sweep));
     repeat (6) @(posedge mon_clk);
     rst_n = 1'b1;
     wait (mon_ready);
@@ -512,10 +904,37 @@ module monitor_tb;
       errors++;
     end
 
-    // marker only: no arm while adaptation is off
+    if (sweep != 0) begin
+      lms_en     = 1'b1;
+      light_auto = 0;
+      light_sweep(sweep);
+      light_auto = 1;
+    end else begin
+      release_checks();
+    end
+
+    repeat (40) @(posedge core_clk);
+    if (markers != shots) begin
+      $display("FAIL: %0d flagged entries for %0d shots", markers, shots);
+      errors++;
+    end
+
+    $display("GRAY steps checked: write pointer %0d, read pointer %0d; arm_delay_q moves checked: %0d",
+             wr_gray_steps, rd_gray_steps, arm_delay_moves);
+    $display("read select checked on %0d core cycles", select_checks);
+    if (errors == 0) begin
+      $display("PASS: monitor_tb, %0d FIFO entries, %0d arms", entries, arms);
+    end else begin
+      $display("FAIL: monitor_tb, %0d errors", errors);
+    end
+    $finish;
+  end
+
+  task automatic release_checks();
+    // marker only: no arm while adaptation is off, and its light passes before the next arm
     count_before = markers;
     fire_shot();
-    repeat (40) @(posedge core_clk);
+    repeat (120) @(posedge core_clk);
     if (markers != count_before + 1 || arms != 0 || capture_outstanding) begin
       $display("FAIL: shot with lms_en low: markers %0d arms %0d", markers - count_before, arms);
       errors++;
@@ -541,14 +960,14 @@ module monitor_tb;
         end
       end
     join
-    check_capture(flagged, 6);
+    check_capture(6);
     host_read(1'b0, 9'd77, refused, data);
     if (refused || data !== {16'hD00D, 7'd0, 9'd77}) begin
       $display("FAIL: drive capture read gave %08x refused %0d", data, refused);
       errors++;
     end
     armed_capture(0, flagged);
-    check_capture(flagged, 0);
+    check_capture(0);
 
     // engine busy or commit pending: no arm, and host reads refused while busy
     count_before = arms;
@@ -568,6 +987,7 @@ module monitor_tb;
       $display("FAIL: armed while busy or with a commit pending");
       errors++;
     end
+    repeat (100) @(posedge core_clk);
 
     // MON_CLK domain reset during a capture
     drops_before  = drops;
@@ -601,7 +1021,7 @@ module monitor_tb;
     end
     $display("MON reset during a capture: dropped, acknowledged at once, stream resumed");
     armed_capture(3, flagged);
-    check_capture(flagged, 3);
+    check_capture(3);
 
     // MON_CLK stopped in mid-capture: timeout drop, late acknowledge is not used
     drops_before = drops;
@@ -653,24 +1073,25 @@ module monitor_tb;
       errors++;
     end
     armed_capture(1, flagged);
-    check_capture(flagged, 1);
+    check_capture(1);
 
-    repeat (40) @(posedge core_clk);
-    if (markers != shots) begin
-      $display("FAIL: %0d flagged entries for %0d shots", markers, shots);
+    // light with the longest wait, and light near the arm
+    light_auto = 0;
+    for (int i = 0; i < 2; i++) begin
+      light_capture(1023, 5.0 + 10.0 * i);
+      $display("LIGHT C=1023: %s-first record, first sample %0.3f ns after the flip", edge_name(record_first),
+               sweep_after);
+    end
+    for (real after = -4.0; after < 50.0; after += (after > 0.0 && after < 32.0) ? 3.0 : 5.0) begin
+      light_near_arm(after);
+    end
+    $display("LIGHT near the arm: %0d records on the first flip, %0d on the next shot's", near_first, near_second);
+    if (near_first == 0 || near_second == 0) begin
+      $display("FAIL: light near the arm never or always taken as old");
       errors++;
     end
-
-    $display("GRAY steps checked: write pointer %0d, read pointer %0d; arm_delay_q moves checked: %0d",
-             wr_gray_steps, rd_gray_steps, arm_delay_moves);
-    $display("read select checked on %0d core cycles", select_checks);
-    if (errors == 0) begin
-      $display("PASS: monitor_tb, %0d FIFO entries, %0d arms", entries, arms);
-    end else begin
-      $display("FAIL: monitor_tb, %0d errors", errors);
-    end
-    $finish;
-  end
+    light_auto = 1;
+  endtask
 
   initial begin
     #2ms;

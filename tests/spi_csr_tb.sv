@@ -73,6 +73,7 @@ module spi_csr_tb;
     logic [15:0] rd_addr;
     logic        rd_done;
     logic [31:0] rd_data;
+    logic [3:0]  rd_revision;
 
     spi_slave u_spi (
         .sck_clk   (sck_clk),
@@ -88,8 +89,9 @@ module spi_csr_tb;
         .wr_data   (wr_data),
         .rd_valid  (rd_valid),
         .rd_addr   (rd_addr),
-        .rd_done   (rd_done),
-        .rd_data   (rd_data)
+        .rd_done     (rd_done),
+        .rd_data     (rd_data),
+        .rd_revision (rd_revision)
     );
 
     // Registers
@@ -170,6 +172,7 @@ module spi_csr_tb;
         .rd_addr             (rd_addr),
         .rd_done             (rd_done),
         .rd_data             (rd_data),
+        .rd_revision         (rd_revision),
         .play_en             (play_en),
         .bank_sel            (bank_sel),
         .dither_en           (dither_en),
@@ -1018,7 +1021,10 @@ module spi_csr_tb;
         spi_write(16'h0000, 32'hFFFF_FFFF);
         check_read(16'h0000, 32'h4D44_4C00 | FIR_TAPS);
         spi_write(16'h001A, 32'hFFFF_FFFF);
-        check_read(16'h001A, 32'h0);
+        check_read(16'h001A, 32'h0000_0001);
+        spi_write(16'h001B, 32'hFFFF_FFFF);
+        check_read(16'h001B, 32'h0);
+        check_read(16'h401A, 32'h0);
         check_read(16'h003F, 32'h0);
         check_read(16'h004F, 32'h0);
         check_read(16'h0048, 32'h0);
