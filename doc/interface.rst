@@ -282,7 +282,8 @@ datapath, DCO and MON_CLK resets change no register.
      - 0
      - sticky, write 1 to clear: [0] ``underrun``, [1] ``access_refused``, [2] ``shadow_refused``,
        [3] ``trigger_ignored``, [4] ``dark_window``, [5] ``capture_dropped``, [6] ``bias_clamped``.
-       Live, read only: [16] ``shot_active``, [18:17] bank of the current or last shot, [19]
+       Live, read only: [16] ``shot_active``, [18:17] bank of the current or last shot (0 after a
+       chip reset, kept by the other resets), [19]
        ``lms_busy``, [20] ``capture_outstanding``, [21] ``commit_pending``, [22] ``fifo_ready``,
        [23] ``mon_ready``
    * - 0x05
@@ -382,7 +383,8 @@ datapath, DCO and MON_CLK resets change no register.
      - REVISION
      - RO
      - 0x00000001
-     - [3:0] revision number, 1 on release 1.4 (0x1A is not decoded on release 1.2 and 1.3)
+     - [3:0] revision number, 2 on release 1.5 and 1 on release 1.4 (0x1A is not decoded on
+       release 1.2 and 1.3)
 
 Register writes take effect in the cycle they reach the core. Each bias window takes its set point
 when it starts, and the idle windows after a shot keep the SETPOINT_IDLE value that the first of
@@ -410,8 +412,9 @@ specification's section on ECO 1), so target shapes should be low-pass filtered 
 checked after calibration.
 
 ID reads the same on every release, and REVISION tells the releases apart from release 1.4 on.
-Release 1.2 and release 1.3 silicon read 0 at 0x1A, as at any unlisted address, and release 1.4
-(ECO 2) reads 1. Every later ECO steps the number by one, metal-only ECOs included. Each bit comes
+Release 1.2 and release 1.3 silicon read 0 at 0x1A, as at any unlisted address, release 1.4
+(ECO 2) reads 1 and release 1.5 reads 2. Every later release steps the number by one, metal-only
+ECOs included. Each bit comes
 from a tie-high and a tie-low cell placed side by side, and a bit is changed by moving its Metal1
 connection from one cell of its pair to the other.
 
@@ -479,7 +482,8 @@ that the order is free and which results are then correct.
        capture is outstanding or the engine runs, the engine's reads come only during its pass.
    * - BIAS integrator
      - SPI write, a window update
-     - The host write wins. An update still under way when the write arrives is discarded.
+     - The host write wins. The step of a window whose last sample has been summed, and which has
+       not yet reached the integrator, is discarded; LOCKIN_I to LOCKIN_QUOT still show that window.
    * - STATUS sticky bit
      - write 1 to clear, an event
      - An event in the same cycle as the clear leaves the bit set.

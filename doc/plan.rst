@@ -218,9 +218,14 @@ a reset sees the same FIFO level, and the same delay, as every later one.
 Bias tracking
 =============
 
-The monitor FIFO delivers pairs of 12-bit samples ``{second, first}`` in arrival order. The first
-entry written in the MON_CLK domain on or after the arrival of a shot marker is flagged, and the
-sample index t counts from the first sample of that entry (t = 0). Windows are placed on this index:
+The monitor FIFO delivers pairs of 12-bit samples ``{second, first}`` in arrival order, the
+rising-edge sample first. The shot marker is the light toggle of section Captures, which the DCO
+side flips on the edge that loads shot sample 0 into the lane registers. The toggle reaches the
+MON_CLK domain through a rising-edge and a falling-edge synchronizer, and t = 0 is the first ADC
+sample taken after the flip as the two resolve it: the first sample of the entry written when the
+flip is seen, or its second sample when only the falling synchronizer shows the flip. The sample
+index t counts from there, so t = 0 stands at the same place against the light of shot sample 0 in
+every shot, to within one sample. Windows are placed on this index:
 
 * The shot window covers t = W .. W + 2HN - 1, if W + 2HN <= 1024. Otherwise the shot has no window.
   Its set point is SETPOINT of the shot's bank, taken when the window starts.
@@ -256,7 +261,10 @@ method is described in *Projeto e implementação de um circuito integrado trans
 potência*, section 5.2.4.1). A window that ends while the divider still works on the previous one is
 dropped whole, so the four LOCKIN values always belong to one window. Windows of 2HN >= 32 samples
 (the reset value of PILOT and BIAS_LOOP gives exactly 32) always find the divider free. A host write
-of BIAS takes precedence: an integrator step still under way when the write arrives is discarded.
+of BIAS takes precedence: the step of a window that has ended (its last sample summed, from that
+cycle on) and whose step has not yet reached the integrator is discarded, while LOCKIN_I to
+LOCKIN_QUOT still report the window. A write during a window leaves that window's step to be added
+to the written value when the window ends.
 
 As an example, H = 16 and N = 4 give a 3.125 MHz pilot and 128-sample windows (1.28 us). With
 W = 100 the shot window covers t = 100 .. 227, and idle windows start at t = 1,124.
@@ -274,8 +282,7 @@ Adaptation
 Captures
 --------
 
-At each shot start a marker toggle goes to the MON_CLK domain for the lock-in. The shot also arms a
-capture if ``lms_en`` is set, the engine is idle, no capture is outstanding (the arm request equals
+A shot arms a capture if ``lms_en`` is set, the engine is idle, no capture is outstanding (the arm request equals
 the synchronized acknowledge) and no commit is pending. Arming does two things:
 
 * The drive capture records ``{s, x}`` of shot samples O .. O + 511 as they leave P6.
@@ -470,16 +477,18 @@ Release  Change                  REVISION
 1.2      base RTL                0
 1.3      ECO 1                   0
 1.4      ECO 2                   1
+1.5      new layout              2
 =======  ======================  ========
 
 Release 1.2 and release 1.3 do not decode 0x1A, so it reads 0 there like any unlisted address.
-Every later ECO steps the number by one, metal-only ECOs included. Since release 1.2 and release
+Every later release steps the number by one, metal-only ECOs included. Since release 1.2 and release
 1.3 silicon cannot be told apart, release 1.4 replaces release 1.3 at chip assembly and no release
 1.3 die is made. A host that applied release 1.2's calibration of C to ECO 1 silicon would start the
 record about 600 ns late.
 
 **Revision bits.** Each bit comes from its own ``revision_bit``, a tie-high and a tie-low cell
-placed side by side with the bit's net on one of them. A metal-only ECO steps the number by moving
+placed side by side with the bit's net on one of them. The flow keeps both cells out of its tie
+repair and moves the idle one beside the other after the clock trees. A metal-only ECO steps the number by moving
 the Metal1 connection of a bit from one cell of its pair to the other, so no base layer changes.
 Both cells of every pair carry ``keep``, because synthesis would otherwise remove the one that
 drives nothing, and synthesis sees them as cells, so it cannot fold the bits into constants.
@@ -645,10 +654,13 @@ synchronizer, a Gray pointer, or data held still while a synchronized toggle qua
      - read pointer, read-side release, ``fifo_ready``, underrun
      - Gray pointer, ``sync2`` for the three levels
    * - CORE to MON_CLK
-     - shot marker, capture arm with C
-     - toggles, C held until the acknowledge
+     - capture arm with C
+     - toggle, C held until the acknowledge
+   * - DCO to MON_CLK
+     - light toggle (shot marker and record start)
+     - ``sync2`` on the rising and on the falling edge
    * - MON_CLK to CORE
-     - monitor samples with the marker flag, acknowledge, MON release (``mon_ready``)
+     - monitor samples with the marker flags, acknowledge, MON release (``mon_ready``)
      - 8-entry Gray-pointer FIFO, toggle, ``sync2``
    * - pad to CORE
      - ``trigger``

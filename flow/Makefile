@@ -14,7 +14,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
        REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS ECO_PATH_SLEW_NS LANE_WIRE \
-       SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
+       ADC_DELAY_CELL SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -66,7 +66,7 @@ SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DI
 SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS REPAIR_DONT_USE \
                      CTS_TRUNK_SINK_BUFFER CTS_BUFFER_DISTANCE
 SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
-SETTINGS_spares    = MACRO_HALO FILL_CELLS SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
+SETTINGS_spares    = MACRO_HALO FILL_CELLS ADC_DELAY_CELL SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
@@ -151,11 +151,14 @@ $(BUILD)/4_3_shift_hold.odb: $(BUILD)/4_2_cts_repair.odb $(call stamp,$(FLOW)/sh
                              $(ROOT)/constraints/shift.sdc $(ROOT)/constraints/common.sdc) $(call settings,shift)
 	$(call run,$(OPENROAD) $(FLOW)/shift_hold.tcl,4_3_shift_hold)
 
-# Revision tie pairs side by side, then the spare groups in free sites, held from here on
-$(BUILD)/4_4_spares.odb: $(BUILD)/4_3_shift_hold.odb $(call stamp,$(FLOW)/tie_pairs.py $(ROOT)/eco/spares.py $(ROOT)/eco/free_sites.py \
-                         $(ROOT)/eco/clocks.py) $(call settings,spares)
+# Revision tie pairs side by side, a delay cell on each ADC data bit, then the spare groups in
+# free sites, held from here on
+$(BUILD)/4_4_spares.odb: $(BUILD)/4_3_shift_hold.odb $(call stamp,$(FLOW)/tie_pairs.py $(FLOW)/adc_delay.tcl $(FLOW)/load.tcl \
+                         $(FLOW)/rc.tcl $(FLOW)/liberty.tcl $(ROOT)/eco/spares.py $(ROOT)/eco/free_sites.py $(ROOT)/eco/clocks.py) \
+                         $(call settings,spares)
 	$(call run,export TIES_FROM=4_3_shift_hold TIES_TO=4_4_ties && $(PYROAD) $(FLOW)/tie_pairs.py,4_4_ties)
-	$(call run,export SPARES_FROM=4_4_ties SPARES_TO=4_4_spares SPARES_HOLD=1 && $(PYROAD) $(ROOT)/eco/spares.py,4_4_spares)
+	$(call run,export ADC_FROM=4_4_ties ADC_TO=4_4_adc && $(OPENROAD) $(FLOW)/adc_delay.tcl,4_4_adc)
+	$(call run,export SPARES_FROM=4_4_adc SPARES_TO=4_4_spares SPARES_HOLD=1 && $(PYROAD) $(ROOT)/eco/spares.py,4_4_spares)
 
 # Routing: global with antenna repair and fill cells, then detailed on pinned cores
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_4_spares.odb $(call stamp,$(FLOW)/global_route.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \

@@ -122,6 +122,10 @@ GRT_HOLD_MARGIN = 0.05
 # 0.1 ns it took 624 buffers for 576 endpoints under the margin, against about 30 that
 # missed (global-route trial of this pass).
 SHIFT_HOLD_MARGIN = 0.02
+# ADC data
+# One delay cell between each mon_d pad and its two capture registers (about 0.7 ns at slow)
+ADC_DELAY_CELL = sg13g2_dlygate4sd3_1
+
 # Spares
 # Eight groups of gates and a scan flop, with tied inputs and open outputs, for metal-only
 # fixes: five CORE_CLK groups on a k-means split of its registers and one each for DCO,

@@ -3,7 +3,7 @@
 // count in samples that the wave player checks before each pair. The DCO side waits until
 // the FIFO is full after every reset, then reads one entry per DCO cycle onto lanes A and B.
 // Both sides are reset together as one unit, and the lane registers only by the chip reset.
-// ECO 1: each entry carries a flag beside its pair, set when the even code is shot sample 0.
+// Each entry carries a flag beside its pair, set when the even code is shot sample 0.
 // The DCO side flips light_toggle on every read of a flagged entry, on the edge that loads the
 // pair into the lane registers, so the toggle stands a fixed time before that pair's light.
 // The toggle takes only the chip reset, so a CSR DCO reset never flips it.

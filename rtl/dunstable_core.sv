@@ -131,8 +131,8 @@ module dunstable_core #(
     logic [15:0] cap_s;
     logic [15:0] cap_x;
     logic        code_valid;
-    logic        code_first;   // ECO 1: shot sample 0 code, to the DAC FIFO
-    logic        light_toggle; // ECO 1: DCO side light toggle, to the monitor
+    logic        code_first;   // shot sample 0 code, to the DAC FIFO
+    logic        light_toggle; // DCO side light toggle, to the monitor
     logic        code_odd;
     logic [11:0] code;
 

@@ -3,7 +3,7 @@
 // takes P9 and P10, and P11 rounds and clamps to the 12-bit DAC code. The host and the LMS
 // engine write the shadow set, and a pending commit copies it to the active set when shot
 // sample 0 enters at P7, so that sample already uses the new set.
-// ECO 1: code_first marks shot sample 0's code, so that the DAC FIFO can flag the pair that
+// code_first marks shot sample 0's code, so that the DAC FIFO can flag the pair that
 // holds it; it follows x_first through P7 to P11 beside code_valid.
 module fir #(
     parameter int FIR_TAPS = 8

@@ -4,16 +4,16 @@
 // an 8-entry Gray-pointer FIFO that the core drains for the lock-in. The entry written when the light
 // toggle flips carries a flag on the sample that first followed the flip. The core arms a capture by
 // toggling a request with the delay C held beside it. The MON side waits C cycles, writes 512 pairs
-// into u_moncap port A and toggles its acknowledge. On the core side we track the outstanding capture, drop it on a reset or a late
-// acknowledge, and share u_moncap port B between the LMS engine and host reads.
+// into u_moncap port A and toggles its acknowledge. On the core side we track the outstanding
+// capture, drop it on a reset or a late acknowledge, and share u_moncap port B between the LMS
+// engine and host reads.
 //
-// ECO 1: the record is tied to the light. Once the MON side has seen the arm it waits for the
+// The record is tied to the light. Once the MON side has seen the arm it waits for the
 // next flip of the DCO side's light toggle, sampled by a rising-edge and a falling-edge
 // synchroniser. The first of the two to show the flip sets the record's phase, and the C wait
 // counts from there. A falling-first record starts one sample earlier, at a falling-edge
 // sample, with words {rise(n+1), fall(n)}; fall_prev_q keeps the falling sample that the pair
-// registers have already passed on. The core's request, acknowledge, drop and timeout rules
-// are unchanged.
+// registers have already passed on.
 module monitor (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -203,7 +203,6 @@ module monitor (
   end
 
   // Capture request and acknowledge
-  // Release 1.2's codes are kept, so that the ECO changes as few gates as it can.
   typedef enum logic [1:0] {
     CAPTURE_IDLE  = 2'd0,
     CAPTURE_WAIT  = 2'd1,

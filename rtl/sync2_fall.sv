@@ -1,4 +1,4 @@
-// Two-flop synchroniser on the falling clock edge (ECO 1: the light toggle's second sampler)
+// Two-flop synchroniser on the falling clock edge (the light toggle's second sampler)
 module sync2_fall (
     input  logic clk,
     input  logic rst_n,

@@ -308,39 +308,34 @@ The test command, which CI runs from `.ci/run`:
 
     make test
 
-It runs four parts side by side, each in order. The first runs the reference model's own tests
-and checks the generated cases (`make model`), the unit benches including the latency check (`make
-units`) and `signoff run signoff/dunstable.toml --only lock,design,bench,coverage,mutants` on the
-RTL and the chip bench (`make function`). The second runs ECO 1's patched copy: its model tests
-(`make eco-model`), its unit benches with the light sweeps and the light reset bench (`make
-eco-units`), and `signoff run signoff/dunstable_eco1.toml --only lock,design,bench` (`make
-eco-function`). The third runs ECO 2's copy the same way (`make eco2-model`, `make eco2-units` with
-the CSR reset pair bench, and `make eco2-function` with coverage and mutants, since ECO 2's RTL
-holds ECO 1's). The fourth runs the flow from synthesis through detailed placement with its
-floorplan check, the lane pad spread's width and `signoff run --early` on the placed database
-(`make flow-place`), and the project's own checks (scan shift, four-state reset with its SPI read of
-REVISION, utilization), each also seen failing on a bad input (`make checks`).
+It runs two parts side by side, each in order. The first runs the reference model's own tests and
+checks the generated cases (`make model`), the unit benches (`make units`: the latency check, the
+light sweeps and the light reset bench, the CSR reset pair bench, and the lock-in marker, BIAS
+write, shot window fit and LMS rounding benches, each of the last three also on a copy of the RTL
+with its repair taken out, which must fail) and `signoff run signoff/dunstable.toml --only
+lock,design,bench,coverage,mutants` on the RTL and the chip bench (`make function`). The second
+runs the flow from synthesis through detailed placement with its floorplan check, the lane pad
+spread's width and `signoff run --early` on the placed database (`make flow-place`), and the
+project's own checks (scan shift, four-state reset with its SPI read of REVISION, utilization),
+each also seen failing on a bad input (`make checks`). `dunstable` is the one level that the build
+and CI hold, so the early run covers every level.
 
-Only `make signoff` runs the layout: every stage to GDS, the own scripts on each database and the
-whole `signoff run` of each level. It rebuilds release 1.2 (`make flow-gds`), runs the own scripts
-on its database (clock insertion and skew with the sign-off's extraction, scan shift and the
-four-state reset on the placed and routed netlists, the routed utilization band), its sign-off and
-the board's lane table (`make function-final`). It makes ECO 1 on that database (`make eco-gds`),
-runs the own scripts there (`make eco-own`) and its sign-off (`make eco-function-final`), then ECO 2
-on the ECO 1 database (`make eco2-gds`), its own scripts (`make eco2-own`: the clock report on its
-extraction, the lane window at every corner, the spare table and its bad input, utilization, scan
-shift with the spares' bad input, and the four-state reset on its RTL, netlist and routed database)
-and its sign-off (`make eco2-function-final`). The spread runs on the release 1.2 RTL (`make
-eco-spread-release`) and the LMS convergence run (`make eco-converge`) come with it. Steps that do
-not wait for each other run side by side (`make -j8`): the ECOs' sources, models, unit benches and
-syntheses beside the release flow, and each level's sign-off and own scripts beside the next ECO's
-stages. The router keeps cores 7 to 14, the sign-off runs and own scripts take cores 0 to 6, and
-the sign-off runs take turns (`flock`). The release 1.4 run took 3 h 48 min in this form over
-the three levels (release 1.3's run, two levels in series, 4 h 23 min). `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`, which sign-off's record check compares later runs with.
+Only `make signoff` runs the layout: every stage to GDS (`make flow-gds`, with the revision tie
+pairs and the spare groups placed after the clock trees), the own scripts on the database (clock
+insertion and skew with the sign-off's extraction, scan shift and the four-state reset on the
+placed and routed netlists, the routed utilization band, the spare table with the spares' bad
+inputs), the whole `signoff run signoff/dunstable.toml` and the board's lane table (`make
+function-final`). The model and the unit benches run beside the flow, and the own scripts beside
+the sign-off (`make -j4`). The router keeps cores 7 to 14 and the sign-off and own scripts take
+cores 0 to 6. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which
+sign-off's record check compares later runs with.
 
-`make views` then writes the hand-off views of the ECO 2 database under `build/views`, and `make
-views-docs VIEWS_RUN=...` the pinout, data-sheet and spare-cell tables in `doc/` (`make
-views-release-1.3` and `make views-release-1.2` write the earlier releases' views). `make
-layout-png` draws the picture above from the ECO 2 database's GDS (`flow/chip_png.py`); the
-committed picture is release 1.4's, drawn from the GDS of its run.
+The ECO levels of releases 1.3 and 1.4 (`eco/`, with their sign-off configurations, now
+`eco/dunstable_eco1.toml` and `eco/dunstable_eco2.toml`) are outside the build and CI from release
+1.5 on, since release 1.5 is a new layout of the whole RTL. Their patches apply to the sources before the fold, so they run
+at commit 2b23457, where `make signoff` builds releases 1.2, 1.3 and 1.4 and `make test` checks all
+three levels.
+
+`make views` then writes the hand-off views of the release database under `build/views`, and `make
+views-docs VIEWS_RUN=...` the pinout, data-sheet and spare-cell tables in `doc/`. `make layout-png`
+draws the picture above from the database's GDS (`flow/chip_png.py`).
