@@ -400,3 +400,96 @@ released specification, checks and ECO scripts, before the change was made. Unit
        only at rare inputs must list its new cells there too.
      - the sign-off's equivalence check, which proves the ECO 2 netlist equal to the synthesized
        one; the chip bench's REVISION reads on the final netlist (gate-level run)
+
+Release 1.5 review
+==================
+
+Release 1.5 repairs four faults of release 1.4 and is laid out anew from the whole RTL
+(*Dunstable-MDL specification*, section Release 1.5: lock-in tied to the light). The cases below
+were found in those faults, in the width review that they called for, and while the repair was
+planned and laid out. The ECO reviews above name the ECO levels' make targets, which run at commit
+2b23457; from release 1.5 on the same benches run under ``make units`` and ``make function``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The lock-in's t = 0 came from the shot start crossing into MON_CLK, so it moved against the
+       light by the crossing (one MON_CLK cycle) and by the shot start's place against the DCO
+       edges that drain the FIFO. LOCKIN_I of one idle window took two levels 36% apart from shot
+       to shot, and a set point measured once per shape did not hold.
+     - serious
+     - Fixed. The shot marker is the light toggle, taken by ECO 1's rising- and falling-edge
+       synchronizers, and t = 0 is the first sample after its flip, flagged on the entry's first
+       or second sample. A host calibrated on release 1.4 measures W and the set points again.
+     - chip bench ``+test=lockin_repeat`` (12 shots with MON_CLK 100 ppm fast, LOCKIN_I within
+       1.25 times a one-sample shift of its window, t = 0 the first sample after the light;
+       fails on release 1.4's RTL); ``bias_tracker`` with second-sample markers and its planted
+       fault ``bias_marker_break``; the monitor benches' marker check per flip of the light and
+       its planted fault
+   * - G2
+     - A BIAS write during a window's division cleared only the last three stages of its step,
+       so the step was added to the written value.
+     - minor
+     - Fixed. The step of a window whose last sample has been summed is discarded by a write at
+       any point until it reaches the integrator.
+     - unit runs ``bias_write`` and ``bias_write_first`` (writes swept from 3 cycles before to 31
+       after the last sample), and ``bias_write_break`` on a copy without the repair
+   * - G3
+     - The LMS rounding constant's shift amount was 5 bits wide, so for mu 13 to 15 it wrapped and
+       the update was floored.
+     - minor
+     - Fixed. The shift amount is 6 bits. No other operand or shift amount of the RTL can overflow
+       for legal register values (width review of every sum, product and shift), apart from G4.
+     - unit runs ``lms_rounding`` and ``lms_rounding_6`` (mu 12 to 15, fractions above, at and below
+       one half, both signs), and ``lms_rounding_break``, which must fail at mu 13 to 15 only
+   * - G4
+     - Found by the width review. The shot window's fit test summed W + 2HN in 17 bits, which
+       wraps for W >= 1022 with H = N = 255, so a window that does not fit ran in the shot.
+     - minor
+     - Fixed. The sum has 18 bits.
+     - unit run ``bias_shot_fit``, and ``bias_shot_fit_break`` on a copy with the 17-bit sum
+   * - G5
+     - The datapath reset cleared STATUS[18:17], the bank of the last shot.
+     - minor
+     - Fixed. The bank register is cleared by the chip reset only. Across the datapath reset no
+       other readable register or coefficient changes.
+     - chip bench ``+test=lms`` (all 27 readable registers and every tap before and after RESET[0],
+       fails on release 1.4's RTL)
+   * - G6
+     - The repairs as an ECO on release 1.4's database do not fit under the utilization band:
+       ECO 2 left 274 um2, and the cone copy of the LMS rounding alone is about 356 gates (a
+       count of the netlists' cones, estimate).
+     - serious
+     - Release 1.5 is a new layout of the whole RTL on release 1.2's floorplan, which also drops
+       ECO 1's copied cones. The ECO stages stay in ``eco/`` at commit 2b23457.
+     - the utilization check on the routed database
+   * - G7
+     - Found while the ECO was planned. The cone comparison on 256 random words (F9) sees only 5
+       of the 42 rounded_q inputs of G3 as changed, since the others differ only through long
+       carries.
+     - serious
+     - No ECO is made, so no cone is copied. A later ECO whose change shows only at rare inputs
+       must list its endpoints, as F9 says.
+     - the sign-off's equivalence check, for any later ECO
+   * - G8
+     - In a whole flow the tie repair replaces every tie cell with one per load and drops the
+       idle cell of each revision pair, which a metal-only change needs.
+     - serious
+     - Fixed. The revision pairs are dont_touch through the tie repair, and after the trees the
+       idle cell of each pair moves beside the other (``flow/tie_pairs.py``).
+     - the stage report ``4_4_ties.txt``, the four-state REVISION read, the spare table
+   * - G9
+     - On the new layout the MON_CLK tree reaches the ADC capture registers later, and ``mon_d``
+       missed hold at slow by 48 ps after routing. The global-route hold repair does not count
+       these endpoints, and the ECO holds every pad net.
+     - serious
+     - Fixed. Each ``mon_d`` bit passes one delay cell in its pad's fence, which moves the sampling
+       point towards the middle of the ADC's window (``flow/adc_delay.tcl``).
+     - sign-off slack; ``t_MSU`` and ``t_MH`` in the data sheet

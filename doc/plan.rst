@@ -232,7 +232,9 @@ every shot, to within one sample. Windows are placed on this index:
 * Idle windows follow back to back from t = 1024 + W, 2HN samples each, until the next marker. A
   window cut by a marker is discarded. They all keep the SETPOINT_IDLE value that the first of them
   took when it started, so a new idle set point reaches the idle windows from the next shot on.
-* No window runs before the first marker after a reset, or while N = 0 or H = 0.
+* No window starts before the first marker after a reset, or while N = 0 or H = 0. A window under
+  way when N or H is written is not stopped: it runs on with the new values, which can keep it
+  open until the next marker (N = 0, for example, counts as 256 periods).
 
 Within a window, with j the sample index in the window (0 .. 2HN - 1) and m the 12-bit sample::
 

@@ -1,6 +1,10 @@
 # Unit benches of the lock-in's light marker, the BIAS write, the shot window fit and the LMS rounding,
 # read at the end of the top Makefile
 
+# The flag of one flip of the light moved to the other sample of its entry
+MONITOR_BREAKS := $(MONITOR_BREAKS) +break_marker=1
+MONITOR_MESSAGES := $(MONITOR_MESSAGES) "flagged sample"
+
 BIAS_TRACKER_FILES = $(SRC)/tests/bias_tracker_tb.sv $(SRC)/rtl/bias_tracker.sv $(SRC)/rtl/cell_clock_gate.sv $(CELLS)
 LMS_FILES = $(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv \
             $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS)

@@ -2,10 +2,11 @@
 # The last setup, hold and slew misses are repaired on extracted wiring, and only the nets
 # whose pins were added or moved are routed again. ECO_FROM names the stage read, with its
 # extraction at each corner beside it, and ECO_STAGE the one written (eco_antenna.tcl).
-# The ECO runs twice: the nets that the first pass adds are timed on an estimate until they
-# are routed, and on one trial a memory input that the first pass sped up missed hold by
-# 0.131 ns once extracted, where the pass had read +0.032 (fifth pass). The second pass
-# starts from the first one's extraction.
+# The ECO runs three times: the nets that a pass adds are timed on an estimate until they are
+# routed, and on one trial a memory input that the first pass sped up missed hold by 0.131 ns
+# once extracted, where the pass had read +0.032 (fifth pass). Each pass starts from the one
+# before's extraction. On release 1.5's first run the second pass left a wave memory's data
+# input 12 ps short of hold at fast, so a third pass times the extracted wiring once more.
 source $::env(FLOW)/corners.tcl
 load_stage $::env(ECO_FROM)
 set tag $::env(ECO_TAG)

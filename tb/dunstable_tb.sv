@@ -52,7 +52,7 @@ module dunstable_tb;
   localparam int ST_MON_READY = 23;
 
   localparam int FILLER = 'h800;
-  localparam int REVISION = 1;
+  localparam int REVISION = 2;
   localparam int UNKNOWN = -1;
 
   // pins
@@ -110,6 +110,7 @@ module dunstable_tb;
   bit dco_running = 1'b1;
   bit light_record = 1'b0;
   int mon_pulses = 0;
+  real mon_period = 20.0;
   real mon_high = 10.0;
   real core_phase = -1.0;
   real mon_phase = -1.0;
@@ -163,22 +164,29 @@ module dunstable_tb;
     end
   endtask
 
-  // a stopped MON_CLK can still be given single cycles
+  // A stopped MON_CLK can still be given single cycles. A mon_period off 20 ns by less than the 1 ps
+  // time step is kept in mon_slip until it makes a whole step.
+  real mon_slip = 0.0;
+
   task automatic run_mon_clock();
     real stretch;
+    real slip;
     #(mon_offset);
     forever begin
+      mon_slip += mon_period - 20.0;
+      slip = real'($rtoi(mon_slip * 1000.0)) / 1000.0;
+      mon_slip -= slip;
       if (mon_running || mon_pulses > 0) begin
         if (!mon_running)
           mon_pulses--;
         mon_clk = 1'b1;
         #(mon_high);
         mon_clk = 1'b0;
-        stretch = phase_stretch(mon_phase, 20.0 - mon_high);
+        stretch = phase_stretch(mon_phase, 20.0 - mon_high + slip);
         mon_phase = -1.0;
-        #(20.0 - mon_high + stretch);
+        #(20.0 - mon_high + slip + stretch);
       end else begin
-        #(20.0);
+        #(20.0 + slip);
       end
     end
   endtask
@@ -441,6 +449,7 @@ module dunstable_tb;
     int shots_done;
     int shot_start_pair;
     realtime shot_start_time;
+    realtime shot_light;
     longint shot_pairs;
     longint shot_samples;
     int late;
@@ -461,6 +470,7 @@ module dunstable_tb;
       h.shots_done = shots_done;
       h.shot_start_pair = shot_start_pair;
       h.shot_start_time = shot_start_time;
+      h.shot_light = shot_light;
       h.shot_pairs = shot_pairs;
       h.shot_samples = shot_samples;
       h.late = late;
@@ -495,6 +505,15 @@ module dunstable_tb;
   bit env_abort_ok = 1'b0;
   int ref_code [4][1024];
   bit ref_valid [4];
+
+  // With shot_start_high above 0 a shot may start only from shot_start_low to shot_start_high ns
+  // after its trigger. Where shot and idle codes are alike, that is what places sample 0.
+  real shot_start_low = 0.0;
+  real shot_start_high = 0.0;
+
+  function automatic bit shot_start_allowed(realtime t);
+    return shot_start_high <= 0.0 || (t - trigger_time >= shot_start_low && t - trigger_time <= shot_start_high);
+  endfunction
 
   function automatic int fir_out(Hyp h);
     longint y;
@@ -651,7 +670,7 @@ module dunstable_tb;
         end
       end else begin
         rx_try(next, h.clone(), a, b);
-        if (h.started < env_shots_allowed) begin
+        if (h.started < env_shots_allowed && shot_start_allowed(t)) begin
           foreach (env_b_opts[bi]) begin
             foreach (env_set_opts[si]) begin
               Hyp g;
@@ -664,6 +683,7 @@ module dunstable_tb;
               g.started++;
               g.shot_start_pair = pair_count;
               g.shot_start_time = t;
+              g.shot_light = lane_a_fall;
               rx_try(next, g, a, b);
             end
           end
@@ -851,6 +871,7 @@ module dunstable_tb;
   real plant_delay = 30.0;
   real light_on = 1.0;
   int plant_step = 0;
+  int plant_noise = 0;
   real plant_state = 0.0;
   int mon_count = 0;
   int mon_record [65536];
@@ -885,7 +906,8 @@ module dunstable_tb;
   endfunction
 
   // Data valid from 2.5 ns before to 2.5 ns after each edge, noise elsewhere. With adc_count set
-  // every sample carries its own index, so a record word tells which samples it holds.
+  // every sample carries its own index, so a record word tells which samples it holds. plant_noise
+  // adds uniform noise of that many codes either way to each sample.
   task automatic run_adc();
     forever begin
       @(mon_clk);
@@ -903,7 +925,10 @@ module dunstable_tb;
         int v;
         u = plant_transfer(dac_at($realtime + 2.5 - plant_delay)) * light_on + plant_dark;
         plant_state = plant_state + plant_alpha * (u - plant_state);
-        v = clamp(int'(plant_state) + plant_step * ((mon_count / 37) % 5), 0, 4095);
+        v = int'(plant_state) + plant_step * ((mon_count / 37) % 5);
+        if (plant_noise > 0)
+          v += int'($urandom_range(0, 2 * plant_noise)) - plant_noise;
+        v = clamp(v, 0, 4095);
         if (adc_count)
           v = mon_count & 4095;
         mon_d = 12'(v);
@@ -2188,10 +2213,80 @@ module dunstable_tb;
     write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b0));
     commit_shot(result, "commit of the full-scale pass");
     rx_expect_clean("lms");
+    expect_datapath_reset_keeps();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // The datapath reset aborts the shot and any pass and clears the pipeline, but it changes no
+  // register: STATUS keeps the bank of the last shot, and LMS_ERROR, LMS_PASSES, COUNTS, LOCKIN_* and
+  // BIAS keep their values.
+
+  task automatic expect_datapath_reset_keeps();
+    int addresses [$];
+    string names [$];
+    logic [31:0] kept [$];
+    logic [31:0] value;
+    logic [31:0] status;
+
+    rx_off();
+    write_control(control_word(1'b1, 1, 1'b0, 1'b0, 1'b0));
+    fire_trigger(1'b1);
+    #(11500.0);
+    wait_status(ST_SHOT_ACTIVE, 1'b0, 20000.0, "shot of bank 1");
+
+    // An idle window under way runs on when N is set to 0 and ends only after 256 periods of H. With
+    // H = 0 as well that is over a millisecond, so LOCKIN_* stand still until the reset clears it.
+    reg_write(REG_BIAS_LOOP, 32'h0155_0013);
+    write_pilot(0, 0);
+    write_bias(-1234);
+    reg_write(REG_POWER_FLOOR, 'h00A5A5);
+    reg_write(REG_SETPOINT_IDLE, 'h1357);
+    for (int b = 0; b < 4; b++)
+      reg_write(REG_SETPOINT0 + b, 'h2000 + 'h111 * b);
+    reg_write(REG_BIAS_LIMIT, 32'h6000_9000);
+    clear_status();
+    read_status(status);
+    check(status[18:17] == 2'd1, $sformatf("datapath reset: STATUS[18:17] reads bank %0d after a shot of bank 1", status[18:17]));
+
+    addresses = '{REG_ID, REG_CONTROL, REG_COMMIT, REG_RESET, REG_STATUS, REG_COUNTS, REG_IDLE, REG_PILOT, REG_BIAS,
+                  REG_BIAS_LIMIT, REG_BIAS_LOOP, REG_POWER_FLOOR, REG_SETPOINT0, REG_SETPOINT0 + 1, REG_SETPOINT0 + 2,
+                  REG_SETPOINT0 + 3, REG_SETPOINT_IDLE, REG_LOCKIN_I, REG_LOCKIN_Q, REG_LOCKIN_P, REG_LOCKIN_QUOT,
+                  REG_LMS_CTRL, REG_LMS_ALIGN, REG_MON_SCALE, REG_LMS_ERROR, REG_LMS_PASSES, REG_REVISION};
+    names = '{"ID", "CONTROL", "COMMIT", "RESET", "STATUS", "COUNTS", "IDLE", "PILOT", "BIAS", "BIAS_LIMIT", "BIAS_LOOP",
+              "POWER_FLOOR", "SETPOINT0", "SETPOINT1", "SETPOINT2", "SETPOINT3", "SETPOINT_IDLE", "LOCKIN_I",
+              "LOCKIN_Q", "LOCKIN_P", "LOCKIN_QUOT", "LMS_CTRL", "LMS_ALIGN", "MON_SCALE", "LMS_ERROR", "LMS_PASSES",
+              "REVISION"};
+    for (int k = 0; k < fir_taps; k++) begin
+      addresses.push_back(SHADOW_BASE + k);
+      names.push_back($sformatf("shadow tap %0d", k));
+      addresses.push_back(ACTIVE_BASE + k);
+      names.push_back($sformatf("active tap %0d", k));
+    end
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      kept.push_back(value);
+    end
+    check(kept[5][15:0] != 0 && kept[24] != 0 && kept[25] != 0 && kept[19] != 0,
+          "datapath reset: COUNTS, LMS_ERROR, LMS_PASSES or LOCKIN_P reads 0 before the reset, so it cannot show a clear");
+
+    // RESET[0] for one frame
+    reg_write(REG_RESET, 1);
+    reg_write(REG_RESET, 0);
+    wait_status(ST_FIFO_READY, 1'b1, 20000.0, "fifo_ready after the datapath reset");
+    read_status(status);
+    check(status[18:17] == 2'd1, $sformatf("datapath reset: STATUS[18:17] reads bank %0d once fifo_ready is back, the last shot's bank is 1",
+                                           status[18:17]));
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      check(value == kept[i], $sformatf("datapath reset: %s (0x%03x) reads 0x%08x after it, 0x%08x before", names[i],
+                                        addresses[i], value, kept[i]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // bias loop: holds the peak of the transfer, dark monitor then light (R5), clamp
+
+  realtime bias_light = -1.0;
 
   task automatic bias_shots(input int count, input real spacing_ns);
     logic [31:0] value;
@@ -2201,6 +2296,7 @@ module dunstable_tb;
       fire_trigger(1'b1);
       #(spacing_ns);
       wait_quiet(20000.0, "bias shot");
+      bias_light = shot_light("bias shot");
     end
   endtask
 
@@ -2220,16 +2316,63 @@ module dunstable_tb;
     rx_restart();
   endtask
 
-  // LOCKIN_I, Q and P must be the sums of one window of the monitor samples the plant sent
-  task automatic expect_lockin_window(input int half, input int periods, input bit dark, input string what);
+  // light of the last shot's sample 0 at the lane pins, as the lane checker placed it
+  function automatic realtime shot_light(string what);
+    realtime t;
+    if (hyps.size() == 0 || hyps[0].started == 0) begin
+      fail($sformatf("%s: the lane checker has placed no shot", what));
+      return -1.0;
+    end
+    t = hyps[0].shot_light;
+    foreach (hyps[i])
+      if (hyps[i].shot_light != t) begin
+        fail($sformatf("%s: the lane checker places the shot's light at %0.1f and at %0.1f ns", what, t, hyps[i].shot_light));
+        break;
+      end
+    return t;
+  endfunction
+
+  function automatic void window_sums(int start, int half, int length, output longint i_sum, output longint q_sum,
+                                      output longint p_sum);
+    i_sum = 0;
+    q_sum = 0;
+    p_sum = 0;
+    for (int j = 0; j < length; j++) begin
+      int m;
+      m = mon_record[(start + j) & 65535];
+      i_sum += ((j % (2 * half)) < half) ? m : -m;
+      q_sum += (((j + half / 2) % (2 * half)) < half) ? m : -m;
+      p_sum += m;
+    end
+  endfunction
+
+  // t = 0 of a shot: the first monitor sample, on either edge, taken after the light toggle flips on
+  // the DCO edge that puts sample 0 on the lane pins. A sample taken on that very edge may count as
+  // before or after the flip, so late is then set and the next sample may be t = 0 as well.
+  function automatic void light_origin(realtime light, output int first, output bit late);
+    first = mon_index_after(light);
+    late = mon_time[first & 65535] - light < 0.001;
+  endfunction
+
+  // LOCKIN_I, Q and P must be the sums of one window of the monitor samples the plant sent, and that
+  // window must sit on the grid that t = 0 of the shot at light sets: the shot window at t = W if
+  // W + 2HN <= 1024, the idle windows back to back from t = 1024 + W
+  task automatic expect_lockin_window(input int half, input int periods, input int offset, input realtime light,
+                                      input bit dark, input string what);
     logic [31:0] value;
     longint lockin_i;
     longint lockin_q;
     longint lockin_p;
+    longint i_sum;
+    longint q_sum;
+    longint p_sum;
     int quotient;
     longint expected_q;
     int length;
     int found;
+    int origin;
+    int first;
+    bit late;
     reg_read(REG_LOCKIN_I, value);
     lockin_i = longint'(signed'(value));
     reg_read(REG_LOCKIN_Q, value);
@@ -2239,25 +2382,34 @@ module dunstable_tb;
     reg_read(REG_LOCKIN_QUOT, value);
     quotient = sext16(value);
     length = 2 * half * periods;
+    light_origin(light, first, late);
     found = -1;
-    for (int start = mon_count - 8000; start <= mon_count - length && found < 0; start++) begin
-      longint i_sum;
-      longint q_sum;
-      longint p_sum;
-      i_sum = 0;
-      q_sum = 0;
-      p_sum = 0;
-      for (int j = 0; j < length; j++) begin
-        int m;
-        m = mon_record[(start + j) & 65535];
-        i_sum += ((j % (2 * half)) < half) ? m : -m;
-        q_sum += (((j + half / 2) % (2 * half)) < half) ? m : -m;
-        p_sum += m;
+    for (int step = 0; step <= int'(late) && found < 0; step++) begin
+      origin = first + step;
+      if (offset + length <= 1024) begin
+        window_sums(origin + offset, half, length, i_sum, q_sum, p_sum);
+        if (i_sum == lockin_i && q_sum == lockin_q && p_sum == lockin_p)
+          found = offset;
       end
-      if (i_sum == lockin_i && q_sum == lockin_q && p_sum == lockin_p)
-        found = start;
+      for (int t = 1024 + offset; origin + t + length <= mon_count && found < 0; t += length) begin
+        window_sums(origin + t, half, length, i_sum, q_sum, p_sum);
+        if (i_sum == lockin_i && q_sum == lockin_q && p_sum == lockin_p)
+          found = t;
+      end
     end
-    check(found >= 0, $sformatf("%s: no window of the monitor samples gives I %0d, Q %0d, P %0d", what, lockin_i, lockin_q, lockin_p));
+    if (found < 0) begin
+      for (int start = mon_count - 8000; start <= mon_count - length && found < 0; start++) begin
+        window_sums(start, half, length, i_sum, q_sum, p_sum);
+        if (i_sum == lockin_i && q_sum == lockin_q && p_sum == lockin_p)
+          found = start;
+      end
+      if (found < 0)
+        fail($sformatf("%s: no window of the monitor samples gives I %0d, Q %0d, P %0d", what, lockin_i, lockin_q, lockin_p));
+      else
+        fail($sformatf("%s: I %0d, Q %0d, P %0d are the sums of the window from sample %0d after the light's t = 0, off the window grid (W %0d, %0d samples)",
+                       what, lockin_i, lockin_q, lockin_p, found - first, offset, length));
+    end else if (debug)
+      $display("%t DEBUG %s: window at t = %0d", $realtime, what, found);
     if (dark)
       expected_q = 0;
     else if (lockin_p > 0) begin
@@ -2288,6 +2440,10 @@ module dunstable_tb;
     set_one_bias(0);
     set_one_set(active_set);
 
+    // A little monitor noise makes every window's sums its own, so that a window off the grid by a
+    // pilot period shows too.
+    plant_noise = 2;
+
     // transfer peak 6 codes above the idle code
     idle_code = (lin_idle() + 8) >>> 4;
     peak_code = idle_code + 6;
@@ -2297,11 +2453,13 @@ module dunstable_tb;
     for (int b = 0; b < 4; b++)
       reg_write(REG_SETPOINT0 + b, 3000 + 1000 * b);
 
-    // latency from shot start to its light in monitor samples sets the window offset
+    // samples from t = 0 to the light of sample 0 at the monitor set the window offset; the DAC
+    // takes sample 0 10 ns after it reaches the lane pins
     rx_restart();
     fire_trigger(1'b1);
     wait_quiet(20000.0, "latency shot");
-    latency = int'((hyps[0].shot_start_time + plant_delay + 10.0 - (trigger_time + 4.5 * core_period + 50.0)) / 10.0);
+    bias_light = shot_light("latency shot");
+    latency = mon_index_after(bias_light + 10.0 + plant_delay) - mon_index_after(bias_light);
     window_offset = 993 + (((latency - 993) % 32) + 32) % 32;
     loop_word = 1 | (1 << 8) | (window_offset << 16);
     $display("%t light latency %0d samples, window offset %0d, target bias %0d", $realtime, latency, window_offset, target);
@@ -2318,18 +2476,20 @@ module dunstable_tb;
     // lock-in registers of the last window, windows stopped
     reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
     #(1000.0);
-    expect_lockin_window(16, 1, 1'b0, "window in light");
+    expect_lockin_window(16, 1, window_offset, bias_light, 1'b0, "window in light");
     reg_write(REG_BIAS_LOOP, loop_word);
     expect_sticky(7'h00, "bias loop in light");
 
     // a window near the null: little light and a large quotient
     write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
     reg_write(REG_POWER_FLOOR, 1);
+    // A window under way when N was cleared runs on until the next marker, so a shot starts the
+    // windows again.
     host_bias(16 * (int'(plant_null) + 24) - lin_idle());
-    #(2000.0);
+    bias_shots(1, 24000.0);
     reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
     #(1000.0);
-    expect_lockin_window(16, 1, 1'b0, "window near the null");
+    expect_lockin_window(16, 1, window_offset, bias_light, 1'b0, "window near the null");
     reg_write(REG_BIAS_LOOP, loop_word);
     reg_write(REG_POWER_FLOOR, 40);
     host_bias(target);
@@ -2343,7 +2503,7 @@ module dunstable_tb;
     expect_read(REG_BIAS, held, 32'hFFFF, "bias holds while dark");
     reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
     #(1000.0);
-    expect_lockin_window(16, 1, 1'b1, "dark window");
+    expect_lockin_window(16, 1, window_offset, bias_light, 1'b1, "dark window");
     reg_write(REG_BIAS_LOOP, loop_word);
     host_bias(target + 160);
     bias_shots(2, 24000.0);
@@ -2373,28 +2533,212 @@ module dunstable_tb;
     #(3000.0);
     reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
     #(1000.0);
-    expect_lockin_window(16, 1, 1'b0, "window of a stepping monitor level");
+    expect_lockin_window(16, 1, window_offset, bias_light, 1'b0, "window of a stepping monitor level");
     plant_step = 0;
 
     // integrator fraction: a constant monitor gives q = 0, so with a set point of -1 each window adds
     // exactly 1/256. The windows that follow one shot (about 200) must leave the integer part where
     // the host wrote it.
     light_on = 0.0;
+    plant_noise = 0;
     reg_write(REG_POWER_FLOOR, 0);
     reg_write(REG_SETPOINT_IDLE, 'hFFFF);
     for (int b = 0; b < 4; b++)
       reg_write(REG_SETPOINT0 + b, 'hFFFF);
     reg_write(REG_BIAS_LOOP, 1 << 8);
     write_bias(40);
+    set_one_bias(40);
+    rx_restart();
     write_control(control_word(1'b1, 0, 1'b1, 1'b1, 1'b0));
     fire_trigger(1'b1);
     #(70000.0);
     write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
     expect_read(REG_BIAS, 40, 32'hFFFF, "integrator after 1/256 steps");
-    expect_lockin_window(16, 1, 1'b0, "window of a constant monitor level");
+    expect_lockin_window(16, 1, 0, shot_light("integrator shot"), 1'b0, "window of a constant monitor level");
     expect_read(REG_LOCKIN_QUOT, 0, 32'hFFFF, "quotient of a constant monitor level");
     light_on = 1.0;
     expect_sticky(7'h00, "integrator fraction");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lock-in window tied to the light: loop open and dither on over an idle level at quadrature, the
+  // first idle window read after every shot. MON_CLK runs faster than DCO, so its phase against the
+  // light moves from shot to shot and the shots meet every phase.
+
+  task automatic test_lockin_repeat();
+    int shots;
+    real mon_ppm;
+    int loop_word;
+    int window_t;
+    realtime fired;
+    realtime light;
+    real spacing;
+    logic [31:0] value;
+    longint lockin_i;
+    longint lockin_p;
+    longint i_sum;
+    longint q_sum;
+    longint p_sum;
+    longint i_near [3];
+    longint levels [$];
+    longint step;
+    longint low;
+    longint high;
+    longint full;
+    longint mean;
+    real delays [$];
+    real delay;
+    real spread;
+    real bound;
+    int first;
+    int found;
+    bit late;
+
+    shots = 12;
+    mon_ppm = 100.0;
+    void'($value$plusargs("repeat_shots=%d", shots));
+    void'($value$plusargs("repeat_ppm=%f", mon_ppm));
+    boot();
+
+    // DCO at 50 MHz and MON_CLK mon_ppm faster. At 100 ppm their phase moves about 3 ns from shot to
+    // shot, so twelve shots sweep almost two MON_CLK cycles. CORE_CLK runs at 8.696 ns in every run,
+    // 115 ppm slow, since the bench's 1 ps step rounds its half period.
+    mon_period = 20.0 / (1.0 + mon_ppm * 1.0e-6);
+
+    // modulator at quadrature on the idle code (8000 / 16 = 500), V_pi 512 codes, one pole at 0.3 a
+    // sample, 213 ns from the lane pads to the ADC
+    plant_halfwave = 512.0;
+    plant_null = 500.0 - 256.0;
+    plant_alpha = 0.7;
+    plant_delay = 213.0;
+
+    // Noise of 8 codes either way moves LOCKIN_I by about 0.1%, and it tells a window's sums from
+    // those of the windows a pilot period away.
+    plant_noise = 8;
+
+    // Only the table entry of the idle level is written (identity), and bank 0 not at all. The first
+    // idle window starts 200 samples after the shot's light has ended, so the shot's codes do not reach
+    // it, and unknown shot codes let the lane checker place sample 0.
+    write_table(8000 >> 7, (8000 >> 7) * 128, 128);
+    write_idle(8000);
+    write_pilot(32, 2000);
+    window_t = 1024 + 200;
+    loop_word = (200 << 16) | (4 << 8);
+    reg_write(REG_BIAS_LOOP, loop_word);
+    write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
+    env_shot_bank = 0;
+    set_one_bias(0);
+    set_one_set(active_set);
+    shot_start_low = 400.0;
+    shot_start_high = 1000.0;
+    rx_restart();
+
+    // Shots come 26 to 35 us apart, since reading each shot's window takes the first 26 us.
+    step = 0;
+    for (int n = 0; n < shots; n++) begin
+      spacing = 26000.0 + 10.0 * real'($urandom_range(0, 900));
+      fired = $realtime;
+      fire_trigger(1'b1);
+
+      // The windows stop once the first idle window (t = 1224 .. 1479) has ended, about 15.5 us after
+      // the trigger at the latest, so that LOCKIN_I and LOCKIN_P both come from it.
+      #(12450.0 - ($realtime - fired));
+      reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
+      reg_read(REG_LOCKIN_I, value);
+      lockin_i = longint'(signed'(value));
+      reg_read(REG_LOCKIN_P, value);
+      lockin_p = longint'(value);
+      reg_write(REG_BIAS_LOOP, loop_word);
+      levels.push_back(lockin_i);
+
+      // t = 0 of the specification, and the one the sums give
+      light = shot_light($sformatf("lockin_repeat shot %0d", n));
+      light_origin(light, first, late);
+      found = -1;
+      for (int k = 0; k <= 400 && found < 0; k++) begin
+        int start;
+        start = first + window_t + ((k % 2 == 0) ? k / 2 : -(k + 1) / 2);
+        window_sums(start, 32, 256, i_sum, q_sum, p_sum);
+        if (i_sum == lockin_i && p_sum == lockin_p)
+          found = start - window_t;
+      end
+      if (found < 0)
+        fail($sformatf("lockin_repeat shot %0d: LOCKIN_I %0d and LOCKIN_P %0d are the sums of no window within 200 samples of t = %0d",
+                       n, lockin_i, lockin_p, window_t));
+      else begin
+        delay = mon_time[found & 65535] - (light + 10.0 + plant_delay);
+        delays.push_back(delay);
+        check(found == first || (late && found == first + 1),
+              $sformatf("lockin_repeat shot %0d: t = 0 is the sample taken %0.1f ns after the light toggle flips, not the first sample after it (%0.1f ns)",
+                        n, mon_time[found & 65535] - light, mon_time[first & 65535] - light));
+      end
+
+      // a one-sample shift of the window against the light moves LOCKIN_I by this much
+      for (int k = 0; k < 3; k++)
+        window_sums(first + window_t - 1 + k, 32, 256, i_near[k], q_sum, p_sum);
+      for (int k = 0; k < 2; k++)
+        if ((i_near[k + 1] > i_near[k] ? i_near[k + 1] - i_near[k] : i_near[k] - i_near[k + 1]) > step)
+          step = i_near[k + 1] > i_near[k] ? i_near[k + 1] - i_near[k] : i_near[k] - i_near[k + 1];
+      if (debug)
+        $display("%t DEBUG lockin_repeat shot %0d: LOCKIN_I %0d, t = 0 %0.1f ns after the light at the pins", $realtime, n,
+                 lockin_i, (found >= 0) ? mon_time[found & 65535] - light : 0.0);
+      if ($realtime - fired < spacing)
+        #(spacing - ($realtime - fired));
+    end
+
+    // A sub-sample phase of the samples against the light moves the window by at most one sample. A
+    // quarter more covers the monitor noise (about 75 in LOCKIN_I) many times over. Full scale is the
+    // largest LOCKIN_I that a shift of the last shot's window gives.
+    low = levels[0];
+    high = levels[0];
+    foreach (levels[i]) begin
+      if (levels[i] < low)
+        low = levels[i];
+      if (levels[i] > high)
+        high = levels[i];
+    end
+    full = 0;
+    for (int k = 0; k < 64; k++) begin
+      window_sums(first + window_t + k, 32, 256, i_sum, q_sum, p_sum);
+      if (i_sum > full || -i_sum > full)
+        full = (i_sum > 0) ? i_sum : -i_sum;
+    end
+    mean = (high + low > 0) ? (high + low) / 2 : -(high + low) / 2;
+    spread = 100.0 * real'(high - low) / real'((mean > 0) ? mean : 1);
+    bound = 1.25 * real'(step);
+    $display("lockin_repeat: LOCKIN_I %0d .. %0d over %0d shots, spread %0d, %0.1f%% of the full-scale %0d (%0.1f%% of the mean level)",
+             low, high, levels.size(), high - low, 100.0 * real'(high - low) / real'((full > 0) ? full : 1), full, spread);
+    $display("lockin_repeat: bound %0.0f (%0.1f%% of full scale), 1.25 times the %0d that one sample of shift makes",
+             bound, 100.0 * bound / real'((full > 0) ? full : 1), step);
+    if (delays.size() > 0) begin
+      real first_delay;
+      real last_delay;
+      first_delay = delays[0];
+      last_delay = delays[0];
+      foreach (delays[i]) begin
+        if (delays[i] < first_delay)
+          first_delay = delays[i];
+        if (delays[i] > last_delay)
+          last_delay = delays[i];
+      end
+      $display("lockin_repeat: t = 0 from the light of shot sample 0 at the ADC %0.1f .. %0.1f ns (plant delay %0.0f ns)",
+               first_delay, last_delay, plant_delay);
+    end
+    check(levels.size() == shots, $sformatf("lockin_repeat: %0d of %0d shots read", levels.size(), shots));
+    check(real'(high - low) <= bound,
+          $sformatf("lockin_repeat: LOCKIN_I of one window spreads %0d (%0.1f%%) over %0d shots, over the bound of %0.0f",
+                    high - low, spread, levels.size(), bound));
+    expect_counts(shots, 0, "lockin_repeat");
+    expect_sticky(7'h00, "lockin_repeat");
+
+    mon_period = 20.0;
+    plant_halfwave = 128.0;
+    plant_null = 1000.0;
+    plant_alpha = 0.5;
+    plant_delay = 30.0;
+    plant_noise = 0;
+    shot_start_low = 0.0;
+    shot_start_high = 0.0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3390,6 +3734,7 @@ module dunstable_tb;
       "commit": test_commit();
       "lms": test_lms();
       "bias": test_bias();
+      "lockin_repeat": test_lockin_repeat();
       "bank_write": test_bank_write();
       "lanes": test_lanes();
       "test_mode": test_scan_mode();

@@ -238,7 +238,7 @@ module csr_reset_tb;
   logic        capture_outstanding;
   logic        mon_ready;
   logic        mon_valid;
-  logic        mon_marker;
+  logic [1:0]  mon_marker;
   logic [11:0] mon_first;
   logic [11:0] mon_second;
   logic [31:0] mon_word;
@@ -314,6 +314,12 @@ module csr_reset_tb;
     return n;
   endfunction
 
+  function automatic bit on_edge(input real t);
+    int n;
+    n = edge_from(t);
+    return edge_time[n % EDGE_RING] - t < TIE && edge_time[n % EDGE_RING] - t > -TIE;
+  endfunction
+
   // error reporting, the first five of each check in each trial
   typedef enum {
     FIFO_RELEASE, CREDIT_RETURN, FIFO_READY, UNDERRUN, CONSERVATION, FIFO_FULL, LANE_IN_RESET,
@@ -322,7 +328,7 @@ module csr_reset_tb;
     STREAM_GAP, STREAM_STALE, STREAM_RESUME, MON_GRAY_WRITE, MON_GRAY_READ, MARKER_SPURIOUS,
     MARKER_LOST, ACK_SPURIOUS, ACK_LATE, OUTCOME, DONE_AFTER_RESET, DROP_WITHOUT_RESET, WRITE_NO_ARM,
     WRITE_AFTER_RESET, CAPTURE_LENGTH, CAPTURE_DATA, CAPTURE_START, CAPTURE_LIGHT, NEXT_CAPTURE,
-    COVERAGE
+    COVERAGE, MARKER_PLACE
   } check_t;
 
   int errors = 0;
@@ -578,6 +584,7 @@ module csr_reset_tb;
     if (dco_chip_rst_n === 1'b1) begin
       flip_time[flip_count % 8] = $realtime;
       flip_count++;
+      marker_owed_at_flip();
       if ($realtime != dco_edge_time) begin
         fail(LIGHT_AWAY, $sformatf("light flipped away from a DCO edge (RESET bits %b)", reset_bits));
       end
@@ -747,24 +754,55 @@ module csr_reset_tb;
     end
   end
 
-  // Markers: at most one flagged entry for each shot start, exactly one unless a MON_CLK reset met it,
-  // and none after a release for a shot before it
+  // Markers: each flip of the light flags one sample, the first taken after the flip on either edge,
+  // unless a MON_CLK reset meets the flip or its entry. A flip exactly on an edge may be seen one
+  // sample later, and one seen while the MON side warms up after its release flags the first sample
+  // pushed.
   int markers = 0;
-  int markers_owed = 0;
+  int marker_rising = 0;
+  int marker_falling = 0;
+  bit marker_owed = 0;
   bit marker_may_drop = 0;
 
-  always @(posedge csr_mon_reset) marker_may_drop = 1;
-  always @(posedge mon_ready) markers_owed = 0;
-
-  always @(posedge core_clk) begin
-    if (core_rst_n && shot_start) begin
-      if (markers_owed != 0 && !marker_may_drop) begin
-        fail(MARKER_LOST, $sformatf("the shot before shot %0d has no flagged entry", shots));
-      end
-      markers_owed    = 1;
-      marker_may_drop = 0;
-    end
+  always @(negedge mon_rst_n) begin
+    if (marker_owed) marker_may_drop = 1;
   end
+
+  task automatic marker_owed_at_flip();
+    if (marker_owed && !marker_may_drop) begin
+      fail(MARKER_LOST, $sformatf("the light of flip %0d has no flagged entry", flip_count - 2));
+    end
+    marker_owed     = 1;
+    marker_may_drop = !mon_rst_n;
+  endtask
+
+  task automatic check_marker(input logic [1:0] marker, input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] sample;
+    int          flagged;
+    int          expected;
+    real         flip_at;
+    markers++;
+    if (marker == 2'b11) begin
+      fail(MARKER_PLACE, $sformatf("entry %03x/%03x flags both samples", second, first));
+    end
+    sample  = marker[0] ? first : second;
+    flagged = edge_count - ((edge_count - int'(sample)) % 4096 + 4096) % 4096;
+    if (flagged % 2 == 1) marker_rising++;
+    else marker_falling++;
+    if (!marker_owed) begin
+      fail(MARKER_SPURIOUS, $sformatf("flagged entry %03x/%03x without a shot's light", second, first));
+      return;
+    end
+    marker_owed = 0;
+    flip_at     = flip_time[(flip_count - 1) % 8];
+    expected    = edge_from(flip_at);
+    if (expected < release_edge + 2) expected = release_edge + 2;
+    if (flagged != expected && !(flagged == expected + 1 && on_edge(flip_at))) begin
+      fail(MARKER_PLACE, $sformatf("flagged sample %03x (%s) %0.3f ns after the light, expected the %s sample %03x",
+                                   sample, edge_name(flagged), edge_time[flagged % EDGE_RING] - flip_at,
+                                   edge_name(expected), 12'(expected)));
+    end
+  endtask
 
   // Monitor FIFO stream: pairs in time order with no gap, none while the MON side is in reset, and
   // none from before the reset after it
@@ -802,13 +840,8 @@ module csr_reset_tb;
       end
       stream_fresh = 0;
       last_second  = mon_second;
-      if (mon_marker) begin
-        markers++;
-        if (markers_owed == 0) begin
-          fail(MARKER_SPURIOUS, $sformatf("flagged entry %03x/%03x without a shot", mon_second, mon_first));
-        end else begin
-          markers_owed--;
-        end
+      if (mon_marker != 2'b00) begin
+        check_marker(mon_marker, mon_first, mon_second);
       end
     end
   end
@@ -1136,7 +1169,7 @@ module csr_reset_tb;
     if (arm_dones != 1) begin
       fail(NEXT_CAPTURE, $sformatf("%s: the capture after the release did not complete", label));
     end
-    if (markers_owed != 0) begin
+    if (marker_owed) begin
       fail(MARKER_LOST, $sformatf("%s: the shot after the release has no flagged entry", label));
     end
     clean = 0;
@@ -1368,8 +1401,9 @@ module csr_reset_tb;
   // pointers through a MON_CLK reset. +break_pop=1 lets the core pop in a MON_CLK reset.
   // +break_hold=1 stops the pops for 120 core cycles after a release. +break_pair=1 changes one
   // falling sample and +break_gap=1 drops two pairs while only the datapath and DCO resets are set.
-  // +break_stale=1 drops the first pairs after a MON_CLK release. +break_marker=1 clears the marker
-  // synchronizer with a MON_CLK reset and drops the flag of a later shot.
+  // +break_stale=1 drops the first pairs after a MON_CLK release. +break_marker=1 clears marker_ref_q
+  // at the release of a MON_CLK reset that met no flip, as if it took that reset, and drops the flag
+  // of a later shot.
   logic       kept_bit;
   logic [3:0] kept_bin;
   logic [3:0] kept_wr_bin;
@@ -1501,28 +1535,26 @@ module csr_reset_tb;
   end
 
   int marker_trial = 0;
+  int flips_kept = 0;
 
   initial begin
     wait (break_marker != 0);
     forever begin
       wait (trial >= trial_of(1, REGISTER, STREAM) && !clean);
-      @(negedge mon_rst_n);
-      if (u_mon.marker_toggle_q) break;
+      @(posedge mon_rst_n);
+      if (light_toggle && !marker_owed) break;
       wait (clean);
     end
-    force u_mon.u_marker_sync.stage1_q = 1'b0;
-    force u_mon.u_marker_sync.stage2_q = 1'b0;
-    force u_mon.marker_seen_q = 1'b0;
-    @(posedge mon_rst_n);
-    release u_mon.u_marker_sync.stage1_q;
-    release u_mon.u_marker_sync.stage2_q;
-    release u_mon.marker_seen_q;
-    $display("planted: marker synchronizer cleared by the MON_CLK reset of trial %0d", trial);
+    force u_mon.marker_ref_q = 1'b0;
+    @(negedge mon_domain_clk);
+    release u_mon.marker_ref_q;
+    $display("planted: marker_ref_q cleared by the MON_CLK reset of trial %0d", trial);
     marker_trial = trial + 2;
     wait (trial == marker_trial && clean);
-    force u_mon.entry_marker = 1'b0;
-    wait (capture_outstanding);
-    repeat (40) @(posedge core_clk);
+    flips_kept = flip_count;
+    force u_mon.entry_marker = 2'b00;
+    wait (flip_count > flips_kept);
+    repeat (8) @(posedge mon_domain_clk);
     release u_mon.entry_marker;
     $display("planted: flag of the clean shot of trial %0d dropped", marker_trial);
   end
@@ -1710,8 +1742,8 @@ module csr_reset_tb;
     end
     $display("DAC FIFO releases checked %0d, credit returns %0d, conservation checks %0d, lane pairs %0d",
              fifo_releases, credit_returns, conservation_checks, lane_words);
-    $display("MONITOR releases checked %0d, %0d FIFO entries, %0d flagged, %0d shots, %0d light flips",
-             mon_releases, entries, markers, shots, flip_count);
+    $display("MONITOR releases checked %0d, %0d FIFO entries, %0d flagged (%0d rising, %0d falling samples), %0d shots, %0d light flips",
+             mon_releases, entries, markers, marker_rising, marker_falling, shots, flip_count);
     $display("CAPTURES %0d arms, %0d acknowledges, %0d dropped, %0d records checked against the light, %0d completed on a later shot's light, longest acknowledge after a MON_CLK reset %0.1f ns (limit %0.1f ns)",
              arms, acks, drops, records_checked, light_shots, ack_latency_max, ACK_LIMIT);
     $display("GRAY steps checked %0d", gray_steps);

@@ -204,7 +204,7 @@ module light_tb;
   logic        capture_outstanding;
   logic        mon_ready;
   logic        mon_valid;
-  logic        mon_marker;
+  logic [1:0]  mon_marker;
   logic [11:0] mon_first;
   logic [11:0] mon_second;
   logic [31:0] mon_word;
@@ -281,6 +281,12 @@ module light_tb;
     return n;
   endfunction
 
+  function automatic bit on_edge(input real t);
+    int n;
+    n = edge_from(t);
+    return edge_time[n % EDGE_RING] - t < TIE && edge_time[n % EDGE_RING] - t > -TIE;
+  endfunction
+
   // Light flips
   // Each flip must come on the DCO edge that puts a shot's sample 0 on lane A, and every shot's sample 0
   // on lane A must come with a flip. The chip reset clears the toggle and is no flip.
@@ -294,6 +300,7 @@ module light_tb;
       flip_time[flip_count % 8] = $realtime;
       flip_shot[flip_count % 8] = -1;
       flip_count++;
+      marker_owed_at_flip();
       if ($realtime != dco_edge_time) begin
         $display("FAIL: light flipped at %0t, away from a DCO edge", $time);
         errors++;
@@ -317,6 +324,65 @@ module light_tb;
       first_pair_shot[lane_a_d[10:0]] = -1;
       if (flip_count > flips_before) begin
         flip_shot[(flip_count - 1) % 8] = shot;
+      end
+    end
+  end
+
+  // Markers: each flip of the light flags one sample of the monitor stream, the first taken after the
+  // flip on either edge, unless a MON_CLK reset meets the flip or its entry. A flip exactly on an edge
+  // may be seen one sample later, and one seen while the MON side warms up after its release flags the
+  // first sample pushed.
+  int  markers = 0;
+  int  marker_rising = 0;
+  int  marker_falling = 0;
+  int  first_pushed = 0;
+  bit  marker_owed = 0;
+  bit  marker_may_drop = 0;
+
+  always @(posedge mon_rst_n) first_pushed = edge_count + 2;
+
+  always @(negedge mon_rst_n) begin
+    if (marker_owed) marker_may_drop = 1;
+  end
+
+  task automatic marker_owed_at_flip();
+    if (marker_owed && !marker_may_drop) begin
+      $display("FAIL: the light of flip %0d has no flagged entry", flip_count - 2);
+      errors++;
+    end
+    marker_owed     = 1;
+    marker_may_drop = !mon_rst_n;
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [11:0] sample;
+    int          flagged;
+    int          expected;
+    real         flip_at;
+    if (mon_valid && mon_marker != 2'b00) begin
+      markers++;
+      if (mon_marker == 2'b11) begin
+        $display("FAIL: entry %03x/%03x flags both samples, at %0t", mon_second, mon_first, $time);
+        errors++;
+      end
+      sample  = mon_marker[0] ? mon_first : mon_second;
+      flagged = edge_count - ((edge_count - int'(sample)) % 4096 + 4096) % 4096;
+      if (flagged % 2 == 1) marker_rising++;
+      else marker_falling++;
+      if (!marker_owed) begin
+        $display("FAIL: flagged entry %03x/%03x without a shot's light, at %0t", mon_second, mon_first, $time);
+        errors++;
+      end else begin
+        marker_owed = 0;
+        flip_at     = flip_time[(flip_count - 1) % 8];
+        expected    = edge_from(flip_at);
+        if (expected < first_pushed) expected = first_pushed;
+        if (flagged != expected && !(flagged == expected + 1 && on_edge(flip_at))) begin
+          $display("FAIL: flagged sample %03x (%s) %0.3f ns after the light, expected the %s sample %03x, at %0t",
+                   sample, edge_name(flagged), edge_time[flagged % EDGE_RING] - flip_at, edge_name(expected),
+                   12'(expected), $time);
+          errors++;
+        end
       end
     end
   end
@@ -735,6 +801,7 @@ module light_tb;
     repeat (100) @(posedge core_clk);
     $display("LIGHT %0d shots, %0d flips, %0d arms, %0d capture_done, %0d drops; %0d rising-first and %0d falling-first records",
              shots, flip_count, arms, dones, drops, rising_first, falling_first);
+    $display("MARKERS %0d flagged samples: %0d rising, %0d falling", markers, marker_rising, marker_falling);
     if (rising_first == 0 || falling_first == 0) begin
       $display("FAIL: light_tb saw one record phase only");
       errors++;

@@ -90,7 +90,7 @@ module monitor_reset_tb;
   logic        capture_outstanding;
   logic        mon_ready;
   logic        mon_valid;
-  logic        mon_marker;
+  logic [1:0]  mon_marker;
   logic [11:0] mon_first;
   logic [11:0] mon_second;
   logic [31:0] mon_word;
@@ -167,6 +167,12 @@ module monitor_reset_tb;
     return n;
   endfunction
 
+  function automatic bit on_edge(input real t);
+    int n;
+    n = edge_from(t);
+    return edge_time[n % EDGE_RING] - t < TIE && edge_time[n % EDGE_RING] - t > -TIE;
+  endfunction
+
   // Light toggle from the DCO side
   // Each shot flips it LIGHT_DELAY and a varying fraction of a MON_CLK cycle after its start, unless a
   // datapath reset clears the FIR pipeline or the DAC FIFO before its sample 0 is read.
@@ -203,7 +209,7 @@ module monitor_reset_tb;
     ACK_SPURIOUS, ACK_LATE, OUTCOME, DONE_AFTER_RESET, DROP_WITHOUT_RESET, WRITE_NO_ARM,
     WRITE_AFTER_RESET, CAPTURE_DATA, CAPTURE_LENGTH, CAPTURE_START, MARKER_SPURIOUS, MARKER_LOST,
     PAIR, STREAM_GAP, STREAM_STALE, STREAM_IN_RESET, RELEASE, GRAY_WRITE, GRAY_READ, STREAM_RESUME,
-    CAPTURE_LIGHT, LIGHT_COVERAGE
+    CAPTURE_LIGHT, LIGHT_COVERAGE, MARKER_PLACE
   } check_t;
 
   int errors = 0;
@@ -373,22 +379,61 @@ module monitor_reset_tb;
     end
   end
 
-  // Markers: at most one flagged entry for each shot, exactly one unless a MON_CLK reset met it,
-  // and none after a release for a shot before it
+  // Markers: each flip of the light flags one sample, the first taken after the flip on either edge,
+  // unless a MON_CLK reset meets the flip or its entry. A flip exactly on an edge may be seen one
+  // sample later, and one seen while the MON side warms up after its release flags the first sample
+  // pushed.
   int  shots = 0;
   int  markers = 0;
-  int  markers_owed = 0;
+  int  marker_rising = 0;
+  int  marker_falling = 0;
+  int  first_pushed = 0;
+  bit  marker_owed = 0;
   bit  marker_may_drop = 0;
 
-  always @(posedge csr_mon_reset) marker_may_drop = 1;
-  always @(posedge mon_ready) markers_owed = 0;
+  always @(posedge mon_rst_n) first_pushed = edge_count + 2;
+
+  always @(negedge mon_rst_n) begin
+    if (marker_owed) marker_may_drop = 1;
+  end
+
+  always @(light_toggle) begin
+    if (marker_owed && !marker_may_drop) begin
+      fail(MARKER_LOST, $sformatf("the light of flip %0d has no flagged entry", flip_count - 2));
+    end
+    marker_owed     = 1;
+    marker_may_drop = !mon_rst_n;
+  end
+
+  task automatic check_marker(input logic [1:0] marker, input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] sample;
+    int          flagged;
+    int          expected;
+    real         flip_at;
+    markers++;
+    if (marker == 2'b11) begin
+      fail(MARKER_PLACE, $sformatf("entry %03x/%03x flags both samples", second, first));
+    end
+    sample  = marker[0] ? first : second;
+    flagged = edge_count - ((edge_count - int'(sample)) % 4096 + 4096) % 4096;
+    if (flagged % 2 == 1) marker_rising++;
+    else marker_falling++;
+    if (!marker_owed) begin
+      fail(MARKER_SPURIOUS, $sformatf("flagged entry %03x/%03x without a shot's light", second, first));
+      return;
+    end
+    marker_owed = 0;
+    flip_at     = flip_time[(flip_count - 1) % 8];
+    expected    = edge_from(flip_at);
+    if (expected < first_pushed) expected = first_pushed;
+    if (flagged != expected && !(flagged == expected + 1 && on_edge(flip_at))) begin
+      fail(MARKER_PLACE, $sformatf("flagged sample %03x (%s) %0.3f ns after the light, expected the %s sample %03x",
+                                   sample, edge_name(flagged), edge_time[flagged % EDGE_RING] - flip_at,
+                                   edge_name(expected), 12'(expected)));
+    end
+  endtask
 
   task automatic fire_shot();
-    if (markers_owed != 0 && !marker_may_drop) begin
-      fail(MARKER_LOST, $sformatf("shot %0d has no flagged entry", shots));
-    end
-    markers_owed    = 1;
-    marker_may_drop = 0;
     shots++;
     @(posedge core_clk);
     shot_start <= 1'b1;
@@ -430,13 +475,8 @@ module monitor_reset_tb;
       end
       stream_fresh = 0;
       last_second  = mon_second;
-      if (mon_marker) begin
-        markers++;
-        if (markers_owed == 0) begin
-          fail(MARKER_SPURIOUS, $sformatf("flagged entry %03x/%03x without a shot", mon_second, mon_first));
-        end else begin
-          markers_owed--;
-        end
+      if (mon_marker != 2'b00) begin
+        check_marker(mon_marker, mon_first, mon_second);
       end
     end
   end
@@ -512,8 +552,8 @@ module monitor_reset_tb;
   // ack_q for two, both with no capture armed. +break_drop=1 masks reset_drop through one datapath
   // reset, forces it high for one cycle of a clean capture and holds dropped_q low through another
   // reset. +break_capture=1 skips a port A address in one clean capture and delays another by one
-  // cycle. +break_marker=1 clears the marker synchronizer with the MON_CLK reset and drops the flag
-  // of one clean capture's shot. +break_fifo=1 keeps the FIFO read pointer and leaves the write
+  // cycle. +break_marker=1 clears marker_ref_q at the release of a MON_CLK reset that met no flip, as
+  // if it took that reset, and drops the flag of one clean capture's shot. +break_fifo=1 keeps the FIFO read pointer and leaves the write
   // pointer three entries ahead of it through one MON_CLK reset, holds the read side for 120 cycles
   // after the next release and lets the core pop in the reset after that. +break_gray=1 steps each
   // Gray pointer by more than one bit after a release, inside a window that no edge of the
@@ -637,28 +677,26 @@ module monitor_reset_tb;
   end
 
   int marker_trial = 0;
+  int flips_kept = 0;
 
   initial begin
     wait (break_marker != 0);
     forever begin
       wait (trial >= 30 && !clean);
-      @(negedge mon_rst_n);
-      if (dut.marker_toggle_q) break;
+      @(posedge mon_rst_n);
+      if (light_toggle && !marker_owed) break;
       wait (clean);
     end
-    force dut.u_marker_sync.stage1_q = 1'b0;
-    force dut.u_marker_sync.stage2_q = 1'b0;
-    force dut.marker_seen_q = 1'b0;
-    @(posedge mon_rst_n);
-    release dut.u_marker_sync.stage1_q;
-    release dut.u_marker_sync.stage2_q;
-    release dut.marker_seen_q;
-    $display("planted: marker synchronizer cleared by the MON_CLK reset of trial %0d", trial);
+    force dut.marker_ref_q = 1'b0;
+    @(negedge mon_domain_clk);
+    release dut.marker_ref_q;
+    $display("planted: marker_ref_q cleared by the MON_CLK reset of trial %0d", trial);
     marker_trial = trial + 2;
     wait (trial == marker_trial && clean);
-    force dut.entry_marker = 1'b0;
-    wait (capture_outstanding);
-    repeat (40) @(posedge core_clk);
+    flips_kept = flip_count;
+    force dut.entry_marker = 2'b00;
+    wait (flip_count > flips_kept);
+    repeat (8) @(posedge mon_domain_clk);
     release dut.entry_marker;
     $display("planted: flag of the shot of trial %0d dropped", marker_trial);
   end
@@ -802,7 +840,7 @@ module monitor_reset_tb;
     if (arm_dones != 1) begin
       fail(OUTCOME, $sformatf("%s: the capture after the release did not complete", label));
     end
-    if (markers_owed != 0) begin
+    if (marker_owed) begin
       fail(MARKER_LOST, $sformatf("%s: the shot after the release has no flagged entry", label));
     end
     clean = 0;
@@ -899,8 +937,8 @@ module monitor_reset_tb;
     for (int i = 0; i < 8; i++) light_trial(1'(i / 4), 12 + 20 * (i % 4));
 
     repeat (40) @(posedge core_clk);
-    $display("TRIALS %0d: %0d arms, %0d acknowledges, %0d shots, %0d flagged entries, %0d FIFO entries, %0d releases checked",
-             trial, arms, acks, shots, markers, entries, releases_checked);
+    $display("TRIALS %0d: %0d arms, %0d acknowledges, %0d shots, %0d flips of the light, %0d flagged entries (%0d rising, %0d falling samples), %0d FIFO entries, %0d releases checked",
+             trial, arms, acks, shots, flip_count, markers, marker_rising, marker_falling, entries, releases_checked);
     $display("GRAY steps checked: write pointer %0d, read pointer %0d", wr_gray_steps, rd_gray_steps);
     $display("CAPTURES dropped %0d, longest acknowledge after a MON_CLK reset %0.1f ns (limit %0.1f ns)", drops,
              ack_latency_max, ACK_LIMIT);

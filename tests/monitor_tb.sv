@@ -37,7 +37,7 @@ module monitor_tb;
   logic        capture_outstanding;
   logic        mon_ready;
   logic        mon_valid;
-  logic        mon_marker;
+  logic [1:0]  mon_marker;
   logic [11:0] mon_first;
   logic [11:0] mon_second;
   logic [31:0] mon_word;
@@ -229,11 +229,69 @@ module monitor_tb;
     end
   end
 
+  // Markers
+  // Each flip of the light flags one sample, the first taken after the flip on either edge. A flip
+  // exactly on an edge may be seen one sample later. A flip seen while the MON side warms up after
+  // its release flags the first sample pushed, and a flip that a MON_CLK reset meets may be lost.
+  int  first_pushed = 0;
+  int  markers = 0;
+  int  marker_rising = 0;
+  int  marker_falling = 0;
+  bit  marker_owed = 0;
+  bit  marker_may_drop = 0;
+  int  marker_flip = -1;
+
+  always @(posedge mon_rst_n) first_pushed = edge_count + 2;
+
+  always @(negedge mon_rst_n) begin
+    if (marker_owed) marker_may_drop = 1;
+  end
+
+  always @(light_toggle) begin
+    if (marker_owed && !marker_may_drop) begin
+      $display("FAIL: the light of flip %0d has no flagged entry", flip_count - 2);
+      errors++;
+    end
+    marker_owed     = 1;
+    marker_may_drop = !mon_rst_n;
+  end
+
+  task automatic check_marker(input logic [1:0] marker, input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] sample;
+    int          flagged;
+    int          expected;
+    real         flip_at;
+    markers++;
+    if (marker == 2'b11) begin
+      $display("FAIL: entry {%03x, %03x} flags both samples, at %0t", second, first, $time);
+      errors++;
+    end
+    sample  = marker[0] ? first : second;
+    flagged = edge_count - ((edge_count - int'(sample)) % 4096 + 4096) % 4096;
+    if (flagged % 2 == 1) marker_rising++;
+    else marker_falling++;
+    if (!marker_owed) begin
+      $display("FAIL: flagged entry {%03x, %03x} without a shot's light, at %0t", second, first, $time);
+      errors++;
+      return;
+    end
+    marker_owed = 0;
+    marker_flip = flip_count - 1;
+    flip_at     = flip_time[marker_flip % 8];
+    expected    = edge_from(flip_at);
+    if (expected < first_pushed) expected = first_pushed;
+    if (flagged != expected && !(flagged == expected + 1 && on_edge(flip_at))) begin
+      $display("FAIL: flagged sample %03x (%s) %0.3f ns after the light, expected the %s sample %03x, at %0t",
+               sample, edge_name(flagged), edge_time[flagged % EDGE_RING] - flip_at, edge_name(expected),
+               12'(expected), $time);
+      errors++;
+    end
+  endtask
+
   // FIFO stream: pairs in time order with no gap, except across a MON reset
   logic        stream_fresh = 1'b1;
   logic [11:0] last_second;
   int          entries = 0;
-  int          markers = 0;
   logic [11:0] marker_first;
 
   always @(posedge core_clk) begin
@@ -252,9 +310,9 @@ module monitor_tb;
       end
       stream_fresh = 1'b0;
       last_second  = mon_second;
-      if (mon_marker) begin
-        markers++;
-        marker_first = mon_first;
+      if (mon_marker != 2'b00) begin
+        check_marker(mon_marker, mon_first, mon_second);
+        marker_first = mon_marker[0] ? mon_first : mon_second;
       end
     end
   end
@@ -594,6 +652,24 @@ module monitor_tb;
     end
   end
 
+  // +break_marker=1 moves the flag of one flip to the other sample of its entry.
+  initial begin
+    int break_marker;
+    if (!$value$plusargs("break_marker=%d", break_marker)) begin
+      break_marker = 0;
+    end
+    if (break_marker != 0) begin
+      wait (markers >= 3);
+      @(posedge dut.marker_event);
+      #0.1;
+      force dut.entry_marker = {dut.entry_marker[0], dut.entry_marker[1]};
+      @(posedge mon_clk);
+      #1;
+      release dut.entry_marker;
+      $display("planted: flag of flip %0d moved to the other sample of its entry", flip_count - 1);
+    end
+  end
+
   int shots = 0;
 
   task automatic fire_shot();
@@ -882,6 +958,40 @@ module monitor_tb;
     else near_second++;
   endtask
 
+  // Light across a MON_CLK release, flipped from 39 ns before the release edge to 41 ns after it. A
+  // flip that the synchronisers show before the first pair is pushed is held as pending and flags
+  // that pair's first sample, and one that they show while the MON side is held is lost.
+  int pending_markers = 0;
+  int lost_markers = 0;
+
+  always @(posedge dut.marker_pending_q) begin
+    if (mon_rst_n) pending_markers++;
+  end
+
+  task automatic light_across_release();
+    int markers_before;
+    light_auto = 0;
+    for (int k = 0; k < 21; k++) begin
+      markers_before = markers;
+      csr_mon_reset = 1'b1;
+      repeat (20) @(posedge core_clk);
+      @(posedge mon_clk);
+      #1;
+      csr_mon_reset = 1'b0;
+      #(4.0 * k);
+      flip_light();
+      repeat (60) @(posedge core_clk);
+      if (markers == markers_before) lost_markers++;
+    end
+    light_auto = 1;
+    $display("LIGHT across a MON_CLK release: %0d of 21 flips held as pending, %0d lost in the reset", pending_markers,
+             lost_markers);
+    if (pending_markers == 0 || lost_markers == 0) begin
+      $display("FAIL: no flip across the MON_CLK release was %s", pending_markers == 0 ? "held as pending" : "lost");
+      errors++;
+    end
+  endtask
+
   logic [11:0] flagged;
   logic        refused;
   logic [31:0] data;
@@ -914,11 +1024,18 @@ module monitor_tb;
     end
 
     repeat (40) @(posedge core_clk);
-    if (markers != shots) begin
-      $display("FAIL: %0d flagged entries for %0d shots", markers, shots);
+    if (markers != flip_count - lost_markers) begin
+      $display("FAIL: %0d flagged entries for %0d flips of the light, %0d of them lost in a reset", markers, flip_count,
+               lost_markers);
       errors++;
     end
 
+    $display("MARKERS %0d flips of the light, %0d flagged samples: %0d rising, %0d falling", flip_count, markers,
+             marker_rising, marker_falling);
+    if (sweep != 0 && (marker_rising == 0 || marker_falling == 0)) begin
+      $display("FAIL: the sweep flagged no %s sample", marker_rising == 0 ? "rising" : "falling");
+      errors++;
+    end
     $display("GRAY steps checked: write pointer %0d, read pointer %0d; arm_delay_q moves checked: %0d",
              wr_gray_steps, rd_gray_steps, arm_delay_moves);
     $display("read select checked on %0d core cycles", select_checks);
@@ -979,6 +1096,9 @@ module monitor_tb;
       errors++;
     end
     lms_busy = 1'b0;
+
+    // the flips of two shots come a shot length apart in the chip, and every flip flags its own sample
+    repeat (120) @(posedge core_clk);
     commit_pending = 1'b1;
     fire_shot();
     commit_pending = 1'b0;
@@ -1074,6 +1194,7 @@ module monitor_tb;
     end
     armed_capture(1, flagged);
     check_capture(1);
+    light_across_release();
 
     // light with the longest wait, and light near the arm
     light_auto = 0;

@@ -1021,7 +1021,7 @@ module spi_csr_tb;
         spi_write(16'h0000, 32'hFFFF_FFFF);
         check_read(16'h0000, 32'h4D44_4C00 | FIR_TAPS);
         spi_write(16'h001A, 32'hFFFF_FFFF);
-        check_read(16'h001A, 32'h0000_0001);
+        check_read(16'h001A, 32'h0000_0002);
         spi_write(16'h001B, 32'hFFFF_FFFF);
         check_read(16'h001B, 32'h0);
         check_read(16'h401A, 32'h0);
