@@ -411,6 +411,13 @@ residual can keep the LMS from converging (an estimate from the reference model,
 specification's section on ECO 1), so target shapes should be low-pass filtered and LMS_ERROR
 checked after calibration.
 
+Release 1.5 moves the lock-in's t = 0 to the first monitor sample after the light toggle's flip,
+about 0.6 us later than release 1.4's (*Dunstable-MDL specification*, sections Bias tracking and
+Release 1.5: lock-in tied to the light), and t = 0 no longer moves from shot to shot by the synchronizer's cycle. A host
+calibrated on release 1.4 measures the window offset W in BIAS_LOOP again, about 59 samples smaller
+for the same plant, and then the set points SETPOINT0 to SETPOINT3 and SETPOINT_IDLE, since the
+windows now sit elsewhere on the light. C and D keep their release 1.3 calibration.
+
 ID reads the same on every release, and REVISION tells the releases apart from release 1.4 on.
 Release 1.2 and release 1.3 silicon read 0 at 0x1A, as at any unlisted address, release 1.4
 (ECO 2) reads 1 and release 1.5 reads 2. Every later release steps the number by one, metal-only

@@ -520,6 +520,34 @@ clock net.
 database (52.4314%). ECO 2 made without spares takes 326 um2 (52.4433%) for the revision logic, its
 ties and its repair, and the eight groups take 1,277 um2 (52.4900%).
 
+Release 1.5: lock-in tied to the light
+--------------------------------------
+
+Release 1.5 is release 1.4's RTL with four repairs and REVISION 2, laid out anew from synthesis on
+release 1.2's floorplan, so the core, keep-out, macros, grid and pad ring stand where they did. The
+flow places the revision tie pairs and the eight spare groups as ECO 2 did, after the clock trees.
+A cone ECO on release 1.4's database had no room: ECO 2 left 274 um2 under the utilization band,
+and the repairs would have copied about 550 gates (a count of the netlists' cones, estimate).
+
+* The lock-in's t = 0 is the first monitor sample after the light toggle's flip (section Bias
+  tracking). Release 1.4 took it from the shot start, about 0.6 us before the light leaves the
+  lanes (the pipeline and the DAC FIFO's level ahead of sample 0), through a synchronizer whose
+  one-cycle uncertainty and the shot start's place against the DCO edges moved it from shot to
+  shot. On the chip bench's modulator (quadrature, V_pi = 512 codes, one pole at 0.3 a sample,
+  213 ns from the lane pads to the ADC, MON_CLK 100 ppm fast of DCO), t = 0 falls 213 to 223 ns
+  before the light of shot sample 0 at the ADC over 12 shots, where release 1.4 placed it 800 to
+  822 ns before. The remaining spread is one sample, and LOCKIN_I of a window moves by no more
+  than a one-sample shift of the window makes (``+test=lockin_repeat``). A window offset W
+  calibrated on release 1.4 is therefore about 59 samples too large, and the host measures W and
+  then the set points again.
+* A BIAS write discards the step of a window whose last sample has been summed (section Bias
+  tracking).
+* The LMS rounding constant 2^(19 + mu) is right for every mu. Release 1.4 added 1, 2 and 4 for mu
+  13 to 15, which floored the update.
+* The shot window's fit W + 2HN <= 1024 is tested without wrap. Release 1.4 also placed one for
+  W >= 1022 with H = N = 255.
+* STATUS[18:17] keeps the last shot's bank over the datapath, DCO and MON_CLK resets.
+
 Memories
 ========
 

@@ -381,10 +381,11 @@ Unit benches
 ECO 1
 =====
 
-ECO 1's change to the RTL, the benches and the model is one patch applied to a copy
-(``make eco-src``), and its tests run on that copy. The chip bench takes ``+light_record`` when the
-design starts the record from the light, which selects the ECO's expectations. Without it the same
-bench runs on the release 1.2 RTL.
+ECO 1's change to the RTL, the benches and the model is part of the sources from release 1.5 on,
+and its runs below are in the bench list and ``make units``. The chip bench takes
+``+light_record`` when the design starts the record from the light, which selects those
+expectations. Without it the same bench runs on the release 1.2 RTL. The two make targets named
+below belong to the ECO levels, which run at commit 2b23457.
 
 .. list-table::
    :header-rows: 1
@@ -419,21 +420,20 @@ bench runs on the release 1.2 RTL.
        then fail. The model's ``LmsConvergenceTest`` checks both cases on the same plant.
    * - ``make eco-spread-release``
      - The two spread runs on the release 1.2 RTL (27.9 ns)
-   * - ``make eco-units``
-     - The unit benches on the copy, with ``monitor_sweep_c0``, ``monitor_sweep_c``,
+   * - ``make units``
+     - The unit benches, with ``monitor_sweep_c0``, ``monitor_sweep_c``,
        ``monitor_duty45``, ``monitor_duty55`` (the light flipped over a whole MON_CLK period) and
        ``light``, ``light_break`` (``tests/light_tb.sv``: the real DAC FIFO and monitor through each
        reset, each check seen failing on a planted fault)
 
-The spread runs and ``light_resets`` are chained so that the copy's bench keeps to twelve runs:
-``+test=spread,light_resets``, ``+test=commit,test_mode`` and ``+test=bias,bank_write``.
+The spread runs and ``light_resets`` are chained so that the bench keeps to twelve runs:
+``+test=spread,light_resets``, ``+test=commit,test_mode`` and ``+test=bias,bank_write,lockin_repeat``.
 
 ECO 2
 =====
 
-ECO 2's patch goes on top of ECO 1's copy (``make eco2-src``), and its tests run on that copy.
-In CI every level runs the lock, design and bench checks, and coverage and mutants run on the
-release RTL and on ECO 2's, which holds ECO 1's.
+ECO 2's change is part of the sources from release 1.5 on, and its runs are in the bench list,
+``make units`` and the own checks of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -442,19 +442,65 @@ release RTL and on ECO 2's, which holds ECO 1's.
    * - Run
      - What it checks
    * - ``+test=resets,first_shot``
-     - REVISION must read 1 and ID its unchanged value after the chip reset and after each of the
+     - REVISION must read 2 and ID its unchanged value after the chip reset and after each of the
        datapath, DCO and MON_CLK resets, and after a write of all ones to REVISION.
        ``+break_revision=1`` flips bit 0 of every REVISION word as the bench receives it, and the
-       run then fails with ``REVISION after chip reset reads 0x00000000, expected 0x00000001``.
-   * - ``spi_csr`` (``make eco2-units``)
-     - The unit bench reads 1 at 0x1A after a write of all ones, and 0 at the unlisted 0x1B and at
+       run then fails with ``REVISION after chip reset reads 0x00000003, expected 0x00000002``.
+   * - ``spi_csr`` (``make units``)
+     - The unit bench reads 2 at 0x1A after a write of all ones, and 0 at the unlisted 0x1B and at
        0x401A, which shares REVISION's low bits.
-   * - four-state reset (``make eco2-own``)
+   * - four-state reset (``make checks`` and ``make signoff``)
      - ``checks/xprop_tb.sv`` reads REVISION over SPI after the reset, on the RTL, the synthesized
        netlist and the routed database, and fails on any unknown bit.
    * - ``csr_reset``, ``csr_reset_seed2``, ``csr_reset_break``, ``csr_reset_one_hot``
-     - ``tests/csr_reset_tb.sv`` (``make eco2-units``): the DAC FIFO and the monitor behind
+     - ``tests/csr_reset_tb.sv`` (``make units``): the DAC FIFO and the monitor behind
        ``clock_reset`` with each pair of CSR resets and all three, from random start states over
        the FIFO crossings (see Reset matrix). The break run plants 25 faults and must print the
        message of each of the bench's 41 checks, and the one-hot run, a copy whose RESET bits act
        only while alone (``tests/cases/csr_reset_one_hot.sed``), must fail.
+
+Release 1.5
+===========
+
+Each test below fails on release 1.4's RTL, and the unit runs also on a copy of the RTL with the
+repair taken out (``eco/units3.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``+test=lockin_repeat`` (run ``bias,bank_write,lockin_repeat``)
+     - Loop open, dither on, an identity table and a flat shape at the idle level, PILOT H = 32 and
+       A = 2,000, N = 4, W = 200, g = 0, behind a raised-sine modulator at quadrature (V_pi = 512
+       codes, one pole at 0.3 a sample, 213 ns from the lane pads to the ADC). Twelve shots on
+       bank 0, 26 to 35 us apart, with MON_CLK 100 ppm fast of DCO, so that the sampling phase
+       sweeps about two MON_CLK cycles. LOCKIN_I of the first idle window, read after each shot,
+       must stay within 1.25 times the change that a one-sample shift of the window makes, and t = 0
+       must be the first monitor sample after the DCO edge that puts shot sample 0 on the lanes.
+       Release 1.4's RTL reads 76,073 to 109,629 (36.1%) with t = 0 800 to 822 ns before the light
+       at the ADC, release 1.5's 9,342 to 26,193 within the bound of 20,894, with t = 0 213 to
+       223 ns before it.
+   * - ``+test=lms`` (its end)
+     - CONTROL = 0x03 and a shot, then RESET = 1 and RESET = 0 in two frames: STATUS[18:17] must
+       still read bank 1 once ``fifo_ready`` is back, and all 27 readable registers and every tap
+       must read as before (COUNTS, LMS_ERROR, LMS_PASSES and LOCKIN_P are non-zero beforehand).
+   * - ``bias_tracker``, ``bias_marker_break``
+     - Markers on the entry's second sample place t = 0 one sample later; the planted fault takes
+       them as first-sample markers.
+   * - ``bias_write``, ``bias_write_first``, ``bias_write_break``
+     - Set points 0x8000, H = 255, N = 4, g = 0, bias on, steps of about +125 LSB. A BIAS write of 0
+       swept from 3 cycles before to 31 cycles after a window's last sample is summed must read 0
+       from that cycle on and 0 plus the step before it, with LOCKIN_I to LOCKIN_QUOT those of the
+       window.
+   * - ``bias_shot_fit``, ``bias_shot_fit_break``
+     - The first window's place and kind for W + 2HN near 1,024 and at 131,072 (W = 1,022 and
+       1,023 with H = N = 255).
+   * - ``lms_rounding``, ``lms_rounding_6``, ``lms_rounding_break``
+     - Passes at mu 12 to 15 whose sums have fractions above, at and below one half at the shift,
+       of both signs, at 8 and 6 taps, against the specification's update.
+   * - ``monitor``, ``monitor_break``
+     - One flagged sample per flip of the light, the first after it on either edge, 21 flips
+       across a MON_CLK release (the pending marker); the planted fault moves a flag to the other
+       sample of its entry.

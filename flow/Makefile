@@ -173,11 +173,11 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW
                       $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
 	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
 	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)
-	$(call run,export ECO_FROM=5_2_route ECO_STAGE=5_3_eco_1 ECO_TAG=eco_1 && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	$(call run,export ECO_FROM=5_2_route ECO_STAGE=5_3_eco_1 ECO_TAG=eco_1 ECO_MODE=full && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_1)
-	$(call run,export ECO_FROM=5_3_eco_1 ECO_STAGE=5_3_eco_2 ECO_TAG=eco_2 && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	$(call run,export ECO_FROM=5_3_eco_1 ECO_STAGE=5_3_eco_2 ECO_TAG=eco_2 ECO_MODE=full && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_2)
-	$(call run,export ECO_FROM=5_3_eco_2 ECO_STAGE=5_3_eco ECO_TAG=eco && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	$(call run,export ECO_FROM=5_3_eco_2 ECO_STAGE=5_3_eco ECO_TAG=eco ECO_MODE=hold && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
 
 # Lane trim: the cells that load the lane registers sized for the window at every corner

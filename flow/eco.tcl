@@ -6,7 +6,7 @@
 # routed, and on one trial a memory input that the first pass sped up missed hold by 0.131 ns
 # once extracted, where the pass had read +0.032 (fifth pass). Each pass starts from the one
 # before's extraction. On release 1.5's first run the second pass left a wave memory's data
-# input 12 ps short of hold at fast, so a third pass times the extracted wiring once more.
+# input 12 ps short of hold at fast, so a third pass mends hold alone on the extracted wiring.
 source $::env(FLOW)/corners.tcl
 load_stage $::env(ECO_FROM)
 set tag $::env(ECO_TAG)
@@ -118,132 +118,137 @@ foreach name [lsort [dict keys $hold_cells]] {
 puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup paths swapped"
 
 # Repairs
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
+# A hold pass (ECO_MODE hold) mends only hold. Its buffers stand at the endpoints, while the
+# fanout buffers of repair_design, timed on wire loads until they are routed, took a later
+# pass's setup from +0.058 to -0.288 ns at slow on release 1.5's first run.
+if {$::env(ECO_MODE) ne "hold"} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
 
-# Drivers of long routed nets
-# repair_design gave up on some nets (RSZ-0075): an sg13g2_nand4_1 on the monitor FIFO read
-# kept a routed wire with 4.5 ns of slew at slow, and the monitor memory's read data drove
-# up to 78 fF against its 64 fF limit (fourth pass, sign-off's extraction). Each such driver
-# gets a strong buffer beside it, which takes the whole wire. The slew bound sits well under
-# the Liberty limit, and every memory output that reaches further than a buffer step away
-# is buffered.
-# A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at
-# the pins themselves, a hundred of them crowded the channels under the memories, and the
-# incremental global route and the next antenna round stopped on congestion (GRT-0232,
-# DRT-0352, two trials).
-proc buffer_location {iterm} {
-    set box [$iterm getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        set macro [$inst getBBox]
-        set step [expr {($::env(MACRO_HALO) + 10) * 1000}]
-        if {$y - [$macro yMin] < [$macro yMax] - $y} {
-            set y [expr {[$macro yMin] - $step}]
-        } else {
-            set y [expr {[$macro yMax] + $step}]
+    # Drivers of long routed nets
+    # repair_design gave up on some nets (RSZ-0075): an sg13g2_nand4_1 on the monitor FIFO read
+    # kept a routed wire with 4.5 ns of slew at slow, and the monitor memory's read data drove
+    # up to 78 fF against its 64 fF limit (fourth pass, sign-off's extraction). Each such driver
+    # gets a strong buffer beside it, which takes the whole wire. The slew bound sits well under
+    # the Liberty limit, and every memory output that reaches further than a buffer step away
+    # is buffered.
+    # A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at
+    # the pins themselves, a hundred of them crowded the channels under the memories, and the
+    # incremental global route and the next antenna round stopped on congestion (GRT-0232,
+    # DRT-0352, two trials).
+    proc buffer_location {iterm} {
+        set box [$iterm getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set macro [$inst getBBox]
+            set step [expr {($::env(MACRO_HALO) + 10) * 1000}]
+            if {$y - [$macro yMin] < [$macro yMax] - $y} {
+                set y [expr {[$macro yMin] - $step}]
+            } else {
+                set y [expr {[$macro yMax] + $step}]
+            }
         }
+        return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
-    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-proc buffer_driver {iterm} {
-    upvar driven driven
-    set net [$iterm getNet]
-    set loads {}
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        }
-    }
-    if {[llength $loads] == 0} {
-        return
-    }
-    incr driven
-    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads -location [buffer_location $iterm] \
-        -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
-}
-set driven 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match sg13g2_IOPad* [$master getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
+    proc buffer_driver {iterm} {
+        upvar driven driven
         set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-            continue
-        }
-        if {[$master isBlock]} {
-            set box [$iterm getBBox]
-            set reach 0
-            foreach load [$net getITerms] {
-                set load_box [$load getBBox]
-                set reach [expr {max($reach, abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]))}]
-            }
-            if {$reach > $::env(CTS_BUFFER_DISTANCE) * 1000} {
-                buffer_driver $iterm
-            }
-        } else {
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {[llength $pin] == 1 && [get_property $pin slew_max] > $::env(ECO_MAX_SLEW_NS)} {
-                buffer_driver $iterm
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
             }
         }
-    }
-}
-# Memory inputs have a slew limit of their own, 0.595 ns at slow. An address pin at the end
-# of a long net saw 0.80 ns at sign-off; it gets a buffer of its own near it.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-            continue
-        }
-        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[llength $pin] != 1 || [get_property $pin slew_max] <= $::env(ECO_MEMORY_SLEW_NS)} {
-            continue
+        if {[llength $loads] == 0} {
+            return
         }
         incr driven
-        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin -location [buffer_location $iterm] \
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads -location [buffer_location $iterm] \
             -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
     }
-}
-# Drivers on the paths that miss setup at slow
-# A gate that drives a long routed wire on a failing path gets the buffer too, under the
-# general bound: an sg13g2_nand2_2 behind the monitor memory's read data drove 230 fF at
-# 1.23 ns of slew into mon_word[19], and repair_timing, unable to buffer it (RSZ-0075), left
-# that path at -0.100 ns (fifth pass).
-set path_driven 0
-set seen {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -corner slow] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_PATH_SLEW_NS)} {
+    set driven 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_IOPad* [$master getName]]} {
             continue
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]
-            || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-            continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                continue
+            }
+            if {[$master isBlock]} {
+                set box [$iterm getBBox]
+                set reach 0
+                foreach load [$net getITerms] {
+                    set load_box [$load getBBox]
+                    set reach [expr {max($reach, abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin]))}]
+                }
+                if {$reach > $::env(CTS_BUFFER_DISTANCE) * 1000} {
+                    buffer_driver $iterm
+                }
+            } else {
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[llength $pin] == 1 && [get_property $pin slew_max] > $::env(ECO_MAX_SLEW_NS)} {
+                    buffer_driver $iterm
+                }
+            }
         }
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]
-            || [[$iterm getNet] getName] in $seen} {
-            continue
-        }
-        lappend seen [[$iterm getNet] getName]
-        buffer_driver $iterm
-        incr path_driven
     }
-}
-puts "eco: $driven drivers of long nets and memory inputs buffered, $path_driven of them on failing paths"
-summary "long nets buffered"
+    # Memory inputs have a slew limit of their own, 0.595 ns at slow. An address pin at the end
+    # of a long net saw 0.80 ns at sign-off; it gets a buffer of its own near it.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1 || [get_property $pin slew_max] <= $::env(ECO_MEMORY_SLEW_NS)} {
+                continue
+            }
+            incr driven
+            insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin -location [buffer_location $iterm] \
+                -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+        }
+    }
+    # Drivers on the paths that miss setup at slow
+    # A gate that drives a long routed wire on a failing path gets the buffer too, under the
+    # general bound: an sg13g2_nand2_2 behind the monitor memory's read data drove 230 fF at
+    # 1.23 ns of slew into mon_word[19], and repair_timing, unable to buffer it (RSZ-0075), left
+    # that path at -0.100 ns (fifth pass).
+    set path_driven 0
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -corner slow] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_PATH_SLEW_NS)} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]
+                || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]
+                || [[$iterm getNet] getName] in $seen} {
+                continue
+            }
+            lappend seen [[$iterm getNet] getName]
+            buffer_driver $iterm
+            incr path_driven
+        }
+    }
+    puts "eco: $driven drivers of long nets and memory inputs buffered, $path_driven of them on failing paths"
+    summary "long nets buffered"
 
-repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
 detailed_placement
 

@@ -1,0 +1,67 @@
+Release 1.5, first pass
+=======================
+
+Release 1.5 repairs four faults of release 1.4 (*Dunstable-MDL specification*, section Release
+1.5: lock-in tied to the light; design review cases G1 to G9). This pass laid the whole RTL out in
+a working clone, ``make -C flow`` stage by stage, before the release run.
+
+ECO or new layout
+-----------------
+
+The repairs were first planned as ECO 3 on release 1.4's database, made the way ECO 1 and ECO 2
+were. ECO 2 had left 274 um2 under the utilization band's 52.5%. A count of the cones that the cone
+stage would copy, from ECO 2's netlist against ECO 3's synthesis (a script on the two netlists, no
+layout), gave about 550 gates:
+
+=========================================  =====
+Changed register inputs                    Gates
+=========================================  =====
+LMS ``rounded_q`` (42 inputs)              356
+shot window fit                            88
+monitor FIFO marker, revision, BIAS write  about 105
+=========================================  =====
+
+The rounding cones hold the tap multiplexer and the adder, which the stage cannot take from the
+database, since it reuses only what an unchanged register input already reads. Its comparison on
+random words also saw only 5 of the 42 ``rounded_q`` inputs as changed (G7). So release 1.5 is a
+new layout, on release 1.2's core (``CORE_SIDE`` 1689.66 um), which also drops ECO 1's copied
+cones (9,800 um2).
+
+Stages
+------
+
+Placement reads 48.44% utilization, against 48.4% for release 1.2's. Two changes to the flow came
+from this pass.
+
+* **Revision ties.** The tie repair replaces each tie cell with one per load and dropped the
+  revision pairs' idle cells. The pairs are now dont_touch through it, and a new stage after the
+  trees (``4_4_spares``) moves each idle cell beside its partner, 0 to 10 um, and places the eight
+  spare groups, 73 to 557 um from the DCO tree.
+* **ADC data hold.** The MON_CLK tree reached ``rise_q`` 2.956 ns after the edge at slow, and
+  ``mon_d`` missed hold there once routed::
+
+      after eco slow: setup wns 0.071 tns 0.000, hold wns -0.048 tns -0.162
+      -0.048 mon_d[0] -> u_core.u_monitor.rise_q[0]   data 2.722 ns, required 2.771 ns
+
+  Global route's hold repair reported no such endpoint, and the ECO holds every pad net. Each
+  ``mon_d`` bit now passes one ``sg13g2_dlygate4sd3_1`` in its pad's fence (``flow/adc_delay.tcl``),
+  and global route read hold at slow -0.013 ns instead of -0.611 ns.
+
+The ECO
+-------
+
+With the delay cells the two ECO passes ended::
+
+    after eco_1 slow: setup wns -0.065 tns -0.379, hold wns 0.032 tns 0.000
+    after eco_1 fast: setup wns 1.871 tns 0.000, hold wns 0.019 tns 0.000
+    after eco_2 slow: setup wns 0.058 tns 0.000, hold wns 0.002 tns 0.000
+    after eco_2 fast: setup wns 1.871 tns 0.000, hold wns -0.012 tns -0.022
+
+The second pass left ``table_wdata[15]`` into the wave memories' data pins 12 ps short of hold at
+fast. A third full pass mended it and broke setup, since its fanout buffers, timed on wire loads,
+came out long once routed::
+
+    after eco slow: setup wns -0.288 tns -2.159, hold wns 0.107 tns 0.000
+    -0.288 u_lms.slot_q[0] -> u_lms.error_q[12], through the new fanout7180 (0.559 ns)
+
+The third pass now mends hold alone (``ECO_MODE=hold``), with its delay cells at the endpoints.
