@@ -8,6 +8,12 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
+Release 1.5 (REVISION 2) is a new layout of the whole RTL on the same floorplan, with the lock-in
+tied to the light and three repairs (*Dunstable-MDL specification*, section Release 1.5: lock-in tied
+to the light). It is not signed off yet (README), so until its release run passes, chip assembly
+takes release 1.4's database, which ``make signoff`` builds at commit 2b23457. The rest of these
+notes are of release 1.4.
+
 The delivered database is release 1.4's: release 1.2 with ECO 1, which ties the monitor record to
 the light (*Dunstable-MDL specification*, section ECO 1: record tied to the light), and ECO 2, which
 adds the REVISION register and the spare cells (section ECO 2: revision register and spare cells).
@@ -282,15 +288,15 @@ layers of release 1.4 stay as they are.
 Hand-off
 ========
 
-``make views`` builds the hand-off views from the ECO 2 database in ``build/eco2`` into
-``build/views``, with ECO 1's crossing bound added to the functional constraints. It fails at
-once if ``eco2_final.odb`` or ``eco2_final.gds`` is missing, fails if any step fails or leaves an
-empty file, and takes about two minutes. ``make views-docs`` measures the data sheet and writes
-the pinout above and the spare-cell table from the same database, into the generated files that
-this document and *Dunstable-MDL ports and registers* include. ``VIEWS_RUN`` names the run in
-their first lines. ``make views-release-1.3`` writes release 1.3's views from ``build/eco1`` into
-``build/views_1_3``, and ``make views-release-1.2`` release 1.2's from ``build/flow`` into
-``build/views_1_2``.
+``make views`` builds the hand-off views into ``build/views``. At commit 2b23457 it takes release
+1.4's ECO 2 database in ``build/eco2``, with ECO 1's crossing bound added to the functional
+constraints, and ``make views-release-1.3`` and ``make views-release-1.2`` write the earlier
+releases' views into ``build/views_1_3`` and ``build/views_1_2``. At later commits it takes release
+1.5's database in ``build/flow``. It fails at once if the database or its GDS is missing, fails if
+any step fails or leaves an empty file, and takes about two minutes. ``make views-docs`` measures
+the data sheet and writes the pinout above and the spare-cell table from the same database, into
+the generated files that this document and *Dunstable-MDL ports and registers* include.
+``VIEWS_RUN`` names the run in their first lines.
 
 .. list-table::
    :header-rows: 1

@@ -109,8 +109,9 @@ foreach removal $removals {
     }
     dict set touched [$input getName] $input
 }
+# Release 1.5's tree has no such buffer, and its database passes through unchanged
 if {[llength $removals] == 0} {
-    error "clock eco: nothing to remove"
+    puts "clock eco: nothing to remove"
 }
 foreach {name net} $touched {
     if {[$net getWire] ne "NULL"} {

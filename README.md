@@ -11,10 +11,31 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 ![Routed chip](runs/layout.png)
 
 The routed chip of release 1.4, drawn from the ECO 2 database's GDS of the release 1.4 run (`make
-layout-png`): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+layout-png` at commit 2b23457): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
+
+## Release 1.5 (not yet signed off)
+
+Release 1.5 repairs four faults of release 1.4 (*Dunstable-MDL specification*, section Release 1.5:
+lock-in tied to the light; design review cases G1 to G9). The lock-in's t = 0 is the first monitor
+sample after the light toggle's flip, so a host calibrated on release 1.4 measures the window offset
+W and the set points again. A BIAS write discards the step of a window that has ended, the LMS update
+is rounded for mu 13 to 15, the shot window's fit is tested without wrap, and STATUS keeps the last
+shot's bank over the datapath reset. REVISION reads 2.
+
+The repairs did not fit as a cone ECO on release 1.4's database under the utilization band, so
+release 1.5 is a new layout of the whole RTL on release 1.2's floorplan (`runs/release_1_5_first_pass.rst`).
+The sources in `rtl/`, `tb/`, `tests/`, `model/` and `design.json` now hold ECO 1 and ECO 2 folded in
+with the repairs, and the flow places the revision tie pairs, a delay cell on each ADC data bit and
+the spare groups after the clock trees. `make test` and `make signoff` run the one level,
+`dunstable`. The ECO levels stay in `eco/` at commit 2b23457 (Tools and tests).
+
+**Release 1.5 is not signed off.** It has no clean-clone release run yet. RELEASE15_STATUS
+
+Until release 1.5 is signed off, chip assembly takes release 1.4's ECO 2 database, which `make
+signoff` builds at commit 2b23457.
 
 ## Release 1.4 (ECO 2)
 
@@ -178,6 +199,24 @@ release 1.0 (last change f4bc97a). The release 1.3 run rebuilt the same database
 frozen sources, and its figures are in the table above.
 
 ## Closed and open
+
+Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its development), each with a test that
+fails on release 1.4's RTL (`doc/verification.rst`, section Release 1.5):
+
+- The lock-in's t = 0 is tied to the light (G1): over 12 shots with MON_CLK 100 ppm fast, t = 0
+  falls 213 to 223 ns before the light at the ADC, where release 1.4 placed it 800 to 822 ns before,
+  and LOCKIN_I stays within a one-sample shift of its window (`+test=lockin_repeat`).
+- A BIAS write discards a step under way (G2), the LMS update is rounded for mu 13 to 15 (G3), the
+  shot window's fit cannot wrap (G4, found by a review of every sum, product and shift), and STATUS
+  keeps the last shot's bank over the datapath reset (G5).
+- The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
+  ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
+- CI runs the early sign-off on every level that the build holds, `dunstable` (`make
+  flow-place`); the ECO levels left the build and CI with release 1.5. `.ci/run` passed from a clean
+  clone with an empty HOME in 2,433 s (40.6 minutes) at commit a9da300, on cores 0 to 6 of a machine
+  that ran a layout beside it.
+- The documents' stale board figures, the lane clocks' 50 ps uncertainty, and the gaps that a
+  reader of the specification and the interface document would hit (commit 2b23457).
 
 Closed in release 1.4 (`runs/eco2_first_pass.rst` has ECO 2's development, `runs/release_1_4.rst`
 its release run):
