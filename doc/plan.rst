@@ -1213,3 +1213,8 @@ falling-edge registers now take a branch of their own from the MON_CLK test mux:
 ``sg13g2_buf_16`` beside the mux and an ``sg13g2_inv_4`` at each pair of registers. On the placed
 wiring estimate the branch reaches its registers at 2.39 ns against the tree's median of 2.30 ns,
 both counted from the edge that each register takes (run record *Third pass to GDS*).
+
+Release 1.5's tree reaches the rising-edge registers 2.96 ns after the edge at slow, and the data
+missed hold there by 48 ps once routed, where no repair step reaches (run record *Release 1.5,
+first pass*). Each ``mon_d`` bit therefore passes one ``sg13g2_dlygate4sd3_1`` in its pad's fence
+before its two registers, which moves the sampling point back towards the middle of the window.

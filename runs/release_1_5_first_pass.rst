@@ -65,3 +65,56 @@ came out long once routed::
     -0.288 u_lms.slot_q[0] -> u_lms.error_q[12], through the new fanout7180 (0.559 ns)
 
 The third pass now mends hold alone (``ECO_MODE=hold``), with its delay cells at the endpoints.
+
+The whole flow
+--------------
+
+The working clone then ran the flow to GDS and its extraction, on the commits up to 46a108e
+(the clock ECO, below, was fixed in the clone before its last stages ran). Every figure here is the
+flow's or the own scripts' on that database, ``build/flow/6_final.odb`` of the clone; none is
+sign-off's.
+
+The clock ECO stage stopped: the new tree has no trunk buffer whose input drives only idle copies
+(``clock eco: nothing to remove``). The stage now passes such a tree through unchanged.
+
+After the last stage::
+
+    after 5_5_clock_eco slow: setup wns 0.058 tns 0.000, hold wns 0.107 tns 0.000
+    after 5_5_clock_eco fast: setup wns 1.871 tns 0.000, hold wns 0.080 tns 0.000
+
+Four targets are missed, and release 1.5 goes no further than this pass:
+
+======================================  ==============  ===================================
+Target                                  Limit           This pass
+======================================  ==============  ===================================
+Lane window (lane trim's measurement)   0 ns of slack   lane B -0.015 ns, lane A -0.002 ns
+                                                        at slow and typical
+DCO skew, slow, extracted               0.5 ns          0.660 ns: ``scan_lockup_0/GATE_N``
+                                                        1.828 ns against ``u_dco_sync.stage2_q``
+                                                        2.488 ns
+MON_CLK falling-edge skew, slow         0.5 ns          0.837 ns: the light toggle's falling
+                                                        synchronizer, on the main tree behind an
+                                                        inverter, 3.402 ns against the ADC
+                                                        branch's ``fall_q`` at 2.565 ns
+Antenna                                 no violation    one: ``hold7164/A`` on
+                                                        ``table_wdata[23]``, Metal2 ratio 529
+                                                        against 200
+======================================  ==============  ===================================
+
+* The lane trim kept its second round; lane B's wire step was dropped (-0.0125 to -0.0242 ns).
+  Release 1.2 closed the window over six passes with knobs tuned to its tree (run record *Sixth
+  pass*), which the new placement does not share.
+* The falling-edge ADC branch (``flow/clock_tree.tcl``) takes only the registers behind the
+  ``mon_d`` pads, and the light toggle's falling synchronizer is not among them. ECO 1 put those
+  two flops beside their neighbours by hand.
+* The antenna violation came with a hold cell of the second ECO pass at a wave memory's data pin.
+  Three antenna rounds each insert a diode and route again without clearing it. Two trials on the
+  routed ECO database, ``repair_antennas`` with a ratio margin of 60 and with jumpers only, ended
+  the same.
+
+Utilization is 52.4618% (band 51.5 to 52.5%, ``make -C checks utilization``), the eight spare
+groups pass the spare table, 70 to 509 um from the DCO tree, and the clock report passes every
+clock at fast.
+
+Not run here: the release run, the lane table for the board, the data sheet, the views and the
+layout picture. The sign-off ran in the clone beside the last edits of the documents (below).

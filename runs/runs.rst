@@ -292,3 +292,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,437,761
      - 52.4900%
+   * - :doc:`release_1_5_first_pass`
+     - release 1.5 sources
+     - flow to GDS in a working clone, own scripts
+     - +0.058
+     - 0
+     - +0.080 (registers; lane window -0.015, the lane trim's reading)
+     - not read
+     - not read
+     - 1,436,988
+     - 52.4618%

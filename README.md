@@ -32,7 +32,12 @@ with the repairs, and the flow places the revision tie pairs, a delay cell on ea
 the spare groups after the clock trees. `make test` and `make signoff` run the one level,
 `dunstable`. The ECO levels stay in `eco/` at commit 2b23457 (Tools and tests).
 
-**Release 1.5 is not signed off.** It has no clean-clone release run yet. RELEASE15_STATUS
+**Release 1.5 is not signed off.** It has no clean-clone release run yet. Its first pass laid it
+out to GDS in a working clone (`runs/release_1_5_first_pass.rst`): setup +0.058 ns at slow, hold
++0.107 / +0.080 ns at slow / fast, utilization 52.4618%, and the spare table passes. It misses four
+targets, each with its cause in the record: the lane window (lane B -0.015 ns, lane A -0.002 ns at
+slow and typical), DCO skew 0.660 ns and MON_CLK falling-edge skew 0.837 ns at slow against 0.5, and
+one antenna violation on a hold cell of the ECO. SIGNOFF_STATUS
 
 Until release 1.5 is signed off, chip assembly takes release 1.4's ECO 2 database, which `make
 signoff` builds at commit 2b23457.
@@ -280,6 +285,24 @@ Release 1.1 closed setup at slow, the slew pins and hold after the ECO (`runs/fi
 release 1.0 the shift-mode hold, the clock slew, the capacitance misses, the Metal2 density and
 the utilization band (`runs/fourth_pass.rst`).
 
+Open in release 1.5:
+
+- The release run and the four misses above (lane window, DCO skew, MON_CLK falling-edge skew, one
+  antenna violation). `signoff/pending` lists none of them, since no release run has judged them.
+- Writing N or H during a window does not stop it: the window runs on with the new values, and an N
+  below the periods already counted keeps it open until the next marker (N = 0 counts as 256
+  periods). The specification states this as built; the RTL was not changed, since no issue asks
+  for it.
+- The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
+  the monitor unit bench's MON_CLK release step, not by the chip bench.
+- `+test=lockin_repeat` finds release 1.4's fault statistically: it failed on every one of 96 seeds
+  tried, and at the issue's 20 ppm 12 shots caught only 17 of 32, so the run uses 100 ppm.
+- `light_tb`'s marker check has no planted fault of its own.
+- Four mutants survive (the bars, 26 of 30 and 14 of 20, are met: 26 and 20). Two are new with the
+  light marker's RTL: the LMS state compare in `group_has_sample` with `state_q[1]` stuck at 1, and
+  the inverted first stage of the SPI write request's synchronizer. No test was added for them.
+- CI took 40.6 minutes on a loaded machine; its time on a quiet one was not measured.
+
 Open, none of them on the pending list, since the sign-off does not judge them:
 
 - The cone comparison of both ECOs runs on 256 random words, so a change that shows only at rare
@@ -313,11 +336,12 @@ Open, none of them on the pending list, since the sign-off does not judge them:
 - The scan check's chip-select bad input uses the placed database only: its case stops on the
   routed one (ODB-0373, a dont_touch net). The spares' bad inputs run on the routed ECO 2 database.
 
-Three mutants survive. The SPI write-seen flag without a reset differs only while the register file
-is held in reset; a chip-bench test sends whole SPI frames during the reset (`+test=spi,reset_write`)
-and still cannot see it at the pins, since the same reset clears the held frame. The LMS accumulators
-also load while the engine is idle (only power changes, since arming clears them), and port B of the
-monitor memory clocked on the other edge is invisible because its inputs hold for the whole cycle.
+Two of the four surviving mutants were release 1.4's too. The SPI write-seen flag without a reset
+differs only while the register file is held in reset; a chip-bench test sends whole SPI frames
+during the reset (`+test=spi,reset_write`) and still cannot see it at the pins, since the same reset
+clears the held frame. Port B of the monitor memory clocked on the other edge is invisible because
+its inputs hold for the whole cycle. Release 1.4's third survivor, the LMS accumulators loading
+while the engine is idle, was not drawn this time.
 
 ## Documents
 
