@@ -116,5 +116,17 @@ Utilization is 52.4618% (band 51.5 to 52.5%, ``make -C checks utilization``), th
 groups pass the spare table, 70 to 509 um from the DCO tree, and the clock report passes every
 clock at fast.
 
-Not run here: the release run, the lane table for the board, the data sheet, the views and the
-layout picture. The sign-off ran in the clone beside the last edits of the documents (below).
+The whole ``signoff run signoff/dunstable.toml`` on that database in the clone (its sources and
+bench those of commit 582dacb but for comments in the RTL) had, when these records landed, passed
+lock, design, size, structure, LVS, parasitics, electrical, corners, equivalence, exceptions,
+clocks, sdc and constrained, and failed::
+
+    FAIL  slack    output_hold/func/slow: -0.012534 ns, g_lane_gate[10].u_lane_b_d to lane_b_d[10]; 8 of 25 miss
+                   output_setup/func/typ: -0.001543 ns, g_lane_gate[3].u_lane_a_d to lane_a_d[3]
+                   hold/shift/slow: -0.039026 ns, held_rdata[7] to tx_shift[7]; 3 of 10395 miss
+                   hold/shift/typ: -0.024391 ns, the same path
+    FAIL  antenna  u_core.table_wdata[23] on Metal2 at hold7164/A (ratio 517.51, at most 200.00)
+
+The scan-shift hold miss is a fifth, which the flow's ECO, timed in the functional mode, does not
+see. Its other checks had not ended, so they are not results. Not run here: the release run, the
+lane table for the board, the data sheet, the views and the layout picture.

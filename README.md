@@ -30,14 +30,22 @@ release 1.5 is a new layout of the whole RTL on release 1.2's floorplan (`runs/r
 The sources in `rtl/`, `tb/`, `tests/`, `model/` and `design.json` now hold ECO 1 and ECO 2 folded in
 with the repairs, and the flow places the revision tie pairs, a delay cell on each ADC data bit and
 the spare groups after the clock trees. `make test` and `make signoff` run the one level,
-`dunstable`. The ECO levels stay in `eco/` at commit 2b23457 (Tools and tests).
+`dunstable`, through `signoff/dunstable.toml` and its locked limits. The lock also holds
+`signoff/dunstable_eco3.limits.toml`, the same limits for an ECO 3 level, which no configuration
+includes, since no ECO 3 was made. The ECO levels stay in `eco/` at commit 2b23457 (Tools and
+tests).
 
 **Release 1.5 is not signed off.** It has no clean-clone release run yet. Its first pass laid it
 out to GDS in a working clone (`runs/release_1_5_first_pass.rst`): setup +0.058 ns at slow, hold
 +0.107 / +0.080 ns at slow / fast, utilization 52.4618%, and the spare table passes. It misses four
 targets, each with its cause in the record: the lane window (lane B -0.015 ns, lane A -0.002 ns at
 slow and typical), DCO skew 0.660 ns and MON_CLK falling-edge skew 0.837 ns at slow against 0.5, and
-one antenna violation on a hold cell of the ECO. SIGNOFF_STATUS
+one antenna violation on a hold cell of the ECO. The whole `signoff run` on that database in the clone had,
+when this landed, passed lock, design, size, structure, LVS, parasitics, electrical, corners,
+equivalence, exceptions, clocks, sdc and constrained, and failed two checks: slack (the lane window,
+hold at slow -0.0125 ns on lane B and setup at typical -0.0015 ns on lane A, and scan-shift hold at
+slow and typical, -0.039 ns from `held_rdata[7]` to `tx_shift[7]`) and antenna (the violation
+above). Its other checks had not ended, so they are not results.
 
 Until release 1.5 is signed off, chip assembly takes release 1.4's ECO 2 database, which `make
 signoff` builds at commit 2b23457.
@@ -287,8 +295,9 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open in release 1.5:
 
-- The release run and the four misses above (lane window, DCO skew, MON_CLK falling-edge skew, one
-  antenna violation). `signoff/pending` lists none of them, since no release run has judged them.
+- The release run and the misses above (lane window, DCO skew, MON_CLK falling-edge skew, one
+  antenna violation, and the scan-shift hold at `tx_shift[7]` that the clone's sign-off found).
+  `signoff/pending` lists none of them, since no release run has judged them.
 - Writing N or H during a window does not stop it: the window runs on with the new values, and an N
   below the periods already counted keeps it open until the next marker (N = 0 counts as 256
   periods). The specification states this as built; the RTL was not changed, since no issue asks
