@@ -145,7 +145,8 @@ module bias_tracker (
   logic        window_type_idle;
   logic [15:0] window_setpoint;
 
-  assign window_abort = csr_mon_reset | ~mon_ready;
+  // Writing N or H to 0 cuts the window under way, and the next window waits for a marker
+  assign window_abort = csr_mon_reset | ~mon_ready | ~windows_on_q;
 
   assign started    = started_q | sample_marker_q;
   assign t_now      = sample_marker_q ? 11'd0 : t_q;

@@ -180,8 +180,8 @@ reason = "CORE_CLK to DCO: DAC FIFO entries and their sample 0 flags in flops, r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_monitor.fifo_mem", "u_core.u_monitor.marker_fall_q"]
-reason = "MON_CLK to CORE_CLK: monitor FIFO entries in flops, read on CORE_CLK only at a read pointer behind the synchronised Gray write pointer; marker_fall_q loads with the flagged entry and holds until the next flagged entry, a shot later, and the core reads it only with that entry"
+from = ["u_core.u_monitor.fifo_mem"]
+reason = "MON_CLK to CORE_CLK: monitor FIFO entries in flops, the shot marker's two flag bits among them, read on CORE_CLK only at a read pointer behind the synchronised Gray write pointer"
 
 [[crossing]]
 scheme = "qualified"
