@@ -382,7 +382,7 @@ datapath, DCO and MON_CLK resets change no register.
    * - 0x1A
      - REVISION
      - RO
-     - 0x00000001
+     - 0x00000002
      - [3:0] revision number, 2 on release 1.5 and 1 on release 1.4 (0x1A is not decoded on
        release 1.2 and 1.3)
 

@@ -787,7 +787,9 @@ reset alone, because SCK runs only during frames, and chip select clears only th
    * - core datapath (RESET[0])
      - Aborts the shot and any LMS pass, clears the pipeline, the FIR history, the bias window and
        the drive capture state, and resets the DAC FIFO as one unit (as a DCO reset does).
-       Registers, both coefficient sets and the integrator value are kept.
+       Registers, both coefficient sets and the integrator value are kept. A pass that it aborts
+       commits nothing and sets no ``capture_dropped``, since both captures were complete when the
+       pass started.
    * - DCO domain (RESET[1])
      - Aborts the shot and resets the DAC FIFO as one unit. Issue stops, samples reaching P12 are
        dropped, the core side is cleared and the read side is held. The credit (64) returns only
