@@ -14,7 +14,7 @@ export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
        SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM GRT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP ANTENNA_ROUNDS \
        REPAIR_DONT_USE SHIFT_HOLD_MARGIN CTS_TRUNK_SINK_BUFFER ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER TRIM_JOBS TRIM_ROUNDS ECO_PATH_SLEW_NS LANE_WIRE \
-       ADC_DELAY_CELL SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
+       ADC_DELAY_CELL SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS ANTENNA_GATE_BUFFER SHIFT_ECO_HOLD_MARGIN
 export TMPDIR = /tmp
 
 ifeq ($(STUB),1)
@@ -69,9 +69,10 @@ SETTINGS_shift     = SHIFT_HOLD_MARGIN REPAIR_DONT_USE SIGNAL_LAYERS
 SETTINGS_spares    = MACRO_HALO FILL_CELLS ADC_DELAY_CELL SPARE_GROUPS SPARE_CLOCK_CLEARANCE_UM SPARE_CELLS
 SETTINGS_grt       = TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
                      SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM SIGNAL_LAYERS REPAIR_DONT_USE
-SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
-SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS LANE_WIRE ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+SETTINGS_route     = ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_GATE_BUFFER FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
+SETTINGS_trim      = TRIM_JOBS TRIM_ROUNDS LANE_WIRE ANTENNA_CELL ANTENNA_ROUNDS ANTENNA_GATE_BUFFER FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS
 SETTINGS_eco       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SWAP SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM ANTENNA_CELL ANTENNA_ROUNDS \
+                     ANTENNA_GATE_BUFFER SHIFT_ECO_HOLD_MARGIN \
                      FILL_CELLS SIGNAL_LAYERS ROUTE_THREADS REPAIR_DONT_USE ECO_MAX_SLEW_NS ECO_DRIVE_BUFFER CTS_BUFFER_DISTANCE ECO_MEMORY_SLEW_NS ECO_PATH_SLEW_NS
 all: place check
 
@@ -170,14 +171,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,$(FLOW)/detail_route.t
 
 # Timing ECO on extracted wiring: repairs, then the touched nets routed again
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call stamp,$(FLOW)/eco.tcl $(FLOW)/eco_antenna.tcl $(FLOW)/extract.tcl $(FLOW)/corners.tcl $(FLOW)/rc.tcl \
-                      $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
+                      $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(ROOT)/constraints/common.sdc) $(call settings,eco)
 	$(call run,export EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef && \
 	  $(OPENROAD) $(FLOW)/extract.tcl,5_3_extract)
 	$(call run,export ECO_FROM=5_2_route ECO_STAGE=5_3_eco_1 ECO_TAG=eco_1 ECO_MODE=full && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_1)
 	$(call run,export ECO_FROM=5_3_eco_1 ECO_STAGE=5_3_eco_2 ECO_TAG=eco_2 ECO_MODE=full && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_2)
-	$(call run,export ECO_FROM=5_3_eco_2 ECO_STAGE=5_3_eco ECO_TAG=eco ECO_MODE=hold && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	$(call run,export ECO_FROM=5_3_eco_2 ECO_STAGE=5_3_eco_3 ECO_TAG=eco_3 ECO_MODE=hold && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco_3)
+	$(call run,export ECO_FROM=5_3_eco_3 ECO_STAGE=5_3_eco ECO_TAG=eco ECO_MODE=shift && cd $(ROOT) && taskset -c $(ROUTE_CPUS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit $(FLOW)/eco.tcl,5_3_eco)
 
 # Lane trim: the cells that load the lane registers sized for the window at every corner

@@ -197,25 +197,50 @@ foreach lane {a b} {
 set mon_mux [$block findInst u_core.u_clock_reset.u_mon_mux.u_cell]
 set mon_output [[$mon_mux findITerm X] getNet]
 set mon_box [$mon_mux getBBox]
-set fall_registers {}
-foreach register [get_fanout -from [get_ports {mon_d[*]}] -endpoints_only -only_cells] {
-    set inst [sta::sta_to_db_inst $register]
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend fall_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+# The light toggle's falling-edge synchroniser joins the branch too: behind the tree and an
+# inverter it was clocked 0.84 ns after the ADC's falling-edge registers (release 1.5 first pass).
+proc falling_registers {registers} {
+    set found {}
+    foreach register $registers {
+        set inst [sta::sta_to_db_inst $register]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+        }
+    }
+    return [lsort -integer -index 0 $found]
+}
+set adc_registers [falling_registers [get_fanout -from [get_ports {mon_d[*]}] -endpoints_only -only_cells]]
+set adc_names [lmap register $adc_registers {[lindex $register 2] getName}]
+set other_registers {}
+foreach register [falling_registers [all_registers -clock [get_clocks MON_CLK] -cells]] {
+    if {[lsearch -exact $adc_names [[lindex $register 2] getName]] < 0} {
+        lappend other_registers $register
     }
 }
-set fall_registers [lsort -integer -index 0 $fall_registers]
+set fall_registers [concat $adc_registers $other_registers]
+set fall_pairs {}
+set other_first [expr {([llength $adc_registers] + 1) / 2}]
+foreach group [list $adc_registers $other_registers] {
+    for {set index 0} {$index < [llength $group]} {incr index 2} {
+        lappend fall_pairs [lrange $group $index [expr {$index + 1}]]
+    }
+}
+puts "clock tree: [llength $other_registers] falling-edge MON_CLK registers besides the ADC's:\
+      [lmap register $other_registers {[lindex $register 2] getName}]"
 set trunk [new_cell $block $::env(CTS_ROOT_BUFFER) adc_fall_trunk [$mon_box xMin] [$mon_box yMin]]
 [$trunk findITerm A] connect $mon_output
 set trunk_net [new_clock_net $block adc_fall_trunk_net]
 [$trunk findITerm X] connect $trunk_net
-for {set index 0} {$index < [llength $fall_registers]} {incr index 2} {
-    set pair [lrange $fall_registers $index [expr {$index + 1}]]
+set tap_index 0
+foreach pair $fall_pairs {
     set tap_x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
     set tap_y [expr {([lindex $pair 0 1] + [lindex $pair end 1]) / 2}]
-    set tap_index [expr {$index / 2}]
     set tap [new_cell $block sg13g2_inv_4 adc_fall_tap_$tap_index $tap_x $tap_y]
     [$tap findITerm A] connect $trunk_net
     set tap_net [new_clock_net $block adc_fall_tap_net_$tap_index]
@@ -223,8 +248,14 @@ for {set index 0} {$index < [llength $fall_registers]} {incr index 2} {
     foreach register $pair {
         connect_clock $block [[lindex $register 2] findITerm CLK] $tap_net
     }
+    incr tap_index
 }
 lappend spine_roots [list adc_fall_trunk [lmap register $fall_registers {[lindex $register 2] getName}]]
+# The synchroniser stands near the mux, well ahead of the ADC fences, so its tap is balanced
+# on its own after the trunk (0.43 ns before the ADC's registers on the placement estimate).
+for {set index $other_first} {$index < $tap_index} {incr index} {
+    lappend spine_roots [list adc_fall_tap_$index [lmap register [lindex $fall_pairs $index] {[lindex $register 2] getName}]]
+}
 puts "clock tree: ADC falling-edge branch with [llength $fall_registers] registers"
 
 # Tree buffers and inverters left without a load are taken out
@@ -449,24 +480,32 @@ foreach inst [$block getInsts] {
     if {[llength [$leaf getITerms]] > $::env(CTS_CLUSTER_SIZE) && [$leaf_driver findITerm A] ne "NULL"} {
         set leaf [[$leaf_driver findITerm A] getNet]
     }
-    # A lane tap keeps only its registers, so that the taps of a lane stay matched. A latch
-    # behind a lane register takes the trunk above its tap instead, or the lane's feed net
-    # if the trunk is full. It then closes before its register launches, which is the safe
-    # side for a lockup latch. On the feed net, a wire across the die, one latch's enable
-    # saw 183 ps of slew at typical.
+    # A lane tap keeps only its registers, so that the taps of a lane stay matched. Latches
+    # behind lane registers get a branch of their own instead, a latch trunk beside the lane's
+    # trunk and a tap at each latch, so they close with their registers. On the feed net one
+    # latch was clocked 0.46 ns before the DCO median and broke its skew (release 1.5 first pass).
+    set latch_tap ""
     if {[regexp {^lane_([ab])_spine_tap_net_} [$leaf getName] -> lane]} {
-        set trunk [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-        if {[llength [$trunk getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
-            set leaf $trunk
-        } else {
-            set leaf [$block findNet lane_${lane}_spine_feed_net]
+        set latch_trunk_net [$block findNet lane_${lane}_spine_latch_net]
+        if {$latch_trunk_net eq "NULL"} {
+            set lane_trunk [$block findInst lane_${lane}_spine_trunk_0]
+            set latch_trunk [new_cell $block $::env(CTS_ROOT_BUFFER) lane_${lane}_spine_latch {*}[$lane_trunk getLocation]]
+            [$latch_trunk findITerm A] connect [$block findNet lane_${lane}_spine_feed_net]
+            set latch_trunk_net [new_clock_net $block lane_${lane}_spine_latch_net]
+            [$latch_trunk findITerm X] connect $latch_trunk_net
         }
+        set tap_index [expr {[llength [$latch_trunk_net getITerms]] - 1}]
+        set latch_tap [new_cell $block $::env(LANE_TAP_BUFFER) lane_${lane}_spine_latch_tap_$tap_index \
+                           {*}[$register getLocation]]
+        [$latch_tap findITerm A] connect $latch_trunk_net
+        set leaf [new_clock_net $block lane_${lane}_spine_latch_tap_net_$tap_index]
+        [$latch_tap findITerm X] connect $leaf
     }
     connect_clock $block [$inst findITerm GATE_N] $leaf
     set tie [$block findInst "[$inst getName]_tie"]
     set group [$register getGroup]
-    foreach cell [list $inst $tie] {
-        if {$cell eq "NULL"} {
+    foreach cell [list $inst $tie $latch_tap] {
+        if {$cell eq "" || $cell eq "NULL"} {
             continue
         }
         $cell setLocation {*}[$register getLocation]

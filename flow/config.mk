@@ -110,6 +110,8 @@ TRACK_PITCH_X   = 0.48
 TRACK_PITCH_Y   = 0.42
 GRT_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ANTENNA_CELL    = sg13g2_antennanp
+# A gate that the diodes leave in violation gets this buffer in front (eco_antenna.tcl)
+ANTENNA_GATE_BUFFER = sg13g2_buf_8
 ANTENNA_MARGIN  = 20
 # Rounds of antenna repair and rerouting after detailed routing
 ANTENNA_ROUNDS  = 3
@@ -145,6 +147,10 @@ ECO_SETUP_MARGIN = 0.05
 # +0.031 and +0.032 ns of hold in the ECO and -0.011 and -0.131 ns once routed (fifth pass)
 ECO_HOLD_MARGIN  = 0.08
 ECO_HOLD_SWAP    = sg13g2_buf_1
+# The last pass mends scan-shift hold on the extracted wiring with the shift constraints. The
+# first pass's layout missed it by 0.039 ns at slow on three endpoints, and six stood under
+# 0.06 ns, so the margin costs a handful of cells.
+SHIFT_ECO_HOLD_MARGIN = 0.06
 # A driver whose routed net reaches this slew at slow, and a memory output that reaches
 # further than a buffer step (CTS_BUFFER_DISTANCE), gets this buffer beside it
 ECO_MAX_SLEW_NS  = 1.5

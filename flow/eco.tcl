@@ -7,11 +7,14 @@
 # once extracted, where the pass had read +0.032 (fifth pass). Each pass starts from the one
 # before's extraction. On release 1.5's first run the second pass left a wave memory's data
 # input 12 ps short of hold at fast, so a third pass mends hold alone on the extracted wiring.
+# A fourth pass (ECO_MODE shift) mends hold in scan shift, with the shift constraints alone
+# loaded: the functional passes never see the paths between trees that shift makes.
 source $::env(FLOW)/corners.tcl
 load_stage $::env(ECO_FROM)
 set tag $::env(ECO_TAG)
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/func.sdc
+set mode $::env(ECO_MODE)
+read_sdc $::env(ROOT)/constraints/[expr {$mode eq "shift" ? "shift.sdc" : "func.sdc"}]
 set_propagated_clock [all_clocks]
 # Lane ports: judged by the pad-spread script, as in the repair after the tree
 set_false_path -to [get_ports {lane_a_d[*] lane_b_d[*]}]
@@ -77,7 +80,11 @@ global_route -start_incremental
 # hold margin. The cell is swapped rather than removed, since removing a buffer during the
 # incremental global route stopped it (GRT-0703).
 set hold_cells {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -corner slow] {
+set setup_paths {}
+if {$mode ne "shift"} {
+    set setup_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -corner slow]
+}
+foreach path $setup_paths {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
@@ -121,7 +128,7 @@ puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup 
 # A hold pass (ECO_MODE hold) mends only hold. Its buffers stand at the endpoints, while the
 # fanout buffers of repair_design, timed on wire loads until they are routed, took a later
 # pass's setup from +0.058 to -0.288 ns at slow on release 1.5's first run.
-if {$::env(ECO_MODE) ne "hold"} {
+if {$mode eq "full"} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_UM)
 
     # Drivers of long routed nets
@@ -249,7 +256,8 @@ if {$::env(ECO_MODE) ne "hold"} {
 
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $::env(SHIFT_ECO_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}] \
+    -max_buffer_percent 2
 detailed_placement
 
 # Nets on a new, moved or resized cell lose their wires and are routed again

@@ -39,6 +39,94 @@ while {[check_antennas -report_file $reports/${tag}_antenna_$round.txt] && $roun
     detailed_route -output_drc $reports/${tag}_route_drc_$round.rpt -verbose 1
 }
 puts "$tag: $round rounds of antenna repair"
+
+# Gates that the diodes do not reach
+# A hold cell at a memory pin took a 281 um Metal2 run straight into its input (ratio 529
+# against 200), and the router joined every diode beside it on Metal3, so three rounds and
+# fifteen diodes left it (release 1.5 first pass). A buffer with a larger input gate in front
+# of such a pin takes the run instead: an sg13g2_buf_8 has 6.6 times the delay cell's gate area.
+proc violating_pins {report} {
+    set pins {}
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+if {[check_antennas -report_file $reports/${tag}_antenna_gates.txt]} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach name [violating_pins $reports/${tag}_antenna_gates.txt] {
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend gates [$inst findITerm $pin_name]
+    }
+    puts "$tag: [llength $gates] gate pins left with antenna violations get a buffer in front"
+    if {[llength $gates] > 0} {
+        remove_fillers
+        global_route -start_incremental
+        set touched {}
+        set count 0
+        foreach iterm $gates {
+            set box [$iterm getBBox]
+            dict set touched [[$iterm getNet] getName] 1
+            incr count
+            insert_buffer -buffer_cell $::env(ANTENNA_GATE_BUFFER) \
+                -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+                -buffer_name ${tag}_antenna_gate_$count -net_name ${tag}_antenna_gate_net_$count
+            dict set touched ${tag}_antenna_gate_net_$count 1
+        }
+        # Cells that legalisation moves lose their wires too
+        array set locations {}
+        foreach inst [$block getInsts] {
+            set locations([$inst getName]) [$inst getLocation]
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[info exists locations($name)] && $locations($name) eq [$inst getLocation]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+        foreach name [dict keys $touched] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        check_placement -verbose
+        detailed_route -output_drc $reports/${tag}_route_drc_gates.rpt -verbose 1
+        set round 0
+        while {[check_antennas -report_file $reports/${tag}_antenna_gates_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
+            incr round
+            remove_fillers
+            repair_antennas $::env(ANTENNA_CELL) -iterations 5
+            filler_placement $::env(FILL_CELLS)
+            global_connect
+            check_placement -verbose
+            detailed_route -output_drc $reports/${tag}_route_drc_gates_$round.rpt -verbose 1
+        }
+    }
+}
 check_antennas -report_file $reports/${tag}_antenna.txt
 
 write_db $::env(BUILD)/$stage.odb

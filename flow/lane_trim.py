@@ -34,8 +34,9 @@ a second drop the lane is trimmed no further.
                                          and OUT.rpt (the choice and the predicted slack) for the
                                          lanes named (a, b or ab; all unless given), with the knob
                                          kinds named (data,clock,tap unless given)
-    lane_trim.py verify DIR OUT          reads DIR/after_<corner>.txt and appends it to OUT.rpt,
-                                         with a note where a lane fell 2 ps under its prediction
+    lane_trim.py verify DIR OUT [NAME]   reads DIR/NAME_<corner>.txt (NAME after unless given) and
+                                         appends it to OUT.rpt, with a note where a lane fell 2 ps
+                                         under its prediction
     lane_trim.py worst DIR NAME [LANES]  the worst slack of DIR/NAME_<corner>.txt over the lanes
 """
 import itertools
@@ -307,7 +308,7 @@ def choose(knobs_path, folder, out, lanes=None, kinds="data,clock,tap"):
     print("\n".join(report))
 
 
-def verify(folder, out):
+def verify(folder, out, name="after"):
     predicted = {}
     with open(out + ".rpt") as handle:
         for line in handle:
@@ -319,7 +320,7 @@ def verify(folder, out):
     lines = ["# measured after the trim was routed: lane corner predicted measured"]
     failed = []
     for corner in CORNERS:
-        rows = read_rows(os.path.join(folder, f"after_{corner}.txt"))
+        rows = read_rows(os.path.join(folder, f"{name}_{corner}.txt"))
         for lane in ("a", "b"):
             if (lane, corner) not in predicted:
                 continue
@@ -348,7 +349,7 @@ if __name__ == "__main__":
         plan(sys.argv[2], sys.argv[3])
     elif len(sys.argv) in (5, 6, 7) and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
-    elif len(sys.argv) == 4 and sys.argv[1] == "verify":
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "verify":
         verify(sys.argv[2], sys.argv[3])
     elif len(sys.argv) in (4, 5) and sys.argv[1] == "worst":
         worst(*sys.argv[2:])
