@@ -28,11 +28,43 @@ proc summary {label} {
 }
 
 # Antenna repair on the new routes, as after detailed routing
+# The timing ECO holds the pad nets dont_touch, which the database keeps, and repair_antennas
+# stops on a diode for such a net (ODB-0373 on spi_sck_in, release 1.5). A violating net is let
+# go for the repair and held again after it.
+proc violating_nets {report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            lappend nets $name
+        }
+    }
+    close $file
+    return $nets
+}
+proc repair_round {report} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach name [violating_nets $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "antenna: net $name of $report not found"
+        }
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
 set round 0
 while {[check_antennas -report_file $reports/${tag}_antenna_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
-    incr round
     remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -iterations 5
+    repair_round $reports/${tag}_antenna_$round.txt
+    incr round
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
@@ -84,7 +116,8 @@ if {[check_antennas -report_file $reports/${tag}_antenna_gates.txt]} {
                 -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
                 -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
                 -buffer_name ${tag}_antenna_gate_$count -net_name ${tag}_antenna_gate_net_$count
-            dict set touched ${tag}_antenna_gate_net_$count 1
+            # insert_buffer numbers the net it makes, so it is found from the gate's pin
+            dict set touched [[$iterm getNet] getName] 1
         }
         # Cells that legalisation moves lose their wires too
         array set locations {}
@@ -105,7 +138,11 @@ if {[check_antennas -report_file $reports/${tag}_antenna_gates.txt]} {
             }
         }
         foreach name [dict keys $touched] {
-            set wire [[$block findNet $name] getWire]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "$tag: net $name not found for rerouting"
+            }
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
@@ -117,9 +154,9 @@ if {[check_antennas -report_file $reports/${tag}_antenna_gates.txt]} {
         detailed_route -output_drc $reports/${tag}_route_drc_gates.rpt -verbose 1
         set round 0
         while {[check_antennas -report_file $reports/${tag}_antenna_gates_$round.txt] && $round < $::env(ANTENNA_ROUNDS)} {
-            incr round
             remove_fillers
-            repair_antennas $::env(ANTENNA_CELL) -iterations 5
+            repair_round $reports/${tag}_antenna_gates_$round.txt
+            incr round
             filler_placement $::env(FILL_CELLS)
             global_connect
             check_placement -verbose

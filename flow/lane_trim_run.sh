@@ -93,7 +93,7 @@ for round in $(seq 1 "$rounds"); do
         wait -n || failed=1
     done
     if [ $failed = 1 ]; then
-        tail -5 "$dir"/apply_c*.log
+        tail -n 5 "$dir"/apply_c*.log
         echo "lane trim: a candidate of round $round failed to route"
         exit 1
     fi
