@@ -1174,7 +1174,9 @@ trunk buffer at the middle of the lane and an ``sg13g2_buf_8`` tap for each pair
 registers, or an ``sg13g2_buf_16`` for a pair wider than 150 um or a tap further than 500 um from
 the trunk. The lane clock's toggle register and its copy hang on an ``sg13g2_buf_1`` tap with no
 launch buffer, which places the clock pad's fall near the middle of the data edges (run record
-*Fourth pass to GDS*). The lane trim stage then sizes the cells that load the lane registers for
+*Fourth pass to GDS*). A scan lockup latch behind a lane register hangs on a latch trunk beside the
+lane's trunk, with an ``sg13g2_buf_8`` tap of its own, so that it closes with its register and the
+lane taps drive only lane registers. The lane trim stage then sizes the cells that load the lane registers for
 the window at every corner, and moves lane B's clock tap out along its trunk as an
 ``sg13g2_buf_8``, trading cell delay for wire delay so that lane B stays centred at slow and
 typical (run records *Fifth pass: the flow times as the sign-off does* and *Sixth pass: the lane
@@ -1214,7 +1216,9 @@ an inverter, 0.75 ns after them. That broke the 0.5 ns skew between port registe
 falling-edge registers now take a branch of their own from the MON_CLK test mux: one
 ``sg13g2_buf_16`` beside the mux and an ``sg13g2_inv_4`` at each pair of registers. On the placed
 wiring estimate the branch reaches its registers at 2.39 ns against the tree's median of 2.30 ns,
-both counted from the edge that each register takes (run record *Third pass to GDS*).
+both counted from the edge that each register takes (run record *Third pass to GDS*). The light
+toggle's falling-edge synchronizer takes the same branch, on a tap of its own that is balanced
+after the trunk, since it stands near the mux and well ahead of the ADC fences.
 
 Release 1.5's tree reaches the rising-edge registers 2.96 ns after the edge at slow, and the data
 missed hold there by 48 ps once routed, where no repair step reaches (run record *Release 1.5,
