@@ -519,6 +519,222 @@ module bias_tracker_tb;
     fit_case(128, 4, 0);
   endtask
 
+  // Windows off: N or H written 0 in an idle window, then both non-zero again. H = 16, N = 4 and
+  // W = 0 give a shot window at t = 0 and idle windows of 128 samples from t = 1024.
+  localparam int OFF_SAMPLES = 40000;
+
+  logic [11:0] off_record [0:OFF_SAMPLES-1];
+  int off_count;
+  int off_t;
+  int off_starts;
+  int off_first_t;
+  logic off_first_idle;
+  int off_finishes;
+  int off_steps;
+  int off_darks;
+  int off_length;
+  int off_lengths [$];
+
+  always @(posedge core_clk) begin
+    if (dut.sample_valid_q && dut.window_start && !dut.window_abort) begin
+      if (off_starts == 0) begin
+        off_first_t    = dut.t_now;
+        off_first_idle = dut.start_idle;
+      end
+      off_starts++;
+    end
+    if (dut.finish) off_finishes++;
+    if (dut.sum_valid_q) off_steps++;
+    if (dark_evt) off_darks++;
+    if (dut.add_valid_q) begin
+      off_length = dut.add_start_q ? 1 : off_length + 1;
+      if (dut.add_end_q) begin
+        off_lengths.push_back(off_length);
+        off_length = 0;
+      end
+    end
+  end
+
+  // bright level, in-phase pilot of H = 16 from each marker, a little noise
+  function automatic logic [11:0] off_sample(input int n, input int t);
+    return 12'(2000 + ((t % 32) < 16 ? 100 : -100) + (n * 37) % 23 - 11);
+  endfunction
+
+  task automatic off_feed(input int count, input bit marker = 1'b0);
+    logic [11:0] first;
+    logic [11:0] second;
+    if (marker) begin
+      shot(2'd0);
+      off_t = 0;
+    end
+    for (int k = 0; k < count; k += 2) begin
+      first  = off_sample(off_count, off_t);
+      second = off_sample(off_count + 1, off_t + 1);
+      off_record[off_count]     = first;
+      off_record[off_count + 1] = second;
+      off_count += 2;
+      off_t += 2;
+      send_entry((marker && k == 0) ? 2'b01 : 2'b00, first, second);
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  function automatic longint off_power(input int first, input int length);
+    longint sum;
+    sum = 0;
+    for (int n = first; n < first + length; n++) sum += off_record[n];
+    return sum;
+  endfunction
+
+  function automatic void off_clear();
+    off_starts   = 0;
+    off_finishes = 0;
+    off_steps    = 0;
+    off_darks    = 0;
+    off_lengths.delete();
+  endfunction
+
+  task automatic off_case(input bit zero_half);
+    string       name;
+    logic [31:0] held_i;
+    logic [31:0] held_q;
+    logic [31:0] held_p;
+    logic [15:0] held_quot;
+    logic [15:0] held_bias;
+    int          loads;
+    int          marker_n;
+    int          window_n;
+    longint      want_p;
+    int          errors_before;
+    name = zero_half ? "H" : "N";
+    errors_before = errors;
+
+    pilot_half   = 8'd16;
+    bias_periods = 8'd4;
+    bias_offset  = 10'd0;
+    power_floor  = '0;
+    bias_gain    = 4'd0;
+    bias_negate  = 1'b0;
+    bias_en      = 1'b1;
+    bias_min     = 16'h8000;
+    bias_max     = 16'h7FFF;
+    setpoints    = '0;
+    checking     = 1'b0;
+    dp_rst_n <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    dp_rst_n <= 1'b1;
+    bias_wr      <= 1'b1;
+    bias_wr_data <= 16'd0;
+    @(posedge core_clk);
+    bias_wr <= 1'b0;
+    repeat (3) @(posedge core_clk);
+    off_count = 0;
+    off_clear();
+
+    // shot window and three idle windows, then 50 samples into the fourth
+    loads = loads_seen;
+    off_feed(1024 + 3 * 128 + 50, 1'b1);
+    if (loads_seen - loads != 4 || off_steps != 4 || bias_value == 16'd0) begin
+      $display("FAIL: %s = 0 case: %0d windows and %0d steps before the write, expected 4 of each, BIAS %0d",
+               name, loads_seen - loads, off_steps, $signed(bias_value));
+      errors++;
+    end
+
+    // Off. A marker late in the off time must not count once the windows are back on.
+    held_i    = lockin_i;
+    held_q    = lockin_q;
+    held_p    = lockin_p;
+    held_quot = lockin_quot;
+    held_bias = bias_value;
+    loads = loads_seen;
+    off_clear();
+    @(posedge core_clk);
+    if (zero_half) pilot_half <= 8'd0;
+    else bias_periods <= 8'd0;
+    off_feed(8500);
+    off_feed(500, 1'b1);
+    if (off_finishes != 0 || loads_seen != loads || off_steps != 0 || off_darks != 0 || off_starts != 0) begin
+      $display("FAIL: %0d windows finished while %s = 0 (%0d LOCKIN loads, %0d integrator steps, %0d dark, %0d starts)",
+               off_finishes, name, loads_seen - loads, off_steps, off_darks, off_starts);
+      errors++;
+    end
+    if (lockin_i !== held_i || lockin_q !== held_q || lockin_p !== held_p || lockin_quot !== held_quot) begin
+      $display("FAIL: LOCKIN moved while %s = 0: I %0d to %0d, P %0d to %0d", name, $signed(held_i), $signed(lockin_i),
+               held_p, lockin_p);
+      errors++;
+    end
+    if (bias_value !== held_bias) begin
+      $display("FAIL: BIAS moved while %s = 0: %0d to %0d", name, $signed(held_bias), $signed(bias_value));
+      errors++;
+    end
+
+    // on again: nothing before the next marker
+    loads = loads_seen;
+    off_clear();
+    @(posedge core_clk);
+    if (zero_half) pilot_half <= 8'd16;
+    else bias_periods <= 8'd4;
+    off_feed(1500);
+    if (off_starts != 0 || off_finishes != 0 || loads_seen != loads) begin
+      $display("FAIL: %0d windows started and %0d finished after %s went back to non-zero, before a marker",
+               off_starts, off_finishes, name);
+      errors++;
+    end
+
+    // from the marker on: the shot window at t = 0 and idle windows from t = 1024
+    loads = loads_seen;
+    off_clear();
+    marker_n = off_count;
+    off_feed(1024 + 2 * 128 + 50, 1'b1);
+    if (off_starts != 2 || off_first_t != 0 || off_first_idle || off_finishes != 3 || loads_seen - loads != 3) begin
+      $display("FAIL: after the marker that follows %s = 0, %0d starts (first %s at t=%0d) and %0d windows, expected 2 starts (shot at t=0) and 3 windows",
+               name, off_starts, off_first_idle ? "idle" : "shot", off_first_t, off_finishes);
+      errors++;
+    end
+    want_p = off_power(marker_n + 1024 + 128, 128);
+    if (lockin_p !== 32'(want_p)) begin
+      $display("FAIL: after %s = 0, the window at t=1152 shows P=%0d, expected %0d", name, lockin_p, want_p);
+      errors++;
+    end
+
+    // Non-zero writes run on. The window of t = 1280 .. is 50 samples in, and N = 6 makes it 192
+    // samples long. H = 24 then meets the window of t = 1664 .. in its first period, so it and the
+    // next have 2 * 24 * 6 samples.
+    window_n = marker_n + 1024 + 2 * 128;
+    off_clear();
+    @(posedge core_clk);
+    bias_periods <= 8'd6;
+    off_feed(1472 + 20 - 1330);
+    want_p = off_power(window_n, 192);
+    if (off_lengths.size() != 1 || off_lengths[0] != 192 || off_steps != 1 || lockin_p !== 32'(want_p)) begin
+      $display("FAIL: N from 4 to 6 in a window: %0d windows finished (the first of %0d samples), %0d steps, P=%0d, expected one of 192 with P=%0d",
+               off_lengths.size(), off_lengths.size() > 0 ? off_lengths[0] : 0, off_steps, lockin_p, want_p);
+      errors++;
+    end
+    off_feed(1664 + 10 - 1492);
+    repeat (30) @(posedge core_clk);
+    off_clear();
+    pilot_half <= 8'd24;
+    off_feed(1664 + 2 * 288 + 20 - 1674);
+    want_p = off_power(window_n + 2 * 192 + 288, 288);
+    if (off_lengths.size() != 2 || off_lengths[0] != 288 || off_lengths[1] != 288 || off_steps != 2
+        || lockin_p !== 32'(want_p)) begin
+      $display("FAIL: H from 16 to 24 in a window: %0d windows finished (the first two of %0d and %0d samples), %0d steps, P=%0d, expected two of 288, the last with P=%0d",
+               off_lengths.size(), off_lengths.size() > 0 ? off_lengths[0] : 0, off_lengths.size() > 1 ? off_lengths[1] : 0,
+               off_steps, lockin_p, want_p);
+      errors++;
+    end
+    if (errors == errors_before) begin
+      $display("%s = 0 in an idle window: LOCKIN P=%0d and BIAS %0d held, windows again from the marker after %s is back, N 4 to 6 and H 16 to 24 ran on",
+               name, held_p, $signed(held_bias), name);
+    end
+  endtask
+
+  task automatic windows_off();
+    off_case(1'b0);
+    off_case(1'b1);
+  endtask
+
   int loads_before;
   int model_windows = 0;
 
@@ -566,7 +782,7 @@ module bias_tracker_tb;
     model_windows += window_count;
   endtask
 
-  // +test=bias_write or +test=shot_fit runs that check alone
+  // +test=bias_write, +test=shot_fit or +test=windows_off runs that check alone
   string test;
 
   initial begin
@@ -584,6 +800,8 @@ module bias_tracker_tb;
       bias_write_race();
     end else if (test == "shot_fit") begin
       shot_fit();
+    end else if (test == "windows_off") begin
+      windows_off();
     end else begin
       run_model_sets();
     end
