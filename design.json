@@ -72,7 +72,7 @@
       "+test=min_resets +seed=7",
       "+test=commit,test_mode",
       "+test=lms,dco_capture +light_record",
-      "+test=bias,bank_write,lockin_repeat",
+      "+test=bias,bank_write,lockin_repeat,windows_off",
       "+test=lanes +seed=2",
       "+test=spread,light_resets +light_record",
       "+test=spread +mon_duty=45 +light_record"

@@ -2234,8 +2234,7 @@ module dunstable_tb;
     #(11500.0);
     wait_status(ST_SHOT_ACTIVE, 1'b0, 20000.0, "shot of bank 1");
 
-    // An idle window under way runs on when N is set to 0 and ends only after 256 periods of H. With
-    // H = 0 as well that is over a millisecond, so LOCKIN_* stand still until the reset clears it.
+    // N = 0 and H = 0 stop the windows, so LOCKIN_* stand still until the reset.
     reg_write(REG_BIAS_LOOP, 32'h0155_0013);
     write_pilot(0, 0);
     write_bias(-1234);
@@ -2483,8 +2482,7 @@ module dunstable_tb;
     // a window near the null: little light and a large quotient
     write_control(control_word(1'b1, 0, 1'b1, 1'b0, 1'b0));
     reg_write(REG_POWER_FLOOR, 1);
-    // A window under way when N was cleared runs on until the next marker, so a shot starts the
-    // windows again.
+    // Windows stopped by N = 0 start again from the next marker, so a shot comes first.
     host_bias(16 * (int'(plant_null) + 24) - lin_idle());
     bias_shots(1, 24000.0);
     reg_write(REG_BIAS_LOOP, loop_word & ~32'hFF00);
@@ -2739,6 +2737,100 @@ module dunstable_tb;
     plant_noise = 0;
     shot_start_low = 0.0;
     shot_start_high = 0.0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lock-in windows off: N = 0, then H = 0 with the loop on, each written during an idle window.
+  // LOCKIN_P and BIAS must hold, and windows run again only from the next shot's marker.
+
+  task automatic windows_off_hold(input int reads, input real spacing_ns, input bit bias_too, input string what,
+                                  output logic [31:0] held_p);
+    logic [31:0] value;
+    logic [31:0] held_bias;
+    logic [31:0] last_bias;
+    int changes;
+    int moves;
+    string seen;
+    reg_read(REG_LOCKIN_P, held_p);
+    reg_read(REG_BIAS, held_bias);
+    last_bias = held_bias;
+    changes = 0;
+    moves = 0;
+    seen = $sformatf("%0d", sext16(held_bias));
+    for (int k = 0; k < reads; k++) begin
+      #(spacing_ns);
+      reg_read(REG_LOCKIN_P, value);
+      if (value != held_p)
+        changes++;
+      held_p = value;
+      reg_read(REG_BIAS, value);
+      if (value != last_bias)
+        moves++;
+      last_bias = value;
+      seen = {seen, $sformatf(", %0d", sext16(value))};
+    end
+    check(changes == 0, $sformatf("windows_off: LOCKIN_P changed %0d times in %0.0f us after %s", changes,
+                                  reads * spacing_ns / 1000.0, what));
+    if (bias_too)
+      check(moves == 0, $sformatf("windows_off: BIAS read %s after %s", seen, what));
+    $display("%t windows_off: after %s LOCKIN_P %0d changed %0d times, BIAS %s", $realtime, what, held_p, changes, seen);
+  endtask
+
+  task automatic test_windows_off();
+    logic [31:0] held_p;
+    logic [31:0] value;
+    realtime light;
+
+    boot();
+
+    // identity table over the shape's codes, a random shape in the head and tail of bank 0
+    for (int j = 56; j < 72; j++)
+      write_table(j, j * 128, 128);
+    for (int w = 0; w < 512; w = (w == 15) ? 496 : w + 1)
+      write_bank_word(0, w, $urandom_range(56 * 128, 72 * 128 - 1), $urandom_range(56 * 128, 72 * 128 - 1));
+    write_idle(8000);
+    write_pilot(16, 100);
+    reg_write(REG_BIAS_LOOP, 4 << 8);
+    reg_write(REG_SETPOINT_IDLE, 0);
+    write_control(control_word(1'b1, 0, 1'b0, 1'b0, 1'b0));
+    env_shot_bank = 0;
+    set_one_bias(0);
+    set_one_set(active_set);
+    plant_noise = 2;
+    rx_restart();
+
+    // N = 0 in an idle window
+    fire_trigger(1'b1);
+    #(20000.0);
+    reg_write(REG_BIAS_LOOP, 0);
+    windows_off_hold(6, 60000.0, 1'b0, "N = 0", held_p);
+
+    // N back: nothing before the next shot, then windows on its grid
+    reg_write(REG_BIAS_LOOP, 4 << 8);
+    #(30000.0);
+    expect_read(REG_LOCKIN_P, held_p, 32'hFFFF_FFFF, "windows_off: LOCKIN_P 30 us after N is back, before a shot");
+    fire_trigger(1'b1);
+    wait_quiet(20000.0, "windows_off shot");
+    light = shot_light("windows_off shot");
+    #(2000.0);
+    reg_write(REG_BIAS_LOOP, 0);
+    #(1000.0);
+    expect_lockin_window(16, 4, 0, light, 1'b0, "windows_off: window after N is back");
+    reg_read(REG_LOCKIN_P, value);
+    check(value != held_p, "windows_off: LOCKIN_P unchanged by the shot after N is back");
+
+    // H = 0 with the loop on, in an idle window
+    reg_write(REG_BIAS_LOOP, 4 << 8);
+    fire_trigger(1'b1);
+    wait_quiet(20000.0, "windows_off shot with the loop on");
+    write_control(control_word(1'b1, 0, 1'b0, 1'b1, 1'b0));
+    #(3000.0);
+    write_pilot(0, 100);
+    windows_off_hold(6, 60000.0, 1'b1, "H = 0", held_p);
+    expect_sticky(7'h00, "windows_off");
+    rx_expect_clean("windows_off");
+    rx_off();
+    plant_noise = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3736,6 +3828,7 @@ module dunstable_tb;
       "bias": test_bias();
       "lockin_repeat": test_lockin_repeat();
       "bank_write": test_bank_write();
+      "windows_off": test_windows_off();
       "lanes": test_lanes();
       "test_mode": test_scan_mode();
       "first_shot": test_first_shot();
