@@ -404,7 +404,7 @@ released specification, checks and ECO scripts, before the change was made. Unit
 Release 1.5 review
 ==================
 
-Release 1.5 repairs four faults of release 1.4 and is laid out anew from the whole RTL
+Release 1.5 repairs faults of release 1.4 and is laid out anew from the whole RTL
 (*Dunstable-MDL specification*, section Release 1.5: lock-in tied to the light). The cases below
 were found in those faults, in the width review that they called for, and while the repair was
 planned and laid out. The ECO reviews above name the ECO levels' make targets, which run at commit
@@ -493,3 +493,16 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - Fixed. Each ``mon_d`` bit passes one delay cell in its pad's fence, which moves the sampling
        point towards the middle of the ADC's window (``flow/adc_delay.tcl``).
      - sign-off slack; ``t_MSU`` and ``t_MH`` in the data sheet
+   * - G10
+     - Writing N = 0 or H = 0 did not stop the idle windows. An idle window that ends starts the next
+       one without looking at ``windows_on_q``, and nothing cut the window under way. With N = 0 a
+       window counted 256 periods (``bias_periods - 1`` wraps), with H = 0 every sample took the
+       negative sign in periods of 512 samples, so LOCKIN kept changing and, with ``bias_en``, each
+       window moved BIAS by -64 (g = 0, set point 0) until it clamped.
+     - serious
+     - Fixed. A cleared ``windows_on_q`` aborts the window as a MON_CLK reset does, so the window
+       under way is discarded and none starts before the first marker after N and H are both
+       non-zero.
+     - unit runs ``bias_windows_off`` and ``bias_windows_off_break`` on a copy without the abort;
+       chip bench ``+test=windows_off`` (LOCKIN_P and BIAS read for 360 us after each write, fails
+       on the RTL before the repair)

@@ -232,9 +232,12 @@ every shot, to within one sample. Windows are placed on this index:
 * Idle windows follow back to back from t = 1024 + W, 2HN samples each, until the next marker. A
   window cut by a marker is discarded. They all keep the SETPOINT_IDLE value that the first of them
   took when it started, so a new idle set point reaches the idle windows from the next shot on.
-* No window starts before the first marker after a reset, or while N = 0 or H = 0. A window under
-  way when N or H is written is not stopped: it runs on with the new values, which can keep it
-  open until the next marker (N = 0, for example, counts as 256 periods).
+* No window runs before the first marker after a reset, or while N = 0 or H = 0. A window under
+  way when either is written 0 is discarded, as a window cut by a marker is, so LOCKIN, the
+  integrator and ``dark_window`` are left as they were. Windows start again from the first marker
+  after both are non-zero.
+* A window under way when N or H is written to another non-zero value runs on with the new values,
+  which can keep it open until the next marker.
 
 Within a window, with j the sample index in the window (0 .. 2HN - 1) and m the 12-bit sample::
 
@@ -523,7 +526,7 @@ ties and its repair, and the eight groups take 1,277 um2 (52.4900%).
 Release 1.5: lock-in tied to the light
 --------------------------------------
 
-Release 1.5 is release 1.4's RTL with four repairs and REVISION 2, laid out anew from synthesis on
+Release 1.5 is release 1.4's RTL with the repairs below and REVISION 2, laid out anew from synthesis on
 release 1.2's floorplan, so the core, keep-out, macros, grid and pad ring stand where they did. The
 flow places the revision tie pairs and the eight spare groups as ECO 2 did, after the clock trees.
 A cone ECO on release 1.4's database had no room: ECO 2 left 274 um2 under the utilization band,
@@ -547,6 +550,9 @@ and the repairs would have copied about 550 gates (a count of the netlists' cone
 * The shot window's fit W + 2HN <= 1024 is tested without wrap. Release 1.4 also placed one for
   W >= 1022 with H = N = 255.
 * STATUS[18:17] keeps the last shot's bank over the datapath, DCO and MON_CLK resets.
+* Writing N = 0 or H = 0 stops the lock-in windows at once (section Bias tracking). Release 1.4
+  let the window under way run on, and the idle windows after it, as windows of 256 periods with
+  N = 0 or of 512-sample periods with H = 0.
 
 Memories
 ========

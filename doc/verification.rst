@@ -427,7 +427,8 @@ below belong to the ECO levels, which run at commit 2b23457.
        reset, each check seen failing on a planted fault)
 
 The spread runs and ``light_resets`` are chained so that the bench keeps to twelve runs:
-``+test=spread,light_resets``, ``+test=commit,test_mode`` and ``+test=bias,bank_write,lockin_repeat``.
+``+test=spread,light_resets``, ``+test=commit,test_mode`` and
+``+test=bias,bank_write,lockin_repeat,windows_off``.
 
 ECO 2
 =====
@@ -471,7 +472,7 @@ repair taken out (``eco/units3.mk``).
 
    * - Run
      - What it checks
-   * - ``+test=lockin_repeat`` (run ``bias,bank_write,lockin_repeat``)
+   * - ``+test=lockin_repeat`` (run ``bias,bank_write,lockin_repeat,windows_off``)
      - Loop open, dither on, an identity table and a flat shape at the idle level, PILOT H = 32 and
        A = 2,000, N = 4, W = 200, g = 0, behind a raised-sine modulator at quadrature (V_pi = 512
        codes, one pole at 0.3 a sample, 213 ns from the lane pads to the ADC). Twelve shots on
@@ -497,6 +498,24 @@ repair taken out (``eco/units3.mk``).
    * - ``bias_shot_fit``, ``bias_shot_fit_break``
      - The first window's place and kind for W + 2HN near 1,024 and at 131,072 (W = 1,022 and
        1,023 with H = N = 255).
+   * - ``+test=windows_off`` (run ``bias,bank_write,lockin_repeat,windows_off``)
+     - Identity table, a random shape in the head and tail of bank 0, PILOT H = 16 and A = 100,
+       N = 4, W = 0, g = 0, SETPOINT_IDLE = 0, CONTROL = 0x01 and a little monitor noise. One
+       shot, and 20 us later N = 0 during the idle windows. LOCKIN_P, read every 60 us for 360 us,
+       must not change, nor in the 30 us after N = 4 is written back. The next shot's windows must
+       lie on its own grid. A shot with CONTROL = 0x11 follows, then H = 0 during an idle window,
+       and LOCKIN_P and BIAS must hold over 360 us. Without the repair LOCKIN_P changes 4 times
+       after N = 0 and 6 times after H = 0, with BIAS reading -1, -190, -382, -638, -830, -1,022
+       and -1,214.
+   * - ``bias_windows_off``, ``bias_windows_off_break``
+     - H = 16, N = 4, W = 0, bias on. N = 0, and in a second case H = 0, written 50 samples into an
+       idle window and held for 9,000 samples with a marker near the end. No window may finish,
+       load LOCKIN, step the integrator, set ``dark_window`` or start while either is 0, none in
+       the 1,500 samples after both are non-zero again, and the next marker must start the shot
+       window at t = 0. N from 4 to 6 and H from 16 to 24 within a window must let it run on with
+       the new length. The copy without the abort finishes 1 window of 8,192 samples with N = 0
+       (P 16,383,998) and 4 of 2,048 with H = 0 (I = -P, BIAS 12 to -241), and starts an idle
+       window from the marker seen while N or H was 0.
    * - ``lms_rounding``, ``lms_rounding_6``, ``lms_rounding_break``
      - Passes at mu 12 to 15 whose sums have fractions above, at and below one half at the shift,
        of both signs, at 8 and 6 taps, against the specification's update.

@@ -298,10 +298,6 @@ Open in release 1.5:
 - The release run and the misses above (lane window, DCO skew, MON_CLK falling-edge skew, one
   antenna violation, and the scan-shift hold at `tx_shift[7]` that the clone's sign-off found).
   `signoff/pending` lists none of them, since no release run has judged them.
-- Writing N or H during a window does not stop it: the window runs on with the new values, and an N
-  below the periods already counted keeps it open until the next marker (N = 0 counts as 256
-  periods). The specification states this as built; the RTL was not changed, since no issue asks
-  for it.
 - The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
   the monitor unit bench's MON_CLK release step, not by the chip bench.
 - `+test=lockin_repeat` finds release 1.4's fault statistically: it failed on every one of 96 seeds
