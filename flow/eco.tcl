@@ -125,7 +125,7 @@ foreach name [lsort [dict keys $hold_cells]] {
 puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup paths swapped"
 
 # Repairs
-# A hold pass (ECO_MODE hold) mends only hold. Its buffers stand at the endpoints, while the
+# A hold pass (ECO_MODE hold) mends hold and sizes for setup. Its buffers stand at the endpoints, while the
 # fanout buffers of repair_design, timed on wire loads until they are routed, took a later
 # pass's setup from +0.058 to -0.288 ns at slow on release 1.5's first run.
 if {$mode eq "full"} {
@@ -255,6 +255,12 @@ if {$mode eq "full"} {
     summary "long nets buffered"
 
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+} elseif {$mode eq "hold"} {
+    # Setup by sizing alone, ahead of the hold repair: the second pass's hold buffers and the
+    # rerouting of their neighbours left a CSR read path at 0.000 ns and the hold pass at -0.027
+    # ns (release 1.5). New buffers stay out, since their wire-load estimate broke setup once.
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $::env(SHIFT_ECO_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}] \
     -max_buffer_percent 2
