@@ -350,7 +350,7 @@ if __name__ == "__main__":
     elif len(sys.argv) in (5, 6, 7) and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
     elif len(sys.argv) in (4, 5) and sys.argv[1] == "verify":
-        verify(sys.argv[2], sys.argv[3])
+        verify(*sys.argv[2:])
     elif len(sys.argv) in (4, 5) and sys.argv[1] == "worst":
         worst(*sys.argv[2:])
     else:
