@@ -8,21 +8,16 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-Release 1.5 (REVISION 2) is a new layout of the whole RTL on the same floorplan, with the lock-in
-tied to the light and three repairs (*Dunstable-MDL specification*, section Release 1.5: lock-in tied
-to the light). It is not signed off yet (README), so until its release run passes, chip assembly
-takes release 1.4's database, which ``make signoff`` builds at commit 2b23457. The rest of these
-notes are of release 1.4.
-
-The delivered database is release 1.4's: release 1.2 with ECO 1, which ties the monitor record to
-the light (*Dunstable-MDL specification*, section ECO 1: record tied to the light), and ECO 2, which
-adds the REVISION register and the spare cells (section ECO 2: revision register and spare cells).
-Unless a figure names another run, it comes from the release 1.4 run, ``make signoff`` in a clean
-clone of commit 7f49392 (run record *Release 1.4*), on the ECO 2 database
-``build/eco2/eco2_final.odb``. All three levels, ``dunstable``, ``dunstable_eco1`` and
-``dunstable_eco2``, are signed off (SIGNOFF PASS), and what stays open is listed at the end. Both
-ECOs hold every port, pin and earlier cell where it was, so the pad ring, the floorplan and the
-keep-out below are release 1.2's.
+The delivered database is release 1.5's (REVISION 2), ``build/flow/6_final.odb`` with its GDS
+``build/flow/6_final.gds``. It comes from the release 1.5 run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit c29c825, fast-forwarded to commit d441592 (a
+fix of the lane trim script) before its trim stage (run record *Release 1.5*). Every measured
+figure below is from that run unless it names another. Its sign-off of ``dunstable`` ends in
+[[FIG: verdict and number of checks, sign-off report]],
+and what stays open is listed at the end. Release 1.5 is laid out on release 1.2's floorplan, so
+the die, the pad ring, the core, the keep-out, the macros and the power grid stand where they stood
+in releases 1.2 to 1.4, and the sizes and positions below that the floorplan fixes hold for all of
+them.
 
 Pad ring
 ========
@@ -73,30 +68,34 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off reads a static IR drop of 0.061% of VDD on the VDD rail and 0.087% on the VSS rail, against
-3% allowed, and a power of 66.9 mW at typical in the sustained workload. Each lane draws about 6 mA
-from IOVDD on average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few
-nanoseconds after an edge when all 13 outputs switch together (estimate), so the board should
-decouple IOVDD next to the east and north sides.
+Sign-off reads a static IR drop of
+[[FIG: VDD static IR drop in % of VDD, sign-off report ir]]
+on the VDD rail and
+[[FIG: VSS static IR drop in % of VDD, sign-off report ir]]
+on the VSS rail, against 3% allowed, and a power of
+[[FIG: power at typical in mW, sign-off report power_mw]]
+at typical in the sustained workload. Each lane draws about 6 mA from IOVDD on average into 5 pF
+when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
+all 13 outputs switch together (estimate), so the board should decouple IOVDD next to the east and
+north sides.
 
 Keep-out for the process monitor and temperature sensor
 =======================================================
 
 A square at the southwest corner of the core, a fifth of the core width on a side and snapped to
-whole rows, is kept for the process monitor and the temperature sensor. In the release database it
-runs from (238.08, 238.14) to (578.28, 578.34) um in die coordinates, 340.20 um on a side. The
-final stage writes this box beside the database (``6_final.keepout``) each time the chip is built,
-because the outline is drawn again from each synthesis.
+whole rows, is kept for the process monitor and the temperature sensor. It runs from
+(238.08, 238.14) to (578.28, 578.34) um in die coordinates, 340.20 um on a side. The final stage
+writes this box beside the database (``6_final.keepout``) each time the chip is built.
 
 The box holds no cells, no signal or clock wiring and no fill on Metal1 to Metal5, and no front-end
 fill on Activ or GatPoly. The hand-off LEF leaves it free of obstructions on those layers. Only the
-core grid passes over it: in the release database, VDD straps on TopMetal1 at x = 289.48, 365.08,
-440.68 and 516.28 um and on TopMetal2 at y = 289.54, 365.14, 440.74 and 516.34 um, VSS straps on
-TopMetal1 at x = 251.68, 327.28, 402.88, 478.48 and 554.08 um and on TopMetal2 at y = 251.74,
-327.34, 402.94, 478.54 and 554.14 um (strap centres, each strap 4 um wide), with TopVia2 where
-straps of one supply cross. The sensors take VDD and VSS from these straps through via stacks of
-their own. The IR-drop figure above does not include the sensors' current, and the drop they add on
-those straps is theirs to check.
+core grid passes over it: VDD straps on TopMetal1 at x = 289.48, 365.08, 440.68 and 516.28 um and
+on TopMetal2 at y = 289.54, 365.14, 440.74 and 516.34 um, VSS straps on TopMetal1 at x = 251.68,
+327.28, 402.88, 478.48 and 554.08 um and on TopMetal2 at y = 251.74, 327.34, 402.94, 478.54 and
+554.14 um (strap centres, each strap 4 um wide), with TopVia2 where straps of one supply cross. The
+sensors take VDD and VSS from these straps through via stacks of their own. The IR-drop figures
+above do not include the sensors' current, and the drop they add on those straps is theirs to
+check.
 
 The sensors' signals must reach pads outside the core, through the space of about 75 um between
 the core and the pad ring (the core ring takes 34 um of it) or through extra pads. The nearest core
@@ -106,9 +105,9 @@ Clocks
 ======
 
 Every clock enters through an ``sg13g2_IOPadIn``, and DCO, MON_CLK and SCK then pass the test clock
-muxes that select ``core_clk`` in ``test_mode``. On the delivered database, with its own
-extraction at the slow corner (``make -C eco -f eco2.mk clock-report`` on ``eco2_final``), the
-insertion delay from each pad is:
+muxes that select ``core_clk`` in ``test_mode``. On the delivered database, with the flow's
+extraction at the slow corner that sign-off also reads (``make -C flow clock-report`` on
+``6_final``, which ``make signoff`` runs), the insertion delay from each pad is:
 
 .. list-table::
    :header-rows: 1
@@ -121,27 +120,27 @@ insertion delay from each pad is:
      - Limits (ns)
    * - CORE_CLK
      - ``core_clk``
-     - 4,529
-     - 2.447 to 2.967
-     - 0.520
+     - [[FIG: CORE_CLK sinks at slow, own clock report clock_report_slow]]
+     - [[FIG: CORE_CLK insertion min to max at slow, own clock report clock_report_slow]]
+     - [[FIG: CORE_CLK skew at slow, own clock report clock_report_slow]]
      - 3.5, 0.6
    * - DCO
      - ``dco``
-     - 61 / 3
-     - 1.903 to 2.887
-     - 0.481 / 0.107
+     - [[FIG: DCO sinks rise / fall at slow, own clock report clock_report_slow]]
+     - [[FIG: DCO insertion min to max over both edges at slow, own clock report clock_report_slow]]
+     - [[FIG: DCO skew rise / fall at slow, own clock report clock_report_slow]]
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
-     - 307 / 14
-     - 2.364 to 2.809
-     - 0.445 / 0.038
+     - [[FIG: MON_CLK sinks rise / fall at slow, own clock report clock_report_slow]]
+     - [[FIG: MON_CLK insertion min to max over both edges at slow, own clock report clock_report_slow]]
+     - [[FIG: MON_CLK skew rise / fall at slow, own clock report clock_report_slow]]
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
-     - 148 / 1
-     - 2.107 to 2.895
-     - 0.299 / 0
+     - [[FIG: SCK sinks rise / fall at slow, own clock report clock_report_slow]]
+     - [[FIG: SCK insertion min to max over both edges at slow, own clock report clock_report_slow]]
+     - [[FIG: SCK skew rise / fall at slow, own clock report clock_report_slow]]
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -189,8 +188,7 @@ Monitor ADC
    The ADC's valid window of 2.5 ns on each side of every ``mon_clk`` edge holds at the chip's
    pads, so it must include the board's skew between ``mon_clk`` and ``mon_d``. The pads are on
    the south side with ``mon_clk`` in the middle of the data. The board may add no more skew than
-   the margin of t\ :sub:`MH` in the data sheet at the slow corner, the smallest of the monitor
-   margins.
+   the smallest of the monitor margins in the data sheet at the slow corner.
 
 SPI
    Mode 0 at up to 20 MHz. MISO is always driven, also while ``spi_cs_n`` is high, so on a shared
@@ -227,13 +225,15 @@ Scan
      - 0
      - as ``shift``, one or more ``core_clk`` pulses
 
-There are four chains, ``scan_in[k]`` to ``scan_out[k]``, with 1,264, 1,250, 1,272 and 1,251 flops
-in placement order (1,245 each in release 1.2, before ECO 1 added 57 registers to their runs).
-Falling-edge registers stand in runs of their own, and ten lockup latches join the clock trees.
-The chains do not invert. In ``test_mode`` the CSR domain resets and the chip-select clear are
-masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
-flop through the chains and ``rst_n`` alone. Clock gates are held open by ``scan_en``. The SRAM
-macros are outside the chains and are tested over SPI. The chains exist only in the stitched
+There are four chains, ``scan_in[k]`` to ``scan_out[k]``, with
+[[FIG: flops of chains 0 to 3, own scan check chains]]
+flops in placement order. Falling-edge registers stand in runs of their own, and
+[[FIG: lockup latches of the four chains, own scan check chains]]
+lockup latches join the clock trees. The chains do not invert. The eight spare flops stand outside
+the chains with their inputs tied. In ``test_mode`` the CSR domain resets and the chip-select clear
+are masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
+chain flop through the chains and ``rst_n`` alone. Clock gates are held open by ``scan_en``. The
+SRAM macros are outside the chains and are tested over SPI. The chains exist only in the stitched
 netlist of the hand-off, and the RTL ties ``scan_out`` to 0.
 
 The tester shifts as the shift constraints assume:
@@ -242,28 +242,35 @@ The tester shifts as the shift constraints assume:
   and ``mon_d`` low, held still for the whole shift;
 * ``core_clk`` at 40 ns (25 MHz);
 * ``scan_in[3:0]`` driven between 5 and 10 ns after each rising ``core_clk`` edge, since a chain's
-  first register may stand across the die behind 3 ns of tree;
+  first register may stand across the die behind the whole clock tree;
 * ``scan_out[3:0]`` strobed 5 ns before the next rising edge, 35 ns after the last.
 
-A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after 1,263, 1,250, 1,271 and 1,250 cycles. Each
-chain but chain 1 is one cycle shorter than its flop count, because a falling-edge register in it
-captures half a cycle early. The hand-off lists every chain element by element (see Hand-off). The data sheet
-gives the chip's margins on this protocol.
+A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after
+[[FIG: latency of chains 0 to 3 in cycles, own scan check chains]]
+cycles. A chain's latency can be one cycle shorter than its flop count, because a falling-edge
+register in it captures half a cycle early. The hand-off lists every chain element by element (see
+Hand-off). The data sheet gives the chip's margins on this protocol.
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 is release 1.3 with ECO 2, which adds the REVISION register and eight groups of spare
-cells (*Dunstable-MDL specification*, section ECO 2: revision register and spare cells). It replaces
-release 1.3 at chip assembly, and no release 1.3 die is made: release 1.2 and release 1.3 both read
-0 at REVISION, and a host cannot tell which calibration of the capture delay applies. ECO 2 holds
-every port, pin and ECO 1 cell where it was, so the pad ring, the floorplan and the keep-out above
-stay as they are.
+Release 1.5 carries the repairs of *Dunstable-MDL specification*, section Release 1.5: lock-in tied
+to the light, and is laid out anew from synthesis, so the timing at the pads is that of its own data
+sheet. Its ports, pads and pad positions are those of release 1.4.
 
-The table below is written from the ECO 2 database by ``eco/spare_table.py`` (``make views-docs``).
-Its first line names the run. The check fails if a group's input is not tied by a tie cell of its
-own group, if an output drives anything, or if the DCO group stands nearer than 60 um to the DCO
-tree or a lane spine.
+Host software tells the two apart by REVISION, which reads 1 on release 1.4 and 2 on release 1.5.
+The lock-in's t = 0 now follows the light of shot sample 0, so a host calibrated on release 1.4
+must measure the window offset W and then the set points again (*Dunstable-MDL ports and
+registers*, section Registers). C and D keep their calibration.
+
+The flow places the revision tie pairs and eight groups of spare cells after the clock trees, in
+stage ``4_4_spares``. *Dunstable-MDL specification*, section ECO 2: revision register and spare
+cells, gives their contents. The table below is written from the release database by
+``eco/spare_table.py`` (``make views-docs``). Its first line names the run. The check fails if a
+group's input is not tied by a tie cell of its own group, if an output drives anything, or if the
+DCO group stands nearer than 60 um to the DCO tree or a lane spine. Every group stands
+[[FIG: least DCO tree clearance of the eight groups in um, spare table]]
+or more from the DCO tree.
 
 .. include:: spare_cells.rst
 
@@ -271,32 +278,30 @@ Metal-only changes
 ==================
 
 A fix after first silicon takes spare cells and changes only metal and via layers, so the base
-layers of release 1.4 stay as they are.
+layers of release 1.5 stay as they are.
 
-* Make the change as a script on the ECO 2 database, as ECO 1 and ECO 2 are made: reconnect the
+* Make the change as a script on release 1.5's database, ``build/flow/6_final.odb``: reconnect the
   spare cells' inputs and outputs, reroute only the changed nets, and redo fill and extraction.
-* Step REVISION by one in the same change. Each bit's pair stands in ``u_core.u_csr.gen_revision[k]``,
-  and a bit is changed by moving the bit's Metal1 connection from one tie cell of the pair to the
-  other.
-* Give its sign-off configuration ``[frozen] keep = ["base_layers"]`` with ``start`` at the ECO 2
-  database, on top of the ports, pins, pin order, outline and placement, so that the check proves
-  that no base layer changed.
+* Step REVISION from 2 to 3 in the same change. Each bit's pair stands in
+  ``u_core.u_csr.gen_revision[k]``, and a bit is changed by moving the bit's Metal1 connection from
+  one tie cell of the pair to the other.
+* Give its sign-off configuration ``[frozen] keep = ["base_layers"]`` with ``start`` at the release
+  1.5 database, on top of the ports, pins, pin order, outline and placement, so that the check
+  proves that no base layer changed.
 * After a fix that uses a DCO or MON_CLK spare flop, read the tree's skew again with the clock
-  report on the new extraction before accepting it. DCO skew had 6 ps of room on the ECO 1
-  database and 19 ps on the ECO 2 database, and a new leaf on its tree can take it.
+  report on the new extraction before accepting it. A new leaf on the DCO tree can take the room
+  that its skew has left (section Open limitations).
 
 Hand-off
 ========
 
-``make views`` builds the hand-off views into ``build/views``. At commit 2b23457 it takes release
-1.4's ECO 2 database in ``build/eco2``, with ECO 1's crossing bound added to the functional
-constraints, and ``make views-release-1.3`` and ``make views-release-1.2`` write the earlier
-releases' views into ``build/views_1_3`` and ``build/views_1_2``. At later commits it takes release
-1.5's database in ``build/flow``. It fails at once if the database or its GDS is missing, fails if
-any step fails or leaves an empty file, and takes about two minutes. ``make views-docs`` measures
-the data sheet and writes the pinout above and the spare-cell table from the same database, into
-the generated files that this document and *Dunstable-MDL ports and registers* include.
-``VIEWS_RUN`` names the run in their first lines.
+``make views`` builds the hand-off views of release 1.5's database, ``build/flow/6_final.odb``
+with its GDS, into ``build/views``. It fails at once if the database or its GDS is missing, fails
+if any step fails or leaves an empty file, and takes about two minutes. ``make views-docs``
+measures the data sheet and writes the pinout above and the spare-cell table from the same
+database, into the generated files that this document and *Dunstable-MDL ports and registers*
+include. ``VIEWS_RUN`` names the run in their first lines. The views of releases 1.2 to 1.4 are
+built at commit 2b23457.
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +325,13 @@ the generated files that this document and *Dunstable-MDL ports and registers* i
      - an interface timing model in ``func`` at each corner, each written in a session of its own
        on that corner's parasitics; the lane clocks appear as outputs timed from ``dco``. The
        model is written without the board drivers of the constraints (the strong buffer on every
-       input), since the model generator counts an input's driving cell into every arc from it:
-       the board's own driver is the user's to add. On release 1.3's database that driver had
-       put 50 to 95 ps into the fast model's clock-tree arcs (``core_clk`` minimum rise 0.955
-       against 0.905 ns), which would read hold at the board's receivers better than it is
+       input), because the model generator counts an input's driving cell into every arc from it
+       and would read hold at the board's receivers better than it is. The board's own driver is
+       the user's to add
    * - netlist
      - ``dunstable.v``, ``dunstable_lvs.v``
-     - the routed netlist with pad cells, SRAM macros, scan chains, lockup latches and hold
-       buffers, and the same with supply connections for LVS
+     - the routed netlist with pad cells, SRAM macros, scan chains, lockup latches, hold buffers
+       and spare groups, and the same with supply connections for LVS
    * - SPEF
      - ``dunstable_slow.spef``, ``_typ``, ``_fast``
      - the routed wiring extracted by OpenROAD with the platform's rules; those rules hold one RC
@@ -350,19 +354,25 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.4 is signed off. These points remain outside the sign-off:
+These points remain outside the sign-off:
 
-* **LMS alignment.** With ECO 1 the record's start spreads over the longer MON_CLK half-cycle
-  (9.6 ns measured at 50% duty, 10.6 ns at 45/55), and up to half a sample of misalignment can
-  remain after the host calibrates C and D again. For shapes with content up to the Nyquist rate
-  the reference model estimates that this residual can keep the LMS from converging
-  (*Dunstable-MDL specification*, section ECO 1: record tied to the light). The host should
-  low-pass its target shapes and check LMS_ERROR after calibration.
+* **LMS alignment.** The record's start spreads over the longer MON_CLK half-cycle (on the chip
+  bench
+  [[FIG: light-to-record spread at 50% duty in ns, sign-off report bench_light_spread_ns]]
+  at 50% duty and
+  [[FIG: light-to-record spread at 45/55 duty in ns, sign-off report bench_light_spread_duty45_ns]]
+  at 45/55), and up to half a sample of misalignment can remain after the host calibrates C and
+  D. For shapes with content up to the Nyquist rate the
+  reference model estimates that this residual can keep the LMS from converging (*Dunstable-MDL
+  specification*, section ECO 1: record tied to the light). The host should low-pass its target
+  shapes and check LMS_ERROR after calibration.
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps 19 ps of its 0.5 ns skew limit at slow on the release 1.4
-  database (section Clocks). It kept 6 ps on release 1.3's (0.494 ns), after the light toggle joined
-  a DCO leaf, and 19 ps in release 1.2; no DCO tree cell or net changed in ECO 2, so the difference
-  lies in the extraction of the tree's neighbours. Its early end is the scan chains' lockup latches
-  on the lane spines (run record *Sixth pass*).
+* **DCO skew.** DCO's tree keeps
+  [[FIG: 0.5 ns less DCO skew at slow in ps, worse edge, own clock report clock_report_slow]]
+  of its 0.5 ns skew limit at slow (section Clocks), from
+  [[FIG: DCO earliest sink at slow, own clock report clock_sinks_slow]]
+  to
+  [[FIG: DCO latest sink at slow, own clock report clock_sinks_slow]].
+  A fix that adds a leaf to the DCO tree must read it again.
