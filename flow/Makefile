@@ -8,7 +8,7 @@ LOGS = $(BUILD)/logs
 export KIT BUILD FLOW ROOT THREADS FIR_TAPS CLOCK_PERIOD_PS DONT_USE UTILIZATION GROWTH KEEPOUT_RATIO \
        MACRO_HALO EDGE_STRIP CORE_SIDE PAD_GAP RING_SPACE SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH PLACE_DENSITY SIGNAL_LAYERS \
        PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER PAD_SPREAD_NS \
-       CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+       CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_BUFFER \
        CLOCK_LIMITS SETUP_MARGIN HOLD_MARGIN TEST_MODE_BUFFER CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS \
        LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER ECO_MEMORY_SLEW_NS \
        TRACK_PITCH_X TRACK_PITCH_Y GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ROUTE_THREADS FILL_CELLS \
@@ -60,7 +60,7 @@ SETTINGS_macros    = MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
 SETTINGS_regions   = PORT_FENCE_WIDTH PORT_FENCE_ROWS PAD_DRIVER MACRO_HALO EDGE_STRIP KEEPOUT_RATIO
 SETTINGS_place     = PLACE_DENSITY SIGNAL_LAYERS REPAIR_DONT_USE
 SETTINGS_stitch    = SCAN_CHAINS SCAN_FLOP LOCKUP_LATCH
-SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_BUFFER \
                      CTS_BALANCE_BUFFER CTS_BALANCE_STEP CTS_SRAM_EARLY LANE_TAP_BUFFER LANE_PAIR_UM LANE_LAUNCH_BUFFERS LOCKUP_LATCH SIGNAL_LAYERS \
                      LANE_WIDE_TAP_BUFFER LANE_WIDE_PAIR_UM LANE_FAR_TAP_UM LANE_CLOCK_TAP_BUFFER
 SETTINGS_repair    = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_UM TEST_MODE_BUFFER SIGNAL_LAYERS REPAIR_DONT_USE \

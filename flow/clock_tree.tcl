@@ -52,7 +52,12 @@ repair_clock_inverters
 # sinks. Test mode is held off, so each clock mux starts the tree of its own domain, and
 # the builder balances the gated branches against the free ones level by level. No
 # non-default rule is applied, because repair_timing later stops on one (ODB-0445).
-clock_tree_synthesis \
+# CTS_LEAF_BUFFER, where set, drives the leaf clusters in place of the builder's own choice
+set leaf_buffer {}
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+    set leaf_buffer [list -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
+}
+clock_tree_synthesis {*}$leaf_buffer \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \

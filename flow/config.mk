@@ -62,6 +62,9 @@ CTS_BUFFERS          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE  = 100
+# Leaf cluster buffer; empty leaves the choice to the builder, which takes sg13g2_buf_16 for
+# every leaf (787 of them, 35,698 um2, on release 1.5)
+CTS_LEAF_BUFFER     ?=
 # SRAM and clock-gate branches are brought to the registers' arrival by chains of this
 # buffer, one for about each step of delay at the slow corner.
 CTS_BALANCE_BUFFER   = sg13g2_buf_2
