@@ -125,6 +125,53 @@ foreach name [lsort [dict keys $hold_cells]] {
 puts "eco: $removed_hold of [dict size $hold_cells] hold cells on failing setup paths swapped"
 
 # Repairs
+# A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at
+# the pins themselves, a hundred of them crowded the channels under the memories, and the
+# incremental global route and the next antenna round stopped on congestion (GRT-0232,
+# DRT-0352, two trials).
+proc buffer_location {iterm} {
+    set box [$iterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set macro [$inst getBBox]
+        set step [expr {($::env(MACRO_HALO) + 10) * 1000}]
+        if {$y - [$macro yMin] < [$macro yMax] - $y} {
+            set y [expr {[$macro yMin] - $step}]
+        } else {
+            set y [expr {[$macro yMax] + $step}]
+        }
+    }
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+# Memory inputs have a slew limit of their own, 0.595 ns at slow. An address pin at the end
+# of a long net saw 0.80 ns at sign-off; it gets a buffer of its own near it.
+# Every functional pass runs it: a wave memory's A_WEN reached 0.69 ns once the second pass's
+# neighbours were routed, after that pass had read it under the bound (release 1.5).
+proc buffer_memory_inputs {} {
+    global driven
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1 || [get_property $pin slew_max] <= $::env(ECO_MEMORY_SLEW_NS)} {
+                continue
+            }
+            incr driven
+            insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin -location [buffer_location $iterm] \
+                -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+        }
+    }
+}
+
 # A hold pass (ECO_MODE hold) mends hold and sizes for setup. Its buffers stand at the endpoints, while the
 # fanout buffers of repair_design, timed on wire loads until they are routed, took a later
 # pass's setup from +0.058 to -0.288 ns at slow on release 1.5's first run.
@@ -138,26 +185,6 @@ if {$mode eq "full"} {
     # gets a strong buffer beside it, which takes the whole wire. The slew bound sits well under
     # the Liberty limit, and every memory output that reaches further than a buffer step away
     # is buffered.
-    # A buffer for a memory pin stands just outside the macro's halo, off the pin row. Placed at
-    # the pins themselves, a hundred of them crowded the channels under the memories, and the
-    # incremental global route and the next antenna round stopped on congestion (GRT-0232,
-    # DRT-0352, two trials).
-    proc buffer_location {iterm} {
-        set box [$iterm getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            set macro [$inst getBBox]
-            set step [expr {($::env(MACRO_HALO) + 10) * 1000}]
-            if {$y - [$macro yMin] < [$macro yMax] - $y} {
-                set y [expr {[$macro yMin] - $step}]
-            } else {
-                set y [expr {[$macro yMax] + $step}]
-            }
-        }
-        return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    }
     proc buffer_driver {iterm} {
         upvar driven driven
         set net [$iterm getNet]
@@ -203,26 +230,7 @@ if {$mode eq "full"} {
             }
         }
     }
-    # Memory inputs have a slew limit of their own, 0.595 ns at slow. An address pin at the end
-    # of a long net saw 0.80 ns at sign-off; it gets a buffer of its own near it.
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-                continue
-            }
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {[llength $pin] != 1 || [get_property $pin slew_max] <= $::env(ECO_MEMORY_SLEW_NS)} {
-                continue
-            }
-            incr driven
-            insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pin -location [buffer_location $iterm] \
-                -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
-        }
-    }
+    buffer_memory_inputs
     # Drivers on the paths that miss setup at slow
     # A gate that drives a long routed wire on a failing path gets the buffer too, under the
     # general bound: an sg13g2_nand2_2 behind the monitor memory's read data drove 230 fF at
@@ -256,6 +264,9 @@ if {$mode eq "full"} {
 
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 } elseif {$mode eq "hold"} {
+    set driven 0
+    buffer_memory_inputs
+    puts "eco: $driven memory inputs buffered"
     # Setup by sizing alone, ahead of the hold repair: the second pass's hold buffers and the
     # rerouting of their neighbours left a CSR read path at 0.000 ns and the hold pass at -0.027
     # ns (release 1.5). New buffers stay out, since their wire-load estimate broke setup once.
