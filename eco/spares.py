@@ -99,7 +99,9 @@ def allowed(point, domain):
     for x0, y0, x1, y1 in sites.keep_clear:
         if x0 - group_span / 2 < x < x1 + group_span / 2 and y0 - group_span / 2 < y < y1 + group_span / 2:
             return False
-    if clock_distance(x - group_span / 2, y - group_span / 2, x + group_span / 2, y + group_span / 2) < clearance:
+    # The cells can spill a few um past the span where sites are taken, so the span's box is held
+    # 10 um further off: a trial with smaller tree leaves put the DCO group 59.8 um from the tree.
+    if clock_distance(x - group_span / 2, y - group_span / 2, x + group_span / 2, y + group_span / 2) < clearance + 10 * um:
         return False
     return True
 
@@ -222,12 +224,15 @@ print(line)
 report.write(line + "\n")
 report.close()
 
+# Supplies first: global_connect passes dont_touch cells by, which left the flow's spares off
+# the grid (release 1.5, sign-off's grid check)
+design.evalTclString("global_connect")
+
 # In the flow the spares go in before routing and its repairs, so they are held from here on
 if env.get("SPARES_HOLD") == "1":
     for item in [inst for inst in block.getInsts() if inst.getName().startswith("spare_")] + \
             [net for net in block.getNets() if net.getName().startswith("spare_")]:
         item.setDoNotTouch(True)
 
-design.evalTclString("global_connect")
 design.evalTclString("check_placement -verbose")
 design.writeDb(f"{build}/{stage_to}.odb")

@@ -7,6 +7,7 @@ load_stage $::env(ADC_FROM)
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(ADC_DELAY_CELL)]
 
+set delay_cells {}
 for {set bit 0} {$bit < 12} {incr bit} {
     set net [[[$block findInst u_pad_mon_d_$bit] findITerm p2c] getNet]
     set loads {}
@@ -42,9 +43,15 @@ for {set bit 0} {$bit < 12} {incr bit} {
     }
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $delayed
-    $cell setDoNotTouch 1
+    lappend delay_cells $cell
 }
 puts "adc delay: 12 $::env(ADC_DELAY_CELL) cells between the mon_d pads and their registers"
+
+# Supplies before dont_touch, which global_connect passes by (release 1.5, sign-off's grid check)
+global_connect
+foreach cell $delay_cells {
+    $cell setDoNotTouch 1
+}
 
 detailed_placement
 check_placement -verbose
