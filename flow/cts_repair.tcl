@@ -87,6 +87,47 @@ foreach net [$block getNets] {
     }
 }
 puts "repair: $trunk_sinks registers on trunk nets given a leaf buffer"
+# Leaf buffers away from their sinks
+# The builder left an SCK buffer beside its parent, 400 um from its five registers, and their
+# clock pins saw 165 ps of slew at typical against 150 (release 1.5 run). A buffer that drives
+# only registers, and stands further than a buffer step from their centre, moves to the centre.
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend sinks $iterm
+        } else {
+            set sinks {}
+            break
+        }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set box [$driver getBBox]
+    if {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0 > $::env(CTS_BUFFER_DISTANCE)} {
+        [$driver getInst] setLocation $x $y
+        incr moved_leaves
+    }
+}
+puts "repair: $moved_leaves leaf buffers moved to their registers"
+estimate_parasitics -placement
 summary "trunk sinks buffered"
 
 # Setup, then hold
