@@ -506,3 +506,46 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - unit runs ``bias_windows_off`` and ``bias_windows_off_break`` on a copy without the abort;
        chip bench ``+test=windows_off`` (LOCKIN_P and BIAS read for 360 us after each write, fails
        on the RTL before the repair)
+   * - G11
+     - On the first layout the light toggle's falling synchronizer hung on the MON_CLK tree behind
+       an inverter, 0.84 ns after the ADC's falling-edge registers, against the 0.5 ns skew limit.
+     - serious
+     - Fixed. The tree step puts every falling-edge MON_CLK register on the ADC falling branch, and
+       balances the synchronizer's tap on its own after the trunk.
+     - own clock report on the routed database: MON_CLK fall skew 0.218 ns at slow (release 1.5 run)
+   * - G12
+     - On the first layout a scan lockup latch behind a lane register sat on the lane's feed net,
+       since the lane trunk was full, and closed 0.46 ns before the DCO median: DCO skew 0.660 ns.
+     - serious
+     - Fixed. Latches behind lane registers hang on a latch trunk beside the lane's trunk, with a
+       tap each, and the lane taps drive lane registers only.
+     - own clock report: DCO skew 0.439 ns at slow (release 1.5 run)
+   * - G13
+     - A hold cell at a wave memory's data pin ended a 281 um Metal2 run (antenna ratio 529
+       against 200), and the router joined every diode beside it on Metal3, so three antenna rounds
+       left it.
+     - serious
+     - Fixed. A gate that the antenna rounds leave in violation gets an ``sg13g2_buf_8`` in front,
+       whose input gate is 6.6 times the delay cell's, and its nets are routed again.
+     - sign-off antenna check (release 1.5 run)
+   * - G14
+     - The ECO timed only the functional mode, so scan-shift hold between trees missed by 0.039 ns
+       at slow after routing (``held_rdata[7]`` to ``tx_shift[7]``).
+     - serious
+     - Fixed. A fourth ECO pass reads the shift constraints alone and mends hold with a 0.06 ns
+       margin.
+     - sign-off slack, mode ``shift`` (release 1.5 run)
+   * - G15
+     - The lane trim routed one choice a round, and the routing moved it by up to 15 ps from its
+       prediction, so the first layout kept lane B at -0.0125 ns.
+     - serious
+     - Fixed. Each round routes up to three candidates side by side and keeps the best measured.
+     - sign-off slack, ``output_setup`` and ``output_hold`` (release 1.5 run)
+   * - G16
+     - The mends and the new layout's trees and repairs added about 3,500 um2 of cells over the
+       first pass, and the routed chip reads 52.5909% against the band's 52.5%.
+     - serious
+     - Open. The first pass had left 0.04 points. The cells that can give the area back (the clock
+       tree's ``sg13g2_buf_16`` leaves, the ECO's drive buffers, the hold margins) all change
+       stages from the tree on.
+     - own utilization check on the routed database (release 1.5 run)

@@ -8,16 +8,21 @@ keep-out that the core leaves free at its southwest corner, and the bond pads. T
 assembly and the board designer need beyond *Dunstable-MDL ports and registers*, whose section Data
 sheet holds the timing at the pads.
 
-The delivered database is release 1.5's (REVISION 2), ``build/flow/6_final.odb`` with its GDS
-``build/flow/6_final.gds``. It comes from the release 1.5 run, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of commit c29c825, fast-forwarded to commit d441592 (a
-fix of the lane trim script) before its trim stage (run record *Release 1.5*). Every measured
-figure below is from that run unless it names another. Its sign-off of ``dunstable`` ends in
-[[FIG: verdict and number of checks, sign-off report]],
-and what stays open is listed at the end. Release 1.5 is laid out on release 1.2's floorplan, so
-the die, the pad ring, the core, the keep-out, the macros and the power grid stand where they stood
-in releases 1.2 to 1.4, and the sizes and positions below that the floorplan fixes hold for all of
-them.
+These notes describe release 1.5 (REVISION 2), ``build/flow/6_final.odb`` with its GDS
+``build/flow/6_final.gds``, from its release run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit c29c825, fast-forwarded to commit d441592 (a fix of the lane trim script) before
+its trim stage (run record *Release 1.5*). Every measured figure below is from that run unless it
+names another. Release 1.5 is not signed off. Its sign-off of ``dunstable`` ends in SIGNOFF FAIL,
+with 25 checks passed and four failed: grid and IR drop (108 cells added late are off the supply
+nets), clocks (two clock pins at 165 ps of slew at typical, against 150) and electrical (one
+memory pin at 0.69 ns of slew at slow, against 0.595). The routed chip also stands 0.09 points over
+the utilization band. Each cause is mended in the flow since, and the four stand open at the end of
+these notes. Until a release 1.5 run passes, chip assembly takes release 1.4's database, which
+``make signoff`` builds at commit 2b23457, and these notes as they stand at that commit.
+
+Release 1.5 is laid out on release 1.2's floorplan, so the die, the pad ring, the core, the
+keep-out, the macros and the power grid stand where they stood in releases 1.2 to 1.4, and the
+sizes and positions below that the floorplan fixes hold for all of them.
 
 Pad ring
 ========
@@ -68,13 +73,9 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off reads a static IR drop of
-[[FIG: VDD static IR drop in % of VDD, sign-off report ir]]
-on the VDD rail and
-[[FIG: VSS static IR drop in % of VDD, sign-off report ir]]
-on the VSS rail, against 3% allowed, and a power of
-[[FIG: power at typical in mW, sign-off report power_mw]]
-at typical in the sustained workload. Each lane draws about 6 mA from IOVDD on average into 5 pF
+Sign-off reads a power of 67.2 mW at typical in the sustained workload. Its static IR drop was not
+read on release 1.5: the check stopped, since the 12 ADC delay cells and the 96 spare cells have
+their supply pins on no net, and 3% is allowed on each rail. Each lane draws about 6 mA from IOVDD on average into 5 pF
 when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
 all 13 outputs switch together (estimate), so the board should decouple IOVDD next to the east and
 north sides.
@@ -120,27 +121,27 @@ extraction at the slow corner that sign-off also reads (``make -C flow clock-rep
      - Limits (ns)
    * - CORE_CLK
      - ``core_clk``
-     - [[FIG: CORE_CLK sinks at slow, own clock report clock_report_slow]]
-     - [[FIG: CORE_CLK insertion min to max at slow, own clock report clock_report_slow]]
-     - [[FIG: CORE_CLK skew at slow, own clock report clock_report_slow]]
+     - 4,534
+     - 2.361 to 2.885
+     - 0.524
      - 3.5, 0.6
    * - DCO
      - ``dco``
-     - [[FIG: DCO sinks rise / fall at slow, own clock report clock_report_slow]]
-     - [[FIG: DCO insertion min to max over both edges at slow, own clock report clock_report_slow]]
-     - [[FIG: DCO skew rise / fall at slow, own clock report clock_report_slow]]
+     - 61 / 3
+     - 2.022 to 2.866
+     - 0.439 / 0.002
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
-     - [[FIG: MON_CLK sinks rise / fall at slow, own clock report clock_report_slow]]
-     - [[FIG: MON_CLK insertion min to max over both edges at slow, own clock report clock_report_slow]]
-     - [[FIG: MON_CLK skew rise / fall at slow, own clock report clock_report_slow]]
+     - 313 / 14
+     - 2.500 to 2.907
+     - 0.407 / 0.218
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
-     - [[FIG: SCK sinks rise / fall at slow, own clock report clock_report_slow]]
-     - [[FIG: SCK insertion min to max over both edges at slow, own clock report clock_report_slow]]
-     - [[FIG: SCK skew rise / fall at slow, own clock report clock_report_slow]]
+     - 147 / 1
+     - 1.745 to 2.560
+     - 0.390 / 0
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -225,11 +226,9 @@ Scan
      - 0
      - as ``shift``, one or more ``core_clk`` pulses
 
-There are four chains, ``scan_in[k]`` to ``scan_out[k]``, with
-[[FIG: flops of chains 0 to 3, own scan check chains]]
-flops in placement order. Falling-edge registers stand in runs of their own, and
-[[FIG: lockup latches of the four chains, own scan check chains]]
-lockup latches join the clock trees. The chains do not invert. The eight spare flops stand outside
+There are four chains, ``scan_in[k]`` to ``scan_out[k]``, with 1,262 flops each in placement
+order. Falling-edge registers stand in runs of their own, and nine lockup latches join the clock
+trees. The chains do not invert. The eight spare flops stand outside
 the chains with their inputs tied. In ``test_mode`` the CSR domain resets and the chip-select clear
 are masked and the reset synchronizers pass ``rst_n`` straight through, so a pattern controls every
 chain flop through the chains and ``rst_n`` alone. Clock gates are held open by ``scan_en``. The
@@ -245,9 +244,7 @@ The tester shifts as the shift constraints assume:
   first register may stand across the die behind the whole clock tree;
 * ``scan_out[3:0]`` strobed 5 ns before the next rising edge, 35 ns after the last.
 
-A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after
-[[FIG: latency of chains 0 to 3 in cycles, own scan check chains]]
-cycles. A chain's latency can be one cycle shorter than its flop count, because a falling-edge
+A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after 1,261, 1,262, 1,261 and 1,261 cycles. A chain's latency can be one cycle shorter than its flop count, because a falling-edge
 register in it captures half a cycle early. The hand-off lists every chain element by element (see
 Hand-off). The data sheet gives the chip's margins on this protocol.
 
@@ -268,9 +265,8 @@ stage ``4_4_spares``. *Dunstable-MDL specification*, section ECO 2: revision reg
 cells, gives their contents. The table below is written from the release database by
 ``eco/spare_table.py`` (``make views-docs``). Its first line names the run. The check fails if a
 group's input is not tied by a tie cell of its own group, if an output drives anything, or if the
-DCO group stands nearer than 60 um to the DCO tree or a lane spine. Every group stands
-[[FIG: least DCO tree clearance of the eight groups in um, spare table]]
-or more from the DCO tree.
+DCO group stands nearer than 60 um to the DCO tree or a lane spine. Every group stands 72.6 um or
+more from the DCO tree.
 
 .. include:: spare_cells.rst
 
@@ -354,25 +350,29 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
+Release 1.5's run missed these targets, each listed in ``signoff/pending`` with its cause:
+
+* **Supply pins.** The 12 ADC delay cells and the 96 spare cells were held dont_touch before the
+  supplies were connected, and ``global_connect`` passes such cells by, so their 216 supply pins
+  are on no net and the IR drop could not be read. The flow connects them first now.
+* **Clock slew.** An SCK tree buffer stood 400 um from its five registers, and two clock pins saw
+  165 ps at typical against 150. The repair after the tree now moves such a buffer to its
+  registers.
+* **Memory pin slew.** ``A_WEN`` of wave bank 3 reached 0.69 ns at slow against 0.595 once the
+  second ECO pass's neighbours were routed. The hold pass now buffers memory inputs too.
+* **Utilization.** The routed chip reads 52.5909% against the band's 52.5%.
+
 These points remain outside the sign-off:
 
 * **LMS alignment.** The record's start spreads over the longer MON_CLK half-cycle (on the chip
-  bench
-  [[FIG: light-to-record spread at 50% duty in ns, sign-off report bench_light_spread_ns]]
-  at 50% duty and
-  [[FIG: light-to-record spread at 45/55 duty in ns, sign-off report bench_light_spread_duty45_ns]]
-  at 45/55), and up to half a sample of misalignment can remain after the host calibrates C and
-  D. For shapes with content up to the Nyquist rate the
+  bench 9.6 ns at 50% duty and 10.6 ns at 45/55), and up to half a sample of misalignment can
+  remain after the host calibrates C and D. For shapes with content up to the Nyquist rate the
   reference model estimates that this residual can keep the LMS from converging (*Dunstable-MDL
   specification*, section ECO 1: record tied to the light). The host should low-pass its target
   shapes and check LMS_ERROR after calibration.
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps
-  [[FIG: 0.5 ns less DCO skew at slow in ps, worse edge, own clock report clock_report_slow]]
-  of its 0.5 ns skew limit at slow (section Clocks), from
-  [[FIG: DCO earliest sink at slow, own clock report clock_sinks_slow]]
-  to
-  [[FIG: DCO latest sink at slow, own clock report clock_sinks_slow]].
-  A fix that adds a leaf to the DCO tree must read it again.
+* **DCO skew.** DCO's tree keeps 61 ps of its 0.5 ns skew limit at slow (section Clocks), from
+  ``scan_lockup_0`` at 2.022 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.460 ns. A fix that adds
+  a leaf to the DCO tree must read it again.

@@ -1189,20 +1189,20 @@ typical (run records *Fifth pass: the flow times as the sign-off does* and *Sixt
 window across corners, own checks on the routed chip*).
 
 Sign-off takes the lane clocks' 50 ps of uncertainty off each side of the window, so the pads are
-held to +/-0.55 ns at every corner. The table gives the window as built and signed off, on the
-delivered ECO 2 database with the sign-off's extraction (release 1.4 run, commit 7f49392), as the
-earliest and the latest data edge against the clock pad's fall, in ns:
+held to +/-0.55 ns at every corner. The table gives the window as built, on release 1.5's database
+with the sign-off's extraction (release 1.5 run, commit d441592), as the earliest and the latest data
+edge against the clock pad's fall, in ns:
 
 =====  ================  ================
 Lane   Slow              Fast
 =====  ================  ================
-A      -0.548, +0.531    -0.193, +0.501
-B      -0.545, +0.542    -0.209, +0.494
+A      -0.548, +0.532    -0.196, +0.505
+B      -0.547, +0.544    -0.193, +0.503
 =====  ================  ================
 
-Both lanes meet the window. The least room is at slow, 2 ps on lane A's earliest edge and 8 ps on
-lane B's latest, and sign-off finds 7 ps on lane A at the typical corner. Every pad is listed in
-the lane table of *Dunstable-MDL ports and registers*, section Data sheet.
+Both lanes meet the window. The least room is at slow, 2 ps on lane A's earliest edge and 3 ps on
+lane B's, and sign-off finds 1.5 ps on lane B at the typical corner. Every pad is listed in the
+lane table of *Dunstable-MDL ports and registers*, section Data sheet.
 
 Monitor ADC capture
 ===================

@@ -302,3 +302,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - not read
      - 1,436,988
      - 52.4618%
+   * - :doc:`release_1_5`
+     - release 1.5 sources, N/H abort
+     - sign-off, clean clone
+     - +0.006
+     - 0
+     - +0.0018 (lane window, lane A hold at slow)
+     - 0
+     - 0
+     - 1,440,524
+     - 52.5909%

@@ -10,45 +10,80 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.4, drawn from the ECO 2 database's GDS of the release 1.4 run (`make
-layout-png` at commit 2b23457): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+The routed chip of release 1.5, drawn from the GDS of the release 1.5 run (`make layout-png` at
+commit d441592): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
 
-## Release 1.5 (not yet signed off)
+## Release 1.5
 
-Release 1.5 repairs four faults of release 1.4 (*Dunstable-MDL specification*, section Release 1.5:
-lock-in tied to the light; design review cases G1 to G9). The lock-in's t = 0 is the first monitor
+Release 1.5 repairs faults of release 1.4 (*Dunstable-MDL specification*, section Release 1.5:
+lock-in tied to the light; design review cases G1 to G10). The lock-in's t = 0 is the first monitor
 sample after the light toggle's flip, so a host calibrated on release 1.4 measures the window offset
 W and the set points again. A BIAS write discards the step of a window that has ended, the LMS update
-is rounded for mu 13 to 15, the shot window's fit is tested without wrap, and STATUS keeps the last
-shot's bank over the datapath reset. REVISION reads 2.
+is rounded for mu 13 to 15, the shot window's fit is tested without wrap, STATUS keeps the last
+shot's bank over the datapath reset, and writing N = 0 or H = 0 stops the lock-in windows at once.
+REVISION reads 2.
 
-The repairs did not fit as a cone ECO on release 1.4's database under the utilization band, so
-release 1.5 is a new layout of the whole RTL on release 1.2's floorplan (`runs/release_1_5_first_pass.rst`).
-The sources in `rtl/`, `tb/`, `tests/`, `model/` and `design.json` now hold ECO 1 and ECO 2 folded in
-with the repairs, and the flow places the revision tie pairs, a delay cell on each ADC data bit and
-the spare groups after the clock trees. `make test` and `make signoff` run the one level,
-`dunstable`, through `signoff/dunstable.toml` and its locked limits. The lock also holds
-`signoff/dunstable_eco3.limits.toml`, the same limits for an ECO 3 level, which no configuration
-includes, since no ECO 3 was made. The ECO levels stay in `eco/` at commit 2b23457 (Tools and
-tests).
+Release 1.5 is a new layout of the whole RTL on release 1.2's floorplan. The sources in `rtl/`,
+`tb/`, `tests/`, `model/` and `design.json` hold ECO 1 and ECO 2 folded in with the repairs, and
+`make test` and `make signoff` run the one level, `dunstable`, through `signoff/dunstable.toml` and
+its locked limits. The lock also holds `signoff/dunstable_eco3.limits.toml`, the same limits for an
+ECO 3 level, which no configuration includes, since no ECO 3 was made. The ECO levels stay in
+`eco/` at commit 2b23457 (Tools and tests).
 
-**Release 1.5 is not signed off.** It has no clean-clone release run yet. Its first pass laid it
-out to GDS in a working clone (`runs/release_1_5_first_pass.rst`): setup +0.058 ns at slow, hold
-+0.107 / +0.080 ns at slow / fast, utilization 52.4618%, and the spare table passes. It misses four
-targets, each with its cause in the record: the lane window (lane B -0.015 ns, lane A -0.002 ns at
-slow and typical), DCO skew 0.660 ns and MON_CLK falling-edge skew 0.837 ns at slow against 0.5, and
-one antenna violation on a hold cell of the ECO. The whole `signoff run` on that database in the clone had,
-when this landed, passed lock, design, size, structure, LVS, parasitics, electrical, corners,
-equivalence, exceptions, clocks, sdc and constrained, and failed two checks: slack (the lane window,
-hold at slow -0.0125 ns on lane B and setup at typical -0.0015 ns on lane A, and scan-shift hold at
-slow and typical, -0.039 ns from `held_rdata[7]` to `tx_shift[7]`) and antenna (the violation
-above). Its other checks had not ended, so they are not results.
+**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit c29c825,
+fast-forwarded to commit d441592 before its lane trim stage (`runs/release_1_5.rst`). That commit
+mends one line of the lane trim script (`flow/lane_trim.py` dropped the name of the measurement
+that it was given), which no earlier stage reads, and every database up to the trim is byte for
+byte the development run's at c29c825, so the run is the one that a clean clone of d441592 makes.
+The run took 3 h 2 min and ended with exit 2.
 
-Until release 1.5 is signed off, chip assembly takes release 1.4's ECO 2 database, which `make
-signoff` builds at commit 2b23457.
+**Release 1.5 is not signed off.** Its sign-off ends in SIGNOFF FAIL on `dunstable`: 25 checks pass
+(slack at every corner in both modes, the lane window among them, antenna, DRC, LVS, equivalence,
+crossings, the bench, coverage, mutants and gate-level runs) and four fail, each with its cause in
+the run record and a mend in the flow since (commits e54f41b, d2edbd2, b31d954), which no layout
+run has yet carried:
+
+- grid and IR drop: the 12 ADC delay cells and the 96 spare cells were held dont_touch before the
+  supplies were connected, and `global_connect` passes such cells by, so 216 supply pins are on no
+  net and the IR check could not count their current;
+- clocks: two SCK clock pins at 165 ps of slew at typical against 150, behind a tree buffer that
+  stood 400 um from its five registers;
+- electrical: `A_WEN` of wave bank 3 at 0.69 ns of slew at slow against 0.595, which the second ECO
+  pass's rerouting raised after that pass had buffered the memory inputs over its bound.
+
+The own scripts pass but for one: utilization reads 52.5909% against the band's upper edge of
+52.5%. `signoff/pending` lists the five. Until a release 1.5 run passes, chip assembly takes release
+1.4's ECO 2 database, which `make signoff` builds at commit 2b23457.
+
+Every figure in this table comes from the release 1.5 run (commit d441592, `build/signoff/full`
+of the clone, whose figures `runs/signoff.csv` holds), and from the own scripts of `make signoff`
+in the same run.
+
+| Target (the specification's) | Limit | Release 1.5 run | Source |
+|---|---|---|---|
+| Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.0059 ns (`cap_addr[1]` to `rd_data[6]`) | sign-off |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.092 and +2.018 ns; recovery +0.368 / +1.623 / +2.344 ns | sign-off |
+| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.094 / +0.094 / +0.081 ns | sign-off |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.094 / +0.094 / +0.061 ns | sign-off |
+| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met: +0.0058 / +0.0018 ns (setup / hold) at slow, +0.0015 / +0.234 ns at typical, +0.045 / +0.354 ns at fast; board table lane A -0.548 / +0.532 ns, lane B -0.547 / +0.544 ns at slow | sign-off; board table (`make -C flow pad-spread`) |
+| Insertion delay from the pad | 3.5 ns | at most 2.907 (MON_CLK), 2.885 (CORE_CLK), 2.866 ns (DCO fall) at slow, extracted | own clock report (`make -C flow clock-report`) |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.524 / 0.439 / 0.407 (falling edge 0.218) / 0.390 ns at slow, extracted | own clock report |
+| Slew, capacitance, fanout | Liberty limits | **missed**: 1 pin over, `u_wave3` `A_WEN` 0.690 ns at slow against 0.595 | sign-off |
+| Clock slew | 150 ps at typical | **missed**: 165 ps at 2 SCK pins | sign-off |
+| Utilization, routed | 52% +-0.5 | **missed**: 52.5909% | own check (`make -C checks utilization`) |
+| Supply grid; static IR drop per rail | every pin on its net; 3% | **missed**: 216 pins on no net; IR drop not read | sign-off |
+| Power at typical | reported | 67.2 mW | sign-off |
+| Antenna | no violation | met, 0 nets | sign-off |
+| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean, equal to the synthesized netlist, 24 of 24 | sign-off |
+| Crossings | every crossing listed and structured | 16 of 16 | sign-off |
+| Coverage, lines and branches; mutants | 90%; 26 of 30 and 14 of 20 | 98.4% and 98.2%; 26 of 30 and 20 of 20 | sign-off |
+| Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,262 flops, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
+| Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, every group 72.6 um or more from the DCO tree | own check (`make -C checks spare-table`) |
+| Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | 100.0; 9.6 ns, 10.6 ns at 45/55 | sign-off bench figures |
+| Cells | reported | 37,187 logic cells, 5,048 registers | sign-off |
 
 ## Release 1.4 (ECO 2)
 
@@ -71,9 +106,11 @@ ECO 2's byte for byte as in the development run (`runs/eco2_first_pass.rst`). Th
 the RTL, constraints, flow, ECO stage scripts or sign-off configurations. `signoff/pending` is
 empty.
 
-**The database for chip assembly is ECO 2's**, `build/eco2/eco2_final.odb` with its GDS
-`build/eco2/eco2_final.gds`. `make views` writes its hand-off views under `build/views`, and the
-data sheet, pinout, spare-cell table and lane table in `doc/` come from it in the release 1.4 run.
+**The database for chip assembly is ECO 2's** until release 1.5 is signed off,
+`build/eco2/eco2_final.odb` with its GDS `build/eco2/eco2_final.gds`, which `make signoff` builds
+at commit 2b23457. There, `make views` writes its hand-off views, and the data sheet, pinout,
+spare-cell table and lane table in `doc/` are the release 1.4 run's. From release 1.5 on they come
+from the release 1.5 run.
 Release 1.4 replaces release 1.3 at chip assembly, and no release 1.3 die is made (F5).
 
 Every figure in this table comes from the release 1.4 run (commit 7f49392, `build/signoff/eco2_full`
@@ -213,8 +250,9 @@ frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
-Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its development), each with a test that
-fails on release 1.4's RTL (`doc/verification.rst`, section Release 1.5):
+Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its first layout and
+`runs/release_1_5.rst` its release run), each RTL repair with a test that fails on the RTL before it
+(`doc/verification.rst`, section Release 1.5):
 
 - The lock-in's t = 0 is tied to the light (G1): over 12 shots with MON_CLK 100 ppm fast, t = 0
   falls 213 to 223 ns before the light at the ADC, where release 1.4 placed it 800 to 822 ns before,
@@ -222,6 +260,13 @@ fails on release 1.4's RTL (`doc/verification.rst`, section Release 1.5):
 - A BIAS write discards a step under way (G2), the LMS update is rounded for mu 13 to 15 (G3), the
   shot window's fit cannot wrap (G4, found by a review of every sum, product and shift), and STATUS
   keeps the last shot's bank over the datapath reset (G5).
+- Writing N = 0 or H = 0 stops the lock-in windows at once (G10): the window under way is discarded
+  and none starts before the first marker after both are non-zero (`bias_windows_off`,
+  `+test=windows_off`).
+- The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.218 ns at slow;
+  DCO skew 0.660 ns, now 0.439 ns; the antenna violation at a hold cell's input; scan-shift hold
+  -0.039 ns at slow; and the lane window, lane B -0.0125 ns, now +0.0015 ns (lane A +0.0018 ns) by
+  the lane trim's reading. The release run's sign-off reads the lane window at +0.0015 ns at worst, and antenna, shift hold and both skews pass.
 - The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
@@ -295,9 +340,11 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open in release 1.5:
 
-- The release run and the misses above (lane window, DCO skew, MON_CLK falling-edge skew, one
-  antenna violation, and the scan-shift hold at `tx_shift[7]` that the clone's sign-off found).
-  `signoff/pending` lists none of them, since no release run has judged them.
+- Utilization (G16): the routed chip reads 52.5909% against the band's upper edge of 52.5% (own
+  check), 2,490 um2 of cells too many. The first layout read 52.4618%. The mends and this layout's
+  trees and repairs added about 3,500 um2 (`runs/release_1_5.rst` has the breakdown). Every cell
+  that could give it back stands in stages from the clock tree on, so the fix needs another layout
+  run. `signoff/pending` lists it as an own row.
 - The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
   the monitor unit bench's MON_CLK release step, not by the chip bench.
 - `+test=lockin_repeat` finds release 1.4's fault statistically: it failed on every one of 96 seeds
@@ -353,14 +400,15 @@ while the engine is idle, was not drawn this time.
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
   sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
-  generated from the ECO 2 database of the release 1.4 run).
+  generated from the database of the release 1.5 run).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
-  generated), the spare cells (`doc/spare_cells.rst`, generated from the ECO 2 database of the
-  release 1.4 run) and the metal-only procedure.
+  generated), the spare cells (`doc/spare_cells.rst`, generated from the database of the release
+  1.5 run) and the metal-only procedure.
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of flow runs and a record of each run that decided something.
-  `runs/eco2_first_pass.rst` has ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
+  `runs/release_1_5_first_pass.rst` has release 1.5's first layout and `runs/release_1_5.rst` its
+  release run, `runs/eco2_first_pass.rst` ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
   `runs/eco1_first_pass.rst` ECO 1's and `runs/release_1_3.rst` the release 1.3 run;
   `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
