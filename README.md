@@ -266,7 +266,8 @@ Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its first layout an
 - The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.218 ns at slow;
   DCO skew 0.660 ns, now 0.439 ns; the antenna violation at a hold cell's input; scan-shift hold
   -0.039 ns at slow; and the lane window, lane B -0.0125 ns, now +0.0015 ns (lane A +0.0018 ns) by
-  the lane trim's reading. The release run's sign-off reads the lane window at +0.0015 ns at worst, and antenna, shift hold and both skews pass.
+  the lane trim's reading. In the release run the sign-off reads the lane window at +0.0015 ns at
+  worst and passes antenna and shift hold, and the own clock report passes both skews.
 - The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
@@ -340,6 +341,10 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open in release 1.5:
 
+- The release run's four sign-off failures: grid and IR drop (108 cells off the supply nets), clock
+  slew (two SCK pins at 165 ps at typical) and one memory pin's slew (`A_WEN`, 0.69 ns at slow).
+  Each is mended in the flow (commits d2edbd2, b31d954 and e54f41b) and tried on its own case (the
+  tree repair on this run's tree), but no layout run has carried the mends yet (`signoff/pending`).
 - Utilization (G16): the routed chip reads 52.5909% against the band's upper edge of 52.5% (own
   check), 2,490 um2 of cells too many. The first layout read 52.4618%. The mends and this layout's
   trees and repairs added about 3,500 um2 (`runs/release_1_5.rst` has the breakdown). Every cell
