@@ -343,8 +343,9 @@ Open in release 1.5:
 
 - The release run's four sign-off failures: grid and IR drop (108 cells off the supply nets), clock
   slew (two SCK pins at 165 ps at typical) and one memory pin's slew (`A_WEN`, 0.69 ns at slow).
-  Each is mended in the flow (commits d2edbd2, b31d954 and e54f41b) and tried on its own case (the
-  tree repair on this run's tree), but no layout run has carried the mends yet (`signoff/pending`).
+  Each is mended in the flow (commits d2edbd2, b31d954 and e54f41b). The tree repair was tried on
+  this run's tree (18 buffers moved, placement estimate); no layout run has carried the mends yet
+  (`signoff/pending`).
 - Utilization (G16): the routed chip reads 52.5909% against the band's upper edge of 52.5% (own
   check), 2,490 um2 of cells too many. The first layout read 52.4618%. The mends and this layout's
   trees and repairs added about 3,500 um2 (`runs/release_1_5.rst` has the breakdown). Every cell
