@@ -275,6 +275,11 @@ if {$mode eq "full"} {
 }
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $::env(SHIFT_ECO_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}] \
     -max_buffer_percent 2
+# Memory inputs again after the hold repair, in every pass: a hold cell that the repair put at a
+# wave memory's data pin left it at 1.00 ns of slew at slow (trial with smaller tree leaves)
+set driven 0
+buffer_memory_inputs
+puts "eco: $driven memory inputs buffered after the hold repair"
 detailed_placement
 
 # Nets on a new, moved or resized cell lose their wires and are routed again
