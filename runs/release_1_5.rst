@@ -160,6 +160,23 @@ MON_CLK falling edge 0.218 ns at slow), scan shift through the 4 chains on the p
 netlists, the four-state reset on the RTL and the synthesized, placed and routed netlists, and the
 spare table (every group 72.6 um or more from the DCO tree).
 
-Not run in this session: a layout with the three mends and a smaller cell area. A trial with
-``sg13g2_buf_8`` tree leaves (``CTS_LEAF_BUFFER``, commit 1329bb3) and the mends was started in a
-working clone from the tree step; its results are not part of this record.
+Trial with smaller tree leaves
+------------------------------
+
+After the run, a working clone laid the chip out again from the tree step with the flow of commit
+d2edbd2 (the supply and spare mends, the hold pass's memory-input step) and ``make -C flow ...
+CTS_LEAF_BUFFER=sg13g2_buf_8``, so that every leaf cluster takes an ``sg13g2_buf_8`` in place of the
+builder's ``sg13g2_buf_16``. It is a trial, not a release run, and it had reached the ECO when this
+record was written::
+
+    after eco_2 slow: setup wns -0.043 tns -0.043, hold wns -0.170 tns -0.187
+    after eco_3 slow: setup wns -0.044 tns -0.044, hold wns 0.118 tns 0.000
+    after eco_3 fast: setup wns  2.034 tns 0.000,  hold wns 0.067 tns 0.000
+    utilization on 5_3_eco_3: cells 792,307 um2, 51.8882%   (this run: 52.5909% at the end)
+
+The smaller leaves give back about 19,000 um2 and put the chip 0.11 points under the 52% target.
+They also move the tree's arrivals: the monitor memory's read into ``mon_word[31]`` misses setup by
+0.044 ns at slow, which the sizing of the hold pass did not reach, and a hold cell that the hold
+pass put at ``A_DIN[7]`` of wave bank 3 drove it at 1.00 ns of slew. Commit c727505 buffers memory
+inputs again after the hold repair in every pass. The memory read needs its clock moved
+(``CTS_SRAM_EARLY``) or the read data buffered, which is for the next layout run.

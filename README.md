@@ -350,7 +350,9 @@ Open in release 1.5:
   check), 2,490 um2 of cells too many. The first layout read 52.4618%. The mends and this layout's
   trees and repairs added about 3,500 um2 (`runs/release_1_5.rst` has the breakdown). Every cell
   that could give it back stands in stages from the clock tree on, so the fix needs another layout
-  run. `signoff/pending` lists it as an own row.
+  run. A trial with `sg13g2_buf_8` tree leaves (`CTS_LEAF_BUFFER`) read 51.8882% after the ECO's
+  hold pass, but missed setup there by 0.044 ns on the monitor memory's read (`runs/release_1_5.rst`).
+  `signoff/pending` lists it as an own row.
 - The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
   the monitor unit bench's MON_CLK release step, not by the chip bench.
 - `+test=lockin_repeat` finds release 1.4's fault statistically: it failed on every one of 96 seeds
