@@ -272,8 +272,8 @@ Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its first layout an
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
   flow-place`); the ECO levels left the build and CI with release 1.5. `.ci/run` passed from a clean
-  clone with an empty HOME in 2,433 s (40.6 minutes) at commit a9da300, on cores 0 to 6 of a machine
-  that ran a layout beside it.
+  clone with an empty HOME in 2,359 s (39.3 minutes) at commit ee3c760, on cores 0 to 6 of a machine
+  that ran a layout trial beside it.
 - The documents' stale board figures, the lane clocks' 50 ps uncertainty, and the gaps that a
   reader of the specification and the interface document would hit (commit 2b23457).
 
@@ -361,7 +361,7 @@ Open in release 1.5:
 - Four mutants survive (the bars, 26 of 30 and 14 of 20, are met: 26 and 20). Two are new with the
   light marker's RTL: the LMS state compare in `group_has_sample` with `state_q[1]` stuck at 1, and
   the inverted first stage of the SPI write request's synchronizer. No test was added for them.
-- CI took 40.6 minutes on a loaded machine; its time on a quiet one was not measured.
+- CI took 39.3 minutes on a loaded machine; its time on a quiet one was not measured.
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
