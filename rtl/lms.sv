@@ -72,7 +72,6 @@ module lms #(
 
   assign group_last_slot = (slot_q == LAST_TAP);
   assign fetch           = (state_q == ENGINE_RUN) && (slot_q == '0) && !group_q[9];
-  assign lms_busy        = (state_q != ENGINE_IDLE);
 
   // Drive capture write
   logic        record_q;
@@ -470,13 +469,21 @@ module lms #(
   logic commit_due;
   assign commit_due = (state_q == ENGINE_COMMIT) && (drain_q == 3'd4);
 
+  logic commit_tail_q;
+
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      lms_commit <= 1'b0;
+      lms_commit    <= 1'b0;
+      commit_tail_q <= 1'b0;
     end else begin
-      lms_commit <= commit_due;
+      lms_commit    <= commit_due;
+      commit_tail_q <= lms_commit;
     end
   end
+
+  // The FIR sets commit pending two cycles after lms_commit, so busy is held over those two
+  // cycles. Otherwise a shot could arm, or a host shadow write get in, between pass and commit.
+  assign lms_busy = (state_q != ENGINE_IDLE) || lms_commit || commit_tail_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
