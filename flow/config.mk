@@ -62,15 +62,21 @@ CTS_BUFFERS          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE     = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE  = 100
-# Leaf cluster buffer; empty leaves the choice to the builder, which takes sg13g2_buf_16 for
-# every leaf (787 of them, 35,698 um2, on release 1.5)
-CTS_LEAF_BUFFER     ?=
+# Leaf cluster buffer. Left to itself the builder took sg13g2_buf_16 for every one of the 787
+# leaves (35,698 um2), which put the routed utilization over the band. An sg13g2_buf_8 drives a
+# cluster of eight sinks within 60 um well inside the slew limit.
+CTS_LEAF_BUFFER     ?= sg13g2_buf_8
 # SRAM and clock-gate branches are brought to the registers' arrival by chains of this
 # buffer, one for about each step of delay at the slow corner.
 CTS_BALANCE_BUFFER   = sg13g2_buf_2
 CTS_BALANCE_STEP     = 0.1
-# SRAM ports are clocked this much before the registers that take their read data.
-CTS_SRAM_EARLY       = 0.3
+# SRAM ports are clocked this much before the registers that take their read data, as the
+# tree step estimates it. The estimate runs late for the registers: brought 0.3 ns ahead there,
+# the monitor memory's read clock stood 0.19 to 0.34 ns behind its registers once routed (slow
+# corner), because repair and routing shorten the leaf latency by far more than the balance
+# chain's. 0.8 leaves the read clocks about 0.2 ns ahead after routing, and the SRAM inputs
+# keep over 4 ns of setup slack.
+CTS_SRAM_EARLY       = 0.8
 # Lane spines: a tap buffer for each register or each pair of registers standing within
 # LANE_PAIR_UM of each other. Pairs up to 300 um apart keep each lane on one trunk of seven
 # taps: a second trunk, needed past eight taps, took 45 ps of common-path credit from the
