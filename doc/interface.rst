@@ -392,7 +392,7 @@ them took, so a new idle set point reaches idle windows from the next shot on. T
 the negate bit of BIAS_LOOP are read at every integrator step. PILOT and the rest of BIAS_LOOP are
 read at every sample, and idle windows run through every gap between shots, so a change to them can
 spoil the window under way. Writing H or N to 0 turns the lock-in off instead. The window under way
-is discarded, LOCKIN_I to LOCKIN_QUOT and BIAS hold, and windows start again from the next shot
+is discarded, LOCKIN_I to LOCKIN_QUOT and BIAS hold, and windows start again from the first marker
 after both are non-zero. LMS_CTRL, LMS_ALIGN and MON_SCALE are read from a capture's arm to the
 end of its pass, so the host changes them with ``lms_en`` clear and ``lms_busy`` clear.
 ``shot_active`` is set from a trigger's acceptance until the shot's last sample has been issued.

@@ -342,8 +342,8 @@ Commit
 The shadow set is copied to the active set when shot sample 0 enters the FIR while commit is
 pending. Sample 0 uses the new set, and the copy clears commit pending. The host commits with the
 COMMIT register, and the engine commits at the end of each pass. Host shadow writes and host commits
-are refused while ``lms_en`` is set, while ``lms_busy`` is set (from the arm to the end of the pass)
-or while a commit is pending, so a shot start never copies a half-written set. A capture once armed
+are refused while ``lms_en`` is set, while ``lms_busy`` is set (from the arm until the pass has set
+commit pending) or while a commit is pending, so a shot start never copies a half-written set. A capture once armed
 runs its pass and commits even if ``lms_en`` is cleared before the pass starts or while it runs,
 unless the capture is dropped or a datapath reset aborts the pass. The host's writes stay refused
 until that set has been copied, so the engine can never overwrite a host write.
