@@ -74,8 +74,8 @@ CTS_BALANCE_STEP     = 0.1
 # tree step estimates it. The estimate runs late for the registers: brought 0.3 ns ahead there,
 # the monitor memory's read clock stood 0.19 to 0.34 ns behind its registers once routed (slow
 # corner), because repair and routing shorten the leaf latency by far more than the balance
-# chain's. 0.8 leaves the read clocks about 0.2 ns ahead after routing, and the SRAM inputs
-# keep over 4 ns of setup slack.
+# chain's. 0.8 is meant to leave the read clocks about 0.2 ns ahead after routing. The
+# monitor memory's address then has 2.0 ns of setup slack at global route (slow).
 CTS_SRAM_EARLY       = 0.8
 # Lane spines: a tap buffer for each register or each pair of registers standing within
 # LANE_PAIR_UM of each other. Pairs up to 300 um apart keep each lane on one trunk of seven
