@@ -25,6 +25,10 @@ SRC := .
 SYNC := $(SRC)/rtl/sync2.sv $(wildcard $(SRC)/rtl/sync2_fall.sv)
 CSR := $(SRC)/rtl/csr.sv $(wildcard $(SRC)/rtl/revision_bit.sv)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# lms_busy as it was before it covered the two cycles from lms_commit to the FIR's commit pending
+BUSY_FAULT := s/ || lms_commit || commit_tail_q;/;/
+BUSY_MESSAGES := "shot at idle +0 armed a capture" "shot at idle +1 armed a capture" \
+                 "cycle idle +0 has lms_busy 0 and commit_pending 0" "cycle idle +1 has lms_busy 0 and commit_pending 0"
 
 .PHONY: test test-release test-flow model units unit-runs function flow-place checks signoff signoff-steps flow-gds flow-extract own-tree \
         own-final function-final layout-png clean
@@ -104,6 +108,14 @@ unit-runs:
 	rm -f $(UNITS)/lms_break.log && $(call unit,lms_break,$(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv \
 	  $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS),+break_arm=1) \
 	  && { echo "arm delay check passed a moved arm delay"; exit 1; } || grep -q "arm_delay_q moved" $(UNITS)/lms_break.log
+	mkdir -p $(UNITS)/busy_fault && sed -e "$(BUSY_FAULT)" $(SRC)/rtl/lms.sv > $(UNITS)/busy_fault/lms.sv
+	! cmp -s $(SRC)/rtl/lms.sv $(UNITS)/busy_fault/lms.sv
+	rm -f $(UNITS)/lms_busy_break.log && $(call unit,lms_busy_break,$(SRC)/tests/lms_tb.sv $(UNITS)/busy_fault/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) \
+	  $(SRC)/rtl/cell_clock_gate.sv $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS)) \
+	  && { echo "commit gap checks passed an lms_busy that drops at lms_commit"; exit 1; } \
+	  || for message in $(BUSY_MESSAGES); do \
+	    grep -q "$$message" $(UNITS)/lms_busy_break.log || { echo "no \"$$message\" with lms_busy dropping at lms_commit"; exit 1; }; done \
+	  && ! grep -qE "shot at idle (-2|-1|\+2|\+3) armed" $(UNITS)/lms_busy_break.log
 	$(call unit,lms_6,-P lms_tb.FIR_TAPS=6 $(SRC)/tests/lms_tb.sv $(SRC)/rtl/lms.sv $(SRC)/rtl/monitor.sv $(SYNC) $(SRC)/rtl/cell_clock_gate.sv \
 	  $(SRC)/rtl/sram_tp_512x32.sv $(SRC)/rtl/sram_sp_512x32.sv $(SRAM_TP) $(SRAM_SP) $(CELLS))
 

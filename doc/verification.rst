@@ -374,9 +374,13 @@ Unit benches
        stepped over the capture handshake, the marker and arm toggles and the FIFO pointers
    * - ``bias_tracker``
      - ``tests/bias_tracker_tb.sv``: lock-in, divider and integrator against the reference vectors
-   * - ``lms``, ``lms_break``, ``lms_6``
+   * - ``lms``, ``lms_break``, ``lms_busy_break``, ``lms_6``
      - ``tests/lms_tb.sv``: monitor and LMS engine, passes against the reference vectors at 8 and
-       6 taps, the held arm delay
+       6 taps, the held arm delay. Six more passes each start a shot in one of the cycles from two
+       before to three after the engine returns to idle, and none of these shots may arm. In every
+       pass ``lms_busy`` must stay high from ``lms_commit`` until the FIR's commit pending is set
+       two cycles later, and ``lms_busy_break``, on a copy of the engine without that hold, must
+       fail at 0 and 1 cycle after idle.
 
 ECO 1
 =====

@@ -317,12 +317,55 @@ module lms_tb;
     end
   end
 
-  // Commit flag as the FIR keeps it: set by the engine, cleared by the next shot start
-  always @(posedge core_clk) begin
-    if (lms_commit) begin
-      commit_pending <= 1'b1;
-    end else if (shot_start) begin
+  // Commit flag with the FIR's timing: lms_commit is registered first, the flag is set one cycle
+  // later, and the first sample of the next shot (x_first) takes it
+  logic commit_req_q = 1'b0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_req_q   <= 1'b0;
       commit_pending <= 1'b0;
+    end else begin
+      commit_req_q <= lms_commit;
+      if (commit_req_q) begin
+        commit_pending <= 1'b1;
+      end else if (cap_valid && cap_index == 10'd0 && commit_pending) begin
+        commit_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Commit gap: from lms_commit until commit pending is set, lms_busy must hold, or a shot could
+  // arm between the pass and its commit. Cycles are named from the engine's first idle one.
+  int         gap_cycle = 0;
+  int         idle_cycle = 0;
+  logic       engine_idle_q = 1'b1;
+  bit         gap_open = 0;
+  int         shot_cycle = 0;
+  logic [3:0] shot_signals = '0;
+
+  function automatic string idle_offset(input int cycle);
+    if (cycle < idle_cycle) begin
+      return $sformatf("idle %0d", cycle - idle_cycle);
+    end
+    return $sformatf("idle +%0d", cycle - idle_cycle);
+  endfunction
+
+  always @(posedge core_clk) begin
+    gap_cycle++;
+    if (dut.state_q == 3'd0 && !engine_idle_q) idle_cycle = gap_cycle;
+    engine_idle_q = (dut.state_q == 3'd0);
+
+    if (shot_start) begin
+      shot_cycle   = gap_cycle;
+      shot_signals = {lms_busy, lms_commit, commit_req_q, commit_pending};
+    end
+
+    gap_open = core_rst_n && (gap_open || lms_commit) && !commit_pending;
+    if (gap_open && !lms_busy) begin
+      $display("FAIL: pass %0d, cycle %s has lms_busy 0 and commit_pending 0 (lms_commit %b, commit_req_q %b), at %0t",
+               lms_passes, idle_offset(gap_cycle), lms_commit, commit_req_q, $time);
+      errors++;
     end
   end
 
@@ -361,22 +404,7 @@ module lms_tb;
   end
 
   // Shot: marker and arm, then the drive stream leaving P6 in pairs
-  task automatic shot();
-    int arms_before;
-    // a shot that takes a commit does not arm, so one runs first while a commit is pending
-    if (commit_pending) begin
-      arms_before = arms;
-      @(posedge core_clk);
-      shot_start <= 1'b1;
-      @(posedge core_clk);
-      shot_start <= 1'b0;
-      repeat (4) @(posedge core_clk);
-      if (arms != arms_before) begin
-        $display("FAIL: shot armed with a commit pending");
-        errors++;
-      end
-      repeat (1200) @(posedge core_clk);
-    end
+  task automatic shot_stream();
     @(posedge core_clk);
     shot_start <= 1'b1;
     @(posedge core_clk);
@@ -404,6 +432,36 @@ module lms_tb;
     cap_valid <= 1'b0;
   endtask
 
+  // A shot that takes a commit does not arm, so one runs first while a commit is pending. Its
+  // first sample alone is enough to take the commit.
+  task automatic shot();
+    int arms_before;
+    if (commit_pending) begin
+      arms_before = arms;
+      @(posedge core_clk);
+      shot_start <= 1'b1;
+      @(posedge core_clk);
+      shot_start <= 1'b0;
+      repeat (4) @(posedge core_clk);
+      if (arms != arms_before) begin
+        $display("FAIL: shot armed with a commit pending");
+        errors++;
+      end
+      repeat (2) @(posedge core_clk);
+      cap_valid <= 1'b1;
+      cap_index <= 10'd0;
+      @(posedge core_clk);
+      cap_valid <= 1'b0;
+      @(posedge core_clk);
+      if (commit_pending) begin
+        $display("FAIL: shot's first sample left the commit pending");
+        errors++;
+      end
+      repeat (1196) @(posedge core_clk);
+    end
+    shot_stream();
+  endtask
+
   task automatic host_read(input logic sel, input logic [8:0] addr, output logic refused,
                            output logic [31:0] data);
     @(posedge core_clk);
@@ -426,8 +484,9 @@ module lms_tb;
     int bad;
     logic        refused;
     logic [31:0] data;
-    coef_writes   = 0;
-    passes_before = lms_passes;
+    coef_writes      = 0;
+    commit_order_bad = 0;
+    passes_before    = lms_passes;
     busy_writes   = 0;
     fork
       shot();
@@ -636,6 +695,58 @@ module lms_tb;
     end
   endtask
 
+  // Shots from two cycles before the engine's return to idle to three after, one pass each. None
+  // may arm, and each must take the pass's commit with its first sample.
+  task automatic commit_gap_passes();
+    string label;
+    int    arms_before;
+    for (int offset = -2; offset <= 3; offset++) begin
+      if (offset < 0) begin
+        label = $sformatf("idle %0d", offset);
+      end else begin
+        label = $sformatf("idle +%0d", offset);
+      end
+      fork
+        run_pass($sformatf("commit gap, shot at %s", label), 1'b0, 1'b0);
+        begin
+          wait (dut.state_q == 3'd2);
+          do @(posedge core_clk); while (dut.state_q != 3'd5);
+          // the engine leaves COMMIT at the fifth edge from its first COMMIT cycle
+          repeat (3 + offset) @(posedge core_clk);
+          arms_before = arms;
+          fork
+            shot_stream();
+            begin
+              repeat (12) @(posedge core_clk);
+              if (shot_cycle - idle_cycle != offset) begin
+                $display("FAIL: shot meant for %s started at %s", label, idle_offset(shot_cycle));
+                errors++;
+              end
+              if (arms != arms_before) begin
+                $display("FAIL: shot at %s armed a capture with lms_busy %b, lms_commit %b, commit_req_q %b, commit_pending %b",
+                         idle_offset(shot_cycle), shot_signals[3], shot_signals[2], shot_signals[1], shot_signals[0]);
+                errors++;
+              end
+              if (commit_pending) begin
+                $display("FAIL: shot at %s left the commit pending after its first sample", idle_offset(shot_cycle));
+                errors++;
+              end
+              if (arms == arms_before && !commit_pending) begin
+                $display("shot at %s: no arm, commit taken (lms_busy %b, lms_commit %b, commit_req_q %b, commit_pending %b)",
+                         idle_offset(shot_cycle), shot_signals[3], shot_signals[2], shot_signals[1], shot_signals[0]);
+              end
+            end
+          join
+        end
+      join
+      // a shot that armed runs its own pass, and the next shot must see its commit pending
+      while (lms_busy || capture_outstanding) begin
+        @(posedge core_clk);
+      end
+      repeat (4) @(posedge core_clk);
+    end
+  endtask
+
   int writes_before;
   int commits_before;
 
@@ -655,7 +766,7 @@ module lms_tb;
     end else if (FIR_TAPS == 8) begin
       load_case("tests/cases/lms_random_8.hex");
       run_pass("random", 1'b0, 1'b0);
-      // the shot start clears the commit flag, as the FIR copy does
+      // the next shot's first sample takes the commit, as in the FIR
       load_case("tests/cases/lms_full_scale_8.hex");
       run_pass("full-scale error", 1'b0, 1'b0);
       load_case("tests/cases/lms_random_8.hex");
@@ -702,9 +813,11 @@ module lms_tb;
         $display("MON reset in the capture: dropped, no pass");
       end
       run_pass("random after the drops", 1'b0, 1'b1);
+      commit_gap_passes();
     end else begin
       load_case($sformatf("tests/cases/lms_random_%0d.hex", FIR_TAPS));
       run_pass("random", 1'b0, 1'b0);
+      commit_gap_passes();
     end
 
     $display("ARMS checked against the acknowledge: %0d", arms_checked);
