@@ -549,3 +549,14 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
        tree's ``sg13g2_buf_16`` leaves, the ECO's drive buffers, the hold margins) all change
        stages from the tree on.
      - own utilization check on the routed database (release 1.5 run)
+   * - G17
+     - ``lms_busy`` was the engine's state alone, and the engine went idle on the edge that
+       registered ``lms_commit``. The FIR sets commit pending two cycles later, so for two cycles
+       neither was set: a shot starting then armed a capture and also copied the pass's set, and
+       with ``lms_en`` clear a host shadow write or COMMIT was served and joined the engine's commit.
+     - serious
+     - Fixed. ``lms_busy`` also covers ``lms_commit`` and the cycle after it, so it falls on the
+       edge that sets commit pending.
+     - unit run ``lms`` (a shot in each cycle from two before to three after the engine's return to
+       idle, and ``lms_busy`` or commit pending in every cycle of each pass's commit gap), and
+       ``lms_busy_break`` on a copy without the hold, which must fail at 0 and 1 cycle after idle

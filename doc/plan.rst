@@ -287,8 +287,9 @@ Adaptation
 Captures
 --------
 
-A shot arms a capture if ``lms_en`` is set, the engine is idle, no capture is outstanding (the arm request equals
-the synchronized acknowledge) and no commit is pending. Arming does two things:
+A shot arms a capture if ``lms_en`` is set, ``lms_busy`` is clear (the engine is idle and its last
+pass has set commit pending), no capture is outstanding (the arm request equals the synchronized
+acknowledge) and no commit is pending. Arming does two things:
 
 * The drive capture records ``{s, x}`` of shot samples O .. O + 511 as they leave P6.
 * An arm toggle goes to the MON_CLK domain with C held beside it. The MON side waits C cycles after
@@ -553,6 +554,9 @@ and the repairs would have copied about 550 gates (a count of the netlists' cone
 * Writing N = 0 or H = 0 stops the lock-in windows at once (section Bias tracking). Release 1.4
   let the window under way run on, and the idle windows after it, as windows of 256 periods with
   N = 0 or of 512-sample periods with H = 0.
+* ``lms_busy`` stays set until the pass has set commit pending (section Captures). In release 1.4
+  it fell two cycles earlier, so a shot starting in those cycles armed a capture, and a host shadow
+  write or COMMIT with ``lms_en`` clear was served and joined the engine's commit.
 
 Memories
 ========

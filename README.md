@@ -19,12 +19,12 @@ the TopMetal grid crosses.
 ## Release 1.5
 
 Release 1.5 repairs faults of release 1.4 (*Dunstable-MDL specification*, section Release 1.5:
-lock-in tied to the light; design review cases G1 to G10). The lock-in's t = 0 is the first monitor
-sample after the light toggle's flip, so a host calibrated on release 1.4 measures the window offset
-W and the set points again. A BIAS write discards the step of a window that has ended, the LMS update
-is rounded for mu 13 to 15, the shot window's fit is tested without wrap, STATUS keeps the last
-shot's bank over the datapath reset, and writing N = 0 or H = 0 stops the lock-in windows at once.
-REVISION reads 2.
+lock-in tied to the light; design review cases G1 to G10 and G17). The lock-in's t = 0 is the first
+monitor sample after the light toggle's flip, so a host calibrated on release 1.4 measures the window
+offset W and the set points again. A BIAS write discards the step of a window that has ended, the
+LMS update is rounded for mu 13 to 15, the shot window's fit is tested without wrap, STATUS keeps the
+last shot's bank over the datapath reset, writing N = 0 or H = 0 stops the lock-in windows at once,
+and `lms_busy` stays set until the LMS pass has set commit pending. REVISION reads 2.
 
 Release 1.5 is a new layout of the whole RTL on release 1.2's floorplan. The sources in `rtl/`,
 `tb/`, `tests/`, `model/` and `design.json` hold ECO 1 and ECO 2 folded in with the repairs, and
