@@ -545,9 +545,8 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - The mends and the new layout's trees and repairs added about 3,500 um2 of cells over the
        first pass, and the routed chip reads 52.5909% against the band's 52.5%.
      - serious
-     - Open. The first pass had left 0.04 points. The cells that can give the area back (the clock
-       tree's ``sg13g2_buf_16`` leaves, the ECO's drive buffers, the hold margins) all change
-       stages from the tree on.
+     - Fixed. The tree's leaf clusters are driven by ``sg13g2_buf_8`` (``CTS_LEAF_BUFFER``), where
+       the builder had taken ``sg13g2_buf_16`` for all 787 leaves.
      - own utilization check on the routed database (release 1.5 run)
    * - G17
      - ``lms_busy`` was the engine's state alone, and the engine went idle on the edge that
@@ -560,3 +559,34 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - unit run ``lms`` (a shot in each cycle from two before to three after the engine's return to
        idle, and ``lms_busy`` or commit pending in every cycle of each pass's commit gap), and
        ``lms_busy_break`` on a copy without the hold, which must fail at 0 and 1 cycle after idle
+   * - G18
+     - The ADC delay cells and the spare cells were set dont_touch before any ``global_connect``,
+       which passes dont_touch cells by, so their 216 supply pins stayed on no net and the IR
+       check could not count their current.
+     - serious
+     - Fixed. ``flow/adc_delay.tcl`` and ``eco/spares.py`` connect the new cells' supplies before
+       they hold them.
+     - sign-off grid and IR checks (release 1.5 run)
+   * - G19
+     - An SCK leaf buffer stood beside its parent, 400 um from the five registers it drove, and
+       their clock pins saw 165 ps of slew at typical against 150 ps.
+     - serious
+     - Fixed. The repair after the tree moves a leaf buffer that drives only registers, and stands
+       further than ``CTS_BUFFER_DISTANCE`` from their centre, to that centre.
+     - sign-off clock slew check (release 1.5 run)
+   * - G20
+     - The ECO's second pass rerouted the wire to a wave memory's write enable after that pass had
+       buffered the memory inputs, and the hold pass did not look again: 0.69 ns of slew at slow
+       against the macro pin's 0.595 ns.
+     - serious
+     - Fixed. Every ECO pass buffers memory inputs over the bound, and again after its hold repair.
+     - sign-off electrical check (release 1.5 run)
+   * - G21
+     - Brought 0.3 ns ahead of its registers at the tree step, the monitor memory's read clock stood
+       0.19 to 0.34 ns behind them once routed, since repair and routing shorten the registers'
+       leaf latency far more than the balance chain's. With ``sg13g2_buf_8`` leaves the read into
+       ``mon_word`` missed setup at slow by 44 ps.
+     - serious
+     - Fixed. The tree step brings the SRAM read clocks 0.8 ns ahead (``CTS_SRAM_EARLY``), which
+       leaves the address inputs about 2 ns of setup slack.
+     - sign-off slack, setup at slow (release 1.5 run)

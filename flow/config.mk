@@ -71,12 +71,12 @@ CTS_LEAF_BUFFER     ?= sg13g2_buf_8
 CTS_BALANCE_BUFFER   = sg13g2_buf_2
 CTS_BALANCE_STEP     = 0.1
 # SRAM ports are clocked this much before the registers that take their read data, as the
-# tree step estimates it. The estimate runs late for the registers: brought 0.3 ns ahead there,
-# the monitor memory's read clock stood 0.19 to 0.34 ns behind its registers once routed (slow
-# corner), because repair and routing shorten the leaf latency by far more than the balance
-# chain's. 0.8 is meant to leave the read clocks about 0.2 ns ahead after routing. The
-# monitor memory's address then has 2.0 ns of setup slack at global route (slow).
-CTS_SRAM_EARLY       = 0.8
+# tree step estimates it. The estimate is coarse: a balance buffer added 0.07 to 0.14 ns once
+# routed (slow), against the 0.1 ns step, so the setting moves the SRAM clocks in steps of
+# about 0.12 ns. At 0.8 they came out 0.6 to 0.8 ns ahead of the registers' median and CORE_CLK
+# skew read 0.979 ns against 0.6. At 0.3 the monitor memory's read clock takes 8 buffers on
+# this tree, where the trial that missed its read setup by 44 ps had 9.
+CTS_SRAM_EARLY       = 0.3
 # Lane spines: a tap buffer for each register or each pair of registers standing within
 # LANE_PAIR_UM of each other. Pairs up to 300 um apart keep each lane on one trunk of seven
 # taps: a second trunk, needed past eight taps, took 45 ps of common-path credit from the

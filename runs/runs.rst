@@ -302,7 +302,7 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - not read
      - 1,436,988
      - 52.4618%
-   * - :doc:`release_1_5`
+   * - :doc:`release_1_5_second_pass`
      - release 1.5 sources, N/H abort
      - sign-off, clean clone
      - +0.006

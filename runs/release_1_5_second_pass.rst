@@ -1,5 +1,5 @@
-Release 1.5
-===========
+Release 1.5, second pass
+========================
 
 The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit c29c825,
 started at 20:40. Before its lane trim stage began, the clone was fast-forwarded to commit d441592,
