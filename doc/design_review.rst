@@ -512,14 +512,14 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. The tree step puts every falling-edge MON_CLK register on the ADC falling branch, and
        balances the synchronizer's tap on its own after the trunk.
-     - own clock report on the routed database: MON_CLK fall skew 0.218 ns at slow (release 1.5 run)
+     - own clock report on the routed database: MON_CLK fall skew 0.174 ns at slow (release 1.5 run)
    * - G12
      - On the first layout a scan lockup latch behind a lane register sat on the lane's feed net,
        since the lane trunk was full, and closed 0.46 ns before the DCO median: DCO skew 0.660 ns.
      - serious
      - Fixed. Latches behind lane registers hang on a latch trunk beside the lane's trunk, with a
        tap each, and the lane taps drive lane registers only.
-     - own clock report: DCO skew 0.439 ns at slow (release 1.5 run)
+     - own clock report: DCO skew 0.430 ns at slow (release 1.5 run)
    * - G13
      - A hold cell at a wave memory's data pin ended a 281 um Metal2 run (antenna ratio 529
        against 200), and the router joined every diode beside it on Metal3, so three antenna rounds
@@ -547,7 +547,7 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. The tree's leaf clusters are driven by ``sg13g2_buf_8`` (``CTS_LEAF_BUFFER``), where
        the builder had taken ``sg13g2_buf_16`` for all 787 leaves.
-     - own utilization check on the routed database (release 1.5 run)
+     - own utilization check on the routed database: 51.8230% (release 1.5 run)
    * - G17
      - ``lms_busy`` was the engine's state alone, and the engine went idle on the edge that
        registered ``lms_commit``. The FIR sets commit pending two cycles later, so for two cycles
@@ -566,27 +566,31 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. ``flow/adc_delay.tcl`` and ``eco/spares.py`` connect the new cells' supplies before
        they hold them.
-     - sign-off grid and IR checks (release 1.5 run)
+     - sign-off grid and IR checks: every supply pin on its net, IR drop 0.065% at worst (release
+       1.5 run)
    * - G19
      - An SCK leaf buffer stood beside its parent, 400 um from the five registers it drove, and
        their clock pins saw 165 ps of slew at typical against 150 ps.
      - serious
      - Fixed. The repair after the tree moves a leaf buffer that drives only registers, and stands
        further than ``CTS_BUFFER_DISTANCE`` from their centre, to that centre.
-     - sign-off clock slew check (release 1.5 run)
+     - sign-off clock slew check: 75.5 ps at typical at worst (release 1.5 run)
    * - G20
      - The ECO's second pass rerouted the wire to a wave memory's write enable after that pass had
        buffered the memory inputs, and the hold pass did not look again: 0.69 ns of slew at slow
        against the macro pin's 0.595 ns.
      - serious
      - Fixed. Every ECO pass buffers memory inputs over the bound, and again after its hold repair.
-     - sign-off electrical check (release 1.5 run)
+     - sign-off electrical check: no pin over at any corner (release 1.5 run)
    * - G21
      - Brought 0.3 ns ahead of its registers at the tree step, the monitor memory's read clock stood
-       0.19 to 0.34 ns behind them once routed, since repair and routing shorten the registers'
-       leaf latency far more than the balance chain's. With ``sg13g2_buf_8`` leaves the read into
-       ``mon_word`` missed setup at slow by 44 ps.
+       0.19 to 0.34 ns behind them once routed, since the tree step's estimate of the registers'
+       arrival and of each balance buffer (0.1 ns, 0.07 to 0.14 ns once routed) is coarse. With
+       ``sg13g2_buf_8`` leaves the read into ``mon_word`` missed setup at slow by 44 ps.
      - serious
-     - Fixed. The tree step brings the SRAM read clocks 0.8 ns ahead (``CTS_SRAM_EARLY``), which
-       leaves the address inputs about 2 ns of setup slack.
-     - sign-off slack, setup at slow (release 1.5 run)
+     - Met on this layout, not mended at the cause. The setting stays at 0.3 ns
+       (``CTS_SRAM_EARLY``): a development run at 0.8 put the SRAM clocks 0.6 to 0.8 ns ahead of
+       the registers once routed, and CORE_CLK skew read 0.979 ns against 0.6. On the release
+       tree the read clock takes one balance buffer fewer than on the trial that missed, and the
+       read has +0.144 ns at slow after the ECO. A new tree must be read again.
+     - sign-off slack, setup at slow: +0.115 ns at worst (release 1.5 run)

@@ -10,15 +10,9 @@ sheet holds the timing at the pads.
 
 These notes describe release 1.5 (REVISION 2), ``build/flow/6_final.odb`` with its GDS
 ``build/flow/6_final.gds``, from its release run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit c29c825, fast-forwarded to commit d441592 (a fix of the lane trim script) before
-its trim stage (run record *Release 1.5*). Every measured figure below is from that run unless it
-names another. Release 1.5 is not signed off. Its sign-off of ``dunstable`` ends in SIGNOFF FAIL,
-with 25 checks passed and four failed: grid and IR drop (108 cells added late are off the supply
-nets), clocks (two clock pins at 165 ps of slew at typical, against 150) and electrical (one
-memory pin at 0.69 ns of slew at slow, against 0.595). The routed chip also stands 0.09 points over
-the utilization band. Each cause is mended in the flow since, and the four stand open at the end of
-these notes. Until a release 1.5 run passes, chip assembly takes release 1.4's database, which
-``make signoff`` builds at commit 2b23457, and these notes as they stand at that commit.
+clone of commit c4d4938 (run record *Release 1.5*). Every measured figure below is from that run
+unless it names another. Release 1.5 is signed off: its sign-off of ``dunstable`` ends in SIGNOFF
+PASS, and the project's own checks pass on the same database. Chip assembly takes this database.
 
 Release 1.5 is laid out on release 1.2's floorplan, so the die, the pad ring, the core, the
 keep-out, the macros and the power grid stand where they stood in releases 1.2 to 1.4, and the
@@ -73,10 +67,9 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off reads a power of 67.2 mW at typical in the sustained workload. Its static IR drop was not
-read on release 1.5: the check stopped, since the 12 ADC delay cells and the 96 spare cells have
-their supply pins on no net, and 3% is allowed on each rail. Each lane draws about 6 mA from IOVDD on average into 5 pF
-when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
+Sign-off reads a power of 60.0 mW at typical in the sustained workload, and a static IR drop of
+0.057% on VDD and 0.065% on VSS, against the 3% allowed on each rail. Each lane draws about 6 mA
+from IOVDD on average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
 all 13 outputs switch together (estimate), so the board should decouple IOVDD next to the east and
 north sides.
 
@@ -121,27 +114,27 @@ extraction at the slow corner that sign-off also reads (``make -C flow clock-rep
      - Limits (ns)
    * - CORE_CLK
      - ``core_clk``
-     - 4,534
-     - 2.361 to 2.885
-     - 0.524
+     - 4,535
+     - 2.425 to 2.850
+     - 0.425
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 61 / 3
-     - 2.022 to 2.866
-     - 0.439 / 0.002
+     - 2.025 to 2.879
+     - 0.430 / 0.012
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
      - 313 / 14
-     - 2.500 to 2.907
-     - 0.407 / 0.218
+     - 2.435 to 2.847
+     - 0.412 / 0.174
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
-     - 147 / 1
-     - 1.745 to 2.560
-     - 0.390 / 0
+     - 148 / 1
+     - 2.250 to 3.050
+     - 0.300 / 0
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -265,7 +258,7 @@ stage ``4_4_spares``. *Dunstable-MDL specification*, section ECO 2: revision reg
 cells, gives their contents. The table below is written from the release database by
 ``eco/spare_table.py`` (``make views-docs``). Its first line names the run. The check fails if a
 group's input is not tied by a tie cell of its own group, if an output drives anything, or if the
-DCO group stands nearer than 60 um to the DCO tree or a lane spine. Every group stands 72.6 um or
+DCO group stands nearer than 60 um to the DCO tree or a lane spine. Every group stands 85.2 um or
 more from the DCO tree.
 
 .. include:: spare_cells.rst
@@ -350,17 +343,7 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.5's run missed these targets, each listed in ``signoff/pending`` with its cause:
-
-* **Supply pins.** The 12 ADC delay cells and the 96 spare cells were held dont_touch before the
-  supplies were connected, and ``global_connect`` passes such cells by, so their 216 supply pins
-  are on no net and the IR drop could not be read. The flow connects them first now.
-* **Clock slew.** An SCK tree buffer stood 400 um from its five registers, and two clock pins saw
-  165 ps at typical against 150. The repair after the tree now moves such a buffer to its
-  registers.
-* **Memory pin slew.** ``A_WEN`` of wave bank 3 reached 0.69 ns at slow against 0.595 once the
-  second ECO pass's neighbours were routed. The hold pass now buffers memory inputs too.
-* **Utilization.** The routed chip reads 52.5909% against the band's 52.5%.
+Release 1.5's run meets every target that the sign-off and the project's own checks judge.
 
 These points remain outside the sign-off:
 
@@ -373,6 +356,12 @@ These points remain outside the sign-off:
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps 61 ps of its 0.5 ns skew limit at slow (section Clocks), from
-  ``scan_lockup_0`` at 2.022 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.460 ns. A fix that adds
+* **DCO skew.** DCO's tree keeps 70 ps of its 0.5 ns skew limit at slow (section Clocks), from
+  ``scan_lockup_2`` at 2.025 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.454 ns. A fix that adds
   a leaf to the DCO tree must read it again.
+* **Lane window.** The lane trim leaves lane B 0.5 ps inside the window by its own reading at the
+  worst corner (sign-off: lane B +0.0005 ns setup at typical and +0.0007 ns hold at slow). A metal-only change near the lane spines or pads must read the
+  window again.
+* **SRAM read clocks.** The tree step places the SRAM clocks on a coarse estimate (design review
+  G21). On this database they stand at 2.425 to 2.585 ns at slow among registers at 2.425 to
+  2.850 ns, and the monitor memory's read keeps 0.144 ns of setup slack after the ECO.

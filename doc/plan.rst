@@ -1194,18 +1194,18 @@ window across corners, own checks on the routed chip*).
 
 Sign-off takes the lane clocks' 50 ps of uncertainty off each side of the window, so the pads are
 held to +/-0.55 ns at every corner. The table gives the window as built, on release 1.5's database
-with the sign-off's extraction (release 1.5 run, commit d441592), as the earliest and the latest data
+with the sign-off's extraction (release 1.5 run, commit c4d4938), as the earliest and the latest data
 edge against the clock pad's fall, in ns:
 
 =====  ================  ================
 Lane   Slow              Fast
 =====  ================  ================
-A      -0.548, +0.532    -0.196, +0.505
-B      -0.547, +0.544    -0.193, +0.503
+A      -0.544, +0.528    -0.191, +0.503
+B      -0.549, +0.538    -0.198, +0.508
 =====  ================  ================
 
-Both lanes meet the window. The least room is at slow, 2 ps on lane A's earliest edge and 3 ps on
-lane B's, and sign-off finds 1.5 ps on lane B at the typical corner. Every pad is listed in the
+Both lanes meet the window. The least room is at slow, 1 ps on lane B's earliest edge and 6 ps on
+lane A's, and sign-off finds 0.5 ps on lane B at the typical corner. Every pad is listed in the
 lane table of *Dunstable-MDL ports and registers*, section Data sheet.
 
 Monitor ADC capture

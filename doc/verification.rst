@@ -468,7 +468,8 @@ Release 1.5
 ===========
 
 Each test below fails on release 1.4's RTL, and the unit runs also on a copy of the RTL with the
-repair taken out (``eco/units3.mk``).
+repair taken out (``eco/units3.mk``). The ``lms_busy`` rows are the exception: they were run only on
+such a copy of the current RTL (``lms_busy_break`` in the Makefile), not on release 1.4's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +524,12 @@ repair taken out (``eco/units3.mk``).
    * - ``lms_rounding``, ``lms_rounding_6``, ``lms_rounding_break``
      - Passes at mu 12 to 15 whose sums have fractions above, at and below one half at the shift,
        of both signs, at 8 and 6 taps, against the specification's update.
+   * - ``lms``, ``lms_6``, ``lms_busy_break``
+     - Six passes, each with a shot started in one of the cycles from two before to three after the
+       engine returns to idle. No such shot may arm, and in every pass ``lms_busy`` or commit
+       pending must be set in each cycle from the engine's last cycle until commit pending. The
+       copy with ``lms_busy`` taken from the engine's state alone arms at 0 and 1 cycle after idle
+       and shows both clear in those two cycles of every pass.
    * - ``monitor``, ``monitor_break``
      - One flagged sample per flip of the light, the first after it on either edge, 21 flips
        across a MON_CLK release (the pending marker); the planted fault moves a flag to the other

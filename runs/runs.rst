@@ -312,3 +312,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,440,524
      - 52.5909%
+   * - :doc:`release_1_5`
+     - release 1.5 sources, ``lms_busy`` hold
+     - sign-off, clean clone
+     - +0.115
+     - 0
+     - +0.0007 (lane window, lane B hold at slow)
+     - 0
+     - 0
+     - 1,419,491
+     - 51.8230%

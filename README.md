@@ -10,8 +10,8 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of release 1.5, drawn from the GDS of the release 1.5 run (`make layout-png` at
-commit d441592): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+The routed chip of release 1.5, drawn from the GDS of the release 1.5 run (`flow/chip_png.py`, as
+`make layout-png` runs it, at commit c4d4938): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
@@ -33,57 +33,42 @@ its locked limits. The lock also holds `signoff/dunstable_eco3.limits.toml`, the
 ECO 3 level, which no configuration includes, since no ECO 3 was made. The ECO levels stay in
 `eco/` at commit 2b23457 (Tools and tests).
 
-**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit c29c825,
-fast-forwarded to commit d441592 before its lane trim stage (`runs/release_1_5.rst`). That commit
-mends one line of the lane trim script (`flow/lane_trim.py` dropped the name of the measurement
-that it was given), which no earlier stage reads, and every database up to the trim is byte for
-byte the development run's at c29c825, so the run is the one that a clean clone of d441592 makes.
-The run took 3 h 2 min and ended with exit 2.
+**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit c4d4938,
+with nothing pulled in while it ran (`runs/release_1_5.rst`). It took 3 h 19 min (07:20 to 10:39),
+and its log ends with no make error (the exit status was not kept).
 
-**Release 1.5 is not signed off.** Its sign-off ends in SIGNOFF FAIL on `dunstable`: 25 checks pass
-(slack at every corner in both modes, the lane window among them, antenna, DRC, LVS, equivalence,
-crossings, the bench, coverage, mutants and gate-level runs) and four fail, each with its cause in
-the run record and a mend in the flow since (commits e54f41b, d2edbd2, b31d954), which no layout
-run has yet carried:
+**Release 1.5 is signed off.** Its sign-off ends in SIGNOFF PASS on `dunstable`: 29 checks pass and
+five have nothing to judge (frozen, rebuilt, levels, faults, record). The own scripts pass on the
+same database: clock insertion and skew at slow and fast, scan shift, the four-state reset, the
+routed utilization (51.8230%) and the spare table. `signoff/pending` is empty, and chip assembly
+takes this database.
 
-- grid and IR drop: the 12 ADC delay cells and the 96 spare cells were held dont_touch before the
-  supplies were connected, and `global_connect` passes such cells by, so 216 supply pins are on no
-  net and the IR check could not count their current;
-- clocks: two SCK clock pins at 165 ps of slew at typical against 150, behind a tree buffer that
-  stood 400 um from its five registers;
-- electrical: `A_WEN` of wave bank 3 at 0.69 ns of slew at slow against 0.595, which the second ECO
-  pass's rerouting raised after that pass had buffered the memory inputs over its bound.
-
-The own scripts pass but for one: utilization reads 52.5909% against the band's upper edge of
-52.5%. `signoff/pending` lists the five. Until a release 1.5 run passes, chip assembly takes release
-1.4's ECO 2 database, which `make signoff` builds at commit 2b23457.
-
-Every figure in this table comes from the release 1.5 run (commit d441592, `build/signoff/full`
+Every figure in this table comes from the release 1.5 run (commit c4d4938, `build/signoff/full`
 of the clone, whose figures `runs/signoff.csv` holds), and from the own scripts of `make signoff`
 in the same run.
 
 | Target (the specification's) | Limit | Release 1.5 run | Source |
 |---|---|---|---|
-| Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.0059 ns (`cap_addr[1]` to `rd_data[6]`) | sign-off |
-| Setup, `func` at typical and fast | slack >= 0 | met, +2.092 and +2.018 ns; recovery +0.368 / +1.623 / +2.344 ns | sign-off |
-| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.094 / +0.094 / +0.081 ns | sign-off |
-| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.094 / +0.094 / +0.061 ns | sign-off |
-| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met: +0.0058 / +0.0018 ns (setup / hold) at slow, +0.0015 / +0.234 ns at typical, +0.045 / +0.354 ns at fast; board table lane A -0.548 / +0.532 ns, lane B -0.547 / +0.544 ns at slow | sign-off; board table (`make -C flow pad-spread`) |
-| Insertion delay from the pad | 3.5 ns | at most 2.907 (MON_CLK), 2.885 (CORE_CLK), 2.866 ns (DCO fall) at slow, extracted | own clock report (`make -C flow clock-report`) |
-| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.524 / 0.439 / 0.407 (falling edge 0.218) / 0.390 ns at slow, extracted | own clock report |
-| Slew, capacitance, fanout | Liberty limits | **missed**: 1 pin over, `u_wave3` `A_WEN` 0.690 ns at slow against 0.595 | sign-off |
-| Clock slew | 150 ps at typical | **missed**: 165 ps at 2 SCK pins | sign-off |
-| Utilization, routed | 52% +-0.5 | **missed**: 52.5909% | own check (`make -C checks utilization`) |
-| Supply grid; static IR drop per rail | every pin on its net; 3% | **missed**: 216 pins on no net; IR drop not read | sign-off |
-| Power at typical | reported | 67.2 mW | sign-off |
+| Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.115 ns (`cap_addr[3]` to `rd_data[4]`); recovery +0.093 ns | sign-off |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.105 and +2.036 ns; recovery +1.404 / +2.150 ns | sign-off |
+| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.127 / +0.107 / +0.080 ns | sign-off |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.098 / +0.069 / +0.060 ns, `spi_miso` +0.017 ns at slow | sign-off |
+| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met: +0.0115 / +0.0007 ns (setup / hold) at slow, +0.0005 / +0.232 ns at typical, +0.042 / +0.352 ns at fast; board table lane A -0.544 / +0.528 ns, lane B -0.549 / +0.538 ns at slow | sign-off; board table (`make -C flow pad-spread`) |
+| Insertion delay from the pad | 3.5 ns | at most 2.879 (DCO fall), 2.850 (CORE_CLK), 2.847 ns (MON_CLK) at slow, extracted | own clock report (`make -C flow clock-report`) |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.425 / 0.430 / 0.412 (falling edge 0.174) / 0.300 ns at slow, extracted | own clock report |
+| Slew, capacitance, fanout | Liberty limits | met, no pin over at any corner in either mode | sign-off |
+| Clock slew | 150 ps at typical | met, 75.5 ps at worst (`fall_q[9]`) | sign-off |
+| Utilization, routed | 52% +-0.5 | 51.8230% | own check (`make -C checks utilization`) |
+| Supply grid; static IR drop per rail | every pin on its net; 3% | met: every supply pin on its net; 0.057% on VDD and 0.065% on VSS | sign-off |
+| Power at typical | reported | 60.0 mW | sign-off |
 | Antenna | no violation | met, 0 nets | sign-off |
-| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean, equal to the synthesized netlist, 24 of 24 | sign-off |
+| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean (142,788 instances), equal to the synthesized netlist, 24 of 24 | sign-off |
 | Crossings | every crossing listed and structured | 16 of 16 | sign-off |
 | Coverage, lines and branches; mutants | 90%; 26 of 30 and 14 of 20 | 98.4% and 98.2%; 26 of 30 and 20 of 20 | sign-off |
-| Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,262 flops, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
-| Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, every group 72.6 um or more from the DCO tree | own check (`make -C checks spare-table`) |
+| Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,263, 1,263, 1,263 and 1,260 flops with 10 lockup latches, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
+| Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, the DCO group 97.3 um from the DCO tree, every group 85.2 um or more | own check (`make -C checks spare-table`) |
 | Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | 100.0; 9.6 ns, 10.6 ns at 45/55 | sign-off bench figures |
-| Cells | reported | 37,187 logic cells, 5,048 registers | sign-off |
+| Cells | reported | 36,944 logic cells, 5,049 registers | sign-off |
 
 ## Release 1.4 (ECO 2)
 
@@ -250,9 +235,9 @@ frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
-Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its first layout and
-`runs/release_1_5.rst` its release run), each RTL repair with a test that fails on the RTL before it
-(`doc/verification.rst`, section Release 1.5):
+Closed in release 1.5 (`runs/release_1_5_first_pass.rst` and `runs/release_1_5_second_pass.rst`
+have its first two layouts and `runs/release_1_5.rst` its release run), each RTL repair with a test
+that fails on the RTL before it (`doc/verification.rst`, section Release 1.5):
 
 - The lock-in's t = 0 is tied to the light (G1): over 12 shots with MON_CLK 100 ppm fast, t = 0
   falls 213 to 223 ns before the light at the ADC, where release 1.4 placed it 800 to 822 ns before,
@@ -263,17 +248,28 @@ Closed in release 1.5 (`runs/release_1_5_first_pass.rst` has its first layout an
 - Writing N = 0 or H = 0 stops the lock-in windows at once (G10): the window under way is discarded
   and none starts before the first marker after both are non-zero (`bias_windows_off`,
   `+test=windows_off`).
-- The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.218 ns at slow;
-  DCO skew 0.660 ns, now 0.439 ns; the antenna violation at a hold cell's input; scan-shift hold
-  -0.039 ns at slow; and the lane window, lane B -0.0125 ns, now +0.0015 ns (lane A +0.0018 ns) by
-  the lane trim's reading. In the release run the sign-off reads the lane window at +0.0015 ns at
-  worst and passes antenna and shift hold, and the own clock report passes both skews.
+- `lms_busy` stays set until the pass has set commit pending (G17). It fell two cycles earlier, so
+  a shot starting in those cycles armed a capture and a host shadow write was served. The unit runs
+  `lms` and `lms_6` start a shot in each cycle from two before to three after the engine's return to
+  idle and check the commit gap of every pass; `lms_busy_break`, on a copy without the hold, fails at
+  0 and 1 cycle after idle.
+- The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.174 ns at slow;
+  DCO skew 0.660 ns, now 0.430 ns; the antenna violation at a hold cell's input; scan-shift hold
+  -0.039 ns at slow; and the lane window, lane B -0.0125 ns on the first layout, now +0.0005 ns at
+  worst by the sign-off (lane B setup at typical, lane B hold +0.0007 ns at slow).
+- The second layout's misses (G16, G18 to G20): the 216 supply pins of the ADC delay cells and the
+  spare cells are on their nets and the IR drop is read; the SCK leaf buffer stands at its
+  registers (clock slew 75.5 ps at typical at worst); memory inputs are buffered again after the
+  hold repair (no pin over its slew limit); and the `sg13g2_buf_8` tree leaves bring the routed
+  utilization from 52.5909% to 51.8230%. The earlier SRAM read clock that the smaller leaves seemed to need (G21) broke CORE_CLK
+  skew on a development run (0.979 ns), and the release run keeps the setting at 0.3 ns, with the
+  monitor memory's read at +0.144 ns after the ECO.
 - The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
   flow-place`); the ECO levels left the build and CI with release 1.5. `.ci/run` passed from a clean
-  clone with an empty HOME in 2,359 s (39.3 minutes) at commit ee3c760, on cores 0 to 6 of a machine
-  that ran a layout trial beside it.
+  clone of commit c4d4938 with an empty HOME in 2,991 s (49.9 minutes), on cores 7 to 14 of a
+  machine whose other cores ran the release run's sign-off.
 - The documents' stale board figures, the lane clocks' 50 ps uncertainty, and the gaps that a
   reader of the specification and the interface document would hit (commit 2b23457).
 
@@ -341,18 +337,11 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open in release 1.5:
 
-- The release run's four sign-off failures: grid and IR drop (108 cells off the supply nets), clock
-  slew (two SCK pins at 165 ps at typical) and one memory pin's slew (`A_WEN`, 0.69 ns at slow).
-  Each is mended in the flow (commits d2edbd2, b31d954 and e54f41b). The tree repair was tried on
-  this run's tree (18 buffers moved, placement estimate); no layout run has carried the mends yet
-  (`signoff/pending`).
-- Utilization (G16): the routed chip reads 52.5909% against the band's upper edge of 52.5% (own
-  check), 2,490 um2 of cells too many. The first layout read 52.4618%. The mends and this layout's
-  trees and repairs added about 3,500 um2 (`runs/release_1_5.rst` has the breakdown). Every cell
-  that could give it back stands in stages from the clock tree on, so the fix needs another layout
-  run. A trial with `sg13g2_buf_8` tree leaves (`CTS_LEAF_BUFFER`) read 51.8882% after the ECO's
-  hold pass, but missed setup there by 0.044 ns on the monitor memory's read (`runs/release_1_5.rst`).
-  `signoff/pending` lists it as an own row.
+- The lane window has little room: the lane trim leaves lane B at +0.0005 ns by its own reading
+  (sign-off: lane B +0.0005 ns setup at typical and +0.0007 ns hold at slow), and a round that
+  loses ends the trim.
+- The SRAM read clocks rest on the tree step's coarse estimate (G21): the setting that meets the
+  monitor memory's read on this tree was chosen from two runs, and a new tree must be read again.
 - The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
   the monitor unit bench's MON_CLK release step, not by the chip bench.
 - `+test=lockin_repeat` finds release 1.4's fault statistically: it failed on every one of 96 seeds
@@ -361,7 +350,7 @@ Open in release 1.5:
 - Four mutants survive (the bars, 26 of 30 and 14 of 20, are met: 26 and 20). Two are new with the
   light marker's RTL: the LMS state compare in `group_has_sample` with `state_q[1]` stuck at 1, and
   the inverted first stage of the SPI write request's synchronizer. No test was added for them.
-- CI took 39.3 minutes on a loaded machine; its time on a quiet one was not measured.
+- CI took 49.9 minutes on a loaded machine; its time on a quiet one was not measured.
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
@@ -415,8 +404,8 @@ while the engine is idle, was not drawn this time.
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of flow runs and a record of each run that decided something.
-  `runs/release_1_5_first_pass.rst` has release 1.5's first layout and `runs/release_1_5.rst` its
-  release run, `runs/eco2_first_pass.rst` ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
+  `runs/release_1_5_first_pass.rst` and `runs/release_1_5_second_pass.rst` have release 1.5's
+  first two layouts and `runs/release_1_5.rst` its release run, `runs/eco2_first_pass.rst` ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
   `runs/eco1_first_pass.rst` ECO 1's and `runs/release_1_3.rst` the release 1.3 run;
   `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
