@@ -19,7 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, fed from the core ring and the ring from the supply pads
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 10.0 -connect_to_pads
+# The rings are 10 um wide and run the length of each side, so the kit's wide-line rule on TopMetal2
+# (TM2.bR, SG13G2 layout rules, section 5.25: 5.0 um beside a line wider than 5.0 um over a parallel
+# run of more than 50 um) sets the space between VDD and VSS; TopMetal1 takes the same space.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 10.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
