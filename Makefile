@@ -164,12 +164,13 @@ own-tree: flow-extract
 
 # The checks on the placed database as CI runs them, then utilization, scan shift, the four-state
 # reset and the spare table on the routed one, after the trees, the spares, the shift hold buffers,
-# the ECO and the lane trim, with the spares' bad inputs
+# the ECO and the lane trim, with the spares' bad inputs, and the TopMetal2 wide-line space on the
+# streamed chip
 own-final: flow-gds
 	status=0; \
 	$(SIDE) $(MAKE) -j1 -C checks all || status=1; \
-	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift scan-shift-spare-bad xprop-place spare-table spare-table-bad \
-	    UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final \
+	$(SIDE) $(MAKE) -j1 -k -C checks utilization scan-shift scan-shift-spare-bad xprop-place spare-table spare-table-bad tm2-space \
+	    TM2_GDS=$(CURDIR)/build/flow/6_final.gds UTIL_DB=$(CURDIR)/build/flow/6_final.odb UTIL_ROUTED=1 SCAN_DB=$(CURDIR)/build/flow/6_final.odb XPROP_STAGE=final \
 	    BUILD=$(CURDIR)/build/checks/final || status=1; \
 	exit $$status
 

@@ -8,8 +8,8 @@ THREADS ?= 4
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization spare-table \
-        selftest scan-shift-bad scan-shift-spare-bad xprop-bad utilization-bad spare-table-bad clock-report-bad
+.PHONY: all scan-shift xprop xprop-rtl xprop-synth xprop-place utilization spare-table tm2-space \
+        selftest scan-shift-bad scan-shift-spare-bad xprop-bad utilization-bad spare-table-bad clock-report-bad tm2-space-bad
 
 all: scan-shift xprop utilization
 
@@ -97,13 +97,27 @@ spare-table:
 	cd $(ROOT) && SPARE_DB=$(SPARE_DB) SPARE_OUT=$(SPARE_OUT) openroad -python -no_init -threads $(THREADS) -exit eco/spare_table.py 2>&1 \
 	    | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee $(BUILD)/spare/$(notdir $(SPARE_OUT:.rst=.log))
 
+# TopMetal2 wide-line space (the kit's TM2.bR) on the streamed chip, in place of the kit's deck,
+# whose two-layer form of the rule reports nothing on its bad case (tm2_wide_space.drc)
+TM2_GDS ?= $(ROOT)/build/flow/6_final.gds
+TM2_TOP ?= dunstable
+TM2_LOG ?= $(BUILD)/tm2_wide_space.log
+
+tm2-space:
+	mkdir -p $(dir $(TM2_LOG))
+	test -f $(TM2_GDS)
+	klayout -b -r $(CHECKS)/tm2_wide_space.drc -rd gds=$(TM2_GDS) -rd top=$(TM2_TOP) > $(TM2_LOG) 2>&1 \
+	    || { grep -v '^  ' $(TM2_LOG); exit 1; }
+	cat $(TM2_LOG)
+	grep -q '^TM2 WIDE PASS' $(TM2_LOG)
+
 # Each check on a bad input from tests/cases: the check must fail, with its own message
 BAD := $(BUILD)/bad
 bad_db = mkdir -p $(BAD) && cd $(ROOT) && BAD_IN=$(1) BAD_OUT=$(2) openroad -python -no_init -exit $(3) > $(2:.odb=.log) 2>&1
 
 # The spare cases join the selftest when the scan database holds spare cells, as the bad
 # netlist of scan-shift-bad shows.
-selftest: scan-shift-bad xprop-bad utilization-bad
+selftest: scan-shift-bad xprop-bad utilization-bad tm2-space-bad
 	if grep -qE '^ *sg13g2_[a-z0-9_]+ +spare_' $(BAD)/scan/dunstable_scan.v; then \
 	    $(MAKE) --no-print-directory scan-shift-spare-bad spare-table-bad; \
 	else \
@@ -150,6 +164,16 @@ utilization-bad:
 	! $(MAKE) --no-print-directory utilization UTIL_DB=$(BAD)/sparse.odb UTIL_ROUTED=1 BUILD=$(BAD)/low > $(BAD)/utilization-low.log 2>&1
 	grep 'utilization\|FAIL' $(BAD)/low/utilization.log
 	grep -q 'FAIL: utilization .* under the band' $(BAD)/low/utilization.log
+
+# Two TopMetal2 rails 10 um wide and 4 um apart over 200 um, as the core ring had them
+tm2-space-bad:
+	mkdir -p $(BAD)/tm2
+	klayout -b -r $(CASES)/tm2_wide_space.py -rd out=$(BAD)/tm2/tm2_wide_space.gds
+	! $(MAKE) --no-print-directory tm2-space TM2_GDS=$(BAD)/tm2/tm2_wide_space.gds TM2_TOP=tm2_wide_space \
+	    TM2_LOG=$(BAD)/tm2/check.log > $(BAD)/tm2/run.log 2>&1
+	grep 'TM2' $(BAD)/tm2/check.log | head -3
+	grep -q '^TM2.bR marker at (100.00, 12.00) um' $(BAD)/tm2/check.log
+	grep -q 'TM2 WIDE FAIL: 1 place(s) with TopMetal2 space under 5.0 um' $(BAD)/tm2/check.log
 
 # An open spare input, then a spare output that drives a gate (the scan check's spare case)
 spare-table-bad:
