@@ -512,14 +512,14 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. The tree step puts every falling-edge MON_CLK register on the ADC falling branch, and
        balances the synchronizer's tap on its own after the trunk.
-     - own clock report on the routed database: MON_CLK fall skew 0.174 ns at slow (release 1.5 run)
+     - own clock report on the routed database: MON_CLK fall skew 0.182 ns at slow (release 1.5 run)
    * - G12
      - On the first layout a scan lockup latch behind a lane register sat on the lane's feed net,
        since the lane trunk was full, and closed 0.46 ns before the DCO median: DCO skew 0.660 ns.
      - serious
      - Fixed. Latches behind lane registers hang on a latch trunk beside the lane's trunk, with a
        tap each, and the lane taps drive lane registers only.
-     - own clock report: DCO skew 0.430 ns at slow (release 1.5 run)
+     - own clock report: DCO skew 0.433 ns at slow (release 1.5 run)
    * - G13
      - A hold cell at a wave memory's data pin ended a 281 um Metal2 run (antenna ratio 529
        against 200), and the router joined every diode beside it on Metal3, so three antenna rounds
@@ -547,7 +547,7 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. The tree's leaf clusters are driven by ``sg13g2_buf_8`` (``CTS_LEAF_BUFFER``), where
        the builder had taken ``sg13g2_buf_16`` for all 787 leaves.
-     - own utilization check on the routed database: 51.8230% (release 1.5 run)
+     - own utilization check on the routed database: 51.8213% (release 1.5 run)
    * - G17
      - ``lms_busy`` was the engine's state alone, and the engine went idle on the edge that
        registered ``lms_commit``. The FIR sets commit pending two cycles later, so for two cycles
@@ -590,7 +590,24 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Met on this layout, not mended at the cause. The setting stays at 0.3 ns
        (``CTS_SRAM_EARLY``): a development run at 0.8 put the SRAM clocks 0.6 to 0.8 ns ahead of
-       the registers once routed, and CORE_CLK skew read 0.979 ns against 0.6. On the release
-       tree the read clock takes one balance buffer fewer than on the trial that missed, and the
-       read has +0.144 ns at slow after the ECO. A new tree must be read again.
+       the registers once routed, and CORE_CLK skew read 0.979 ns against 0.6. On the third
+       pass's tree the read clock took one balance buffer fewer than on the trial that missed, and
+       the read had +0.144 ns at slow after the ECO. On the release run's tree the seven SRAM clock
+       pins stand at 2.392 to 2.566 ns at slow among registers at 2.488 to 2.839 ns. A new tree
+       must be read again.
      - sign-off slack, setup at slow: +0.115 ns at worst (release 1.5 run)
+   * - G22
+     - The core ring's VDD and VSS rails, each 10 um wide, stood 4 um apart. On TopMetal2, the south
+       and north sides, where they run side by side over 1,729.6 um, that breaks the kit's 5 um
+       space beside a line wider than 5 um over a parallel run of more than 50 um (TM2.bR, *SG13G2
+       layout rules*, section 5.25 TopMetal2), at (1082.88, 216.14) and (1082.88, 1949.80) um. The
+       sign-off's DRC passed: the kit's deck writes the rule as a separation of TopMetal2 from its
+       own wide part, in which the copy of the neighbouring rail shields it, and run on its own
+       TopMetal2 table it reports no marker even for two 10 um rails 4 um apart.
+     - serious
+     - Fixed. The rails are 5 um apart on both layers (``flow/pdn.tcl``), so the ring takes 35 um
+       outside the core. An own check on the streamed chip (``checks/tm2_wide_space.drc``, in ``make
+       signoff``) measures the rule with the separation made transparent; it fails on two 10 um
+       rails 4 um apart (``tests/cases/tm2_wide_space.py``, in the CI selftest).
+     - own check ``make -C checks tm2-space``: no marker among 3,057 TopMetal2 shapes, 189 of them
+       wider than 5 um (release 1.5 run's GDS)

@@ -10,9 +10,11 @@ sheet holds the timing at the pads.
 
 These notes describe release 1.5 (REVISION 2), ``build/flow/6_final.odb`` with its GDS
 ``build/flow/6_final.gds``, from its release run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit c4d4938 (run record *Release 1.5*). Every measured figure below is from that run
-unless it names another. Release 1.5 is signed off: its sign-off of ``dunstable`` ends in SIGNOFF
-PASS, and the project's own checks pass on the same database. Chip assembly takes this database.
+clone of commit 7c88085 (run record *Release 1.5*). Every measured figure below is from that run
+unless it names another. That run's sign-off had not ended when these notes were written: every
+check that had ended passed (among them slack, electrical, clocks, lvs, grid and bench), and drc,
+ir, power, gatesim, coverage and mutants were still running. Release 1.5 is signed off on this
+database only when it ends in SIGNOFF PASS; until then chip assembly does not take it.
 
 Release 1.5 is laid out on release 1.2's floorplan, so the die, the pad ring, the core, the
 keep-out, the macros and the power grid stand where they stood in releases 1.2 to 1.4, and the
@@ -62,13 +64,17 @@ accept 3.3 V levels.
 
 IOVDD and IOVSS run only in the pad ring, along the rails that the pad cells and fillers share. VDD
 and VSS enter the core from their four pads each through the core ring, two 10 um rings on TopMetal1
-and TopMetal2 with 4 um between them, 10 um outside the core. Straps 4 um wide at 75.6 um pitch run
+and TopMetal2 with 5 um between them, 10 um outside the core. The 5 um is the kit's space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR), which the rails on the
+south and north sides keep; anything drawn on TopMetal2 beside the ring must keep it too. Straps 4 um wide at 75.6 um pitch run
 across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the Metal1 rails of
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-Sign-off reads a power of 60.0 mW at typical in the sustained workload, and a static IR drop of
-0.057% on VDD and 0.065% on VSS, against the 3% allowed on each rail. Each lane draws about 6 mA
+On the third pass's database (run record *Release 1.5, third pass*, with the rails 4 um apart),
+sign-off read a power of 60.0 mW at typical in the sustained workload, and a static IR drop of
+0.057% on VDD and 0.065% on VSS, against the 3% allowed on each rail; the release run's figures
+were not read when these notes were written. Each lane draws about 6 mA
 from IOVDD on average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
 all 13 outputs switch together (estimate), so the board should decouple IOVDD next to the east and
 north sides.
@@ -92,7 +98,7 @@ above do not include the sensors' current, and the drop they add on those straps
 check.
 
 The sensors' signals must reach pads outside the core, through the space of about 75 um between
-the core and the pad ring (the core ring takes 34 um of it) or through extra pads. The nearest core
+the core and the pad ring (the core ring takes 35 um of it) or through extra pads. The nearest core
 logic is the SPI and reset logic to the north and the monitor capture to the east.
 
 Clocks
@@ -115,26 +121,26 @@ extraction at the slow corner that sign-off also reads (``make -C flow clock-rep
    * - CORE_CLK
      - ``core_clk``
      - 4,535
-     - 2.425 to 2.850
-     - 0.425
+     - 2.392 to 2.839
+     - 0.447
      - 3.5, 0.6
    * - DCO
      - ``dco``
      - 61 / 3
-     - 2.025 to 2.879
-     - 0.430 / 0.012
+     - 2.025 to 2.889
+     - 0.433 / 0.004
      - 3.5, 0.5
    * - MON_CLK
      - ``mon_clk``
      - 313 / 14
-     - 2.435 to 2.847
-     - 0.412 / 0.174
+     - 2.417 to 2.827
+     - 0.410 / 0.182
      - 3.5, 0.5
    * - SCK
      - ``spi_sck``
      - 148 / 1
-     - 2.250 to 3.050
-     - 0.300 / 0
+     - 2.244 to 3.053
+     - 0.301 / 0
      - skew 0.5
 
 The pads rise and fall unequally (about 0.6 ns at slow), so each clock's edges are judged apart.
@@ -343,7 +349,8 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.5's run meets every target that the sign-off and the project's own checks judge.
+Release 1.5's run meets every target that the project's own checks judge and that the checks of its
+sign-off which had ended judge; the rest of its sign-off had not ended.
 
 These points remain outside the sign-off:
 
@@ -356,12 +363,14 @@ These points remain outside the sign-off:
 * **First frame after reset.** The first SPI frame after a chip reset needs the 75 ns lead of the
   reset sequence above. The proofs of the SPI and monitor crossings rest on properties that the
   unit benches check.
-* **DCO skew.** DCO's tree keeps 70 ps of its 0.5 ns skew limit at slow (section Clocks), from
-  ``scan_lockup_2`` at 2.025 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.454 ns. A fix that adds
+* **DCO skew.** DCO's tree keeps 67 ps of its 0.5 ns skew limit at slow (section Clocks), from
+  ``scan_lockup_2`` at 2.025 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.458 ns. A fix that adds
   a leaf to the DCO tree must read it again.
-* **Lane window.** The lane trim leaves lane B 0.5 ps inside the window by its own reading at the
-  worst corner (sign-off: lane B +0.0005 ns setup at typical and +0.0007 ns hold at slow). A metal-only change near the lane spines or pads must read the
+* **Lane window.** The lane trim leaves lane B 0.6 ps inside the window by its own reading at the
+  worst corner (+0.0007 ns at slow, +0.0006 ns at typical); the sign-off's slack check passed
+  it. A metal-only change near the lane spines or pads must read the
   window again.
 * **SRAM read clocks.** The tree step places the SRAM clocks on a coarse estimate (design review
-  G21). On this database they stand at 2.425 to 2.585 ns at slow among registers at 2.425 to
-  2.850 ns, and the monitor memory's read keeps 0.144 ns of setup slack after the ECO.
+  G21). On this database they stand at 2.392 to 2.566 ns at slow among registers at 2.488 to
+  2.839 ns, and the monitor memory's read into ``mon_word[3]`` keeps 0.132 ns of setup slack at
+  slow by the flow's timing after its last stage's repair (``5_5_clock_eco``).

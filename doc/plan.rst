@@ -924,8 +924,8 @@ there are 95 um on each side for the core ring and the pad connections.
 The built ring keeps at least 2 um of IO filler between two pads, so the die is 2,166 um square
 (run record *First placement of the full RTL*). The other sides spread their n pads evenly over the
 1,806 um between the corners, (1,806 - 80 n) / (n + 1) apart: 5.7 um on the west and north sides and
-24.8 um on the south side. The core ring takes 34 um outside the core (a 10 um offset and two 10 um
-rings 4 um apart), and the flow refuses a core that leaves less than 45 um to the pad ring. The built
+24.8 um on the south side. The core ring takes 35 um outside the core (a 10 um offset and two 10 um
+rings 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um, rule TM2.bR), and the flow refuses a core that leaves less than 45 um to the pad ring. The built
 core leaves about 77 um on each side.
 
 Core
@@ -1194,7 +1194,8 @@ window across corners, own checks on the routed chip*).
 
 Sign-off takes the lane clocks' 50 ps of uncertainty off each side of the window, so the pads are
 held to +/-0.55 ns at every corner. The table gives the window as built, on release 1.5's database
-with the sign-off's extraction (release 1.5 run, commit c4d4938), as the earliest and the latest data
+with the sign-off's extraction (release 1.5 third pass, commit c4d4938; the release run's table
+was not written when this was), as the earliest and the latest data
 edge against the clock pad's fall, in ns:
 
 =====  ================  ================

@@ -1,145 +1,133 @@
 Release 1.5
 ===========
 
-The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit c4d4938,
-started at 07:20, with nothing pulled in while it ran. It ended at 10:39 (3 h 19 min) in SIGNOFF PASS.
+The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7c88085,
+started at 18:25, with nothing pulled in while it ran. The flow reached its GDS at 22:19 and the
+sign-off started then; this record was written at 00:05, while the sign-off still ran, so it has
+no verdict. The wrapper that started the run keeps make's exit status in its log.
 
-It lays out release 1.5 with the ``lms_busy`` repair (design review G17) and the mends of the second
-pass's misses (run record *Release 1.5, second pass*): the supply pins of cells added late (G18),
-the SCK leaf buffer far from its registers (G19), memory-input slew after the ECO's hold pass (G20),
-and ``sg13g2_buf_8`` tree leaves for utilization (G16).
+It lays out release 1.5 as run record *Release 1.5, third pass* did, from the same sources but for
+one line of ``flow/pdn.tcl``: the core ring's VDD and VSS rails stand 5 um apart instead of 4, so
+that the rails on TopMetal2 keep the kit's wide-line space (TM2.bR, design review G22). The ring
+takes 35 um outside the core instead of 34; the core, the pad ring and every setting are as before.
+The change reached every later stage: the ECO's first pass read other figures than the third
+pass's, and so did every stage after it.
 
 Timeline
 --------
 
 .. code-block:: text
 
-   07:20  start; model, unit benches and synthesis side by side
-   07:26  trees built (4_3_shift_hold), ties and spares placed
-   07:47  routed (5_2_route)
-   08:24  four ECO passes done (5_3_eco)
-   09:08  lane trim done, rounds as below
-   09:14  6_final and its GDS; own scripts and the sign-off side by side
-   10:39  sign-off ends (SIGNOFF PASS), then the board's lane table; end
+   18:25  start; model, unit benches and synthesis side by side
+   18:27  synthesis, floorplan, pad ring, macros and supply grid
+   18:29  placed (3_3_place), floorplan check and early sign-off
+   18:35  trees built (4_3_shift_hold), ties and spares placed
+   18:48  global route (5_1_grt)
+   19:18  routed (5_2_route)
+   20:38  four ECO passes done (5_3_eco)
+   22:04  lane trim done, rounds as below
+   22:19  6_final and its GDS; own scripts and the sign-off side by side
+   23:50  sign-off: bench passed (5,234 s), the last check to end by 00:05
 
-Development run
----------------
+The ECO took 80 minutes, against 37 on the third pass; its log was not read for the cause. A ``.ci/run`` rehearsal of commit 98310bd ran beside it on cores 0 to 6 from 18:32
+to 19:51 and passed.
 
-A development run went first, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
-6006afd (from 04:48), with the same sources but for the unit test of G17 and with
-``CTS_SRAM_EARLY`` at 0.8, to judge the smaller leaves and an earlier SRAM read clock. Its ECO read::
+Supply ring
+-----------
 
-    after eco   slow: setup wns 0.155 tns 0.000, hold wns 0.121 tns 0.000
-    after eco   fast: setup wns 2.010 tns 0.000, hold wns 0.081 tns 0.000
-    utilization on 5_3_eco: cells 788,226 um2, 51.7392%
+On the pad-connected grid (``2_5_pdn``), the rails on TopMetal2 run at y = 203.14 to 213.14 um
+(VDD) and 218.14 to 228.14 um (VSS) on the south side, 5.00 um apart, and likewise on the north
+side; on TopMetal1, x = 203.08 to 213.08 and 218.08 to 228.08 um on the west side. The straps from
+the supply pads end 5 um short of the south and north rails, where they would have to cross the
+VDD rail on its own layer, and reach the ring on the east and west sides on TopMetal2 across the
+TopMetal1 rails; the grid check reads every VDD and VSS shape connected.
 
-Its sign-off passed every item of every check (slack 36 of 36) and failed only on the four pending
-rows that the second pass had left, under which nothing failed any more (grid, IR, clocks and
-electrical: "nothing fails under the pending row ...: remove the row"). The own clock report on its
-routed chip failed::
-
-    clock     edge   sinks   min (ns)   max (ns)     skew   max lim skew lim  result
-    CORE_CLK  rise    4535      1.798      2.776    0.979       3.5    0.600  fail
-
-The seven SRAM clock pins stood at 1.798 to 1.943 ns, 0.6 to 0.8 ns ahead of the registers' median
-of 2.559 ns, while the registers alone spread over 0.372 ns. At 0.8 the tree step gave each SRAM
-branch 3 or 4 balance buffers, against 8 to 10 at 0.3, and once routed each of them counted 0.07
-to 0.14 ns rather than the 0.1 ns step that the tree step assumes. Commit c4d4938 sets 0.3 again,
-which on this tree gives the monitor memory's read clock 8 buffers (9 on the trial that missed its
-read setup by 44 ps) and the other SRAM ports 9, and the release run started from it at once,
-before the development run's sign-off had ended.
-
-ECO and SRAM clocks
--------------------
+ECO
+---
 
 The release run's ECO, at slow and fast::
 
-    after eco_1 slow: setup wns -0.123 tns -0.297, hold wns -0.240 tns -1.135
-    after eco_2 slow: setup wns  0.001 tns 0.000,  hold wns 0.127 tns 0.000
-    after eco_3 slow: setup wns  0.093 tns 0.000,  hold wns 0.127 tns 0.000
-    after eco   slow: setup wns  0.093 tns 0.000,  hold wns 0.127 tns 0.000
-    after eco   fast: setup wns  2.036 tns 0.000,  hold wns 0.080 tns 0.000
-
-The worst setup paths at slow are then the SPI chip select's recovery (+0.093 ns) and, in CORE_CLK,
-the CSR read ``cap_addr[3]`` to ``rd_data[4]`` (+0.115 ns); the monitor memory's read into
-``mon_word[3]`` has +0.144 ns, where the second pass had +0.006. The SRAM clock pins stand at 2.425
-to 2.585 ns at slow on the extraction, inside the registers' 2.425 to 2.850 ns.
-
-=============================  ==================  ==================  ==============
-Figure (slow, extracted)       Second pass (0.3)   Development (0.8)   This run (0.3)
-=============================  ==================  ==================  ==============
-SRAM clock pins, ns            2.361 to 2.686      1.798 to 1.943      2.425 to 2.585
-CORE_CLK skew, ns              0.524               0.979 (fail)        0.425
-monitor memory read setup, ns  +0.006              not read            +0.144
-utilization after the ECO      52.5909% (final)    51.7392%            51.8214%
-=============================  ==================  ==================  ==============
+    after eco_1 slow: setup wns -0.003 tns -0.003, hold wns -0.125 tns -0.232
+    after eco_2 slow: setup wns  0.077 tns 0.000,  hold wns 0.109 tns 0.000
+    after eco_3 slow: setup wns  0.081 tns 0.000,  hold wns 0.109 tns 0.000
+    after eco   slow: setup wns  0.082 tns 0.000,  hold wns 0.109 tns 0.000
+    after eco   fast: setup wns  2.036 tns 0.000,  hold wns 0.070 tns 0.000
 
 Lane trim
 ---------
 
-The trim read lane A at +0.0024 ns and lane B at -0.0199 ns on the ECO's database. Its rounds,
-worst slack over both sides and every corner, ns:
+The trim read lane A at +0.0024 ns and lane B at -0.0200 ns on the ECO's database. Its rounds,
+worst slack over both sides and every corner, ns, as routed:
 
 =====  ====  =============  ===============  ===============  ========
 Round  Lane  Before         every kind       data and clock   Kept
 =====  ====  =============  ===============  ===============  ========
 1      A     +0.0024        +0.0033          +0.0035          data and clock
-2      B     -0.0199        +0.0004          +0.0005          data and clock
-3      A     +0.0035        +0.0062          +0.0045          every
-4      B     +0.0005        -0.0014          not routed       none
+2      B     -0.0200        +0.0006          +0.0006          data and clock
+3      A     +0.0035        +0.0032          not tried        none
+4      B     +0.0006        -0.0015          not tried        none
 =====  ====  =============  ===============  ===============  ========
 
-The trim's report lists no data-alone candidate in any round, and one candidate in round 4, whose
-loss ended the rounds. The lane wire step moved lane B to -0.083 ns and was dropped, so the trim kept round 3: lane A +0.0062 ns and lane
-B +0.0005 ns by its own reading.
+The lane wire step moved lane B to -0.083 ns and was dropped, so the trim kept round 2: lane A
++0.0035 ns and lane B +0.0006 ns by its own reading (lane B +0.0007 at slow, +0.0006 at typical).
 
 Own scripts
 -----------
 
 All pass on the routed database::
 
-    utilization   51.8230% against the 52% target (cells 790,521 um2, macros 628,970 um2)
-    CORE_CLK  rise    4535      2.425      2.850    0.425       3.5    0.600  pass
-    DCO       rise      61      2.025      2.454    0.430       3.5    0.500  pass
-    MON_CLK   rise     313      2.435      2.847    0.412       3.5    0.500  pass
-    MON_CLK   fall      14      2.557      2.731    0.174       3.5    0.500  pass
-    SCK       rise     148      2.250      2.551    0.300         -    0.500  pass
+    utilization   51.8213% against the 52% target (cells 790,476 um2, macros 628,970 um2)
+    CORE_CLK  rise    4535      2.392      2.839    0.447       3.5    0.600  pass
+    DCO       rise      61      2.025      2.458    0.433       3.5    0.500  pass
+    DCO       fall       3      2.884      2.889    0.004       3.5    0.500  pass
+    MON_CLK   rise     313      2.417      2.827    0.410       3.5    0.500  pass
+    MON_CLK   fall      14      2.543      2.725    0.182       3.5    0.500  pass
+    SCK       rise     148      2.244      2.545    0.301         -    0.500  pass
 
-The fast corner passes too (CORE_CLK skew 0.283 ns). Scan shift runs through 4 chains of 1,263,
-1,263, 1,263 and 1,260 flops with 10 lockup latches, and the 8 spare flops stand outside them. The
-four-state reset passes on the RTL and the synthesized, placed and routed netlists, and the spare
-table passes.
+The fast corner passes too (CORE_CLK skew 0.282 ns). The seven SRAM clock pins stand at 2.392 to
+2.566 ns at slow, among registers at 2.488 to 2.839 ns. Scan shift runs through 4 chains of 1,263,
+1,263, 1,263 and 1,260 flops with 10 lockup latches, and the 8 spare flops stand outside them.
+The four-state reset passes on the RTL and the synthesized, placed and routed netlists, and the
+spare table passes: the DCO group stands 97.3 um from the DCO tree, and every group 85.2 um or more.
+
+The TopMetal2 wide-line check (``make -C checks tm2-space``) came in at commit f01de14, after this
+run had started, so the run's ``make signoff`` did not run it. It was run on the run's GDS from a
+checkout of commit 98310bd, on the final GDS after its front-end fill (SHA-256 bcd6970078b89407...)::
+
+    tm2_wide_space: 3057 TopMetal2 shapes, 189 wider than 5.0 um
+    TM2 WIDE PASS: no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
 Sign-off
 --------
 
+At 00:05 the sign-off (``build/signoff/full`` of the clone) had printed these checks, and no
+other; it had written no report yet:
+
 .. code-block:: text
 
-   SIGNOFF PASS dunstable: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed, 1715 s
+   PASS  placement    3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed, 3052 s
+   PASS  corners      12 of 12 items passed
+   PASS  crossings    16 of 16 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  lvs          23 of 23 items passed, 3819 s
+   PASS  grid         11 of 11 items passed, 4023 s
+   PASS  bench        18 of 18 items passed, 5234 s
 
-   PASS  slack       36 of 36 items
-         setup/func/slow          +0.115 ns, cap_addr[3] to rd_data[4]
-         recovery/func/slow       +0.093 ns, spi_cs_n to tx_shift[1]
-         output_setup/func/typ    +0.0005 ns, lane_b_d[11]
-         output_hold/func/slow    +0.0007 ns, lane_b_d[6]
-         hold/func (slow/typ/fast)  +0.127 / +0.107 / +0.080 ns
-         hold/shift (slow/typ/fast) +0.098 / +0.069 / +0.060 ns
-   PASS  clocks      16 of 16 items; slew at typical 75.5 ps at worst (fall_q[9])
-   PASS  electrical  no pin over at any corner in either mode
-   PASS  grid        11 of 11 items; 0 supply pins on no net of their kind
-   PASS  ir          VDD 0.057%, VSS 0.065% (at most 3%)
-   PASS  antenna, drc (862 rules), lvs (142,788 instances), equiv, gatesim 24 of 24,
-         crossings 16 of 16, bench 18 of 18, coverage 98.4% / 98.2%, mutants 26 of 30 and 20 of 20
-
-Power at typical in the sustained workload reads 60.0 mW (67.2 mW on the second pass). The board's lane table at slow reads lane A -0.544 / +0.528 ns and
-lane B -0.549 / +0.538 ns against +-0.55 ns, and at fast -0.191 / +0.503 and -0.198 / +0.508 ns.
-
-The make ended at 10:39 with no error in its log; its exit status was not kept, since the run was
-started in the background without a wrapper that records it. The data sheet, pinout and spare
-table (``make views`` and ``make views-docs``, in a second clone of c4d4938 whose ``build/flow``
-links to this run's) and the layout picture (``flow/chip_png.py``) were written from this run's
-database while its sign-off ran.
-
-Nothing was left unchecked by the sign-off. What stays close to its limit: the lane window (lane B
-0.5 ps at typical, 0.7 ps at slow), the SPI chip select's recovery (+0.093 ns) and DCO skew (0.430 ns
-against 0.5).
+drc, ir, power, gatesim, coverage, mutants and the checks after them had not ended, so the run has
+no verdict here and release 1.5 is not signed off on this database by this record. The kit's deck
+in drc had finished its extra rule runs by 23:39 (``drc/extra5.log``); its result was not printed.
+The board's lane table follows the sign-off, and was not written either.

@@ -312,9 +312,9 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,440,524
      - 52.5909%
-   * - :doc:`release_1_5`
+   * - :doc:`release_1_5_third_pass`
      - release 1.5 sources, ``lms_busy`` hold
-     - sign-off, clean clone
+     - sign-off, clean clone (core ring breaks TM2.bR)
      - +0.115
      - 0
      - +0.0007 (lane window, lane B hold at slow)
@@ -322,3 +322,13 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 0
      - 1,419,491
      - 51.8230%
+   * - :doc:`release_1_5`
+     - release 1.5 sources, core ring rails 5 um apart
+     - flow to GDS and own scripts, clean clone; sign-off running
+     - +0.082 (the flow's reading after its last repair; sign-off not ended)
+     - 0
+     - +0.070 (registers at fast after the ECO; lane B +0.0006 by the lane trim)
+     - 0
+     - 0
+     - 1,419,446
+     - 51.8213%

@@ -11,7 +11,7 @@ with its pad ring, seven SRAM macros and about 37,000 logic cells.
 ![Routed chip](runs/layout.png)
 
 The routed chip of release 1.5, drawn from the GDS of the release 1.5 run (`flow/chip_png.py`, as
-`make layout-png` runs it, at commit c4d4938): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
+`make layout-png` runs it, at commit 7c88085): Metal1 to Metal5 in blue, red, green, ochre and violet, TopMetal1 in grey. The four wave banks and the table
 SRAM stand in the northwest, the monitor and drive-capture memories in the south, and the
 southwest keep-out for the process monitor and temperature sensor is the empty square that only
 the TopMetal grid crosses.
@@ -26,49 +26,51 @@ LMS update is rounded for mu 13 to 15, the shot window's fit is tested without w
 last shot's bank over the datapath reset, writing N = 0 or H = 0 stops the lock-in windows at once,
 and `lms_busy` stays set until the LMS pass has set commit pending. REVISION reads 2.
 
-Release 1.5 is a new layout of the whole RTL on release 1.2's floorplan. The sources in `rtl/`,
+Release 1.5 is a new layout of the whole RTL on release 1.2's floorplan, with the core ring's
+rails 5 um apart so that they keep the kit's TopMetal2 wide-line space (design review G22). The sources in `rtl/`,
 `tb/`, `tests/`, `model/` and `design.json` hold ECO 1 and ECO 2 folded in with the repairs, and
 `make test` and `make signoff` run the one level, `dunstable`, through `signoff/dunstable.toml` and
 its locked limits. The lock also holds `signoff/dunstable_eco3.limits.toml`, the same limits for an
 ECO 3 level, which no configuration includes, since no ECO 3 was made. The ECO levels stay in
 `eco/` at commit 2b23457 (Tools and tests).
 
-**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit c4d4938,
-with nothing pulled in while it ran (`runs/release_1_5.rst`). It took 3 h 19 min (07:20 to 10:39),
-and its log ends with no make error (the exit status was not kept).
+**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit 7c88085,
+with nothing pulled in while it ran (`runs/release_1_5.rst`), from 18:25. Commit 7c88085 differs from
+the third pass's c4d4938 only in the core ring's rail space (design review G22); the TopMetal2
+wide-line check came in at commit f01de14 and ran on the run's GDS afterwards. The flow reached
+its GDS at 22:19, and the own scripts passed on it.
 
-**Release 1.5 is signed off.** Its sign-off ends in SIGNOFF PASS on `dunstable`: 29 checks pass and
-five have nothing to judge (frozen, rebuilt, levels, faults, record). The own scripts pass on the
-same database: clock insertion and skew at slow and fast, scan shift, the four-state reset, the
-routed utilization (51.8230%) and the spare table. `signoff/pending` is empty, and chip assembly
-takes this database.
+**The sign-off had not ended when this was landed** (00:05, 106 minutes after it started, against
+85 minutes on the third pass). By then 19 of its checks had passed and none had failed: lock,
+design, size, structure, equiv, placement, parasitics, electrical, slack (36 of 36 items),
+corners, crossings, antenna, exceptions, clocks, sdc, constrained, lvs, grid and bench, with
+frozen and rebuilt not applicable. drc, ir, power, gatesim, coverage, mutants, routing, macros and
+the rest were still running, so release 1.5 is not signed off on this database yet, and its
+verdict is open. The third pass's database (commit c4d4938) signed off in SIGNOFF PASS but breaks
+TM2.bR on the core ring, and is not for chip assembly either. `signoff/pending` is empty.
 
-Every figure in this table comes from the release 1.5 run (commit c4d4938, `build/signoff/full`
-of the clone, whose figures `runs/signoff.csv` holds), and from the own scripts of `make signoff`
-in the same run.
+The figures in this table come from the release 1.5 run (commit 7c88085): the own scripts of its
+`make signoff`, the TopMetal2 check run on its GDS afterwards, and the checks of its sign-off that
+had ended. The sign-off's report, with its slack and power figures, was not yet written, so those
+rows say only what had passed.
 
 | Target (the specification's) | Limit | Release 1.5 run | Source |
 |---|---|---|---|
-| Setup, `func` at slow with 5% OCV | slack >= 0 | met, +0.115 ns (`cap_addr[3]` to `rd_data[4]`); recovery +0.093 ns | sign-off |
-| Setup, `func` at typical and fast | slack >= 0 | met, +2.105 and +2.036 ns; recovery +1.404 / +2.150 ns | sign-off |
-| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.127 / +0.107 / +0.080 ns | sign-off |
-| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.098 / +0.069 / +0.060 ns, `spi_miso` +0.017 ns at slow | sign-off |
-| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met: +0.0115 / +0.0007 ns (setup / hold) at slow, +0.0005 / +0.232 ns at typical, +0.042 / +0.352 ns at fast; board table lane A -0.544 / +0.528 ns, lane B -0.549 / +0.538 ns at slow | sign-off; board table (`make -C flow pad-spread`) |
-| Insertion delay from the pad | 3.5 ns | at most 2.879 (DCO fall), 2.850 (CORE_CLK), 2.847 ns (MON_CLK) at slow, extracted | own clock report (`make -C flow clock-report`) |
-| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.425 / 0.430 / 0.412 (falling edge 0.174) / 0.300 ns at slow, extracted | own clock report |
-| Slew, capacitance, fanout | Liberty limits | met, no pin over at any corner in either mode | sign-off |
-| Clock slew | 150 ps at typical | met, 75.5 ps at worst (`fall_q[9]`) | sign-off |
-| Utilization, routed | 52% +-0.5 | 51.8230% | own check (`make -C checks utilization`) |
-| Supply grid; static IR drop per rail | every pin on its net; 3% | met: every supply pin on its net; 0.057% on VDD and 0.065% on VSS | sign-off |
-| Power at typical | reported | 60.0 mW | sign-off |
-| Antenna | no violation | met, 0 nets | sign-off |
-| DRC, LVS, equivalence, gate-level runs | clean | no marker (862 rules), LVS clean (142,788 instances), equal to the synthesized netlist, 24 of 24 | sign-off |
+| Setup and hold, `func` and `shift`, every corner, with 5% OCV; lane window | slack >= 0; +-0.6 ns less 50 ps | met: the slack check passed 36 of 36 items; its figures were not read before landing. The flow's own timing after its last repair reads setup +0.082 ns at slow (recovery on `spi_cs_n`), and the lane trim reads lane A +0.0035 and lane B +0.0006 ns | sign-off (check passed); flow reports |
+| Insertion delay from the pad | 3.5 ns | at most 2.889 (DCO fall), 2.839 (CORE_CLK), 2.827 ns (MON_CLK) at slow, extracted | own clock report (`make -C flow clock-report`) |
+| Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.447 / 0.433 / 0.410 (falling edge 0.182) / 0.301 ns at slow, extracted | own clock report |
+| Slew, capacitance, fanout; clock slew | Liberty limits; 150 ps at typical | met: electrical 19 of 19 and clocks 16 of 16 items passed | sign-off (checks passed) |
+| Utilization, routed | 52% +-0.5 | 51.8213% | own check (`make -C checks utilization`) |
+| Supply grid | every pin on its net | met: grid 11 of 11 items passed | sign-off |
+| Static IR drop per rail; power at typical | 3%; reported | not ended at landing | sign-off |
+| Antenna, LVS, equivalence | clean | met: antenna, lvs (23 of 23) and equiv (6 of 6) passed | sign-off |
+| DRC | no marker | not ended at landing | sign-off |
+| TopMetal2 wide-line space (the kit's TM2.bR) | 5 um beside a line wider than 5 um over more than 50 um | met, no marker among 3,057 TopMetal2 shapes (189 wider than 5 um) | own check (`make -C checks tm2-space`), in place of the kit's deck |
 | Crossings | every crossing listed and structured | 16 of 16 | sign-off |
-| Coverage, lines and branches; mutants | 90%; 26 of 30 and 14 of 20 | 98.4% and 98.2%; 26 of 30 and 20 of 20 | sign-off |
+| Gate-level runs, coverage, mutants | 24 of 24; 90%; 26 of 30 and 14 of 20 | not ended at landing | sign-off |
 | Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,263, 1,263, 1,263 and 1,260 flops with 10 lockup latches, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
 | Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, the DCO group 97.3 um from the DCO tree, every group 85.2 um or more | own check (`make -C checks spare-table`) |
-| Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | 100.0; 9.6 ns, 10.6 ns at 45/55 | sign-off bench figures |
-| Cells | reported | 36,944 logic cells, 5,049 registers | sign-off |
+| Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | bench 18 of 18 items passed; figures not read before landing | sign-off bench |
 
 ## Release 1.4 (ECO 2)
 
@@ -235,9 +237,10 @@ frozen sources, and its figures are in the table above.
 
 ## Closed and open
 
-Closed in release 1.5 (`runs/release_1_5_first_pass.rst` and `runs/release_1_5_second_pass.rst`
-have its first two layouts and `runs/release_1_5.rst` its release run), each RTL repair with a test
-that fails on the RTL before it (`doc/verification.rst`, section Release 1.5):
+Closed in release 1.5 (`runs/release_1_5_first_pass.rst`, `runs/release_1_5_second_pass.rst` and
+`runs/release_1_5_third_pass.rst` have its first three layouts and `runs/release_1_5.rst` its
+release run), each RTL repair with a test that fails on the RTL before it (`doc/verification.rst`,
+section Release 1.5):
 
 - The lock-in's t = 0 is tied to the light (G1): over 12 shots with MON_CLK 100 ppm fast, t = 0
   falls 213 to 223 ns before the light at the ADC, where release 1.4 placed it 800 to 822 ns before,
@@ -264,12 +267,17 @@ that fails on the RTL before it (`doc/verification.rst`, section Release 1.5):
   utilization from 52.5909% to 51.8230%. The earlier SRAM read clock that the smaller leaves seemed to need (G21) broke CORE_CLK
   skew on a development run (0.979 ns), and the release run keeps the setting at 0.3 ns, with the
   monitor memory's read at +0.144 ns after the ECO.
+- The core ring broke the kit's TopMetal2 wide-line space (G22): its VDD and VSS rails, 10 um
+  wide, stood 4 um apart over 1,729.6 um on the south and north sides, against 5 um (TM2.bR), and
+  the sign-off's drc did not show it. The rails are now 5 um apart, and the own check `make -C
+  checks tm2-space` finds no marker on the release run's GDS (3,057 TopMetal2 shapes, 189 of them
+  wider than 5 um); it fails on two such rails 4 um apart.
 - The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
   flow-place`); the ECO levels left the build and CI with release 1.5. `.ci/run` passed from a clean
-  clone of commit c4d4938 with an empty HOME in 2,991 s (49.9 minutes), on cores 7 to 14 of a
-  machine whose other cores ran the release run's sign-off.
+  clone of commit 98310bd with an empty HOME in 79 minutes (18:32 to 19:51), on cores 0 to 6 of a
+  machine whose other cores ran the release run's flow.
 - The documents' stale board figures, the lane clocks' 50 ps uncertainty, and the gaps that a
   reader of the specification and the interface document would hit (commit 2b23457).
 
@@ -396,16 +404,18 @@ while the engine is idle, was not drawn this time.
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
-  sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`, both
-  generated from the database of the release 1.5 run).
+  sheet at the pads with the board's lane table (`doc/datasheet.rst`, generated from the database
+  of the release 1.5 run, and `doc/lane_spread.rst`, generated from the third pass's, since the
+  release run writes it only after its sign-off).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
   generated), the spare cells (`doc/spare_cells.rst`, generated from the database of the release
   1.5 run) and the metal-only procedure.
 - `doc/verification.rst`: the chip bench's tests and the reset matrix, with the cells no test covers.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of flow runs and a record of each run that decided something.
-  `runs/release_1_5_first_pass.rst` and `runs/release_1_5_second_pass.rst` have release 1.5's
-  first two layouts and `runs/release_1_5.rst` its release run, `runs/eco2_first_pass.rst` ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
+  `runs/release_1_5_first_pass.rst`, `runs/release_1_5_second_pass.rst` and
+  `runs/release_1_5_third_pass.rst` have release 1.5's first three layouts and
+  `runs/release_1_5.rst` its release run, `runs/eco2_first_pass.rst` ECO 2's development and `runs/release_1_4.rst` the release 1.4 run,
   `runs/eco1_first_pass.rst` ECO 1's and `runs/release_1_3.rst` the release 1.3 run;
   `runs/sixth_pass.rst` has the closure of release 1.2 and `runs/release_1_2.rst` its run (`runs/fifth_pass.rst` and
   `runs/release_1_1.rst` those of release 1.1, `runs/fourth_pass.rst` and `runs/release.rst` those of
@@ -430,14 +440,15 @@ lock,design,bench,coverage,mutants` on the RTL and the chip bench (`make functio
 runs the flow from synthesis through detailed placement with its floorplan check, the lane pad
 spread's width and `signoff run --early` on the placed database (`make flow-place`), and the
 project's own checks (scan shift, four-state reset with its SPI read of REVISION, utilization),
-each also seen failing on a bad input (`make checks`). `dunstable` is the one level that the build
+each also seen failing on a bad input, and the TopMetal2 wide-line check on its bad case alone, since
+CI streams no chip (`make checks`). `dunstable` is the one level that the build
 and CI hold, so the early run covers every level.
 
 Only `make signoff` runs the layout: every stage to GDS (`make flow-gds`, with the revision tie
 pairs and the spare groups placed after the clock trees), the own scripts on the database (clock
 insertion and skew with the sign-off's extraction, scan shift and the four-state reset on the
 placed and routed netlists, the routed utilization band, the spare table with the spares' bad
-inputs), the whole `signoff run signoff/dunstable.toml` and the board's lane table (`make
+inputs, the TopMetal2 wide-line space on the streamed chip), the whole `signoff run signoff/dunstable.toml` and the board's lane table (`make
 function-final`). The model and the unit benches run beside the flow, and the own scripts beside
 the sign-off (`make -j4`). The router keeps cores 7 to 14 and the sign-off and own scripts take
 cores 0 to 6. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, which
@@ -448,6 +459,17 @@ The ECO levels of releases 1.3 and 1.4 (`eco/`, with their sign-off configuratio
 1.5 on, since release 1.5 is a new layout of the whole RTL. Their patches apply to the sources before the fold, so they run
 at commit 2b23457, where `make signoff` builds releases 1.2, 1.3 and 1.4 and `make test` checks all
 three levels.
+
+**TopMetal2 wide-line space.** The kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um
+over a parallel run of more than 50 um) is part of the kit's deck that the sign-off's drc runs, but
+that deck reports no marker for it even on two 10 um rails 4 um apart: it writes the rule as a
+separation of TopMetal2 from its own wide part, which the second copy of the neighbouring line
+shields. The sign-off's drc passed on release 1.5's first release database, whose core ring broke
+the rule on the south and north sides (design review G22). Only this rule has an own check in its
+place: `make -C checks tm2-space` (`checks/tm2_wide_space.drc`) measures it on the streamed chip with
+the separation transparent and ends in `TM2 WIDE PASS` or `TM2 WIDE FAIL`; `make -C checks
+tm2-space-bad` must fail on the case `tests/cases/tm2_wide_space.py`. The sign-off item stays the
+sign-off's; no pending row is kept for it, since nothing under it fails.
 
 `make views` then writes the hand-off views of the release database under `build/views`, and `make
 views-docs VIEWS_RUN=...` the pinout, data-sheet and spare-cell tables in `doc/`. `make layout-png`
