@@ -12,8 +12,8 @@ These notes describe release 1.5 (REVISION 2), ``build/flow/6_final.odb`` with i
 ``build/flow/6_final.gds``, from its release run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone of commit 7c88085 (run record *Release 1.5*). Every measured figure below is from that run
 unless it names another. That run's sign-off had not ended when these notes were written: every
-check that had ended passed (among them slack, electrical, clocks, lvs, grid and bench), and drc,
-ir, power, gatesim, coverage and mutants were still running. Release 1.5 is signed off on this
+check that had ended passed (among them slack, electrical, clocks, drc, lvs, grid and bench), and
+ir, power, gatesim and mutants were still running. Release 1.5 is signed off on this
 database only when it ends in SIGNOFF PASS; until then chip assembly does not take it.
 
 Release 1.5 is laid out on release 1.2's floorplan, so the die, the pad ring, the core, the

@@ -3,7 +3,7 @@ Release 1.5
 
 The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7c88085,
 started at 18:25, with nothing pulled in while it ran. The flow reached its GDS at 22:19 and the
-sign-off started then; this record was written at 00:05, while the sign-off still ran, so it has
+sign-off started then; this record was written at 00:11, while the sign-off still ran, so it has
 no verdict. The wrapper that started the run keeps make's exit status in its log.
 
 It lays out release 1.5 as run record *Release 1.5, third pass* did, from the same sources but for
@@ -27,7 +27,8 @@ Timeline
    20:38  four ECO passes done (5_3_eco)
    22:04  lane trim done, rounds as below
    22:19  6_final and its GDS; own scripts and the sign-off side by side
-   23:50  sign-off: bench passed (5,234 s), the last check to end by 00:05
+   23:50  sign-off: bench passed (5,234 s)
+   00:10  sign-off: drc, routing, coverage and macros passed, the last checks to end by 00:11
 
 The ECO took 80 minutes, against 37 on the third pass; its log was not read for the cause. A ``.ci/run`` rehearsal of commit 98310bd ran beside it on cores 0 to 6 from 18:32
 to 19:51 and passed.
@@ -100,7 +101,7 @@ checkout of commit 98310bd, on the final GDS after its front-end fill (SHA-256 b
 Sign-off
 --------
 
-At 00:05 the sign-off (``build/signoff/full`` of the clone) had printed these checks, and no
+At 00:11 the sign-off (``build/signoff/full`` of the clone) had printed these checks, and no
 other; it had written no report yet:
 
 .. code-block:: text
@@ -126,8 +127,11 @@ other; it had written no report yet:
    PASS  lvs          23 of 23 items passed, 3819 s
    PASS  grid         11 of 11 items passed, 4023 s
    PASS  bench        18 of 18 items passed, 5234 s
+   PASS  drc          3 of 3 items passed, 6097 s
+   PASS  routing      6 of 6 items passed, 6358 s
+   PASS  coverage     3 of 3 items passed, 6388 s
+   PASS  macros       11 of 11 items passed, 6494 s
 
-drc, ir, power, gatesim, coverage, mutants and the checks after them had not ended, so the run has
-no verdict here and release 1.5 is not signed off on this database by this record. The kit's deck
-in drc had finished its extra rule runs by 23:39 (``drc/extra5.log``); its result was not printed.
+ir, power, gatesim, mutants and the checks after them had not ended, so the run has no verdict
+here and release 1.5 is not signed off on this database by this record.
 The board's lane table follows the sign-off, and was not written either.

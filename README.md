@@ -40,13 +40,13 @@ the third pass's c4d4938 only in the core ring's rail space (design review G22);
 wide-line check came in at commit f01de14 and ran on the run's GDS afterwards. The flow reached
 its GDS at 22:19, and the own scripts passed on it.
 
-**The sign-off had not ended when this was landed** (00:05, 106 minutes after it started, against
-85 minutes on the third pass). By then 19 of its checks had passed and none had failed: lock,
+**The sign-off had not ended when this was landed** (00:11, 112 minutes after it started, against
+85 minutes on the third pass). By then 23 of its checks had passed and none had failed: lock,
 design, size, structure, equiv, placement, parasitics, electrical, slack (36 of 36 items),
-corners, crossings, antenna, exceptions, clocks, sdc, constrained, lvs, grid and bench, with
-frozen and rebuilt not applicable. drc, ir, power, gatesim, coverage, mutants, routing, macros and
-the rest were still running, so release 1.5 is not signed off on this database yet, and its
-verdict is open. The third pass's database (commit c4d4938) signed off in SIGNOFF PASS but breaks
+corners, crossings, antenna, exceptions, clocks, sdc, constrained, lvs, grid, bench, drc (3 of 3
+items), routing, coverage and macros, with frozen and rebuilt not applicable. ir, power, gatesim,
+mutants and the rest were still running, so release 1.5 is not signed off on this database yet,
+and its verdict is open. The third pass's database (commit c4d4938) signed off in SIGNOFF PASS but breaks
 TM2.bR on the core ring, and is not for chip assembly either. `signoff/pending` is empty.
 
 The figures in this table come from the release 1.5 run (commit 7c88085): the own scripts of its
@@ -64,10 +64,10 @@ rows say only what had passed.
 | Supply grid | every pin on its net | met: grid 11 of 11 items passed | sign-off |
 | Static IR drop per rail; power at typical | 3%; reported | not ended at landing | sign-off |
 | Antenna, LVS, equivalence | clean | met: antenna, lvs (23 of 23) and equiv (6 of 6) passed | sign-off |
-| DRC | no marker | not ended at landing | sign-off |
+| DRC | no marker | met: drc passed 3 of 3 items | sign-off |
 | TopMetal2 wide-line space (the kit's TM2.bR) | 5 um beside a line wider than 5 um over more than 50 um | met, no marker among 3,057 TopMetal2 shapes (189 wider than 5 um) | own check (`make -C checks tm2-space`), in place of the kit's deck |
 | Crossings | every crossing listed and structured | 16 of 16 | sign-off |
-| Gate-level runs, coverage, mutants | 24 of 24; 90%; 26 of 30 and 14 of 20 | not ended at landing | sign-off |
+| Gate-level runs, coverage, mutants | 24 of 24; 90%; 26 of 30 and 14 of 20 | coverage passed (3 of 3 items); gate-level runs and mutants not ended at landing | sign-off |
 | Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,263, 1,263, 1,263 and 1,260 flops with 10 lockup latches, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
 | Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, the DCO group 97.3 um from the DCO tree, every group 85.2 um or more | own check (`make -C checks spare-table`) |
 | Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | bench 18 of 18 items passed; figures not read before landing | sign-off bench |
