@@ -574,7 +574,7 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
      - serious
      - Fixed. The repair after the tree moves a leaf buffer that drives only registers, and stands
        further than ``CTS_BUFFER_DISTANCE`` from their centre, to that centre.
-     - sign-off clock slew check: 75.5 ps at typical at worst (release 1.5 run)
+     - sign-off clock slew check: 78.1 ps at typical at worst (release 1.5 run)
    * - G20
      - The ECO's second pass rerouted the wire to a wave memory's write enable after that pass had
        buffered the memory inputs, and the hold pass did not look again: 0.69 ns of slew at slow
@@ -595,7 +595,8 @@ planned and laid out. The ECO reviews above name the ECO levels' make targets, w
        the read had +0.144 ns at slow after the ECO. On the release run's tree the seven SRAM clock
        pins stand at 2.392 to 2.566 ns at slow among registers at 2.488 to 2.839 ns. A new tree
        must be read again.
-     - sign-off slack, setup at slow: +0.115 ns at worst (release 1.5 run)
+     - sign-off slack, setup at slow: +0.132 ns at worst, the monitor memory's read into
+       ``mon_word[3]`` (release 1.5 run)
    * - G22
      - The core ring's VDD and VSS rails, each 10 um wide, stood 4 um apart. On TopMetal2, the south
        and north sides, where they run side by side over 1,729.6 um, that breaks the kit's 5 um

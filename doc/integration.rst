@@ -10,11 +10,10 @@ sheet holds the timing at the pads.
 
 These notes describe release 1.5 (REVISION 2), ``build/flow/6_final.odb`` with its GDS
 ``build/flow/6_final.gds``, from its release run: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit 7c88085 (run record *Release 1.5*). Every measured figure below is from that run
-unless it names another. That run's sign-off had not ended when these notes were written: every
-check that had ended passed (among them slack, electrical, clocks, drc, lvs, grid and bench), and
-ir, power, gatesim and mutants were still running. Release 1.5 is signed off on this
-database only when it ends in SIGNOFF PASS; until then chip assembly does not take it.
+clone of commit 7c88085 (run record *Release 1.5*). Its sign-off ended in SIGNOFF PASS on
+``dunstable`` (29 checks), and the project's own scripts, the TopMetal2 wide-line check among them,
+passed on the same database. This is the database for chip assembly. Every measured figure below is
+from that run unless it names another.
 
 Release 1.5 is laid out on release 1.2's floorplan, so the die, the pad ring, the core, the
 keep-out, the macros and the power grid stand where they stood in releases 1.2 to 1.4, and the
@@ -71,10 +70,10 @@ across the core on TopMetal1 (vertical) and TopMetal2 (horizontal) and reach the
 the rows through via stacks. Over the SRAMs, Metal5 straps 3 um wide at 15 um pitch take the
 supplies to the macros' Metal4 pins.
 
-On the third pass's database (run record *Release 1.5, third pass*, with the rails 4 um apart),
-sign-off read a power of 60.0 mW at typical in the sustained workload, and a static IR drop of
-0.057% on VDD and 0.065% on VSS, against the 3% allowed on each rail; the release run's figures
-were not read when these notes were written. Each lane draws about 6 mA
+Sign-off reads a power of 60.0 mW at typical in the sustained workload (23.8 mW of it in the
+clock network, 11.6 mW in the pads and 3.2 mW in the SRAMs), and a static IR drop of 0.057% on VDD
+and 0.065% on VSS, against the 3% allowed on each rail. The drop is static, with ideal supplies at
+the nets' TopMetal2 pin shapes (100 on VDD, 117 on VSS), and leaves out the pads' own current. Each lane draws about 6 mA
 from IOVDD on average into 5 pF when its data toggle every cycle, and up to about 150 mA in the few nanoseconds after an edge when
 all 13 outputs switch together (estimate), so the board should decouple IOVDD next to the east and
 north sides.
@@ -349,8 +348,7 @@ come from the best routed database, and the README says so.
 Open limitations
 ================
 
-Release 1.5's run meets every target that the project's own checks judge and that the checks of its
-sign-off which had ended judge; the rest of its sign-off had not ended.
+Release 1.5's run meets every target that its sign-off and the project's own checks judge.
 
 These points remain outside the sign-off:
 
@@ -366,11 +364,11 @@ These points remain outside the sign-off:
 * **DCO skew.** DCO's tree keeps 67 ps of its 0.5 ns skew limit at slow (section Clocks), from
   ``scan_lockup_2`` at 2.025 ns to ``read_ptr_q[2]`` of the DAC FIFO at 2.458 ns. A fix that adds
   a leaf to the DCO tree must read it again.
-* **Lane window.** The lane trim leaves lane B 0.6 ps inside the window by its own reading at the
-  worst corner (+0.0007 ns at slow, +0.0006 ns at typical); the sign-off's slack check passed
-  it. A metal-only change near the lane spines or pads must read the
-  window again.
+* **Lane window.** Lane B stands 0.6 ps inside the window at the worst corner: sign-off reads
+  +0.0006 ns of setup at typical (``lane_b_d[11]``) and +0.0007 ns of hold at slow
+  (``lane_b_d[6]``), as the lane trim read it. A metal-only change near the lane spines or pads
+  must read the window again.
 * **SRAM read clocks.** The tree step places the SRAM clocks on a coarse estimate (design review
   G21). On this database they stand at 2.392 to 2.566 ns at slow among registers at 2.488 to
-  2.839 ns, and the monitor memory's read into ``mon_word[3]`` keeps 0.132 ns of setup slack at
-  slow by the flow's timing after its last stage's repair (``5_5_clock_eco``).
+  2.839 ns, and the monitor memory's read into ``mon_word[3]`` is the worst setup path at slow,
+  +0.132 ns by sign-off.

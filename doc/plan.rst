@@ -1194,19 +1194,19 @@ window across corners, own checks on the routed chip*).
 
 Sign-off takes the lane clocks' 50 ps of uncertainty off each side of the window, so the pads are
 held to +/-0.55 ns at every corner. The table gives the window as built, on release 1.5's database
-with the sign-off's extraction (release 1.5 third pass, commit c4d4938; the release run's table
-was not written when this was), as the earliest and the latest data
-edge against the clock pad's fall, in ns:
+with the sign-off's extraction (release 1.5 run, commit 7c88085), as the earliest and the latest
+data edge against the clock pad's fall, in ns:
 
 =====  ================  ================
 Lane   Slow              Fast
 =====  ================  ================
-A      -0.544, +0.528    -0.191, +0.503
-B      -0.549, +0.538    -0.198, +0.508
+A      -0.546, +0.531    -0.193, +0.504
+B      -0.549, +0.539    -0.198, +0.508
 =====  ================  ================
 
-Both lanes meet the window. The least room is at slow, 1 ps on lane B's earliest edge and 6 ps on
-lane A's, and sign-off finds 0.5 ps on lane B at the typical corner. Every pad is listed in the
+Both lanes meet the window. The least room is at slow, 1 ps on lane B's earliest edge and 4 ps on
+lane A's, and sign-off finds 0.6 ps on lane B at the typical corner (``lane_b_d[11]``, setup) and
+0.7 ps at slow (``lane_b_d[6]``, hold). Every pad is listed in the
 lane table of *Dunstable-MDL ports and registers*, section Data sheet.
 
 Monitor ADC capture

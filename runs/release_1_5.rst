@@ -2,9 +2,19 @@ Release 1.5
 ===========
 
 The record run is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7c88085,
-started at 18:25, with nothing pulled in while it ran. The flow reached its GDS at 22:19 and the
-sign-off started then; this record was written at 00:11, while the sign-off still ran, so it has
-no verdict. The wrapper that started the run keeps make's exit status in its log.
+started at 18:25 on 27 December, with nothing pulled in while it ran. The flow reached its GDS at
+22:19 and the own scripts passed on it. Its sign-off started at 22:19 and was stopped at 00:11 with
+the session, before ir, power, gatesim and mutants had ended (23 checks had passed, none had
+failed); make's exit status was not written.
+
+The build folder kept the whole database. Every source stamp under ``build/flow/stamps`` equalled
+the checksum of its file at 7c88085, and the GDS kept its SHA-256 (bcd6970078b89407...). On 28
+December the sign-off ran again on that database, from a new clean clone of 7c88085 whose
+``build`` is the run's build folder, with the command of ``make function-final``
+(``flock build/signoff.lock taskset -c 0-6 signoff run -j 7 signoff/dunstable.toml --out
+build/signoff/full --record``, then ``make -C flow pad-spread`` on ``6_final.odb`` with the
+sign-off's extraction), from 01:07 to 03:23. It ended in SIGNOFF PASS, and both steps exited 0.
+The TopMetal2 check ran on the same GDS by its make target from a checkout of commit 8b4ac49.
 
 It lays out release 1.5 as run record *Release 1.5, third pass* did, from the same sources but for
 one line of ``flow/pdn.tcl``: the core ring's VDD and VSS rails stand 5 um apart instead of 4, so
@@ -27,8 +37,11 @@ Timeline
    20:38  four ECO passes done (5_3_eco)
    22:04  lane trim done, rounds as below
    22:19  6_final and its GDS; own scripts and the sign-off side by side
-   23:50  sign-off: bench passed (5,234 s)
-   00:10  sign-off: drc, routing, coverage and macros passed, the last checks to end by 00:11
+   00:11  sign-off stopped with the session, 23 checks passed, none failed
+   01:07  sign-off started again on the same database (28 December)
+   01:09  TopMetal2 check by make -C checks tm2-space, from commit 8b4ac49
+   03:22  SIGNOFF PASS dunstable, 29 passed (8,075 s)
+   03:23  the board's lane table
 
 The ECO took 80 minutes, against 37 on the third pass; its log was not read for the cause. A ``.ci/run`` rehearsal of commit 98310bd ran beside it on cores 0 to 6 from 18:32
 to 19:51 and passed.
@@ -92,8 +105,9 @@ The four-state reset passes on the RTL and the synthesized, placed and routed ne
 spare table passes: the DCO group stands 97.3 um from the DCO tree, and every group 85.2 um or more.
 
 The TopMetal2 wide-line check (``make -C checks tm2-space``) came in at commit f01de14, after this
-run had started, so the run's ``make signoff`` did not run it. It was run on the run's GDS from a
-checkout of commit 98310bd, on the final GDS after its front-end fill (SHA-256 bcd6970078b89407...)::
+run had started, so the run's ``make signoff`` did not run it. It ran on the run's GDS
+(``TM2_GDS=.../flow/6_final.gds``) by its make target from a checkout of commit 8b4ac49, on 28
+December at 01:09, and passed::
 
     tm2_wide_space: 3057 TopMetal2 shapes, 189 wider than 5.0 um
     TM2 WIDE PASS: no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
@@ -101,37 +115,46 @@ checkout of commit 98310bd, on the final GDS after its front-end fill (SHA-256 b
 Sign-off
 --------
 
-At 00:11 the sign-off (``build/signoff/full`` of the clone) had printed these checks, and no
-other; it had written no report yet:
+.. code-block:: text
+
+   SIGNOFF PASS dunstable: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  slack       36 of 36 items
+         setup/func/slow          +0.132 ns, monitor memory B_DOUT[3] to mon_word[3]
+         recovery/func/slow       +0.082 ns, spi_cs_n to tx_shift[1]
+         output_setup/func/slow   +0.0114 ns, lane_b_d[3]
+         output_setup/func/typ    +0.0006 ns, lane_b_d[11]
+         output_hold/func/slow    +0.0007 ns, lane_b_d[6]
+         hold/func (slow/typ/fast)  +0.109 / +0.094 / +0.070 ns
+         hold/shift (slow/typ/fast) +0.095 / +0.067 / +0.061 ns
+   PASS  clocks      16 of 16 items; slew at typical 78.1 ps at worst (fall_q[3])
+   PASS  electrical  no pin over at any corner in either mode
+   PASS  grid        11 of 11 items
+   PASS  ir          VDD 0.057%, VSS 0.065% (at most 3%)
+   PASS  power       60.0 mW on test=workload at typical (clock 23.8, pads 11.6, SRAMs 3.2 mW)
+   PASS  antenna, drc (862 rules), lvs (142,771 instances), equiv, gatesim 24 of 24,
+         crossings 16 of 16, bench 18 of 18, coverage 98.4% / 98.2%, mutants 26 of 30 and 20 of 20
+
+The checks' times from the second start, in seconds: equiv 1,778, lvs 2,230, antenna 3,535,
+bench 4,579, grid 5,175, slack 5,354, power 6,498, ir 6,973, gatesim 7,227, drc 7,699 and mutants
+8,075. The mutants that survive are those of the third pass: ``state_q[1]`` stuck at 1 in
+``group_has_sample``, the SPI write request synchronizer's inverted first stage, ``wr_seen``
+without a reset and port B of the monitor memory on the other clock edge. ``--record`` wrote
+17 figures to ``runs/signoff.csv``.
+
+The board's lane table (``make -C flow pad-spread`` with the sign-off's extraction,
+``doc/lane_spread.rst``), against +-0.55 ns:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed
-   PASS  design       14 of 14 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed, 1715 s
-   PASS  placement    3 of 3 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        36 of 36 items passed, 3052 s
-   PASS  corners      12 of 12 items passed
-   PASS  crossings    16 of 16 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  sdc          23 of 23 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  lvs          23 of 23 items passed, 3819 s
-   PASS  grid         11 of 11 items passed, 4023 s
-   PASS  bench        18 of 18 items passed, 5234 s
-   PASS  drc          3 of 3 items passed, 6097 s
-   PASS  routing      6 of 6 items passed, 6358 s
-   PASS  coverage     3 of 3 items passed, 6388 s
-   PASS  macros       11 of 11 items passed, 6494 s
+   lane  corner  early (ns), pad, edge     late (ns), pad, edge
+   a     slow    -0.546 lane_a_d[1] fall   +0.531 lane_a_d[9] rise    pass
+   b     slow    -0.549 lane_b_d[6] fall   +0.539 lane_b_d[3] rise    pass
+   a     fast    -0.193 lane_a_d[6] fall   +0.504 lane_a_d[3] rise    pass
+   b     fast    -0.198 lane_b_d[5] fall   +0.508 lane_b_d[11] rise   pass
 
-ir, power, gatesim, mutants and the checks after them had not ended, so the run has no verdict
-here and release 1.5 is not signed off on this database by this record.
-The board's lane table follows the sign-off, and was not written either.
+Nothing was left unchecked by the sign-off. What stays close to its limit: the lane window (lane B
+0.6 ps at typical, 0.7 ps at slow), the SPI chip select's recovery (+0.082 ns) and DCO skew
+(0.433 ns against 0.5). The data sheet, pinout and spare table (``make views`` and ``make
+views-docs``, in a second clone whose ``build/flow`` links to this run's) and the layout picture
+(``flow/chip_png.py``) were written from this run's database on 27 December.

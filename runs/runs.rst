@@ -324,10 +324,10 @@ functional mode (in :doc:`first_pass` the shift mode's worst were -4.345 ns setu
      - 51.8230%
    * - :doc:`release_1_5`
      - release 1.5 sources, core ring rails 5 um apart
-     - flow to GDS and own scripts, clean clone; sign-off running
-     - +0.082 (the flow's reading after its last repair; sign-off not ended)
+     - sign-off, clean clone, SIGNOFF PASS
+     - +0.132 (lane window: lane B setup +0.0006 at typical)
      - 0
-     - +0.070 (registers at fast after the ECO; lane B +0.0006 by the lane trim)
+     - +0.0007 (lane window, lane B hold at slow)
      - 0
      - 0
      - 1,419,446

@@ -2,20 +2,20 @@ name,figure,value
 dunstable,bench_drive_msps,100
 dunstable,bench_light_spread_duty45_ns,10.6
 dunstable,bench_light_spread_ns,9.6
-dunstable,cell_area_um2,790521
+dunstable,cell_area_um2,790476
 dunstable,core_area_um2,2.85485e+06
 dunstable,die_area_um2,4.69156e+06
 dunstable,excepted_endpoints,10934
 dunstable,exceptions,17
-dunstable,hold_slack_ns,0.000668
+dunstable,hold_slack_ns,0.000684
 dunstable,max_delays_ns,45.39
 dunstable,multicycles,-1
 dunstable,period_ns,8.695
-dunstable,power_mw,60.0035
-dunstable,setup_slack_ns,0.000476
+dunstable,power_mw,60.0026
+dunstable,setup_slack_ns,0.000635
 dunstable,synth_cells,43260
 dunstable,timed_endpoints,30984
-dunstable,wire_length_um,2.72803e+06
+dunstable,wire_length_um,2.72724e+06
 dunstable_eco1,bench_drive_msps,100
 dunstable_eco1,bench_light_spread_duty45_ns,10.6
 dunstable_eco1,bench_light_spread_ns,9.6

@@ -34,43 +34,51 @@ its locked limits. The lock also holds `signoff/dunstable_eco3.limits.toml`, the
 ECO 3 level, which no configuration includes, since no ECO 3 was made. The ECO levels stay in
 `eco/` at commit 2b23457 (Tools and tests).
 
-**The release run.** `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone of commit 7c88085,
-with nothing pulled in while it ran (`runs/release_1_5.rst`), from 18:25. Commit 7c88085 differs from
-the third pass's c4d4938 only in the core ring's rail space (design review G22); the TopMetal2
-wide-line check came in at commit f01de14 and ran on the run's GDS afterwards. The flow reached
-its GDS at 22:19, and the own scripts passed on it.
+**Release 1.5 is signed off at commit 7c88085: SIGNOFF PASS on `dunstable` (29 checks), and the
+project's own scripts pass on the same database.** `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of that commit built the database and ran the own scripts on it; the sign-off and the board's
+lane table ran to their end on the same database in the same build folder, and the TopMetal2
+wide-line check ran on its GDS by its make target (`make -C checks tm2-space`, commit 8b4ac49)
+(`runs/release_1_5.rst`). The commits after 7c88085 add that check and the run's records, tables
+and documents; none changes the RTL, the constraints, the flow or the sign-off configuration, and
+`make signoff` at a later commit rebuilds the same database (the stages to the ECO's last pass
+compared byte for byte at commit 8b4ac49). `signoff/pending` is empty.
 
-**The sign-off had not ended when this was landed** (00:11, 112 minutes after it started, against
-85 minutes on the third pass). By then 23 of its checks had passed and none had failed: lock,
-design, size, structure, equiv, placement, parasitics, electrical, slack (36 of 36 items),
-corners, crossings, antenna, exceptions, clocks, sdc, constrained, lvs, grid, bench, drc (3 of 3
-items), routing, coverage and macros, with frozen and rebuilt not applicable. ir, power, gatesim,
-mutants and the rest were still running, so release 1.5 is not signed off on this database yet,
-and its verdict is open. The third pass's database (commit c4d4938) signed off in SIGNOFF PASS but breaks
-TM2.bR on the core ring, and is not for chip assembly either. `signoff/pending` is empty.
+The database for chip assembly is `build/flow/6_final.odb` with its GDS `build/flow/6_final.gds`.
+`make views` writes its hand-off views, and the data sheet, pinout, spare-cell table and lane table
+in `doc/` and the picture above are this run's.
 
-The figures in this table come from the release 1.5 run (commit 7c88085): the own scripts of its
-`make signoff`, the TopMetal2 check run on its GDS afterwards, and the checks of its sign-off that
-had ended. The sign-off's report, with its slack and power figures, was not yet written, so those
-rows say only what had passed.
+Every figure in this table comes from the release 1.5 run (commit 7c88085, `build/signoff/full` of
+the clean clone, whose figures `runs/signoff.csv` holds) and from the own scripts on its database.
 
-| Target (the specification's) | Limit | Release 1.5 run | Source |
+| Target (the specification's) | Limit | Release 1.5 | Source |
 |---|---|---|---|
-| Setup and hold, `func` and `shift`, every corner, with 5% OCV; lane window | slack >= 0; +-0.6 ns less 50 ps | met: the slack check passed 36 of 36 items; its figures were not read before landing. The flow's own timing after its last repair reads setup +0.082 ns at slow (recovery on `spi_cs_n`), and the lane trim reads lane A +0.0035 and lane B +0.0006 ns | sign-off (check passed); flow reports |
+| Setup, `func` at slow (1.08 V, 125 C) with 5% OCV | slack >= 0 | met, +0.132 ns (monitor memory read into `mon_word[3]`); recovery +0.082 ns (`spi_cs_n` to `tx_shift[1]`) | sign-off |
+| Setup, `func` at typical and fast | slack >= 0 | met, +2.100 and +2.036 ns; recovery +1.398 and +2.146 ns | sign-off |
+| Hold, `func`, slow / typical / fast | slack >= 0 | met, +0.109 / +0.094 / +0.070 ns | sign-off |
+| Both modes (`shift` at 40 ns), every corner | slack >= 0 | met; shift hold +0.095 / +0.067 / +0.061 ns, `spi_miso` output setup in shift +0.020 ns at slow | sign-off |
+| Lane window (each lane, every corner) | +-0.6 ns less 50 ps | met, lane B the worst at every corner: +0.0114 / +0.0007 ns (setup / hold) at slow, +0.0006 / +0.232 ns at typical, +0.042 / +0.352 ns at fast; board table lane A -0.546 / +0.531 ns, lane B -0.549 / +0.539 ns at slow | sign-off; board table (`make -C flow pad-spread`) |
 | Insertion delay from the pad | 3.5 ns | at most 2.889 (DCO fall), 2.839 (CORE_CLK), 2.827 ns (MON_CLK) at slow, extracted | own clock report (`make -C flow clock-report`) |
 | Skew, CORE_CLK / DCO / MON_CLK / SCK | 0.6 / 0.5 ns | 0.447 / 0.433 / 0.410 (falling edge 0.182) / 0.301 ns at slow, extracted | own clock report |
-| Slew, capacitance, fanout; clock slew | Liberty limits; 150 ps at typical | met: electrical 19 of 19 and clocks 16 of 16 items passed | sign-off (checks passed) |
-| Utilization, routed | 52% +-0.5 | 51.8213% | own check (`make -C checks utilization`) |
-| Supply grid | every pin on its net | met: grid 11 of 11 items passed | sign-off |
-| Static IR drop per rail; power at typical | 3%; reported | not ended at landing | sign-off |
-| Antenna, LVS, equivalence | clean | met: antenna, lvs (23 of 23) and equiv (6 of 6) passed | sign-off |
-| DRC | no marker | met: drc passed 3 of 3 items | sign-off |
+| Slew, capacitance, fanout | Liberty limits | met, 0 pins over at every corner in both modes | sign-off |
+| Clock slew | 150 ps at typical | met, 78.1 ps (`fall_q[3]`) | sign-off |
+| Utilization (cells and macros over the core less the keep-out), routed | 52% +-0.5 | 51.8213% | own check (`make -C checks utilization`) |
+| Die | at most 4,691,556 um2 | 2,166 um square, 4,691,556 um2 | sign-off |
+| Supply grid | every pin on its net | met, grid 11 of 11 items | sign-off |
+| Static IR drop per rail | 3% | VDD 0.057%, VSS 0.065% | sign-off |
+| Power, `test=workload` at typical | reported | 60.0 mW (clock network 23.8 mW, pads 11.6 mW) | sign-off |
+| DRC | no marker | no marker (862 rules) | sign-off |
 | TopMetal2 wide-line space (the kit's TM2.bR) | 5 um beside a line wider than 5 um over more than 50 um | met, no marker among 3,057 TopMetal2 shapes (189 wider than 5 um) | own check (`make -C checks tm2-space`), in place of the kit's deck |
+| Antenna, LVS, equivalence | clean | clean; LVS 142,771 instances, 51,761 nets, 59 ports | sign-off |
 | Crossings | every crossing listed and structured | 16 of 16 | sign-off |
-| Gate-level runs, coverage, mutants | 24 of 24; 90%; 26 of 30 and 14 of 20 | coverage passed (3 of 3 items); gate-level runs and mutants not ended at landing | sign-off |
+| Gate-level runs | 24 of 24 | 24 of 24 (synthesized and final netlists) | sign-off |
+| Coverage, lines and branches | 90% | 98.4% and 98.2% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off |
 | Scan shift, four-state reset | every chain, no unknown | 4 chains of 1,263, 1,263, 1,263 and 1,260 flops with 10 lockup latches, 8 idle spare flops outside them; RTL, synthesized, placed and routed netlists with the REVISION read | own checks (`make signoff`) |
 | Spare cells | inputs tied, outputs open, DCO group 60 um from the DCO tree and spines | 8 groups pass, the DCO group 97.3 um from the DCO tree, every group 85.2 um or more | own check (`make -C checks spare-table`) |
-| Sustained workload; light-to-record spread | 100.0; longer half-cycle plus one sample | bench 18 of 18 items passed; figures not read before landing | sign-off bench |
+| Sustained workload, `bench_drive_msps` | 100.0 | 100.0 | sign-off goals |
+| Light-to-record spread | longer MON_CLK half-cycle plus one sample | 9.6 ns; 10.6 ns at 45/55 duty | sign-off bench figures |
+| Cells, estimate about 32,000 | nearest with FIR_TAPS 6..12 | 36,944 logic cells | sign-off |
 
 ## Release 1.4 (ECO 2)
 
@@ -93,12 +101,10 @@ ECO 2's byte for byte as in the development run (`runs/eco2_first_pass.rst`). Th
 the RTL, constraints, flow, ECO stage scripts or sign-off configurations. `signoff/pending` is
 empty.
 
-**The database for chip assembly is ECO 2's** until release 1.5 is signed off,
-`build/eco2/eco2_final.odb` with its GDS `build/eco2/eco2_final.gds`, which `make signoff` builds
-at commit 2b23457. There, `make views` writes its hand-off views, and the data sheet, pinout,
-spare-cell table and lane table in `doc/` are the release 1.4 run's. From release 1.5 on they come
-from the release 1.5 run.
-Release 1.4 replaces release 1.3 at chip assembly, and no release 1.3 die is made (F5).
+Release 1.4's database is ECO 2's, `build/eco2/eco2_final.odb` with its GDS
+`build/eco2/eco2_final.gds`, which `make signoff` builds at commit 2b23457, where `make views`
+writes its hand-off views. Release 1.5 replaces it at chip assembly, as release 1.4 replaced release
+1.3, of which no die is made (F5).
 
 Every figure in this table comes from the release 1.4 run (commit 7f49392, `build/signoff/eco2_full`
 of the clean clone, whose figures `runs/signoff.csv` holds for `dunstable_eco2`), and from the own
@@ -256,21 +262,21 @@ section Release 1.5):
   `lms` and `lms_6` start a shot in each cycle from two before to three after the engine's return to
   idle and check the commit gap of every pass; `lms_busy_break`, on a copy without the hold, fails at
   0 and 1 cycle after idle.
-- The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.174 ns at slow;
-  DCO skew 0.660 ns, now 0.430 ns; the antenna violation at a hold cell's input; scan-shift hold
-  -0.039 ns at slow; and the lane window, lane B -0.0125 ns on the first layout, now +0.0005 ns at
-  worst by the sign-off (lane B setup at typical, lane B hold +0.0007 ns at slow).
+- The first layout's misses (G11 to G15): MON_CLK falling-edge skew 0.837 ns, now 0.182 ns at slow;
+  DCO skew 0.660 ns, now 0.433 ns; the antenna violation at a hold cell's input; scan-shift hold
+  -0.039 ns at slow, now +0.095 ns; and the lane window, lane B -0.0125 ns on the first layout, now
+  +0.0006 ns at worst by the sign-off (lane B setup at typical, lane B hold +0.0007 ns at slow).
 - The second layout's misses (G16, G18 to G20): the 216 supply pins of the ADC delay cells and the
   spare cells are on their nets and the IR drop is read; the SCK leaf buffer stands at its
-  registers (clock slew 75.5 ps at typical at worst); memory inputs are buffered again after the
+  registers (clock slew 78.1 ps at typical at worst); memory inputs are buffered again after the
   hold repair (no pin over its slew limit); and the `sg13g2_buf_8` tree leaves bring the routed
-  utilization from 52.5909% to 51.8230%. The earlier SRAM read clock that the smaller leaves seemed to need (G21) broke CORE_CLK
-  skew on a development run (0.979 ns), and the release run keeps the setting at 0.3 ns, with the
-  monitor memory's read at +0.144 ns after the ECO.
+  utilization from 52.5909% to 51.8213%. The earlier SRAM read clock that the smaller leaves seemed
+  to need (G21) broke CORE_CLK skew on a development run (0.979 ns), and the release keeps the
+  setting at 0.3 ns, with the monitor memory's read at +0.132 ns by the sign-off.
 - The core ring broke the kit's TopMetal2 wide-line space (G22): its VDD and VSS rails, 10 um
   wide, stood 4 um apart over 1,729.6 um on the south and north sides, against 5 um (TM2.bR), and
   the sign-off's drc did not show it. The rails are now 5 um apart, and the own check `make -C
-  checks tm2-space` finds no marker on the release run's GDS (3,057 TopMetal2 shapes, 189 of them
+  checks tm2-space` finds no marker on the release GDS (3,057 TopMetal2 shapes, 189 of them
   wider than 5 um); it fails on two such rails 4 um apart.
 - The monitor ADC's hold: a delay cell on each `mon_d` bit moves the sampling point into the
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
@@ -345,9 +351,8 @@ the utilization band (`runs/fourth_pass.rst`).
 
 Open in release 1.5:
 
-- The lane window has little room: the lane trim leaves lane B at +0.0005 ns by its own reading
-  (sign-off: lane B +0.0005 ns setup at typical and +0.0007 ns hold at slow), and a round that
-  loses ends the trim.
+- The lane window has little room: lane B stands at +0.0006 ns by the lane trim's reading and the
+  sign-off's (setup at typical; hold +0.0007 ns at slow), and a round that loses ends the trim.
 - The SRAM read clocks rest on the tree step's coarse estimate (G21): the setting that meets the
   monitor memory's read on this tree was chosen from two runs, and a new tree must be read again.
 - The pending-marker path of the monitor (a flip seen while no entry is pushed) is reached only by
@@ -404,9 +409,8 @@ while the engine is idle, was not drawn this time.
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers, memory map, what happens where requests meet, and the data
-  sheet at the pads with the board's lane table (`doc/datasheet.rst`, generated from the database
-  of the release 1.5 run, and `doc/lane_spread.rst`, generated from the third pass's, since the
-  release run writes it only after its sign-off).
+  sheet at the pads with the board's lane table (`doc/datasheet.rst` and `doc/lane_spread.rst`,
+  generated from the database of the release 1.5 run).
 - `doc/integration.rst`: notes for chip assembly and the board, with the pinout (`doc/pinout.rst`,
   generated), the spare cells (`doc/spare_cells.rst`, generated from the database of the release
   1.5 run) and the metal-only procedure.
@@ -464,8 +468,7 @@ three levels.
 over a parallel run of more than 50 um) is part of the kit's deck that the sign-off's drc runs, but
 that deck reports no marker for it even on two 10 um rails 4 um apart: it writes the rule as a
 separation of TopMetal2 from its own wide part, which the second copy of the neighbouring line
-shields. The sign-off's drc passed on release 1.5's first release database, whose core ring broke
-the rule on the south and north sides (design review G22). Only this rule has an own check in its
+shields, so the sign-off's drc passes a core ring whose rails break it (design review G22). Only this rule has an own check in its
 place: `make -C checks tm2-space` (`checks/tm2_wide_space.drc`) measures it on the streamed chip with
 the separation transparent and ends in `TM2 WIDE PASS` or `TM2 WIDE FAIL`; `make -C checks
 tm2-space-bad` must fail on the case `tests/cases/tm2_wide_space.py`. The sign-off item stays the
