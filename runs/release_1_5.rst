@@ -112,6 +112,21 @@ December at 01:09, and passed::
     tm2_wide_space: 3057 TopMetal2 shapes, 189 wider than 5.0 um
     TM2 WIDE PASS: no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
+Rebuild at commit 8b4ac49
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 8b4ac49 (its build folder
+new), on cores 7 to 14 while the sign-off above ran on cores 0 to 6, from 01:08 on 28 December.
+It reached its GDS at 05:05, 3 h 57 min in, and every stage's database (``1_synth.v``, each
+``.odb`` from ``3_3_place`` to ``6_final``, and ``6_final.def``) was byte for byte the release
+run's. The GDS differs in 390 of its 12,904,084 records, the library's and each cell's date stamp
+(BGNLIB and BGNSTR), and in nothing else (``cmp`` over the two files, records read by a short
+script). Its own scripts passed, the TopMetal2 check of its ``make signoff`` among them (``TM2
+WIDE PASS``, 3,057 TopMetal2 shapes, 189 wider than 5 um), with the same utilization (51.8213%)
+and clock report as above. Its sign-off started at 05:13 and was stopped at 05:20, after lock,
+design, size and structure had passed, since it could not end before this record was landed;
+the release's verdict is the one below.
+
 Sign-off
 --------
 

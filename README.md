@@ -40,9 +40,10 @@ clone of that commit built the database and ran the own scripts on it; the sign-
 lane table ran to their end on the same database in the same build folder, and the TopMetal2
 wide-line check ran on its GDS by its make target (`make -C checks tm2-space`, commit 8b4ac49)
 (`runs/release_1_5.rst`). The commits after 7c88085 add that check and the run's records, tables
-and documents; none changes the RTL, the constraints, the flow or the sign-off configuration, and
-`make signoff` at a later commit rebuilds the same database (the stages to the ECO's last pass
-compared byte for byte at commit 8b4ac49). `signoff/pending` is empty.
+and documents; none changes the RTL, the constraints, the flow or the sign-off configuration.
+`make signoff` in a clean clone of commit 8b4ac49 rebuilt the same database, every stage byte for
+byte and the GDS but for its date stamps, and its own scripts, the TopMetal2 check among them,
+passed on it. `signoff/pending` is empty.
 
 The database for chip assembly is `build/flow/6_final.odb` with its GDS `build/flow/6_final.gds`.
 `make views` writes its hand-off views, and the data sheet, pinout, spare-cell table and lane table
@@ -282,8 +283,8 @@ section Release 1.5):
   ADC's window, where release 1.4 kept 0.15 ns of margin at slow.
 - CI runs the early sign-off on every level that the build holds, `dunstable` (`make
   flow-place`); the ECO levels left the build and CI with release 1.5. `.ci/run` passed from a clean
-  clone of commit 98310bd with an empty HOME in 79 minutes (18:32 to 19:51), on cores 0 to 6 of a
-  machine whose other cores ran the release run's flow.
+  clone of commit 38acbc6 with an empty HOME in 77 minutes, on cores 0 to 6 of a machine whose
+  other cores ran a flow.
 - The documents' stale board figures, the lane clocks' 50 ps uncertainty, and the gaps that a
   reader of the specification and the interface document would hit (commit 2b23457).
 
@@ -363,7 +364,8 @@ Open in release 1.5:
 - Four mutants survive (the bars, 26 of 30 and 14 of 20, are met: 26 and 20). Two are new with the
   light marker's RTL: the LMS state compare in `group_has_sample` with `state_q[1]` stuck at 1, and
   the inverted first stage of the SPI write request's synchronizer. No test was added for them.
-- CI took 49.9 minutes on a loaded machine; its time on a quiet one was not measured.
+- CI took 2,560 s (42.7 minutes) at the landing of commit 8b4ac49, by the landing's own report; the
+  load on the machine it ran on is not known, and its time on a quiet one was not measured.
 
 Open, none of them on the pending list, since the sign-off does not judge them:
 
